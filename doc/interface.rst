@@ -1,0 +1,509 @@
+Interface specification
+=======================
+
+The bridge is the NVMe host for one SSD behind a PCIe Gen1 x1 root-port link controller, and a UAS
+target for a USB 3 device controller. This document states what is seen at every port and every
+configuration register, precisely enough to build a testbench from it. Byte order on every 32-bit
+bus is little endian: byte 0 of a structure travels on bits 7:0.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - core_clk
+     - 8.333 ns (120 MHz)
+     - pad, free running
+   * - usb_clk
+     - 20 ns
+     - USB controller
+   * - pcie_rx_clk
+     - 10 ns
+     - link controller, forwarded with the inbound stream
+   * - pcie_tx_clk
+     - 10 ns
+     - bridge output, pcie_rx_clk forwarded with the outbound stream
+
+The three input clocks are mutually asynchronous. In test mode (test_mode = 1) every domain runs from
+core_clk.
+
+rst_n resets the whole chip. It is asserted asynchronously and must stay low for at least 400 ns
+(20 usb_clk periods) with all three input clocks running. test_mode may change only while rst_n is low.
+After rst_n rises each domain leaves reset within four cycles of its own clock.
+
+Three soft resets are started from the CONTROL register. Each runs for 32 core_clk cycles, counted by
+the bridge, and STATUS.soft_reset_busy is high meanwhile. Configuration registers and the SPI slave are
+cleared only by rst_n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - usb soft reset
+     - the usb_clk domain and both halves of every crossing between it and the core; the UAS unit's
+       receive and transmit queues
+     - tag table, pages, commands at the SSD
+   * - pcie soft reset
+     - the pcie_rx_clk domain except the credit counters and the inbound framing state, and both halves
+       of every crossing between it and the core
+     - credit counters, tag table
+   * - core soft reset
+     - the core datapath: tag table, command builder, correlator, crossbar, page ownership, the UAS
+       unit, and the core halves of all crossings
+     - configuration registers, SPI slave, credit counters
+
+No port accepts a transfer while the logic behind it is in reset. During a usb reset usb_rd_n,
+usb_wr_n, usb_oe_n and usb_pktend_n stay high and usb_data is not driven. During a pcie reset
+pcie_tx_valid is low after the outbound TLP in progress has finished, and inbound TLPs are dropped
+with a credit returned for each.
+
+A pcie soft reset and a core soft reset both clear CONTROL.queues_ready. While it is clear, new
+command IUs get CHECK CONDITION with NOT READY, and SSD accesses to the data pages are dropped (writes)
+or completed with Completer Abort (reads). At a pcie soft reset every READ or WRITE that the bridge
+holds ends with CHECK CONDITION, ABORTED COMMAND (0Bh/00h/00h), and its pages are released. A data-in
+phase in progress is ended as for ABORT TASK, and a data-out phase in progress goes on with its words
+discarded. After a core soft
+reset commands that were outstanding get no status. Software recreates the I/O queues of the SSD and
+then sets queues_ready again.
+
+USB FIFO bus
+------------
+
+All signals are sampled and launched on the rising edge of usb_clk. The controller holds four endpoint
+FIFOs, selected by usb_addr.
+
+.. list-table::
+   :header-rows: 1
+
+   * - usb_addr
+     - FIFO
+     - Direction
+   * - 0
+     - command (command and task-management IUs)
+     - controller to bridge
+   * - 1
+     - status (sense, response, read-ready and write-ready IUs)
+     - bridge to controller
+   * - 2
+     - data-in (READ data)
+     - bridge to controller
+   * - 3
+     - data-out (WRITE data)
+     - controller to bridge
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - usb_data[31:0]
+     - inout
+     - read data from the controller, or write data from the bridge
+   * - usb_addr[1:0]
+     - out
+     - FIFO select, stable while any strobe is low
+   * - usb_rd_n
+     - out
+     - read strobe, one word per edge at which it is low
+   * - usb_wr_n
+     - out
+     - write strobe, one word per edge at which it is low
+   * - usb_oe_n
+     - out
+     - low while the controller may drive usb_data
+   * - usb_pktend_n
+     - out
+     - low with usb_wr_n on the last word of an IU or of a data-in phase
+   * - usb_ready
+     - in
+     - the selected FIFO holds at least 4 words (read) or has room for at least 4 words (write)
+
+A word is transferred at every rising edge at which the controller samples usb_rd_n or usb_wr_n low.
+usb_rd_n and usb_wr_n are never low together.
+
+usb_ready is driven by the controller after each rising edge, for the FIFO that usb_addr selected at
+that edge, and counts every transfer up to and including that edge. A high usb_ready driven after edge
+n guarantees that strobes at edges n+1, n+2 and n+3 all succeed. The bridge strobes at edge m only if
+usb_ready driven after edge m-3 was high, so it never needs the fourth word of the reserve. A strobe
+that the controller cannot honour is a protocol error of the bridge; the controller never refuses a
+strobe, and nothing is repeated.
+
+For a read the controller drives usb_data with the word at the head of the selected FIFO after every
+edge at which it samples usb_oe_n low. A read strobe at edge n takes the word driven before edge n,
+and the bridge captures it at that same edge. The bridge lowers usb_oe_n at least one edge before
+its first read strobe. After it raises usb_oe_n, the bridge drives usb_data no earlier than the second
+following edge.
+
+usb_pktend_n low with usb_wr_n high and usb_addr at 2 commits a zero-length packet to the data-in FIFO.
+The bridge uses it only to end a data-in phase that was cut short by ABORT TASK after its last word had
+already been written.
+
+Information units
+~~~~~~~~~~~~~~~~~
+
+IUs follow the USB Attached SCSI standard, with their big-endian fields as laid out there. Word k of
+an IU carries its bytes 4k to 4k+3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - IU
+     - ID
+     - Words
+     - Direction
+   * - Command
+     - 01h
+     - 8 (32 bytes, 16-byte CDB, no additional CDB bytes)
+     - command FIFO
+   * - Task management
+     - 05h
+     - 4
+     - command FIFO
+   * - Sense
+     - 03h
+     - 4 without sense data, 9 with 18 bytes of fixed-format sense data and two zero pad bytes
+     - status FIFO
+   * - Response
+     - 04h
+     - 2
+     - status FIFO
+   * - Read ready
+     - 06h
+     - 1
+     - status FIFO
+   * - Write ready
+     - 07h
+     - 1
+     - status FIFO
+
+The bridge reads one word from the command FIFO and takes the IU's length from its ID. A first word
+with any other ID is answered by a Response IU with INVALID INFORMATION UNIT (02h) for the tag in it,
+and only that word is read. The controller is expected to forward only command and task-management
+IUs.
+
+Every IU written to the status FIFO ends with usb_pktend_n on its last word. The Sense IU's length
+field is 0 for GOOD and 18 for sense data.
+
+For each tag the bus carries, in this order: the read-ready or write-ready IU, then the data words,
+then the sense IU. Only one data phase is open in each direction at a time, since data words carry no
+tag. The data-in phase of a command ends with usb_pktend_n on its last word. A data-out phase is
+exactly the command's transfer length; the bridge reads data-out words only into page space that it
+has granted to that command, so a command IU never waits behind data.
+
+Commands
+~~~~~~~~
+
+The logical block size is 512 bytes. Only LUN 0 exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CDB
+     - Behaviour
+   * - READ(10) 28h, READ(16) 88h
+     - read-ready, data-in of transfer length x 128 words, then GOOD; split into NVMe reads of at most
+       32 blocks (four pages)
+   * - WRITE(10) 2Ah, WRITE(16) 8Ah
+     - write-ready once its first pages are granted, data-out of transfer length x 128 words, then GOOD
+   * - TEST UNIT READY 00h
+     - GOOD, or CHECK CONDITION NOT READY (02h/04h/00h) while queues_ready is clear
+   * - INQUIRY 12h
+     - data-in from INQUIRY0 to INQUIRY8 (36 bytes), cut to the allocation length rounded down to whole
+       words, then GOOD
+   * - READ CAPACITY(10) 25h
+     - data-in of 2 words: last LBA (FFFFFFFFh if the capacity exceeds 2^32 blocks) and 512, both big
+       endian, then GOOD
+   * - any other
+     - CHECK CONDITION, ILLEGAL REQUEST, INVALID COMMAND OPERATION CODE (05h/20h/00h)
+
+A READ or WRITE whose last block lies beyond CAPACITY gets ILLEGAL REQUEST, LOGICAL BLOCK ADDRESS OUT
+OF RANGE (05h/21h/00h); one with more than 65535 blocks gets ILLEGAL REQUEST, INVALID FIELD IN CDB
+(05h/24h/00h). A transfer length of 0 ends with GOOD and no data phase. A nonzero LUN gets a Response
+IU with INCORRECT LOGICAL UNIT NUMBER (09h). An NVMe error completion on any sub-command ends the
+command with CHECK CONDITION, MEDIUM ERROR, UNRECOVERED READ ERROR (03h/11h/00h) for a READ or WRITE
+ERROR (03h/0Ch/00h) for a WRITE, after every issued sub-command has completed.
+
+A command IU whose tag is already in use gets a Response IU with OVERLAPPED TAG ATTEMPTED (0Ah); the
+command already running is not affected. With every tag entry in use, a command gets status TASK SET
+FULL (28h) with no sense data. The bridge holds at most 32 commands (TAG_ENTRIES).
+
+Task management: ABORT TASK (01h) ends the named command and is answered by TASK MANAGEMENT FUNCTION
+COMPLETE (00h) whether or not the command existed. The aborted command gets no sense IU. Its queued
+status is cancelled, its data-in phase stops after the words already passed to the USB clock domain
+and ends with usb_pktend_n (on the last of those words, or as a zero-length packet), and its data-out phase goes on, with the words discarded,
+until its transfer length has been read. The controller must empty its data-out FIFO of the aborted
+command's words before it forwards the ABORT TASK IU; the bridge then ends that data-out phase at
+once. A failed WRITE likewise keeps its data-out phase open and discards the remaining words. Every
+other task-management function gets TASK MANAGEMENT FUNCTION NOT SUPPORTED (04h).
+
+The status queue holds one entry per tag entry and four spares for IUs without an entry (overlapped
+tag, TASK SET FULL, task-management responses, invalid IUs). While a spare is in use the bridge reads
+no further IU from the command FIFO.
+
+PCIe streams
+------------
+
+Inbound signals are sampled on the rising edge of pcie_rx_clk. Outbound signals are launched on the
+rising edge of pcie_tx_clk, which is pcie_rx_clk forwarded through the bridge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - pcie_rx_data[7:0], pcie_rx_valid, pcie_rx_last
+     - in
+     - one TLP byte per cycle with valid high; last on the final byte
+   * - pcie_tx_credit
+     - in
+     - one-cycle pulse: the link controller has room for one more outbound TLP
+   * - pcie_tx_data[7:0], pcie_tx_valid, pcie_tx_last
+     - out
+     - outbound TLP bytes
+   * - pcie_rx_credit
+     - out
+     - one-cycle pulse: the bridge has room for one more inbound TLP
+
+TLP bytes travel in the order of the PCIe link, header byte 0 first, with the header and payload laid
+out as in the PCI Express Base Specification, revision 1.1. Each TLP is at most 16 header bytes and 128
+payload bytes. Credits count whole TLPs. After the pcie domain leaves reset the bridge sends four pulses
+on pcie_rx_credit, and the link controller sends its own initial pulses on pcie_tx_credit only after it
+has seen the first of them. Valid may drop inside a TLP.
+
+Host memory window
+~~~~~~~~~~~~~~~~~~
+
+The bridge answers memory requests to a 64 KiB window at WINDOW_BASE. Accesses elsewhere are dropped
+(writes) or completed with Unsupported Request (reads), and STATUS.window_error is set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Contents
+     - Memory
+   * - 0000h to 7FFFh
+     - data pages 0 to 7, 4 KiB each
+     - banks 0 to 7
+   * - 8000h to 86FFh
+     - I/O submission queue, 28 entries of 64 bytes
+     - SQ memory words 0 to 223
+   * - 9000h to 90FFh
+     - admin submission queue, 4 entries
+     - SQ memory words 224 to 255
+   * - A000h to A6FFh
+     - PRP lists, 64 bytes for each I/O SQ slot
+     - PRP memory words 0 to 223
+   * - B000h to B1BFh
+     - I/O completion queue, 28 entries of 16 bytes
+     - CQ memory words 0 to 55
+   * - C000h to C03Fh
+     - admin completion queue, 4 entries
+     - CQ memory words 56 to 63
+
+Other offsets inside the window read as zero and drop writes. The SSD may write a page only while an
+issued READ sub-command owns it, and read a page only while an issued WRITE sub-command owns it; other
+page accesses are dropped or completed with Completer Abort, and STATUS.page_error is set. Writes are
+merged by byte enables, so a TLP may start or end in the middle of a 64-bit word. Completions for
+memory reads are split at 128-byte address boundaries and returned in request order. Inbound TLPs are
+executed in arrival order, so a completion entry never overtakes the data written before it.
+
+NVMe use
+~~~~~~~~
+
+The bridge submits to I/O submission queue QID (default 1, 28 entries at window offset 8000h) and
+watches I/O completion queue QID (28 entries at B000h). Software creates both through the admin queues
+before it sets queues_ready. The bridge writes the SQ tail doorbell at SSD_BAR + 1000h + 8 x QID and
+the CQ head doorbell at SSD_BAR + 1000h + 8 x QID + 4 (doorbell stride 0), each as a one-DW memory
+write with requester ID REQUESTER_ID and tag 0.
+
+Each submission entry is opcode 02h (read) or 01h (write), NSID from the NSID register, CID equal to its
+SQ slot (0 to 27), SLBA, NLB, PRP1 at the first page, and PRP2 at the second page or at the slot's PRP
+list for three or four pages. A sub-command covers at most 32 blocks, and its pages are used from
+offset 0. A completion entry with a nonzero status field is an error. The bridge reads the CID and
+status when the entry's second 64-bit word (DW2 and DW3) is written, and never reads the queue again.
+It writes the CQ head doorbell after consuming entries, at most once per entry.
+
+The admin queues are software's: the bridge never writes the admin SQ or reads the admin CQ except
+through the MEM registers, and it ignores completion entries written there.
+
+SPI slave
+---------
+
+SPI mode 0 (data sampled on the rising edge of spi_sclk), most significant bit first, spi_sclk up to
+10 MHz. A frame starts at a fall of spi_cs_n seen after spi_cs_n was high, and ends when spi_cs_n rises.
+spi_miso is driven only while spi_cs_n is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Write frame
+     - Read frame
+   * - 0
+     - 02h
+     - 03h
+   * - 1
+     - register address
+     - register address
+   * - 2 to 5
+     - data, bits 31:24 first
+     - data on spi_miso, bits 31:24 first
+
+A frame cut short does nothing. A write takes effect after the last data bit. Any other command byte is
+ignored until spi_cs_n rises.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 00h
+     - ID
+     - RO
+     - 55420001h
+     - identification
+   * - 01h
+     - CONTROL
+     - RW
+     - 0
+     - bit 0 queues_ready, bit 1 usb_soft_reset, bit 2 pcie_soft_reset, bit 3 core_soft_reset (reset bits
+       read as 0 and start their reset when written with 1)
+   * - 02h
+     - STATUS
+     - RO, W1C for bits 8 and up
+     - 0
+     - bit 0 soft_reset_busy, bit 1 commands_outstanding, bit 8 window_error, bit 9 page_error, bit 10
+       mailbox_done, bit 11 unexpected_completion
+   * - 03h
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - irq is high while any STATUS bit 8 and up is set with its enable bit set
+   * - 04h, 05h
+     - WINDOW_BASE
+     - RW
+     - 0
+     - window address bits 31:16 and 63:32 (bits 15:0 of 04h read as 0)
+   * - 06h, 07h
+     - SSD_BAR
+     - RW
+     - 0
+     - SSD BAR0 bits 31:12 and 63:32
+   * - 08h, 09h
+     - CAPACITY
+     - RW
+     - 0
+     - namespace size in blocks, bits 31:0 and 47:32
+   * - 0Ah
+     - NSID
+     - RW
+     - 1
+     - namespace ID of every submission entry
+   * - 0Bh
+     - QUEUE
+     - RW
+     - 0001h
+     - bits 15:0 QID, bits 31:16 REQUESTER_ID
+   * - 0Ch
+     - STATUS_LATENCY
+     - RO, cleared by any write
+     - 0
+     - bits 7:0 the longest time so far, in core_clk cycles, from the write of a command's last
+       completion entry's second word into the CQ memory to its sense IU entering the status queue
+   * - 10h to 18h
+     - INQUIRY0 to INQUIRY8
+     - RW
+     - 0
+     - INQUIRY data bytes 4k to 4k+3, byte 4k in bits 7:0
+   * - 20h
+     - MBX_CONTROL
+     - RW
+     - 0
+     - bit 0 start (reads as busy), bits 3:2 result (0 done, 1 completion status not zero, 2 ended by a
+       reset), bit 4 request has a data DW, bit 5 non-posted
+   * - 21h to 24h
+     - MBX_HEADER0 to 3
+     - RW
+     - 0
+     - outbound TLP header DWs, DW0 first, each in link byte order with byte 0 in bits 31:24
+   * - 25h
+     - MBX_DATA
+     - RW
+     - 0
+     - payload DW of a write, same byte order
+   * - 26h
+     - MBX_COMPLETION
+     - RO
+     - 0
+     - DW1 of the completion (status and byte count)
+   * - 27h
+     - MBX_READ_DATA
+     - RO
+     - 0
+     - first payload DW of the completion
+   * - 28h
+     - MEM_ADDRESS
+     - RW
+     - 0
+     - window offset of a 64-bit word in the SQ, PRP or CQ memory
+   * - 29h, 2Ah
+     - MEM_WRITE_DATA
+     - RW
+     - 0
+     - bits 31:0 and 63:32
+   * - 2Bh
+     - MEM_CONTROL
+     - RW
+     - 0
+     - bit 0 write, bit 1 read (both read as busy while the access runs)
+   * - 2Ch, 2Dh
+     - MEM_READ_DATA
+     - RO
+     - 0
+     - bits 31:0 and 63:32
+
+The mailbox sends one TLP built from MBX_HEADER (three or four DWs, as its format field says) and
+MBX_DATA. A non-posted request then waits for the first inbound completion whose tag matches its own.
+Inbound completions that no mailbox request waits for are dropped and set unexpected_completion. A
+pcie or core soft reset ends a waiting request with result 2.
+
+Miscellaneous pins
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - core_clk
+     - in
+     - core clock
+   * - rst_n
+     - in
+     - chip reset, active low
+   * - test_mode
+     - in
+     - 1 selects scan test: every domain runs from core_clk, every reset comes straight from rst_n,
+       usb_data[3:0] are scan inputs, usb_data[7:4] scan outputs, other usb_data pads inputs
+   * - scan_en
+     - in
+     - scan shift enable, used only in test mode
+   * - irq
+     - out
+     - interrupt request, active high
