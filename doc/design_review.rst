@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and read only the
+requirements and the plan. A second round of cases came later from a reading of the plan. Each row
+gives the failing case, its severity, the fix now in the design, and the test or run that covers it.
+A covering test that does not exist or does not pass yet says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A long READ split into several sub-commands loses its freed pages to later small READs, and
+       every page ends up holding data that cannot be sent, so the pages deadlock.
+     - serious
+     - Pages freed by the command that owns a data phase go first to its next sub-command, other
+       grants oldest first, write-ready only once the first pages are granted.
+     - page protocol model (deadlock); bench run long_commands
+   * - R2
+     - A status IU or another tag's ready IU overtakes data words on the bus, which carry no tag.
+     - serious
+     - usb_fifo_port keeps ready IU, data and sense IU of each tag in order, one data phase per
+       direction, ready IUs in a queue of their own.
+     - bus monitor of the bench in every run; page protocol model (order)
+   * - R3
+     - The 8-cycle completion bound was counted to read-ready instead of the status IU.
+     - serious
+     - The bound runs from the CQ write of the last completion's second word to the sense IU entering
+       the status queue, measured by hardware into STATUS_LATENCY.
+     - assertion in uas_unit on every completion; FIGURE status_latency_cycles of full_load
+   * - R4
+     - A 1 shifted through a soft-reset bit resets a domain during scan shift.
+     - serious
+     - In test mode every domain reset comes straight from rst_n.
+     - scan shift simulation with flush patterns (not built yet)
+   * - R5
+     - An error on one sub-command of a split READ, or ABORT TASK, frees pages and the entry while
+       other sub-commands are still at the SSD.
+     - serious
+     - The entry leaves the tag compare at once but keeps its pages until its last issued
+       sub-command completes; the TLP unit drops writes to pages that no issued sub-command owns.
+     - bench runs errors_aborts
+   * - R6
+     - A pcie soft reset loses or invents credits, cuts an outbound TLP, or parses a mid-TLP byte as a
+       header.
+     - serious
+     - Credit counters and inbound framing are cleared only by rst_n, a credit is returned for each
+       dropped TLP, the outbound TLP finishes first.
+     - bench run soft_resets
+   * - R7
+     - The status queue fills when every tag completes while the USB side withholds status space.
+     - serious
+     - One compact entry per tag entry plus four spares, entries freed only when their IU leaves, no IU
+       read while a spare is in use.
+     - bench run status_backpressure
+   * - R8
+     - A driving cell on the inout usb_data drives the 8 pF load a second time and every USB input
+       fails.
+     - serious
+     - Inputs are modelled by set_input_transition, loads only on outward ports.
+     - sign-off sdc and slack checks on usb_* inputs
+   * - R9
+     - The USB output path exceeds its 6.4 ns budget.
+     - serious
+     - Ungated I/O registers beside the pads on a dedicated branch, chains end in the usb_data[7:4]
+       output registers, pads ordered from the south-west corner.
+     - output-delay slack of every usb_* output at the slow corner (routed run, not yet made)
+   * - R10
+     - A command IU waits behind data-out words while a WRITE waits for a page.
+     - minor
+     - Data-out is read only against granted page space.
+     - bench run long_commands
+   * - R11
+     - SRAM write pins have up to 1.05 ns of hold at the slow corner.
+     - minor
+     - Hold buffers or an early macro clock, by design.
+     - hold slack at every corner in sign-off (routed run, not yet made)
+   * - R12
+     - PCIe outbound hold fails by about 0.38 ns at the fast corner.
+     - minor
+     - Hold delay on outbound data, taken from its setup margin.
+     - sign-off output hold at the fast corner (routed run, not yet made)
+   * - R13
+     - A usb soft reset that clears one half of an async FIFO lets the core read stale words.
+     - minor
+     - Both halves cleared, far side held idle until both are released.
+     - bench run soft_resets
+   * - R14
+     - A mailbox request outstanding at a soft reset stays busy for ever.
+     - minor
+     - Ended with result 2.
+     - bench run soft_resets
+   * - R15
+     - spi_cs_n low when rst_n rises starts a frame in mid-transfer.
+     - minor
+     - A frame starts only on a spi_cs_n fall seen after spi_cs_n was high.
+     - bench run resets
+   * - R16
+     - In shift, scan flops drive the output enables of usb_data[31:8].
+     - minor
+     - Those pads are forced to input in test mode.
+     - scan shift simulation (not built yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Leftover data-out words of a failed or aborted WRITE are stored as the next WRITE's data.
+     - serious
+     - The failed or aborted WRITE keeps its data-out phase open and discards words up to its
+       transfer length. The controller empties its FIFO of an aborted command's words before it
+       forwards the ABORT TASK IU, which ends the phase at once.
+     - bench run errors_aborts
+   * - S2
+     - An aborted command's queued status blocks the queue, or its late completion ends a later
+       command with the same tag.
+     - serious
+     - ABORT TASK removes the queued status and closes the data phase before its response; the entry
+       is freed without status when its last issued sub-command completes.
+     - bench run errors_aborts
+   * - S3
+     - A pcie soft reset drops an SSD data write and the READ still ends with GOOD.
+     - serious
+     - Every READ or WRITE held at a pcie soft reset ends with ABORTED COMMAND, queues_ready is
+       cleared, and only a partly received TLP is discarded after release.
+     - bench run soft_resets
+   * - S4
+     - After a core soft reset the SSD executes stale submission entries against new pages.
+     - serious
+     - A core soft reset clears queues_ready; commands get NOT READY and page accesses are refused
+       until software recreates the queues and sets it again.
+     - bench run soft_resets
+   * - S5
+     - A TLP that starts or ends inside a 64-bit word overwrites the other half of the word.
+     - serious
+     - The banks and the CQ memory take byte enables from the TLP.
+     - bench runs with TLPs split at DW boundaries
+   * - S6
+     - Words strobed after usb_ready falls are undefined.
+     - serious
+     - usb_ready guarantees a reserve of four words; the bridge strobes only within three edges of a
+       high usb_ready.
+     - bus monitor of the bench in every run

@@ -1,0 +1,238 @@
+UAS-to-NVMe bridge: design specification
+========================================
+
+The bridge sits on a rugged USB storage module between a USB 3 device controller and a PCIe Gen1 x1
+root-port link controller. The USB controller passes UAS information units and data over a 32-bit
+synchronous FIFO bus. The bridge acts as the NVMe host for the SSD behind the PCIe link, and its eleven
+SRAMs are the host memory that the SSD reads and writes. The chip is built in IHP SG13G2 inside an
+89-pad ring with a seal ring and fill, with a 120 MHz core clock and about 32,000 placed standard cells.
+
+What is seen at the pins and registers is in the interface specification, and the ports between the
+units are in the unit interfaces. This document explains how the design meets them.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+     - Setup uncertainty
+   * - core_clk
+     - 8.333 ns
+     - 50 ns, drives every domain
+     - 0.25 ns (func), 1.5 ns (shift)
+   * - usb_clk
+     - 20 ns
+     - replaced by core_clk
+     - 0.6 ns
+   * - pcie_clk (port pcie_rx_clk)
+     - 10 ns
+     - replaced by core_clk
+     - 0.3 ns
+   * - pcie_tx_clk (output port)
+     - pcie_clk forwarded
+     - none
+     - 0.3 ns
+
+The setup uncertainty is 3% of each period and the hold uncertainty 50 ps. The three input clocks are
+asynchronous to one another. Every crossing goes through sync_cell (single bits) or async_fifo (Gray
+pointers, words held in registers), and each crossing path is bounded by a maximum delay of 8.0 ns,
+below the shortest destination period. In test mode a clock_mux in front of the usb and pcie trees
+selects core_clk.
+
+Timing is signed off at slow_1p08V_125C (setup and hold), fast_1p32V_m40C (hold) and typ_1p20V_25C,
+with 5% on-chip variation on cells and nets.
+
+USB output budget
+~~~~~~~~~~~~~~~~~
+
+The USB outputs have the tightest budget of the chip. The output delay is 13 ns of the 20 ns period,
+so clock pad, tree, flop and pad must fit in 20 - 13 - 0.6 = 6.4 ns with 5% variation on every part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Estimate at the slow corner
+   * - clock input pad
+     - 0.2 ns
+   * - test clock mux
+     - 0.25 ns
+   * - clock branch to the I/O registers
+     - 0.8 ns
+   * - flop clock to output
+     - 0.4 ns
+   * - output pad into 8.4 pF
+     - 4.0 ns
+   * - total with 5% variation
+     - 5.9 ns
+
+This leaves about 0.5 ns. To keep it, the USB I/O registers are never clock gated, they are placed
+beside their pads on a branch that leaves the test mux next to the usb_clk pad, no logic follows them,
+and the scan chains end in the usb_data[7:4] output registers so no scan mux follows either. The USB
+pads are ordered outward from the south-west corner, where usb_clk enters, with usb_ready and the
+supply pads at the far ends, so no output register lies more than about 1.4 mm from the clock pad.
+
+The PCIe outputs have the opposite problem. The forwarded pcie_tx_clk leaves through its own pad, and
+at the fast corner the data can change before the receiver's hold window closes. Each outbound data
+pin therefore needs about 0.4 ns of hold delay, which comes out of its 5.5 ns of setup margin.
+
+Resets
+------
+
+rst_n is asserted asynchronously and released through a reset_sync in each domain. The three soft
+resets come from the CONTROL register as one-cycle pulses. clock_reset stretches each to 32 core_clk
+cycles and asserts the affected resets asynchronously, so both halves of every crossing that a soft
+reset touches are cleared together. async_fifo also brings each side's reset state into the other
+domain, and holds its own handshake idle until both sides are released. A soft reset is therefore at
+least two cycles of the slower clock on each side, with room to spare (32 core cycles are 267 ns, or
+13 usb_clk cycles).
+
+The PCIe credit counters and the inbound framing state are cleared only by rst_n. A pcie soft reset
+thus loses no credit. It returns a credit for every inbound TLP that it drops, lets the outbound TLP
+in progress finish, and after release drops only a TLP that was partly received when it started.
+
+In test mode every domain reset comes straight from rst_n. Scan shift then never resets a chain,
+whatever the soft-reset bits and stretchers hold.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Domain
+     - Job
+   * - usb_fifo_port
+     - usb, core
+     - FIFO bus state machine, I/O registers, crossings for command, data-out, data-in, ready and
+       status IUs, IU word building, and the bus order of each tag
+   * - uas_unit
+     - core
+     - IU parsing, checks of LUN, opcode and LBA range, responses, status queue, and the data mover on
+       crossbar port U
+   * - tag_table
+     - core
+     - TAG_ENTRIES contexts and the one-cycle tag lookup
+   * - cmd_builder
+     - core
+     - split into sub-commands of four pages at most, page credits, submission entries, PRP lists, SQ
+       tail doorbell
+   * - correlator
+     - core
+     - completion entries to commands, page release, done to uas_unit within five cycles, CQ head
+       doorbell
+   * - tlp_unit
+     - pcie, core
+     - inbound TLP decode and execution, completions, outbound TLPs, credits, queue memory arbitration
+   * - xbar
+     - core
+     - ports U, R and W onto the eight banks, round robin per bank
+   * - spi_slave, config_regs
+     - core
+     - SPI access to the registers, mailbox, MEM access, interrupt
+   * - clock_reset
+     - all
+     - test clock muxes, reset synchronizers, soft-reset stretchers
+
+A READ runs as follows. uas_unit reads the command IU, looks the tag up in one cycle and allocates an
+entry, and hands the command to cmd_builder. The builder waits for up to four free pages, writes the
+submission entry and, for three or four pages, the PRP list, and writes the SQ tail doorbell. The SSD
+fetches the entry, writes the data into the pages with posted writes, and then writes the completion
+entry. tlp_unit executes inbound TLPs in order, so the completion never overtakes its data. The
+correlator sees the completion entry as it is written and marks the pages ready. uas_unit sends the
+read-ready IU, moves the pages over port U into the data-in queue and frees them, and after the last
+sub-command's completion queues the sense IU, which leaves once the data phase has ended.
+
+A WRITE first waits for pages. When its first pages are granted, uas_unit sends write-ready and reads
+data-out words into them. Each sub-command is issued when its pages are full, and its pages are freed
+at its completion.
+
+Sizes and margins
+-----------------
+
+Throughput. Each crossbar port moves one 64-bit word per core cycle, 960 MB/s, and the USB bus carries
+200 MB/s. The PCIe link is the limit: a 128-byte write costs 144 bytes on the 100 MB/s inbound stream,
+so a pure READ load tops out near 88 MB/s, and a mixed load of 90 MB/s puts about 51 MB/s of READ data
+inbound and 45 MB/s of WRITE completions outbound. The eight pages hold 32 KiB, enough for two
+sub-commands of four pages in flight while a third drains to USB.
+
+Command rate. The builder writes eight SQ words and up to three PRP words per sub-command and then
+requests the doorbell, so it accepts a command every 16 cycles with room against the required 32.
+
+Status queue. The queue holds one entry per tag entry plus four spares. An entry is freed only when
+its sense IU leaves the queue, and no IU is read while a spare is in use, so the queue can never be full
+when a completion arrives. The correlator's done reaches uas_unit no later than five cycles after the
+CQ write, and uas_unit writes the queue in the next cycle, inside the eight-cycle bound.
+
+SRAM timing. The 512x64 banks give read data 6.4 to 6.7 ns after the clock at the slow corner, against
+8.08 ns after setup uncertainty, so every read data bit goes straight into a register beside the
+macro. Address, data and enables have a hold requirement of up to 1.05 ns at the slow corner, which the
+flow meets with hold buffers or by clocking the macros early by a designed offset.
+
+Tag entries. TAG_ENTRIES is 32, the planned value. It sets the tag compare, the contexts and the status
+queue, and the count from the first synthesis is recorded with the runs.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Use
+   * - u_bank0 to u_bank7
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - one 4 KiB page each
+   * - u_sq_mem
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - I/O and admin submission queues
+   * - u_prp_mem
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - PRP lists, eight words for each I/O SQ slot
+   * - u_cq_mem
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - I/O and admin completion queues
+
+The wrappers tie the BIST inputs off and A_DLY to 1. The banks and the CQ memory take byte enables,
+because PCIe writes are DW-granular and a TLP may start or end inside a 64-bit word. The SQ and PRP
+memories are written only in whole words. Chip enable is asserted only for an access, so no SRAM is
+enabled at idle.
+
+Power and test
+--------------
+
+Each core unit has a clock gate near the root, enabled one cycle ahead from its busy output and the
+requests entering it. Synthesis adds register-level gates for registers with an enable. The goal is at
+least 90% of flops behind a gate, idle standard-cell power at most 15% of the full-load power, and
+half-load core power, SRAMs included, at most 60% of full load.
+
+Scan has four chains. In test mode scan_in[3:0] enter on usb_data[3:0] and scan_out[3:0] leave on
+usb_data[7:4], and every other usb_data pad is an input, so shift never drives the board. Lockup
+latches (sg13g2_dllrq_1) join chain segments of different trees, and no chain ends on a synchronizer's
+first stage. The clock gates take their test enable from scan_en.
+
+Floorplan and power grid
+------------------------
+
+The first estimate gives 1.44 mm2 of macros and about 0.8 mm2 of standard cells after scan, so 52%
+utilization needs a core of about 4.3 mm2, 2.07 mm square, and a die of about 2.5 mm. The 24 pads of the
+west and south edges need 2.28 mm, so utilization sets the outline. The exact outline is computed from
+the first full pass.
+
+Data flows from the USB pads on the west and south through the UAS unit and tag table, across the
+banks, to the TLP unit and the PCIe pads on the east and north-east. The eight banks form a central
+block of four pairs. In each pair one bank is mirrored, so both face a shared east-west channel of 50
+to 60 um that opens on both sides, and the crossbar's bank-side registers sit at the channel mouths.
+The queue memories sit beside the TLP logic with their pins toward it. No macro lies along the west or
+south core edges, so the USB pads reach their I/O registers directly.
+
+Signals route on Metal1 to Metal5. The grid has Metal1 rails, TopMetal1 and TopMetal2 straps over the
+logic, Metal5 and TopMetal1 over the SRAM strips, crossing the macros' Metal4 supply pins, and a
+TopMetal core ring fed by the four core VDD and VSS pads. The IR limit of 2% per rail at 1.25 times
+full-load power is 1.6% at full-load power, since static drop is linear in current.
