@@ -66,7 +66,10 @@ tlp_unit
 --------
 
 tlp_unit holds the pcie_clk domain and the crossings to the core. It decodes inbound TLPs, executes
-them in arrival order, arbitrates the SQ, PRP and CQ memories, and builds every outbound TLP.
+them in arrival order, arbitrates the SQ, PRP and CQ memories, and builds every outbound TLP. The core
+halves of its crossings and the mailbox start capture run on the free core_clk, so that an inbound TLP
+or a mailbox start can raise busy while the unit's gated clock is stopped. Port W only writes and port
+R only reads, so tlp_unit has no W read data and ties the R write inputs off.
 
 .. csv-table::
    :header: Port, Dir, Meaning

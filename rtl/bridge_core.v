@@ -274,8 +274,8 @@ module bridge_core #(
   wire [11:0] w_address;
   wire [63:0] w_write_data;
   wire [7:0]  w_byte_enable;
-  wire        w_read_valid;
-  wire [63:0] w_read_data;
+  wire        w_read_valid_unused;
+  wire [63:0] w_read_data_unused;
 
   // engine ports
   wire                  issue_valid;
@@ -727,7 +727,7 @@ module bridge_core #(
     .cq_entry_address      (cq_entry_address),
     .cq_entry_data         (cq_entry_data),
     .cq_entry_byte_enable  (cq_entry_byte_enable),
-    .mailbox_start         (mailbox_start_held),
+    .mailbox_start         (mailbox_start),
     .mailbox_header        (mailbox_header),
     .mailbox_data          (mailbox_data),
     .mailbox_has_data      (mailbox_has_data),
@@ -804,8 +804,8 @@ module bridge_core #(
     .w_address        (w_address),
     .w_write_data     (w_write_data),
     .w_byte_enable    (w_byte_enable),
-    .w_read_valid     (w_read_valid),
-    .w_read_data      (w_read_data),
+    .w_read_valid     (w_read_valid_unused),
+    .w_read_data      (w_read_data_unused),
     .bank_chip_enable (bank_chip_enable),
     .bank_write_enable(bank_write_enable),
     .bank_address     (bank_address),

@@ -1,0 +1,115 @@
+// Outbound TLP transmitter in the pcie clock domain.
+// Words from the core crossing are sent a byte per cycle, header byte 0 first, and a TLP starts only
+// against a credit from the link controller. Control is reset by credit_rst_n alone, so a pcie soft
+// reset never cuts a TLP: once the crossing is cleared, the rest of the TLP goes out as zero bytes up
+// to the length that its header gives, with last on the final byte.
+module tlp_transmit (
+  input pcie_clk,
+  input credit_rst_n,
+  input pcie_up,
+  input pcie_tx_credit,
+  output [7:0] pcie_tx_data,
+  output pcie_tx_valid,
+  output pcie_tx_last,
+  input fifo_valid,
+  output fifo_ready,
+  input [32:0] fifo_data
+);
+
+  // credit counter
+  reg credit_q;
+  reg [7:0] credits;
+  reg sending;
+  reg padding;
+  reg word_valid;
+  reg word_last;
+  reg [31:0] word;
+  reg [1:0] lane;
+  reg [10:0] words_left;
+
+  wire take_first = ~sending & pcie_up & fifo_valid & (credits != 8'd0);
+  wire word_done = word_valid & (lane == 2'd3);
+  wire need_word = sending & ~(word_valid & word_last) & (~word_valid | word_done);
+  wire take_next = need_word & ~padding & pcie_up & fifo_valid;
+  wire pad_next = need_word & padding;
+  assign fifo_ready = take_first | take_next;
+
+  wire credit_add = credit_q & (credits != 8'hFF);
+  always @(posedge pcie_clk or negedge credit_rst_n)
+    if (!credit_rst_n) begin
+      credit_q <= 1'b0;
+      credits <= 8'd0;
+    end else begin
+      credit_q <= pcie_tx_credit;
+      if (credit_add | take_first)
+        credits <= credits + {7'd0, credit_add} - {7'd0, take_first};
+    end
+
+  // TLP length from header DW0 (fmt in bits 30:29, length in bits 9:0)
+  wire [10:0] data_words = (fifo_data[9:0] == 10'd0) ? 11'd1024 : {1'b0, fifo_data[9:0]};
+  wire [10:0] header_words = fifo_data[29] ? 11'd4 : 11'd3;
+  wire [10:0] packet_words = header_words + (fifo_data[30] ? data_words : 11'd0);
+
+  // word sequencing
+  always @(posedge pcie_clk or negedge credit_rst_n)
+    if (!credit_rst_n) begin
+      sending <= 1'b0;
+      padding <= 1'b0;
+      word_valid <= 1'b0;
+      word_last <= 1'b0;
+      word <= 32'h0000_0000;
+      lane <= 2'd0;
+      words_left <= 11'd0;
+    end else begin
+      if (take_first)
+        sending <= 1'b1;
+      else if (word_done & word_last)
+        sending <= 1'b0;
+
+      if (word_done & word_last)
+        padding <= 1'b0;
+      else if (sending & ~pcie_up)
+        padding <= 1'b1;
+
+      if (take_first | take_next) begin
+        word_valid <= 1'b1;
+        word <= fifo_data[31:0];
+        word_last <= fifo_data[32];
+      end else if (pad_next) begin
+        word_valid <= 1'b1;
+        word <= 32'h0000_0000;
+        word_last <= words_left <= 11'd1;
+      end else if (word_done) begin
+        word_valid <= 1'b0;
+      end
+
+      if (word_valid)
+        lane <= lane + 2'd1;
+
+      if (take_first)
+        words_left <= packet_words - 11'd1;
+      else if ((take_next | pad_next) & (words_left != 11'd0))
+        words_left <= words_left - 11'd1;
+    end
+
+  // output registers
+  reg [7:0] data_q;
+  reg valid_q;
+  reg last_q;
+  always @(posedge pcie_clk or negedge credit_rst_n)
+    if (!credit_rst_n) begin
+      data_q <= 8'h00;
+      valid_q <= 1'b0;
+      last_q <= 1'b0;
+    end else begin
+      if (word_valid)
+        data_q <= word[31 - 8 * lane -: 8];
+      valid_q <= word_valid;
+      last_q <= word_done & word_last;
+    end
+
+  assign pcie_tx_data = data_q;
+  assign pcie_tx_valid = valid_q;
+  assign pcie_tx_last = last_q;
+
+endmodule
