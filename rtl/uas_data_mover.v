@@ -1,0 +1,688 @@
+// Data mover of the UAS unit on crossbar port U.
+// READ pages are read one 64-bit word at a time into a four-word buffer and leave as two bus words,
+// low half first, and WRITE pages are filled from pairs of data-out words. Between the engine's READ
+// phases it also runs the short data-in phases of INQUIRY and READ CAPACITY. An ABORT TASK closes the
+// data phases of its entry: buffered words are dropped and an open data-in phase ends with an empty
+// last word when its last word has not been handed over yet.
+
+module uas_data_mover #(
+  parameter TAG_ENTRIES = 32,
+  parameter ENTRY_BITS = 5
+) (
+  input                        clk,
+  input                        rst_n,
+  input                        clock_enable,
+
+  input                        read_page_valid,
+  output                       read_page_ready,
+  input      [ENTRY_BITS-1:0]  read_page_entry,
+  input      [2:0]             read_page_index,
+  input      [9:0]             read_page_words,
+  input                        read_page_first,
+  input                        read_page_last,
+  input                        read_page_discard,
+  output reg                   read_done_valid,
+  input                        read_done_ready,
+  output reg [2:0]             read_done_index,
+
+  input                        write_page_valid,
+  output                       write_page_ready,
+  input      [ENTRY_BITS-1:0]  write_page_entry,
+  input      [2:0]             write_page_index,
+  input      [9:0]             write_page_words,
+  input                        write_page_first,
+  input                        write_page_last,
+  input                        write_page_discard,
+  output reg                   write_done_valid,
+  input                        write_done_ready,
+  output reg [2:0]             write_done_index,
+
+  output                       u_request,
+  input                        u_grant,
+  output                       u_write,
+  output     [11:0]            u_address,
+  output     [63:0]            u_write_data,
+  output     [7:0]             u_byte_enable,
+  input                        u_read_valid,
+  input      [63:0]            u_read_data,
+
+  output                       data_in_valid,
+  input                        data_in_ready,
+  output     [31:0]            data_in_word,
+  output                       data_in_last,
+  output                       data_in_empty,
+
+  input                        data_out_valid,
+  output                       data_out_ready,
+  input      [31:0]            data_out_word,
+
+  output                       ready_iu_valid,
+  input                        ready_iu_ready,
+  output                       ready_iu_write,
+  output     [15:0]            ready_iu_tag,
+
+  output     [ENTRY_BITS-1:0]  ready_entry,
+  input      [15:0]            ready_tag,
+  input      [TAG_ENTRIES-1:0] entry_aborted_mask,
+  output reg                   ended_valid,
+  output reg [ENTRY_BITS-1:0]  ended_entry,
+
+  input                        own_request_valid,
+  output                       own_request_ready,
+  input      [ENTRY_BITS-1:0]  own_request_entry,
+  input                        own_request_capacity,
+  input      [3:0]             own_request_words,
+  output reg                   own_finished,
+  output reg [ENTRY_BITS-1:0]  own_finished_entry,
+  input      [287:0]           inquiry_data,
+  input      [47:0]            capacity,
+
+  input                        cancel_valid,
+  input      [ENTRY_BITS-1:0]  cancel_entry,
+  output                       cancel_done,
+
+  output reg                   in_open,
+  output reg [ENTRY_BITS-1:0]  in_owner,
+  output reg                   out_open,
+  output reg [ENTRY_BITS-1:0]  out_owner,
+  output                       busy
+);
+
+  localparam CLOSE_IDLE = 2'd0;
+  localparam CLOSE_FLUSH = 2'd1;
+  localparam CLOSE_END = 2'd2;
+
+  // data-in phase state
+  reg              in_bus_open;
+  reg              in_ready_request;
+  reg [1:0]        close_state;
+  reg              zlp_pending;
+
+  reg              rpage_active;
+  reg [2:0]        rpage_index;
+  reg [9:0]        rpage_reads_left;
+  reg [8:0]        rpage_address;
+  reg              rpage_last;
+
+  // own phase state
+  reg                  own_pending;
+  reg [ENTRY_BITS-1:0] own_pending_entry;
+  reg                  own_pending_capacity;
+  reg [3:0]            own_pending_words;
+  reg                  own_active;
+  reg [ENTRY_BITS-1:0] own_entry;
+  reg                  own_capacity;
+  reg [3:0]            own_words;
+  reg [3:0]            own_count;
+  reg                  own_cancelled;
+
+  // crossbar request and read return
+  reg        request_valid;
+  reg        request_write;
+  reg [11:0] request_address;
+  reg [63:0] request_data;
+  reg        request_final;
+  reg        prefer_write;
+  reg [2:0]  return_valid;
+  reg [2:0]  return_final;
+
+  // read buffer
+  reg [63:0] buffer_data [0:3];
+  reg [3:0]  buffer_final;
+  reg [3:0]  buffer_empty;
+  reg [1:0]  buffer_write_pointer;
+  reg [1:0]  buffer_read_pointer;
+  reg [2:0]  buffer_count;
+  reg        buffer_half;
+
+  // data-in output register
+  reg        out_word_valid;
+  reg [31:0] out_word;
+  reg        out_word_last;
+  reg        out_word_empty;
+  reg        out_word_own;
+
+  // data-out state
+  reg              out_bus_open;
+  reg              out_ready_request;
+  reg              wpage_active;
+  reg [2:0]        wpage_index;
+  reg [10:0]       wpage_words_left;
+  reg [8:0]        wpage_address;
+  reg              wpage_discard;
+  reg              wpage_last;
+  reg              low_valid;
+  reg [31:0]       low_word;
+  reg              pair_valid;
+  reg [63:0]       pair_data;
+  reg [11:0]       pair_address;
+
+  // ready IU register
+  reg        ready_valid;
+  reg        ready_write;
+  reg [15:0] ready_tag_q;
+
+  // cancel hits
+  wire cancel_in = cancel_valid & in_open & (in_owner == cancel_entry);
+  wire cancel_own_pending = cancel_valid & own_pending & (own_pending_entry == cancel_entry);
+  wire cancel_own = cancel_valid & own_active & (own_entry == cancel_entry) & ~own_cancelled;
+  wire cancel_out = cancel_valid & out_open & (out_owner == cancel_entry);
+
+  assign cancel_done = cancel_valid
+                     & ~(in_open & (in_owner == cancel_entry))
+                     & ~(own_pending & (own_pending_entry == cancel_entry))
+                     & ~(own_active & (own_entry == cancel_entry))
+                     & ~(out_open & (out_owner == cancel_entry));
+
+  // handshakes
+  wire data_in_take = out_word_valid & data_in_ready;
+  wire ready_take = ready_valid & ready_iu_ready;
+  wire in_ready_wait = in_ready_request | (ready_valid & ~ready_write);
+  wire reads_pending = (|return_valid) | (request_valid & ~request_write);
+  wire phase_end = data_in_take & out_word_last & ~out_word_own;
+  wire own_end = data_in_take & out_word_last & out_word_own;
+  wire final_in_output = out_word_valid & out_word_last & ~out_word_own;
+
+  // own phase start
+  wire own_start = own_pending & ~own_active & ~in_open & ~rpage_active & ~zlp_pending;
+
+  assign own_request_ready = clock_enable & ~own_pending;
+
+  // read page intake
+  wire read_drop = entry_aborted_mask[read_page_entry];
+
+  assign read_page_ready = clock_enable & ~rpage_active & ~read_done_valid & ~own_active & ~own_start
+                         & ~zlp_pending & (close_state == CLOSE_IDLE)
+                         & (~read_page_first | ~in_open);
+
+  wire read_take = read_page_valid & read_page_ready;
+  wire read_opens = read_page_first & ~read_drop & ~read_page_discard;
+  wire read_has_data = ~read_drop & ~read_page_discard;
+  wire read_ends_empty = read_page_last & (read_drop | read_page_discard) & in_open
+                       & (in_owner == read_page_entry);
+
+  // read issue, against four buffer credits
+  wire [2:0] returns_in_flight = {2'b00, return_valid[0]} + {2'b00, return_valid[1]}
+                               + {2'b00, return_valid[2]};
+  wire [2:0] committed = buffer_count + returns_in_flight
+                       + {2'b00, request_valid & ~request_write};
+  wire read_wanted = rpage_active & (rpage_reads_left != 10'd0) & (close_state == CLOSE_IDLE)
+                   & (committed < 3'd4);
+
+  wire request_free = ~request_valid | u_grant;
+  wire load_read = request_free & read_wanted & (~pair_valid | ~prefer_write);
+  wire load_write = request_free & pair_valid & (~read_wanted | prefer_write);
+  wire read_accepted = request_valid & u_grant & ~request_write;
+
+  wire rpage_complete = rpage_active & (rpage_reads_left == 10'd0) & ~reads_pending;
+
+  // close of an aborted data-in phase
+  wire flush_over = (close_state == CLOSE_FLUSH) & ~reads_pending;
+  wire zlp_write = zlp_pending & ~reads_pending & (close_state != CLOSE_FLUSH)
+                 & (buffer_count != 3'd4);
+
+  // output word sources
+  wire output_free = ~out_word_valid | data_in_take;
+  wire own_word_ready = own_active & ~in_ready_wait & (own_count != own_words);
+  wire buffer_ready = (buffer_count != 3'd0) & ~in_ready_wait & (close_state != CLOSE_FLUSH);
+  wire load_own = output_free & own_word_ready;
+  wire load_buffer = output_free & buffer_ready & ~own_active;
+
+  wire [63:0] head_data = buffer_data[buffer_read_pointer];
+  wire        head_final = buffer_final[buffer_read_pointer];
+  wire        head_empty = buffer_empty[buffer_read_pointer];
+  wire        head_done = load_buffer & (head_empty | buffer_half);
+
+  // own phase words
+  wire [31:0] last_block = (capacity[47:32] != 16'h0000) ? 32'hFFFF_FFFF : capacity[31:0] - 32'd1;
+  wire [31:0] capacity_word = (own_count == 4'd0)
+                            ? {last_block[7:0], last_block[15:8], last_block[23:16], last_block[31:24]}
+                            : 32'h0002_0000;
+  wire [31:0] inquiry_word = inquiry_data[own_count * 32 +: 32];
+  wire [31:0] own_word = own_capacity ? capacity_word : inquiry_word;
+
+  // ready IU selection
+  wire in_ready_blocked = (close_state != CLOSE_IDLE) | cancel_in | cancel_own;
+  wire load_in_ready = ~ready_valid & in_ready_request & ~in_ready_blocked;
+  wire load_out_ready = ~ready_valid & ~load_in_ready & out_ready_request & ~cancel_out;
+
+  assign ready_entry = load_in_ready ? (own_active ? own_entry : in_owner) : out_owner;
+
+  // write page intake
+  wire write_drop = entry_aborted_mask[write_page_entry];
+
+  assign write_page_ready = clock_enable & ~wpage_active & ~write_done_valid;
+
+  wire write_take = write_page_valid & write_page_ready;
+  wire write_bus_open = write_page_first ? ~write_page_discard : out_bus_open;
+  wire [10:0] write_words = (write_page_words == 10'd0) ? 11'd1024 : {1'b0, write_page_words};
+
+  assign data_out_ready = clock_enable & wpage_active & (wpage_words_left != 11'd0)
+                        & (wpage_discard | ~low_valid | ~pair_valid);
+
+  wire data_out_take = data_out_valid & data_out_ready;
+  wire wpage_complete = wpage_active & (wpage_words_left == 11'd0) & ~low_valid & ~pair_valid
+                      & ~(request_valid & request_write);
+
+  // page intake and read issue
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rpage_active <= 1'b0;
+      rpage_index <= 3'd0;
+      rpage_reads_left <= 10'd0;
+      rpage_address <= 9'd0;
+      rpage_last <= 1'b0;
+    end else if (read_take & read_has_data) begin
+      rpage_active <= 1'b1;
+      rpage_index <= read_page_index;
+      rpage_reads_left <= (read_page_words == 10'd0) ? 10'd512 : {1'b0, read_page_words[9:1]};
+      rpage_address <= 9'd0;
+      rpage_last <= read_page_last;
+    end else if (cancel_in & (close_state == CLOSE_IDLE)) begin
+      rpage_reads_left <= 10'd0;
+    end else if (load_read) begin
+      rpage_reads_left <= rpage_reads_left - 10'd1;
+      rpage_address <= rpage_address + 9'd1;
+    end else if (rpage_complete) begin
+      rpage_active <= 1'b0;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done_valid <= 1'b0;
+      read_done_index <= 3'd0;
+    end else if (read_take & read_drop & ~read_page_discard) begin
+      read_done_valid <= 1'b1;
+      read_done_index <= read_page_index;
+    end else if (rpage_complete) begin
+      read_done_valid <= 1'b1;
+      read_done_index <= rpage_index;
+    end else if (read_done_ready) begin
+      read_done_valid <= 1'b0;
+    end
+  end
+
+  // data-in phase
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_open <= 1'b0;
+      in_owner <= {ENTRY_BITS{1'b0}};
+      in_bus_open <= 1'b0;
+    end else if (read_take & read_opens) begin
+      in_open <= 1'b1;
+      in_owner <= read_page_entry;
+      in_bus_open <= 1'b1;
+    end else if (phase_end) begin
+      in_open <= 1'b0;
+      in_bus_open <= 1'b0;
+    end else if (read_take & read_ends_empty & ~in_bus_open) begin
+      in_open <= 1'b0;
+    end else if (flush_over & in_ready_request) begin
+      in_open <= 1'b0;
+      in_bus_open <= 1'b0;
+    end else if (flush_over & ~in_bus_open) begin
+      in_open <= 1'b0;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_state <= CLOSE_IDLE;
+    end else if (cancel_in & (close_state == CLOSE_IDLE)) begin
+      close_state <= CLOSE_FLUSH;
+    end else if (flush_over) begin
+      close_state <= (in_bus_open & ~in_ready_request) ? CLOSE_END : CLOSE_IDLE;
+    end else if (phase_end) begin
+      close_state <= CLOSE_IDLE;
+    end
+  end
+
+  // An empty last word follows the data already handed over, once no read is in flight.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zlp_pending <= 1'b0;
+    end else if (read_take & read_ends_empty & in_bus_open) begin
+      zlp_pending <= 1'b1;
+    end else if (flush_over & in_bus_open & ~in_ready_request & ~final_in_output) begin
+      zlp_pending <= 1'b1;
+    end else if (zlp_write) begin
+      zlp_pending <= 1'b0;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_ready_request <= 1'b0;
+    end else if ((read_take & read_opens) | own_start) begin
+      in_ready_request <= 1'b1;
+    end else if (load_in_ready | flush_over | cancel_own) begin
+      in_ready_request <= 1'b0;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ended_valid <= 1'b0;
+      ended_entry <= {ENTRY_BITS{1'b0}};
+    end else if (phase_end | ended_valid) begin
+      ended_valid <= phase_end;
+      ended_entry <= in_owner;
+    end
+  end
+
+  // own phase
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_pending <= 1'b0;
+      own_pending_entry <= {ENTRY_BITS{1'b0}};
+      own_pending_capacity <= 1'b0;
+      own_pending_words <= 4'd0;
+    end else if (own_request_valid & own_request_ready) begin
+      own_pending <= 1'b1;
+      own_pending_entry <= own_request_entry;
+      own_pending_capacity <= own_request_capacity;
+      own_pending_words <= own_request_words;
+    end else if (own_start | cancel_own_pending) begin
+      own_pending <= 1'b0;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_active <= 1'b0;
+      own_entry <= {ENTRY_BITS{1'b0}};
+      own_capacity <= 1'b0;
+      own_words <= 4'd0;
+      own_count <= 4'd0;
+      own_cancelled <= 1'b0;
+    end else if (own_start) begin
+      own_active <= 1'b1;
+      own_entry <= own_pending_entry;
+      own_capacity <= own_pending_capacity;
+      own_words <= own_pending_words;
+      own_count <= 4'd0;
+      own_cancelled <= 1'b0;
+    end else if (cancel_own) begin
+      own_cancelled <= 1'b1;
+      own_active <= ~in_ready_request;
+    end else if (own_end) begin
+      own_active <= 1'b0;
+    end else if (load_own) begin
+      own_count <= own_cancelled ? own_words : own_count + 4'd1;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_finished <= 1'b0;
+      own_finished_entry <= {ENTRY_BITS{1'b0}};
+    end else if (own_end | own_finished) begin
+      own_finished <= own_end & ~own_cancelled;
+      own_finished_entry <= own_entry;
+    end
+  end
+
+  // crossbar request
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+      request_write <= 1'b0;
+      request_address <= 12'd0;
+      request_final <= 1'b0;
+      prefer_write <= 1'b0;
+    end else if (load_read) begin
+      request_valid <= 1'b1;
+      request_write <= 1'b0;
+      request_address <= {rpage_index, rpage_address};
+      request_final <= rpage_last & (rpage_reads_left == 10'd1);
+      prefer_write <= 1'b1;
+    end else if (load_write) begin
+      request_valid <= 1'b1;
+      request_write <= 1'b1;
+      request_address <= pair_address;
+      prefer_write <= 1'b0;
+    end else if (u_grant) begin
+      request_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_data <= 64'd0;
+    end else if (load_write) begin
+      request_data <= pair_data;
+    end
+  end
+
+  assign u_request = request_valid;
+  assign u_write = request_write;
+  assign u_address = request_address;
+  assign u_write_data = request_data;
+  assign u_byte_enable = 8'hFF;
+
+  // Read data returns exactly three cycles after the grant.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      return_valid <= 3'd0;
+      return_final <= 3'd0;
+    end else if (read_accepted | (|return_valid)) begin
+      return_valid <= {return_valid[1:0], read_accepted};
+      return_final <= {return_final[1:0], request_final};
+    end
+  end
+
+  // read buffer
+  wire buffer_write = (u_read_valid & (close_state != CLOSE_FLUSH)) | zlp_write;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_write_pointer <= 2'd0;
+      buffer_read_pointer <= 2'd0;
+      buffer_count <= 3'd0;
+      buffer_half <= 1'b0;
+    end else if (close_state == CLOSE_FLUSH) begin
+      buffer_write_pointer <= 2'd0;
+      buffer_read_pointer <= 2'd0;
+      buffer_count <= 3'd0;
+      buffer_half <= 1'b0;
+    end else if (buffer_write | load_buffer) begin
+      if (buffer_write) begin
+        buffer_write_pointer <= buffer_write_pointer + 2'd1;
+      end
+      if (head_done) begin
+        buffer_read_pointer <= buffer_read_pointer + 2'd1;
+      end
+      if (load_buffer) begin
+        buffer_half <= ~head_done;
+      end
+      buffer_count <= buffer_count + {2'b00, buffer_write} - {2'b00, head_done};
+    end
+  end
+
+  genvar g;
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : buffer_slot
+      wire write_here = buffer_write & (buffer_write_pointer == g);
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          buffer_data[g] <= 64'd0;
+          buffer_final[g] <= 1'b0;
+          buffer_empty[g] <= 1'b0;
+        end else if (write_here) begin
+          buffer_data[g] <= u_read_data;
+          buffer_final[g] <= zlp_write | return_final[2];
+          buffer_empty[g] <= zlp_write;
+        end
+      end
+    end
+  endgenerate
+
+  // data-in output register
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_word_valid <= 1'b0;
+      out_word <= 32'd0;
+      out_word_last <= 1'b0;
+      out_word_empty <= 1'b0;
+      out_word_own <= 1'b0;
+    end else if (load_own) begin
+      out_word_valid <= 1'b1;
+      out_word <= own_cancelled ? 32'd0 : own_word;
+      out_word_last <= own_cancelled | (own_count == own_words - 4'd1);
+      out_word_empty <= own_cancelled;
+      out_word_own <= 1'b1;
+    end else if (load_buffer) begin
+      out_word_valid <= 1'b1;
+      out_word <= (buffer_half | head_empty) ? head_data[63:32] & {32{~head_empty}} : head_data[31:0];
+      out_word_last <= head_final & (buffer_half | head_empty);
+      out_word_empty <= head_empty;
+      out_word_own <= 1'b0;
+    end else if (data_in_take) begin
+      out_word_valid <= 1'b0;
+    end
+  end
+
+  assign data_in_valid = out_word_valid;
+  assign data_in_word = out_word;
+  assign data_in_last = out_word_last;
+  assign data_in_empty = out_word_empty;
+
+  // ready IUs, read-ready first
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_valid <= 1'b0;
+      ready_write <= 1'b0;
+      ready_tag_q <= 16'd0;
+    end else if (load_in_ready | load_out_ready) begin
+      ready_valid <= 1'b1;
+      ready_write <= ~load_in_ready;
+      ready_tag_q <= ready_tag;
+    end else if (ready_take) begin
+      ready_valid <= 1'b0;
+    end
+  end
+
+  assign ready_iu_valid = ready_valid;
+  assign ready_iu_write = ready_write;
+  assign ready_iu_tag = ready_tag_q;
+
+  // data-out phase
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_open <= 1'b0;
+      out_owner <= {ENTRY_BITS{1'b0}};
+      out_bus_open <= 1'b0;
+    end else if (write_take & ~write_drop & write_page_first) begin
+      out_open <= 1'b1;
+      out_owner <= write_page_entry;
+      out_bus_open <= ~write_page_discard;
+    end else if (cancel_out) begin
+      out_open <= 1'b0;
+      out_bus_open <= 1'b0;
+    end else if (write_take & write_drop & write_page_last & out_open
+                 & (out_owner == write_page_entry)) begin
+      out_open <= 1'b0;
+      out_bus_open <= 1'b0;
+    end else if (wpage_complete & wpage_last) begin
+      out_open <= 1'b0;
+      out_bus_open <= 1'b0;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_ready_request <= 1'b0;
+    end else if (write_take & ~write_drop & write_page_first & ~write_page_discard) begin
+      out_ready_request <= 1'b1;
+    end else if (load_out_ready | cancel_out) begin
+      out_ready_request <= 1'b0;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wpage_active <= 1'b0;
+      wpage_index <= 3'd0;
+      wpage_words_left <= 11'd0;
+      wpage_address <= 9'd0;
+      wpage_discard <= 1'b0;
+      wpage_last <= 1'b0;
+    end else if (write_take & ~write_drop) begin
+      wpage_active <= 1'b1;
+      wpage_index <= write_page_index;
+      wpage_words_left <= (write_page_discard & ~write_bus_open) ? 11'd0 : write_words;
+      wpage_address <= 9'd0;
+      wpage_discard <= write_page_discard;
+      wpage_last <= write_page_last;
+    end else if (cancel_out) begin
+      wpage_words_left <= 11'd0;
+    end else if (data_out_take) begin
+      wpage_words_left <= wpage_words_left - 11'd1;
+      if (~wpage_discard & low_valid) begin
+        wpage_address <= wpage_address + 9'd1;
+      end
+    end else if (wpage_complete) begin
+      wpage_active <= 1'b0;
+    end
+  end
+
+  // word pairs, low half first
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_valid <= 1'b0;
+      low_word <= 32'd0;
+    end else if (cancel_out) begin
+      low_valid <= 1'b0;
+    end else if (data_out_take & ~wpage_discard) begin
+      low_valid <= ~low_valid;
+      low_word <= data_out_word;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_valid <= 1'b0;
+      pair_data <= 64'd0;
+      pair_address <= 12'd0;
+    end else if (cancel_out) begin
+      pair_valid <= 1'b0;
+    end else if (data_out_take & ~wpage_discard & low_valid) begin
+      pair_valid <= 1'b1;
+      pair_data <= {data_out_word, low_word};
+      pair_address <= {wpage_index, wpage_address};
+    end else if (load_write) begin
+      pair_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_done_valid <= 1'b0;
+      write_done_index <= 3'd0;
+    end else if (write_take & write_drop & ~write_page_discard) begin
+      write_done_valid <= 1'b1;
+      write_done_index <= write_page_index;
+    end else if (wpage_complete & ~wpage_discard) begin
+      write_done_valid <= 1'b1;
+      write_done_index <= wpage_index;
+    end else if (write_done_ready) begin
+      write_done_valid <= 1'b0;
+    end
+  end
+
+  assign busy = rpage_active | read_done_valid | in_open | in_ready_request | zlp_pending
+              | (close_state != CLOSE_IDLE) | own_pending | own_active | own_finished
+              | request_valid | (|return_valid) | (buffer_count != 3'd0) | out_word_valid
+              | ended_valid | ready_valid | out_open | out_ready_request | wpage_active
+              | pair_valid | write_done_valid;
+
+  // read data must come back exactly three cycles after the grant
+  always @(posedge clk) begin
+    if (u_read_valid | return_valid[2]) begin
+      assert (u_read_valid & return_valid[2]);
+    end
+  end
+
+endmodule
