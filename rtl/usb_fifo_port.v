@@ -1,0 +1,571 @@
+// USB FIFO bus side of the bridge. A usb_clk state machine shares the bus in visits: it selects
+// one endpoint FIFO, moves words while usb_ready allows, and after a burst limit or a stall moves
+// on to the next FIFO with work, in round-robin order. Words cross to and from the core through
+// async FIFOs, and an order queue replays on the bus the order in which the core pushed ready IUs,
+// status IUs and data-in phase starts and ends.
+module usb_fifo_port (
+  input         usb_clk,
+  input         usb_rst_n,
+  input         core_clk,
+  input         usb_core_rst_n,
+  input         test_mode,
+
+  // pads
+  input  [31:0] usb_data_in,
+  output [31:0] usb_data_out,
+  output [31:0] usb_data_oe,
+  output [1:0]  usb_addr,
+  output        usb_rd_n,
+  output        usb_wr_n,
+  output        usb_oe_n,
+  output        usb_pktend_n,
+  input         usb_ready,
+
+  // core side
+  output        command_valid,
+  input         command_ready,
+  output [31:0] command_word,
+  output        data_out_valid,
+  input         data_out_ready,
+  output [31:0] data_out_word,
+  input         data_in_valid,
+  output        data_in_ready,
+  input  [31:0] data_in_word,
+  input         data_in_last,
+  input         data_in_empty,
+  input         ready_iu_valid,
+  output        ready_iu_ready,
+  input         ready_iu_write,
+  input  [15:0] ready_iu_tag,
+  input         status_iu_valid,
+  output        status_iu_ready,
+  input  [1:0]  status_iu_kind,
+  input  [15:0] status_iu_tag,
+  input  [7:0]  status_iu_status,
+  input  [23:0] status_iu_sense,
+  input  [7:0]  status_iu_response
+);
+
+  localparam [1:0]  COMMAND     = 2'd0;
+  localparam [1:0]  STATUS      = 2'd1;
+  localparam [1:0]  DATA_IN     = 2'd2;
+  localparam [1:0]  DATA_OUT    = 2'd3;
+  localparam [5:0]  BURST_LIMIT = 6'd32;
+  localparam [31:0] SCAN_OUTPUT_ENABLE = 32'h000000F0;
+
+  // ---------------------------------------------------------------------------------------------
+  // core half
+
+  wire order_write_ready;
+  wire ready_queue_write_ready;
+  wire status_queue_write_ready;
+  wire data_in_queue_write_ready;
+  wire token_needed;
+  wire ready_event;
+  wire status_event;
+  wire data_event;
+  wire start_event;
+  wire end_event;
+  wire [7:0] status_code;
+  reg  core_phase_open_q;
+
+  // A data-in word that opens or ends a phase also needs a slot in the order queue
+  assign token_needed    = ~core_phase_open_q | data_in_last;
+  assign ready_iu_ready  = ready_queue_write_ready & order_write_ready;
+  assign status_iu_ready = status_queue_write_ready & order_write_ready;
+  assign data_in_ready   = data_in_queue_write_ready & (order_write_ready | ~token_needed);
+
+  assign ready_event  = ready_iu_valid & ready_iu_ready;
+  assign status_event = status_iu_valid & status_iu_ready;
+  assign data_event   = data_in_valid & data_in_ready;
+  assign start_event  = data_event & ~core_phase_open_q;
+  assign end_event    = data_event & data_in_last;
+
+  assign status_code = status_iu_kind == 2'd2 ? status_iu_response : status_iu_status;
+
+  // phase tracking
+  always @(posedge core_clk or negedge usb_core_rst_n) begin
+    if (!usb_core_rst_n) begin
+      core_phase_open_q <= 1'b0;
+    end else if (data_event) begin
+      core_phase_open_q <= ~data_in_last;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // crossings
+
+  wire        command_landing_valid;
+  wire        command_landing_ready;
+  wire [31:0] command_landing_word;
+  wire        data_out_landing_valid;
+  wire        data_out_landing_ready;
+  wire [31:0] data_out_landing_word;
+  wire        order_head_valid;
+  wire [3:0]  order_head_mask;
+  wire        order_head_pop;
+  wire        ready_head_valid;
+  wire [16:0] ready_head;
+  wire        ready_head_pop;
+  wire        status_head_valid;
+  wire [49:0] status_head;
+  wire        status_head_pop;
+  wire        data_in_head_valid;
+  wire [33:0] data_in_head;
+  wire        data_in_head_pop;
+
+  async_fifo #(
+    .WIDTH      (32),
+    .DEPTH_LOG2 (4)
+  ) u_command_queue (
+    .write_clk   (usb_clk),
+    .write_rst_n (usb_rst_n),
+    .write_valid (command_landing_valid),
+    .write_ready (command_landing_ready),
+    .write_data  (command_landing_word),
+    .read_clk    (core_clk),
+    .read_rst_n  (usb_core_rst_n),
+    .read_valid  (command_valid),
+    .read_ready  (command_ready),
+    .read_data   (command_word)
+  );
+
+  async_fifo #(
+    .WIDTH      (32),
+    .DEPTH_LOG2 (4)
+  ) u_data_out_queue (
+    .write_clk   (usb_clk),
+    .write_rst_n (usb_rst_n),
+    .write_valid (data_out_landing_valid),
+    .write_ready (data_out_landing_ready),
+    .write_data  (data_out_landing_word),
+    .read_clk    (core_clk),
+    .read_rst_n  (usb_core_rst_n),
+    .read_valid  (data_out_valid),
+    .read_ready  (data_out_ready),
+    .read_data   (data_out_word)
+  );
+
+  // order queue: one entry per core cycle with an event, bits ready, start, end, status
+  async_fifo #(
+    .WIDTH      (4),
+    .DEPTH_LOG2 (5)
+  ) u_order_queue (
+    .write_clk   (core_clk),
+    .write_rst_n (usb_core_rst_n),
+    .write_valid (ready_event | status_event | start_event | end_event),
+    .write_ready (order_write_ready),
+    .write_data  ({status_event, end_event, start_event, ready_event}),
+    .read_clk    (usb_clk),
+    .read_rst_n  (usb_rst_n),
+    .read_valid  (order_head_valid),
+    .read_ready  (order_head_pop),
+    .read_data   (order_head_mask)
+  );
+
+  async_fifo #(
+    .WIDTH      (17),
+    .DEPTH_LOG2 (3)
+  ) u_ready_queue (
+    .write_clk   (core_clk),
+    .write_rst_n (usb_core_rst_n),
+    .write_valid (ready_iu_valid & order_write_ready),
+    .write_ready (ready_queue_write_ready),
+    .write_data  ({ready_iu_write, ready_iu_tag}),
+    .read_clk    (usb_clk),
+    .read_rst_n  (usb_rst_n),
+    .read_valid  (ready_head_valid),
+    .read_ready  (ready_head_pop),
+    .read_data   (ready_head)
+  );
+
+  async_fifo #(
+    .WIDTH      (50),
+    .DEPTH_LOG2 (3)
+  ) u_status_queue (
+    .write_clk   (core_clk),
+    .write_rst_n (usb_core_rst_n),
+    .write_valid (status_iu_valid & order_write_ready),
+    .write_ready (status_queue_write_ready),
+    .write_data  ({status_iu_kind, status_iu_tag, status_code, status_iu_sense}),
+    .read_clk    (usb_clk),
+    .read_rst_n  (usb_rst_n),
+    .read_valid  (status_head_valid),
+    .read_ready  (status_head_pop),
+    .read_data   (status_head)
+  );
+
+  async_fifo #(
+    .WIDTH      (34),
+    .DEPTH_LOG2 (4)
+  ) u_data_in_queue (
+    .write_clk   (core_clk),
+    .write_rst_n (usb_core_rst_n),
+    .write_valid (data_in_valid & (order_write_ready | ~token_needed)),
+    .write_ready (data_in_queue_write_ready),
+    .write_data  ({data_in_empty, data_in_last, data_in_word}),
+    .read_clk    (usb_clk),
+    .read_rst_n  (usb_rst_n),
+    .read_valid  (data_in_head_valid),
+    .read_ready  (data_in_head_pop),
+    .read_data   (data_in_head)
+  );
+
+  // ---------------------------------------------------------------------------------------------
+  // pad registers, ungated and loaded in every cycle
+
+  reg        io_ready_q;
+  reg [31:0] io_data_in_q;
+  reg [1:0]  io_addr_q;
+  reg        io_read_n_q;
+  reg        io_write_n_q;
+  reg        io_output_enable_n_q;
+  reg        io_packet_end_n_q;
+  reg [31:0] io_data_out_q;
+  reg [31:0] io_data_enable_q;
+
+  assign usb_addr     = io_addr_q;
+  assign usb_rd_n     = io_read_n_q;
+  assign usb_wr_n     = io_write_n_q;
+  assign usb_oe_n     = io_output_enable_n_q;
+  assign usb_pktend_n = io_packet_end_n_q;
+  assign usb_data_out = io_data_out_q;
+  assign usb_data_oe  = io_data_enable_q;
+
+  // ---------------------------------------------------------------------------------------------
+  // usb side state
+
+  reg [1:0]  channel_q;
+  reg [1:0]  channel_age_q;
+  reg [5:0]  burst_count_q;
+  reg        read_strobe_q;
+  reg        capture_valid_q;
+  reg        capture_data_out_q;
+  reg        bus_released_q;
+  reg        bus_released_previous_q;
+  reg [3:0]  order_done_q;
+  reg [3:0]  iu_index_q;
+  reg [4:0]  ends_written_q;
+  reg        phase_permitted_q;
+  reg        phase_open_q;
+  reg        pending_valid_q;
+  reg [31:0] pending_word_q;
+  reg        pending_last_q;
+  reg        pending_empty_q;
+
+  // order queue head: one step at a time, in the order ready, start, end, status
+  wire [3:0] order_pending;
+  wire       step_ready;
+  wire       step_start;
+  wire       step_end;
+  wire       step_status;
+  wire       end_taken;
+  wire       ready_sent;
+  wire       status_finished;
+  wire [3:0] order_done_now;
+  wire [3:0] order_done_all;
+
+  assign order_pending = order_head_valid ? order_head_mask & ~order_done_q : 4'b0000;
+  assign step_ready    = order_pending[0];
+  assign step_start    = order_pending[1] & ~order_pending[0];
+  assign step_end      = order_pending[2] & ~|order_pending[1:0];
+  assign step_status   = order_pending[3] & ~|order_pending[2:0];
+
+  // status channel source
+  wire [31:0] iu_word;
+  wire        iu_last;
+  wire        status_word_available;
+
+  usb_iu_builder u_iu_builder (
+    .ready_iu     (step_ready),
+    .ready_write  (ready_head[16]),
+    .ready_tag    (ready_head[15:0]),
+    .status_kind  (status_head[49:48]),
+    .status_tag   (status_head[47:32]),
+    .status_code  (status_head[31:24]),
+    .status_sense (status_head[23:0]),
+    .word_index   (iu_index_q),
+    .word         (iu_word),
+    .last         (iu_last)
+  );
+
+  assign status_word_available = (step_ready & ready_head_valid) | (step_status & status_head_valid);
+
+  // data-in source: a word is written only once the entry behind it is seen, so that an end
+  // without a word can still put usb_pktend_n on it
+  wire head_end_only;
+  wire pending_sendable;
+  wire zero_length;
+  wire merge;
+  wire phase_end;
+
+  assign head_end_only    = data_in_head_valid & data_in_head[32] & data_in_head[33];
+  assign pending_sendable = pending_valid_q & (phase_open_q | phase_permitted_q) & (pending_last_q | data_in_head_valid);
+  assign zero_length      = pending_last_q & pending_empty_q;
+  assign merge            = ~pending_last_q & head_end_only;
+  assign phase_end        = pending_last_q | merge;
+
+  // read room: landing words plus words in flight must fit the four slots
+  wire [2:0] command_count;
+  wire [2:0] data_out_count;
+  wire [2:0] landing_count;
+  wire [2:0] committed_count;
+  wire       read_room;
+
+  assign landing_count   = channel_q[1] ? data_out_count : command_count;
+  assign committed_count = landing_count + {2'b00, read_strobe_q} + {2'b00, capture_valid_q};
+  assign read_room       = committed_count < 3'd4;
+
+  // transfer decision. usb_ready in io_ready_q was driven after the edge three edges before the
+  // strobe that this cycle decides, for the FIFO that has been selected since.
+  wire channel_is_read;
+  wire ready_known;
+  wire transfer_allowed;
+  wire read_go;
+  wire status_go;
+  wire data_in_go;
+  wire write_go;
+  wire packet_end_go;
+  wire transfer_go;
+
+  assign channel_is_read  = channel_q[1] ~^ channel_q[0];
+  assign ready_known      = channel_age_q[1];
+  assign transfer_allowed = ready_known & io_ready_q & (burst_count_q != BURST_LIMIT);
+  assign read_go          = transfer_allowed & channel_is_read & read_room;
+  assign status_go        = transfer_allowed & (channel_q == STATUS) & status_word_available;
+  assign data_in_go       = transfer_allowed & (channel_q == DATA_IN) & pending_sendable;
+  assign write_go         = status_go | (data_in_go & ~zero_length);
+  assign packet_end_go    = (status_go & iu_last) | (data_in_go & phase_end);
+  assign transfer_go      = read_go | status_go | data_in_go;
+
+  // next channel, round robin among those with work
+  wire [3:0] channel_wants;
+  wire [1:0] candidate1;
+  wire [1:0] candidate2;
+  wire [1:0] candidate3;
+  wire [1:0] channel_pick;
+  wire       visit_over;
+  wire       channel_change;
+  wire [1:0] channel_next;
+  wire       channel_next_is_read;
+
+  assign channel_wants[COMMAND]  = command_count == 3'd0;
+  assign channel_wants[STATUS]   = status_word_available;
+  assign channel_wants[DATA_IN]  = pending_sendable;
+  assign channel_wants[DATA_OUT] = data_out_count == 3'd0;
+
+  assign candidate1   = channel_q + 2'd1;
+  assign candidate2   = channel_q + 2'd2;
+  assign candidate3   = channel_q + 2'd3;
+  assign channel_pick = channel_wants[candidate1] ? candidate1 :
+                        channel_wants[candidate2] ? candidate2 :
+                        channel_wants[candidate3] ? candidate3 :
+                                                    channel_q;
+
+  assign visit_over           = ready_known & ~transfer_go;
+  assign channel_change       = visit_over & (channel_pick != channel_q);
+  assign channel_next         = channel_change ? channel_pick : channel_q;
+  assign channel_next_is_read = channel_next[1] ~^ channel_next[0];
+
+  // The bridge drives usb_data no earlier than the second edge after usb_oe_n rose
+  wire drive_next;
+
+  assign drive_next = ~channel_next_is_read & bus_released_q & bus_released_previous_q;
+
+  // order steps done in this cycle
+  assign ready_sent      = status_go & step_ready;
+  assign status_finished = status_go & step_status & iu_last;
+  assign end_taken       = step_end & (ends_written_q != 5'd0);
+  assign order_done_now  = {status_finished, end_taken, step_start, ready_sent};
+  assign order_done_all  = order_done_q | order_done_now;
+  assign order_head_pop  = order_head_valid & ((order_head_mask & ~order_done_all) == 4'b0000);
+
+  assign ready_head_pop  = ready_sent;
+  assign status_head_pop = status_finished;
+
+  // data-in head moves into the pending register, or joins it as its end
+  wire data_in_take;
+
+  assign data_in_take     = data_in_head_valid & ~(data_in_go & merge) & (~pending_valid_q | data_in_go);
+  assign data_in_head_pop = data_in_take | (data_in_go & merge);
+
+  // ---------------------------------------------------------------------------------------------
+  // pad registers
+
+  always @(posedge usb_clk or negedge usb_rst_n) begin
+    if (!usb_rst_n) begin
+      io_ready_q           <= 1'b0;
+      io_data_in_q         <= 32'd0;
+      io_addr_q            <= STATUS;
+      io_read_n_q          <= 1'b1;
+      io_write_n_q         <= 1'b1;
+      io_output_enable_n_q <= 1'b1;
+      io_packet_end_n_q    <= 1'b1;
+      io_data_out_q        <= 32'd0;
+      io_data_enable_q     <= 32'd0;
+    end else begin
+      io_ready_q           <= usb_ready;
+      io_data_in_q         <= usb_data_in;
+      io_addr_q            <= channel_next;
+      io_read_n_q          <= ~read_go;
+      io_write_n_q         <= ~write_go;
+      io_output_enable_n_q <= ~channel_next_is_read;
+      io_packet_end_n_q    <= ~packet_end_go;
+      io_data_out_q        <= channel_q == STATUS ? iu_word : pending_word_q;
+      io_data_enable_q     <= test_mode ? SCAN_OUTPUT_ENABLE : {32{drive_next}};
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // visit state
+
+  always @(posedge usb_clk or negedge usb_rst_n) begin
+    if (!usb_rst_n) begin
+      channel_q <= STATUS;
+    end else if (channel_change) begin
+      channel_q <= channel_pick;
+    end
+  end
+
+  always @(posedge usb_clk or negedge usb_rst_n) begin
+    if (!usb_rst_n) begin
+      channel_age_q <= 2'd0;
+    end else if (channel_change) begin
+      channel_age_q <= 2'd0;
+    end else if (!channel_age_q[1]) begin
+      channel_age_q <= channel_age_q + 2'd1;
+    end
+  end
+
+  always @(posedge usb_clk or negedge usb_rst_n) begin
+    if (!usb_rst_n) begin
+      burst_count_q <= 6'd0;
+    end else if (visit_over) begin
+      burst_count_q <= 6'd0;
+    end else if (transfer_go) begin
+      burst_count_q <= burst_count_q + 6'd1;
+    end
+  end
+
+  // copies of the strobe and enable pads, and words in flight
+  always @(posedge usb_clk or negedge usb_rst_n) begin
+    if (!usb_rst_n) begin
+      read_strobe_q           <= 1'b0;
+      capture_valid_q         <= 1'b0;
+      bus_released_q          <= 1'b1;
+      bus_released_previous_q <= 1'b1;
+    end else begin
+      read_strobe_q           <= read_go;
+      capture_valid_q         <= read_strobe_q;
+      bus_released_q          <= ~channel_next_is_read;
+      bus_released_previous_q <= bus_released_q;
+    end
+  end
+
+  always @(posedge usb_clk or negedge usb_rst_n) begin
+    if (!usb_rst_n) begin
+      capture_data_out_q <= 1'b0;
+    end else if (read_strobe_q) begin
+      capture_data_out_q <= channel_q[1];
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // read landing
+
+  usb_receive_buffer u_command_landing (
+    .clk         (usb_clk),
+    .rst_n       (usb_rst_n),
+    .write_valid (capture_valid_q & ~capture_data_out_q),
+    .write_data  (io_data_in_q),
+    .read_valid  (command_landing_valid),
+    .read_ready  (command_landing_ready),
+    .read_data   (command_landing_word),
+    .count       (command_count)
+  );
+
+  usb_receive_buffer u_data_out_landing (
+    .clk         (usb_clk),
+    .rst_n       (usb_rst_n),
+    .write_valid (capture_valid_q & capture_data_out_q),
+    .write_data  (io_data_in_q),
+    .read_valid  (data_out_landing_valid),
+    .read_ready  (data_out_landing_ready),
+    .read_data   (data_out_landing_word),
+    .count       (data_out_count)
+  );
+
+  // ---------------------------------------------------------------------------------------------
+  // order steps
+
+  always @(posedge usb_clk or negedge usb_rst_n) begin
+    if (!usb_rst_n) begin
+      order_done_q <= 4'b0000;
+    end else if (order_head_pop) begin
+      order_done_q <= 4'b0000;
+    end else if (order_done_now != 4'b0000) begin
+      order_done_q <= order_done_all;
+    end
+  end
+
+  always @(posedge usb_clk or negedge usb_rst_n) begin
+    if (!usb_rst_n) begin
+      iu_index_q <= 4'd0;
+    end else if (status_finished) begin
+      iu_index_q <= 4'd0;
+    end else if (status_go && step_status) begin
+      iu_index_q <= iu_index_q + 4'd1;
+    end
+  end
+
+  // data-in phase ends written to the bus and not yet matched by their order step
+  always @(posedge usb_clk or negedge usb_rst_n) begin
+    if (!usb_rst_n) begin
+      ends_written_q <= 5'd0;
+    end else if ((data_in_go & phase_end) != end_taken) begin
+      ends_written_q <= end_taken ? ends_written_q - 5'd1 : ends_written_q + 5'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // data-in phase
+
+  always @(posedge usb_clk or negedge usb_rst_n) begin
+    if (!usb_rst_n) begin
+      phase_permitted_q <= 1'b0;
+    end else if (step_start) begin
+      phase_permitted_q <= 1'b1;
+    end else if (data_in_go && !phase_open_q) begin
+      phase_permitted_q <= 1'b0;
+    end
+  end
+
+  always @(posedge usb_clk or negedge usb_rst_n) begin
+    if (!usb_rst_n) begin
+      phase_open_q <= 1'b0;
+    end else if (data_in_go) begin
+      phase_open_q <= ~phase_end;
+    end
+  end
+
+  always @(posedge usb_clk or negedge usb_rst_n) begin
+    if (!usb_rst_n) begin
+      pending_valid_q <= 1'b0;
+    end else if (data_in_take || data_in_go) begin
+      pending_valid_q <= data_in_take;
+    end
+  end
+
+  always @(posedge usb_clk or negedge usb_rst_n) begin
+    if (!usb_rst_n) begin
+      pending_word_q  <= 32'd0;
+      pending_last_q  <= 1'b0;
+      pending_empty_q <= 1'b0;
+    end else if (data_in_take) begin
+      pending_word_q  <= data_in_head[31:0];
+      pending_last_q  <= data_in_head[32];
+      pending_empty_q <= data_in_head[33];
+    end
+  end
+
+endmodule

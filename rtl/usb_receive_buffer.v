@@ -1,0 +1,71 @@
+// Four-word landing buffer between the USB read data register and a crossing FIFO
+module usb_receive_buffer (
+  input         clk,
+  input         rst_n,
+  input         write_valid,
+  input  [31:0] write_data,
+  output        read_valid,
+  input         read_ready,
+  output [31:0] read_data,
+  output [2:0]  count
+);
+
+  reg  [1:0]   write_pointer_q;
+  reg  [1:0]   read_pointer_q;
+  reg  [2:0]   count_q;
+  wire [127:0] slot_words;
+  wire         read_fire;
+
+  // The writer never exceeds the four slots, since it counts its words in flight
+  assign read_fire  = read_valid & read_ready;
+  assign read_valid = count_q != 3'd0;
+  assign read_data  = slot_words[read_pointer_q*32 +: 32];
+  assign count      = count_q;
+
+  // slots
+  genvar slot;
+  generate
+    for (slot = 0; slot < 4; slot = slot + 1) begin : g_slot
+      localparam [1:0] INDEX = slot;
+
+      reg [31:0] word_q;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          word_q <= 32'd0;
+        end else if (write_valid && write_pointer_q == INDEX) begin
+          word_q <= write_data;
+        end
+      end
+
+      assign slot_words[slot*32 +: 32] = word_q;
+    end
+  endgenerate
+
+  // pointers
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer_q <= 2'd0;
+    end else if (write_valid) begin
+      write_pointer_q <= write_pointer_q + 2'd1;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer_q <= 2'd0;
+    end else if (read_fire) begin
+      read_pointer_q <= read_pointer_q + 2'd1;
+    end
+  end
+
+  // fill level
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_q <= 3'd0;
+    end else if (write_valid != read_fire) begin
+      count_q <= write_valid ? count_q + 3'd1 : count_q - 3'd1;
+    end
+  end
+
+endmodule
