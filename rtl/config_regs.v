@@ -378,13 +378,13 @@ module config_regs (
   assign memory_start   = memory_writable & (register_address == ADDRESS_MEM_CONTROL) & (register_write_data[0] | register_write_data[1]);
   assign memory_granted = memory_request_q & memory_grant;
 
-  // A core soft reset ends an access in progress, since tlp_unit forgets it
+  // A core or pcie soft reset ends an access in progress, since both reset the memory port of tlp_unit
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       memory_request_q <= 1'b0;
     end else if (memory_start) begin
       memory_request_q <= 1'b1;
-    end else if (memory_granted || core_soft_reset_q) begin
+    end else if (memory_granted || core_soft_reset_q || pcie_soft_reset_q) begin
       memory_request_q <= 1'b0;
     end
   end
@@ -402,7 +402,7 @@ module config_regs (
       memory_read_waiting_q <= 1'b0;
     end else if (memory_granted && !memory_write_q) begin
       memory_read_waiting_q <= 1'b1;
-    end else if (memory_read_valid || core_soft_reset_q) begin
+    end else if (memory_read_valid || core_soft_reset_q || pcie_soft_reset_q) begin
       memory_read_waiting_q <= 1'b0;
     end
   end

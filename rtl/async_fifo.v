@@ -1,0 +1,172 @@
+// Clock-domain crossing FIFO with Gray-coded pointers and register storage. The read side
+// shows the head word as soon as it is valid (first word fall-through). Each side's reset clears a
+// synchronizer in the other domain at once and is released through it, and a side holds its
+// handshake idle and its pointer at zero until both sides are out of reset, so either reset empties
+// the FIFO. A reset of one side alone must last at least two cycles of the other side's clock, with
+// that clock running, so the other side has cleared its pointer before this side samples it again.
+module async_fifo #(
+  parameter WIDTH      = 32,
+  parameter DEPTH_LOG2 = 3
+) (
+  input              write_clk,
+  input              write_rst_n,
+  input              write_valid,
+  output             write_ready,
+  input  [WIDTH-1:0] write_data,
+  input              read_clk,
+  input              read_rst_n,
+  output             read_valid,
+  input              read_ready,
+  output [WIDTH-1:0] read_data
+);
+
+  localparam DEPTH         = 1 << DEPTH_LOG2;
+  localparam POINTER_WIDTH = DEPTH_LOG2 + 1;
+
+  // Gray code of a full FIFO differs from the empty one in the two top bits
+  localparam [POINTER_WIDTH-1:0] FULL_FLIP = 3 << (POINTER_WIDTH - 2);
+
+  // write side state
+  reg  [POINTER_WIDTH-1:0] write_binary;
+  reg  [POINTER_WIDTH-1:0] write_gray;
+  reg                      write_space;
+  wire                     read_side_running;
+  wire [POINTER_WIDTH-1:0] read_gray_synced;
+
+  // read side state
+  reg  [POINTER_WIDTH-1:0] read_binary;
+  reg  [POINTER_WIDTH-1:0] read_gray;
+  reg                      read_present;
+  wire                     write_side_running;
+  wire [POINTER_WIDTH-1:0] write_gray_synced;
+
+  // Either reset clears both running flags at once, so neither handshake can complete after a
+  // reset has started. Release takes two edges of each side's own clock.
+  wire both_rst_n = write_rst_n & read_rst_n;
+
+  // storage
+  wire [DEPTH*WIDTH-1:0] storage_words;
+
+  // crossings into the write domain
+  sync_cell u_read_reset_sync (
+    .clk   (write_clk),
+    .rst_n (both_rst_n),
+    .d     (1'b1),
+    .q     (read_side_running)
+  );
+
+  genvar bit_index;
+  generate
+    for (bit_index = 0; bit_index < POINTER_WIDTH; bit_index = bit_index + 1) begin : g_read_pointer_sync
+      sync_cell u_sync (
+        .clk   (write_clk),
+        .rst_n (write_rst_n),
+        .d     (read_gray[bit_index]),
+        .q     (read_gray_synced[bit_index])
+      );
+    end
+  endgenerate
+
+  // crossings into the read domain
+  sync_cell u_write_reset_sync (
+    .clk   (read_clk),
+    .rst_n (both_rst_n),
+    .d     (1'b1),
+    .q     (write_side_running)
+  );
+
+  generate
+    for (bit_index = 0; bit_index < POINTER_WIDTH; bit_index = bit_index + 1) begin : g_write_pointer_sync
+      sync_cell u_sync (
+        .clk   (read_clk),
+        .rst_n (read_rst_n),
+        .d     (write_gray[bit_index]),
+        .q     (write_gray_synced[bit_index])
+      );
+    end
+  endgenerate
+
+  // write handshake
+  wire                     write_fire        = write_valid & write_ready;
+  wire [POINTER_WIDTH-1:0] write_binary_next = write_binary + {{(POINTER_WIDTH-1){1'b0}}, write_fire};
+  wire [POINTER_WIDTH-1:0] write_gray_next   = write_binary_next ^ (write_binary_next >> 1);
+  wire                     write_full_next   = write_gray_next == (read_gray_synced ^ FULL_FLIP);
+
+  assign write_ready = write_space & read_side_running;
+
+  // write pointer, held at zero while the read side is in reset
+  always @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_binary <= {POINTER_WIDTH{1'b0}};
+      write_gray   <= {POINTER_WIDTH{1'b0}};
+    end else if (!read_side_running) begin
+      write_binary <= {POINTER_WIDTH{1'b0}};
+      write_gray   <= {POINTER_WIDTH{1'b0}};
+    end else if (write_fire) begin
+      write_binary <= write_binary_next;
+      write_gray   <= write_gray_next;
+    end
+  end
+
+  // space flag
+  always @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_space <= 1'b0;
+    end else begin
+      write_space <= read_side_running & ~write_full_next;
+    end
+  end
+
+  // storage registers
+  genvar entry;
+  generate
+    for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_entry
+      localparam [DEPTH_LOG2-1:0] INDEX = entry;
+
+      reg [WIDTH-1:0] word_q;
+
+      always @(posedge write_clk or negedge write_rst_n) begin
+        if (!write_rst_n) begin
+          word_q <= {WIDTH{1'b0}};
+        end else if (write_fire && write_binary[DEPTH_LOG2-1:0] == INDEX) begin
+          word_q <= write_data;
+        end
+      end
+
+      assign storage_words[entry*WIDTH +: WIDTH] = word_q;
+    end
+  endgenerate
+
+  // read handshake
+  wire                     read_fire        = read_valid & read_ready;
+  wire [POINTER_WIDTH-1:0] read_binary_next = read_binary + {{(POINTER_WIDTH-1){1'b0}}, read_fire};
+  wire [POINTER_WIDTH-1:0] read_gray_next   = read_binary_next ^ (read_binary_next >> 1);
+  wire                     read_empty_next  = read_gray_next == write_gray_synced;
+
+  assign read_valid = read_present & write_side_running;
+  assign read_data  = storage_words[read_binary[DEPTH_LOG2-1:0]*WIDTH +: WIDTH];
+
+  // read pointer, held at zero while the write side is in reset
+  always @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_binary <= {POINTER_WIDTH{1'b0}};
+      read_gray   <= {POINTER_WIDTH{1'b0}};
+    end else if (!write_side_running) begin
+      read_binary <= {POINTER_WIDTH{1'b0}};
+      read_gray   <= {POINTER_WIDTH{1'b0}};
+    end else if (read_fire) begin
+      read_binary <= read_binary_next;
+      read_gray   <= read_gray_next;
+    end
+  end
+
+  // data flag
+  always @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_present <= 1'b0;
+    end else begin
+      read_present <= write_side_running & ~read_empty_next;
+    end
+  end
+
+endmodule
