@@ -60,7 +60,8 @@ cleared only by rst_n.
 
 No port accepts a transfer while the logic behind it is in reset. During a usb reset usb_rd_n,
 usb_wr_n, usb_oe_n and usb_pktend_n stay high and usb_data is not driven. During a pcie reset
-pcie_tx_valid is low after the outbound TLP in progress has finished, and inbound TLPs are dropped
+pcie_tx_valid is low after the outbound TLP in progress has been completed to its header length (its
+remaining payload bytes are sent as zeros, so the link's framing holds), and inbound TLPs are dropped
 with a credit returned for each.
 
 A pcie soft reset and a core soft reset both clear CONTROL.queues_ready. While it is clear, new
@@ -129,11 +130,18 @@ A word is transferred at every rising edge at which the controller samples usb_r
 usb_rd_n and usb_wr_n are never low together.
 
 usb_ready is driven by the controller after each rising edge, for the FIFO that usb_addr selected at
-that edge, and counts every transfer up to and including that edge. A high usb_ready driven after edge
-n guarantees that strobes at edges n+1, n+2 and n+3 all succeed. The bridge strobes at edge m only if
-usb_ready driven after edge m-3 was high, so it never needs the fourth word of the reserve. A strobe
-that the controller cannot honour is a protocol error of the bridge; the controller never refuses a
-strobe, and nothing is repeated.
+that edge, and counts every transfer up to and including that edge. For the status and data-in FIFOs
+it is high while at least four words fit. For the command and data-out FIFOs it is high while the FIFO
+holds at least four words, or holds the last word of a packet. The controller puts each IU into a
+packet of its own. For the data-out FIFO only the last word of a command's whole transfer counts as
+the last word of a packet, however the host split the transfer.
+
+A high usb_ready driven after edge n guarantees that strobes at edges n+1, n+2 and n+3 succeed, as
+far as the bridge reads words that the packet holds. The bridge strobes at edge m only if usb_ready
+driven after edge m-3 was high. It reads exactly the words of the IU or the data-out space it expects,
+and after the last word of an IU, or of the data-out space granted so far, it starts the next read
+only on a usb_ready driven after that last strobe. A strobe that the controller cannot honour is a
+protocol error of the bridge. The controller never refuses a strobe, and nothing is repeated.
 
 For a read the controller drives usb_data with the word at the head of the selected FIFO after every
 edge at which it samples usb_oe_n low. A read strobe at edge n takes the word driven before edge n,
@@ -183,10 +191,9 @@ an IU carries its bytes 4k to 4k+3.
      - 1
      - status FIFO
 
-The bridge reads one word from the command FIFO and takes the IU's length from its ID. A first word
-with any other ID is answered by a Response IU with INVALID INFORMATION UNIT (02h) for the tag in it,
-and only that word is read. The controller is expected to forward only command and task-management
-IUs.
+The bridge takes an IU's length from the ID in its first word. An IU with any other ID is read as
+four words and answered by a Response IU with INVALID INFORMATION UNIT (02h) for the tag in it. The
+controller forwards only IUs of at least 16 bytes on the command FIFO.
 
 Every IU written to the status FIFO ends with usb_pktend_n on its last word. The Sense IU's length
 field is 0 for GOOD and 18 for sense data.
@@ -340,7 +347,8 @@ SPI slave
 
 SPI mode 0 (data sampled on the rising edge of spi_sclk), most significant bit first, spi_sclk up to
 10 MHz. A frame starts at a fall of spi_cs_n seen after spi_cs_n was high, and ends when spi_cs_n rises.
-spi_miso is driven only while spi_cs_n is low.
+spi_miso is driven while spi_cs_n is low, and released within 40 ns after spi_cs_n rises, since
+spi_cs_n is sampled through a synchronizer.
 
 .. list-table::
    :header-rows: 1

@@ -39,6 +39,14 @@ core. Its core half runs on the free core_clk in usb_core_rst_n.
    "ready_iu_valid, ready_iu_ready, ready_iu_write, ready_iu_tag[15:0]", in/out/in/in, "read-ready (write = 0) or write-ready IU"
    "status_iu_valid, status_iu_ready, status_iu_kind[1:0], status_iu_tag[15:0], status_iu_status[7:0], status_iu_sense[23:0], status_iu_response[7:0]", in/out/in/in/in/in/in, "kind 0 sense IU without sense data, 1 sense IU with sense data (sense = key, ASC, ASCQ from bit 23 down), 2 response IU"
 
+usb_fifo_port also takes a data-out allowance from uas_unit, and reads the data-out FIFO only
+against it.
+
+.. csv-table::
+   :header: Port, Dir, Meaning
+
+   "data_out_allow_valid, data_out_allow_ready, data_out_allow_words[9:0]", in/out/in, "words of page space granted to the open data-out phase (0 means 1024), one entry for each write page that uas_unit accepts, discard pages included"
+
 usb_fifo_port builds the IU words itself. It sends a status IU only after every data-in phase whose
 end was pushed before that IU has been written to the bus, and the first word of a data-in phase only
 after every ready IU pushed before that word. Its queues hold at least 16 words of data-in, 16 words of

@@ -1,7 +1,7 @@
 // Everything inside the pad ring. It wires the units together, owns the eleven memories and the
 // unit-level clock gates. Each gate's enable is a register set one cycle ahead from the unit's busy
-// output and from every request entering the unit, so a unit wakes on a held handshake. Pulses into a
-// gated unit are delayed by one register, since the gate opens one cycle after the wake.
+// output and from every request entering the unit, so a unit wakes on a held handshake. A pulse into
+// a gated unit is caught on the free clock inside that unit, since the gate opens a cycle late.
 module bridge_core #(
   parameter TAG_ENTRIES = 32
 ) (
@@ -195,6 +195,9 @@ module bridge_core #(
   wire        data_out_valid;
   wire        data_out_ready;
   wire [31:0] data_out_word;
+  wire        data_out_allow_valid;
+  wire        data_out_allow_ready;
+  wire [9:0]  data_out_allow_words;
   wire        data_in_valid;
   wire        data_in_ready;
   wire [31:0] data_in_word;
@@ -233,6 +236,9 @@ module bridge_core #(
     .data_out_valid     (data_out_valid),
     .data_out_ready     (data_out_ready),
     .data_out_word      (data_out_word),
+    .data_out_allow_valid (data_out_allow_valid),
+    .data_out_allow_ready (data_out_allow_ready),
+    .data_out_allow_words (data_out_allow_words),
     .data_in_valid      (data_in_valid),
     .data_in_ready      (data_in_ready),
     .data_in_word       (data_in_word),
@@ -368,14 +374,13 @@ module bridge_core #(
   reg  engine_enable;
   reg  tlp_enable;
   reg  xbar_enable;
-  reg  mailbox_start_held;
 
   wire uas_wake = uas_busy | command_valid | data_out_valid | read_page_valid | write_page_valid
                 | done_valid | cq_entry_valid | status_latency_valid;
   wire engine_wake = builder_busy | correlator_busy | issue_valid | abort_valid | read_done_valid
                    | write_done_valid | cq_entry_valid | pcie_resetting;
   wire tlp_wake = tlp_busy | builder_sq_request | builder_prp_request | memory_request
-                | sq_doorbell_request | cq_doorbell_request | mailbox_start | mailbox_start_held
+                | sq_doorbell_request | cq_doorbell_request | mailbox_start
                 | mailbox_done | window_error | page_error | unexpected_completion;
   wire xbar_wake = xbar_busy | u_request | r_request | w_request;
 
@@ -385,13 +390,11 @@ module bridge_core #(
       engine_enable <= 1'b1;
       tlp_enable <= 1'b1;
       xbar_enable <= 1'b1;
-      mailbox_start_held <= 1'b0;
     end else begin
       uas_enable <= uas_wake;
       engine_enable <= engine_wake;
       tlp_enable <= tlp_wake;
       xbar_enable <= xbar_wake;
-      mailbox_start_held <= mailbox_start;
     end
   end
 
@@ -442,6 +445,9 @@ module bridge_core #(
     .data_out_valid       (data_out_valid),
     .data_out_ready       (data_out_ready),
     .data_out_word        (data_out_word),
+    .data_out_allow_valid (data_out_allow_valid),
+    .data_out_allow_ready (data_out_allow_ready),
+    .data_out_allow_words (data_out_allow_words),
     .data_in_valid        (data_in_valid),
     .data_in_ready        (data_in_ready),
     .data_in_word         (data_in_word),

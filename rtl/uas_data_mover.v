@@ -55,6 +55,9 @@ module uas_data_mover #(
   input                        data_out_valid,
   output                       data_out_ready,
   input      [31:0]            data_out_word,
+  output                       data_out_allow_valid,
+  input                        data_out_allow_ready,
+  output     [9:0]             data_out_allow_words,
 
   output                       ready_iu_valid,
   input                        ready_iu_ready,
@@ -250,11 +253,20 @@ module uas_data_mover #(
 
   // write page intake
   wire write_drop = entry_aborted_mask[write_page_entry];
+  wire write_bus_open = write_page_first ? ~write_page_discard : out_bus_open;
+  wire write_reads_words = ~write_drop & (~write_page_discard | write_bus_open);
+  wire write_page_free = ~wpage_active & ~write_done_valid;
 
-  assign write_page_ready = clock_enable & ~wpage_active & ~write_done_valid;
+  // A page whose words are read grants them to the USB side in the cycle it is accepted, so the
+  // bus is never read ahead of page space. clock_enable keeps the grant from going out twice while
+  // the unit's clock is stopped.
+  wire allowance_pending = write_page_valid & write_page_free & write_reads_words;
+
+  assign data_out_allow_valid = clock_enable & allowance_pending;
+  assign data_out_allow_words = write_page_words;
+  assign write_page_ready = clock_enable & write_page_free & (data_out_allow_ready | ~write_reads_words);
 
   wire write_take = write_page_valid & write_page_ready;
-  wire write_bus_open = write_page_first ? ~write_page_discard : out_bus_open;
   wire [10:0] write_words = (write_page_words == 10'd0) ? 11'd1024 : {1'b0, write_page_words};
 
   assign data_out_ready = clock_enable & wpage_active & (wpage_words_left != 11'd0)
@@ -676,7 +688,7 @@ module uas_data_mover #(
               | (close_state != CLOSE_IDLE) | own_pending | own_active | own_finished
               | request_valid | (|return_valid) | (buffer_count != 3'd0) | out_word_valid
               | ended_valid | ready_valid | out_open | out_ready_request | wpage_active
-              | pair_valid | write_done_valid;
+              | pair_valid | write_done_valid | allowance_pending;
 
   // read data must come back exactly three cycles after the grant
   always @(posedge clk) begin

@@ -2,7 +2,9 @@
 // one endpoint FIFO, moves words while usb_ready allows, and after a burst limit or a stall moves
 // on to the next FIFO with work, in round-robin order. Words cross to and from the core through
 // async FIFOs, and an order queue replays on the bus the order in which the core pushed ready IUs,
-// status IUs and data-in phase starts and ends.
+// status IUs and data-in phase starts and ends. Reads never go past what is owed to the bridge: the
+// words of the current command IU, whose length is known once its first word is captured, or the
+// data-out allowance that the core has granted.
 module usb_fifo_port (
   input         usb_clk,
   input         usb_rst_n,
@@ -28,6 +30,9 @@ module usb_fifo_port (
   output        data_out_valid,
   input         data_out_ready,
   output [31:0] data_out_word,
+  input         data_out_allow_valid,
+  output        data_out_allow_ready,
+  input  [9:0]  data_out_allow_words,
   input         data_in_valid,
   output        data_in_ready,
   input  [31:0] data_in_word,
@@ -113,6 +118,9 @@ module usb_fifo_port (
   wire        data_in_head_valid;
   wire [33:0] data_in_head;
   wire        data_in_head_pop;
+  wire        allowance_head_valid;
+  wire [9:0]  allowance_head;
+  wire        allowance_head_pop;
 
   async_fifo #(
     .WIDTH      (32),
@@ -144,6 +152,23 @@ module usb_fifo_port (
     .read_valid  (data_out_valid),
     .read_ready  (data_out_ready),
     .read_data   (data_out_word)
+  );
+
+  // data-out allowance, one entry per write page
+  async_fifo #(
+    .WIDTH      (10),
+    .DEPTH_LOG2 (2)
+  ) u_allowance_queue (
+    .write_clk   (core_clk),
+    .write_rst_n (usb_core_rst_n),
+    .write_valid (data_out_allow_valid),
+    .write_ready (data_out_allow_ready),
+    .write_data  (data_out_allow_words),
+    .read_clk    (usb_clk),
+    .read_rst_n  (usb_rst_n),
+    .read_valid  (allowance_head_valid),
+    .read_ready  (allowance_head_pop),
+    .read_data   (allowance_head)
   );
 
   // order queue: one entry per core cycle with an event, bits ready, start, end, status
@@ -241,6 +266,11 @@ module usb_fifo_port (
   reg        read_strobe_q;
   reg        capture_valid_q;
   reg        capture_data_out_q;
+  reg        read_first_q;
+  reg        capture_first_q;
+  reg [3:0]  iu_words_left_q;
+  reg [10:0] allowance_left_q;
+  reg [1:0]  fence_q;
   reg        bus_released_q;
   reg        bus_released_previous_q;
   reg [3:0]  order_done_q;
@@ -316,6 +346,23 @@ module usb_fifo_port (
   assign committed_count = landing_count + {2'b00, read_strobe_q} + {2'b00, capture_valid_q};
   assign read_room       = committed_count < 3'd4;
 
+  // Read budget. A new IU is read as four words, the shortest IU, since its ID is known only two
+  // cycles after its first strobe is decided. A command IU (01h) then gets four more.
+  wire        iu_start;
+  wire        iu_extend;
+  wire        read_budget;
+  wire        command_go;
+  wire        data_out_go;
+  wire [3:0]  iu_words_next;
+  wire        iu_end;
+  wire        allowance_end;
+  wire [10:0] allowance_words;
+
+  assign iu_start        = iu_words_left_q == 4'd0;
+  assign iu_extend       = capture_valid_q & capture_first_q & (io_data_in_q[7:0] == 8'h01);
+  assign read_budget     = channel_q[1] ? allowance_left_q != 11'd0 : 1'b1;
+  assign allowance_words = {allowance_head == 10'd0, allowance_head};
+
   // transfer decision. usb_ready in io_ready_q was driven after the edge three edges before the
   // strobe that this cycle decides, for the FIFO that has been selected since.
   wire channel_is_read;
@@ -331,12 +378,21 @@ module usb_fifo_port (
   assign channel_is_read  = channel_q[1] ~^ channel_q[0];
   assign ready_known      = channel_age_q[1];
   assign transfer_allowed = ready_known & io_ready_q & (burst_count_q != BURST_LIMIT);
-  assign read_go          = transfer_allowed & channel_is_read & read_room;
+  assign read_go          = transfer_allowed & channel_is_read & read_room & read_budget & (fence_q == 2'd0);
   assign status_go        = transfer_allowed & (channel_q == STATUS) & status_word_available;
   assign data_in_go       = transfer_allowed & (channel_q == DATA_IN) & pending_sendable;
   assign write_go         = status_go | (data_in_go & ~zero_length);
   assign packet_end_go    = (status_go & iu_last) | (data_in_go & phase_end);
   assign transfer_go      = read_go | status_go | data_in_go;
+
+  assign command_go    = read_go & ~channel_q[1];
+  assign data_out_go   = read_go & channel_q[1];
+  assign iu_words_next = ((command_go & iu_start) ? 4'd4 : iu_words_left_q) - {3'b000, command_go}
+                       + (iu_extend ? 4'd4 : 4'd0);
+  assign iu_end        = command_go & (iu_words_next == 4'd0);
+  assign allowance_end = data_out_go & (allowance_left_q == 11'd1);
+
+  assign allowance_head_pop = allowance_head_valid & ~allowance_left_q[10];
 
   // next channel, round robin among those with work
   wire [3:0] channel_wants;
@@ -352,7 +408,7 @@ module usb_fifo_port (
   assign channel_wants[COMMAND]  = command_count == 3'd0;
   assign channel_wants[STATUS]   = status_word_available;
   assign channel_wants[DATA_IN]  = pending_sendable;
-  assign channel_wants[DATA_OUT] = data_out_count == 3'd0;
+  assign channel_wants[DATA_OUT] = (data_out_count == 3'd0) & (allowance_left_q != 11'd0);
 
   assign candidate1   = channel_q + 2'd1;
   assign candidate2   = channel_q + 2'd2;
@@ -467,6 +523,47 @@ module usb_fifo_port (
       capture_data_out_q <= 1'b0;
     end else if (read_strobe_q) begin
       capture_data_out_q <= channel_q[1];
+    end
+  end
+
+  always @(posedge usb_clk or negedge usb_rst_n) begin
+    if (!usb_rst_n) begin
+      read_first_q    <= 1'b0;
+      capture_first_q <= 1'b0;
+    end else begin
+      read_first_q    <= command_go & iu_start;
+      capture_first_q <= read_first_q;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // read budget
+
+  always @(posedge usb_clk or negedge usb_rst_n) begin
+    if (!usb_rst_n) begin
+      iu_words_left_q <= 4'd0;
+    end else if (command_go || iu_extend) begin
+      iu_words_left_q <= iu_words_next;
+    end
+  end
+
+  always @(posedge usb_clk or negedge usb_rst_n) begin
+    if (!usb_rst_n) begin
+      allowance_left_q <= 11'd0;
+    end else if (data_out_go || allowance_head_pop) begin
+      allowance_left_q <= allowance_left_q - {10'd0, data_out_go} + (allowance_head_pop ? allowance_words : 11'd0);
+    end
+  end
+
+  // After the last word of an IU or of the allowance, the next read waits for a usb_ready driven
+  // after that strobe, which reaches io_ready_q three cycles after the decision.
+  always @(posedge usb_clk or negedge usb_rst_n) begin
+    if (!usb_rst_n) begin
+      fence_q <= 2'd0;
+    end else if (iu_end || allowance_end) begin
+      fence_q <= 2'd2;
+    end else if (fence_q != 2'd0) begin
+      fence_q <= fence_q - 2'd1;
     end
   end
 
