@@ -281,7 +281,7 @@ rising edge of pcie_tx_clk, which is pcie_rx_clk forwarded through the bridge.
 
 TLP bytes travel in the order of the PCIe link, header byte 0 first, with the header and payload laid
 out as in the PCI Express Base Specification, revision 1.1. Each TLP is at most 16 header bytes and 128
-payload bytes. Credits count whole TLPs. After the pcie domain leaves reset the bridge sends four pulses
+payload bytes. Credits count whole TLPs. After the pcie domain leaves reset the bridge sends two pulses
 on pcie_rx_credit, and the link controller sends its own initial pulses on pcie_tx_credit only after it
 has seen the first of them. Valid may drop inside a TLP.
 
@@ -320,7 +320,9 @@ Other offsets inside the window read as zero and drop writes. The SSD may write 
 issued READ sub-command owns it, and read a page only while an issued WRITE sub-command owns it; other
 page accesses are dropped or completed with Completer Abort, and STATUS.page_error is set. Writes are
 merged by byte enables, so a TLP may start or end in the middle of a 64-bit word. Completions for
-memory reads are split at 128-byte address boundaries and returned in request order. Inbound TLPs are
+memory reads are split at 128-byte address boundaries and returned in request order. Software sets the
+SSD's maximum read request size to 512 bytes or less, because inbound TLPs are executed one at a time
+and a longer read would hold back the SSD's data writes behind its completions. Inbound TLPs are
 executed in arrival order, so a completion entry never overtakes the data written before it.
 
 NVMe use

@@ -103,16 +103,10 @@ module tlp_execute (
   wire [12:0] request_bytes = {length, 2'b00} - {11'd0, lead_bytes} - {11'd0, trail_bytes};
   wire [9:0] request_qwords = (length[10:1] + {9'd0, length[0] | address[2]});
 
-  // request fields kept for the whole TLP
+  // request fields kept for the whole TLP, beside the header words, which stay until the next TLP
   reg [13:0] word_address;
   reg [10:0] words_left;
   reg first_word;
-  reg [3:0] request_first_be;
-  reg [3:0] request_last_be;
-  reg [15:0] request_id;
-  reg [7:0] request_tag;
-  reg [2:0] request_class;
-  reg [1:0] request_attr;
   reg write_enabled;
   reg [2:0] status;
   reg [12:0] bytes_left;
@@ -134,7 +128,7 @@ module tlp_execute (
   wire final_word = (words_left == 11'd1) | in_last;
   wire write_issue = high_half | final_word;
   wire write_take = in_write & in_valid & (~write_issue | ~write_valid);
-  wire [3:0] word_be = first_word ? request_first_be : (words_left == 11'd1) ? request_last_be : 4'hF;
+  wire [3:0] word_be = first_word ? first_be : (words_left == 11'd1) ? last_be : 4'hF;
   wire [31:0] memory_word = {in_data[7:0], in_data[15:8], in_data[23:16], in_data[31:24]};
   wire [63:0] merged_data = high_half ? {memory_word, low_data} : {32'h0000_0000, memory_word};
   wire [7:0] merged_be = high_half ? {word_be, low_valid ? low_be : 4'h0} : {4'h0, word_be};
@@ -201,7 +195,7 @@ module tlp_execute (
   reg [11:0] read_index;
   reg [1:0] in_flight;
   reg last_source_page;
-  reg [2:0] reserved;
+  reg [1:0] reserved;
 
   wire read_map_page;
   wire read_map_submission;
@@ -222,7 +216,7 @@ module tlp_execute (
   wire read_map_queue = read_map_submission | read_map_prp | read_map_completion;
   wire read_map_zero = ~read_map_page & ~read_map_queue;
   wire same_source = ~read_map_zero & (last_source_page == read_map_page);
-  wire issue = reading & (issue_left != 10'd0) & ~read_valid & ~reserved[2] &
+  wire issue = reading & (issue_left != 10'd0) & ~read_valid & ~reserved[1] &
                ((in_flight == 2'd0) | same_source);
   wire issue_memory = issue & ~read_map_zero;
   wire issue_zero = issue & read_map_zero;
@@ -252,21 +246,22 @@ module tlp_execute (
     else if (read_accept | data_return)
       in_flight <= in_flight + {1'b0, read_accept} - {1'b0, data_return};
 
-  // read data queue, four words with the words in flight counted against it
-  reg [63:0] queue_word [0:3];
-  reg [1:0] queue_write_pointer;
-  reg [1:0] queue_read_pointer;
-  reg [2:0] queue_count;
+  // Read data queue of two words, with the words in flight counted against it. Completions leave at
+  // the link's byte rate, far below the rate at which two words cover the read latency.
+  reg [63:0] queue_word [0:1];
+  reg queue_write_pointer;
+  reg queue_read_pointer;
+  reg [1:0] queue_count;
   wire push = data_return | issue_zero;
   wire [63:0] push_data = issue_zero ? 64'h0 : r_read_valid ? r_read_data : queue_read_data;
 
-  wire emit_data = (state == STATE_READ_DATA) & (queue_count != 3'd0) & cpl_ready;
+  wire emit_data = (state == STATE_READ_DATA) & (queue_count != 2'd0) & cpl_ready;
   wire pop = emit_data & (word_address[0] | (words_left == 11'd1));
 
   integer entry;
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      for (entry = 0; entry < 4; entry = entry + 1)
+      for (entry = 0; entry < 2; entry = entry + 1)
         queue_word[entry] <= 64'h0;
     end else if (push) begin
       queue_word[queue_write_pointer] <= push_data;
@@ -274,19 +269,19 @@ module tlp_execute (
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      queue_write_pointer <= 2'd0;
-      queue_read_pointer <= 2'd0;
-      queue_count <= 3'd0;
-      reserved <= 3'd0;
+      queue_write_pointer <= 1'b0;
+      queue_read_pointer <= 1'b0;
+      queue_count <= 2'd0;
+      reserved <= 2'd0;
     end else begin
       if (push)
-        queue_write_pointer <= queue_write_pointer + 2'd1;
+        queue_write_pointer <= ~queue_write_pointer;
       if (pop)
-        queue_read_pointer <= queue_read_pointer + 2'd1;
+        queue_read_pointer <= ~queue_read_pointer;
       if (push | pop)
-        queue_count <= queue_count + {2'b00, push} - {2'b00, pop};
+        queue_count <= queue_count + {1'b0, push} - {1'b0, pop};
       if (issue | pop)
-        reserved <= reserved + {2'b00, issue} - {2'b00, pop};
+        reserved <= reserved + {1'b0, issue} - {1'b0, pop};
     end
 
   always @(posedge clk or negedge rst_n)
@@ -310,14 +305,14 @@ module tlp_execute (
   wire [12:0] completion_bytes = {5'd0, completion_words, 2'b00} - (first_word ? {11'd0, lower_byte} : 13'd0);
   wire header_state = (state == STATE_READ_HEADER) | (state == STATE_ERROR);
   wire with_payload = state == STATE_READ_HEADER;
-  wire [31:0] header_word0 = {1'b0, with_payload, 1'b0, 5'b01010, 1'b0, request_class, 4'h0, 2'b00, request_attr,
+  wire [31:0] header_word0 = {1'b0, with_payload, 1'b0, 5'b01010, 1'b0, header_class, 4'h0, 2'b00, header_attr,
                               2'b00, with_payload ? {4'h0, completion_words} : 10'd0};
   wire [31:0] header_word1 = {requester_id, status, 1'b0, bytes_left[11:0]};
-  wire [31:0] header_word2 = {request_id, request_tag, 1'b0, word_address[4:0], first_word ? lower_byte : 2'b00};
+  wire [31:0] header_word2 = {header1[31:16], header1[15:8], 1'b0, word_address[4:0], first_word ? lower_byte : 2'b00};
   wire [63:0] head_word = queue_word[queue_read_pointer];
   wire [31:0] data_word = word_address[0] ? head_word[63:32] : head_word[31:0];
 
-  assign cpl_valid = header_state | ((state == STATE_READ_DATA) & (queue_count != 3'd0));
+  assign cpl_valid = header_state | ((state == STATE_READ_DATA) & (queue_count != 2'd0));
   assign cpl_data = (state == STATE_READ_DATA) ? {data_word[7:0], data_word[15:8], data_word[23:16], data_word[31:24]} :
                     (header_count == 2'd0) ? header_word0 :
                     (header_count == 2'd1) ? header_word1 : header_word2;
@@ -475,12 +470,6 @@ module tlp_execute (
       word_address <= 14'h0000;
       words_left <= 11'd0;
       first_word <= 1'b0;
-      request_first_be <= 4'h0;
-      request_last_be <= 4'h0;
-      request_id <= 16'h0000;
-      request_tag <= 8'h00;
-      request_class <= 3'd0;
-      request_attr <= 2'd0;
       write_enabled <= 1'b0;
       status <= STATUS_SUCCESS;
       bytes_left <= 13'd0;
@@ -489,12 +478,6 @@ module tlp_execute (
       word_address <= address[15:2];
       words_left <= length;
       first_word <= 1'b1;
-      request_first_be <= first_be;
-      request_last_be <= last_be;
-      request_id <= header1[31:16];
-      request_tag <= header1[15:8];
-      request_class <= header_class;
-      request_attr <= header_attr;
       write_enabled <= write_allowed;
       status <= read_status;
       bytes_left <= request_bytes;

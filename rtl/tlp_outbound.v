@@ -1,6 +1,7 @@
 // Builds the outbound TLPs: completions from the executor, the SQ tail and CQ head doorbell writes
 // and the mailbox request, taken whole and in round robin. It also matches inbound completions
-// against a waiting non-posted mailbox request.
+// against a waiting non-posted mailbox request. The mailbox header and data are read straight from
+// the configuration registers, which hold them until the request is done.
 module tlp_outbound (
   input clk,
   input rst_n,
@@ -55,10 +56,6 @@ module tlp_outbound (
   // mailbox request
   reg mailbox_pending;
   reg mailbox_waiting;
-  reg [127:0] header;
-  reg [31:0] payload;
-  reg has_payload;
-  reg non_posted;
 
   // source selection, round robin from the source after the last one served
   reg busy_sending;
@@ -102,12 +99,12 @@ module tlp_outbound (
   wire [2:0] doorbell_end = doorbell_long ? 3'd4 : 3'd3;
 
   // mailbox words, three or four header words by the format field, then the data word
-  wire mailbox_long = header[125];
-  wire [31:0] mailbox_word = (word_index == 3'd0) ? header[127:96] :
-                             (word_index == 3'd1) ? header[95:64] :
-                             (word_index == 3'd2) ? header[63:32] :
-                             ((word_index == 3'd3) & mailbox_long) ? header[31:0] : payload;
-  wire [2:0] mailbox_end = 3'd2 + {2'b00, mailbox_long} + {2'b00, has_payload};
+  wire mailbox_long = mailbox_header[125];
+  wire [31:0] mailbox_word = (word_index == 3'd0) ? mailbox_header[127:96] :
+                             (word_index == 3'd1) ? mailbox_header[95:64] :
+                             (word_index == 3'd2) ? mailbox_header[63:32] :
+                             ((word_index == 3'd3) & mailbox_long) ? mailbox_header[31:0] : mailbox_data;
+  wire [2:0] mailbox_end = 3'd2 + {2'b00, mailbox_long} + {2'b00, mailbox_has_data};
 
   wire doorbell_source = (source == SOURCE_SQ_DOORBELL) | (source == SOURCE_CQ_DOORBELL);
   wire from_completion = source == SOURCE_COMPLETION;
@@ -138,7 +135,7 @@ module tlp_outbound (
 
   // mailbox state
   wire mailbox_sent = finished & (source == SOURCE_MAILBOX);
-  wire matched = completion_valid & mailbox_waiting & (completion_tag == header[79:72]);
+  wire matched = completion_valid & mailbox_waiting & (completion_tag == mailbox_header[79:72]);
   wire accept_start = alive & mailbox_start & ~mailbox_pending & ~mailbox_waiting;
   assign mailbox_taken = accept_start & clock_enable;
 
@@ -146,21 +143,11 @@ module tlp_outbound (
     if (!rst_n) begin
       mailbox_pending <= 1'b0;
       mailbox_waiting <= 1'b0;
-      header <= 128'h0;
-      payload <= 32'h0000_0000;
-      has_payload <= 1'b0;
-      non_posted <= 1'b0;
     end else begin
-      if (accept_start) begin
-        header <= mailbox_header;
-        payload <= mailbox_data;
-        has_payload <= mailbox_has_data;
-        non_posted <= mailbox_non_posted;
-      end
       if (accept_start | mailbox_sent)
         mailbox_pending <= accept_start;
       if (mailbox_sent | matched)
-        mailbox_waiting <= mailbox_sent & non_posted;
+        mailbox_waiting <= mailbox_sent & mailbox_non_posted;
     end
 
   // mailbox results and completion events
@@ -169,7 +156,7 @@ module tlp_outbound (
   reg unexpected_q;
   reg [31:0] completion_q;
   reg [31:0] read_data_q;
-  wire done_event = (mailbox_sent & ~non_posted) | matched;
+  wire done_event = (mailbox_sent & ~mailbox_non_posted) | matched;
   wire unexpected_event = completion_valid & ~matched;
 
   always @(posedge clk or negedge rst_n)
