@@ -67,7 +67,8 @@ with a credit returned for each.
 A pcie soft reset and a core soft reset both clear CONTROL.queues_ready. While it is clear, new
 command IUs get CHECK CONDITION with NOT READY, and SSD accesses to the data pages are dropped (writes)
 or completed with Completer Abort (reads). At a pcie soft reset every READ or WRITE that the bridge
-holds ends with CHECK CONDITION, ABORTED COMMAND (0Bh/00h/00h), and its pages are released. A data-in
+holds ends with CHECK CONDITION, ABORTED COMMAND (0Bh/00h/00h), and its pages are released, unless
+its last completion has already arrived, in which case it finishes normally. A data-in
 phase in progress is ended as for ABORT TASK, and a data-out phase in progress goes on with its words
 discarded. After a core soft
 reset commands that were outstanding get no status. Software recreates the I/O queues of the SSD and
@@ -243,11 +244,11 @@ FULL (28h) with no sense data. The bridge holds at most 32 commands (TAG_ENTRIES
 
 Task management: ABORT TASK (01h) ends the named command and is answered by TASK MANAGEMENT FUNCTION
 COMPLETE (00h) whether or not the command existed. The aborted command gets no sense IU. Its queued
-status is cancelled, its data-in phase stops after the words already passed to the USB clock domain
-and ends with usb_pktend_n (on the last of those words, or as a zero-length packet), and its data-out phase goes on, with the words discarded,
-until its transfer length has been read. The controller must empty its data-out FIFO of the aborted
-command's words before it forwards the ABORT TASK IU; the bridge then ends that data-out phase at
-once. A failed WRITE likewise keeps its data-out phase open and discards the remaining words. Every
+status is cancelled, and its data-in phase stops after the words already passed to the USB clock domain
+and ends with usb_pktend_n (on the last of those words, or as a zero-length packet). The controller
+must empty its data-out FIFO of the aborted command's words before it forwards the ABORT TASK IU, and
+the bridge then ends that command's data-out phase at once. A failed WRITE, in contrast, keeps its
+data-out phase open and discards the remaining words up to its transfer length. Every
 other task-management function gets TASK MANAGEMENT FUNCTION NOT SUPPORTED (04h).
 
 The status queue holds one entry per tag entry and four spares for IUs without an entry (overlapped
