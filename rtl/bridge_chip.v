@@ -171,7 +171,7 @@ module bridge_chip (
 
   // The scan chains end in the usb_data[7:4] output registers, so scan_out is left open.
   bridge_core #(
-    .TAG_ENTRIES (32)
+    .TAG_ENTRIES (16)
   ) u_core (
     .core_clk       (core_clk_in),
     .usb_clk        (usb_clk_in),
