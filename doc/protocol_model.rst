@@ -54,7 +54,9 @@ them.
    that makes the host drop them. While queues-ready is clear, a command IU is answered with CHECK
    CONDITION (NOT READY) through the spare and ABORT TASK gets its response. Queues-ready is set
    under the condition of rule 5.
-#. The CID carries the entry index and the sub-command number.
+#. The CID names the sub-command, not only the command. The RTL uses the SQ slot as the CID and
+   keeps the slot's entry and pages in the builder's slot table until its completion arrives, so a
+   reused tag can never match a late completion.
 #. The outstanding sub-command count takes the builder's increment and the correlator's decrement
    in one write.
 #. An ABORT TASK waits while the correlator updates the same entry in that cycle.
