@@ -240,7 +240,7 @@ ERROR (03h/0Ch/00h) for a WRITE, after every issued sub-command has completed.
 
 A command IU whose tag is already in use gets a Response IU with OVERLAPPED TAG ATTEMPTED (0Ah); the
 command already running is not affected. With every tag entry in use, a command gets status TASK SET
-FULL (28h) with no sense data. The bridge holds at most 32 commands (TAG_ENTRIES).
+FULL (28h) with no sense data. The bridge holds at most 16 commands (TAG_ENTRIES).
 
 Task management: ABORT TASK (01h) ends the named command and is answered by TASK MANAGEMENT FUNCTION
 COMPLETE (00h) whether or not the command existed. The aborted command gets no sense IU. Its queued

@@ -162,7 +162,7 @@ inbound and 45 MB/s of WRITE completions outbound. The eight pages hold 32 KiB, 
 sub-commands of four pages in flight while a third drains to USB.
 
 Command rate. The builder writes eight SQ words and up to three PRP words per sub-command and then
-requests the doorbell, so it accepts a command every 16 cycles with room against the required 32.
+requests the doorbell, about 12 cycles of memory writes against the 32 cycles allowed per command.
 
 Status queue. The queue holds one entry per tag entry plus four spares. An entry is freed only when
 its sense IU leaves the queue, and no IU is read while a spare is in use, so the queue can never be full
@@ -174,8 +174,11 @@ SRAM timing. The 512x64 banks give read data 6.4 to 6.7 ns after the clock at th
 macro. Address, data and enables have a hold requirement of up to 1.05 ns at the slow corner, which the
 flow meets with hold buffers or by clocking the macros early by a designed offset.
 
-Tag entries. TAG_ENTRIES is 32, the planned value. It sets the tag compare, the contexts and the status
-queue, and the count from the first synthesis is recorded with the runs.
+Tag entries. TAG_ENTRIES is 16. The plan allowed 16 to 64 after a trial synthesis, and the first
+synthesis of the whole chip came out well above the planned 32,000 cells, so the smallest value was
+taken. The command engine keeps the LBA and length of at most eight commands that still wait for
+pages, and at most eight sub-commands can hold pages, so 16 entries are all busy under a full load. The
+counts of each synthesis are kept with the runs.
 
 Memories
 --------

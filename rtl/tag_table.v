@@ -218,13 +218,13 @@ module tag_table #(
   end
 
   always @(posedge clk) begin
-    if (|match) begin
+    if (rst_n && (|match)) begin
       assert ((match & (match - 1'b1)) == {TAG_ENTRIES{1'b0}});
     end
   end
 
   always @(posedge clk) begin
-    if (answer_valid & answer_hit) begin
+    if (rst_n && answer_valid && answer_hit) begin
       assert (entry_tag[answer_entry] == answer_tag);
     end
   end

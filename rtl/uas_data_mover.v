@@ -692,7 +692,7 @@ module uas_data_mover #(
 
   // read data must come back exactly three cycles after the grant
   always @(posedge clk) begin
-    if (u_read_valid | return_valid[2]) begin
+    if (rst_n && (u_read_valid || return_valid[2])) begin
       assert (u_read_valid & return_valid[2]);
     end
   end

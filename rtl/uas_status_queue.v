@@ -109,10 +109,10 @@ module uas_status_queue #(
 
   // The queue is sized so that it never fills, and a removal never meets a pop.
   always @(posedge clk) begin
-    if (push_valid) begin
+    if (rst_n && push_valid) begin
       assert (~slot_valid[DEPTH-1] | shift[DEPTH-1]);
     end
-    if (pop) begin
+    if (rst_n && pop) begin
       assert (~remove & slot_valid[0]);
     end
   end

@@ -618,14 +618,14 @@ module uas_unit #(
 
   // Every sense IU of a command must enter the queue within 8 cycles of its completion entry.
   always @(posedge clk) begin
-    if (status_latency_valid) begin
+    if (rst_n && status_latency_valid) begin
       assert (status_latency <= 8'd8);
     end
   end
 
   // The tag lookup answers in the cycle after the request.
   always @(posedge clk) begin
-    if (state == P_SUM) begin
+    if (rst_n && state == P_SUM) begin
       assert (answer_valid);
     end
   end
