@@ -1,0 +1,96 @@
+# Tool command lines of the bridge_chip flow, for the top Makefile to include.
+# Each stage runs again only when the content of its inputs changes: a stamp holds the
+# hash of the inputs and is rewritten only when that hash moves.
+
+DESIGN ?= bridge_chip
+RESULTS_DIR ?= build/$(DESIGN)
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+FLOW_THREADS ?= 8
+FUNC_SDC ?= constraints/bridge_chip_func.sdc
+export FLOW_HOME ?= /opt/orfs/flow
+export RESULTS_DIR FUNC_SDC
+
+SYNTH ?= gatesyn
+PNR ?= laypnr -threads $(FLOW_THREADS) -exit
+EQUIV ?= eqcheck
+PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -threads $(FLOW_THREADS) -exit
+
+LAYOUT_VIEWS := flow/views.tcl flow/checks.tcl flow/report.tcl
+SYNTH_INPUTS := tools/synth.tcl $(FUNC_SDC) $(RTL_FILES)
+FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl $(LAYOUT_VIEWS) $(FUNC_SDC)
+PLACE_INPUTS := flow/place.tcl $(LAYOUT_VIEWS) $(FUNC_SDC)
+CHECK_INPUTS := flow/check_floorplan.tcl flow/pads.tcl flow/floorplan.tcl flow/macros.tcl flow/place.tcl flow/views.tcl
+
+# Content stamps, brought up to date whenever make reads this file: $(call stamp,NAME,FILES)
+# rewrites build/.../NAME.hash only when the hash of the files differs from the one it holds.
+stamp = $(shell mkdir -p $(RESULTS_DIR) && cat $(2) /dev/null | sha256sum > $(RESULTS_DIR)/$(1).hash.new && \
+  (cmp -s $(RESULTS_DIR)/$(1).hash.new $(RESULTS_DIR)/$(1).hash || cp $(RESULTS_DIR)/$(1).hash.new $(RESULTS_DIR)/$(1).hash) && \
+  rm -f $(RESULTS_DIR)/$(1).hash.new)
+$(call stamp,synth,$(SYNTH_INPUTS))
+$(call stamp,floorplan,$(FLOORPLAN_INPUTS))
+$(call stamp,place,$(PLACE_INPUTS))
+$(call stamp,check,$(CHECK_INPUTS))
+
+.PHONY: synth floorplan place check_floorplan picture equivalence
+synth: $(RESULTS_DIR)/synth.v
+floorplan: $(RESULTS_DIR)/floorplan.odb
+place: $(RESULTS_DIR)/place.odb
+check_floorplan: $(RESULTS_DIR)/check_floorplan.log
+picture: $(RESULTS_DIR)/placed.png
+equivalence: $(RESULTS_DIR)/equivalence.log
+
+# synthesis at the slow corner
+# The netlist is replaced only if it changed, so that an unchanged one starts no layout.
+$(RESULTS_DIR)/synth.v: $(RESULTS_DIR)/synth.hash
+	$(SYNTH) tools/synth.tcl $(RESULTS_DIR)/synth $(FUNC_SDC) $(RTL_FILES) > $(RESULTS_DIR)/synth.log 2>&1 || (tail -20 $(RESULTS_DIR)/synth.log; false)
+	@grep -E "^(cells|registers|area|worst slack|total negative slack)" $(RESULTS_DIR)/synth.log
+	@cmp -s $(RESULTS_DIR)/synth/synth.v $@ || cp $(RESULTS_DIR)/synth/synth.v $@
+
+# die, pads, macros, scan flops and power grid
+$(RESULTS_DIR)/floorplan.odb: $(RESULTS_DIR)/synth.v $(RESULTS_DIR)/floorplan.hash
+	$(PNR) flow/floorplan.tcl > $(RESULTS_DIR)/floorplan.log 2>&1 || (tail -20 $(RESULTS_DIR)/floorplan.log; false)
+
+# global placement, repair, detailed placement
+$(RESULTS_DIR)/place.odb: $(RESULTS_DIR)/floorplan.odb $(RESULTS_DIR)/place.hash
+	$(PNR) flow/place.tcl > $(RESULTS_DIR)/place.log 2>&1 || (tail -20 $(RESULTS_DIR)/place.log; false)
+	@cat $(RESULTS_DIR)/place.figures
+
+# the placed chip held to the floorplan targets
+$(RESULTS_DIR)/check_floorplan.log: $(RESULTS_DIR)/place.odb $(RESULTS_DIR)/check.hash
+	DEF_FILE=$(RESULTS_DIR)/place.def $(PNR) flow/check_floorplan.tcl > $@.new 2>&1 || (tail -30 $@.new; false)
+	@mv $@.new $@
+	@grep "^floorplan check" $@
+
+$(RESULTS_DIR)/placed.png: $(RESULTS_DIR)/place.odb
+	DEF_FILE=$(RESULTS_DIR)/place.def IMAGE_FILE=$@ $(PICTURE) flow/picture.tcl > $(RESULTS_DIR)/picture.log 2>&1 || (tail -20 $(RESULTS_DIR)/picture.log; false)
+
+# Equivalence of the placed netlist with the RTL, in functional mode (scan_en and test_mode
+# held at 0). The pads are compared at their core pins: input pads pass the pin through,
+# the others are boxes whose inputs must match. The checker wants a real folder with its
+# inputs one level below.
+comma := ,
+space := $(subst ,, )
+KIT_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+EQUIV_LIBS := $(KIT_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach size,512x64 256x64 64x64,$(KIT_LIBS)/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
+$(RESULTS_DIR)/equivalence.log: $(RESULTS_DIR)/place.odb $(RESULTS_DIR)/synth.v
+	@rm -rf $(RESULTS_DIR)/equivalence && mkdir -p $(RESULTS_DIR)/equivalence/in
+	awk '/^module/{m=1; name=$$2} m&&(/^module/||/^\t*(input|output|inout)/){ if ($$0 ~ /inout pad;/) { if (name ~ /^sg13g2_IOPad(In|InOut)/) sub(/inout/,"input"); else if (name ~ /Out/) sub(/inout/,"output") } print } /^endmodule/{ if (m) { if (name == "sg13g2_IOPadIn") print "\tassign p2c = pad;"; print }; m=0 }' \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v > $(RESULTS_DIR)/equivalence/pads.v
+	awk '/^module sg13g2_IOPadIn /{p=1} p{print} p&&/^endmodule/{exit}' $(RESULTS_DIR)/equivalence/pads.v > $(RESULTS_DIR)/equivalence/in/input_pad.v
+	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) --empty-blackboxes --threads $(FLOW_THREADS) \
+	  -o $(RESULTS_DIR)/equivalence/in/ref.v --findings $(RESULTS_DIR)/equivalence/in/ref.findings \
+	  $(RTL_FILES) $(RESULTS_DIR)/equivalence/pads.v > $(RESULTS_DIR)/equivalence/ref.log 2>&1 || (tail -20 $(RESULTS_DIR)/equivalence/ref.log; false)
+	cp $(RESULTS_DIR)/place.v $(RESULTS_DIR)/equivalence/in/net.v
+	cp -r $(RESULTS_DIR)/synth/stages $(RESULTS_DIR)/equivalence/in/stages
+	printf '%s\n' "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/input_pad.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(DESIGN)'" "verilog_design2_top: '$(DESIGN)'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
+	  "mode: replace" "golden_x: free" "coarse_cells: true" "clock_gates: as_enables" \
+	  "clock: ['core_clk', 'usb_clk', 'pcie_rx_clk']" "control_rule: off" \
+	  "constants: {scan_en: 0, test_mode: 0}" "reset: {rst_n: 0}" "reset_cycles: 8" "hints: ['in/stages']" \
+	  "budget_wall_s: 1800" "threads: $(FLOW_THREADS)" > $(RESULTS_DIR)/equivalence/job.yaml
+	cd $$(realpath $(RESULTS_DIR)/equivalence) && $(EQUIV) --config job.yaml > run.log 2>&1 || (grep -i "verdict" run.log; false)
+	@grep -i "verdict" $(RESULTS_DIR)/equivalence/run.log | tee $@
