@@ -46,9 +46,9 @@ cleared only by rst_n.
      - Clears
      - Keeps
    * - usb soft reset
-     - the usb_clk domain and both halves of every crossing between it and the core; the UAS unit's
-       receive and transmit queues
-     - tag table, pages, commands at the SSD
+     - the usb_clk domain and both halves of every crossing between it and the core, with the IUs and
+       data words inside them; a partly read IU is dropped
+     - tag table, pages, commands at the SSD, whose later IUs go out after the reset
    * - pcie soft reset
      - the pcie_rx_clk domain except the credit counters and the inbound framing state, and both halves
        of every crossing between it and the core
@@ -237,6 +237,9 @@ OF RANGE (05h/21h/00h); one with more than 65535 blocks gets ILLEGAL REQUEST, IN
 IU with INCORRECT LOGICAL UNIT NUMBER (09h). An NVMe error completion on any sub-command ends the
 command with CHECK CONDITION, MEDIUM ERROR, UNRECOVERED READ ERROR (03h/11h/00h) for a READ or WRITE
 ERROR (03h/0Ch/00h) for a WRITE, after every issued sub-command has completed.
+
+The checks are made in this order, and the first that fails decides the answer: overlapped tag, LUN,
+TASK SET FULL, NOT READY (for every opcode), opcode, more than 65535 blocks, LBA range, zero length.
 
 A command IU whose tag is already in use gets a Response IU with OVERLAPPED TAG ATTEMPTED (0Ah); the
 command already running is not affected. With every tag entry in use, a command gets status TASK SET
