@@ -1,0 +1,69 @@
+# UAS-to-NVMe bridge chip
+
+A bridge between a USB 3 device controller and a PCIe Gen1 x1 root-port link controller, built in
+IHP SG13G2 with a 120 MHz core clock, eleven SRAMs and an 89-pad ring. The USB controller passes UAS
+information units and data over a 32-bit synchronous FIFO bus, and the bridge is the NVMe host of the
+SSD behind the PCIe link: its SRAMs are the host memory that the SSD reads and writes.
+
+![placed chip](doc/images/placed.png)
+
+The picture shows the chip after detailed placement (run trial-2): the eight data banks as four facing
+pairs in the middle, the queue memories to the south-east, and the pad ring with USB on the west and
+south edges and PCIe on the east.
+
+## Status
+
+The design is not signed off. The RTL, the testbench, the constraints and the layout through detailed
+placement are in place; the clock tree, routing, GDS and the whole sign-off run are not done yet.
+Figures below come from commit fd7943b unless a row says otherwise, and each names its run in
+[runs/](runs/).
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Core clock | 120 MHz at slow_1p08V_125C with 5% OCV | setup met after placement with ideal clocks, WNS +0.51 ns | trial-2 |
+| Setup and hold, both modes, slow corner; hold at fast | all met | hold at the SRAM write pins -0.71 ns before repair; shift mode and fast corner not timed yet | trial-2 |
+| Standard cells | about 32,000 placed | 62,603 placed (52,545 synthesized) | trial-2 |
+| Full-load throughput | at least 90 MB/s | not measured: every bench run still fails | signoff function checks in CI |
+| Completion to status IU | at most 8 core cycles | not measured in a passing run | |
+| Static IR drop | at most 2% per rail at 1.25 times full load | not measured | |
+| Idle standard-cell power | at most 15% of full load | not measured | |
+| Flops behind clock gates | at least 90% | 42% behind register-level gates, unit gates not counted yet | trial-2 synthesis |
+| Half-load core power | at most 60% of full load | not measured | |
+| SRAMs enabled at idle | none | not measured | |
+
+Open items stand in [signoff/pending](signoff/pending). The main ones are the failing bench runs, an
+equivalence check that ends undecided, hold repair, and everything after placement.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | Verilog, one module per file; top bridge_chip, core bridge_core |
+| tb/ | self-checking testbench and reference model |
+| doc/ | specification, interface specification, unit interfaces, design review, protocol models |
+| model/ | Murphi models of the page protocol and of the lookup and completion pipelines |
+| constraints/ | SDC of the functional and scan shift modes |
+| flow/ | layout stages (OpenROAD commands) and the floorplan check |
+| tools/ | everything that names the synthesis, layout, simulation and equivalence tools ([tools/README.rst](tools/README.rst)) |
+| signoff/ | sign-off configuration, the specification's locked limits, and the pending list |
+| runs/ | table of runs and a record of each run that decided something |
+
+## Building and testing
+
+Required tools: the `signoff` command (the project's sign-off), Verilator, OpenROAD, KLayout, the
+tools listed in tools/README.rst, and the IHP SG13G2 kit in `$PDK_ROOT`. Results go to `build/`.
+
+The test command, which `.ci/run` calls on every landing, is
+
+    make ci
+
+It runs the sign-off function checks (lock, design, bench), synthesis and the layout through detailed
+placement, the floorplan check, the equivalence check of the placed netlist and the early sign-off of
+the placed layout, and holds each failure against signoff/pending. A clean-clone run took 34.5 minutes
+(commit fd7943b), most of it in the undecided equivalence check.
+
+Other targets: `make bench` (every bench run on the RTL), `make synth`, `make floorplan`,
+`make place`, `make check_floorplan`, `make picture`, and `make model` (the protocol models, outside
+CI).
+
+The chip is implemented flat, as one level, so no flat timing across a hierarchy is needed.
