@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and read only the
 requirements and the plan. A second round of cases came later from a reading of the plan. Each row
 gives the failing case, its severity, the fix now in the design, and the test or run that covers it.
-A covering test that does not exist or does not pass yet says so.
+A covering test that does not exist yet says so. At this stage every bench run still fails on the
+RTL, so no row is shown to hold yet.
 
 First review
 ------------
@@ -24,7 +25,7 @@ First review
      - serious
      - Pages freed by the command that owns a data phase go first to its next sub-command, other
        grants oldest first, write-ready only once the first pages are granted.
-     - page protocol model (deadlock); bench run long_commands
+     - page protocol model (deadlock); bench run long_transfer
    * - R2
      - A status IU or another tag's ready IU overtakes data words on the bus, which carry no tag.
      - serious
@@ -36,7 +37,7 @@ First review
      - serious
      - The bound runs from the CQ write of the last completion's second word to the sense IU entering
        the status queue, measured by hardware into STATUS_LATENCY.
-     - assertion in uas_unit on every completion; FIGURE status_latency_cycles of full_load
+     - assertion in uas_unit on every completion; figure status_latency_cycles of run full_load
    * - R4
      - A 1 shifted through a soft-reset bit resets a domain during scan shift.
      - serious
@@ -48,26 +49,26 @@ First review
      - serious
      - The entry leaves the tag compare at once but keeps its pages until its last issued
        sub-command completes; the TLP unit drops writes to pages that no issued sub-command owns.
-     - bench runs errors_aborts
+     - bench run errors
    * - R6
      - A pcie soft reset loses or invents credits, cuts an outbound TLP, or parses a mid-TLP byte as a
        header.
      - serious
      - Credit counters and inbound framing are cleared only by rst_n, a credit is returned for each
        dropped TLP, the outbound TLP finishes first.
-     - bench run soft_resets
+     - bench run pcie_reset_sweep
    * - R7
      - The status queue fills when every tag completes while the USB side withholds status space.
      - serious
      - One compact entry per tag entry plus four spares, entries freed only when their IU leaves, no IU
        read while a spare is in use.
-     - bench run status_backpressure
+     - bench run status_hold
    * - R8
      - A driving cell on the inout usb_data drives the 8 pF load a second time and every USB input
        fails.
      - serious
      - Inputs are modelled by set_input_transition, loads only on outward ports.
-     - sign-off sdc and slack checks on usb_* inputs
+     - sign-off sdc check in the early run of every landing; slack after routing (not yet made)
    * - R9
      - The USB output path exceeds its 6.4 ns budget.
      - serious
@@ -78,7 +79,7 @@ First review
      - A command IU waits behind data-out words while a WRITE waits for a page.
      - minor
      - Data-out is read only against granted page space.
-     - bench run long_commands
+     - bench run long_transfer
    * - R11
      - SRAM write pins have up to 1.05 ns of hold at the slow corner.
      - minor
@@ -93,17 +94,17 @@ First review
      - A usb soft reset that clears one half of an async FIFO lets the core read stale words.
      - minor
      - Both halves cleared, far side held idle until both are released.
-     - bench run soft_resets
+     - bench run soft_reset
    * - R14
      - A mailbox request outstanding at a soft reset stays busy for ever.
      - minor
      - Ended with result 2.
-     - bench run soft_resets
+     - bench run soft_reset
    * - R15
      - spi_cs_n low when rst_n rises starts a frame in mid-transfer.
      - minor
      - A frame starts only on a spi_cs_n fall seen after spi_cs_n was high.
-     - bench run resets
+     - bench run power_on_reset
    * - R16
      - In shift, scan flops drive the output enables of usb_data[31:8].
      - minor
@@ -128,34 +129,36 @@ Second review
      - The failed or aborted WRITE keeps its data-out phase open and discards words up to its
        transfer length. The controller empties its FIFO of an aborted command's words before it
        forwards the ABORT TASK IU, which ends the phase at once.
-     - bench run errors_aborts
+     - bench runs errors and long_transfer. Still open: page space already granted to the
+       USB side when ABORT TASK ends a data-out phase is not withdrawn, so words of the next WRITE
+       can be read early
    * - S2
      - An aborted command's queued status blocks the queue, or its late completion ends a later
        command with the same tag.
      - serious
      - ABORT TASK removes the queued status and closes the data phase before its response; the entry
        is freed without status when its last issued sub-command completes.
-     - bench run errors_aborts
+     - bench run errors
    * - S3
      - A pcie soft reset drops an SSD data write and the READ still ends with GOOD.
      - serious
      - Every READ or WRITE held at a pcie soft reset ends with ABORTED COMMAND, queues_ready is
        cleared, and only a partly received TLP is discarded after release.
-     - bench run soft_resets
+     - bench run pcie_reset_sweep
    * - S4
      - After a core soft reset the SSD executes stale submission entries against new pages.
      - serious
      - A core soft reset clears queues_ready; commands get NOT READY and page accesses are refused
        until software recreates the queues and sets it again.
-     - bench run soft_resets
+     - bench run soft_reset
    * - S5
      - A TLP that starts or ends inside a 64-bit word overwrites the other half of the word.
      - serious
      - The banks and the CQ memory take byte enables from the TLP.
-     - bench runs with TLPs split at DW boundaries
+     - bench runs full_load and window, with TLPs split at DW boundaries
    * - S6
      - Words strobed after usb_ready falls are undefined.
      - serious
-     - usb_ready guarantees a reserve of four words; the bridge strobes only within three edges of a
-       high usb_ready.
+     - usb_ready guarantees three more strobes; for reads it also rises on the last word of a
+       packet, and the bridge reads exactly the words of an IU and of its granted data-out space.
      - bus monitor of the bench in every run
