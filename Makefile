@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include tools/tools.mk
+include tools/checks.mk
 include mk/bench.mk
 -include mk/model.mk
 -include tools/bench_sim.mk
@@ -16,6 +17,7 @@ help:
 	@echo "make bench       every bench run on the RTL"
 	@echo "make synth | floorplan | place | check_floorplan | picture"
 	@echo "make model       the protocol models (outside CI)"
+	@echo "make reset-x | reset-x-netlist | clock-gating   own checks of the reset state and the clock-gating share"
 
 # every check of a landing, each held against signoff/pending
 ci:
