@@ -241,7 +241,9 @@ module uas_data_mover #(
   wire [31:0] capacity_word = (own_count == 4'd0)
                             ? {last_block[7:0], last_block[15:8], last_block[23:16], last_block[31:24]}
                             : 32'h0002_0000;
-  wire [31:0] inquiry_word = inquiry_data[own_count * 32 +: 32];
+  // The count runs past the nine INQUIRY words only after the phase, so the padding is never sent.
+  wire [511:0] inquiry_padded = {224'd0, inquiry_data};
+  wire [31:0] inquiry_word = inquiry_padded[own_count * 32 +: 32];
   wire [31:0] own_word = own_capacity ? capacity_word : inquiry_word;
 
   // ready IU selection
