@@ -68,6 +68,12 @@ $(RESULTS_DIR)/placed.png: $(RESULTS_DIR)/place.odb
 # held at 0). The pads are compared at their core pins: input pads pass the pin through,
 # the others are boxes whose inputs must match. The checker wants a real folder with its
 # inputs one level below.
+# Reads past the end of a vector are x in the reference (listed as "x" in ref.findings and
+# copied into equivalence.log), and the netlist is free to give any value there, so the job
+# takes golden_x: dont_care. Under golden_x: free the check can only fail on those bits, and
+# ran out of its budget with no verdict. A proof takes one to two minutes on four threads. A
+# netlist that differs deep inside often ends with no verdict at the budget rather than with a
+# trace, which fails the step as well; the points that the checker could not match are printed.
 comma := ,
 space := $(subst ,, )
 KIT_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -88,9 +94,11 @@ $(RESULTS_DIR)/equivalence.log: $(RESULTS_DIR)/place.odb $(RESULTS_DIR)/synth.v
 	  "  - ['in/net.v', 'in/input_pad.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: '$(DESIGN)'" "verilog_design2_top: '$(DESIGN)'" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
-	  "mode: replace" "golden_x: free" "coarse_cells: true" "clock_gates: as_enables" \
+	  "mode: replace" "golden_x: dont_care" "coarse_cells: true" "clock_gates: as_enables" \
 	  "clock: ['core_clk', 'usb_clk', 'pcie_rx_clk']" "control_rule: off" \
 	  "constants: {scan_en: 0, test_mode: 0}" "reset: {rst_n: 0}" "reset_cycles: 8" "hints: ['in/stages']" \
-	  "budget_wall_s: 1800" "threads: $(FLOW_THREADS)" > $(RESULTS_DIR)/equivalence/job.yaml
-	cd $$(realpath $(RESULTS_DIR)/equivalence) && $(EQUIV) --config job.yaml > run.log 2>&1 || (grep -i "verdict" run.log; false)
-	@grep -i "verdict" $(RESULTS_DIR)/equivalence/run.log | tee $@
+	  "budget_wall_s: 420" "threads: $(FLOW_THREADS)" > $(RESULTS_DIR)/equivalence/job.yaml
+	cd $$(realpath $(RESULTS_DIR)/equivalence) && $(EQUIV) --config job.yaml > run.log 2>&1 || \
+	  (grep -i "verdict" run.log; grep -o '"candidate": *"[^"]*"' eqcheck_report.json | head -8; false)
+	@{ grep -i "verdict" $(RESULTS_DIR)/equivalence/run.log; \
+	  grep -E "^(x|undriven|full_case|parallel_case) " $(RESULTS_DIR)/equivalence/in/ref.findings | sed "s/^/golden_x dont_care: /"; } | tee $@
