@@ -255,8 +255,9 @@ data-out phase open and discards the remaining words up to its transfer length. 
 other task-management function gets TASK MANAGEMENT FUNCTION NOT SUPPORTED (04h).
 
 The status queue holds one entry per tag entry and four spares for IUs without an entry (overlapped
-tag, TASK SET FULL, task-management responses, invalid IUs). While a spare is in use the bridge reads
-no further IU from the command FIFO.
+tag, TASK SET FULL, task-management responses, invalid IUs). While a spare is in use the bridge accepts no
+further IU. It may still read IUs from the command FIFO into its receive queue, which holds 20 words,
+and takes them up once the spare is free.
 
 PCIe streams
 ------------
