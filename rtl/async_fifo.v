@@ -117,18 +117,29 @@ module async_fifo #(
     end
   end
 
-  // storage registers
+  // storage registers, one clock gate per entry
+  // Synthesis infers no gate here, because the resets behind this enable pass the reset pad and a
+  // test bypass mux, so we place one. Its test enable is tied off and the scan swap moves it to scan_en.
   genvar entry;
   generate
     for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_entry
       localparam [DEPTH_LOG2-1:0] INDEX = entry;
 
+      wire            entry_write = write_fire & (write_binary[DEPTH_LOG2-1:0] == INDEX);
+      wire            entry_clk;
       reg [WIDTH-1:0] word_q;
 
-      always @(posedge write_clk or negedge write_rst_n) begin
+      clock_gate u_entry_gate (
+        .clk         (write_clk),
+        .enable      (entry_write),
+        .test_enable (1'b0),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk or negedge write_rst_n) begin
         if (!write_rst_n) begin
           word_q <= {WIDTH{1'b0}};
-        end else if (write_fire && write_binary[DEPTH_LOG2-1:0] == INDEX) begin
+        end else if (entry_write) begin
           word_q <= write_data;
         end
       end

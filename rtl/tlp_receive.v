@@ -92,16 +92,33 @@ module tlp_receive (
       end
     end
 
-  // ring store
-  reg [31:0] ring_word [0:71];
-  integer word;
-  always @(posedge pcie_clk or negedge pcie_rst_n)
-    if (!pcie_rst_n) begin
-      for (word = 0; word < 72; word = word + 1)
-        ring_word[word] <= 32'h0000_0000;
-    end else if (storing) begin
-      ring_word[write_pointer][31 - 8 * write_lane -: 8] <= rx_data_q;
+  // ring store, one clock gate per word, test enable tied off as in async_fifo
+  wire [72*32-1:0] ring_words;
+  genvar word;
+  generate
+    for (word = 0; word < 72; word = word + 1) begin : g_word
+      localparam [6:0] INDEX = word;
+
+      wire       word_write = storing & (write_pointer == INDEX);
+      wire       word_clk;
+      reg [31:0] word_q;
+
+      clock_gate u_word_gate (
+        .clk         (pcie_clk),
+        .enable      (word_write),
+        .test_enable (1'b0),
+        .gated_clk   (word_clk)
+      );
+
+      always @(posedge word_clk or negedge pcie_rst_n)
+        if (!pcie_rst_n)
+          word_q <= 32'h0000_0000;
+        else if (word_write)
+          word_q[31 - 8 * write_lane -: 8] <= rx_data_q;
+
+      assign ring_words[word*32 +: 32] = word_q;
     end
+  endgenerate
 
   // last word of each stored TLP
   reg [6:0] slot_end [0:1];
@@ -118,7 +135,7 @@ module tlp_receive (
   reg [6:0] read_pointer;
   wire read_last = read_pointer == slot_end[read_slot];
   assign store_valid = pcie_up & slot_full[read_slot];
-  assign store_data = {read_last, ring_word[read_pointer]};
+  assign store_data = {read_last, ring_words[read_pointer*32 +: 32]};
   wire drain = store_valid & store_ready;
   wire drained_packet = drain & read_last;
 

@@ -22,18 +22,27 @@ module usb_receive_buffer (
   assign read_data  = slot_words[read_pointer_q*32 +: 32];
   assign count      = count_q;
 
-  // slots
+  // slots, one clock gate each, test enable tied off as in async_fifo
   genvar slot;
   generate
     for (slot = 0; slot < 4; slot = slot + 1) begin : g_slot
       localparam [1:0] INDEX = slot;
 
+      wire       slot_write = write_valid & (write_pointer_q == INDEX);
+      wire       slot_clk;
       reg [31:0] word_q;
 
-      always @(posedge clk or negedge rst_n) begin
+      clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (slot_write),
+        .test_enable (1'b0),
+        .gated_clk   (slot_clk)
+      );
+
+      always @(posedge slot_clk or negedge rst_n) begin
         if (!rst_n) begin
           word_q <= 32'd0;
-        end else if (write_valid && write_pointer_q == INDEX) begin
+        end else if (slot_write) begin
           word_q <= write_data;
         end
       end
