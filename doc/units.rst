@@ -111,6 +111,7 @@ doorbell ports of tlp_unit, the cq_entry port, and the following.
    "queues_ready, capacity[47:0], namespace_id[31:0], inquiry_data[287:0]", in, configuration
    "page_write_allowed[7:0], page_read_allowed[7:0]", out, to tlp_unit
    pcie_resetting, in, "high for the whole pcie soft reset; every issued sub-command then fails"
+   usb_resetting, in, "high while the core halves of the usb crossings are in reset; uas_unit drops a partly read IU"
    commands_outstanding, out, any tag entry in use
 
 config_regs and spi_slave

@@ -88,6 +88,9 @@ module bridge_core #(
   // synchronously to core_clk, so it can be read as a level here.
   wire pcie_resetting = ~pcie_core_rst_n;
 
+  // A usb reset drops the IU that the UAS unit is partway through reading.
+  wire usb_resetting = ~usb_core_rst_n;
+
   // configuration
   wire        queues_ready;
   wire [63:16] window_base;
@@ -439,6 +442,7 @@ module bridge_core #(
     .rst_n                (datapath_rst_n),
     .clock_enable         (uas_enable),
     .busy                 (uas_busy),
+    .usb_resetting        (usb_resetting),
     .command_valid        (command_valid),
     .command_ready        (command_ready),
     .command_word         (command_word),

@@ -110,6 +110,17 @@ module tlp_unit (
     .q(pcie_up)
   );
 
+  // A core soft reset empties the outbound crossing as well, so the transmitter sees either reset.
+  wire core_up;
+  sync_cell u_core_up_sync (
+    .clk(pcie_clk),
+    .rst_n(pcie_core_rst_n),
+    .d(1'b1),
+    .q(core_up)
+  );
+
+  wire crossing_up = pcie_up & core_up;
+
   // inbound path
   wire store_valid;
   wire store_ready;
@@ -345,7 +356,7 @@ module tlp_unit (
   tlp_transmit u_transmit (
     .pcie_clk(pcie_clk),
     .credit_rst_n(credit_rst_n),
-    .pcie_up(pcie_up),
+    .crossing_up(crossing_up),
     .pcie_tx_credit(pcie_tx_credit),
     .pcie_tx_data(pcie_tx_data),
     .pcie_tx_valid(pcie_tx_valid),

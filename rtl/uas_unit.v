@@ -13,6 +13,7 @@ module uas_unit #(
   input                   clock_enable,
   output                  busy,
 
+  input                   usb_resetting,
   input                   command_valid,
   output                  command_ready,
   input  [31:0]           command_word,
@@ -148,6 +149,7 @@ module uas_unit #(
   reg [3:0]            state;
   reg [2:0]            word_index;
   reg                  iu_command;
+  reg                  iu_known;
   reg [15:0]           iu_tag;
   reg [7:0]            tm_function;
   reg [15:0]           tm_tag;
@@ -343,14 +345,17 @@ module uas_unit #(
       state <= P_IDLE;
     end else begin
       case (state)
+        // An IU of any other ID is read as four words and answered from the spare.
         P_IDLE: begin
           if (command_take) begin
-            state <= (word_is_command | word_is_task) ? P_WORDS : P_PUSH_SPARE;
+            state <= P_WORDS;
           end
         end
         P_WORDS: begin
-          if (command_take & last_word) begin
-            state <= P_DECODE;
+          if (usb_resetting) begin
+            state <= P_IDLE;
+          end else if (command_take & last_word) begin
+            state <= iu_known ? P_DECODE : P_PUSH_SPARE;
           end
         end
         P_DECODE: begin
@@ -423,6 +428,7 @@ module uas_unit #(
     if (!rst_n) begin
       word_index <= 3'd0;
       iu_command <= 1'b0;
+      iu_known <= 1'b0;
       iu_tag <= 16'd0;
       tm_function <= 8'd0;
       tm_tag <= 16'd0;
@@ -430,6 +436,7 @@ module uas_unit #(
     end else if (command_take & (state == P_IDLE)) begin
       word_index <= 3'd1;
       iu_command <= word_is_command;
+      iu_known <= word_is_command | word_is_task;
       iu_tag <= word_tag;
       lun_nonzero <= 1'b0;
     end else if (command_take) begin
