@@ -340,7 +340,7 @@ module tlp_unit (
   wire transmit_valid;
   wire transmit_ready;
   wire [32:0] transmit_data;
-  async_fifo #(.WIDTH(33), .DEPTH_LOG2(3)) u_outbound_fifo (
+  async_fifo #(.WIDTH(33), .DEPTH_LOG2(6)) u_outbound_fifo (
     .write_clk(core_clk),
     .write_rst_n(pcie_core_rst_n),
     .write_valid(outbound_valid & clock_enable),
