@@ -25,7 +25,7 @@ ci:
 
 # function checks that need only the sources
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-ci
 
 # constraints and taps of the placed layout
 signoff-early: $(RESULTS_DIR)/place.odb
