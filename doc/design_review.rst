@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and read only the
 requirements and the plan. A second round of cases came later from a reading of the plan. Each row
 gives the failing case, its severity, the fix now in the design, and the test or run that covers it.
-A covering test that does not exist yet says so. At this stage every bench run still fails on the
-RTL, so no row is shown to hold yet.
+A covering test that does not exist yet says so. Every bench run named here passes on the RTL of
+the first passing bench (run record "First passing bench"); rows that need a routed layout or the scan
+shift simulation are not shown to hold yet.
 
 First review
 ------------

@@ -14,25 +14,26 @@ south edges and PCIe on the east.
 ## Status
 
 The design is not signed off. The RTL, the testbench, the constraints and the layout through detailed
-placement are in place; the clock tree, routing, GDS and the whole sign-off run are not done yet.
-Figures below come from commit fd7943b unless a row says otherwise, and each names its run in
-[runs/](runs/).
+placement are in place, and every bench run passes; the clock tree, routing, GDS and the whole
+sign-off run are not done yet. Each figure names its run in [runs/](runs/) and the commit it came
+from.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock | 120 MHz at slow_1p08V_125C with 5% OCV | setup met after placement with ideal clocks, WNS +0.51 ns | trial-2 |
-| Setup and hold, both modes, slow corner; hold at fast | all met | hold at the SRAM write pins -0.71 ns before repair; shift mode and fast corner not timed yet | trial-2 |
-| Standard cells | about 32,000 placed | 62,603 placed (52,545 synthesized) | trial-2 |
-| Full-load throughput | at least 90 MB/s | not measured: every bench run still fails | signoff function checks in CI |
-| Completion to status IU | at most 8 core cycles | not measured in a passing run | |
+| Core clock | 120 MHz at slow_1p08V_125C with 5% OCV | setup met after placement with ideal clocks, WNS +0.51 ns | trial-2, fd7943b |
+| Setup and hold, both modes, slow corner; hold at fast | all met | hold at the SRAM write pins -0.71 ns before repair; shift mode and fast corner not timed yet | trial-2, fd7943b |
+| Standard cells | about 32,000 placed | 62,603 placed (52,545 synthesized) | trial-2, fd7943b |
+| Full-load throughput | at least 90 MB/s | 90.9 MB/s in the sign-off bench check, 94.7 in make bench, all 16 tags busy | bench-1, 033c765 |
+| Completion to status IU | at most 8 core cycles | 4 cycles, worst of every run | bench-1, 033c765 |
+| Flops behind clock gates | at least 90% | 93.0% after placement | gating-1 |
 | Static IR drop | at most 2% per rail at 1.25 times full load | not measured | |
 | Idle standard-cell power | at most 15% of full load | not measured | |
-| Flops behind clock gates | at least 90% | 42% behind register-level gates, unit gates not counted yet | trial-2 synthesis |
 | Half-load core power | at most 60% of full load | not measured | |
 | SRAMs enabled at idle | none | not measured | |
 
-Open items stand in [signoff/pending](signoff/pending). The main ones are the failing bench runs, an
-equivalence check that ends undecided, hold repair, and everything after placement.
+The placed netlist is proved equivalent to the RTL (run equiv-1). Open items stand in
+[signoff/pending](signoff/pending): the mutant check, whose baseline run fails on the RTL as the mutant
+flow reads it, and everything after placement, which no sign-off run has reached yet.
 
 ## Layout of the repository
 
@@ -57,10 +58,10 @@ The test command, which `.ci/run` calls on every landing, is
 
     make ci
 
-It runs the sign-off function checks (lock, design, bench), synthesis and the layout through detailed
+It runs the sign-off function checks (lock, design, bench, mutants), synthesis and the layout through detailed
 placement, the floorplan check, the equivalence check of the placed netlist and the early sign-off of
-the placed layout, and holds each failure against signoff/pending. A clean-clone run took 34.5 minutes
-(commit fd7943b), most of it in the undecided equivalence check.
+the placed layout, the reset check and the clock-gating share, and holds each failure against
+signoff/pending.
 
 Other targets: `make bench` (every bench run on the RTL), `make synth`, `make floorplan`,
 `make place`, `make check_floorplan`, `make picture`, and `make model` (the protocol models, outside
