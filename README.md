@@ -35,6 +35,11 @@ The placed netlist is proved equivalent to the RTL (run equiv-1). Open items sta
 [signoff/pending](signoff/pending): the mutant check, whose baseline run fails on the RTL as the mutant
 flow reads it, and everything after placement, which no sign-off run has reached yet.
 
+Known weaknesses, found by review and not yet covered by a failing check: when ABORT TASK ends a
+data-out phase, page space already granted to the USB side is not withdrawn, so words of the next WRITE
+could be read early; and a usb soft reset during a WRITE's data-out phase leaves that WRITE waiting for
+words that the reset dropped.
+
 ## Layout of the repository
 
 | Folder | Contents |
