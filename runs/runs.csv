@@ -4,3 +4,4 @@ trial-2,2026-12-23,fd7943b,detailed placement,16,52545,12791,62603,0.51,0.00,0.9
 bench-1,2026-12-24,033c765,bench (RTL),16,,,,,,,,,,,all eleven bench runs pass; full_load 94.7 MB/s (90.9 in the sign-off check); status latency 4 cycles
 gating-1,2026-12-24,95e0462 plus unit edits in progress,detailed placement,16,,12928,,0.50,0.00,0.92 (usb_clk),-0.62,not routed,not routed,1275336,per-word clock gates: 93.0% of flops behind a gate (51.5% before)
 equiv-1,2026-12-24,working tree after 0852cab,equivalence,16,,,,,,,,,,,placed netlist proved equivalent to the RTL in 50 s on four threads
+landing-1,2026-12-24,3d15f0c,detailed placement,16,,14800,72955,0.38,0.00,1.06 (pcie_tx_clk),-0.71,not routed,not routed,1459273,clean-clone landing checks: 7 passed in 7 min; 94.6% of flops behind a gate; placed netlist equivalent to the RTL

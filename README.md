@@ -7,7 +7,7 @@ SSD behind the PCIe link: its SRAMs are the host memory that the SSD reads and w
 
 ![placed chip](doc/images/placed.png)
 
-The picture shows the chip after detailed placement (run trial-2): the eight data banks as four facing
+The picture shows the chip after detailed placement (run trial-2, an earlier netlist): the eight data banks as four facing
 pairs in the middle, the queue memories to the south-east, and the pad ring with USB on the west and
 south edges and PCIe on the east.
 
@@ -20,18 +20,18 @@ from.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock | 120 MHz at slow_1p08V_125C with 5% OCV | setup met after placement with ideal clocks, WNS +0.51 ns | trial-2, fd7943b |
-| Setup and hold, both modes, slow corner; hold at fast | all met | hold at the SRAM write pins -0.71 ns before repair; shift mode and fast corner not timed yet | trial-2, fd7943b |
-| Standard cells | about 32,000 placed | 62,603 placed (52,545 synthesized) | trial-2, fd7943b |
+| Core clock | 120 MHz at slow_1p08V_125C with 5% OCV | setup met after placement with ideal clocks, WNS +0.38 ns | landing-1, 3d15f0c |
+| Setup and hold, both modes, slow corner; hold at fast | all met | hold at the SRAM write pins -0.71 ns before repair; shift mode and fast corner not timed on a placed layout | landing-1, 3d15f0c |
+| Standard cells | about 32,000 placed | 72,955 placed, 14,800 flops | landing-1, 3d15f0c |
 | Full-load throughput | at least 90 MB/s | 90.9 MB/s in the sign-off bench check, 94.7 in make bench, all 16 tags busy | bench-1, 033c765 |
 | Completion to status IU | at most 8 core cycles | 4 cycles, worst of every run | bench-1, 033c765 |
-| Flops behind clock gates | at least 90% | 93.0% after placement | gating-1 |
+| Flops behind clock gates | at least 90% | 94.6% after placement | landing-1, 3d15f0c |
 | Static IR drop | at most 2% per rail at 1.25 times full load | not measured | |
 | Idle standard-cell power | at most 15% of full load | not measured | |
 | Half-load core power | at most 60% of full load | not measured | |
 | SRAMs enabled at idle | none | not measured | |
 
-The placed netlist is proved equivalent to the RTL (run equiv-1). Open items stand in
+The placed netlist is proved equivalent to the RTL (run landing-1). The clean-clone landing checks passed in 7 minutes on that commit. Open items stand in
 [signoff/pending](signoff/pending): the mutant check, whose baseline run fails on the RTL as the mutant
 flow reads it, and everything after placement, which no sign-off run has reached yet.
 
