@@ -1,0 +1,314 @@
+# Clock trees of core_clk, usb_clk and pcie_clk behind their test muxes, then timing repair
+# in both modes at the slow and fast corners
+
+source flow/views.tcl
+source flow/checks.tcl
+read_db $results/place.odb
+# The tree is built in functional mode alone, where the test muxes pass the three clocks
+# apart; shift mode joins them for the repairs that follow.
+read_checked_sdc $func_sdc
+source $platform/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Delay cells are free from here on, for hold repair.
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_antennanp sg13g2_fill* sg13g2_decap*}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+proc plain_name {inst} {
+  string map {\\ ""} [$inst getName]
+}
+proc net_of {inst pin} {
+  [$inst findITerm $pin] getNet
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+proc is_buffer {inst} {
+  regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]
+}
+proc is_flop {inst} {
+  expr {[[$inst getMaster] findMTerm SCE] ne "NULL" && ![string match sg13g2_slgcp* [[$inst getMaster] getName]]}
+}
+
+# Unit clock gates beside the point where the core clock enters the core, so that each
+# unit's tree starts at the root and not below a branch of the free-running tree.
+set core [$block getCoreArea]
+set clock_pin [[$block findInst u_pad_core_clk] findITerm p2c]
+set root_x [expr {([[$clock_pin getBBox] xMin] + [[$clock_pin getBBox] xMax]) / 2}]
+set root_y [expr {[$core yMax] - 20000}]
+set offset -15000
+foreach inst [$block getInsts] {
+  if {![regexp {^u_core/u_[a-z]+_gate/u_cell$} [plain_name $inst]]} continue
+  $inst setLocation [expr {$root_x + $offset}] $root_y
+  incr offset 10000
+  puts "clock tree: unit gate [plain_name $inst] moved beside the core clock entry"
+}
+
+# Port registers: every register that drives an output pad or captures an input pad,
+# through buffers only. They stand beside their pads and get a branch of their own from
+# the clock's source (R9 for the USB bus; the SPI and interrupt outputs have the same
+# budget problem against the core clock).
+proc find_inst {name} {
+  global block
+  foreach inst [$block getInsts] {
+    if {[plain_name $inst] eq $name} { return $inst }
+  }
+  error "no instance $name"
+}
+proc flops_behind {net} {
+  set driver [driver_of $net]
+  if {$driver eq ""} { return {} }
+  set inst [$driver getInst]
+  if {[is_flop $inst]} { return [list $inst] }
+  if {[is_buffer $inst]} { return [flops_behind [net_of $inst A]] }
+  return {}
+}
+proc flops_after {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend found $inst
+    } elseif {[is_buffer $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} { lappend found {*}[flops_after [$output getNet]] }
+      }
+    }
+  }
+  return $found
+}
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+# Registers of the given pads on the given clock net, each moved to the core edge beside
+# its pad.
+proc port_registers {pads clock_net with_inputs} {
+  global block core
+  set registers {}
+  foreach pad $pads {
+    set found {}
+    foreach pin {c2p c2p_en} {
+      set iterm [$pad findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend found {*}[flops_behind [$iterm getNet]]
+      }
+    }
+    set iterm [$pad findITerm p2c]
+    if {$with_inputs && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend found {*}[flops_after [$iterm getNet]]
+    }
+    foreach inst [lsort -unique $found] {
+      if {[net_of $inst CLK] ne $clock_net} continue
+      set pin [expr {[$pad findITerm c2p] ne "NULL" ? [$pad findITerm c2p] : [$pad findITerm p2c]}]
+      lassign [pin_center $pin] x y
+      set x [expr {min(max($x, [$core xMin] + 8000), [$core xMax] - 20000)}]
+      set y [expr {min(max($y, [$core yMin] + 4000), [$core yMax] - 8000)}]
+      $inst setLocation $x $y
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+set usb_mux [find_inst u_core/u_clock_reset/u_usb_clock_mux/u_cell]
+set pcie_mux [find_inst u_core/u_clock_reset/u_pcie_clock_mux/u_cell]
+# Each test mux stands fixed beside its clock pad, as the plan has it, so that neither the
+# tree builder nor the repairs move or copy it.
+foreach {mux pad} [list $usb_mux u_pad_usb_clk $pcie_mux u_pad_pcie_rx_clk] {
+  lassign [pin_center [$block findITerm $pad/p2c]] x y
+  set x [expr {min(max($x, [$core xMin] + 8000), [$core xMax] - 20000)}]
+  set y [expr {min(max($y, [$core yMin] + 4000), [$core yMax] - 8000)}]
+  $mux setLocation $x $y
+}
+set usb_root [net_of $usb_mux X]
+set core_root [[$block findITerm u_pad_core_clk/p2c] getNet]
+set usb_pads [lmap inst [$block getInsts] { expr {[string match u_pad_usb_* [$inst getName]] && [$inst getName] ne "u_pad_usb_clk" ? $inst : [continue]} }]
+set usb_registers [port_registers $usb_pads $usb_root 1]
+set core_registers [port_registers [list [$block findInst u_pad_spi_miso] [$block findInst u_pad_irq]] $core_root 0]
+puts "clock tree: [llength $usb_registers] USB port registers, [llength $core_registers] core port registers beside their pads"
+
+# A port register's scan output feeds a neighbour that the chain chose before the move: a
+# buffer beside the register takes that load off the pad's wire.
+set scan_buffers 0
+foreach inst [concat $usb_registers $core_registers] {
+  set net [net_of $inst Q]
+  set scan_loads [lmap iterm [$net getITerms] { expr {[[$iterm getMTerm] getName] eq "SCD" ? $iterm : [continue]} }]
+  if {[llength $scan_loads] == 0} continue
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] port_scan_buffer_$scan_buffers]
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  set scan_net [odb::dbNet_create $block port_scan_$scan_buffers]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $scan_net
+  foreach iterm $scan_loads {
+    $iterm disconnect
+    $iterm connect $scan_net
+  }
+  incr scan_buffers
+}
+
+# They stay off the tree builder's trees, and so does the test input of each clock mux,
+# which would otherwise join the usb and pcie trees to the core tree.
+foreach inst [concat $usb_registers $core_registers] {
+  [$inst findITerm CLK] disconnect
+}
+foreach mux [list $usb_mux $pcie_mux] {
+  [$mux findITerm A1] disconnect
+  $mux setDoNotTouch 1
+}
+detailed_placement
+foreach mux [list $usb_mux $pcie_mux] {
+  $mux setPlacementStatus FIRM
+}
+
+# Trees of buffers only, with the kit's fanout limit of 8 at every level.
+estimate_parasitics -placement
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 -sink_clustering_size 8
+
+# Branch of buffers with at most eight loads each, built from the registers up: loads are
+# taken in order along the core edge, eight to a buffer at their middle, until one buffer
+# is left, which stands beside the clock source.
+proc build_branch {name root_net registers source} {
+  global block db core
+  set loads [lmap inst $registers { list {*}[pin_center [$inst findITerm CLK]] [$inst findITerm CLK] }]
+  set level 0
+  while {1} {
+    set loads [lsort -integer -index 0 [lmap load $loads { list [expr {[lindex $load 1] - [lindex $load 0]}] {*}$load }]]
+    set loads [lmap load $loads { lrange $load 1 end }]
+    set groups {}
+    for {set index 0} {$index < [llength $loads]} {incr index 8} {
+      lappend groups [lrange $loads $index [expr {$index + 7}]]
+    }
+    set next {}
+    set count 0
+    foreach group $groups {
+      set x 0
+      set y 0
+      foreach load $group {
+        incr x [lindex $load 0]
+        incr y [lindex $load 1]
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      set top [expr {[llength $groups] == 1}]
+      if {$top} {
+        lassign [pin_center $source] x y
+        set x [expr {min(max($x, [$core xMin] + 8000), [$core xMax] - 20000)}]
+        set y [expr {min(max($y, [$core yMin] + 4000), [$core yMax] - 8000)}]
+      }
+      set cell [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_16"}]
+      set buffer [odb::dbInst_create $block [$db findMaster $cell] ${name}_buffer_${level}_$count]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block ${name}_${level}_$count]
+      $net setSigType CLOCK
+      [$buffer findITerm X] connect $net
+      foreach load $group {
+        [lindex $load 2] connect $net
+      }
+      lappend next [list $x $y [$buffer findITerm A]]
+      incr count
+    }
+    incr level
+    if {[llength $next] == 1} {
+      [lindex $next 0 2] connect $root_net
+      return $level
+    }
+    set loads $next
+  }
+}
+set usb_levels [build_branch usb_port_clock $usb_root $usb_registers [$usb_mux findITerm X]]
+set core_levels [build_branch core_port_clock $core_root $core_registers [$block findITerm u_pad_core_clk/p2c]]
+puts "clock tree: port branches of $usb_levels (usb) and $core_levels (core) levels"
+
+# The builder also buffers the short wire from each clock pad to its test mux; those
+# buffers only add latency to the port registers' branch, so they go.
+set pad_buffers 0
+foreach mux [list $usb_mux $pcie_mux] {
+  set mux_input [$mux findITerm A0]
+  set net [$mux_input getNet]
+  set chain {}
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} break
+    lappend chain [$driver getInst]
+    set net [net_of [$driver getInst] A]
+  }
+  if {[llength $chain] == 0} continue
+  $mux setDoNotTouch 0
+  $mux_input disconnect
+  $mux_input connect $net
+  $mux setDoNotTouch 1
+  foreach buffer $chain {
+    set output [net_of $buffer X]
+    odb::dbInst_destroy $buffer
+    if {[llength [$output getITerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
+    incr pad_buffers
+  }
+}
+puts "clock tree: $pad_buffers buffers taken off the wires from the clock pads to the muxes"
+
+# Test inputs of the clock muxes back on the core clock, each through a buffer at the
+# root and one beside its mux, since shift mode runs every tree from the core clock pad.
+set count 0
+foreach mux [list $usb_mux $pcie_mux] {
+  set near [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] test_clock_buffer_root_$count]
+  set far [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] test_clock_buffer_mux_$count]
+  lassign [pin_center [$block findITerm u_pad_core_clk/p2c]] x y
+  $near setLocation $x [expr {min($y, [$core yMax] - 8000)}]
+  $far setLocation {*}[$mux getLocation]
+  $near setPlacementStatus PLACED
+  $far setPlacementStatus PLACED
+  set trunk [odb::dbNet_create $block test_clock_trunk_$count]
+  set feed [odb::dbNet_create $block test_clock_feed_$count]
+  [$near findITerm A] connect $core_root
+  [$near findITerm X] connect $trunk
+  [$far findITerm A] connect $trunk
+  [$far findITerm X] connect $feed
+  $mux setDoNotTouch 0
+  [$mux findITerm A1] connect $feed
+  $mux setDoNotTouch 1
+  incr count
+}
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_propagated_clock [all_clocks]
+detailed_placement
+check_placement
+
+# The constraints again, now that the tree is built: ports follow the clock arrivals.
+set ::clock_tree_built 1
+set functional_scenes_only 1
+source flow/scenes.tcl
+
+estimate_parasitics -placement
+report_clock_skew -setup
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05
+# SRAM write pins need a margin for hold; the PCIe outbound data needs delay at the fast corner.
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+
+# Shift mode joins for the figures only: its data inputs, unused while scan_en is high,
+# would otherwise draw nanoseconds of delay onto the USB input paths.
+add_shift_scenes
+estimate_parasitics -placement
+check_supplies
+
+# figures
+source flow/report.tcl
+report_stage $results/cts
+report_scenes $results/cts
+
+write_db $results/cts.odb
+write_def $results/cts.def
