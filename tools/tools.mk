@@ -7,8 +7,9 @@ RESULTS_DIR ?= build/$(DESIGN)
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 FLOW_THREADS ?= 8
 FUNC_SDC ?= constraints/bridge_chip_func.sdc
+SHIFT_SDC ?= constraints/bridge_chip_shift.sdc
 export FLOW_HOME ?= /opt/orfs/flow
-export RESULTS_DIR FUNC_SDC
+export RESULTS_DIR FUNC_SDC SHIFT_SDC
 
 SYNTH ?= gatesyn
 PNR ?= laypnr -threads $(FLOW_THREADS) -exit
@@ -18,7 +19,12 @@ PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -threads $(FLOW_THREADS) -exit
 LAYOUT_VIEWS := flow/views.tcl flow/checks.tcl flow/report.tcl
 SYNTH_INPUTS := tools/synth.tcl $(FUNC_SDC) $(RTL_FILES)
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl $(LAYOUT_VIEWS) $(FUNC_SDC)
-PLACE_INPUTS := flow/place.tcl $(LAYOUT_VIEWS) $(FUNC_SDC)
+PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_VIEWS) $(FUNC_SDC)
+CTS_INPUTS := flow/cts.tcl flow/scenes.tcl $(LAYOUT_VIEWS) $(FUNC_SDC) $(SHIFT_SDC)
+GLOBAL_ROUTE_INPUTS := flow/global_route.tcl flow/scenes.tcl $(LAYOUT_VIEWS) $(FUNC_SDC) $(SHIFT_SDC)
+ROUTE_INPUTS := flow/route.tcl flow/scenes.tcl $(LAYOUT_VIEWS) $(FUNC_SDC) $(SHIFT_SDC)
+FINISH_INPUTS := flow/finish.tcl flow/scenes.tcl $(LAYOUT_VIEWS) $(FUNC_SDC) $(SHIFT_SDC)
+GDS_INPUTS := flow/gds.py flow/fill.py
 CHECK_INPUTS := flow/check_floorplan.tcl flow/pads.tcl flow/floorplan.tcl flow/macros.tcl flow/place.tcl flow/views.tcl
 
 # Content stamps, brought up to date whenever make reads this file: $(call stamp,NAME,FILES)
@@ -30,14 +36,26 @@ $(call stamp,synth,$(SYNTH_INPUTS))
 $(call stamp,floorplan,$(FLOORPLAN_INPUTS))
 $(call stamp,place,$(PLACE_INPUTS))
 $(call stamp,check,$(CHECK_INPUTS))
+$(call stamp,cts,$(CTS_INPUTS))
+$(call stamp,global_route,$(GLOBAL_ROUTE_INPUTS))
+$(call stamp,route,$(ROUTE_INPUTS))
+$(call stamp,finish,$(FINISH_INPUTS))
+$(call stamp,gds,$(GDS_INPUTS))
 
-.PHONY: synth floorplan place check_floorplan picture equivalence
+.PHONY: synth floorplan place check_floorplan picture equivalence cts global_route route finish gds pictures layout
 synth: $(RESULTS_DIR)/synth.v
 floorplan: $(RESULTS_DIR)/floorplan.odb
 place: $(RESULTS_DIR)/place.odb
 check_floorplan: $(RESULTS_DIR)/check_floorplan.log
 picture: $(RESULTS_DIR)/placed.png
 equivalence: $(RESULTS_DIR)/equivalence.log
+cts: $(RESULTS_DIR)/cts.odb
+global_route: $(RESULTS_DIR)/global_route.odb
+route: $(RESULTS_DIR)/route.odb
+finish: $(RESULTS_DIR)/final.odb
+gds: $(RESULTS_DIR)/final.gds
+pictures: $(RESULTS_DIR)/routed.png $(RESULTS_DIR)/congestion.png
+layout: gds pictures
 
 # synthesis at the slow corner
 # The netlist is replaced only if it changed, so that an unchanged one starts no layout.
@@ -60,6 +78,52 @@ $(RESULTS_DIR)/check_floorplan.log: $(RESULTS_DIR)/place.odb $(RESULTS_DIR)/chec
 	DEF_FILE=$(RESULTS_DIR)/place.def $(PNR) flow/check_floorplan.tcl > $@.new 2>&1 || (tail -30 $@.new; false)
 	@mv $@.new $@
 	@grep "^floorplan check" $@
+
+# clock trees, then repair at the slow and fast corners
+$(RESULTS_DIR)/cts.odb: $(RESULTS_DIR)/place.odb $(RESULTS_DIR)/cts.hash
+	$(PNR) flow/cts.tcl > $(RESULTS_DIR)/cts.log 2>&1 || (tail -20 $(RESULTS_DIR)/cts.log; false)
+	@cat $(RESULTS_DIR)/cts.figures $(RESULTS_DIR)/cts.scenes
+
+# Global route, repair and antennas. Overflow is reported as GRT-9016 and stops the flow,
+# so that detailed routing starts only from a clean global route.
+$(RESULTS_DIR)/global_route.odb: $(RESULTS_DIR)/cts.odb $(RESULTS_DIR)/global_route.hash
+	$(PNR) flow/global_route.tcl > $(RESULTS_DIR)/global_route.log 2>&1 || (tail -20 $(RESULTS_DIR)/global_route.log; false)
+	@cat $(RESULTS_DIR)/global_route_repaired.figures $(RESULTS_DIR)/global_route_repaired.scenes
+	@if grep -q "GRT-9016" $(RESULTS_DIR)/global_route.log; then grep "GRT-9016" $(RESULTS_DIR)/global_route.log; rm -f $@; false; fi
+
+# fill cells, detailed route
+$(RESULTS_DIR)/route.odb: $(RESULTS_DIR)/global_route.odb $(RESULTS_DIR)/route.hash
+	$(PNR) flow/route.tcl > $(RESULTS_DIR)/route.log 2>&1 || (tail -20 $(RESULTS_DIR)/route.log; false)
+	@grep -cE "violation type" $(RESULTS_DIR)/route_drc.rpt || true
+
+# final database and DEF, timing on extracted parasitics
+$(RESULTS_DIR)/final.odb: $(RESULTS_DIR)/route.odb $(RESULTS_DIR)/finish.hash
+	$(PNR) flow/finish.tcl > $(RESULTS_DIR)/finish.log 2>&1 || (tail -20 $(RESULTS_DIR)/finish.log; false)
+	@cat $(RESULTS_DIR)/final.figures $(RESULTS_DIR)/final.scenes
+
+# GDS: the kit's cells, pads and memories merged by KLayout, then the kit's seal ring
+# around the die and metal fill
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
+DIE_SIDE = $$(awk '/^DIEAREA/{print ($$7 - $$3) / 1000; exit}' $(RESULTS_DIR)/final.def)
+$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/gds.hash
+	klayout -b -r flow/gds.py -rd def_file=$(RESULTS_DIR)/final.def -rd out_file=$(RESULTS_DIR)/merged.gds \
+	  -rd platform=$(FLOW_HOME)/platforms/ihp-sg13g2 > $(RESULTS_DIR)/gds.log 2>&1 || (tail -20 $(RESULTS_DIR)/gds.log; false)
+	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) \
+	  -rd input=$(RESULTS_DIR)/merged.gds -rd output=$(RESULTS_DIR)/sealed.gds >> $(RESULTS_DIR)/gds.log 2>&1 || (tail -20 $(RESULTS_DIR)/gds.log; false)
+	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$(RESULTS_DIR)/metal_filled.gds -rd no_activ \
+	  $(RESULTS_DIR)/sealed.gds >> $(RESULTS_DIR)/gds.log 2>&1 || (tail -20 $(RESULTS_DIR)/gds.log; false)
+	klayout -b -r flow/fill.py -rd in_file=$(RESULTS_DIR)/metal_filled.gds -rd out_file=$@.new >> $(RESULTS_DIR)/gds.log 2>&1 || (tail -20 $(RESULTS_DIR)/gds.log; false)
+	@mv $@.new $@
+	@grep -E "^(gds|fill):" $(RESULTS_DIR)/gds.log
+
+$(RESULTS_DIR)/routed.png: $(RESULTS_DIR)/final.odb
+	DEF_FILE=$(RESULTS_DIR)/final.def IMAGE_FILE=$@ $(PICTURE) flow/picture.tcl > $(RESULTS_DIR)/routed_picture.log 2>&1 || (tail -20 $(RESULTS_DIR)/routed_picture.log; false)
+
+# congestion report of the global route drawn over the clock-tree placement; the report
+# is written even when the route stops on overflow
+$(RESULTS_DIR)/congestion.png: $(RESULTS_DIR)/congestion.rpt flow/congestion_picture.py
+	python3 flow/congestion_picture.py $(RESULTS_DIR)/cts.def $(RESULTS_DIR)/congestion.rpt $@
 
 $(RESULTS_DIR)/placed.png: $(RESULTS_DIR)/place.odb
 	DEF_FILE=$(RESULTS_DIR)/place.def IMAGE_FILE=$@ $(PICTURE) flow/picture.tcl > $(RESULTS_DIR)/picture.log 2>&1 || (tail -20 $(RESULTS_DIR)/picture.log; false)
