@@ -14,15 +14,17 @@ south edges and PCIe on the east.
 ## Status
 
 The design is not signed off. The RTL, the testbench, the constraints and the layout through detailed
-placement are in place, and every bench run passes; the clock tree, routing, GDS and the whole
-sign-off run are not done yet. Each figure names its run in [runs/](runs/) and the commit it came
+placement with four stitched scan chains are in place, and every bench run passes. The stages after
+placement (clock trees, routing, GDS) are written, but their first run stopped at global route with
+overflow beside the completion-queue memory (run record "First clock tree and global route"), so no
+routed layout, GDS or whole sign-off run exists yet. Each figure names its run in [runs/](runs/) and the commit it came
 from.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock | 120 MHz at slow_1p08V_125C with 5% OCV | setup met after placement with ideal clocks, WNS +0.38 ns | landing-1, 3d15f0c |
+| Core clock | 120 MHz at slow_1p08V_125C with 5% OCV | setup met after placement with ideal clocks, WNS +0.39 ns; after the clock tree spi_miso and irq miss by up to 2.43 ns | landing-2, 7aeb181 |
 | Setup and hold, both modes, slow corner; hold at fast | all met | hold at the SRAM write pins -0.71 ns before repair; shift mode and fast corner not timed on a placed layout | landing-1, 3d15f0c |
-| Standard cells | about 32,000 placed | 72,955 placed, 14,800 flops | landing-1, 3d15f0c |
+| Standard cells | about 32,000 placed | 72,998 placed with scan, 14,800 flops | landing-2, 7aeb181 |
 | Full-load throughput | at least 90 MB/s | 90.9 MB/s in the sign-off bench check, 94.7 in make bench, all 16 tags busy | bench-1, 033c765 |
 | Completion to status IU | at most 8 core cycles | 4 cycles, worst of every run | bench-1, 033c765 |
 | Flops behind clock gates | at least 90% | 94.6% after placement | landing-1, 3d15f0c |
@@ -31,7 +33,7 @@ from.
 | Half-load core power | at most 60% of full load | not measured | |
 | SRAMs enabled at idle | none | not measured | |
 
-The placed netlist is proved equivalent to the RTL (run landing-1). The clean-clone landing checks passed in 7 minutes on that commit. Open items stand in
+The placed netlist, scan chains included, is proved equivalent to the RTL in functional mode (run landing-2), and the clean-clone landing checks passed in 7 minutes on that commit. Open items stand in
 [signoff/pending](signoff/pending): the mutant check, whose baseline run fails on the RTL as the mutant
 flow reads it, and everything after placement, which no sign-off run has reached yet.
 
@@ -69,7 +71,7 @@ the placed layout, the reset check and the clock-gating share, and holds each fa
 signoff/pending.
 
 Other targets: `make bench` (every bench run on the RTL), `make synth`, `make floorplan`,
-`make place`, `make check_floorplan`, `make picture`, and `make model` (the protocol models, outside
-CI).
+`make place`, `make check_floorplan`, `make picture`, `make cts`, `make global_route`, `make route`,
+`make finish`, `make gds`, and `make model` (the protocol models, outside CI).
 
 The chip is implemented flat, as one level, so no flat timing across a hierarchy is needed.
