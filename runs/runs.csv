@@ -6,3 +6,4 @@ gating-1,2026-12-24,95e0462 plus unit edits in progress,detailed placement,16,,1
 equiv-1,2026-12-24,working tree after 0852cab,equivalence,16,,,,,,,,,,,placed netlist proved equivalent to the RTL in 50 s on four threads
 landing-1,2026-12-24,3d15f0c,detailed placement,16,,14800,72955,0.38,0.00,1.06 (pcie_tx_clk),-0.71,not routed,not routed,1459273,clean-clone landing checks: 7 passed in 7 min; 94.6% of flops behind a gate; placed netlist equivalent to the RTL
 landing-2,2026-12-24,7aeb181,detailed placement with four scan chains,16,,14800,72998,0.39,0.00,1.10 (pcie_tx_clk),-0.66,not routed,not routed,1459781,clean-clone landing checks: 7 passed; chains stitched; placed netlist equivalent to the RTL with scan_en held at 0
+global-route-1,2026-12-24,netlist of the working tree at 00:30 (after 0852cab),global route (overflow),16,,,68480,-2.43,-2.49,+0.34 (usb_clk),+0.11 (func slow),211% peak demand beside the CQ memory,not routed,1343000,clock trees and hold repair; stopped at global route; see global_route_overflow.rst

@@ -22,7 +22,7 @@ from.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock | 120 MHz at slow_1p08V_125C with 5% OCV | setup met after placement with ideal clocks, WNS +0.39 ns; after the clock tree spi_miso and irq miss by up to 2.43 ns | landing-2, 7aeb181 |
+| Core clock | 120 MHz at slow_1p08V_125C with 5% OCV | setup met after placement with ideal clocks, WNS +0.39 ns (landing-2, 7aeb181); after the clock tree spi_miso and irq miss by up to 2.43 ns (global-route-1) | landing-2, global-route-1 |
 | Setup and hold, both modes, slow corner; hold at fast | all met | hold at the SRAM write pins -0.71 ns before repair; shift mode and fast corner not timed on a placed layout | landing-1, 3d15f0c |
 | Standard cells | about 32,000 placed | 72,998 placed with scan, 14,800 flops | landing-2, 7aeb181 |
 | Full-load throughput | at least 90 MB/s | 90.9 MB/s in the sign-off bench check, 94.7 in make bench, all 16 tags busy | bench-1, 033c765 |
