@@ -60,6 +60,7 @@ module spi_slave (
   reg [7:0]  address_q;
   reg [31:0] shift_out_q;
   reg        miso_enable_q;
+  reg        miso_q;
   reg        register_write_q;
   reg        register_read_q;
 
@@ -82,10 +83,12 @@ module spi_slave (
       sclk_previous_q <= 1'b0;
       cs_n_previous_q <= 1'b0;
       miso_enable_q   <= 1'b0;
+      miso_q          <= 1'b0;
     end else begin
       sclk_previous_q <= sclk_synced;
       cs_n_previous_q <= cs_n_synced;
       miso_enable_q   <= ~cs_n_synced;
+      miso_q          <= shift_out_q[31];
     end
   end
 
@@ -165,7 +168,9 @@ module spi_slave (
     end
   end
 
-  assign spi_miso            = shift_out_q[31];
+  // The pad is driven from an ungated copy that sits on the port clock branch, because the
+  // output budget at the pin leaves no room for a gated branch.
+  assign spi_miso            = miso_q;
   assign spi_miso_oe         = miso_enable_q;
   assign register_write      = register_write_q;
   assign register_read       = register_read_q;
