@@ -223,16 +223,51 @@ first stage. The clock gates take their test enable from scan_en.
 Floorplan and power grid
 ------------------------
 
-The first estimate gives 1.44 mm2 of macros and about 0.8 mm2 of standard cells after scan, so 52%
-utilization needs a core of about 4.3 mm2, 2.07 mm square, and a die of about 2.5 mm. The 24 pads of the
-west and south edges need 2.28 mm, so utilization sets the outline. The exact outline is computed from
-the first full pass.
+The first estimate gave 1.44 mm2 of macros and about 0.8 mm2 of standard cells after scan, so 52%
+utilization needed a core of about 4.3 mm2, 2.07 mm square, and a die of about 2.5 mm. The netlist came
+out larger, and the outline is now computed from the placed standard-cell area of the RTL at its freeze.
+
+.. list-table:: Outline at the RTL freeze
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Source
+   * - Macro area
+     - 1,437,669 um2
+     - eleven SRAMs, from their abstracts
+   * - Placed standard-cell area
+     - 1,459,781 um2
+     - placement of run landing-2 (commit 7aeb181), scan flops and repair buffers included
+   * - Core area at 52%
+     - (1,437,669 + 1,459,781) / 0.52 = 5,571,250 um2
+     - 2,360.4 um square
+   * - Pad ring minimum
+     - 24 x 80 um + 2 x 180 um corners = 2,280 um of pad edge, a core of 1,800 um
+     - smaller, so the logic sets the outline
+   * - Die
+     - 2,360.4 + 2 x (60 + 180 + 70 + 70) = 3,120.4 um, rounded up to 3,130 um
+     - core margin, pad depth, bond pad, seal ring clearance on each side
+   * - Core on the grid
+     - 4,937 sites of 0.48 um by 626 rows of 3.78 um = 2,369.76 x 2,366.28 um
+     - rounded to the site and row grid inside the die
+   * - die_area_um2
+     - 3,130 x 3,130 = 9,796,900 um2
+     -
+
+The die side comes from the core side plus, on each side, the 60 um margin for the core supply ring,
+the 180 um pad cells, the 70 um bond pads and 70 um for the seal ring and its clearance. The layout
+flow computes the same figures at the floorplan stage and prints them.
 
 Data flows from the USB pads on the west and south through the UAS unit and tag table, across the
 banks, to the TLP unit and the PCIe pads on the east and north-east. The eight banks form a central
 block of four pairs. In each pair one bank is mirrored, so both face a shared east-west channel of 50
 to 60 um that opens on both sides, and the crossbar's bank-side registers sit at the channel mouths.
-The queue memories sit beside the TLP logic with their pins toward it. No macro lies along the west or
+The queue memories stand east of the column with a channel of about 150 um between, each with its
+pins toward open logic: the SQ memory faces a band along the south core edge, the PRP memory stands
+back to back with it and faces north, and the CQ memory stands near the north edge facing south. A
+stack whose pins faced each other across a closed channel overflowed global route at the channel's
+mouth. No macro lies along the west or
 south core edges, so the USB pads reach their I/O registers directly.
 
 Signals route on Metal1 to Metal5. The grid has Metal1 rails, TopMetal1 and TopMetal2 straps over the

@@ -6,9 +6,10 @@ link_design $design
 source flow/checks.tcl
 read_checked_sdc $func_sdc
 
-# Outline from the plan's first estimate: the eleven macros and the standard cells after scan
-# at 52% of the core, square. Where the netlist with its scan flops needs more, it sets the
-# cell area instead, and the pad ring sets the outline if that is larger still.
+# Outline of the RTL freeze: the eleven macros and the standard cells as placed, at 52% of the
+# core, square. The placed area is that of the last placement before the freeze (repair
+# buffers and scan flops included); where the netlist alone needs more, it sets the cell area,
+# and the pad ring sets the outline if that is larger still.
 set db [ord::get_db]
 set macro_area 0.0
 set netlist_area 0.0
@@ -27,8 +28,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     set netlist_area [expr {$netlist_area + [master_area $master]}]
   }
 }
-set planned_cell_area 800000.0
-set cell_area [expr {max($planned_cell_area, $netlist_area)}]
+# placement of run landing-2
+set placed_cell_area 1459781.0
+set cell_area [expr {max($placed_cell_area, $netlist_area)}]
 set core_utilization 0.52
 set core_side [expr {sqrt(($macro_area + $cell_area) / $core_utilization)}]
 

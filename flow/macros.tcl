@@ -66,14 +66,14 @@ set pair_height [expr {2 * $bank_height + $channel}]
 set column_height [expr {4 * $pair_height + 3 * $back_gap}]
 
 # The column stands west of the middle: the USB, UAS and tag logic takes about two fifths
-# of the logic area, west of it, and the east part must also hold the queue memories with a
-# channel on each side.
+# of the logic area, west of it. The queue memories stand east of it with a channel of about
+# 120 um on each side, which carries the traffic between the two halves at their height.
 set queue_master [$sq_mem getMaster]
 set queue_width [ord::dbu_to_microns [$queue_master getWidth]]
 set queue_height [ord::dbu_to_microns [$queue_master getHeight]]
 set east_margin 40.0
 set free_width [expr {$core_x1 - $core_x0 - $bank_width}]
-set west_width [expr {min(0.4 * $free_width, $free_width - $queue_width - 2 * $east_margin)}]
+set west_width [expr {min(0.37 * $free_width, $free_width - $queue_width - 2 * $east_margin)}]
 set column_x [expr {$core_x0 + $west_width}]
 set column_y [expr {$core_y0 + ($core_y1 - $core_y0 - $column_height) / 2}]
 
@@ -87,18 +87,19 @@ foreach {lower upper} $banks {
   set y [expr {$y + $pair_height + $back_gap}]
 }
 
-# Queue memories east of the column, clear of the south and east core edges: the submission
-# queue and PRP store face each other across a channel, the completion queue above them
-# faces north into the logic that fills it.
+# Queue memories east of the column, each facing open logic. Pins that face each other
+# across a closed channel must leave it sideways, and the first global route overflowed
+# where they did. The submission queue faces south into a band along the core edge, the
+# PRP store stands back to back with it and faces north, and the completion queue stands
+# near the north edge facing south.
 set south_margin 150.0
+set north_margin 40.0
 set queue_x [expr {$core_x1 - $east_margin - $queue_width}]
 set y [expr {$core_y0 + $south_margin}]
-place_at $sq_mem $queue_x $y [facing $queue_master north]
-set queue_channel_y [expr {$y + $queue_height}]
-place_at $prp_mem $queue_x [expr {$queue_channel_y + $channel}] [facing $queue_master south]
-set y [expr {$queue_channel_y + $channel + $queue_height + $back_gap}]
-place_at $cq_mem $queue_x $y [facing [$cq_mem getMaster] north]
-lappend bank_channels [list $queue_x $queue_channel_y [expr {$queue_x + $queue_width}] [expr {$queue_channel_y + $channel}]]
+place_at $sq_mem $queue_x $y [facing $queue_master south]
+place_at $prp_mem $queue_x [expr {$y + $queue_height + $back_gap}] [facing $queue_master north]
+set cq_height [ord::dbu_to_microns [[$cq_mem getMaster] getHeight]]
+place_at $cq_mem $queue_x [expr {$core_y1 - $north_margin - $cq_height}] [facing [$cq_mem getMaster] south]
 
 # Keep-outs: no rows within the halo, so the backs of neighbouring pairs stay empty
 cut_rows -halo_width_x $halo -halo_width_y $halo
