@@ -174,7 +174,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 -sink_clus
 # Branch of buffers with at most eight loads each, built from the registers up: loads are
 # taken in order along the core edge, eight to a buffer at their middle, until one buffer
 # is left, which stands beside the clock source.
-proc build_branch {name root_net registers source} {
+proc build_branch {name root_net registers source leaf_cell} {
   global block db core
   set loads [lmap inst $registers { list {*}[pin_center [$inst findITerm CLK]] [$inst findITerm CLK] }]
   set level 0
@@ -202,7 +202,7 @@ proc build_branch {name root_net registers source} {
         set x [expr {min(max($x, [$core xMin] + 8000), [$core xMax] - 20000)}]
         set y [expr {min(max($y, [$core yMin] + 4000), [$core yMax] - 8000)}]
       }
-      set cell [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_16"}]
+      set cell [expr {$level == 0 ? $leaf_cell : "sg13g2_buf_16"}]
       set buffer [odb::dbInst_create $block [$db findMaster $cell] ${name}_buffer_${level}_$count]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
@@ -223,8 +223,9 @@ proc build_branch {name root_net registers source} {
     set loads $next
   }
 }
-set usb_levels [build_branch usb_port_clock $usb_root $usb_registers [$usb_mux findITerm X]]
-set core_levels [build_branch core_port_clock $core_root $core_registers [$block findITerm u_pad_core_clk/p2c]]
+set usb_levels [build_branch usb_port_clock $usb_root $usb_registers [$usb_mux findITerm X] sg13g2_buf_4]
+# The SPI and interrupt outputs have the least room: their leaf buffer is the strongest.
+set core_levels [build_branch core_port_clock $core_root $core_registers [$block findITerm u_pad_core_clk/p2c] sg13g2_buf_16]
 puts "clock tree: port branches of $usb_levels (usb) and $core_levels (core) levels"
 
 # The builder also buffers the short wire from each clock pad to its test mux; those
@@ -294,14 +295,14 @@ estimate_parasitics -placement
 report_clock_skew -setup
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05
-# SRAM write pins need a margin for hold; the PCIe outbound data needs delay at the fast corner.
+
+# Shift joins for hold: the scan inputs and the links between trees need delay there.
+# SRAM write pins need a margin; the PCIe outbound data needs delay at the fast corner.
+add_shift_scenes
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose
-
-# Shift mode joins for the figures only: its data inputs, unused while scan_en is high,
-# would otherwise draw nanoseconds of delay onto the USB input paths.
-add_shift_scenes
 estimate_parasitics -placement
 check_supplies
 

@@ -12,6 +12,7 @@ write_def $results/final.def
 write_verilog -remove_cells {sg13g2_Filler* sg13g2_Corner bondpad_70x70 sg13g2_fill_*} $results/final.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+write_spef $results/final.spef
 source flow/report.tcl
 report_stage $results/final
 report_scenes $results/final

@@ -26,10 +26,11 @@ report_stage $results/global_route
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05
+add_shift_scenes
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental
-add_shift_scenes
 estimate_parasitics -global_routing
 report_stage $results/global_route_repaired
 report_scenes $results/global_route_repaired

@@ -28,9 +28,9 @@ proc read_modes {} {
 }
 read_modes
 
-# Repairs see the functional scenes alone: shift runs at 50 ns, its one late path is the
-# forwarded clock timed as data, and its hold checks on data inputs that scan_en leaves
-# unused would draw delay into functional paths. The stages add shift for their figures.
+# Setup repair sees the functional scenes alone, since shift runs at 50 ns. The stages add
+# shift for hold repair, which the scan inputs and the links between trees need, and for
+# their figures.
 define_scene func_slow -mode func -liberty $slow_libraries
 define_scene func_fast -mode func -liberty $fast_libraries
 proc add_shift_scenes {} {
