@@ -60,3 +60,14 @@ reason = "rst_n is asserted asynchronously and released through reset_sync in ea
 scheme = "static"
 from = ["test_mode"]
 reason = "test_mode changes only while rst_n is asserted"
+
+# lockup latches between chain segments of different clock trees
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each joins two scan chain segments on different clock trees and holds the bit for half a cycle in shift (sg13g2_dllrq_1, reset tied inactive)"
+
+# board loads on the output pads
+[[timing.macro_pin]]
+name = ["u_pad_usb_data_*/pad", "u_pad_usb_addr_*/pad", "u_pad_usb_oe_n/pad", "u_pad_usb_pktend_n/pad", "u_pad_usb_rd_n/pad", "u_pad_usb_wr_n/pad", "u_pad_pcie_tx_*/pad", "u_pad_pcie_rx_credit/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
+reason = "the specification's board loads (8 pF on the USB bus, 5 pF elsewhere) lie above the output pads' Liberty capacitance limits, inside their delay tables"
