@@ -58,11 +58,14 @@ pictures: $(RESULTS_DIR)/routed.png $(RESULTS_DIR)/congestion.png
 layout: gds pictures
 
 # synthesis at the slow corner
-# The netlist is replaced only if it changed, so that an unchanged one starts no layout.
-$(RESULTS_DIR)/synth.v: $(RESULTS_DIR)/synth.hash
+# The netlist is replaced only if it changed, so that an unchanged one starts no layout. The
+# run leaves a stamp of its own, so that an unchanged netlist does not run synthesis again.
+$(RESULTS_DIR)/synth.done: $(RESULTS_DIR)/synth.hash
 	$(SYNTH) tools/synth.tcl $(RESULTS_DIR)/synth $(FUNC_SDC) $(RTL_FILES) > $(RESULTS_DIR)/synth.log 2>&1 || (tail -20 $(RESULTS_DIR)/synth.log; false)
 	@grep -E "^(cells|registers|area|worst slack|total negative slack)" $(RESULTS_DIR)/synth.log
-	@cmp -s $(RESULTS_DIR)/synth/synth.v $@ || cp $(RESULTS_DIR)/synth/synth.v $@
+	@cmp -s $(RESULTS_DIR)/synth/synth.v $(RESULTS_DIR)/synth.v || cp $(RESULTS_DIR)/synth/synth.v $(RESULTS_DIR)/synth.v
+	@touch $@
+$(RESULTS_DIR)/synth.v: $(RESULTS_DIR)/synth.done ;
 
 # die, pads, macros, scan flops and power grid
 $(RESULTS_DIR)/floorplan.odb: $(RESULTS_DIR)/synth.v $(RESULTS_DIR)/floorplan.hash
