@@ -174,7 +174,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 -sink_clus
 # Branch of buffers with at most eight loads each, built from the registers up: loads are
 # taken in order along the core edge, eight to a buffer at their middle, until one buffer
 # is left, which stands beside the clock source.
-proc build_branch {name root_net registers source leaf_cell} {
+proc build_branch {name root_net registers source} {
   global block db core
   set loads [lmap inst $registers { list {*}[pin_center [$inst findITerm CLK]] [$inst findITerm CLK] }]
   set level 0
@@ -202,7 +202,7 @@ proc build_branch {name root_net registers source leaf_cell} {
         set x [expr {min(max($x, [$core xMin] + 8000), [$core xMax] - 20000)}]
         set y [expr {min(max($y, [$core yMin] + 4000), [$core yMax] - 8000)}]
       }
-      set cell [expr {$level == 0 ? $leaf_cell : "sg13g2_buf_16"}]
+      set cell [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_16"}]
       set buffer [odb::dbInst_create $block [$db findMaster $cell] ${name}_buffer_${level}_$count]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
@@ -223,10 +223,13 @@ proc build_branch {name root_net registers source leaf_cell} {
     set loads $next
   }
 }
-set usb_levels [build_branch usb_port_clock $usb_root $usb_registers [$usb_mux findITerm X] sg13g2_buf_4]
-# The SPI and interrupt outputs have the least room: their leaf buffer is the strongest.
-set core_levels [build_branch core_port_clock $core_root $core_registers [$block findITerm u_pad_core_clk/p2c] sg13g2_buf_16]
-puts "clock tree: port branches of $usb_levels (usb) and $core_levels (core) levels"
+set usb_levels [build_branch usb_port_clock $usb_root $usb_registers [$usb_mux findITerm X]]
+# The SPI and interrupt registers hang on the core clock pad's own net: their outputs have
+# the least room, and a buffer of any size cost them 0.1 ns or more.
+foreach inst $core_registers {
+  [$inst findITerm CLK] connect $core_root
+}
+puts "clock tree: USB port branch of $usb_levels levels, [llength $core_registers] core port registers on the clock pad net"
 
 # The builder also buffers the short wire from each clock pad to its test mux; those
 # buffers only add latency to the port registers' branch, so they go.

@@ -20,8 +20,11 @@ dict set pad_edges east [concat spread $supply_gap u_pad_vdd_east $supply_gap u_
   u_pad_pcie_tx_credit u_pad_pcie_rx_valid u_pad_pcie_rx_last [bus pcie_rx_data {0 1 2 3}] \
   u_pad_pcie_rx_clk [bus pcie_rx_data {4 5 6 7}] \
   u_pad_pcie_rx_credit u_pad_pcie_tx_valid u_pad_pcie_tx_last u_pad_pcie_tx_data_0]
-dict set pad_edges north [concat spread u_pad_spi_sclk u_pad_spi_cs_n u_pad_spi_mosi u_pad_spi_miso u_pad_irq \
+# spi_miso and irq stand on either side of core_clk: their registers hang on the clock pad's
+# net, and the short wire keeps its edge sharp, which their output budget needs.
+dict set pad_edges north [concat spread u_pad_spi_sclk u_pad_spi_cs_n u_pad_spi_mosi \
   u_pad_test_mode u_pad_scan_en u_pad_rst_n \
-  $supply_gap u_pad_vdd_north $supply_gap u_pad_vss_north $supply_gap u_pad_core_clk $supply_gap u_pad_iovdd_north $supply_gap u_pad_iovss_north $supply_gap \
+  $supply_gap u_pad_vdd_north $supply_gap u_pad_vss_north $supply_gap u_pad_spi_miso u_pad_core_clk u_pad_irq \
+  $supply_gap u_pad_iovdd_north $supply_gap u_pad_iovss_north $supply_gap \
   [bus pcie_tx_data {7 6 5 4}] u_pad_pcie_tx_clk [bus pcie_tx_data {3 2 1}]]
 
