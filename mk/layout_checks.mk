@@ -1,0 +1,32 @@
+# Utilization and clock trees of the routed layout, in OpenROAD on one thread
+
+LAYOUT_CHECKS_DIR ?= build/layout_checks
+LAYOUT_CHECKS_TIMEOUT ?= 1200
+LAYOUT_ODB ?= $(RESULTS_DIR)/final.odb
+# OpenROAD can't read the router's database, so the checks read the DEF written beside it.
+LAYOUT_DEF ?= $(LAYOUT_ODB:.odb=.def)
+# Empty for a layout that is not routed yet: the clock trees are then timed on placement estimates.
+LAYOUT_SPEF ?= $(RESULTS_DIR)/final.spef
+LAYOUT_CHECK_RUN = timeout $(LAYOUT_CHECKS_TIMEOUT) openroad -threads 1 -no_init -exit
+
+# $(call layout_check_verdict,LOG,WORD): pass only on exit 0 with a WORD PASS line
+define layout_check_verdict
+if [ $$status -eq 0 ] && grep -q '^$(2) PASS' $(1); then exit 0; fi; \
+grep -q '^$(2) FAIL' $(1) || { tail -20 $(1); echo "$(2) FAIL: exit status $$status, no verdict ($(1))"; }; \
+exit 1
+endef
+
+.PHONY: utilization clock-tree
+utilization: scripts/utilization.tcl
+	@mkdir -p $(LAYOUT_CHECKS_DIR)
+	@LAYOUT_DEF=$(LAYOUT_DEF) UTILIZATION_REPORT=$(LAYOUT_CHECKS_DIR)/utilization.rpt \
+	  $(LAYOUT_CHECK_RUN) scripts/utilization.tcl > $(LAYOUT_CHECKS_DIR)/utilization.log 2>&1; status=$$?; \
+	sed -n '/^utilization of/,$$p' $(LAYOUT_CHECKS_DIR)/utilization.log; \
+	$(call layout_check_verdict,$(LAYOUT_CHECKS_DIR)/utilization.log,UTILIZATION)
+
+clock-tree: scripts/clock_tree.tcl
+	@mkdir -p $(LAYOUT_CHECKS_DIR)
+	@LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_SPEF=$(LAYOUT_SPEF) BUILD_DIR=$(LAYOUT_CHECKS_DIR) \
+	  $(LAYOUT_CHECK_RUN) scripts/clock_tree.tcl > $(LAYOUT_CHECKS_DIR)/clock_tree.log 2>&1; status=$$?; \
+	sed -n '/^clock-tree /,$$p' $(LAYOUT_CHECKS_DIR)/clock_tree.log; \
+	$(call layout_check_verdict,$(LAYOUT_CHECKS_DIR)/clock_tree.log,CLOCK-TREE)
