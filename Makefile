@@ -8,12 +8,16 @@ include tools/checks.mk
 include mk/bench.mk
 -include mk/model.mk
 -include tools/bench_sim.mk
+-include tools/scan.mk
+-include mk/power.mk
+-include mk/layout_checks.mk
 
 SIGNOFF_CONFIG := signoff/bridge_chip.toml
 
-.PHONY: help ci signoff-ci signoff-early
+.PHONY: help ci signoff signoff-ci signoff-early
 help:
 	@echo "make ci          checks run on every landing (bench, flow through placement, equivalence, early sign-off)"
+	@echo "make signoff     the layout to GDS, the whole sign-off run, then the own checks on the routed chip"
 	@echo "make bench       every bench run on the RTL"
 	@echo "make synth | floorplan | place | check_floorplan | picture"
 	@echo "make model       the protocol models (outside CI)"
@@ -23,9 +27,16 @@ help:
 ci:
 	scripts/run_steps.sh mk/ci.steps
 
+# the whole sign-off run on the finished layout, then the own checks; every miss fails
+signoff: layout $(RESULTS_DIR)/final.spef
+	@mkdir -p build/signoff-steps
+	STRICT=1 LOG_DIR=build/signoff-steps scripts/run_steps.sh mk/signoff.steps
+
+$(RESULTS_DIR)/final.spef: $(RESULTS_DIR)/final.odb
+
 # function checks that need only the sources
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # constraints and taps of the placed layout
 signoff-early: $(RESULTS_DIR)/place.odb

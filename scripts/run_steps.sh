@@ -4,12 +4,13 @@
 # Usage: scripts/run_steps.sh STEPFILE
 # Each line of STEPFILE is "NAME COMMAND...". A check that fails is a miss; a miss whose name stands
 # in signoff/pending as an own row is counted as listed and does not stop the run, and a listed row
-# whose check passes is an error, because the row must then be removed.
+# whose check passes is an error, because the row must then be removed. With STRICT=1 every miss
+# fails the run, listed or not (the sign-off target). LOG_DIR sets the folder of the logs.
 
 set -u
 step_file=$1
 pending=signoff/pending
-log_dir=build/ci
+log_dir=${LOG_DIR:-build/ci}
 mkdir -p "$log_dir"
 
 passed=0
@@ -60,6 +61,10 @@ if [ -n "$unlisted_failures" ]; then
 fi
 echo "checks: $passed passed, $failed failed"
 if [ -n "$stale_rows" ] || [ -n "$unlisted_failures" ]; then
+  exit 1
+fi
+if [ "${STRICT:-0}" = 1 ] && [ $failed -gt 0 ]; then
+  echo "strict: $failed checks failed"
   exit 1
 fi
 exit 0
