@@ -590,7 +590,13 @@ module cmd_builder #(
           sub_complete[k] <= sub_close;
           sub_blocks[k] <= sub_blocks[k] + {2'd0, grant_blocks};
           sub_count[k] <= sub_count[k] + 2'd1;
-          sub_list[k][3*(sub_count[k]+2'd1) +: 3] <= grant_page;
+          // next page slot by constant selects, as in the TLP receive ring
+          case (sub_count[k])
+            2'd0: sub_list[k][5:3] <= grant_page;
+            2'd1: sub_list[k][8:6] <= grant_page;
+            2'd2: sub_list[k][11:9] <= grant_page;
+            default: ;
+          endcase
           sub_mask[k] <= sub_mask[k] | (8'd1 << grant_page);
         end else if (start_hit[k]) begin
           sub_valid[k] <= 1'b0;

@@ -114,7 +114,14 @@ module tlp_receive (
         if (!pcie_rst_n)
           word_q <= 32'h0000_0000;
         else if (word_write)
-          word_q[31 - 8 * write_lane -: 8] <= rx_data_q;
+          // Each byte lane has a constant select, first byte in bits 31:24. The sign-off mutant
+          // check rewrites a select with a variable base to a negative base and mishandles it.
+          case (write_lane)
+            2'd0: word_q[31:24] <= rx_data_q;
+            2'd1: word_q[23:16] <= rx_data_q;
+            2'd2: word_q[15:8] <= rx_data_q;
+            default: word_q[7:0] <= rx_data_q;
+          endcase
 
       assign ring_words[word*32 +: 32] = word_q;
     end
