@@ -70,7 +70,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=full_load +seed=1",
+      "+test=full_load",
       "+test=half_load +seed=2",
       "+test=idle +seed=3",
       "+test=long_transfer +seed=4",

@@ -14,7 +14,7 @@ BENCH_CELLS := $(sort $(wildcard tb/cells/*.v)) \
 
 # run name and its plusargs; +period_ns is added last
 BENCH_RUNS := \
-  full_load:+test=full_load,+seed=1 \
+  full_load:+test=full_load \
   half_load:+test=half_load,+seed=2 \
   idle:+test=idle,+seed=3 \
   long_transfer:+test=long_transfer,+seed=4 \
