@@ -9,8 +9,10 @@ source flow/scenes.tcl
 source $platform/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# Fill cells only: the kit's decap cells break Metal1 spacing (M1.b).
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Decap cells where they fit, since the chip needs their active and poly for density: the
+# fill cells have 28% active and the decap cells 34 to 38%. Placed before detailed routing,
+# they kept Metal1 spacing clean in a trial run of the kit's Metal1 rules.
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
