@@ -24,7 +24,8 @@ CTS_INPUTS := flow/cts.tcl flow/scenes.tcl $(LAYOUT_VIEWS) $(FUNC_SDC) $(SHIFT_S
 GLOBAL_ROUTE_INPUTS := flow/global_route.tcl flow/scenes.tcl $(LAYOUT_VIEWS) $(FUNC_SDC) $(SHIFT_SDC)
 ROUTE_INPUTS := flow/route.tcl flow/scenes.tcl $(LAYOUT_VIEWS) $(FUNC_SDC) $(SHIFT_SDC)
 FINISH_INPUTS := flow/finish.tcl flow/scenes.tcl $(LAYOUT_VIEWS) $(FUNC_SDC) $(SHIFT_SDC)
-GDS_INPUTS := flow/gds.py flow/fill.py
+GDS_MERGE_INPUTS := flow/gds.py
+GDS_INPUTS := flow/fill.py
 CHECK_INPUTS := flow/check_floorplan.tcl flow/pads.tcl flow/floorplan.tcl flow/macros.tcl flow/place.tcl flow/views.tcl
 
 # Content stamps, brought up to date whenever make reads this file: $(call stamp,NAME,FILES)
@@ -40,6 +41,7 @@ $(call stamp,cts,$(CTS_INPUTS))
 $(call stamp,global_route,$(GLOBAL_ROUTE_INPUTS))
 $(call stamp,route,$(ROUTE_INPUTS))
 $(call stamp,finish,$(FINISH_INPUTS))
+$(call stamp,gds_merge,$(GDS_MERGE_INPUTS))
 $(call stamp,gds,$(GDS_INPUTS))
 
 .PHONY: synth floorplan place check_floorplan picture equivalence cts global_route route finish gds pictures layout
@@ -105,20 +107,23 @@ $(RESULTS_DIR)/final.odb: $(RESULTS_DIR)/route.odb $(RESULTS_DIR)/finish.hash
 	@cat $(RESULTS_DIR)/final.figures $(RESULTS_DIR)/final.scenes
 
 # GDS: the kit's cells, pads and memories merged by KLayout, then the kit's seal ring
-# around the die and metal fill
+# around the die and metal fill; active and poly fill follow as a step of their own
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 DIE_SIDE = $$(awk '/^DIEAREA/{print ($$7 - $$3) / 1000; exit}' $(RESULTS_DIR)/final.def)
-$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/gds.hash
+$(RESULTS_DIR)/metal_filled.gds: $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/gds_merge.hash
 	klayout -b -r flow/gds.py -rd def_file=$(RESULTS_DIR)/final.def -rd out_file=$(RESULTS_DIR)/merged.gds \
 	  -rd platform=$(FLOW_HOME)/platforms/ihp-sg13g2 > $(RESULTS_DIR)/gds.log 2>&1 || (tail -20 $(RESULTS_DIR)/gds.log; false)
 	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) \
 	  -rd input=$(RESULTS_DIR)/merged.gds -rd output=$(RESULTS_DIR)/sealed.gds >> $(RESULTS_DIR)/gds.log 2>&1 || (tail -20 $(RESULTS_DIR)/gds.log; false)
-	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$(RESULTS_DIR)/metal_filled.gds -rd no_activ \
+	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$@.new -rd no_activ \
 	  $(RESULTS_DIR)/sealed.gds >> $(RESULTS_DIR)/gds.log 2>&1 || (tail -20 $(RESULTS_DIR)/gds.log; false)
-	klayout -b -r flow/fill.py -rd in_file=$(RESULTS_DIR)/metal_filled.gds -rd out_file=$@.new >> $(RESULTS_DIR)/gds.log 2>&1 || (tail -20 $(RESULTS_DIR)/gds.log; false)
 	@mv $@.new $@
-	@grep -E "^(gds|fill):" $(RESULTS_DIR)/gds.log
+
+$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/metal_filled.gds $(RESULTS_DIR)/gds.hash
+	klayout -b -r flow/fill.py -rd in_file=$(RESULTS_DIR)/metal_filled.gds -rd out_file=$@.new > $(RESULTS_DIR)/fill.log 2>&1 || (tail -20 $(RESULTS_DIR)/fill.log; false)
+	@mv $@.new $@
+	@grep -E "^(gds|fill):" $(RESULTS_DIR)/gds.log $(RESULTS_DIR)/fill.log
 
 $(RESULTS_DIR)/routed.png: $(RESULTS_DIR)/final.odb
 	DEF_FILE=$(RESULTS_DIR)/final.def IMAGE_FILE=$@ $(PICTURE) flow/picture.tcl > $(RESULTS_DIR)/routed_picture.log 2>&1 || (tail -20 $(RESULTS_DIR)/routed_picture.log; false)
