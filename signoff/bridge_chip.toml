@@ -40,9 +40,9 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 # scan chains are stitched in the layout
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = []
 stage = "layout"
-reason = "scan flops and chains are added after synthesis; functional mode holds scan_en and test_mode low"
+reason = "scan flops and chains are added after synthesis; the chains use usb_data[3:0] and usb_data[7:4] in test mode only, so no port is added, and functional mode holds scan_en and test_mode low"
 
 # SPI pins are oversampled in the core domain
 [[crossing]]
@@ -71,3 +71,39 @@ reason = "each joins two scan chain segments on different clock trees and holds 
 [[timing.macro_pin]]
 name = ["u_pad_usb_data_*/pad", "u_pad_usb_addr_*/pad", "u_pad_usb_oe_n/pad", "u_pad_usb_pktend_n/pad", "u_pad_usb_rd_n/pad", "u_pad_usb_wr_n/pad", "u_pad_pcie_tx_*/pad", "u_pad_pcie_rx_credit/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
 reason = "the specification's board loads (8 pF on the USB bus, 5 pF elsewhere) lie above the output pads' Liberty capacitance limits, inside their delay tables"
+
+# memory read data pins
+[[timing.macro_pin]]
+name = ["u_core/u_bank*/u_macro/A_DOUT*", "u_core/u_sq_mem/u_macro/A_DOUT*", "u_core/u_prp_mem/u_macro/A_DOUT*", "u_core/u_cq_mem/u_macro/A_DOUT*"]
+reason = "the memories' Liberty gives the read data pins a slew limit of zero, which no driver meets; their slew (0.02 ns at the slow corner) is held to the constraints' limit instead"
+
+# the kit's bond pads, one on each signal and supply pad
+[[macro]]
+name = "bondpad_70x70"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+lib = "views/bondpad_70x70.lib"
+model = "views/bondpad_70x70.v"
+
+# The pad ring's cells come from the kit's I/O library; one entry brings in its LEF, which
+# holds every pad, filler and corner cell of the ring.
+[[macro]]
+name = "sg13g2_Corner"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+
+# asynchronous FIFOs between the core, usb and pcie domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_tlp_unit.u_inbound_fifo.read_gray", "u_core.u_tlp_unit.u_inbound_fifo.write_gray", "u_core.u_tlp_unit.u_outbound_fifo.read_gray", "u_core.u_tlp_unit.u_outbound_fifo.write_gray", "u_core.u_usb_fifo_port.u_allowance_queue.read_gray", "u_core.u_usb_fifo_port.u_allowance_queue.write_gray", "u_core.u_usb_fifo_port.u_command_queue.read_gray", "u_core.u_usb_fifo_port.u_command_queue.write_gray", "u_core.u_usb_fifo_port.u_data_in_queue.read_gray", "u_core.u_usb_fifo_port.u_data_in_queue.write_gray", "u_core.u_usb_fifo_port.u_data_out_queue.read_gray", "u_core.u_usb_fifo_port.u_data_out_queue.write_gray", "u_core.u_usb_fifo_port.u_order_queue.read_gray", "u_core.u_usb_fifo_port.u_order_queue.write_gray", "u_core.u_usb_fifo_port.u_ready_queue.read_gray", "u_core.u_usb_fifo_port.u_ready_queue.write_gray", "u_core.u_usb_fifo_port.u_status_queue.read_gray", "u_core.u_usb_fifo_port.u_status_queue.write_gray"]
+reason = "Gray-coded read and write pointers of each asynchronous FIFO, every bit through a two-stage sync_cell in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_tlp_unit.u_inbound_fifo.g_entry[*].word_q", "u_core.u_tlp_unit.u_outbound_fifo.g_entry[*].word_q", "u_core.u_usb_fifo_port.u_allowance_queue.g_entry[*].word_q", "u_core.u_usb_fifo_port.u_command_queue.g_entry[*].word_q", "u_core.u_usb_fifo_port.u_data_in_queue.g_entry[*].word_q", "u_core.u_usb_fifo_port.u_data_out_queue.g_entry[*].word_q", "u_core.u_usb_fifo_port.u_order_queue.g_entry[*].word_q", "u_core.u_usb_fifo_port.u_ready_queue.g_entry[*].word_q", "u_core.u_usb_fifo_port.u_status_queue.g_entry[*].word_q"]
+reason = "FIFO words, written in one domain and read in the other only once the synchronised Gray pointer shows them full, so they are stable when read"
+
+# domain resets released by a synchroniser in each domain and held long by the stretchers
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_clock_reset.g_stretch[*].active", "u_core.u_clock_reset.u_pcie_core_reset_sync.u_sync.stage2_q", "u_core.u_clock_reset.u_pcie_reset_sync.u_sync.stage2_q", "u_core.u_clock_reset.u_usb_core_reset_sync.u_sync.stage2_q", "u_core.u_clock_reset.u_usb_reset_sync.u_sync.stage2_q"]
+modes = ["func"]
+reason = "soft and pad resets of one domain reach the other domains only through reset_sync chains there, asserted at once and released after two stages"
