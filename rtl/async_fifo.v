@@ -94,8 +94,19 @@ module async_fifo #(
 
   assign write_ready = write_space & read_side_running;
 
+  // Write-side gate in front of the pointer and the entry gates. It opens in every cycle in which
+  // a pointer can move, so the root tree sees one gate per side instead of one per entry.
+  wire write_side_clk;
+
+  clock_gate u_write_gate (
+    .clk         (write_clk),
+    .enable      (write_fire | ~read_side_running),
+    .test_enable (1'b0),
+    .gated_clk   (write_side_clk)
+  );
+
   // write pointer, held at zero while the read side is in reset
-  always @(posedge write_clk or negedge write_rst_n) begin
+  always @(posedge write_side_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       write_binary <= {POINTER_WIDTH{1'b0}};
       write_gray   <= {POINTER_WIDTH{1'b0}};
@@ -130,7 +141,7 @@ module async_fifo #(
       reg [WIDTH-1:0] word_q;
 
       clock_gate u_entry_gate (
-        .clk         (write_clk),
+        .clk         (write_side_clk),
         .enable      (entry_write),
         .test_enable (1'b0),
         .gated_clk   (entry_clk)
@@ -157,8 +168,18 @@ module async_fifo #(
   assign read_valid = read_present & write_side_running;
   assign read_data  = storage_words[read_binary[DEPTH_LOG2-1:0]*WIDTH +: WIDTH];
 
+  // read-side gate, open in every cycle in which the read pointer can move
+  wire read_side_clk;
+
+  clock_gate u_read_gate (
+    .clk         (read_clk),
+    .enable      (read_fire | ~write_side_running),
+    .test_enable (1'b0),
+    .gated_clk   (read_side_clk)
+  );
+
   // read pointer, held at zero while the write side is in reset
-  always @(posedge read_clk or negedge read_rst_n) begin
+  always @(posedge read_side_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_binary <= {POINTER_WIDTH{1'b0}};
       read_gray   <= {POINTER_WIDTH{1'b0}};

@@ -58,13 +58,23 @@ module clock_reset #(
   wire [2:0] soft_reset_request = {core_soft_reset, pcie_soft_reset, usb_soft_reset};
   wire [2:0] stretch_active;
 
+  // The stretchers share one gate that opens on a request, while any of them counts and during reset
+  wire stretch_clk;
+
+  clock_gate u_stretch_gate (
+    .clk         (core_clk),
+    .enable      (|soft_reset_request | soft_reset_busy | ~core_rst_n),
+    .test_enable (1'b0),
+    .gated_clk   (stretch_clk)
+  );
+
   genvar index;
   generate
     for (index = 0; index < 3; index = index + 1) begin : g_stretch
       reg                    active;
       reg [STRETCH_LOG2-1:0] count;
 
-      always @(posedge core_clk or negedge core_rst_n) begin
+      always @(posedge stretch_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
           active <= 1'b0;
           count  <= {STRETCH_LOG2{1'b0}};

@@ -141,10 +141,37 @@ module config_regs (
   assign mailbox_finished  = mailbox_busy_q & mailbox_done;
   assign mailbox_reset_end = mailbox_busy_q & ~mailbox_done & queue_reset;
 
+  // Every register here but the irq pad register sits behind one gate that opens on a register
+  // access, an event, a latency report, a soft-reset pulse or while a mailbox or memory request is
+  // open. The registers loaded only by a register write sit behind a second gate that opens in the
+  // cycle of the write. Both are open during reset as well, like the unit gates, so that the
+  // simulator applies the reset values. Their test enables are tied off and the scan swap moves
+  // them to scan_en. irq_q stays on the free clock, because its output budget leaves no room for a
+  // gated branch.
+  wire config_active = register_write | register_read | mailbox_busy_q | memory_busy
+                     | unexpected_completion | page_error | window_error | status_latency_valid
+                     | usb_soft_reset_q | pcie_soft_reset_q | core_soft_reset_q;
+  wire config_clk;
+  wire write_clk;
+
+  clock_gate u_config_gate (
+    .clk         (core_clk),
+    .enable      (config_active | ~core_rst_n),
+    .test_enable (1'b0),
+    .gated_clk   (config_clk)
+  );
+
+  clock_gate u_write_gate (
+    .clk         (config_clk),
+    .enable      (register_write | ~core_rst_n),
+    .test_enable (1'b0),
+    .gated_clk   (write_clk)
+  );
+
   // ---------------------------------------------------------------------------------------------
   // control and soft resets
 
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge write_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       queues_ready_q <= 1'b0;
     end else if (write_control) begin
@@ -152,7 +179,7 @@ module config_regs (
     end
   end
 
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge config_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       usb_soft_reset_q  <= 1'b0;
       pcie_soft_reset_q <= 1'b0;
@@ -176,7 +203,7 @@ module config_regs (
   assign events_cleared = status_write ? events_q & ~register_write_data[11:8] : events_q;
 
   // a new event wins over its clearing write
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge config_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       events_q <= 4'b0000;
     end else if (status_write || event_pulses != 4'b0000) begin
@@ -184,7 +211,7 @@ module config_regs (
     end
   end
 
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge write_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       irq_enable_q <= 4'b0000;
     end else if (register_write && register_address == ADDRESS_IRQ_ENABLE) begin
@@ -209,7 +236,7 @@ module config_regs (
   assign latency_base   = latency_write ? 8'd0 : status_latency_q;
   assign latency_longer = status_latency_valid & (status_latency > latency_base);
 
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge config_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       status_latency_q <= 8'd0;
     end else if (latency_write || latency_longer) begin
@@ -220,7 +247,7 @@ module config_regs (
   // ---------------------------------------------------------------------------------------------
   // configuration
 
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge write_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       window_base_q <= 48'd0;
     end else if (register_write && register_address == ADDRESS_WINDOW_LOW) begin
@@ -230,7 +257,7 @@ module config_regs (
     end
   end
 
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge write_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       ssd_bar_q <= 52'd0;
     end else if (register_write && register_address == ADDRESS_BAR_LOW) begin
@@ -240,7 +267,7 @@ module config_regs (
     end
   end
 
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge write_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       capacity_q <= 48'd0;
     end else if (register_write && register_address == ADDRESS_CAPACITY_LOW) begin
@@ -250,7 +277,7 @@ module config_regs (
     end
   end
 
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge write_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       namespace_id_q <= 32'd1;
     end else if (register_write && register_address == ADDRESS_NSID) begin
@@ -258,7 +285,7 @@ module config_regs (
     end
   end
 
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge write_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       queue_id_q     <= 16'd1;
       requester_id_q <= 16'd0;
@@ -276,7 +303,7 @@ module config_regs (
 
       reg [31:0] value_q;
 
-      always @(posedge core_clk or negedge core_rst_n) begin
+      always @(posedge write_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
           value_q <= 32'd0;
         end else if (register_write && register_address == ADDRESS) begin
@@ -291,7 +318,7 @@ module config_regs (
   // ---------------------------------------------------------------------------------------------
   // mailbox
 
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge config_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       mailbox_busy_q <= 1'b0;
     end else if (mailbox_accept) begin
@@ -301,7 +328,7 @@ module config_regs (
     end
   end
 
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge config_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       mailbox_start_q <= 1'b0;
     end else begin
@@ -309,7 +336,7 @@ module config_regs (
     end
   end
 
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge config_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       mailbox_result_q <= RESULT_DONE;
     end else if (mailbox_finished) begin
@@ -321,7 +348,7 @@ module config_regs (
     end
   end
 
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge write_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       mailbox_has_data_q   <= 1'b0;
       mailbox_non_posted_q <= 1'b0;
@@ -339,7 +366,7 @@ module config_regs (
 
       reg [31:0] value_q;
 
-      always @(posedge core_clk or negedge core_rst_n) begin
+      always @(posedge write_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
           value_q <= 32'd0;
         end else if (mailbox_writable && register_address == ADDRESS) begin
@@ -351,7 +378,7 @@ module config_regs (
     end
   endgenerate
 
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge write_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       mailbox_data_q <= 32'd0;
     end else if (mailbox_writable && register_address == ADDRESS_MBX_DATA) begin
@@ -359,7 +386,7 @@ module config_regs (
     end
   end
 
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge config_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       mailbox_completion_q <= 32'd0;
       mailbox_read_data_q  <= 32'd0;
@@ -379,7 +406,7 @@ module config_regs (
   assign memory_granted = memory_request_q & memory_grant;
 
   // A core or pcie soft reset ends an access in progress, since both reset the memory port of tlp_unit
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge config_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       memory_request_q <= 1'b0;
     end else if (memory_start) begin
@@ -389,7 +416,7 @@ module config_regs (
     end
   end
 
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge write_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       memory_write_q <= 1'b0;
     end else if (memory_start) begin
@@ -397,7 +424,7 @@ module config_regs (
     end
   end
 
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge config_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       memory_read_waiting_q <= 1'b0;
     end else if (memory_granted && !memory_write_q) begin
@@ -407,7 +434,7 @@ module config_regs (
     end
   end
 
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge config_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       memory_read_data_q <= 64'd0;
     end else if (memory_read_waiting_q && memory_read_valid) begin
@@ -415,7 +442,7 @@ module config_regs (
     end
   end
 
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge write_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       memory_offset_q <= 16'd0;
     end else if (memory_writable && register_address == ADDRESS_MEM_ADDRESS) begin
@@ -423,7 +450,7 @@ module config_regs (
     end
   end
 
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge write_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       memory_write_data_q <= 64'd0;
     end else if (memory_writable && register_address == ADDRESS_MEM_WRITE_LOW) begin
@@ -480,7 +507,7 @@ module config_regs (
     endcase
   end
 
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge config_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read_data_q <= 32'd0;
     end else if (register_read) begin

@@ -92,8 +92,20 @@ module spi_slave (
     end
   end
 
+  // The frame registers sit behind a gate that is open from the start of a frame to its end, while
+  // a request pulse is high, and during reset. Its test enable is tied off and the scan swap moves
+  // it to scan_en.
+  wire frame_clk;
+
+  clock_gate u_frame_gate (
+    .clk         (core_clk),
+    .enable      (frame_start | frame_active_q | register_read_q | register_write_q | ~core_rst_n),
+    .test_enable (1'b0),
+    .gated_clk   (frame_clk)
+  );
+
   // frame
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge frame_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       frame_active_q <= 1'b0;
     end else if (frame_start || cs_n_synced) begin
@@ -101,7 +113,7 @@ module spi_slave (
     end
   end
 
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge frame_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       bit_count_q <= 6'd0;
     end else if (frame_start) begin
@@ -111,7 +123,7 @@ module spi_slave (
     end
   end
 
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge frame_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       shift_in_q <= 32'd0;
     end else if (bit_taken) begin
@@ -120,7 +132,7 @@ module spi_slave (
   end
 
   // command and address bytes
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge frame_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       write_frame_q <= 1'b0;
       read_frame_q  <= 1'b0;
@@ -133,7 +145,7 @@ module spi_slave (
     end
   end
 
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge frame_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       address_q <= 8'd0;
     end else if (bit_taken && bit_count_q == 6'd15) begin
@@ -142,7 +154,7 @@ module spi_slave (
   end
 
   // register requests
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge frame_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       register_read_q  <= 1'b0;
       register_write_q <= 1'b0;
@@ -154,7 +166,7 @@ module spi_slave (
 
   // read data, shifted out after each falling edge. The read is issued at the last address
   // bit and its data is back a cycle later, well before the falling edge that follows.
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge frame_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       shift_out_q <= 32'd0;
     end else if (frame_start) begin

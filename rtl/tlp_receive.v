@@ -61,6 +61,18 @@ module tlp_receive (
         packet_stored <= accept_packet;
     end
 
+  // Ring pointers, slot ends and slot flags move only while a TLP is stored or drained, or while
+  // pcie_up is low, so they share one gate.
+  wire drain;
+  wire pointer_clk;
+
+  clock_gate u_pointer_gate (
+    .clk         (pcie_clk),
+    .enable      (storing | drain | ~pcie_up),
+    .test_enable (1'b0),
+    .gated_clk   (pointer_clk)
+  );
+
   // write position
   // The two stored TLPs follow each other in the ring and take at most 36 words each, so the ring
   // never overflows. Bytes beyond 144 in one TLP overwrite its last word; such a TLP breaks the link's
@@ -71,7 +83,7 @@ module tlp_receive (
   wire [6:0] write_next = (write_pointer == 7'd71) ? 7'd0 : write_pointer + 7'd1;
   wire word_filled = storing & (write_lane == 2'd3) & (write_count != 6'd35);
 
-  always @(posedge pcie_clk or negedge credit_rst_n)
+  always @(posedge pointer_clk or negedge credit_rst_n)
     if (!credit_rst_n) begin
       write_pointer <= 7'd0;
       write_count <= 6'd0;
@@ -92,8 +104,18 @@ module tlp_receive (
       end
     end
 
-  // ring store, one clock gate per word, test enable tied off as in async_fifo
+  // ring store, one clock gate per word behind one gate for the ring, test enables tied off as in
+  // async_fifo
   wire [72*32-1:0] ring_words;
+  wire ring_clk;
+
+  clock_gate u_ring_gate (
+    .clk         (pcie_clk),
+    .enable      (storing),
+    .test_enable (1'b0),
+    .gated_clk   (ring_clk)
+  );
+
   genvar word;
   generate
     for (word = 0; word < 72; word = word + 1) begin : g_word
@@ -104,7 +126,7 @@ module tlp_receive (
       reg [31:0] word_q;
 
       clock_gate u_word_gate (
-        .clk         (pcie_clk),
+        .clk         (ring_clk),
         .enable      (word_write),
         .test_enable (1'b0),
         .gated_clk   (word_clk)
@@ -129,7 +151,7 @@ module tlp_receive (
 
   // last word of each stored TLP
   reg [6:0] slot_end [0:1];
-  always @(posedge pcie_clk or negedge credit_rst_n)
+  always @(posedge pointer_clk or negedge credit_rst_n)
     if (!credit_rst_n) begin
       slot_end[0] <= 7'd0;
       slot_end[1] <= 7'd0;
@@ -143,10 +165,10 @@ module tlp_receive (
   wire read_last = read_pointer == slot_end[read_slot];
   assign store_valid = pcie_up & slot_full[read_slot];
   assign store_data = {read_last, ring_words[read_pointer*32 +: 32]};
-  wire drain = store_valid & store_ready;
+  assign drain = store_valid & store_ready;
   wire drained_packet = drain & read_last;
 
-  always @(posedge pcie_clk or negedge credit_rst_n)
+  always @(posedge pointer_clk or negedge credit_rst_n)
     if (!credit_rst_n) begin
       read_slot <= 1'b0;
       read_pointer <= 7'd0;
@@ -160,7 +182,7 @@ module tlp_receive (
     end
 
   // slot control
-  always @(posedge pcie_clk or negedge credit_rst_n)
+  always @(posedge pointer_clk or negedge credit_rst_n)
     if (!credit_rst_n) begin
       write_slot <= 1'b0;
       slot_full <= 2'b00;

@@ -48,14 +48,27 @@ module tlp_transmit (
 
   wire credit_add = credit_q & (credits != 8'hFF);
   always @(posedge pcie_clk or negedge credit_rst_n)
-    if (!credit_rst_n) begin
+    if (!credit_rst_n)
       credit_q <= 1'b0;
-      credits <= 8'd0;
-    end else begin
+    else
       credit_q <= pcie_tx_credit;
-      if (credit_add | take_first)
-        credits <= credits + {7'd0, credit_add} - {7'd0, take_first};
-    end
+
+  // The credit count and the header count share a gate that opens when either would move, and
+  // during reset.
+  wire count_clk;
+
+  clock_gate u_count_gate (
+    .clk         (pcie_clk),
+    .enable      (credit_add | take_first | gather | (~sending & ~crossing_up) | ~credit_rst_n),
+    .test_enable (1'b0),
+    .gated_clk   (count_clk)
+  );
+
+  always @(posedge count_clk or negedge credit_rst_n)
+    if (!credit_rst_n)
+      credits <= 8'd0;
+    else if (credit_add | take_first)
+      credits <= credits + {7'd0, credit_add} - {7'd0, take_first};
 
   // TLP length from header DW0 (fmt in bits 30:29, length in bits 9:0)
   wire [10:0] data_words = (header[0][9:0] == 10'd0) ? 11'd1024 : {1'b0, header[0][9:0]};
@@ -90,7 +103,7 @@ module tlp_transmit (
     end
   endgenerate
 
-  always @(posedge pcie_clk or negedge credit_rst_n)
+  always @(posedge count_clk or negedge credit_rst_n)
     if (!credit_rst_n)
       gathered <= 3'd0;
     else if (take_first | (~sending & ~crossing_up))
@@ -98,8 +111,18 @@ module tlp_transmit (
     else if (gather)
       gathered <= gathered + 3'd1;
 
-  // word sequencing
-  always @(posedge pcie_clk or negedge credit_rst_n)
+  // word sequencing, behind a gate that is open from the start of a TLP until its last word has
+  // gone, and during reset
+  wire sequence_clk;
+
+  clock_gate u_sequence_gate (
+    .clk         (pcie_clk),
+    .enable      (take_first | sending | word_valid | ~credit_rst_n),
+    .test_enable (1'b0),
+    .gated_clk   (sequence_clk)
+  );
+
+  always @(posedge sequence_clk or negedge credit_rst_n)
     if (!credit_rst_n) begin
       sending <= 1'b0;
       padding <= 1'b0;

@@ -475,7 +475,23 @@ module usb_fifo_port (
   // ---------------------------------------------------------------------------------------------
   // visit state
 
-  always @(posedge usb_clk or negedge usb_rst_n) begin
+  // The visit, read budget, order and data-in phase registers share one gate. It opens in every
+  // cycle in which one of them would load a new value, and during reset.
+  wire visit_clk;
+  wire visit_moves = channel_change | ~channel_age_q[1] | (visit_over & (burst_count_q != 6'd0)) | transfer_go
+                   | read_strobe_q | command_go | iu_extend | data_out_go | allowance_head_pop
+                   | iu_end | allowance_end | (fence_q != 2'd0) | order_head_pop | (order_done_now != 4'b0000)
+                   | status_finished | (status_go & step_status) | ((data_in_go & phase_end) != end_taken)
+                   | step_start | data_in_go | data_in_take;
+
+  clock_gate u_visit_gate (
+    .clk         (usb_clk),
+    .enable      (visit_moves | ~usb_rst_n),
+    .test_enable (1'b0),
+    .gated_clk   (visit_clk)
+  );
+
+  always @(posedge visit_clk or negedge usb_rst_n) begin
     if (!usb_rst_n) begin
       channel_q <= STATUS;
     end else if (channel_change) begin
@@ -483,7 +499,7 @@ module usb_fifo_port (
     end
   end
 
-  always @(posedge usb_clk or negedge usb_rst_n) begin
+  always @(posedge visit_clk or negedge usb_rst_n) begin
     if (!usb_rst_n) begin
       channel_age_q <= 2'd0;
     end else if (channel_change) begin
@@ -493,7 +509,7 @@ module usb_fifo_port (
     end
   end
 
-  always @(posedge usb_clk or negedge usb_rst_n) begin
+  always @(posedge visit_clk or negedge usb_rst_n) begin
     if (!usb_rst_n) begin
       burst_count_q <= 6'd0;
     end else if (visit_over) begin
@@ -518,7 +534,7 @@ module usb_fifo_port (
     end
   end
 
-  always @(posedge usb_clk or negedge usb_rst_n) begin
+  always @(posedge visit_clk or negedge usb_rst_n) begin
     if (!usb_rst_n) begin
       capture_data_out_q <= 1'b0;
     end else if (read_strobe_q) begin
@@ -539,7 +555,7 @@ module usb_fifo_port (
   // ---------------------------------------------------------------------------------------------
   // read budget
 
-  always @(posedge usb_clk or negedge usb_rst_n) begin
+  always @(posedge visit_clk or negedge usb_rst_n) begin
     if (!usb_rst_n) begin
       iu_words_left_q <= 4'd0;
     end else if (command_go || iu_extend) begin
@@ -547,7 +563,7 @@ module usb_fifo_port (
     end
   end
 
-  always @(posedge usb_clk or negedge usb_rst_n) begin
+  always @(posedge visit_clk or negedge usb_rst_n) begin
     if (!usb_rst_n) begin
       allowance_left_q <= 11'd0;
     end else if (data_out_go || allowance_head_pop) begin
@@ -557,7 +573,7 @@ module usb_fifo_port (
 
   // After the last word of an IU or of the allowance, the next read waits for a usb_ready driven
   // after that strobe, which reaches io_ready_q three cycles after the decision.
-  always @(posedge usb_clk or negedge usb_rst_n) begin
+  always @(posedge visit_clk or negedge usb_rst_n) begin
     if (!usb_rst_n) begin
       fence_q <= 2'd0;
     end else if (iu_end || allowance_end) begin
@@ -595,7 +611,7 @@ module usb_fifo_port (
   // ---------------------------------------------------------------------------------------------
   // order steps
 
-  always @(posedge usb_clk or negedge usb_rst_n) begin
+  always @(posedge visit_clk or negedge usb_rst_n) begin
     if (!usb_rst_n) begin
       order_done_q <= 4'b0000;
     end else if (order_head_pop) begin
@@ -605,7 +621,7 @@ module usb_fifo_port (
     end
   end
 
-  always @(posedge usb_clk or negedge usb_rst_n) begin
+  always @(posedge visit_clk or negedge usb_rst_n) begin
     if (!usb_rst_n) begin
       iu_index_q <= 4'd0;
     end else if (status_finished) begin
@@ -616,7 +632,7 @@ module usb_fifo_port (
   end
 
   // data-in phase ends written to the bus and not yet matched by their order step
-  always @(posedge usb_clk or negedge usb_rst_n) begin
+  always @(posedge visit_clk or negedge usb_rst_n) begin
     if (!usb_rst_n) begin
       ends_written_q <= 5'd0;
     end else if ((data_in_go & phase_end) != end_taken) begin
@@ -627,7 +643,7 @@ module usb_fifo_port (
   // ---------------------------------------------------------------------------------------------
   // data-in phase
 
-  always @(posedge usb_clk or negedge usb_rst_n) begin
+  always @(posedge visit_clk or negedge usb_rst_n) begin
     if (!usb_rst_n) begin
       phase_permitted_q <= 1'b0;
     end else if (step_start) begin
@@ -637,7 +653,7 @@ module usb_fifo_port (
     end
   end
 
-  always @(posedge usb_clk or negedge usb_rst_n) begin
+  always @(posedge visit_clk or negedge usb_rst_n) begin
     if (!usb_rst_n) begin
       phase_open_q <= 1'b0;
     end else if (data_in_go) begin
@@ -645,7 +661,7 @@ module usb_fifo_port (
     end
   end
 
-  always @(posedge usb_clk or negedge usb_rst_n) begin
+  always @(posedge visit_clk or negedge usb_rst_n) begin
     if (!usb_rst_n) begin
       pending_valid_q <= 1'b0;
     end else if (data_in_take || data_in_go) begin
@@ -653,7 +669,19 @@ module usb_fifo_port (
     end
   end
 
-  always @(posedge usb_clk or negedge usb_rst_n) begin
+  // The pending word has a gate of its own, open during reset as well. Synthesis infers none here,
+  // because data_in_take depends on a reset synchronizer. Its test enable is tied off and the scan
+  // swap moves it to scan_en.
+  wire pending_clk;
+
+  clock_gate u_pending_gate (
+    .clk         (usb_clk),
+    .enable      (data_in_take | ~usb_rst_n),
+    .test_enable (1'b0),
+    .gated_clk   (pending_clk)
+  );
+
+  always @(posedge pending_clk or negedge usb_rst_n) begin
     if (!usb_rst_n) begin
       pending_word_q  <= 32'd0;
       pending_last_q  <= 1'b0;
