@@ -16,7 +16,7 @@ library (bondpad_70x70) {
     dont_touch : true;
     dont_use : true;
     pin (pad) {
-      direction : inout;
+      direction : input;
       capacitance : 0;
     }
   }

@@ -1,4 +1,4 @@
 // Model of the kit's 70 um bond pad: metal only, one pin
 module bondpad_70x70 (pad);
-  inout pad;
+  input pad;
 endmodule
