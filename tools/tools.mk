@@ -44,13 +44,14 @@ $(call stamp,finish,$(FINISH_INPUTS))
 $(call stamp,gds_merge,$(GDS_MERGE_INPUTS))
 $(call stamp,gds,$(GDS_INPUTS))
 
-.PHONY: synth floorplan place check_floorplan picture equivalence cts global_route route finish gds pictures layout
+.PHONY: synth floorplan place check_floorplan picture equivalence equivalence-final cts global_route route finish gds pictures layout
 synth: $(RESULTS_DIR)/synth.v
 floorplan: $(RESULTS_DIR)/floorplan.odb
 place: $(RESULTS_DIR)/place.odb
 check_floorplan: $(RESULTS_DIR)/check_floorplan.log
 picture: $(RESULTS_DIR)/placed.png
 equivalence: $(RESULTS_DIR)/equivalence.log
+equivalence-final: $(RESULTS_DIR)/equivalence_final.log
 cts: $(RESULTS_DIR)/cts.odb
 global_route: $(RESULTS_DIR)/global_route.odb
 route: $(RESULTS_DIR)/route.odb
@@ -151,16 +152,17 @@ space := $(subst ,, )
 KIT_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 EQUIV_LIBS := $(KIT_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach size,512x64 256x64 64x64,$(KIT_LIBS)/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
-$(RESULTS_DIR)/equivalence.log: $(RESULTS_DIR)/place.odb $(RESULTS_DIR)/synth.v
-	@rm -rf $(RESULTS_DIR)/equivalence && mkdir -p $(RESULTS_DIR)/equivalence/in
+# $(call equivalence_run,NETLIST,FOLDER): the recipe, for the placed and the routed netlist
+define equivalence_run
+	@rm -rf $(RESULTS_DIR)/$(2) && mkdir -p $(RESULTS_DIR)/$(2)/in
 	awk '/^module/{m=1; name=$$2} m&&(/^module/||/^\t*(input|output|inout)/){ if ($$0 ~ /inout pad;/) { if (name ~ /^sg13g2_IOPad(In|InOut)/) sub(/inout/,"input"); else if (name ~ /Out/) sub(/inout/,"output") } print } /^endmodule/{ if (m) { if (name == "sg13g2_IOPadIn") print "\tassign p2c = pad;"; print }; m=0 }' \
-	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v > $(RESULTS_DIR)/equivalence/pads.v
-	awk '/^module sg13g2_IOPadIn /{p=1} p{print} p&&/^endmodule/{exit}' $(RESULTS_DIR)/equivalence/pads.v > $(RESULTS_DIR)/equivalence/in/input_pad.v
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v > $(RESULTS_DIR)/$(2)/pads.v
+	awk '/^module sg13g2_IOPadIn /{p=1} p{print} p&&/^endmodule/{exit}' $(RESULTS_DIR)/$(2)/pads.v > $(RESULTS_DIR)/$(2)/in/input_pad.v
 	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) --empty-blackboxes --threads $(FLOW_THREADS) \
-	  -o $(RESULTS_DIR)/equivalence/in/ref.v --findings $(RESULTS_DIR)/equivalence/in/ref.findings \
-	  $(RTL_FILES) $(RESULTS_DIR)/equivalence/pads.v > $(RESULTS_DIR)/equivalence/ref.log 2>&1 || (tail -20 $(RESULTS_DIR)/equivalence/ref.log; false)
-	cp $(RESULTS_DIR)/place.v $(RESULTS_DIR)/equivalence/in/net.v
-	cp -r $(RESULTS_DIR)/synth/stages $(RESULTS_DIR)/equivalence/in/stages
+	  -o $(RESULTS_DIR)/$(2)/in/ref.v --findings $(RESULTS_DIR)/$(2)/in/ref.findings \
+	  $(RTL_FILES) $(RESULTS_DIR)/$(2)/pads.v > $(RESULTS_DIR)/$(2)/ref.log 2>&1 || (tail -20 $(RESULTS_DIR)/$(2)/ref.log; false)
+	cp $(1) $(RESULTS_DIR)/$(2)/in/net.v
+	cp -r $(RESULTS_DIR)/synth/stages $(RESULTS_DIR)/$(2)/in/stages
 	printf '%s\n' "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
 	  "  - ['in/net.v', 'in/input_pad.v', 'in/ref.v.boxes']" \
@@ -169,8 +171,16 @@ $(RESULTS_DIR)/equivalence.log: $(RESULTS_DIR)/place.odb $(RESULTS_DIR)/synth.v
 	  "mode: replace" "golden_x: dont_care" "coarse_cells: true" "clock_gates: as_enables" \
 	  "clock: ['core_clk', 'usb_clk', 'pcie_rx_clk']" "control_rule: off" \
 	  "constants: {scan_en: 0, test_mode: 0}" "reset: {rst_n: 0}" "reset_cycles: 8" "hints: ['in/stages']" \
-	  "budget_wall_s: 420" "threads: $(FLOW_THREADS)" > $(RESULTS_DIR)/equivalence/job.yaml
-	cd $$(realpath $(RESULTS_DIR)/equivalence) && $(EQUIV) --config job.yaml > run.log 2>&1 || \
+	  "budget_wall_s: 420" "threads: $(FLOW_THREADS)" > $(RESULTS_DIR)/$(2)/job.yaml
+	cd $$(realpath $(RESULTS_DIR)/$(2)) && $(EQUIV) --config job.yaml > run.log 2>&1 || \
 	  (grep -i "verdict" run.log; grep -o '"candidate": *"[^"]*"' eqcheck_report.json | head -8; false)
-	@{ grep -i "verdict" $(RESULTS_DIR)/equivalence/run.log; \
-	  grep -E "^(x|undriven|full_case|parallel_case) " $(RESULTS_DIR)/equivalence/in/ref.findings | sed "s/^/golden_x dont_care: /"; } | tee $@
+	@{ grep -i "verdict" $(RESULTS_DIR)/$(2)/run.log; \
+	  grep -E "^(x|undriven|full_case|parallel_case) " $(RESULTS_DIR)/$(2)/in/ref.findings | sed "s/^/golden_x dont_care: /"; } | tee $@
+
+endef
+$(RESULTS_DIR)/equivalence.log: $(RESULTS_DIR)/place.odb $(RESULTS_DIR)/synth.v
+	$(call equivalence_run,$(RESULTS_DIR)/place.v,equivalence)
+
+# the routed netlist, bond pads and fill left out
+$(RESULTS_DIR)/equivalence_final.log: $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/synth.v
+	$(call equivalence_run,$(RESULTS_DIR)/final.v,equivalence_final)
