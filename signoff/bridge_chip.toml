@@ -2,6 +2,10 @@ include = "signoff/bridge_chip.limits.toml"
 design = "design.json"
 patience = 3
 
+# The chip has far more than 10,000 cells: the kit's extra rules are left out, as at a release.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/bridge_chip/synth.v"
 def = "build/bridge_chip/final.def"
@@ -107,3 +111,8 @@ scheme = "reset"
 from = ["u_core.u_clock_reset.g_stretch[*].active", "u_core.u_clock_reset.u_pcie_core_reset_sync.u_sync.stage2_q", "u_core.u_clock_reset.u_pcie_reset_sync.u_sync.stage2_q", "u_core.u_clock_reset.u_usb_core_reset_sync.u_sync.stage2_q", "u_core.u_clock_reset.u_usb_reset_sync.u_sync.stage2_q"]
 modes = ["func"]
 reason = "soft and pad resets of one domain reach the other domains only through reset_sync chains there, asserted at once and released after two stages"
+
+# port registers on branches of their own, for pin timing
+[[timing.offset]]
+name = ["u_core/u_usb_fifo_port/io_*", "u_core/u_spi_slave/miso_q*", "u_core/u_spi_slave/miso_enable_q*", "u_core/u_config_regs/irq_q*"]
+reason = "the USB I/O registers hang on a branch from the usb test mux beside the usb_clk pad (design review R9), and the SPI and interrupt output registers on the core_clk pad's own net, so that their outputs meet the budgets against the clock at the pin; they are clocked 0.7 to 2.5 ns before the mean of their trees"
