@@ -117,9 +117,9 @@ $(RESULTS_DIR)/metal_filled.gds: $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/gds_mer
 	  -rd platform=$(FLOW_HOME)/platforms/ihp-sg13g2 > $(RESULTS_DIR)/gds.log 2>&1 || (tail -20 $(RESULTS_DIR)/gds.log; false)
 	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) \
 	  -rd input=$(RESULTS_DIR)/merged.gds -rd output=$(RESULTS_DIR)/sealed.gds >> $(RESULTS_DIR)/gds.log 2>&1 || (tail -20 $(RESULTS_DIR)/gds.log; false)
-	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$@.new -rd no_activ \
+	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$(RESULTS_DIR)/metal_filling.gds -rd no_activ \
 	  $(RESULTS_DIR)/sealed.gds >> $(RESULTS_DIR)/gds.log 2>&1 || (tail -20 $(RESULTS_DIR)/gds.log; false)
-	@mv $@.new $@
+	@mv $(RESULTS_DIR)/metal_filling.gds $@
 
 $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/metal_filled.gds $(RESULTS_DIR)/gds.hash
 	klayout -b -r flow/fill.py -rd in_file=$(RESULTS_DIR)/metal_filled.gds -rd out_file=$@.new > $(RESULTS_DIR)/fill.log 2>&1 || (tail -20 $(RESULTS_DIR)/fill.log; false)
