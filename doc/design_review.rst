@@ -43,7 +43,8 @@ First review
      - A 1 shifted through a soft-reset bit resets a domain during scan shift.
      - serious
      - In test mode every domain reset comes straight from rst_n.
-     - scan shift simulation with flush patterns (not built yet)
+     - scan shift simulation (make scan-shift) on the routed netlist: 0101 and 0011 flushes through
+       all four chains with no reset pin or domain reset leaving its released level
    * - R5
      - An error on one sub-command of a split READ, or ABORT TASK, frees pages and the entry while
        other sub-commands are still at the SSD.
@@ -69,13 +70,14 @@ First review
        fails.
      - serious
      - Inputs are modelled by set_input_transition, loads only on outward ports.
-     - sign-off sdc check in the early run of every landing; slack after routing (not yet made)
+     - sign-off sdc check in the early run of every landing; slack of every mode and corner after
+       routing, met in the whole run signoff-2
    * - R9
      - The USB output path exceeds its 6.4 ns budget.
      - serious
      - Ungated I/O registers beside the pads on a dedicated branch, chains end in the usb_data[7:4]
        output registers, pads ordered from the south-west corner.
-     - output-delay slack of every usb_* output at the slow corner (routed run, not yet made)
+     - output-delay slack of every usb_* output at the slow corner, met in the whole run signoff-2
    * - R10
      - A command IU waits behind data-out words while a WRITE waits for a page.
      - minor
@@ -85,17 +87,18 @@ First review
      - SRAM write pins have up to 1.05 ns of hold at the slow corner.
      - minor
      - Hold buffers or an early macro clock, by design.
-     - hold slack at every corner in sign-off (routed run, not yet made)
+     - hold slack at every corner, met in the whole run signoff-2 with hold buffers (margin 0.1 ns)
    * - R12
      - PCIe outbound hold fails by about 0.38 ns at the fast corner.
      - minor
      - Hold delay on outbound data, taken from its setup margin.
-     - sign-off output hold at the fast corner (routed run, not yet made)
+     - output hold at the fast corner, met in the whole run signoff-2
    * - R13
      - A usb soft reset that clears one half of an async FIFO lets the core read stale words.
      - minor
      - Both halves cleared, far side held idle until both are released.
-     - bench run soft_reset
+     - bench run soft_reset; it fails in the sign-off build of the bench (run signoff-2), where a
+       READ after the usb soft reset gets a word from before it, so this case is open again
    * - R14
      - A mailbox request outstanding at a soft reset stays busy for ever.
      - minor
@@ -110,7 +113,8 @@ First review
      - In shift, scan flops drive the output enables of usb_data[31:8].
      - minor
      - Those pads are forced to input in test mode.
-     - scan shift simulation (not built yet)
+     - scan shift simulation (make scan-shift): the 24 inout pads stay high-impedance through the
+       whole shift
 
 Second review
 -------------

@@ -80,6 +80,21 @@ The PCIe outputs have the opposite problem. The forwarded pcie_tx_clk leaves thr
 at the fast corner the data can change before the receiver's hold window closes. Each outbound data
 pin therefore needs about 0.4 ns of hold delay, which comes out of its 5.5 ns of setup margin.
 
+The SPI and interrupt outputs share this problem at a tighter budget: 40% of the core period leaves
+8.333 - 3.333 - 0.25 = 4.75 ns, and the 16 mA pads take about 3.9 to 4.0 ns into 5 pF with the
+extracted pad and bond-pad metal. Their three registers (spi_miso data and enable, irq) are therefore
+ungated, hang on the core_clk pad's own net with no buffer, and their pads stand on either side of the
+core_clk pad.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are built with buffers only, eight loads at most on every net, the unit clock gates beside
+the core clock entry and the port registers on branches of their own. Inside one domain the skew
+between the sinks of the tree (registers and memories, the port registers aside) is held to 0.5 ns at
+the slow corner, and the clock-pin slew to 0.15 ns at the typical corner (make clock-tree). Larger skew
+costs hold buffers at the memories and the port registers, and it is not needed at these periods.
+
 Resets
 ------
 

@@ -7,3 +7,10 @@ equiv-1,2026-12-24,working tree after 0852cab,equivalence,16,,,,,,,,,,,placed ne
 landing-1,2026-12-24,3d15f0c,detailed placement,16,,14800,72955,0.38,0.00,1.06 (pcie_tx_clk),-0.71,not routed,not routed,1459273,clean-clone landing checks: 7 passed in 7 min; 94.6% of flops behind a gate; placed netlist equivalent to the RTL
 landing-2,2026-12-24,7aeb181,detailed placement with four scan chains,16,,14800,72998,0.39,0.00,1.10 (pcie_tx_clk),-0.66,not routed,not routed,1459781,clean-clone landing checks: 7 passed; chains stitched; placed netlist equivalent to the RTL with scan_en held at 0
 global-route-1,2026-12-24,netlist of the working tree at 00:30 (after 0852cab),global route (overflow),16,,,68480,-2.43,-2.49,+0.34 (usb_clk),+0.11 (func slow),211% peak demand beside the CQ memory,not routed,1343000,clock trees and hold repair; stopped at global route; see global_route_overflow.rst
+global-route-2,2026-12-24,034994c and c9a1a39,global route,16,61787,14801,81234,+0.14,0.00,+0.14 (usb_clk),+0.10 (func fast; shift +0.10),none (59 gcell edges into the reserved tenth),not routed,1568376,queue memories facing open logic; outline from the placed area of landing-2; shift hold repaired
+route-1,2026-12-24,c9a1a39,detailed route and extraction,16,61787,14801,81234,-0.147,-0.147,+0.03 (usb_clk),+0.05 (func fast),none,0 (router),1568376,spi_miso misses into 5 pF plus 1.6 pF of extracted pad metal; every other path met; see first_route.rst
+route-3,2026-12-24,4a6cabf,detailed route and extraction,16,61787,14801,80015,-0.035,-0.035,+0.16 (usb_clk),+0.05 (func fast; shift +0.05),none,0 (router),1563559,spi_miso and irq pads beside core_clk and their registers on its net; see first_route.rst
+power-1,2026-12-24,afa61cb (routed chip of route-2),power at typ_1p20V_25C,16,,,,,,,,,,,idle std-cell power 32.7% of full load (limit 15%); half-load core 76.4% (limit 60%); no SRAM enabled at idle
+signoff-1,2026-12-24,working tree after 3316b6f on the layout of route-3 with decap cells (RTL before e0e8088),whole sign-off (stopped after density),16,61787,14801,80015,met (slack 36 of 36),0.00,met,met,none,routing passes; density fails on metal 2 to 5 (M2 32.6% global; 46 windows under 25%),1563559,slack and electrical pass; clocks failed on the port registers (then listed as offsets); crossings unlisted (then listed); mutants 23 of 30; ir and power pass; see whole_signoff.rst
+route-4,2026-12-24,e0b6d7a,detailed route and extraction,16,61891,14801,81316,-0.03 (flow estimate),-0.03,+0.17 (pcie_clk),+0.06 (func fast; shift +0.06),none (195 gcell edges into the reserved tenth),0 (router),1571036,RTL with the power gates and constant selects; active 37.1% and poly 16.8% with decap cells and tile fill
+power-2,2026-12-24,e0b6d7a (route-4),power at typ_1p20V_25C,16,,,,,,,,,,,idle std-cell power 18.9% of full load (limit 15%); half-load core 70.5% (limit 60%); no SRAM enabled at idle
