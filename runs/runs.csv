@@ -14,4 +14,4 @@ power-1,2026-12-24,afa61cb (routed chip of route-2),power at typ_1p20V_25C,16,,,
 signoff-1,2026-12-24,working tree after 3316b6f on the layout of route-3 with decap cells (RTL before e0e8088),whole sign-off (stopped after density),16,61787,14801,80015,met (slack 36 of 36),0.00,met,met,none,routing passes; density fails on metal 2 to 5 (M2 32.6% global; 46 windows under 25%),1563559,slack and electrical pass; clocks failed on the port registers (then listed as offsets); crossings unlisted (then listed); mutants 23 of 30; ir and power pass; see whole_signoff.rst
 route-4,2026-12-24,e0b6d7a,detailed route and extraction,16,61891,14801,81316,-0.03 (flow estimate),-0.03,+0.17 (pcie_clk),+0.06 (func fast; shift +0.06),none (195 gcell edges into the reserved tenth),0 (router),1571036,RTL with the power gates and constant selects; active 37.1% and poly 16.8% with decap cells and tile fill
 power-2,2026-12-24,e0b6d7a (route-4),power at typ_1p20V_25C,16,,,,,,,,,,,idle std-cell power 18.9% of full load (limit 15%); half-load core 70.5% (limit 60%); no SRAM enabled at idle
-signoff-2,2026-12-24,route-4 with a42de62 configuration and abddaba views,whole sign-off (density and LVS unfinished at landing),16,61891,14801,81316,met (slack 36 of 36),0.00,met,met,none,routing passes; DRC front and back end clean but Pad.fR at the bond pads; density and LVS unfinished,1571036,soft_reset bench run fails in the sign-off build and on both netlists; coverage and mutants stop on it; ir VDD 0.26% and VSS 0.17%; see whole_signoff.rst
+signoff-2,2026-12-24,route-4 with a42de62 configuration and abddaba views,whole sign-off (SIGNOFF FAIL; 24 passed),16,61891,14801,81316,met (slack 36 of 36),0.00,met,met,none,routing and LVS pass; DRC fails only on metal density (M2.j and 49 windows on M2 to M5),1571036,soft_reset bench run fails in the sign-off build and on both netlists; coverage and mutants stop on it; ir VDD 0.26% and VSS 0.17%; see whole_signoff.rst

@@ -52,9 +52,10 @@ parasitics, electrical, slack (36 of 36), corners, grid, exceptions, constrained
 Second run
 ----------
 
-signoff-2 started at 05:53 on route-4 and the configuration of a42de62 with the pad views corrected
-(abddaba), the bench of 314febb and the pending list of f15f988. At the time of this record its
-density table and LVS were still running.
+signoff-2 ran from 05:53 to 07:49 on route-4, with the configuration of a42de62, the pad views
+corrected (abddaba), the bench of 314febb and the pending list of f15f988. Its verdict: ``SIGNOFF
+FAIL bridge_chip (not signed off): 24 passed; failed: bench, coverage, gatesim, drc, record; open:
+mutants``.
 
 .. list-table:: signoff-2
    :header-rows: 1
@@ -75,8 +76,15 @@ density table and LVS were still running.
    * - gatesim
      - 20 of 22: soft_reset fails on the synthesized and on the final netlist from every start
    * - drc
-     - front end, wells and back end of the main deck: no marker but Pad.fR at the bond pads, which
-       the sign-off notes and does not count; density table and LVS not finished when this was written
+     - 3 of 8: front end, wells and back end clean (1,182 Pad.fR markers where a bond pad meets its
+       I/O cell, noted and not counted); density fails: ``M2.j`` (global Metal2 under 35%) and 15, 15,
+       9 and 10 windows of 800 um under 25% on Metal2 to Metal5 (``M2Fil.h`` to ``M5Fil.h``)
+   * - lvs
+     - pass, 28 of 28
+   * - goals
+     - pass: bench_full_load_mbps 90.9, bench_status_latency_cycles 4
+   * - record
+     - ``runs/signoff.csv has no row for bridge_chip: run once with --record``
 
 The soft_reset run passes in make bench and fails in the sign-off build, in the four-state
 simulator (same error, tag 51544) and on both netlists. In each, a READ after the usb soft reset gets
@@ -85,5 +93,7 @@ review R13, which the bench had covered only in the build where it passes. The c
 the fix will be a change after the freeze, with this failing run as its reason.
 
 Not run in this pass: a whole run with every check passing, a run with --record (so the record check
-has no table to compare with), and the kit's extra DRC rules, which are left out as at a release.
+has no table to compare with), and the kit's extra DRC rules, which are left out as at a release. The
+figures of signoff-2 include die_area_um2 = 9.7969e+06, core_area_um2 = 5.5974e+06, cell_area_um2 =
+1.5711e+06 and synth_cells = 61,864.
 

@@ -18,13 +18,12 @@ The design is not signed off. The RTL is frozen (below), and the chip has been t
 trees, routing, extraction, fill and GDS to a whole sign-off run. The figures below come from commit
 fbc1890 unless a row names another; each names its run in [runs/](runs/).
 
-The whole sign-off run signoff-2 on route-4 passes lock, design, size, structure, placement,
-antenna, crossings, clocks, equivalence with the synthesized netlist and the RTL, slack in both modes
-at every corner, electrical, sdc, exceptions, constraints, parasitics, grid, macros, routing, power
-and IR drop. It fails the bench's soft_reset run (and gatesim on it, and coverage and mutants, which
-stop on it); its DRC found no marker but the bond pads' Pad.fR, and its density table and LVS had not
-finished when this was written (run record "Whole sign-off runs"). The first run, signoff-1, measured
-metal density short of the kit's rules, which is open.
+The whole sign-off run signoff-2 on route-4 ends in SIGNOFF FAIL with 24 checks passed: lock,
+design, size, structure, placement, antenna, crossings, clocks, equivalence with the synthesized
+netlist and the RTL, slack in both modes at every corner, electrical, sdc, exceptions, constraints,
+parasitics, grid, macros, routing, LVS, power, IR drop and the goals. It fails the bench's soft_reset
+run (and gatesim on it; coverage and mutants stop on it), metal density in DRC, and the record check,
+which has no recorded run yet (run record "Whole sign-off runs").
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -39,7 +38,7 @@ metal density short of the kit's rules, which is open.
 | Idle standard-cell power | at most 15% of full load | 18.9% (4.42 of 23.41 mW, typical corner) | power-2 |
 | Half-load core power | at most 60% of full load | 70.5% (16.62 of 23.56 mW) | power-2 |
 | SRAMs enabled at idle | none | none of the eleven | power-2 |
-| Line and branch coverage | at least 90% | passes in the sign-off coverage check | signoff-1 |
+| Line and branch coverage | at least 90% | passes in the sign-off coverage check (signoff-2 stops on the soft_reset run) | signoff-1 |
 
 Closed in this pass: the outline and RTL freeze, scan chains, clock trees with hold repair in both
 modes, global and detailed routing with no overflow and no router violation, decap and fill cells,
@@ -57,6 +56,7 @@ on the routed chip (below). Open, each in [signoff/pending](signoff/pending) wit
 - power: idle standard-cell power 18.9% of full load (15% allowed) and half-load core power 70.5%
   (60% allowed), down from 32.7% and 76.4% before the clock gates of the freeze.
 - clock-tree skew above the project's 0.5 ns (core_clk 1.11 ns, usb_clk 0.86 ns).
+- the record check: no run with --record has been made yet, since no run passes every check.
 - the locked port limits name a driving cell that the plan's design review (R8) leaves out; the
   constraints follow R8 and the sdc check passes them.
 
