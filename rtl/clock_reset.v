@@ -96,8 +96,11 @@ module clock_reset #(
   // reset sources, stretchers masked in test mode
   wire [2:0] stretch_reset      = stretch_active & {3{~test_mode}};
   wire       datapath_source_n  = rst_n & ~stretch_reset[CORE];
-  wire       usb_source_n       = rst_n & ~stretch_reset[USB];
   wire       pcie_source_n      = rst_n & ~stretch_reset[PCIE];
+
+  // A core soft reset clears the whole usb domain too. Its usb half holds the next data-in word, the
+  // phase and the order steps of IUs that the core half has dropped, and would send them later.
+  wire       usb_source_n       = rst_n & ~stretch_reset[USB] & ~stretch_reset[CORE];
 
   // The core halves of the usb and pcie crossings clear on a core soft reset too.
   wire       usb_core_source_n  = rst_n & ~stretch_reset[USB] & ~stretch_reset[CORE];
