@@ -13,7 +13,7 @@ bench-sim: $(BENCH_SIM_FILES)
 	@failed=""; \
 	for entry in $(BENCH_RUNS); do \
 	  name=$${entry%%:*}; args=$$(echo $${entry#*:} | tr ',' ' ' | sed 's/+verilator+[^ ]*//g'); \
-	  seed=$$(echo "$$args" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p'); \
+	  seed=$$(echo "$$args" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p'); seed=$${seed:-1}; \
 	  random=""; if [ "$$name" = power_on_reset ]; then random="--two-state=random:$$seed --two-state-module bridge_chip"; fi; \
 	  poppy sim -f $(BENCH_SIM_FILES) --top bridge_tb --seed $$seed $$random $$args +period_ns=$(BENCH_PERIOD_NS) \
 	    > $(BENCH_SIM_DIR)/$$name.log 2>&1; status=$$?; \
