@@ -55,7 +55,8 @@ cleared only by rst_n.
      - credit counters, tag table
    * - core soft reset
      - the core datapath: tag table, command builder, correlator, crossbar, page ownership, the UAS
-       unit, and the core halves of all crossings
+       unit, the core halves of all crossings, and everything that a usb soft reset clears, so that no
+       IU or data word from before the reset reaches the USB bus after it
      - configuration registers, SPI slave, credit counters
 
 No port accepts a transfer while the logic behind it is in reset. During a usb reset usb_rd_n,
@@ -63,6 +64,13 @@ usb_wr_n, usb_oe_n and usb_pktend_n stay high and usb_data is not driven. During
 pcie_tx_valid is low after the outbound TLP in progress has been completed to its header length (its
 remaining payload bytes are sent as zeros, so the link's framing holds), and inbound TLPs are dropped
 with a credit returned for each.
+
+A WRITE whose data-out phase is open at a usb soft reset (its write-ready IU queued or sent, and its
+words not all read) ends with CHECK CONDITION, ABORTED COMMAND (0Bh/00h/00h) once its issued
+sub-commands have completed. Its pages that are not at the SSD are released, and the bridge reads no
+further data-out word for it, so the host must not send more. What its LBAs hold afterwards is not
+defined. A WRITE whose data-out phase has not opened yet gets its write-ready IU after the reset and
+runs normally.
 
 A pcie soft reset and a core soft reset both clear CONTROL.queues_ready. While it is clear, new
 command IUs get CHECK CONDITION with NOT READY, and SSD accesses to the data pages are dropped (writes)
@@ -250,7 +258,11 @@ COMPLETE (00h) whether or not the command existed. The aborted command gets no s
 status is cancelled, and its data-in phase stops after the words already passed to the USB clock domain
 and ends with usb_pktend_n (on the last of those words, or as a zero-length packet). The controller
 must empty its data-out FIFO of the aborted command's words before it forwards the ABORT TASK IU, and
-the bridge then ends that command's data-out phase at once. A failed WRITE, in contrast, keeps its
+the bridge then ends that command's data-out phase at once. Words of the aborted command that the
+bridge has already read from the bus are discarded, and data-out space granted for it and not yet read
+is withdrawn, so the bridge reads no further word for it. The next data-out phase starts only after
+the withdrawal has reached the USB clock domain, so its write-ready IU goes out after it and the next
+WRITE takes only its own words. A failed WRITE, in contrast, keeps its
 data-out phase open and discards the remaining words up to its transfer length. Every
 other task-management function gets TASK MANAGEMENT FUNCTION NOT SUPPORTED (04h).
 

@@ -198,9 +198,11 @@ module bridge_core #(
   wire        data_out_valid;
   wire        data_out_ready;
   wire [31:0] data_out_word;
+  wire        data_out_marker;
   wire        data_out_allow_valid;
   wire        data_out_allow_ready;
   wire [9:0]  data_out_allow_words;
+  wire        data_out_allow_withdraw;
   wire        data_in_valid;
   wire        data_in_ready;
   wire [31:0] data_in_word;
@@ -239,9 +241,11 @@ module bridge_core #(
     .data_out_valid     (data_out_valid),
     .data_out_ready     (data_out_ready),
     .data_out_word      (data_out_word),
+    .data_out_marker    (data_out_marker),
     .data_out_allow_valid (data_out_allow_valid),
     .data_out_allow_ready (data_out_allow_ready),
     .data_out_allow_words (data_out_allow_words),
+    .data_out_allow_withdraw (data_out_allow_withdraw),
     .data_in_valid      (data_in_valid),
     .data_in_ready      (data_in_ready),
     .data_in_word       (data_in_word),
@@ -296,6 +300,9 @@ module bridge_core #(
   wire                  abort_valid;
   wire                  abort_ready;
   wire [ENTRY_BITS-1:0] abort_entry;
+  wire                  cut_valid;
+  wire                  cut_ready;
+  wire [ENTRY_BITS-1:0] cut_entry;
   wire                  read_page_valid;
   wire                  read_page_ready;
   wire [ENTRY_BITS-1:0] read_page_entry;
@@ -380,7 +387,7 @@ module bridge_core #(
 
   wire uas_wake = uas_busy | command_valid | data_out_valid | read_page_valid | write_page_valid
                 | done_valid | cq_entry_valid | status_latency_valid;
-  wire engine_wake = builder_busy | correlator_busy | issue_valid | abort_valid | read_done_valid
+  wire engine_wake = builder_busy | correlator_busy | issue_valid | abort_valid | cut_valid | read_done_valid
                    | write_done_valid | cq_entry_valid | pcie_resetting;
   wire tlp_wake = tlp_busy | builder_sq_request | builder_prp_request | memory_request
                 | sq_doorbell_request | cq_doorbell_request | mailbox_start
@@ -449,9 +456,11 @@ module bridge_core #(
     .data_out_valid       (data_out_valid),
     .data_out_ready       (data_out_ready),
     .data_out_word        (data_out_word),
+    .data_out_marker      (data_out_marker),
     .data_out_allow_valid (data_out_allow_valid),
     .data_out_allow_ready (data_out_allow_ready),
     .data_out_allow_words (data_out_allow_words),
+    .data_out_allow_withdraw (data_out_allow_withdraw),
     .data_in_valid        (data_in_valid),
     .data_in_ready        (data_in_ready),
     .data_in_word         (data_in_word),
@@ -485,6 +494,9 @@ module bridge_core #(
     .abort_valid          (abort_valid),
     .abort_ready          (abort_ready),
     .abort_entry          (abort_entry),
+    .cut_valid            (cut_valid),
+    .cut_ready            (cut_ready),
+    .cut_entry            (cut_entry),
     .read_page_valid      (read_page_valid),
     .read_page_ready      (read_page_ready),
     .read_page_entry      (read_page_entry),
@@ -541,6 +553,9 @@ module bridge_core #(
     .abort_valid         (abort_valid),
     .abort_ready         (abort_ready),
     .abort_entry         (abort_entry),
+    .cut_valid           (cut_valid),
+    .cut_ready           (cut_ready),
+    .cut_entry           (cut_entry),
     .read_page_valid     (read_page_valid),
     .read_page_ready     (read_page_ready),
     .read_page_entry     (read_page_entry),

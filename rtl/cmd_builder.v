@@ -35,6 +35,11 @@ module cmd_builder #(
   output abort_ready,
   input [$clog2(TAG_ENTRIES)-1:0] abort_entry,
 
+  // WRITE whose data-out phase a usb reset cut
+  input cut_valid,
+  output cut_ready,
+  input [$clog2(TAG_ENTRIES)-1:0] cut_entry,
+
   // data-in pages
   output reg read_page_valid,
   input read_page_ready,
@@ -212,11 +217,13 @@ module cmd_builder #(
   // handshakes
   assign issue_ready = clock_enable & ~pcie_resetting & (wait_count != WAIT_FULL);
   assign abort_ready = clock_enable;
+  assign cut_ready = clock_enable;
   assign read_done_ready = clock_enable;
   assign write_done_ready = clock_enable;
 
   wire issue_fire = issue_valid & issue_ready;
   wire abort_fire = abort_valid & abort_ready;
+  wire cut_fire = cut_valid & cut_ready;
   wire read_done_fire = read_done_valid & read_done_ready;
   wire write_done_fire = write_done_valid & write_done_ready;
   wire read_offer_fire = read_page_valid & read_page_ready;
@@ -445,7 +452,9 @@ module cmd_builder #(
   wire [TAG_ENTRIES-1:0] finish_hit = head_finish ? entry_one << head_entry : {TAG_ENTRIES{1'b0}};
   // A pcie reset ends only commands still owed a done. A READ that already had its done keeps its
   // complete data and finishes its data-in phase.
-  wire [TAG_ENTRIES-1:0] reset_hit = pcie_resetting ? entry_owed & ~done_hit : {TAG_ENTRIES{1'b0}};
+  // A WRITE cut by a usb reset ends the same way, with ABORTED COMMAND, unless its done has come.
+  wire [TAG_ENTRIES-1:0] cut_hit = cut_fire ? (entry_one << cut_entry) & entry_owed & ~done_hit : {TAG_ENTRIES{1'b0}};
+  wire [TAG_ENTRIES-1:0] reset_hit = (pcie_resetting ? entry_owed & ~done_hit : {TAG_ENTRIES{1'b0}}) | cut_hit;
 
   // per-entry state
   always @(posedge clk or negedge rst_n) begin
@@ -468,7 +477,7 @@ module cmd_builder #(
       if (issue_fire || abort_fire || retire_fire) begin
         entry_aborted <= abort_hit | (entry_aborted & ~retire_hit & ~issue_hit);
       end
-      if (issue_fire || pcie_resetting || retire_fire) begin
+      if (issue_fire || pcie_resetting || cut_fire || retire_fire) begin
         entry_reset <= (reset_hit | entry_reset) & ~retire_hit & ~issue_hit;
       end
     end

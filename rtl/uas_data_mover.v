@@ -3,7 +3,9 @@
 // low half first, and WRITE pages are filled from pairs of data-out words. Between the engine's READ
 // phases it also runs the short data-in phases of INQUIRY and READ CAPACITY. An ABORT TASK closes the
 // data phases of its entry: buffered words are dropped and an open data-in phase ends with an empty
-// last word when its last word has not been handed over yet.
+// last word when its last word has not been handed over yet. Its data-out space on the USB side is
+// withdrawn, and data-out words are dropped up to the marker that the USB side returns for it. A usb
+// reset cuts an open data-out phase, and the engine then ends that WRITE with ABORTED COMMAND.
 
 module uas_data_mover #(
   parameter TAG_ENTRIES = 32,
@@ -12,6 +14,7 @@ module uas_data_mover #(
   input                        clk,
   input                        rst_n,
   input                        clock_enable,
+  input                        usb_resetting,
 
   input                        read_page_valid,
   output                       read_page_ready,
@@ -55,9 +58,11 @@ module uas_data_mover #(
   input                        data_out_valid,
   output                       data_out_ready,
   input      [31:0]            data_out_word,
+  input                        data_out_marker,
   output                       data_out_allow_valid,
   input                        data_out_allow_ready,
   output     [9:0]             data_out_allow_words,
+  output                       data_out_allow_withdraw,
 
   output                       ready_iu_valid,
   input                        ready_iu_ready,
@@ -83,6 +88,10 @@ module uas_data_mover #(
   input                        cancel_valid,
   input      [ENTRY_BITS-1:0]  cancel_entry,
   output                       cancel_done,
+
+  output reg                   cut_valid,
+  input                        cut_ready,
+  output reg [ENTRY_BITS-1:0]  cut_entry,
 
   output reg                   in_open,
   output reg [ENTRY_BITS-1:0]  in_owner,
@@ -160,6 +169,11 @@ module uas_data_mover #(
   reg [63:0]       pair_data;
   reg [11:0]       pair_address;
 
+  // withdrawal of data-out space after an abort, and the phase cut by a usb reset
+  reg              withdraw_pending;
+  reg              drain_active;
+  reg              cut_active;
+
   // ready IU register
   reg        ready_valid;
   reg        ready_write;
@@ -170,6 +184,8 @@ module uas_data_mover #(
   wire cancel_own_pending = cancel_valid & own_pending & (own_pending_entry == cancel_entry);
   wire cancel_own = cancel_valid & own_active & (own_entry == cancel_entry) & ~own_cancelled;
   wire cancel_out = cancel_valid & out_open & (out_owner == cancel_entry);
+  wire cut_out = usb_resetting & out_open;
+  wire close_out = cancel_out | cut_out;
 
   assign cancel_done = cancel_valid
                      & ~(in_open & (in_owner == cancel_entry))
@@ -249,32 +265,37 @@ module uas_data_mover #(
   // ready IU selection
   wire in_ready_blocked = (close_state != CLOSE_IDLE) | cancel_in | cancel_own;
   wire load_in_ready = ~ready_valid & in_ready_request & ~in_ready_blocked;
-  wire load_out_ready = ~ready_valid & ~load_in_ready & out_ready_request & ~cancel_out;
+  wire load_out_ready = ~ready_valid & ~load_in_ready & out_ready_request & ~close_out;
 
   assign ready_entry = load_in_ready ? (own_active ? own_entry : in_owner) : out_owner;
 
   // write page intake
-  wire write_drop = entry_aborted_mask[write_page_entry];
+  // A new phase's first page is never taken for the cut phase, whose entry may be in use again.
+  wire write_cut = cut_active & (cut_entry == write_page_entry) & ~write_page_first;
+  wire write_drop = entry_aborted_mask[write_page_entry] | write_cut;
   wire write_bus_open = write_page_first ? ~write_page_discard : out_bus_open;
   wire write_reads_words = ~write_drop & (~write_page_discard | write_bus_open);
-  wire write_page_free = ~wpage_active & ~write_done_valid;
+  wire write_page_free = ~wpage_active & ~write_done_valid & ~drain_active & ~withdraw_pending;
 
   // A page whose words are read grants them to the USB side in the cycle it is accepted, so the
   // bus is never read ahead of page space. clock_enable keeps the grant from going out twice while
   // the unit's clock is stopped.
   wire allowance_pending = write_page_valid & write_page_free & write_reads_words;
 
-  assign data_out_allow_valid = clock_enable & allowance_pending;
-  assign data_out_allow_words = write_page_words;
+  assign data_out_allow_valid = clock_enable & (allowance_pending | withdraw_pending);
+  assign data_out_allow_words = withdraw_pending ? 10'd0 : write_page_words;
+  assign data_out_allow_withdraw = withdraw_pending;
   assign write_page_ready = clock_enable & write_page_free & (data_out_allow_ready | ~write_reads_words);
 
   wire write_take = write_page_valid & write_page_ready;
   wire [10:0] write_words = (write_page_words == 10'd0) ? 11'd1024 : {1'b0, write_page_words};
+  wire withdraw_sent = withdraw_pending & clock_enable & data_out_allow_ready;
 
-  assign data_out_ready = clock_enable & wpage_active & (wpage_words_left != 11'd0)
-                        & (wpage_discard | ~low_valid | ~pair_valid);
+  assign data_out_ready = clock_enable & (drain_active | (wpage_active & (wpage_words_left != 11'd0)
+                        & (wpage_discard | ~low_valid | ~pair_valid)));
 
-  wire data_out_take = data_out_valid & data_out_ready;
+  wire data_out_take = data_out_valid & data_out_ready & ~drain_active;
+  wire drain_end = data_out_valid & data_out_marker & clock_enable & drain_active;
   wire wpage_complete = wpage_active & (wpage_words_left == 11'd0) & ~low_valid & ~pair_valid
                       & ~(request_valid & request_write);
 
@@ -573,7 +594,7 @@ module uas_data_mover #(
       ready_valid <= 1'b1;
       ready_write <= ~load_in_ready;
       ready_tag_q <= ready_tag;
-    end else if (ready_take) begin
+    end else if (ready_take | (cut_out & ready_write)) begin
       ready_valid <= 1'b0;
     end
   end
@@ -592,7 +613,7 @@ module uas_data_mover #(
       out_open <= 1'b1;
       out_owner <= write_page_entry;
       out_bus_open <= ~write_page_discard;
-    end else if (cancel_out) begin
+    end else if (close_out) begin
       out_open <= 1'b0;
       out_bus_open <= 1'b0;
     end else if (write_take & write_drop & write_page_last & out_open
@@ -610,7 +631,7 @@ module uas_data_mover #(
       out_ready_request <= 1'b0;
     end else if (write_take & ~write_drop & write_page_first & ~write_page_discard) begin
       out_ready_request <= 1'b1;
-    end else if (load_out_ready | cancel_out) begin
+    end else if (load_out_ready | close_out) begin
       out_ready_request <= 1'b0;
     end
   end
@@ -630,7 +651,7 @@ module uas_data_mover #(
       wpage_address <= 9'd0;
       wpage_discard <= write_page_discard;
       wpage_last <= write_page_last;
-    end else if (cancel_out) begin
+    end else if (close_out) begin
       wpage_words_left <= 11'd0;
     end else if (data_out_take) begin
       wpage_words_left <= wpage_words_left - 11'd1;
@@ -647,7 +668,7 @@ module uas_data_mover #(
     if (!rst_n) begin
       low_valid <= 1'b0;
       low_word <= 32'd0;
-    end else if (cancel_out) begin
+    end else if (close_out) begin
       low_valid <= 1'b0;
     end else if (data_out_take & ~wpage_discard) begin
       low_valid <= ~low_valid;
@@ -660,7 +681,7 @@ module uas_data_mover #(
       pair_valid <= 1'b0;
       pair_data <= 64'd0;
       pair_address <= 12'd0;
-    end else if (cancel_out) begin
+    end else if (close_out) begin
       pair_valid <= 1'b0;
     end else if (data_out_take & ~wpage_discard & low_valid) begin
       pair_valid <= 1'b1;
@@ -686,11 +707,61 @@ module uas_data_mover #(
     end
   end
 
+  // After an abort the USB side's space is withdrawn and the words read before that are dropped. A usb
+  // reset empties both sides of the crossing, so no marker comes and nothing is left to drop.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      withdraw_pending <= 1'b0;
+    end else if (usb_resetting) begin
+      withdraw_pending <= 1'b0;
+    end else if (cancel_out) begin
+      withdraw_pending <= 1'b1;
+    end else if (withdraw_sent) begin
+      withdraw_pending <= 1'b0;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_active <= 1'b0;
+    end else if (usb_resetting) begin
+      drain_active <= 1'b0;
+    end else if (cancel_out) begin
+      drain_active <= 1'b1;
+    end else if (drain_end) begin
+      drain_active <= 1'b0;
+    end
+  end
+
+  // phase cut by a usb reset, and its report to the engine
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_active <= 1'b0;
+    end else if (cut_out) begin
+      cut_active <= 1'b1;
+    end else if (write_take & (write_page_first | (write_page_last & (write_page_entry == cut_entry)))) begin
+      cut_active <= 1'b0;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_valid <= 1'b0;
+      cut_entry <= {ENTRY_BITS{1'b0}};
+    end else if (cut_out) begin
+      cut_valid <= 1'b1;
+      cut_entry <= out_owner;
+    end else if (cut_ready) begin
+      cut_valid <= 1'b0;
+    end
+  end
+
   assign busy = rpage_active | read_done_valid | in_open | in_ready_request | zlp_pending
               | (close_state != CLOSE_IDLE) | own_pending | own_active | own_finished
               | request_valid | (|return_valid) | (buffer_count != 3'd0) | out_word_valid
               | ended_valid | ready_valid | out_open | out_ready_request | wpage_active
-              | pair_valid | write_done_valid | allowance_pending;
+              | pair_valid | write_done_valid | allowance_pending | withdraw_pending | drain_active
+              | cut_valid;
 
   // read data must come back exactly three cycles after the grant
   always @(posedge clk) begin

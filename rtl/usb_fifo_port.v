@@ -30,9 +30,11 @@ module usb_fifo_port (
   output        data_out_valid,
   input         data_out_ready,
   output [31:0] data_out_word,
+  output        data_out_marker,
   input         data_out_allow_valid,
   output        data_out_allow_ready,
   input  [9:0]  data_out_allow_words,
+  input         data_out_allow_withdraw,
   input         data_in_valid,
   output        data_in_ready,
   input  [31:0] data_in_word,
@@ -105,7 +107,7 @@ module usb_fifo_port (
   wire [31:0] command_landing_word;
   wire        data_out_landing_valid;
   wire        data_out_landing_ready;
-  wire [31:0] data_out_landing_word;
+  wire [32:0] data_out_landing_word;
   wire        order_head_valid;
   wire [3:0]  order_head_mask;
   wire        order_head_pop;
@@ -119,7 +121,7 @@ module usb_fifo_port (
   wire [33:0] data_in_head;
   wire        data_in_head_pop;
   wire        allowance_head_valid;
-  wire [9:0]  allowance_head;
+  wire [10:0] allowance_head;
   wire        allowance_head_pop;
 
   async_fifo #(
@@ -138,8 +140,9 @@ module usb_fifo_port (
     .read_data   (command_word)
   );
 
+  // The top bit marks the end of an aborted command's words.
   async_fifo #(
-    .WIDTH      (32),
+    .WIDTH      (33),
     .DEPTH_LOG2 (4)
   ) u_data_out_queue (
     .write_clk   (usb_clk),
@@ -151,19 +154,19 @@ module usb_fifo_port (
     .read_rst_n  (usb_core_rst_n),
     .read_valid  (data_out_valid),
     .read_ready  (data_out_ready),
-    .read_data   (data_out_word)
+    .read_data   ({data_out_marker, data_out_word})
   );
 
-  // data-out allowance, one entry per write page
+  // data-out allowance, one entry per write page, or a withdrawal of all that is left
   async_fifo #(
-    .WIDTH      (10),
+    .WIDTH      (11),
     .DEPTH_LOG2 (2)
   ) u_allowance_queue (
     .write_clk   (core_clk),
     .write_rst_n (usb_core_rst_n),
     .write_valid (data_out_allow_valid),
     .write_ready (data_out_allow_ready),
-    .write_data  (data_out_allow_words),
+    .write_data  ({data_out_allow_withdraw, data_out_allow_words}),
     .read_clk    (usb_clk),
     .read_rst_n  (usb_rst_n),
     .read_valid  (allowance_head_valid),
@@ -269,7 +272,8 @@ module usb_fifo_port (
   reg        read_first_q;
   reg        capture_first_q;
   reg [3:0]  iu_words_left_q;
-  reg [10:0] allowance_left_q;
+  reg [13:0] allowance_left_q;
+  reg        marker_pending_q;
   reg [1:0]  fence_q;
   reg        bus_released_q;
   reg        bus_released_previous_q;
@@ -356,12 +360,14 @@ module usb_fifo_port (
   wire [3:0]  iu_words_next;
   wire        iu_end;
   wire        allowance_end;
-  wire [10:0] allowance_words;
+  wire [13:0] allowance_words;
+  wire        withdraw_pop;
+  wire        marker_write;
 
   assign iu_start        = iu_words_left_q == 4'd0;
   assign iu_extend       = capture_valid_q & capture_first_q & (io_data_in_q[7:0] == 8'h01);
-  assign read_budget     = channel_q[1] ? allowance_left_q != 11'd0 : 1'b1;
-  assign allowance_words = {allowance_head == 10'd0, allowance_head};
+  assign read_budget     = channel_q[1] ? allowance_left_q != 14'd0 : 1'b1;
+  assign allowance_words = {3'd0, allowance_head[9:0] == 10'd0, allowance_head[9:0]};
 
   // transfer decision. usb_ready in io_ready_q was driven after the edge three edges before the
   // strobe that this cycle decides, for the FIFO that has been selected since.
@@ -390,9 +396,12 @@ module usb_fifo_port (
   assign iu_words_next = ((command_go & iu_start) ? 4'd4 : iu_words_left_q) - {3'b000, command_go}
                        + (iu_extend ? 4'd4 : 4'd0);
   assign iu_end        = command_go & (iu_words_next == 4'd0);
-  assign allowance_end = data_out_go & (allowance_left_q == 11'd1);
+  assign allowance_end = data_out_go & (allowance_left_q == 14'd1);
 
-  assign allowance_head_pop = allowance_head_valid & ~allowance_left_q[10];
+  // The count holds the space of all eight pages, so a grant never waits in the queue and a
+  // withdrawal is seen as soon as it arrives.
+  assign allowance_head_pop = allowance_head_valid & ~marker_pending_q;
+  assign withdraw_pop       = allowance_head_pop & allowance_head[10];
 
   // next channel, round robin among those with work
   wire [3:0] channel_wants;
@@ -408,7 +417,7 @@ module usb_fifo_port (
   assign channel_wants[COMMAND]  = command_count == 3'd0;
   assign channel_wants[STATUS]   = status_word_available;
   assign channel_wants[DATA_IN]  = pending_sendable;
-  assign channel_wants[DATA_OUT] = (data_out_count == 3'd0) & (allowance_left_q != 11'd0);
+  assign channel_wants[DATA_OUT] = (data_out_count == 3'd0) & (allowance_left_q != 14'd0);
 
   assign candidate1   = channel_q + 2'd1;
   assign candidate2   = channel_q + 2'd2;
@@ -565,9 +574,25 @@ module usb_fifo_port (
 
   always @(posedge visit_clk or negedge usb_rst_n) begin
     if (!usb_rst_n) begin
-      allowance_left_q <= 11'd0;
+      allowance_left_q <= 14'd0;
+    end else if (withdraw_pop) begin
+      allowance_left_q <= 14'd0;
     end else if (data_out_go || allowance_head_pop) begin
-      allowance_left_q <= allowance_left_q - {10'd0, data_out_go} + (allowance_head_pop ? allowance_words : 11'd0);
+      allowance_left_q <= allowance_left_q - {13'd0, data_out_go} + (allowance_head_pop ? allowance_words : 14'd0);
+    end
+  end
+
+  // A withdrawal ends the space left, and a marker follows the last word read into it. It is written
+  // once no read is in flight, so every word strobed before the withdrawal lands ahead of it.
+  assign marker_write = marker_pending_q & ~read_strobe_q & ~capture_valid_q & (data_out_count != 3'd4);
+
+  always @(posedge usb_clk or negedge usb_rst_n) begin
+    if (!usb_rst_n) begin
+      marker_pending_q <= 1'b0;
+    end else if (withdraw_pop) begin
+      marker_pending_q <= 1'b1;
+    end else if (marker_write) begin
+      marker_pending_q <= 1'b0;
     end
   end
 
@@ -597,11 +622,13 @@ module usb_fifo_port (
     .count       (command_count)
   );
 
-  usb_receive_buffer u_data_out_landing (
+  usb_receive_buffer #(
+    .WIDTH (33)
+  ) u_data_out_landing (
     .clk         (usb_clk),
     .rst_n       (usb_rst_n),
-    .write_valid (capture_valid_q & capture_data_out_q),
-    .write_data  (io_data_in_q),
+    .write_valid ((capture_valid_q & capture_data_out_q) | marker_write),
+    .write_data  ({marker_write, io_data_in_q}),
     .read_valid  (data_out_landing_valid),
     .read_ready  (data_out_landing_ready),
     .read_data   (data_out_landing_word),

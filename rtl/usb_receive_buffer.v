@@ -1,25 +1,27 @@
 // Four-word landing buffer between the USB read data register and a crossing FIFO
-module usb_receive_buffer (
-  input         clk,
-  input         rst_n,
-  input         write_valid,
-  input  [31:0] write_data,
-  output        read_valid,
-  input         read_ready,
-  output [31:0] read_data,
-  output [2:0]  count
+module usb_receive_buffer #(
+  parameter WIDTH = 32
+) (
+  input              clk,
+  input              rst_n,
+  input              write_valid,
+  input  [WIDTH-1:0] write_data,
+  output             read_valid,
+  input              read_ready,
+  output [WIDTH-1:0] read_data,
+  output [2:0]       count
 );
 
   reg  [1:0]   write_pointer_q;
   reg  [1:0]   read_pointer_q;
   reg  [2:0]   count_q;
-  wire [127:0] slot_words;
+  wire [4*WIDTH-1:0] slot_words;
   wire         read_fire;
 
   // The writer never exceeds the four slots, since it counts its words in flight
   assign read_fire  = read_valid & read_ready;
   assign read_valid = count_q != 3'd0;
-  assign read_data  = slot_words[read_pointer_q*32 +: 32];
+  assign read_data  = slot_words[read_pointer_q*WIDTH +: WIDTH];
   assign count      = count_q;
 
   // slots, one clock gate each, test enable tied off as in async_fifo
@@ -30,7 +32,7 @@ module usb_receive_buffer (
 
       wire       slot_write = write_valid & (write_pointer_q == INDEX);
       wire       slot_clk;
-      reg [31:0] word_q;
+      reg [WIDTH-1:0] word_q;
 
       clock_gate u_slot_gate (
         .clk         (clk),
@@ -41,13 +43,13 @@ module usb_receive_buffer (
 
       always @(posedge slot_clk or negedge rst_n) begin
         if (!rst_n) begin
-          word_q <= 32'd0;
+          word_q <= {WIDTH{1'b0}};
         end else if (slot_write) begin
           word_q <= write_data;
         end
       end
 
-      assign slot_words[slot*32 +: 32] = word_q;
+      assign slot_words[slot*WIDTH +: WIDTH] = word_q;
     end
   endgenerate
 
