@@ -11,6 +11,7 @@ include mk/bench.mk
 -include tools/scan.mk
 -include mk/power.mk
 -include mk/layout_checks.mk
+-include tools/views.mk
 
 SIGNOFF_CONFIG := signoff/bridge_chip.toml
 
@@ -21,6 +22,7 @@ help:
 	@echo "make bench       every bench run on the RTL"
 	@echo "make synth | floorplan | place | check_floorplan | picture"
 	@echo "make model       the protocol models (outside CI)"
+	@echo "make views       hand-off views of the finished chip (GDS, LEF, Liberty, netlists, SPEF, SDC) in build/bridge_chip/views"
 	@echo "make reset-x | reset-x-netlist | clock-gating   own checks of the reset state and the clock-gating share"
 
 # every check of a landing, each held against signoff/pending
