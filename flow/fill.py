@@ -19,12 +19,11 @@ activ_fill = layout.layer(1, 22)
 poly_fill = layout.layer(5, 22)
 
 # Keep-out: every placed cell's outline, with room for the spacing rules of fill to active,
-# poly, contacts and wells (AFil.c, AFil.d, GFil.d, GFil.e), and the seal ring's band. The metal
-# fill cells hold metal only.
+# poly, contacts and wells (AFil.c, AFil.d, GFil.d, GFil.e), and the seal ring's band.
 keep_out = pya.Region()
 for instance in top.each_inst():
     name = layout.cell(instance.cell_index).name
-    if "FILL_CELL" in name or name.startswith(("sealring", "VIA", "via")):
+    if name.startswith(("sealring", "VIA", "via")):
         continue
     keep_out.insert(instance.bbox())
 keep_out.merge()
