@@ -24,7 +24,7 @@ CTS_INPUTS := flow/cts.tcl flow/scenes.tcl $(LAYOUT_VIEWS) $(FUNC_SDC) $(SHIFT_S
 GLOBAL_ROUTE_INPUTS := flow/global_route.tcl flow/scenes.tcl $(LAYOUT_VIEWS) $(FUNC_SDC) $(SHIFT_SDC)
 ROUTE_INPUTS := flow/route.tcl flow/scenes.tcl $(LAYOUT_VIEWS) $(FUNC_SDC) $(SHIFT_SDC)
 FINISH_INPUTS := flow/finish.tcl flow/scenes.tcl $(LAYOUT_VIEWS) $(FUNC_SDC) $(SHIFT_SDC)
-GDS_MERGE_INPUTS := flow/gds.py
+GDS_MERGE_INPUTS := flow/gds.py flow/metal_fill.py
 GDS_INPUTS := flow/fill.py
 CHECK_INPUTS := flow/check_floorplan.tcl flow/pads.tcl flow/floorplan.tcl flow/macros.tcl flow/place.tcl flow/views.tcl
 
@@ -108,7 +108,7 @@ $(RESULTS_DIR)/final.odb: $(RESULTS_DIR)/route.odb $(RESULTS_DIR)/finish.hash
 	@cat $(RESULTS_DIR)/final.figures $(RESULTS_DIR)/final.scenes
 
 # GDS: the kit's cells, pads and memories merged by KLayout, then the kit's seal ring
-# around the die and metal fill; active and poly fill follow as a step of their own
+# around the die and metal fill (flow/metal_fill.py); active and poly fill follow as a step of their own
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 DIE_SIDE = $$(awk '/^DIEAREA/{print ($$7 - $$3) / 1000; exit}' $(RESULTS_DIR)/final.def)
@@ -117,8 +117,8 @@ $(RESULTS_DIR)/metal_filled.gds: $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/gds_mer
 	  -rd platform=$(FLOW_HOME)/platforms/ihp-sg13g2 > $(RESULTS_DIR)/gds.log 2>&1 || (tail -20 $(RESULTS_DIR)/gds.log; false)
 	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) \
 	  -rd input=$(RESULTS_DIR)/merged.gds -rd output=$(RESULTS_DIR)/sealed.gds >> $(RESULTS_DIR)/gds.log 2>&1 || (tail -20 $(RESULTS_DIR)/gds.log; false)
-	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$(RESULTS_DIR)/metal_filling.gds -rd no_activ \
-	  $(RESULTS_DIR)/sealed.gds >> $(RESULTS_DIR)/gds.log 2>&1 || (tail -20 $(RESULTS_DIR)/gds.log; false)
+	klayout -b -r flow/metal_fill.py -rd in_file=$(RESULTS_DIR)/sealed.gds -rd out_file=$(RESULTS_DIR)/metal_filling.gds \
+	  >> $(RESULTS_DIR)/gds.log 2>&1 || (tail -20 $(RESULTS_DIR)/gds.log; false)
 	@mv $(RESULTS_DIR)/metal_filling.gds $@
 
 $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/metal_filled.gds $(RESULTS_DIR)/gds.hash
