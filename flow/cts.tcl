@@ -166,10 +166,23 @@ foreach mux [list $usb_mux $pcie_mux] {
   $mux setPlacementStatus FIRM
 }
 
-# Trees of buffers only, with the kit's fanout limit of 8 at every level.
+# The memories' clock pins stay off the tree builder, which would give them a tree of their
+# own and clock the banks up to 1 ns before the registers. Each is hung on its own gated
+# clock's register tree once that is built.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm A_CLK]
+  lappend memory_clocks [list $inst [$iterm getNet]]
+  $iterm disconnect
+}
+
+# Trees of buffers only, with the kit's fanout limit of 8 at every level. CTS_ARGS carries the
+# tree builder's own bound on skew.
 estimate_parasitics -placement
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 -sink_clustering_size 8
+set tree_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 -sink_clustering_size 8 {*}$tree_options
 
 # Branch of buffers with at most eight loads each, built from the registers up: loads are
 # taken in order along the core edge, eight to a buffer at their middle, until one buffer
@@ -288,6 +301,79 @@ global_connect
 set_propagated_clock [all_clocks]
 detailed_placement
 check_placement
+
+# Each memory's clock pin gets a buffer of its own beside the pin, fed from a net of its own
+# gated clock's tree (below the gate, through buffers only) that has room for one more load.
+# Of the nets within 400 um, the one whose driver switches closest to the median register
+# arrival of the domain, less the buffer and a designed offset, is taken; with none in
+# reach, the nearest. An early memory clock eases the hold of its write pins and the setup
+# of its read data, and the offset keeps it inside the tree's skew.
+set memory_offset 0.1
+set memory_buffer_delay 0.15
+estimate_parasitics -placement
+proc arrival_at {iterm} {
+  get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+}
+set register_arrivals {}
+foreach pin [all_registers -clock_pins] {
+  if {[llength [get_property $pin clocks]] == 0} continue
+  dict lappend register_arrivals [get_name [lindex [get_property $pin clocks] 0]] [get_property $pin arrival_max_rise]
+}
+set count 0
+foreach memory $memory_clocks {
+  lassign $memory inst root
+  lassign [pin_center [$inst findITerm A_CLK]] pin_x pin_y
+  set nets [list $root]
+  set candidates {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set driver [driver_of $net]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      incr loads
+      set load [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+        lappend nets [net_of $load X]
+      }
+    }
+    if {$loads < 8 && $driver ne ""} {
+      lassign [pin_center $driver] x y
+      lappend candidates [list $net [arrival_at $driver] [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    }
+  }
+  set clock [get_name [lindex [get_property [get_pins [[[driver_of $root] getInst] getName]/GCLK] clocks] 0]]
+  set arrivals [lsort -real [dict get $register_arrivals $clock]]
+  set target [expr {[lindex $arrivals [expr {[llength $arrivals] / 2}]] - $memory_offset - $memory_buffer_delay}]
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net arrival distance
+    set cost [expr {$distance <= 400000 ? abs($arrival - $target) : 1000.0 + $distance}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $candidate
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    error "no net of [$root getName] has room for [plain_name $inst]"
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] memory_clock_buffer_$count]
+  $buffer setLocation [expr {min(max($pin_x, [$core xMin] + 8000), [$core xMax] - 20000)}] [expr {min(max($pin_y, [$core yMin] + 4000), [$core yMax] - 8000)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block memory_clock_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [lindex $best 0]
+  [$buffer findITerm X] connect $net
+  [$inst findITerm A_CLK] connect $net
+  incr count
+  puts [format "clock tree: %s on %s through a buffer, driver at %.3f ns against %.3f, %.0f um away" [plain_name $inst] \
+    [[lindex $best 0] getName] [lindex $best 1] $target [ord::dbu_to_microns [lindex $best 2]]]
+}
+detailed_placement
+check_placement
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
 
 # The constraints again, now that the tree is built: ports follow the clock arrivals.
 set ::clock_tree_built 1
