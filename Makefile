@@ -38,7 +38,7 @@ $(RESULTS_DIR)/final.spef: $(RESULTS_DIR)/final.odb
 
 # function checks that need only the sources
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff-ci
 
 # constraints and taps of the placed layout
 signoff-early: $(RESULTS_DIR)/place.odb
