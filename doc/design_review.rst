@@ -97,8 +97,10 @@ First review
      - A usb soft reset that clears one half of an async FIFO lets the core read stale words.
      - minor
      - Both halves cleared, far side held idle until both are released.
-     - bench run soft_reset; it fails in the sign-off build of the bench (run signoff-2), where a
-       READ after the usb soft reset gets a word from before it, so this case is open again
+     - bench run soft_reset. It failed in the sign-off build (run signoff-2) because a core soft
+       reset cleared only the core half of the data-in crossing and its usb half sent a stale word
+       ahead of the next READ; a core soft reset now clears the usb domain as well (commit b985a9c),
+       and the run passes in both simulators and in the sign-off bench check
    * - R14
      - A mailbox request outstanding at a soft reset stays busy for ever.
      - minor
@@ -134,9 +136,10 @@ Second review
      - The failed or aborted WRITE keeps its data-out phase open and discards words up to its
        transfer length. The controller empties its FIFO of an aborted command's words before it
        forwards the ABORT TASK IU, which ends the phase at once.
-     - bench runs errors and long_transfer. Still open: page space already granted to the
-       USB side when ABORT TASK ends a data-out phase is not withdrawn, so words of the next WRITE
-       can be read early
+     - bench runs errors and long_transfer. Page space already granted to the USB side when ABORT
+       TASK ends a data-out phase is now withdrawn, and the words read before the withdrawal are
+       dropped up to a marker (commit f001816); the directed run that aborts a WRITE after such a
+       grant has not landed yet, so this half is not shown to hold
    * - S2
      - An aborted command's queued status blocks the queue, or its late completion ends a later
        command with the same tag.
@@ -167,3 +170,49 @@ Second review
      - usb_ready guarantees three more strobes; for reads it also rises on the last word of a
        packet, and the bridge reads exactly the words of an IU and of its granted data-out space.
      - bus monitor of the bench in every run
+
+Review of the first whole sign-off run
+--------------------------------------
+
+These findings came from the results of run signoff-2 rather than from the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 32 22
+
+   * - Case
+     - Finding
+     - Action
+     - Covered by
+   * - F1
+     - make bench passed the soft_reset run that the sign-off bench, the four-state simulator and
+       both netlists failed.
+     - Cause fixed (R13). make bench-sim runs every bench run in the four-state simulator; it is
+       not yet part of the landing checks.
+     - bench runs in both simulators on commit f001816; gate-level runs not repeated yet
+   * - F2
+     - Two known weaknesses had no failing test: ABORT TASK after a data-out grant, and a usb soft
+       reset during a WRITE's data-out phase.
+     - Both fixed in the RTL and specified in the interface specification (Task management,
+       and the paragraph after the reset table).
+     - directed runs not landed yet
+   * - F3
+     - 81,316 placed cells against the planned 32,000, with the breakdown by unit not shown.
+     - Accepted as the corrected size; the breakdown by unit and storage item is still to be
+       added to the specification.
+     - open
+   * - F4
+     - Power gates follow a command's lifetime rather than its work.
+     - Open.
+     - make power (run power-2)
+   * - F5
+     - Clock skew twice the specification's figure, cause unknown.
+     - The memory clock pins were clocked up to 1 ns early by a tree of their own; they now join
+       their gate's tree after the tree is built. core_clk skew fell from 1.34 to 0.65 ns at the
+       tree stage, still above 0.5 ns.
+     - make clock-tree (run route-5)
+   * - F6
+     - The README's picture was 1,644 pixels square.
+     - A 400-pixel picture in the README, the full one beside it in the images folder.
+     - README
+

@@ -15,3 +15,5 @@ signoff-1,2026-12-24,working tree after 3316b6f on the layout of route-3 with de
 route-4,2026-12-24,e0b6d7a,detailed route and extraction,16,61891,14801,81316,-0.03 (flow estimate),-0.03,+0.17 (pcie_clk),+0.06 (func fast; shift +0.06),none (195 gcell edges into the reserved tenth),0 (router),1571036,RTL with the power gates and constant selects; active 37.1% and poly 16.8% with decap cells and tile fill
 power-2,2026-12-24,e0b6d7a (route-4),power at typ_1p20V_25C,16,,,,,,,,,,,idle std-cell power 18.9% of full load (limit 15%); half-load core 70.5% (limit 60%); no SRAM enabled at idle
 signoff-2,2026-12-24,route-4 with a42de62 configuration and abddaba views,whole sign-off (SIGNOFF FAIL; 24 passed),16,61891,14801,81316,met (slack 36 of 36),0.00,met,met,none,routing and LVS pass; DRC fails only on metal density (M2.j and 49 windows on M2 to M5),1571036,soft_reset bench run fails in the sign-off build and on both netlists; coverage and mutants stop on it; ir VDD 0.26% and VSS 0.17%; see whole_signoff.rst
+route-5,2026-12-24,f8b256a (RTL f001816),detailed route and extraction; GDS with the own metal fill,16,62180,14837,81125,-0.07 (flow estimate),-0.07,+0.17 (usb_clk),+0.05 (func fast; shift +0.05),none after incremental repair,0 (router; no antenna violation),1578468,RTL with the core-reset and data-out fixes; memory clock pins rejoin their gate trees; not yet through a whole sign-off run
+coverage-3,2026-12-24,5ad5c69 (clean clone),sign-off coverage check,16,,,,,,,,,,,lines 97.5% (2388 of 2448) and branches 95.7% (1386 of 1449) on the RTL with the reset and data-out fixes; the bench check passes all 16 items
