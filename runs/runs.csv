@@ -17,3 +17,5 @@ power-2,2026-12-24,e0b6d7a (route-4),power at typ_1p20V_25C,16,,,,,,,,,,,idle st
 signoff-2,2026-12-24,route-4 with a42de62 configuration and abddaba views,whole sign-off (SIGNOFF FAIL; 24 passed),16,61891,14801,81316,met (slack 36 of 36),0.00,met,met,none,routing and LVS pass; DRC fails only on metal density (M2.j and 49 windows on M2 to M5),1571036,soft_reset bench run fails in the sign-off build and on both netlists; coverage and mutants stop on it; ir VDD 0.26% and VSS 0.17%; see whole_signoff.rst
 route-5,2026-12-24,f8b256a (RTL f001816),detailed route and extraction; GDS with the own metal fill,16,62180,14837,81125,-0.07 (flow estimate),-0.07,+0.17 (usb_clk),+0.05 (func fast; shift +0.05),none after incremental repair,0 (router; no antenna violation),1578468,RTL with the core-reset and data-out fixes; memory clock pins rejoin their gate trees; not yet through a whole sign-off run
 coverage-3,2026-12-24,5ad5c69 (clean clone),sign-off coverage check,16,,,,,,,,,,,lines 97.5% (2388 of 2448) and branches 95.7% (1386 of 1449) on the RTL with the reset and data-out fixes; the bench check passes all 16 items
+fill-1,2026-12-24,45cdc9a (on route-4's sealed GDS),metal fill and the kit's density deck,16,,,,,,,,,,,own metal fill in 5.5 min; density deck passes every rule (Metal2 39.7% global; windows 32.4% lowest on Metal2); fill and slit spacing tables pass on the whole chip; the full main deck ran on a 1 mm square only; see closure_pass.rst
+tree-1,2026-12-24,f8b256a (on route-4's placement),clock-tree stage and global route,16,,,82381,,,,+0.10 (every scene at global route),none,not routed,1584134,memory clock pins moved to their gate trees: core_clk tree skew 1.34 to 0.65 ns on placement estimates; hold buffers 906 to 1614 at the tree stage; see closure_pass.rst
