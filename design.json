@@ -78,9 +78,10 @@
       "+test=errors +seed=6",
       "+test=status_hold +seed=7",
       "+test=soft_reset +seed=8",
-      "+test=pcie_reset_sweep +seed=9",
+      "+test=reset_sweep +seed=9",
       "+test=power_on_reset +seed=10",
-      "+test=window +seed=11"
+      "+test=window +seed=11",
+      "+test=data_out_cut +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

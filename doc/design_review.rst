@@ -58,7 +58,7 @@ First review
      - serious
      - Credit counters and inbound framing are cleared only by rst_n, a credit is returned for each
        dropped TLP, the outbound TLP finishes first.
-     - bench run pcie_reset_sweep
+     - bench run reset_sweep
    * - R7
      - The status queue fills when every tag completes while the USB side withholds status space.
      - serious
@@ -152,7 +152,7 @@ Second review
      - serious
      - Every READ or WRITE held at a pcie soft reset ends with ABORTED COMMAND, queues_ready is
        cleared, and only a partly received TLP is discarded after release.
-     - bench run pcie_reset_sweep
+     - bench run reset_sweep
    * - S4
      - After a core soft reset the SSD executes stale submission entries against new pages.
      - serious

@@ -1,0 +1,143 @@
+Verification plan
+=================
+
+The testbench (bridge_tb) is written from the interface specification. A USB controller model and a
+UAS host drive the FIFO bus and check every IU and data word against a reference model, an SSD model
+behind a link controller model answers on the PCIe streams and checks every TLP and NVMe entry, and an
+SPI master reaches the registers. Each run is selected by +test=NAME. The list of runs, with their
+seeds, is the data file tests/cases/bench_runs.txt, which make reads. ``make bench`` runs every run in
+the two-state build (Verilator) and then in the four-state simulator, and fails if either misses. A
+run passes when its last line is BENCH PASS.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 78
+
+   * - Run
+     - Seed
+     - What it checks
+   * - full_load
+     - 1
+     - mixed READs and WRITEs with every tag busy, 90 MB/s, activity for power
+   * - half_load
+     - 2
+     - one READ stream at 45 MB/s
+   * - idle
+     - 3
+     - SSD brought up through the mailbox, then no bus activity
+   * - long_transfer
+     - 4
+     - 48 KiB READ and WRITE behind one-page commands, ABORT TASK in the WRITE's data-out phase
+   * - commands
+     - 5
+     - CDBs answered without the SSD, order of the checks, tags, invalid IUs, task functions
+   * - errors
+     - 6
+     - NVMe error completions in split commands, ABORT TASK at the SSD, in data-in and after write-ready
+   * - status_hold
+     - 7
+     - TASK SET FULL, status space withheld, spare status entries
+   * - soft_reset
+     - 8
+     - each soft reset alone in mid-traffic, mailbox request pending at a pcie and a core soft reset
+   * - reset_sweep
+     - 9
+     - soft resets and rst_n swept across transfers between the clocks, soft resets together
+   * - power_on_reset
+     - 10
+     - rst_n at its minimum length from a random start state, with and during all soft resets
+   * - window
+     - 11
+     - window and page access rules, byte-enable merges, slow outbound credits, queue wrap
+   * - data_out_cut
+     - 12
+     - ABORT TASK and usb soft reset after data-out space was granted and partly read
+
+Resets
+------
+
+The specification gives each reset's minimum length: 400 ns for rst_n, and 32 core_clk cycles for
+every soft reset, counted by the bridge. Every soft reset in the bench therefore runs at its minimum
+length. The bench starts a soft reset through an SPI write, whose frames lie on a 50 ns grid, so the
+sweeps step a reset across a repeating transfer pattern in steps of 50 ns (soft resets) or 20 ns
+(rst_n). In every run the models check that no strobe or outbound TLP starts while the domain behind
+the port is in reset, that every control output is known outside rst_n, that every IU, data word and
+TLP after the reset is one the specification allows, and that nothing is left over at the end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Case
+     - Run
+     - How it is covered
+   * - rst_n alone, mid-traffic
+     - power_on_reset
+     - three rounds of mixed READ and WRITE traffic, each cut by rst_n at 400 ns; the written blocks
+       are read back
+   * - usb soft reset alone, mid-traffic
+     - soft_reset
+     - mixed traffic cut by the reset; commands go on, and a WRITE whose data-out phase was cut must
+       end with ABORTED COMMAND
+   * - pcie soft reset alone, mid-traffic
+     - soft_reset, reset_sweep
+     - READs and WRITEs end with ABORTED COMMAND unless their last completion had arrived; a READ in
+       its data-in phase finishes
+   * - core soft reset alone, mid-traffic
+     - soft_reset, reset_sweep
+     - outstanding commands get no status; outbound TLPs that the reset meets still end at their
+       header's length
+   * - resets together
+     - reset_sweep, power_on_reset
+     - usb and pcie, usb and core, pcie and core, all three soft resets at once; all three soft
+       resets and then rst_n while they run
+   * - access in the first cycle after a reset
+     - reset_sweep, power_on_reset
+     - a TEST UNIT READY IU waits in the command FIFO from within each usb and core soft reset, and
+       must be answered exactly; after rst_n a command IU, an inbound TLP and an SPI frame wait
+   * - random start state
+     - power_on_reset
+     - chip registers start random from the run's seed in both simulators, test mode entered and
+       left under rst_n
+   * - each cycle of a transfer, usb and core
+     - reset_sweep
+     - a pattern of TEST UNIT READY and INQUIRY IUs repeats every 320 ns (16 usb_clk cycles), with
+       command words, status IUs and data-in words crossing; the usb soft reset is started in 16
+       phases, one in each usb_clk cycle of the pattern, the core soft reset in 8
+   * - each cycle of a transfer, pcie
+     - reset_sweep
+     - inbound writes and reads repeat every 480 ns; the pcie soft reset is started in 48 phases of
+       10 ns
+   * - rst_n in each cycle of a transfer
+     - reset_sweep
+     - rst_n at 400 ns in 16 phases of 20 ns across the command pattern, with inbound TLPs to an
+       unused offset
+   * - data-out phase cut by a reset
+     - data_out_cut
+     - usb soft reset while a WRITE holds every page with one sub-command at the SSD: it ends with
+       ABORTED COMMAND only after that sub-command completes, its unfilled pages never reach the SSD,
+       and a WRITE that waited for pages then runs normally
+
+Not covered
+-----------
+
+- The core soft reset is swept over 8 of the 16 usb_clk cycles of the command pattern, and the
+  combined soft resets are started once each, at one phase.
+- No reset is swept across the data-out crossing cycle by cycle. Data-out words meet a usb soft reset
+  in the soft_reset run at a random point and in data_out_cut at one point.
+- The rst_n sweep runs with the configuration at its reset values, so no command reaches the SSD and
+  no data phase crosses during it. rst_n in mid-traffic with data phases is covered only by the three
+  rounds of power_on_reset.
+- The start of a soft reset against core_clk is not swept, since the SPI grid of 50 ns is six core_clk
+  cycles. Only its phase against the usb and pcie transfers moves.
+- Only power_on_reset starts from a random state in the bench. The netlist simulations of sign-off
+  start every run from random states and from all ones.
+- A pcie soft reset is never combined with rst_n in the same round, and no reset is tested in scan
+  shift beyond the initial credits after rst_n in test mode.
+- ABORT TASK after data-out space was granted and partly read (data_out_cut) passes on RTL in which
+  the withdrawal of that space was missing as well. The fault that the withdrawal fixes needs words
+  of the aborted WRITE still in the data-out crossing when the abort is taken, and the bench has no
+  way yet to hold them there from the ports.

@@ -93,7 +93,7 @@ The chip is implemented flat, as one level, so no flat timing across a hierarchy
 |---|---|
 | rtl/ | Verilog, one module per file; top bridge_chip, core bridge_core |
 | tb/ | self-checking testbench and reference model |
-| tests/ | the four-state reset bench |
+| tests/ | test inputs: the list of bench runs (tests/cases) |
 | doc/ | specification, interface specification, unit interfaces, design review, protocol models |
 | model/ | Murphi models of the page protocol and of the lookup and completion pipelines |
 | constraints/ | SDC of the functional and scan shift modes |
