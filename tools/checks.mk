@@ -10,7 +10,7 @@ CHECK_KIT_CELLS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg1
   $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v
 
 # reset check: sources, netlist and logs can be pointed elsewhere, for a run on a bad copy
-RESET_X_TB := tests/reset_x_tb.sv
+RESET_X_TB := tb/reset_x_tb.sv
 RESET_X_RTL ?= $(sort $(wildcard rtl/*.v))
 RESET_X_NETLIST ?= $(RESULTS_DIR)/synth.v
 RESET_X_RTL_LOG ?= $(CHECKS_DIR)/reset_x_rtl.log
