@@ -45,8 +45,10 @@ Closed since signoff-2:
 - ABORT TASK after data-out space was granted: the space left is withdrawn and words read before the
   withdrawal are dropped up to a marker that the USB side returns, so the next WRITE takes only its
   own words. A usb soft reset during a WRITE's data-out phase now ends that WRITE with ABORTED COMMAND
-  (interface specification, Task management and Resets). The directed bench runs for both cases have
-  not landed yet, so neither is shown to hold.
+  (interface specification, Task management and Resets). The directed run data_out_cut covers both:
+  its usb reset part fails on the frozen RTL (the cut WRITE never ends) and passes now; its ABORT TASK
+  part passes on both, because the bench cannot stall the data mover while words of the aborted WRITE
+  are still in the crossing, so that fix is not shown by a failing test (listed miss).
 - metal density: the own metal fill (flow/metal_fill.py) replaces the kit's; the kit's density deck
   passes on route-4's GDS (fill-1). Not yet seen in a sign-off DRC run.
 - hand-off views: `make views` builds the GDS, a LEF abstract, Liberty models at three corners, the
@@ -56,9 +58,9 @@ Closed since signoff-2:
 
 Open, each in [signoff/pending](signoff/pending) with its figure: the whole sign-off run on route-5
 with --record, the gate-level bench runs and the mutant check on the new RTL (23 of 30 caught in
-signoff-1, 26 needed), idle and half-load power, and
-the directed runs and reset test plan above. The bench runs take 81 s in all against the 40 s
-guideline.
+signoff-1, 26 needed), and idle and half-load power. The reset cases and the runs that cover them,
+with what is not covered, are in doc/verification.rst. The bench runs take about 100 s in Verilator
+against the 40 s guideline; make bench runs them in both simulators.
 
 ## RTL freeze
 
