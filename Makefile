@@ -12,6 +12,7 @@ include mk/bench.mk
 -include mk/power.mk
 -include mk/layout_checks.mk
 -include tools/views.mk
+-include mk/docs.mk
 
 SIGNOFF_CONFIG := signoff/bridge_chip.toml
 
@@ -24,6 +25,7 @@ help:
 	@echo "make model       the protocol models (outside CI)"
 	@echo "make views       hand-off views of the finished chip (GDS, LEF, Liberty, netlists, SPEF, SDC) in build/bridge_chip/views"
 	@echo "make reset-x | reset-x-netlist | clock-gating   own checks of the reset state and the clock-gating share"
+	@echo "make cell-breakdown   registers and cells by unit and storage item, into the specification"
 
 # every check of a landing, each held against signoff/pending
 ci:

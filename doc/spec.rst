@@ -167,8 +167,8 @@ A WRITE first waits for pages. When its first pages are granted, uas_unit sends 
 data-out words into them. Each sub-command is issued when its pages are full, and its pages are freed
 at its completion.
 
-Sizes and margins
------------------
+Throughput and queue sizes
+--------------------------
 
 Throughput. Each crossbar port moves one 64-bit word per core cycle, 960 MB/s, and the USB bus carries
 200 MB/s. The PCIe link is the limit: a 128-byte write costs 144 bytes on the 100 MB/s inbound stream,
@@ -289,3 +289,306 @@ Signals route on Metal1 to Metal5. The grid has Metal1 rails, TopMetal1 and TopM
 logic, Metal5 and TopMetal1 over the SRAM strips, crossing the macros' Metal4 supply pins, and a
 TopMetal core ring fed by the four core VDD and VSS pads. The IR limit of 2% per rail at 1.25 times
 full-load power is 1.6% at full-load power, since static drop is linear in current.
+
+Main sizes and margins
+----------------------
+
+Every figure here names the run that measured it. Figures without a run are settings of the
+constraints or the layout scripts.
+
+.. list-table:: Outline and grid
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Source
+   * - die
+     - 3,130 x 3,130 um, 9,796,900 um2
+     - outline of the RTL freeze (section Floorplan and power grid)
+   * - core
+     - 4,937 sites of 0.48 um by 626 rows of 3.78 um: 2,369.76 x 2,366.28 um, 5,607,516 um2
+     - same
+   * - pad ring, from the die edge inward
+     - 70 um seal ring clearance, 70 um bond pad, 180 um I/O cell, 60 um core margin
+     - same
+   * - pads per edge
+     - west 24, south 24, east 20, north 21, each edge with one VDD, VSS, IOVDD and IOVSS pad
+     - 73 signal and 16 supply pads
+   * - pad ring minimum
+     - 24 pads of 80 um and two 180 um corners: 2,280 um of pad edge
+     - smaller than the core that the logic needs
+   * - routing tracks
+     - Metal1 to Metal5, every 0.48 um in x and 0.42 um in y; TopMetal1 and TopMetal2 carry the grid
+       only
+     - floorplan settings
+   * - power grid
+     - core ring on TopMetal1 and TopMetal2, 12 um wide, 5 um apart; straps 6 um wide every 90 um on
+       both; Metal1 rails 0.44 um; over the SRAMs, Metal5 straps 4 um wide every 20 um
+     - grid settings
+   * - cell area placed
+     - 1,578,468 um2 in 81,125 standard cells; macros 1,437,669 um2
+     - route-5
+   * - utilization
+     - cells 40.3% of the free rows (at most 70%), cells and macros 53.9% of the core (at least 50%)
+     - route-5, make utilization
+
+The interface budgets are those of the section Clocking, and the integration notes list them by
+port. Their margins, as designed:
+
+.. list-table:: Interface budgets
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Left for the chip
+   * - USB output
+     - 13 ns output delay of 20 ns, 0.6 ns uncertainty, 8 pF
+     - 6.4 ns, of which the estimate takes 5.9 ns with 5% variation
+   * - SPI and interrupt output
+     - 40% of 8.333 ns, 0.25 ns uncertainty, 5 pF
+     - 4.75 ns, of which the pad takes 3.9 to 4.0 ns
+   * - PCIe output
+     - 4.5 ns against pcie_tx_clk, 0.3 ns uncertainty, 5 pF
+     - 5.2 ns, less about 0.4 ns of hold delay on each data pin
+   * - crossings between clocks
+     - 8.0 ns maximum delay
+     - 0.33 ns below the core period, the shortest destination period
+   * - SRAM read data
+     - 6.4 to 6.7 ns clock to output at the slow corner (512x64)
+     - 1.4 to 1.7 ns of the 8.08 ns after setup uncertainty, for the capture flop and skew
+
+.. list-table:: Clock trees of route-5, slow corner, extracted (make clock-tree)
+   :header-rows: 1
+
+   * - Domain
+     - Sinks
+     - Buffers
+     - Gates
+     - Levels
+     - Insertion min / mean / max (ns)
+     - Tree skew (ns)
+     - Margin to 0.5 ns
+   * - core_clk
+     - 10,310
+     - 3,797
+     - 1,317
+     - 16
+     - 0.206 / 2.541 / 2.812
+     - 0.496
+     - 0.004
+   * - usb_clk
+     - 1,660
+     - 324
+     - 49
+     - 10
+     - 1.038 / 1.906 / 2.046
+     - 0.291
+     - 0.209
+   * - pcie_clk
+     - 2,890
+     - 526
+     - 90
+     - 12
+     - 1.975 / 2.113 / 2.203
+     - 0.228
+     - 0.272
+
+The tree skew leaves aside the port registers on their own branches, which are clocked early on
+purpose (the 0.206 ns of core_clk is the SPI and interrupt output registers on the clock pad's net).
+The clock network draws 16.0 mW at the typical corner (route-5, make clock-tree). The core_clk skew
+is within 4 ps of its limit, so a change of the core tree must be checked against it.
+
+.. list-table:: Worst slack of route-5 in the flow's own extraction (ns)
+   :header-rows: 1
+
+   * - Scene
+     - core_clk
+     - usb_clk
+     - pcie_clk
+     - pcie_tx_clk
+   * - functional, slow, setup
+     - -0.070
+     - +0.170
+     - +0.260
+     - +2.470
+   * - functional, slow, hold
+     - +0.190
+     - +0.300
+     - +0.320
+     - +1.170
+   * - functional, fast, hold
+     - +0.050
+     - +0.090
+     - +0.090
+     - +0.250
+   * - shift, slow, setup
+     - +18.970
+     -
+     -
+     -
+   * - shift, fast, hold
+     - +0.050
+     -
+     -
+     -
+
+Setup misses on one core_clk path by 0.07 ns (TNS -0.07 ns), and every hold check is met, the
+tightest by 0.05 ns at the fast corner in both modes. The hold figures are on top of the 50 ps hold
+uncertainty. The last hold repair, at global route, aims at 0.1 ns, so detailed routing and
+extraction took half of that margin. None of these
+figures has been judged by sign-off yet; signoff-2 found setup and hold met at every corner of
+route-4 (36 of 36 slack checks).
+
+The static IR limit is 2% per rail at 1.25 times full-load power, so 1.6% at full-load power. The
+last measured drop is 0.26% on VDD and 0.17% on VSS (signoff-2, route-4), which leaves 1.34 and 1.43
+percentage points.
+
+Where the size goes
+-------------------
+
+The chip came out at 62,180 synthesized cells with 14,837 registers, and 81,125 placed standard
+cells in route-5, against about 32,000 placed cells in the plan. The tables below show where they
+go. Synthesis flattens the hierarchy, so only registers and clock gates keep the path of their unit
+in their names. A register is counted with the storage item whose name pattern it matches (the
+patterns are listed below). A logic cell is counted with the item that has the largest share of its
+inputs, where every input weighs the same and an input from another logic cell passes on that cell's
+shares, back to the registers. Where that is even, the cell goes with the item that its output feeds. The read multiplexer of a register store therefore counts with the store, and logic right
+behind such a multiplexer leans toward it as well, so the logic columns are approximate where the
+register columns are exact. Areas come from the cells' LEF outlines, with the flops before their swap
+to scan flops. The unit tag_table sits inside uas_unit in the netlist and is shown apart.
+
+The TLP unit holds 41% of the synthesized standard-cell area. Three register stores make up almost
+half of that area for the whole chip: the USB crossings (2,590 registers, 17.2%), the TLP receive ring of 72 words of 32 bits
+(2,362 registers with its framing and credits, 16.2%) and the outbound crossing of 64 words of 33 bits
+(2,174 registers, 14.5%). The layout adds 25,605 cells to the 55,520 synthesized standard cells that
+it keeps, most of them repair buffers (16,535), clock tree buffers (4,646) and hold buffers (2,300).
+
+.. cell_breakdown begin
+
+The tables up to the end of this section are written by scripts/cell_breakdown.py (make
+cell-breakdown) from the synthesized netlist (synth.v) and the routed DEF (final.def) of run
+route-5.
+
+.. table:: Synthesized cells by unit, run route-5
+
+   =============== ========= =========== ====== ====== ========= ============ =================
+   unit            registers clock gates logic  cells  area um2  of std cells placed in route-5
+   =============== ========= =========== ====== ====== ========= ============ =================
+   usb_fifo_port   3,056     124         9,878  13,058 239,931   20.3%        11,821
+   uas_unit        1,180     125         5,394  6,699  108,929   9.2%         5,917
+   tag_table       411       67          1,098  1,576  33,973    2.9%         1,574
+   cmd_builder     1,903     393         4,661  6,957  150,009   12.7%        6,480
+   correlator      74        17          385    476    8,090     0.7%         443
+   tlp_unit        5,926     250         21,373 27,549 485,619   41.1%        23,945
+   xbar            1,228     254         995    2,477  77,814    6.6%         2,256
+   config_regs     930       202         1,412  2,544  65,772    5.6%         2,515
+   spi_slave       93        19          444    556    8,900     0.8%         401
+   clock_reset     32        1           131    164    2,801     0.2%         152
+   bridge_core top 4         4           16     24     441       0.0%         16
+   SRAM macros                                  11     1,437,669              11
+   pad ring                                     89     1,281,600              89
+   total           14,837    1,456       45,787 62,180 3,901,549              55,620
+   =============== ========= =========== ====== ====== ========= ============ =================
+
+.. table:: Registers and the logic attributed to them by storage item, run route-5
+
+   ===================================== ============= ========= =============== ========= ============
+   storage item                          unit          registers logic and gates area um2  of std cells
+   ===================================== ============= ========= =============== ========= ============
+   USB I/O registers                     usb_fifo_port 103       27              5,222     0.4%
+   USB crossings                         usb_fifo_port 2,590     8,456           203,636   17.2%
+   USB landing buffers                   usb_fifo_port 274       1,069           22,589    1.9%
+   USB bus and IU control                usb_fifo_port 89        450             8,484     0.7%
+   IU parsing and status fields          uas_unit      400       1,816           35,900    3.0%
+   status queue                          uas_unit      140       801             14,332    1.2%
+   data mover                            uas_unit      640       2,902           58,698    5.0%
+   tag table                             tag_table     411       1,165           33,973    2.9%
+   command engine, waiting commands      cmd_builder   570       652             37,028    3.1%
+   command engine, sub-commands          cmd_builder   664       1,164           47,087    4.0%
+   command engine, pages                 cmd_builder   304       1,212           27,174    2.3%
+   command engine, builder control       cmd_builder   365       2,026           38,719    3.3%
+   command engine, correlator            correlator    74        402             8,090     0.7%
+   TLP receive ring, framing and credits tlp_unit      2,362     8,655           192,042   16.2%
+   inbound crossing                      tlp_unit      302       1,001           23,858    2.0%
+   TLP execution and queue memory reads  tlp_unit      727       3,668           69,874    5.9%
+   outbound TLP builder                  tlp_unit      154       400             11,580    1.0%
+   outbound crossing                     tlp_unit      2,174     7,155           171,290   14.5%
+   TLP transmitter                       tlp_unit      202       732             16,636    1.4%
+   crossbar bank write registers         xbar          664       163             37,148    3.1%
+   crossbar read data registers          xbar          512       795             35,573    3.0%
+   crossbar arbitration                  xbar          52        291             5,093     0.4%
+   configuration registers               config_regs   930       1,614           65,772    5.6%
+   SPI slave                             spi_slave     93        463             8,900     0.8%
+   clock and reset                       clock_reset   32        132             2,801     0.2%
+   other                                               9         32              780       0.1%
+   no register in reach                                0         0               0         0.0%
+   total                                               14,837    47,243          1,182,279
+   ===================================== ============= ========= =============== ========= ============
+
+Registers under other: u_core/engine_enable (1), u_core/tlp_enable (1),
+u_core/u_tlp_unit/mailbox_request (1), u_core/u_tlp_unit/u_core_up_sync/stage1_q (1),
+u_core/u_tlp_unit/u_core_up_sync/stage2_q (1), u_core/u_tlp_unit/u_pcie_up_sync/stage1_q (1),
+u_core/u_tlp_unit/u_pcie_up_sync/stage2_q (1), u_core/uas_enable (1), u_core/xbar_enable (1).
+
+.. table:: Name patterns of the storage items
+
+   ===================================== =================================================================================================
+   storage item                          register name pattern, below u_core/
+   ===================================== =================================================================================================
+   USB I/O registers                     ``^u_usb_fifo_port/io_``
+   USB crossings                         ``^u_usb_fifo_port/u_(allowance|command|data_in|data_out|order|ready|status)_queue/``
+   USB landing buffers                   ``^u_usb_fifo_port/u_(command|data_out)_landing/``
+   USB bus and IU control                ``^u_usb_fifo_port/(?!io_)[^/]+$``
+   IU parsing and status fields          ``^u_uas_unit/[^/]+$``
+   status queue                          ``^u_uas_unit/u_status_queue/``
+   data mover                            ``^u_uas_unit/u_data_mover/``
+   tag table                             ``^u_uas_unit/u_tag_table/``
+   command engine, waiting commands      ``^u_cmd_builder/wait_``
+   command engine, sub-commands          ``^u_cmd_builder/sub_``
+   command engine, pages                 ``^u_cmd_builder/page_``
+   command engine, builder control       ``^u_cmd_builder/(?!wait_|sub_|page_)``
+   command engine, correlator            ``^u_correlator/``
+   TLP receive ring, framing and credits ``^u_tlp_unit/u_receive/``
+   inbound crossing                      ``^u_tlp_unit/u_inbound_fifo/``
+   TLP execution and queue memory reads  ``^u_tlp_unit/u_(execute|queue_memory)/``
+   outbound TLP builder                  ``^u_tlp_unit/u_outbound/``
+   outbound crossing                     ``^u_tlp_unit/u_outbound_fifo/``
+   TLP transmitter                       ``^u_tlp_unit/u_transmit/``
+   crossbar bank write registers         ``^u_xbar/(address_q|write_data_q|byte_enable_q|chip_enable_q|write_enable_q)\[``
+   crossbar read data registers          ``^u_xbar/read_data_q\[``
+   crossbar arbitration                  ``^u_xbar/(?!(address_q|write_data_q|byte_enable_q|chip_enable_q|write_enable_q|read_data_q)\[)``
+   configuration registers               ``^u_config_regs/``
+   SPI slave                             ``^u_spi_slave/``
+   clock and reset                       ``^u_clock_reset/``
+   ===================================== =================================================================================================
+
+.. table:: Placed cells by kind, run route-5
+
+   ========================================== ======= =========
+   kind                                       cells   area um2
+   ========================================== ======= =========
+   registers (scan flops) from synthesis      14,837  942,869
+   clock gates from synthesis                 1,456   44,910
+   logic cells from synthesis                 39,227  355,628
+   scan lockup latches and their ties         23      428
+   clock tree buffers                         4,646   69,386
+   hold buffers                               2,300   29,945
+   repair buffers (slew, load, fanout, setup) 16,535  119,279
+   logic rebuilt by timing repair             405     3,714
+   tie cells at the SRAM pins                 1,696   12,309
+   standard cells placed                      81,125  1,578,468
+   antenna diodes                             9       49
+   decap cells                                183,455 2,235,003
+   fill cells                                 40,064  107,349
+   SRAM macros                                11      1,437,669
+   I/O pads                                   89      1,281,600
+   pad ring corners                           4       129,600
+   pad ring fillers                           155     511,200
+   bond pads                                  89      436,100
+   components                                 305,001 7,717,039
+   ========================================== ======= =========
+
+6,560 synthesized cells, 6,273 of them buffers and inverters, were removed by the layout and are not
+in route-5.
+
+.. cell_breakdown end
