@@ -226,7 +226,13 @@ Power and test
 --------------
 
 Each core unit has a clock gate near the root, enabled one cycle ahead from its busy output and the
-requests entering it. Synthesis adds register-level gates for registers with an enable. The goal is at
+requests entering it. A unit's busy output is high only in cycles in which one of its registers would
+load (a queue pop, a grant, a sub-command, a page offer, a phase end, the retirement scan), not for
+the whole life of a command: commands at the SSD and pages that wait for data leave the command
+engine and the UAS unit unclocked, and completions, dones and pages wake them. In each crossing FIFO
+the read pointer synchronizers on the write side are clocked only while the write side has words not
+yet seen read (or while the read side is in reset), since the read pointer cannot move otherwise.
+Synthesis adds register-level gates for registers with an enable. The goal is at
 least 90% of flops behind a gate, idle standard-cell power at most 15% of the full-load power, and
 half-load core power, SRAMs included, at most 60% of full load.
 

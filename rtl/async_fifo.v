@@ -4,6 +4,8 @@
 // handshake idle and its pointer at zero until both sides are out of reset, so either reset empties
 // the FIFO. A reset of one side alone must last at least two cycles of the other side's clock, with
 // that clock running, so the other side has cleared its pointer before this side samples it again.
+// The read pointer synchronizers are clocked only while the write side has words not yet seen
+// read. The write pointer synchronizers run free, since gating them would delay every first word.
 module async_fifo #(
   parameter WIDTH      = 32,
   parameter DEPTH_LOG2 = 3
@@ -55,11 +57,24 @@ module async_fifo #(
     .q     (read_side_running)
   );
 
+  // The read pointer can move only while the write side has words not yet seen read, and with
+  // none it equals the write pointer in both synchronizer stages. During a read-side reset the
+  // gate stays open, so the synchronizers take its zero pointer.
+  wire write_ahead = write_gray != read_gray_synced;
+  wire read_sync_clk;
+
+  clock_gate u_read_sync_gate (
+    .clk         (write_clk),
+    .enable      (write_ahead | ~read_side_running),
+    .test_enable (1'b0),
+    .gated_clk   (read_sync_clk)
+  );
+
   genvar bit_index;
   generate
     for (bit_index = 0; bit_index < POINTER_WIDTH; bit_index = bit_index + 1) begin : g_read_pointer_sync
       sync_cell u_sync (
-        .clk   (write_clk),
+        .clk   (read_sync_clk),
         .rst_n (write_rst_n),
         .d     (read_gray[bit_index]),
         .q     (read_gray_synced[bit_index])

@@ -386,7 +386,7 @@ module bridge_core #(
   reg  xbar_enable;
 
   wire uas_wake = uas_busy | command_valid | data_out_valid | read_page_valid | write_page_valid
-                | done_valid | cq_entry_valid | status_latency_valid;
+                | done_valid | cq_entry_valid | completion_pending | status_latency_valid;
   wire engine_wake = builder_busy | correlator_busy | issue_valid | abort_valid | cut_valid | read_done_valid
                    | write_done_valid | cq_entry_valid | pcie_resetting;
   wire tlp_wake = tlp_busy | builder_sq_request | builder_prp_request | memory_request

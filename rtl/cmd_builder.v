@@ -956,19 +956,17 @@ module cmd_builder #(
   end
 
   // activity
-  reg pages_busy;
-  always @* begin
-    pages_busy = 1'b0;
-    for (p = 0; p < 8; p = p + 1) begin
-      if (!page_is_free[p]) begin
-        pages_busy = 1'b1;
-      end
-    end
-  end
+  // busy is high only in cycles in which a register of the builder would load: a command to take
+  // from the queue, pages to grant, a sub-command, the writer, a page offer, a phase or page to end
+  // after a kill, or the retirement scan. Commands at the SSD and pages that wait for their data
+  // leave it low, since the completion, the done and the data phase come in through the unit wake.
+  wire page_killed = |(page_kill & ~page_is_free);
+  wire phase_in_kill = phase_in_valid & ~phase_in_closing & entry_kill[phase_in_entry];
+  wire phase_out_kill = phase_out_valid & ~phase_out_closing & entry_kill[phase_out_entry];
 
-  assign busy = (|entry_owed) | (|entry_aborted) | (|entry_reset) | (wait_count != {(WAIT_BITS+1){1'b0}})
-              | head_active | (|sub_valid) | writer_busy | builder_sq_request | builder_prp_request
-              | sq_doorbell_request | doorbell_pending | read_page_valid | write_page_valid | phase_in_valid
-              | phase_out_valid | retire_valid | pages_busy;
+  assign busy = wait_pop | (head_active & (head_killed | (|page_is_free))) | (|(entry_wanting & entry_kill))
+              | (|entry_aborted) | (|entry_reset) | (|sub_valid) | writer_busy | builder_sq_request
+              | builder_prp_request | sq_doorbell_request | doorbell_pending | read_page_valid | write_page_valid
+              | read_load | write_load | phase_in_kill | phase_out_kill | page_killed | retire_valid;
 
 endmodule

@@ -726,9 +726,10 @@ module uas_unit #(
     end
   end
 
-  // busy stays high while any entry is allocated, so a done is taken in its first cycle and the
-  // latency count is exact.
-  assign busy = (state != P_IDLE) | spare_busy | (|entry_valid_mask)
+  // An allocated entry alone does not keep the clock. A done wakes the unit through the completion
+  // stages ahead of it, and its age counts on in the correlator while it waits, so the latency
+  // count stays exact.
+  assign busy = (state != P_IDLE) | spare_busy | (commands_outstanding != (|entry_valid_mask))
               | head_valid | status_valid | done_q_valid | own_push_pending | status_latency_valid
               | mover_busy;
 
