@@ -366,8 +366,9 @@ SPI slave
 
 SPI mode 0 (data sampled on the rising edge of spi_sclk), most significant bit first, spi_sclk up to
 10 MHz. A frame starts at a fall of spi_cs_n seen after spi_cs_n was high, and ends when spi_cs_n rises.
-spi_miso is driven while spi_cs_n is low, and released within 40 ns after spi_cs_n rises, since
-spi_cs_n is sampled through a synchronizer.
+spi_miso is driven within a frame, from the fall of spi_cs_n that starts it, and released within
+40 ns after spi_cs_n rises, since spi_cs_n is sampled through a synchronizer. If spi_cs_n is low when
+a reset ends, spi_miso stays released until the next frame starts.
 
 .. list-table::
    :header-rows: 1

@@ -71,7 +71,9 @@ module spi_slave (
   wire bit_taken;
   wire [31:0] shift_in_next;
 
-  // cs_n_previous_q clears to 0, so a frame needs cs_n high after reset before it can start
+  // cs_n_previous_q clears to 0, so a frame needs cs_n high after reset before it can start.
+  // spi_miso follows the frame for the same reason: the cs_n synchronizer clears to 0, and would
+  // otherwise drive the pin for two cycles after reset while cs_n is high.
   assign frame_start   = cs_n_previous_q & ~cs_n_synced;
   assign sclk_rise     = sclk_synced & ~sclk_previous_q;
   assign sclk_fall     = sclk_previous_q & ~sclk_synced;
@@ -87,7 +89,7 @@ module spi_slave (
     end else begin
       sclk_previous_q <= sclk_synced;
       cs_n_previous_q <= cs_n_synced;
-      miso_enable_q   <= ~cs_n_synced;
+      miso_enable_q   <= ~cs_n_synced & (cs_n_previous_q | miso_enable_q);
       miso_q          <= shift_out_q[31];
     end
   end
