@@ -138,8 +138,10 @@ Second review
        forwards the ABORT TASK IU, which ends the phase at once.
      - bench runs errors and long_transfer. Page space already granted to the USB side when ABORT
        TASK ends a data-out phase is now withdrawn, and the words read before the withdrawal are
-       dropped up to a marker (commit f001816); the directed run data_out_cut aborts a WRITE after such
-       a grant but passes on the frozen RTL too, so this half is not shown by a failing test
+       dropped up to a marker (commit f001816). The round abort_in_page_wait of run data_out_cut aborts a
+       WRITE that waits for a page after such a grant; it fails on the frozen
+       RTL (1,044 data-out words read of a WRITE that can hold 1,024, and the next WRITE took the
+       aborted WRITE's word 1,024) and passes now
    * - S2
      - An aborted command's queued status blocks the queue, or its late completion ends a later
        command with the same tag.
@@ -195,8 +197,8 @@ These findings came from the results of run signoff-2 rather than from the plan.
        reset during a WRITE's data-out phase.
      - Both fixed in the RTL and specified in the interface specification (Task management,
        and the paragraph after the reset table).
-     - bench run data_out_cut: its usb reset part fails on the frozen RTL and passes now; its ABORT
-       TASK part passes on both, so that fix has no failing test yet
+     - bench run data_out_cut: its usb reset part and its ABORT TASK round abort_in_page_wait fail
+       on the frozen RTL and pass now
    * - F3
      - 81,316 placed cells against the planned 32,000, with the breakdown by unit not shown.
      - Accepted as the corrected size; the breakdown by unit and storage item is still to be

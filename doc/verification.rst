@@ -54,7 +54,8 @@ Runs
      - window and page access rules, byte-enable merges, slow outbound credits, queue wrap
    * - data_out_cut
      - 12
-     - ABORT TASK and usb soft reset after data-out space was granted and partly read
+     - ABORT TASK and usb soft reset after data-out space was granted and partly read; ABORT TASK of
+       a WRITE that waits for a page while the SSD holds the other seven (round abort_in_page_wait)
 
 Resets
 ------
@@ -137,7 +138,6 @@ Not covered
   start every run from random states and from all ones.
 - A pcie soft reset is never combined with rst_n in the same round, and no reset is tested in scan
   shift beyond the initial credits after rst_n in test mode.
-- ABORT TASK after data-out space was granted and partly read (data_out_cut) passes on RTL in which
-  the withdrawal of that space was missing as well. The fault that the withdrawal fixes needs words
-  of the aborted WRITE still in the data-out crossing when the abort is taken, and the bench has no
-  way yet to hold them there from the ports.
+- The round abort_in_page_wait shows the missing withdrawal of data-out space only because the round
+  before it leaves space granted on such RTL. Run alone, it still checks that a WRITE takes no more
+  than its page, but no longer reaches that fault.
