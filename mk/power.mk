@@ -11,10 +11,16 @@ POWER_IDLE_MAX_PCT ?= 15
 POWER_HALF_MAX_PCT ?= 60
 POWER_REGISTER_MIN_PCT ?= 99
 POWER_BINARY := $(POWER_DIR)/obj/Vbridge_tb_activity
+POWER_RTL ?= $(BENCH_RTL)
 export POWER_DIR POWER_NETLIST POWER_SPEF POWER_SDC POWER_THREADS POWER_TIMEOUT POWER_PERIOD_NS POWER_BINARY
 
 # Before routing, POWER_DEF names a placed DEF; its wires are then estimated from the
-# placement and POWER_SPEF is ignored.
+# placement and POWER_SPEF is ignored. With POWER_SPEF and POWER_DEF both empty, POWER_NETLIST
+# is taken alone (a synthesized netlist, library wire load, ideal clocks), and POWER_RTL can
+# name the RTL of that netlist for the bench run. Such figures compare RTL versions only: with no
+# clock tree, each unit gate drives its hundreds of clock pins directly with a slew of 6 to 14 ns,
+# and the timer caps the gated clock's toggle rate by that slew, so a unit gate that is open most
+# of the time reads as open about half the time.
 POWER_DEF ?=
 export POWER_DEF
 ifneq ($(POWER_DEF),)
@@ -27,11 +33,11 @@ endif
 # The bench with a VCD dump of the chip (tb/activity_dump.sv, bound into the bench).
 # Gate optimisation is off, because tracing this bench with it stops Verilator on an
 # internal error.
-$(POWER_BINARY): $(BENCH_TB) $(BENCH_RTL) $(BENCH_CELLS) tb/bridge_tb.f tb/activity_dump.sv
+$(POWER_BINARY): $(BENCH_TB) $(POWER_RTL) $(BENCH_CELLS) tb/bridge_tb.f tb/activity_dump.sv
 	@mkdir -p $(POWER_DIR)
 	verilator --binary --timing --trace-vcd --trace-underscore -fno-gate -Wno-fatal -Wno-lint -Wno-style \
 	  -DFUNCTIONAL --top bridge_tb --Mdir $(POWER_DIR)/obj -o Vbridge_tb_activity -j $(POWER_THREADS) \
-	  -f tb/bridge_tb.f tb/activity_dump.sv $(BENCH_RTL) $(BENCH_CELLS) > $(POWER_DIR)/build.log 2>&1 \
+	  -f tb/bridge_tb.f tb/activity_dump.sv $(POWER_RTL) $(BENCH_CELLS) > $(POWER_DIR)/build.log 2>&1 \
 	  || (tail -20 $(POWER_DIR)/build.log; false)
 
 # Each workload runs with the bench's own seed. A missing layout file, a failed run or

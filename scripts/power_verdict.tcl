@@ -11,6 +11,10 @@ lappend memories u_core/u_sq_mem/u_macro u_core/u_prp_mem/u_macro u_core/u_cq_me
 
 set misses {}
 set figures [dict create]
+set units [dict create]
+set roots [dict create]
+set path_units [dict create]
+set std_classes {clock sequential combinational fill}
 
 # results of each workload
 foreach workload $workloads {
@@ -48,8 +52,24 @@ foreach workload $workloads {
       memory_enable {
         dict set figures $workload enable,[lindex $line 1] [lrange $line 2 3]
       }
-      unit_power {
-        dict set figures $workload unit,[lrange $line 1 end-1] [expr {1e3 * [lindex $line end]}]
+      class_power {
+        lassign [lrange $line 1 end] class internal switching leakage cells
+        dict set figures $workload class,$class [list [expr {1e3 * $internal}] [expr {1e3 * $switching}] [expr {1e3 * $leakage}] $cells]
+      }
+      unit_class {
+        lassign [lrange $line 1 end] unit class internal switching leakage cells
+        dict set figures $workload unit_class,$unit,$class [list [expr {1e3 * $internal}] [expr {1e3 * $switching}] [expr {1e3 * $leakage}] $cells]
+        dict set units $unit 1
+      }
+      path_class {
+        lassign [lrange $line 1 end] unit class internal switching leakage cells
+        dict set figures $workload path_class,$unit,$class [list [expr {1e3 * $internal}] [expr {1e3 * $switching}] [expr {1e3 * $leakage}] $cells]
+        dict set path_units $unit 1
+      }
+      clock_root {
+        lassign [lrange $line 1 end] root kind unit share internal switching leakage cells
+        dict set figures $workload root,$root [list $kind $unit $share [expr {1e3 * ($internal + $switching + $leakage)}] $cells]
+        dict set roots $root $kind
       }
       default {
         dict set figures $workload $key [lrange $line 1 end]
@@ -59,6 +79,55 @@ foreach workload $workloads {
   close $handle
   if {![dict exists $figures $workload total]} {
     lappend misses "$workload has no power figures"
+  }
+
+  # every section of the result must be there, and the classes must add up to the groups
+  foreach key {corner parasitics sram_model window_ns registers registers_annotated end} {
+    if {![dict exists $figures $workload $key]} {
+      lappend misses "$workload: no $key in the result"
+    }
+  }
+  # A netlist before placement has no fill cells, so that class may be absent.
+  foreach class {clock sequential combinational sram pads} {
+    if {![dict exists $figures $workload class,$class]} {
+      lappend misses "$workload: no $class class in the result"
+    }
+  }
+  if {[llength [dict keys [dict filter [dict get $figures $workload] key unit_class,*]]] == 0} {
+    lappend misses "$workload: no breakdown by unit in the result"
+  }
+  if {[llength [dict keys [dict filter [dict get $figures $workload] key path_class,*]]] == 0} {
+    lappend misses "$workload: no breakdown by instance path in the result"
+  }
+  if {[llength [dict keys [dict filter [dict get $figures $workload] key root,*]]] == 0} {
+    lappend misses "$workload: no clock roots in the result"
+  }
+  if {[dict exists $figures $workload std_total]} {
+    set class_sum 0.0
+    foreach class $std_classes {
+      if {[dict exists $figures $workload class,$class]} {
+        lassign [dict get $figures $workload class,$class] internal switching leakage
+        set class_sum [expr {$class_sum + $internal + $switching + $leakage}]
+      }
+    }
+    set unit_sum 0.0
+    dict for {key values} [dict filter [dict get $figures $workload] key unit_class,*] {
+      if {[lindex [split $key ,] end] in $std_classes} {
+        set unit_sum [expr {$unit_sum + [lindex $values 0] + [lindex $values 1] + [lindex $values 2]}]
+      }
+    }
+    set path_sum 0.0
+    dict for {key values} [dict filter [dict get $figures $workload] key path_class,*] {
+      if {[lindex [split $key ,] end] in $std_classes} {
+        set path_sum [expr {$path_sum + [lindex $values 0] + [lindex $values 1] + [lindex $values 2]}]
+      }
+    }
+    set std_total [dict get $figures $workload std_total]
+    foreach {name sum} [list classes $class_sum units $unit_sum "instance paths" $path_sum] {
+      if {abs($sum - $std_total) > 0.01 * $std_total} {
+        lappend misses [format "%s: standard-cell %s add up to %.3f mW, the groups to %.3f mW" $workload $name $sum $std_total]
+      }
+    }
   }
 }
 
@@ -78,6 +147,17 @@ foreach workload $workloads {
 }
 
 # table in mW
+set corner -
+if {[dict exists $figures full_load corner]} {
+  set corner [dict get $figures full_load corner]
+}
+foreach workload $workloads {
+  if {[dict exists $figures $workload corner] && [dict get $figures $workload corner] ne $corner} {
+    lappend misses "$workload: corner [dict get $figures $workload corner], full_load at $corner"
+  }
+}
+puts "Power of the bench workloads at the $corner corner, in mW. SRAM figures rest on the SRAM Liberty model alone and are estimates."
+puts ""
 puts [format "%-10s %9s %9s %9s %9s %9s %9s %9s %9s %7s" workload internal switching leakage std_cells sram pads core total ratio]
 foreach workload $workloads {
   if {![dict exists $figures $workload total]} {
@@ -98,7 +178,7 @@ foreach workload $workloads {
   }
   puts [format "%-10s %9s %9s %9s %9s %9s %9s %9s %9s %7s" {*}$row $ratio]
 }
-puts "power in mW; std_cells = internal + switching + leakage; core = std_cells + sram; ratio: idle std_cells, half_load core, against full_load"
+puts "std_cells = internal + switching + leakage; core = std_cells + sram (estimate); ratio: idle std_cells, half_load core, against full_load"
 foreach workload $workloads {
   if {[dict exists $figures $workload parasitics]} {
     set nets "-"
@@ -112,15 +192,230 @@ foreach workload $workloads {
   }
 }
 
-# standard-cell power by unit
-if {[dict exists $figures idle total] && [dict exists $figures full_load total]} {
-  puts [format "%-36s %9s %9s" unit idle_mW full_mW]
-  dict for {key value} [dict get $figures full_load] {
-    if {[string match unit,* $key]} {
-      set idle_value [expr {[dict exists $figures idle $key] ? [dict get $figures idle $key] : 0.0}]
-      puts [format "%-36s %9.3f %9.3f" [string range $key 5 end] $idle_value $value]
+# Breakdown tables, only when every workload has its sections
+set complete 1
+foreach workload $workloads {
+  if {![dict exists $figures $workload end] || ![dict exists $figures $workload total]} {
+    set complete 0
+  }
+}
+proc class_sum {workload class {columns {0 1 2}}} {
+  global figures
+  set sum 0.0
+  if {[dict exists $figures $workload class,$class]} {
+    foreach column $columns {
+      set sum [expr {$sum + [lindex [dict get $figures $workload class,$class] $column]}]
     }
   }
+  return $sum
+}
+proc unit_sum {workload unit classes {columns {0 1 2}}} {
+  global figures
+  set sum 0.0
+  dict for {key values} [dict get $figures $workload] {
+    lassign [split $key ,] kind key_unit key_class
+    if {$kind ne "unit_class" || $key_class ni $classes} {
+      continue
+    }
+    if {$key_unit ne $unit && ![string match $unit/* $key_unit]} {
+      continue
+    }
+    foreach column $columns {
+      set sum [expr {$sum + [lindex $values $column]}]
+    }
+  }
+  return $sum
+}
+
+if {$complete} {
+  set csv [open $result_dir/power_breakdown.csv w]
+  puts $csv "# power by unit and class at $corner in mW, from power_verdict.tcl; sram is an estimate from its Liberty model alone"
+  puts $csv "workload,unit,class,internal,switching,leakage,cells"
+  foreach workload $workloads {
+    dict for {key values} [dict get $figures $workload] {
+      lassign [split $key ,] kind unit class
+      if {$kind eq "unit_class"} {
+        puts $csv [format "%s,%s,%s,%.4f,%.4f,%.4f,%d" $workload $unit $class {*}$values]
+      }
+    }
+  }
+  close $csv
+
+  # by class
+  puts ""
+  puts "Power by class at $corner, mW (internal + switching; leakage on its own rows)"
+  puts [format "%-34s %10s %10s %10s" class idle half_load full_load]
+  foreach {class label} {clock "clock tree (buffers, gates, clock nets)" sequential "sequential (flops, latches)" combinational combinational sram "SRAM macros (estimate)" pads pads} {
+    set row [list $label]
+    foreach workload $workloads {
+      lappend row [format %.3f [class_sum $workload $class {0 1}]]
+    }
+    puts [format "%-34s %10s %10s %10s" {*}$row]
+  }
+  foreach {label classes} [list "leakage, standard cells" $std_classes "leakage, SRAM macros (estimate)" sram "leakage, pads" pads] {
+    set row [list $label]
+    foreach workload $workloads {
+      set sum 0.0
+      foreach class $classes {
+        set sum [expr {$sum + [class_sum $workload $class 2]}]
+      }
+      lappend row [format %.3f $sum]
+    }
+    puts [format "%-34s %10s %10s %10s" {*}$row]
+  }
+  puts ""
+  puts [format "%-34s %10s %10s %10s" "standard cells by component" idle half_load full_load]
+  foreach column {0 1 2} label {internal switching leakage} {
+    set row [list $label]
+    foreach workload $workloads {
+      set sum 0.0
+      foreach class $std_classes {
+        set sum [expr {$sum + [class_sum $workload $class $column]}]
+      }
+      lappend row [format %.3f $sum]
+    }
+    puts [format "%-34s %10s %10s %10s" {*}$row]
+  }
+
+  # by unit: the units under bridge_core with their sub-units, the clock-tree cells of a
+  # unit's own gate in that gate's row
+  set unit_rows {}
+  foreach unit [dict keys $units] {
+    set top [lindex [split $unit /] 0]
+    if {$top ni $unit_rows} {
+      lappend unit_rows $top
+    }
+  }
+  set order {}
+  foreach unit $unit_rows {
+    lappend order [list $unit [unit_sum full_load $unit $std_classes]]
+  }
+  set order [lsort -real -decreasing -index 1 $order]
+  puts ""
+  puts "Standard-cell power by unit at $corner, mW, clock-tree and repair cells counted with the unit that they drive (sub-units indented; the unit row includes them)"
+  puts [format "%-40s %10s %10s %10s %9s %9s" unit idle half_load full_load idle/full half/full]
+  foreach entry $order {
+    set unit [lindex $entry 0]
+    set subs {}
+    foreach key [dict keys $units] {
+      if {[string match $unit/* $key]} {
+        lappend subs [list $key [unit_sum full_load $key $std_classes]]
+      }
+    }
+    set rows [list $unit]
+    foreach sub [lsort -real -decreasing -index 1 $subs] {
+      lappend rows [lindex $sub 0]
+    }
+    foreach row_unit $rows {
+      set label [expr {$row_unit eq $unit ? $unit : "  [lindex [split $row_unit /] end]"}]
+      set values {}
+      foreach workload $workloads {
+        lappend values [unit_sum $workload $row_unit $std_classes]
+      }
+      lassign $values idle half full
+      set idle_share [expr {$full > 0 ? [format "%.0f%%" [expr {100.0 * $idle / $full}]] : "-"}]
+      set half_share [expr {$full > 0 ? [format "%.0f%%" [expr {100.0 * $half / $full}]] : "-"}]
+      puts [format "%-40s %10.3f %10.3f %10.3f %9s %9s" $label $idle $half $full $idle_share $half_share]
+    }
+  }
+
+  # by instance path alone: the units below bridge_core, and every other cell (clock tree and
+  # repair buffers, the unit gate enable registers, pads) as top level
+  proc path_sum {workload unit classes {columns {0 1 2}}} {
+    global figures
+    set sum 0.0
+    foreach class $classes {
+      if {[dict exists $figures $workload path_class,$unit,$class]} {
+        foreach column $columns {
+          set sum [expr {$sum + [lindex [dict get $figures $workload path_class,$unit,$class] $column]}]
+        }
+      }
+    }
+    return $sum
+  }
+  set path_order {}
+  foreach unit [dict keys $path_units] {
+    lappend path_order [list $unit [path_sum full_load $unit $std_classes]]
+  }
+  puts ""
+  puts "Standard-cell power by instance path at $corner, mW (u_core/<unit>; all other cells as top_level)"
+  puts [format "%-30s %9s %9s %9s %9s %9s   %s" unit idle half_load full_load idle/full half/full "clock tree share idle/half/full"]
+  foreach entry [lsort -real -decreasing -index 1 $path_order] {
+    set unit [lindex $entry 0]
+    set values {}
+    set clocks {}
+    foreach workload $workloads {
+      lappend values [path_sum $workload $unit $std_classes]
+      lappend clocks [format %.3f [path_sum $workload $unit clock]]
+    }
+    lassign $values idle half full
+    set idle_share [expr {$full > 0 ? [format "%.0f%%" [expr {100.0 * $idle / $full}]] : "-"}]
+    set half_share [expr {$full > 0 ? [format "%.0f%%" [expr {100.0 * $half / $full}]] : "-"}]
+    puts [format "%-30s %9.3f %9.3f %9.3f %9s %9s   %s" $unit $idle $half $full $idle_share $half_share [join $clocks /]]
+  }
+
+  # unit by class for each workload
+  foreach workload $workloads {
+    puts ""
+    puts "Standard-cell power of $workload by unit and class at $corner, mW"
+    puts [format "%-30s %9s %9s %9s %9s %9s %9s" unit clock sequential combin leakage total sram_est]
+    foreach entry $order {
+      set unit [lindex $entry 0]
+      set row [list $unit]
+      foreach class {clock sequential combinational} {
+        lappend row [format %.3f [unit_sum $workload $unit $class {0 1}]]
+      }
+      lappend row [format %.3f [unit_sum $workload $unit $std_classes 2]]
+      lappend row [format %.3f [unit_sum $workload $unit $std_classes]]
+      set sram [unit_sum $workload $unit sram]
+      lappend row [expr {$sram > 0 ? [format %.3f $sram] : "-"}]
+      puts [format "%-30s %9s %9s %9s %9s %9s %9s" {*}$row]
+    }
+  }
+
+  # clock roots: each root with the cells below it down to the next gate
+  puts ""
+  puts "Clock trees by root at $corner, mW (root cell and the buffers below it down to the next gate); open: share of core_clk edges passed"
+  puts [format "%-52s %9s %9s %9s %9s %9s %9s %6s" root idle_open half_open full_open idle half_load full_load cells]
+  foreach kind {free_root unit_gate register_gate} {
+    set sums {}
+    set cells 0
+    foreach workload $workloads {
+      set sum 0.0
+      dict for {root root_kind} $roots {
+        if {$root_kind eq $kind && [dict exists $figures $workload root,$root]} {
+          set sum [expr {$sum + [lindex [dict get $figures $workload root,$root] 3]}]
+          if {$workload eq "full_load"} {
+            incr cells [lindex [dict get $figures $workload root,$root] 4]
+          }
+        }
+      }
+      lappend sums [format %.3f $sum]
+    }
+    set count [llength [dict keys [dict filter $roots value $kind]]]
+    puts [format "%-52s %9s %9s %9s %9s %9s %9s %6s" "all $count ${kind}s" - - - {*}$sums $cells]
+  }
+  set listed {}
+  dict for {root kind} $roots {
+    if {$kind ne "register_gate"} {
+      lappend listed [list $root 1e9]
+    } elseif {[dict exists $figures half_load root,$root]} {
+      lappend listed [list $root [lindex [dict get $figures half_load root,$root] 3]]
+    }
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 1 $listed] 0 19] {
+    set root [lindex $entry 0]
+    set row [list $root]
+    foreach workload $workloads {
+      lappend row [expr {[dict exists $figures $workload root,$root] ? [lindex [dict get $figures $workload root,$root] 2] : "-"}]
+    }
+    foreach workload $workloads {
+      lappend row [expr {[dict exists $figures $workload root,$root] ? [format %.3f [lindex [dict get $figures $workload root,$root] 3]] : "-"}]
+    }
+    lappend row [lindex [dict get $figures full_load root,$root] 4]
+    puts [format "%-52s %9s %9s %9s %9s %9s %9s %6s" {*}$row]
+  }
+  puts "(free roots and unit gates, then the register gates with the most half-load power)"
 }
 
 # targets
