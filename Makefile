@@ -9,6 +9,7 @@ include mk/bench.mk
 -include mk/model.mk
 -include tools/bench_sim.mk
 -include tools/scan.mk
+-include tools/scan_power.mk
 -include mk/power.mk
 -include mk/layout_checks.mk
 -include tools/views.mk
@@ -25,6 +26,7 @@ help:
 	@echo "make model       the protocol models (outside CI)"
 	@echo "make views       hand-off views of the finished chip (GDS, LEF, Liberty, netlists, SPEF, SDC) in build/bridge_chip/views"
 	@echo "make reset-x | reset-x-netlist | clock-gating   own checks of the reset state and the clock-gating share"
+	@echo "make scan-power  power and static drop of the routed chip in scan shift"
 	@echo "make cell-breakdown   registers and cells by unit and storage item, into the specification"
 
 # every check of a landing, each held against signoff/pending
