@@ -180,7 +180,7 @@ foreach inst [$block getInsts] {
 # Trees of buffers only, with the kit's fanout limit of 8 at every level. CTS_ARGS carries the
 # tree builder's own bound on skew.
 estimate_parasitics -placement
-set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 -sink_clustering_size 8 {*}$tree_options
 
