@@ -11,4 +11,6 @@ set options {}
 foreach layer {Metal5 TopMetal1 TopMetal2 TopVia1 TopVia2 Via4} {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image -resolution 2.0 {*}$options $::env(IMAGE_FILE)
+# um per pixel: 2.0 gives the full picture, about 8.2 the small one of the README
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 2.0}]
+save_image -resolution $resolution {*}$options $::env(IMAGE_FILE)
