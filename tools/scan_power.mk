@@ -11,9 +11,9 @@ SCAN_POWER_TIMEOUT ?= 2700
 SCAN_POWER_PERIOD_NS ?= 50.0
 SCAN_POWER_DROP_MAX_PCT ?= 2.0
 
-# full-load power at the typical corner, run power-2 on route-4: standard cells and core in mW
-SCAN_POWER_FULL_LOAD_STD_MW ?= 23.41
-SCAN_POWER_FULL_LOAD_CORE_MW ?= 23.56
+# full-load power at the typical corner, run power-5 on route-7: standard cells and core in mW
+SCAN_POWER_FULL_LOAD_STD_MW ?= 18.90
+SCAN_POWER_FULL_LOAD_CORE_MW ?= 19.05
 
 # Windows of the bench: every chain full of 0101 (each flop toggles every shift cycle) and of
 # 0011 (every other cycle). Power is taken at every corner, the drop at the typical one.
