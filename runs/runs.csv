@@ -19,3 +19,14 @@ route-5,2026-12-24,f8b256a (RTL f001816),detailed route and extraction; GDS with
 coverage-3,2026-12-24,5ad5c69 (clean clone),sign-off coverage check,16,,,,,,,,,,,lines 97.5% (2388 of 2448) and branches 95.7% (1386 of 1449) on the RTL with the reset and data-out fixes; the bench check passes all 16 items
 fill-1,2026-12-24,45cdc9a (on route-4's sealed GDS),metal fill and the kit's density deck,16,,,,,,,,,,,own metal fill in 5.5 min; density deck passes every rule (Metal2 39.7% global; windows 32.4% lowest on Metal2); fill and slit spacing tables pass on the whole chip; the full main deck ran on a 1 mm square only; see closure_pass.rst
 tree-1,2026-12-24,f8b256a (on route-4's placement),clock-tree stage and global route,16,,,82381,,,,+0.10 (every scene at global route),none,not routed,1584134,memory clock pins moved to their gate trees: core_clk tree skew 1.34 to 0.65 ns on placement estimates; hold buffers 906 to 1614 at the tree stage; see closure_pass.rst
+signoff-3,2026-12-24,route-5 at 1bc0213,whole sign-off stopped at 66 min by the memory limit (second run beside it),16,62180,14837,81125,met (slack 36 of 36),0.00,met,met,none,drc and lvs not reached,1578468,gatesim passes on both netlists (only its pending row failed); mutants 25 of 30 (26 needed); ir passes; see power_pass.rst
+route-6,2026-12-24,99eeee4 (RTL f72aa77; fresh clone),detailed route and extraction; GDS,16,62234,14837,81453,-0.04 (flow estimate),-0.04,+0.05 (usb_clk),+0.07 (func fast),none after incremental repair,0 (router),1588164,enables that follow the work; spi_miso only within a frame
+power-3,2026-12-24,route-6,power at typ_1p20V_25C,16,,,,,,,,,,,idle std cells 20.6% of full load (3.846 of 18.715 mW; limit 15%); half-load core 51.5% (limit 60%); breakdown by class and unit
+power-4,2026-12-24,route-6 RTL with the idle patch (not kept),power at global route with wires estimated,16,,,,,,,,290 gcell edges over capacity,not routed,,idle 18.5% against route-6's 21.1% at the same stage; saves 0.67 mW; not kept
+scan-power-1,2026-12-24,route-5,scan shift power and static drop at 20 MHz,16,,,,,,,,,,,0101: 64.07 mW core; VDD 1.16% and VSS 0.83% (limit 2%)
+tree-2,2026-12-24,route-6,make clock-tree,16,,,,,,,,,,,fails: core_clk tree skew 0.788 ns (stacked sg13g2_buf_2 over the crossbar branch)
+signoff-4,2026-12-24,route-6 (fresh clone),whole sign-off with --record; stopped in lvs once route-7 replaced it,16,62234,14837,81453,met (slack 36 of 36),0.00,met,met,none,back end: Pad.fR notes and one M1.e marker,1588164,mutants 25 of 30 (survivor 29 caught; new survivor 19)
+route-7,2026-12-24,a38247d (fresh clone),detailed route and extraction; GDS,16,62234,14837,82260,-0.04 (flow estimate),-0.04,+0.16 (usb_clk),+0.04 (func fast; shift +0.04),none after incremental repair,0 (router),1607118,route-6 from the tree stage without sg13g2_buf_2 in the clock trees
+tree-3,2026-12-24,route-7,make clock-tree,16,,,,,,,,,,,passes: tree skew core_clk 0.452; usb_clk 0.280; pcie_clk 0.251 ns; 3418 core_clk tree buffers (route-6: 3836)
+power-5,2026-12-24,route-7,power at typ_1p20V_25C,16,,,,,,,,,,,idle std cells 22.6% of full load (4.263 of 18.902 mW); half-load core 52.1%; clock tree at idle 2.875 mW (route-6: 2.473)
+scan-power-2,2026-12-24,route-7,scan shift power and static drop at 20 MHz,16,,,,,,,,,,,0101: 66.29 mW core (3.48 times full load); VDD 1.18% and VSS 0.84% (limit 2%)
