@@ -442,12 +442,13 @@ themselves.
 Power and IR drop
 -----------------
 
-Power of the bench workloads at the typical corner, in mW, from run power-2 on the layout of route-4.
+Power of the bench workloads at the typical corner, in mW, from run power-5 on the layout of route-7.
 The SRAM figures are estimates from the Liberty model of the macros. Core is standard cells and SRAM
 together. The ratio is the one that the specification limits: idle standard-cell power over full-load
 standard-cell power (at most 15%), and half-load core power over full-load core power (at most 60%).
-The IR drop is the static drop of each core rail at full-load power (limit 1.6%), from the sign-off run
-signoff-2 on route-4.
+The IR drop at full load is the static drop of each core rail (limit 1.6%) from sign-off run
+signoff-5; in scan shift it is from make scan-power (limit 2%), with each supply pad as a source where
+the pad ring joins the core ring.
 
 .. list-table::
    :header-rows: 1
@@ -460,41 +461,47 @@ signoff-2 on route-4.
      - Ratio
      - IR drop
    * - idle
-     - 4.420
+     - 4.263
      - 0.004
-     - 17.289
-     - 4.424
-     - 18.9%
+     - 17.293
+     - 4.267
+     - 22.6% (missed)
      - not measured
    * - half load
-     - 16.530
+     - 9.848
      - 0.089
-     - 40.518
-     - 16.619
-     - 70.5%
+     - 40.521
+     - 9.937
+     - 52.1%
      - not measured
    * - full load
-     - 23.408
+     - 18.902
      - 0.153
-     - 75.054
-     - 23.561
+     - 75.033
+     - 19.054
      - 100%
-     - VDD 0.26% (3.06 mV), VSS 0.17% (2.09 mV)
-   * - scan shift
-     - not measured
-     - not measured
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - VDD 0.21% (2.54 mV), VSS 0.14% (1.74 mV), fed at the four pads of each
+   * - scan shift, 20 MHz, 0101 in every chain
+     - 58.85
+     - 7.44
+     - not analysed
+     - 66.29
+     - 3.48 times of full-load core power
+     - VDD 1.18% (14.14 mV), VSS 0.84% (10.14 mV), scan-power-2
 
-Both ratios miss their limits. The pads draw more than the core in every workload. No SRAM is
-enabled at idle (power-2).
+Scan shift with 0101 in every chain toggles each flop in every shift cycle, the worst case; random
+fill toggles half as often. Serial scan switches far more than normal operation, and power follows
+the number of flop and input transitions (Random Access Scan slides, slides 2 and 11; Low-power path
+delay test with a two-level scan structure, abstract). The SRAMs draw power in shift because chain
+data toggles their enables. The drop scales with current: on route-5 (scan-power-1) the highest shift
+clock that keeps 2% was about 34.7 MHz with 0101 and 56 MHz with 0011, linear estimates whose shift
+timing was not checked. No SRAM is enabled at idle (power-5).
 
 Not signed off
 --------------
 
-The chip is not signed off. The latest layout, route-5, has not been through a whole sign-off run.
+The chip is not signed off. The current layout, route-7, went through the whole sign-off run
+signoff-5 (SIGNOFF OPEN: 26 checks pass, and mutants and drc fail on their pending rows).
 
 .. list-table::
    :header-rows: 1
@@ -502,40 +509,22 @@ The chip is not signed off. The latest layout, route-5, has not been through a w
    * - Item
      - State
      - Reason
-   * - whole sign-off on route-5, with a recorded run
-     - not run
-     - no run has passed every check yet; the last whole run, signoff-2, was on route-4
-   * - core_clk setup on route-5
-     - -0.07 ns on one path in the flow's own extraction
-     - not yet judged by sign-off
-   * - gate-level bench runs
-     - not run on the netlists of the current RTL
-     - on the frozen RTL the soft_reset run failed (signoff-2); the RTL fix has been checked only on
-       RTL
+   * - idle power
+     - 22.6% of full load against 15% (power-5)
+     - the clock trees that run free from the three clock pads; three attempts are recorded, and a gate
+       at the core clock's root is the change left
    * - mutant check
-     - not measured on the current RTL
-     - 23 of 30 mutants were caught in signoff-1, 26 are needed
+     - 25 of 30 caught over all modules, 26 needed
+     - survivor 19 (a bit of the UAS status queue's twelfth slot) is reached by no run; four others
+       change no output that the specification defines
    * - DRC
-     - metal density failed in signoff-2
-     - the project's own metal fill passes the kit's density deck on route-4 (fill-1), but no
-       sign-off DRC run has been made with it, nor an LVS run
-   * - idle and half-load power
-     - 18.9% and 70.5% of full load (power-2)
-     - the always-on clock tree roots and the busy signals of the UAS unit and command engine; both
-       limits are missed
-   * - power and IR drop of route-5
-     - not measured
-     - power-2 and signoff-2 were run on route-4
-   * - scan shift power and IR drop
-     - not measured
-     - no power run uses the scan shift activity
-   * - scan shift, reset and equivalence checks on route-5
-     - not run
-     - make scan-shift, make reset-x-netlist and make equivalence-final passed on route-4
+     - one M1.e marker at (1927.70, 789.43) um
+     - a router Metal1 wire 0.18 um above the PRP memory's pin edge, beside a wide Metal1 line of the
+       macro, where the kit asks 0.22 um
    * - capture in test mode
      - not timed
      - the constraints have a functional and a shift mode only; in capture the usb and pcie trees
        run from core_clk, and paths between them and the core tree have no constraint
-   * - ABORT TASK after data-out space was granted
-     - fix not shown by a failing test
-     - the bench cannot hold words of the aborted WRITE in the data-out crossing from the ports
+   * - a clean make signoff from a fresh clone
+     - not run on route-7
+     - it fails on the power check in any case; route-7 itself was built and judged in a fresh clone

@@ -7,60 +7,73 @@ SSD behind the PCIe link: its SRAMs are the host memory that the SSD reads and w
 
 [![routed chip](doc/images/routed_small.png)](doc/images/routed.png)
 
-The picture shows the routed chip of run route-5 (full size in doc/images/routed.png): the eight data
+The picture shows the routed chip of run route-7 (full size in doc/images/routed.png): the eight data
 banks in a column in the middle, the SQ and PRP memories back to back in the south-east, the CQ memory
 along the north edge, and the pad ring with USB on the west and south edges, PCIe on the east, and
 SPI, clock and test pins on the north.
 
 ## Status
 
-The design is not signed off. Since the whole sign-off run signoff-2 (layout route-4, RTL e0b6d7a), the
-RTL has taken three fixes with failing runs or review findings behind them (commits b985a9c and
-f001816), and the layout was rebuilt from synthesis as route-5 (commit f8b256a) with the own metal
-fill and the reworked clock trees. route-5 has not been through a whole sign-off run yet. Each figure
-names its run in [runs/](runs/); runs signoff-2 and power-2 are on route-4.
+The design is not signed off. The current layout is route-7 (commit a38247d, RTL f72aa77), built in a
+fresh clone and judged by the whole sign-off run signoff-5 with --record (SIGNOFF OPEN: 26 checks pass, and mutants and drc fail on their pending rows; its figures are
+recorded in runs/signoff.csv, an excerpt in runs/signoff-5.txt). Three targets stand missed: idle
+standard-cell power, the mutant check and one DRC marker. Each figure names its run; run records
+are in [runs/](runs/), the latest in runs/power_pass.rst.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock | 120 MHz at slow_1p08V_125C with 5% OCV | route-4: setup and hold met in both modes at every corner in sign-off (slack 36 of 36); route-5: the flow's own extraction shows core_clk setup at -0.07 ns on one path, not yet judged by sign-off | signoff-2, route-5 |
-| Standard cells | about 32,000 placed | 81,125 placed (62,180 synthesized, 14,837 flops) | route-5 |
-| Outline | die at most 9,796,900 um2 | 3,130 um square (9,796,900 um2); cells and macros 53.9% of the core | route-5 |
-| Full-load throughput | at least 90 MB/s | 90.9 MB/s in the sign-off bench check, all 16 tags busy | coverage-3 |
-| Completion to status IU | at most 8 core cycles | 4 cycles, worst of every run | coverage-3 |
-| Line and branch coverage | at least 90% | lines 97.5%, branches 95.7% | coverage-3 |
-| Flops behind clock gates | at least 90% | 97.2% (14,388 of 14,801) | route-4 |
-| Static IR drop | at most 1.6% per rail at full load | VDD 0.26%, VSS 0.17% (3.1 and 2.1 mV), fed at the four pads of each | signoff-2 |
-| Metal density | the kit's density rules | route-4 with the own metal fill: every density rule of the kit's deck passes (Metal2 39.7% of the die, was 32.6%) | fill-1 |
-| Idle standard-cell power | at most 15% of full load | 18.9% (4.42 of 23.41 mW, typical corner) | power-2 |
-| Half-load core power | at most 60% of full load | 70.5% (16.62 of 23.56 mW) | power-2 |
-| SRAMs enabled at idle | none | none of the eleven | power-2 |
-| Clock skew inside a domain | at most 0.5 ns | route-5, slow corner, extracted: core_clk 0.50, usb_clk 0.29, pcie_clk 0.23 ns (route-4: 1.11 and 0.86 ns) | route-5 |
+| Core clock | 120 MHz at slow_1p08V_125C with 5% OCV | met in both modes at every corner (36 of 36): worst setup +0.141 ns (bank 0 read data into the crossbar, slow), worst hold +0.027 ns (crossbar address into bank 0, fast) | signoff-5 |
+| Standard cells | about 32,000 placed | 82,260 placed (62,234 synthesized, 14,837 flops); where they go is in the specification, Where the size goes | route-7 |
+| Outline | die at most 9,796,900 um2 | 3,130 um square (9,796,900 um2); cells and macros 54.4% of the core | route-7 |
+| Full-load throughput | at least 90 MB/s | 90.9 MB/s in the sign-off bench check, all 16 tags busy 99.9% of the window | signoff-5 |
+| Completion to status IU | at most 8 core cycles | 4 cycles, worst of every run | signoff-5 |
+| Line and branch coverage | at least 90% | lines 98.2%, branches 96.5% | signoff-5 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | **missed**: 25 of 30 over all modules; control logic passes | signoff-5 |
+| Flops behind clock gates | at least 90% | 97.8% (14,509 of 14,837) | route-7 |
+| Static IR drop | at most 1.6% per rail at full load | VDD 0.21% (2.54 mV), VSS 0.14% (1.74 mV), fed at the four pads of each | signoff-5 |
+| Static IR drop in scan shift | at most 2% per rail | VDD 1.18% (14.14 mV), VSS 0.84% (10.14 mV) at 20 MHz with 0101 in every chain, 66.3 mW core, 3.5 times full load | scan-power-2 |
+| DRC and LVS | the kit's decks, no waiver | LVS passes (28 of 28); DRC **fails** on one M1.e marker beside the PRP memory; density and every other rule pass with the own metal fill (beyond the bond pads' Pad.fR notes) | signoff-5 |
+| Idle standard-cell power | at most 15% of full load | **missed**: 22.6% (4.263 of 18.902 mW, typical corner) | power-5 |
+| Half-load core power | at most 60% of full load | 52.1% (9.937 of 19.054 mW; SRAM part an estimate) | power-5 |
+| SRAMs enabled at idle | none | none of the eleven | power-5 |
+| Clock skew inside a domain | at most 0.5 ns | slow corner, extracted: core_clk 0.452, usb_clk 0.280, pcie_clk 0.251 ns | tree-3 |
 
-Closed since signoff-2:
+Closed in this pass:
 
-- the soft_reset bench run: a core soft reset cleared only the core half of the data-in crossing, and
-  its usb half kept a word of a dropped READ and sent it ahead of the next READ's data. A core soft
-  reset now clears the whole usb domain too (design review R13). Every bench run passes in Verilator
-  and in the four-state simulator, and the sign-off bench and coverage checks pass (coverage-3).
-- ABORT TASK after data-out space was granted: the space left is withdrawn and words read before the
-  withdrawal are dropped up to a marker that the USB side returns, so the next WRITE takes only its
-  own words. A usb soft reset during a WRITE's data-out phase now ends that WRITE with ABORTED COMMAND
-  (interface specification, Task management and Resets). The directed run data_out_cut covers both:
-  its usb reset part fails on the frozen RTL (the cut WRITE never ends) and passes now; its ABORT TASK
-  part passes on both, because the bench cannot stall the data mover while words of the aborted WRITE
-  are still in the crossing, so that fix is not shown by a failing test (listed miss).
-- metal density: the own metal fill (flow/metal_fill.py) replaces the kit's; the kit's density deck
-  passes on route-4's GDS (fill-1). Not yet seen in a sign-off DRC run.
-- hand-off views: `make views` builds the GDS, a LEF abstract, Liberty models at three corners, the
-  netlist with and without supplies, SPEF per corner and the SDC of each mode (below).
-- the locked limits now hold the outline as a goal and name no driving cell, so the pending driver row
-  is gone.
+- half-load power: the command engine and the UAS unit are clocked only in cycles in which one of
+  their registers would load, not while commands wait at the SSD, and each crossing FIFO's read
+  pointer synchronizers only while words are unread. Half-load core power fell from 70.5% to 52.1% of
+  full load (power-2 on route-4 to power-5 on route-7). make power now gives the breakdown by class
+  and by unit for each workload.
+- spi_miso was driven for two core cycles after each reset release with spi_cs_n high (seen in the
+  four-state reset_sweep run); it is now driven only within a frame (interface specification, SPI).
+- ABORT TASK after data-out space was granted now has a failing test: the round abort_in_page_wait
+  of run data_out_cut fails on the frozen RTL (the next WRITE took the aborted WRITE's word 1,024) and
+  passes now.
+- the gate-level bench runs pass on both netlists (signoff-3 to signoff-5).
+- clock skew: route-6 had 0.788 ns inside core_clk, from four stacked sg13g2_buf_2 levels over the
+  crossbar's branch; the tree builder no longer uses that buffer, and route-7 has 0.452 ns.
+- scan shift power and drop (make scan-power) and the integration notes (doc/integration.rst).
 
-Open, each in [signoff/pending](signoff/pending) with its figure: the whole sign-off run on route-5
-with --record, the gate-level bench runs and the mutant check on the new RTL (23 of 30 caught in
-signoff-1, 26 needed), and idle and half-load power. The reset cases and the runs that cover them,
-with what is not covered, are in doc/verification.rst. The bench runs take about 100 s in Verilator
-against the 40 s guideline; make bench runs them in both simulators.
+Open, each in [signoff/pending](signoff/pending) with its figure:
+
+- idle power, 22.6% against 15%. The clock trees that run free from the three clock pads take about
+  2.4 to 2.9 mW of the 4.3 mW. Three attempts are recorded (unit gates, power-2; enables that follow
+  the work, power-3; gated test trunk, reset and pointer synchronizers, power-4, which reached 18.5% at
+  global route and was not kept). What remains needs a gate at the core clock's root, with the wake
+  sources synchronized to it.
+- mutants: 25 of 30 over all modules. Survivor 29 of route-5 is now caught by the errors run, but the
+  new RTL's draw brought survivor 19 (a bit of the UAS status queue's twelfth slot), which no run
+  reaches; the others change no output that the specification defines (runs/power_pass.rst).
+- DRC: one M1.e marker at (1927.70, 789.43) um. A router Metal1 wire runs 0.18 um above the pin edge
+  of the PRP memory, beside a 0.6 um wide Metal1 line of the macro, where the kit asks 0.22 um; the
+  router keeps only the 0.18 um minimum. The same marker stood on route-6. A Metal1 keep-out along the
+  memories' pin edges, or an ECO of that wire, is the next step.
+
+A clean `make signoff` from a fresh clone has not been run on route-7: the whole run takes about two
+hours after the 15-minute layout, and make signoff fails in any case on the power check. The bench
+runs take about 100 s in Verilator against the 40 s guideline; make bench runs them in both
+simulators. The reset cases and the runs that cover them are in doc/verification.rst.
 
 ## RTL freeze
 
@@ -79,13 +92,14 @@ after the whole sign-off run; each is seen to fail on a bad input (run records).
 
 | Check | Target | Result on the routed chip | Run |
 |---|---|---|---|
-| `make scan-shift` | 0101 and 0011 flushes through all four chains, inout pads high-impedance, no reset | passes: 3,693/3,692/3,693/3,691 flops, 3 lockup latches each, 8 functional input ports toggling | route-4 |
-| `make reset-x-netlist` | no control output unknown after reset, four-state | passes: no unknown on 44 control outputs and enables | route-4 |
-| `make clock-gating` | at least 90% of flops behind a gate | 97.2% (14,388 of 14,801) | route-4 |
-| `make power` | idle 15%, half load 60%, no SRAM at idle | fails: 18.9% and 70.5%; no SRAM enabled | power-2 |
-| `make utilization` | cells at most 70% of free rows, cells and macros at least 50% of the core | passes: 40.3% and 53.9% | route-5 |
-| `make clock-tree` | skew at most 0.5 ns inside a domain, fanout 8, clock-pin slew 0.15 ns | passes: tree skew core_clk 0.496, usb_clk 0.291, pcie_clk 0.228 ns at the slow corner; insertion at most 2.81, 2.05 and 2.20 ns | route-5 |
-| `make equivalence-final` | routed netlist equal to the RTL with scan_en and test_mode at 0 | equivalent | route-4 |
+| `make scan-shift` | 0101 and 0011 flushes through all four chains, inout pads high-impedance, no reset | passes: 3,702/3,701/3,702/3,700 flops, 3 lockup latches each, 8 functional input ports toggling | route-7 |
+| `make reset-x-netlist` | no control output unknown after reset, four-state | passes: no unknown on 44 control outputs and enables | route-7 |
+| `make clock-gating` | at least 90% of flops behind a gate | 97.8% (14,509 of 14,837) | route-7 |
+| `make power` | idle 15%, half load 60%, no SRAM at idle | fails: idle 22.6%; half load 52.1%; no SRAM enabled | power-5 |
+| `make utilization` | cells at most 70% of free rows, cells and macros at least 50% of the core | passes: 41.0% and 54.4% | route-7 |
+| `make clock-tree` | skew at most 0.5 ns inside a domain, fanout 8, clock-pin slew 0.15 ns | passes: tree skew core_clk 0.452, usb_clk 0.280, pcie_clk 0.251 ns at the slow corner; insertion at most 2.83, 2.07 and 2.22 ns | tree-3 |
+| `make scan-power` | static drop at most 2% per rail in scan shift at 20 MHz | passes: VDD 1.18%, VSS 0.84% with 0101 (every flop toggles each cycle), 0.72% and 0.52% with 0011; highest shift clock inside 2% about 34 MHz (linear estimate) | scan-power-2 |
+| `make equivalence-final` | routed netlist equal to the RTL with scan_en and test_mode at 0 | equivalent | route-7 |
 
 The chip is implemented flat, as one level, so no flat timing across a hierarchy is needed.
 
@@ -96,7 +110,7 @@ The chip is implemented flat, as one level, so no flat timing across a hierarchy
 | rtl/ | Verilog, one module per file; top bridge_chip, core bridge_core |
 | tb/ | self-checking testbench and reference model |
 | tests/ | test inputs: the list of bench runs (tests/cases) |
-| doc/ | specification, interface specification, unit interfaces, design review, protocol models |
+| doc/ | specification, interface specification, unit interfaces, integration notes, design review, verification plan, protocol models |
 | model/ | Murphi models of the page protocol and of the lookup and completion pipelines |
 | constraints/ | SDC of the functional and scan shift modes |
 | flow/ | layout stages (OpenROAD commands), GDS merge and fill, and the floorplan check |
@@ -126,8 +140,9 @@ against signoff/pending.
 builds the whole layout to GDS, runs the whole sign-off and then the own checks above; it fails on any
 miss, listed or not. Other targets: `make bench`, `make synth`, `make floorplan`, `make place`,
 `make check_floorplan`, `make picture`, `make cts`, `make global_route`, `make route`, `make finish`,
-`make gds`, `make pictures`, `make bench-sim` (every bench run in the four-state simulator), and
-`make model` (the protocol models, outside CI).
+`make gds`, `make pictures`, `make bench-sim` (every bench run in the four-state simulator),
+`make scan-power` (scan shift power and static drop), `make cell-breakdown` (registers and cells by
+unit and storage item, into the specification) and `make model` (the protocol models, outside CI).
 
     make views
 
