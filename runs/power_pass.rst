@@ -367,3 +367,22 @@ The worst node is at the south-west corner of the core, near (386, 658) um. The 
 inside 2%, by linear scaling, are 34.0 MHz (0101, VDD) and 55.4 MHz (0011, VDD). The sources stand
 where the pad ring joins the core ring; the core ring joins it on the west and east edges only, so the
 north and south supply pads feed through the pad ring, whose own resistance is not modelled.
+
+Whole sign-off of route-7 (signoff-5)
+-------------------------------------
+
+route-7 went through the whole sign-off run with --record in its fresh clone, from 18:08 to 19:46
+UTC (98 minutes, with other work on the machine). SIGNOFF OPEN: 26 checks pass; mutants and drc fail
+on their pending rows; the record wrote 22 figures to runs/signoff.csv. The excerpt is in
+runs/signoff-5.txt.
+
+- slack: 36 of 36. Worst setup +0.141 ns at the slow corner (bank 0 A_DOUT[31] into the crossbar's
+  read data register); worst hold +0.027 ns at the fast corner in both modes (crossbar address into
+  bank 0 A_ADDR[1]); spi_miso output setup +0.252 ns at the slow corner.
+- ir: VDD 0.211% (2.54 mV), VSS 0.145% (1.74 mV), limit 1.6%.
+- coverage: lines 98.2%, branches 96.5%. bench 17 of 17; gatesim 24 of 24; lvs 28 of 28.
+- drc: one M1.e marker at (1927.70, 789.43) um, the route-6 marker again; density passes.
+- mutants: 25 of 30 over all modules, the same survivors as signoff-4.
+
+The own checks on route-7: clock-tree, utilization (41.0% and 54.4%), clock-gating (97.8%),
+scan-shift, reset-x-netlist, scan-power and equivalence-final pass; power fails on idle.
