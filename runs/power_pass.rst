@@ -386,3 +386,16 @@ runs/signoff-5.txt.
 
 The own checks on route-7: clock-tree, utilization (41.0% and 54.4%), clock-gating (97.8%),
 scan-shift, reset-x-netlist, scan-power and equivalence-final pass; power fails on idle.
+
+Metal1 beside the memories (drc-probe-1)
+----------------------------------------
+
+The M1.e marker of signoff-4 and signoff-5 is a router Metal1 jog between two Via1 cuts, 0.18 um
+above the pin edge of the PRP memory, where the macro has a 0.6 um wide Metal1 line. The router holds
+the 0.18 um minimum of narrow lines, while the kit's M1.e asks 0.22 um beside a wide line over more
+than 1 um. In a scratch build, route-7 was routed again from the detailed-route stage with Metal1
+obstructions 0.5 um wide around every memory (runs/metal1_keepout.patch): the router reported no
+violation. The kit's DRC deck (back end, flat) was then run on a 60 x 40 um clip of each GDS around the
+marker: route-7's clip shows the M1.e marker, the new one does not; both clips show the same other
+markers (V1.a, V1.c, M1.a and others), which lie on the clip's cut edges. The whole chip was not
+checked with the change, nor timing, LVS or the record, so the change is not in the flow yet.
