@@ -67,8 +67,9 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
   reaches; the others change no output that the specification defines (runs/power_pass.rst).
 - DRC: one M1.e marker at (1927.70, 789.43) um. A router Metal1 wire runs 0.18 um above the pin edge
   of the PRP memory, beside a 0.6 um wide Metal1 line of the macro, where the kit asks 0.22 um; the
-  router keeps only the 0.18 um minimum. The same marker stood on route-6. A Metal1 keep-out along the
-  memories' pin edges, or an ECO of that wire, is the next step.
+  router keeps only the 0.18 um minimum. The same marker stood on route-6. A Metal1 keep-out of 0.5 um
+  around the memories removed it in a clip of the rerouted chip (drc-probe-1); the whole chip has not
+  been checked with it, so it is not in the flow yet.
 
 A clean `make signoff` from a fresh clone has not been run on route-7: the whole run takes about two
 hours after the 15-minute layout, and make signoff fails in any case on the power check. The bench
