@@ -39,7 +39,9 @@ Runs
      - NVMe error completions in split commands, ABORT TASK at the SSD, in data-in and after write-ready
    * - status_hold
      - 7
-     - TASK SET FULL, status space withheld, spare status entries
+     - TASK SET FULL, status space withheld, spare status entries, and 13 statuses of commands
+       without data held behind a READ whose data-in space is withheld, each sent once for its own
+       tag (round statuses_behind_read)
    * - soft_reset
      - 8
      - each soft reset alone in mid-traffic, mailbox request pending at a pcie and a core soft reset
