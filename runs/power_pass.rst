@@ -394,7 +394,7 @@ The M1.e marker of signoff-4 and signoff-5 is a router Metal1 jog between two Vi
 above the pin edge of the PRP memory, where the macro has a 0.6 um wide Metal1 line. The router holds
 the 0.18 um minimum of narrow lines, while the kit's M1.e asks 0.22 um beside a wide line over more
 than 1 um. In a scratch build, route-7 was routed again from the detailed-route stage with Metal1
-obstructions 0.5 um wide around every memory (runs/metal1_keepout.patch): the router reported no
+obstructions 0.5 um wide around every memory (now in flow/route.tcl, route-8): the router reported no
 violation. The kit's DRC deck (back end, flat) was then run on a 60 x 40 um clip of each GDS around the
 marker: route-7's clip shows the M1.e marker, the new one does not; both clips show the same other
 markers (V1.a, V1.c, M1.a and others), which lie on the clip's cut edges. The whole chip was not
