@@ -13,11 +13,11 @@ bridge_chip,core_area_um2,5.59742e+06
 bridge_chip,die_area_um2,9.7969e+06
 bridge_chip,excepted_endpoints,16814
 bridge_chip,exceptions,8
-bridge_chip,hold_slack_ns,0.026661
+bridge_chip,hold_slack_ns,0.021692
 bridge_chip,max_delays_ns,8
 bridge_chip,period_ns,8.333
-bridge_chip,power_mw,77.4761
-bridge_chip,setup_slack_ns,0.14126
+bridge_chip,power_mw,77.4778
+bridge_chip,setup_slack_ns,0.142241
 bridge_chip,synth_cells,62207
 bridge_chip,timed_endpoints,79837
-bridge_chip,wire_length_um,6.64922e+06
+bridge_chip,wire_length_um,6.65032e+06
