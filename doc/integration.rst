@@ -12,7 +12,7 @@ Pads
 ----
 
 Edges are listed in the order of the pads: west and east from south to north, south and north from
-west to east. The bond pad centre is in um from the lower-left corner of the die (route-5). A bus
+west to east. The bond pad centre is in um from the lower-left corner of the die (route-8; the pad ring has not moved since route-5). A bus
 with a constant pitch is given on one row.
 
 Cells and drive:
@@ -312,7 +312,7 @@ chain runs through part of the usb tree, then the pcie tree, the core tree and t
 tree, with a lockup latch (sg13g2_dllrq_1) at each change of tree, and ends in the output register of
 its usb_data pad, so no logic follows the last flop.
 
-.. list-table:: Scan chains of route-5
+.. list-table:: Scan chains of route-8 (unchanged since route-7)
    :header-rows: 1
 
    * - Chain
@@ -350,8 +350,7 @@ The chains hold 14,805 of the 14,837 registers. The 32 output-enable registers o
 out of them, because they carry the test-mode forcing of the pad directions. A lockup latch adds no shift cycle, so
 loading the longest chain takes 3,702 core_clk cycles, 185 us at 20 MHz. The chain order is written by the layout flow
 as build/bridge_chip/scan_chains.txt (chain, position, flop or latch, instance). The scan shift
-simulation has passed on the routed netlist of route-4, whose chains were 3,693, 3,692, 3,693 and
-3,691 flops long. It has not been run on route-5.
+simulation (make scan-shift) passes on the routed netlist of route-8.
 
 Interface budgets
 -----------------
@@ -442,12 +441,12 @@ themselves.
 Power and IR drop
 -----------------
 
-Power of the bench workloads at the typical corner, in mW, from run power-5 on the layout of route-7.
+Power of the bench workloads at the typical corner, in mW, from run power-6 on the layout of route-8.
 The SRAM figures are estimates from the Liberty model of the macros. Core is standard cells and SRAM
 together. The ratio is the one that the specification limits: idle standard-cell power over full-load
 standard-cell power (at most 15%), and half-load core power over full-load core power (at most 60%).
 The IR drop at full load is the static drop of each core rail (limit 1.6%) from sign-off run
-signoff-5; in scan shift it is from make scan-power (limit 2%), with each supply pad as a source where
+signoff-6; in scan shift it is from make scan-power (limit 2%), with each supply pad as a source where
 the pad ring joins the core ring.
 
 .. list-table::
@@ -461,26 +460,26 @@ the pad ring joins the core ring.
      - Ratio
      - IR drop
    * - idle
-     - 4.263
+     - 4.265
      - 0.004
      - 17.293
-     - 4.267
+     - 4.268
      - 22.6% (missed)
      - not measured
    * - half load
-     - 9.848
+     - 9.850
      - 0.089
      - 40.521
-     - 9.937
-     - 52.1%
+     - 9.939
+     - 52.2%
      - not measured
    * - full load
-     - 18.902
+     - 18.904
      - 0.153
      - 75.033
-     - 19.054
+     - 19.057
      - 100%
-     - VDD 0.21% (2.54 mV), VSS 0.14% (1.74 mV), fed at the four pads of each
+     - VDD 0.21% (2.54 mV), VSS 0.15% (1.75 mV), fed at the four pads of each
    * - scan shift, 20 MHz, 0101 in every chain
      - 58.85
      - 7.44
@@ -495,13 +494,15 @@ the number of flop and input transitions (Random Access Scan slides, slides 2 an
 delay test with a two-level scan structure, abstract). The SRAMs draw power in shift because chain
 data toggles their enables. The drop scales with current: on route-5 (scan-power-1) the highest shift
 clock that keeps 2% was about 34.7 MHz with 0101 and 56 MHz with 0011, linear estimates whose shift
-timing was not checked. No SRAM is enabled at idle (power-5).
+timing was not checked. No SRAM is enabled at idle (power-6).
 
 Not signed off
 --------------
 
-The chip is not signed off. The current layout, route-7, went through the whole sign-off run
-signoff-5 (SIGNOFF OPEN: 26 checks pass, and mutants and drc fail on their pending rows).
+The chip is not signed off. The current layout, route-8, went through the whole sign-off run
+signoff-6, in which every check passed but the mutant check, which then ran on the older bench; the
+mutant check alone on the current bench passes (mutants-1, 26 of 30). The project's own power check
+fails on idle power.
 
 .. list-table::
    :header-rows: 1
@@ -510,17 +511,10 @@ signoff-5 (SIGNOFF OPEN: 26 checks pass, and mutants and drc fail on their pendi
      - State
      - Reason
    * - idle power
-     - 22.6% of full load against 15% (power-5)
-     - the clock trees that run free from the three clock pads; three attempts are recorded, and a gate
-       at the core clock's root is the change left
-   * - mutant check
-     - 25 of 30 caught over all modules, 26 needed
-     - survivor 19 (a bit of the UAS status queue's twelfth slot) is reached by no run; four others
-       change no output that the specification defines
-   * - DRC
-     - one M1.e marker at (1927.70, 789.43) um
-     - a router Metal1 wire 0.18 um above the PRP memory's pin edge, beside a wide Metal1 line of the
-       macro, where the kit asks 0.22 um
+     - 22.6% of full load against 15% (power-6)
+     - the clock trees that run free from the three clock pads; three attempts are recorded, and a
+       fourth, a gate at the core clock's root, reached 14.5% at global route but is not in the
+       design, since its clock branches are not yet balanced against the gated tree
    * - capture in test mode
      - not timed
      - the constraints have a functional and a shift mode only; in capture the usb and pcie trees

@@ -332,11 +332,11 @@ constraints or the layout scripts.
        both; Metal1 rails 0.44 um; over the SRAMs, Metal5 straps 4 um wide every 20 um
      - grid settings
    * - cell area placed
-     - 1,578,468 um2 in 81,125 standard cells; macros 1,437,669 um2
-     - route-5
+     - 1,607,118 um2 in 82,260 standard cells; macros 1,437,669 um2
+     - route-8
    * - utilization
-     - cells 40.3% of the free rows (at most 70%), cells and macros 53.9% of the core (at least 50%)
-     - route-5, make utilization
+     - cells 41.0% of the free rows (at most 70%), cells and macros 54.4% of the core (at least 50%)
+     - route-8, make utilization
 
 The interface budgets are those of the section Clocking, and the integration notes list them by
 port. Their margins, as designed:
@@ -363,7 +363,7 @@ port. Their margins, as designed:
      - 6.4 to 6.7 ns clock to output at the slow corner (512x64)
      - 1.4 to 1.7 ns of the 8.08 ns after setup uncertainty, for the capture flop and skew
 
-.. list-table:: Clock trees of route-5, slow corner, extracted (make clock-tree)
+.. list-table:: Clock trees of route-8, slow corner, extracted (make clock-tree, run tree-4)
    :header-rows: 1
 
    * - Domain
@@ -376,84 +376,77 @@ port. Their margins, as designed:
      - Margin to 0.5 ns
    * - core_clk
      - 10,310
-     - 3,797
-     - 1,317
+     - 3,418
+     - 1,323
      - 16
-     - 0.206 / 2.541 / 2.812
-     - 0.496
-     - 0.004
+     - 0.206 / 2.595 / 2.821
+     - 0.438
+     - 0.062
    * - usb_clk
      - 1,660
-     - 324
-     - 49
+     - 341
+     - 51
      - 10
-     - 1.038 / 1.906 / 2.046
-     - 0.291
-     - 0.209
+     - 1.014 / 1.921 / 2.067
+     - 0.280
+     - 0.220
    * - pcie_clk
      - 2,890
-     - 526
-     - 90
-     - 12
-     - 1.975 / 2.113 / 2.203
-     - 0.228
-     - 0.272
+     - 532
+     - 91
+     - 13
+     - 1.966 / 2.169 / 2.216
+     - 0.250
+     - 0.250
 
 The tree skew leaves aside the port registers on their own branches, which are clocked early on
 purpose (the 0.206 ns of core_clk is the SPI and interrupt output registers on the clock pad's net).
-The clock network draws 16.0 mW at the typical corner (route-5, make clock-tree). The core_clk skew
-is within 4 ps of its limit, so a change of the core tree must be checked against it.
+The clock network draws 17.6 mW at the typical corner (route-8, make clock-tree).
 
-.. list-table:: Worst slack of route-5 in the flow's own extraction (ns)
+.. list-table:: Worst slack of route-8 in sign-off (run signoff-6), ns
    :header-rows: 1
 
-   * - Scene
-     - core_clk
-     - usb_clk
-     - pcie_clk
-     - pcie_tx_clk
-   * - functional, slow, setup
-     - -0.070
-     - +0.170
-     - +0.260
-     - +2.470
-   * - functional, slow, hold
-     - +0.190
-     - +0.300
-     - +0.320
-     - +1.170
-   * - functional, fast, hold
-     - +0.050
-     - +0.090
-     - +0.090
-     - +0.250
-   * - shift, slow, setup
-     - +18.970
-     -
-     -
-     -
-   * - shift, fast, hold
-     - +0.050
-     -
-     -
-     -
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - functional
+     - slow_1p08V_125C
+     - +0.142 (bank 0 read data into the crossbar)
+     - +0.188
+   * - functional
+     - typ_1p20V_25C
+     - +1.675
+     - +0.083
+   * - functional
+     - fast_1p32V_m40C
+     - +2.344
+     - +0.022 (crossbar address into bank 0)
+   * - shift
+     - slow_1p08V_125C
+     - +19.479
+     - +0.188
+   * - shift
+     - typ_1p20V_25C
+     - +20.928
+     - +0.083
+   * - shift
+     - fast_1p32V_m40C
+     - +21.530
+     - +0.022
 
-Setup misses on one core_clk path by 0.07 ns (TNS -0.07 ns), and every hold check is met, the
-tightest by 0.05 ns at the fast corner in both modes. The hold figures are on top of the 50 ps hold
-uncertainty. The last hold repair, at global route, aims at 0.1 ns, so detailed routing and
-extraction took half of that margin. None of these
-figures has been judged by sign-off yet; signoff-2 found setup and hold met at every corner of
-route-4 (36 of 36 slack checks).
+The hold figures are on top of the 50 ps hold uncertainty. The spi_miso output meets its setup
+budget by 0.252 ns at the slow corner, and the PCIe outputs hold by 0.266 ns at the fast corner.
 
 The static IR limit is 2% per rail at 1.25 times full-load power, so 1.6% at full-load power. The
-last measured drop is 0.26% on VDD and 0.17% on VSS (signoff-2, route-4), which leaves 1.34 and 1.43
-percentage points.
+drop at full load is 0.21% on VDD (2.54 mV, signoff-6), which leaves 1.39 percentage points; in scan
+shift at 20 MHz with 0101 in every chain it was 1.18% on VDD (scan-power-2, route-7), against 2%.
 
 Where the size goes
 -------------------
 
-The chip came out at 62,180 synthesized cells with 14,837 registers, and 81,125 placed standard
-cells in route-5, against about 32,000 placed cells in the plan. The tables below show where they
+The chip came out at 62,234 synthesized cells with 14,837 registers, and 82,260 placed standard
+cells in route-8, against about 32,000 placed cells in the plan. The tables below show where they
 go. Synthesis flattens the hierarchy, so only registers and clock gates keep the path of their unit
 in their names. A register is counted with the storage item whose name pattern it matches (the
 patterns are listed below). A logic cell is counted with the item that has the largest share of its
@@ -464,71 +457,71 @@ register columns are exact. Areas come from the cells' LEF outlines, with the fl
 to scan flops. The unit tag_table sits inside uas_unit in the netlist and is shown apart.
 
 The TLP unit holds 41% of the synthesized standard-cell area. Three register stores make up almost
-half of that area for the whole chip: the USB crossings (2,590 registers, 17.2%), the TLP receive ring of 72 words of 32 bits
+half of that area for the whole chip: the USB crossings (2,590 registers, 17.3%), the TLP receive ring of 72 words of 32 bits
 (2,362 registers with its framing and credits, 16.2%) and the outbound crossing of 64 words of 33 bits
-(2,174 registers, 14.5%). The layout adds 25,605 cells to the 55,520 synthesized standard cells that
-it keeps, most of them repair buffers (16,535), clock tree buffers (4,646) and hold buffers (2,300).
+(2,174 registers, 14.5%). The layout adds 26,508 cells to the 55,752 synthesized standard cells that
+it keeps, most of them repair buffers (17,626), clock tree buffers (4,290) and hold buffers (2,654).
 
 .. cell_breakdown begin
 
 The tables up to the end of this section are written by scripts/cell_breakdown.py (make
 cell-breakdown) from the synthesized netlist (synth.v) and the routed DEF (final.def) of run
-route-5.
+route-8.
 
-.. table:: Synthesized cells by unit, run route-5
+.. table:: Synthesized cells by unit, run route-8
 
    =============== ========= =========== ====== ====== ========= ============ =================
-   unit            registers clock gates logic  cells  area um2  of std cells placed in route-5
+   unit            registers clock gates logic  cells  area um2  of std cells placed in route-8
    =============== ========= =========== ====== ====== ========= ============ =================
-   usb_fifo_port   3,056     124         9,878  13,058 239,931   20.3%        11,821
-   uas_unit        1,180     125         5,394  6,699  108,929   9.2%         5,917
-   tag_table       411       67          1,098  1,576  33,973    2.9%         1,574
-   cmd_builder     1,903     393         4,661  6,957  150,009   12.7%        6,480
-   correlator      74        17          385    476    8,090     0.7%         443
-   tlp_unit        5,926     250         21,373 27,549 485,619   41.1%        23,945
-   xbar            1,228     254         995    2,477  77,814    6.6%         2,256
-   config_regs     930       202         1,412  2,544  65,772    5.6%         2,515
-   spi_slave       93        19          444    556    8,900     0.8%         401
-   clock_reset     32        1           131    164    2,801     0.2%         152
-   bridge_core top 4         4           16     24     441       0.0%         16
+   usb_fifo_port   3,056     131         9,913  13,100 240,722   20.3%        11,887
+   uas_unit        1,180     125         5,354  6,659  108,468   9.2%         5,879
+   tag_table       411       67          1,095  1,573  33,962    2.9%         1,571
+   cmd_builder     1,903     393         4,658  6,954  149,875   12.7%        6,458
+   correlator      74        17          387    478    8,118     0.7%         449
+   tlp_unit        5,926     252         21,428 27,606 486,357   41.1%        24,069
+   xbar            1,228     254         981    2,463  77,551    6.6%         2,236
+   config_regs     930       202         1,425  2,557  66,002    5.6%         2,526
+   spi_slave       93        19          442    554    8,865     0.7%         405
+   clock_reset     32        1           135    168    2,867     0.2%         155
+   bridge_core top 4         4           14     22     423       0.0%         17
    SRAM macros                                  11     1,437,669              11
    pad ring                                     89     1,281,600              89
-   total           14,837    1,456       45,787 62,180 3,901,549              55,620
+   total           14,837    1,465       45,832 62,234 3,902,480              55,752
    =============== ========= =========== ====== ====== ========= ============ =================
 
-.. table:: Registers and the logic attributed to them by storage item, run route-5
+.. table:: Registers and the logic attributed to them by storage item, run route-8
 
    ===================================== ============= ========= =============== ========= ============
    storage item                          unit          registers logic and gates area um2  of std cells
    ===================================== ============= ========= =============== ========= ============
-   USB I/O registers                     usb_fifo_port 103       27              5,222     0.4%
-   USB crossings                         usb_fifo_port 2,590     8,456           203,636   17.2%
-   USB landing buffers                   usb_fifo_port 274       1,069           22,589    1.9%
-   USB bus and IU control                usb_fifo_port 89        450             8,484     0.7%
-   IU parsing and status fields          uas_unit      400       1,816           35,900    3.0%
-   status queue                          uas_unit      140       801             14,332    1.2%
-   data mover                            uas_unit      640       2,902           58,698    5.0%
-   tag table                             tag_table     411       1,165           33,973    2.9%
-   command engine, waiting commands      cmd_builder   570       652             37,028    3.1%
-   command engine, sub-commands          cmd_builder   664       1,164           47,087    4.0%
-   command engine, pages                 cmd_builder   304       1,212           27,174    2.3%
-   command engine, builder control       cmd_builder   365       2,026           38,719    3.3%
-   command engine, correlator            correlator    74        402             8,090     0.7%
-   TLP receive ring, framing and credits tlp_unit      2,362     8,655           192,042   16.2%
-   inbound crossing                      tlp_unit      302       1,001           23,858    2.0%
-   TLP execution and queue memory reads  tlp_unit      727       3,668           69,874    5.9%
-   outbound TLP builder                  tlp_unit      154       400             11,580    1.0%
-   outbound crossing                     tlp_unit      2,174     7,155           171,290   14.5%
-   TLP transmitter                       tlp_unit      202       732             16,636    1.4%
+   USB I/O registers                     usb_fifo_port 103       26              5,204     0.4%
+   USB crossings                         usb_fifo_port 2,590     8,547           204,873   17.3%
+   USB landing buffers                   usb_fifo_port 274       1,063           22,611    1.9%
+   USB bus and IU control                usb_fifo_port 89        408             8,034     0.7%
+   IU parsing and status fields          uas_unit      400       1,854           36,137    3.1%
+   status queue                          uas_unit      140       778             14,379    1.2%
+   data mover                            uas_unit      640       2,847           57,952    4.9%
+   tag table                             tag_table     411       1,162           33,962    2.9%
+   command engine, waiting commands      cmd_builder   570       616             36,762    3.1%
+   command engine, sub-commands          cmd_builder   664       1,145           46,917    4.0%
+   command engine, pages                 cmd_builder   304       1,282           27,824    2.4%
+   command engine, builder control       cmd_builder   365       2,008           38,373    3.2%
+   command engine, correlator            correlator    74        404             8,118     0.7%
+   TLP receive ring, framing and credits tlp_unit      2,362     8,667           192,047   16.2%
+   inbound crossing                      tlp_unit      302       985             23,687    2.0%
+   TLP execution and queue memory reads  tlp_unit      727       3,711           70,582    6.0%
+   outbound TLP builder                  tlp_unit      154       388             11,501    1.0%
+   outbound crossing                     tlp_unit      2,174     7,173           171,483   14.5%
+   TLP transmitter                       tlp_unit      202       742             16,702    1.4%
    crossbar bank write registers         xbar          664       163             37,148    3.1%
-   crossbar read data registers          xbar          512       795             35,573    3.0%
-   crossbar arbitration                  xbar          52        291             5,093     0.4%
-   configuration registers               config_regs   930       1,614           65,772    5.6%
-   SPI slave                             spi_slave     93        463             8,900     0.8%
-   clock and reset                       clock_reset   32        132             2,801     0.2%
-   other                                               9         32              780       0.1%
+   crossbar read data registers          xbar          512       786             35,290    3.0%
+   crossbar arbitration                  xbar          52        286             5,113     0.4%
+   configuration registers               config_regs   930       1,627           66,002    5.6%
+   SPI slave                             spi_slave     93        461             8,865     0.7%
+   clock and reset                       clock_reset   32        136             2,867     0.2%
+   other                                               9         32              778       0.1%
    no register in reach                                0         0               0         0.0%
-   total                                               14,837    47,243          1,182,279
+   total                                               14,837    47,297          1,183,210
    ===================================== ============= ========= =============== ========= ============
 
 Registers under other: u_core/engine_enable (1), u_core/tlp_enable (1),
@@ -568,33 +561,33 @@ u_core/u_tlp_unit/u_pcie_up_sync/stage2_q (1), u_core/uas_enable (1), u_core/xba
    clock and reset                       ``^u_clock_reset/``
    ===================================== =================================================================================================
 
-.. table:: Placed cells by kind, run route-5
+.. table:: Placed cells by kind, run route-8
 
    ========================================== ======= =========
    kind                                       cells   area um2
    ========================================== ======= =========
-   registers (scan flops) from synthesis      14,837  942,869
-   clock gates from synthesis                 1,456   44,910
-   logic cells from synthesis                 39,227  355,628
-   scan lockup latches and their ties         23      428
-   clock tree buffers                         4,646   69,386
-   hold buffers                               2,300   29,945
-   repair buffers (slew, load, fanout, setup) 16,535  119,279
-   logic rebuilt by timing repair             405     3,714
+   registers (scan flops) from synthesis      14,837  942,971
+   clock gates from synthesis                 1,465   45,188
+   logic cells from synthesis                 39,350  356,662
+   scan lockup latches and their ties         24      435
+   clock tree buffers                         4,290   84,506
+   hold buffers                               2,654   34,243
+   repair buffers (slew, load, fanout, setup) 17,626  127,893
+   logic rebuilt by timing repair             318     2,910
    tie cells at the SRAM pins                 1,696   12,309
-   standard cells placed                      81,125  1,578,468
-   antenna diodes                             9       49
-   decap cells                                183,455 2,235,003
-   fill cells                                 40,064  107,349
+   standard cells placed                      82,260  1,607,118
+   antenna diodes                             17      93
+   decap cells                                181,214 2,210,792
+   fill cells                                 38,469  102,867
    SRAM macros                                11      1,437,669
    I/O pads                                   89      1,281,600
    pad ring corners                           4       129,600
    pad ring fillers                           155     511,200
    bond pads                                  89      436,100
-   components                                 305,001 7,717,039
+   components                                 302,308 7,717,039
    ========================================== ======= =========
 
-6,560 synthesized cells, 6,273 of them buffers and inverters, were removed by the layout and are not
-in route-5.
+6,482 synthesized cells, 6,234 of them buffers and inverters, were removed by the layout and are not
+in route-8.
 
 .. cell_breakdown end

@@ -30,3 +30,9 @@ route-7,2026-12-24,a38247d (fresh clone),detailed route and extraction; GDS,16,6
 tree-3,2026-12-24,route-7,make clock-tree,16,,,,,,,,,,,passes: tree skew core_clk 0.452; usb_clk 0.280; pcie_clk 0.251 ns; 3418 core_clk tree buffers (route-6: 3836)
 power-5,2026-12-24,route-7,power at typ_1p20V_25C,16,,,,,,,,,,,idle std cells 22.6% of full load (4.263 of 18.902 mW); half-load core 52.1%; clock tree at idle 2.875 mW (route-6: 2.473)
 scan-power-2,2026-12-24,route-7,scan shift power and static drop at 20 MHz,16,,,,,,,,,,,0101: 66.29 mW core (3.48 times full load); VDD 1.18% and VSS 0.84% (limit 2%)
+route-8,2026-12-24,31208c8 (route-7's placement and trees),detailed route with the Metal1 keep-out around the memories; extraction; GDS,16,62234,14837,82260,-0.04 (flow estimate),-0.04,+0.16 (usb_clk),+0.04,none,0 (router),1607118,route-7 rerouted from the detailed-route stage
+signoff-6,2026-12-24,route-8,whole sign-off with --record (97 min),16,62207,14837,82277,met (slack 36 of 36; +0.142),0.00,met,met (+0.022 fast),none,0 beyond the Pad.fR notes,1607210,27 checks pass; drc failed only on its stale pending row; mutants 25 of 30 on the older bench; LVS 28 of 28
+mutants-1,2026-12-24,921e0f5 bench on route-8's RTL,sign-off mutant check alone (19 min),16,,,,,,,,,,,26 of 30 over all modules (86.7%); control 16 of 20; survivor 19 caught by status_hold seed 7
+tree-4,2026-12-24,route-8,make clock-tree,16,,,,,,,,,,,passes: tree skew core_clk 0.438; usb_clk 0.280; pcie_clk 0.250 ns; clock network 17.6 mW typical
+power-6,2026-12-24,route-8,power at typ_1p20V_25C,16,,,,,,,,,,,idle std cells 22.6% of full load (4.265 of 18.904 mW); half-load core 52.2%
+root-gate-1,2026-12-24,route-8 RTL with a gate at the core clock's root (not kept),power at global route with wires estimated,16,62325,14838,,+0.11 (after repair),0.00,,+0.10,none,not routed,,idle 14.5% against route-7's 23.1% at the same stage; make clock-tree fails (core_clk tree skew 2.45 ns: branches not balanced against the deeper gated tree)
