@@ -516,9 +516,12 @@ fails on idle power.
        fourth, a gate at the core clock's root, reached 14.5% at global route but is not in the
        design, since its clock branches are not yet balanced against the gated tree
    * - capture in test mode
-     - not timed
-     - the constraints have a functional and a shift mode only; in capture the usb and pcie trees
-       run from core_clk, and paths between them and the core tree have no constraint
+     - not constrained in the flow or in sign-off; 18 hold misses at the fast corner (worst -0.057 ns)
+       and 20 at the slow corner (worst -0.160 ns) in a probe of route-8 (run capture-1)
+     - the constraints have a functional and a shift mode only. In capture the usb and pcie trees
+       run from core_clk, and the misses are all at the first stage of a USB crossing's pointer
+       synchronizer, fed from the other side's tree. A test program must mask those flops in capture
+       until the flow repairs hold in a capture scene; setup has 19 ns to spare at 20 MHz
    * - a clean make signoff from a fresh clone
      - not run on route-7
      - it fails on the power check in any case; route-7 itself was built and judged in a fresh clone

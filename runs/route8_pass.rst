@@ -131,3 +131,16 @@ from 2.6 to 3.9 ns (21 levels against 16), while the hand-built branches that we
 the old tree stayed where they were: the watch registers at 1.78 to 2.58 ns, the port registers on the
 tree at 2.1 ns, so core_clk's tree skew is 2.45 ns against 0.5 ns, and sign-off's port-register
 arrival bound would fail as well. Balancing those branches against the gated tree is the work left.
+
+Scan capture on route-8 (capture-1)
+-----------------------------------
+
+The constraints time the functional and shift modes only. scripts/capture_probe.tcl times capture on
+route-8: the shift constraints with scan_en held low and without the exception on the flops' D
+inputs, with sign-off's parasitics of signoff-6 for each corner. Setup has 19.5 ns to spare at the
+slow corner. Hold misses on 18 endpoints at the fast corner (worst -0.057 ns) and 20 at the slow
+corner (worst -0.160 ns), all at the first stage of a pointer synchronizer of a USB crossing (data-out
+and command queues' read pointers, status, data-in and ready queues' write pointers), whose source is
+on the other side's tree, which test mode runs from core_clk. A test program has to mask those flops
+in capture; the flow does not repair hold in a capture scene yet. This is listed in the integration
+notes.

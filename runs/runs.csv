@@ -36,3 +36,4 @@ mutants-1,2026-12-24,921e0f5 bench on route-8's RTL,sign-off mutant check alone 
 tree-4,2026-12-24,route-8,make clock-tree,16,,,,,,,,,,,passes: tree skew core_clk 0.438; usb_clk 0.280; pcie_clk 0.250 ns; clock network 17.6 mW typical
 power-6,2026-12-24,route-8,power at typ_1p20V_25C,16,,,,,,,,,,,idle std cells 22.6% of full load (4.265 of 18.904 mW); half-load core 52.2%
 root-gate-1,2026-12-24,route-8 RTL with a gate at the core clock's root (not kept),power at global route with wires estimated,16,62325,14838,,+0.11 (after repair),0.00,,+0.10,none,not routed,,idle 14.5% against route-7's 23.1% at the same stage; make clock-tree fails (core_clk tree skew 2.45 ns: branches not balanced against the deeper gated tree)
+capture-1,2026-12-24,route-8,scan capture timing probe (scripts/capture_probe.tcl),16,,,,,,,,,,,hold misses 18 (fast; worst -0.057 ns) and 20 (slow; worst -0.160 ns) at the first stage of USB crossing pointer synchronizers; setup +19.5 ns
