@@ -4,8 +4,11 @@
 // handshake idle and its pointer at zero until both sides are out of reset, so either reset empties
 // the FIFO. A reset of one side alone must last at least two cycles of the other side's clock, with
 // that clock running, so the other side has cleared its pointer before this side samples it again.
+// A stopped clock counts from the edge that *_clock_needed brings, two cycles after the reset starts.
 // The read pointer synchronizers are clocked only while the write side has words not yet seen
-// read. The write pointer synchronizers run free, since gating them would delay every first word.
+// read. The write pointer synchronizers, the read side's running flag and its data flag run on
+// read_watch_clk, which keeps running when read_clk is stopped, so a new word is seen at once.
+// Each side reports in *_clock_needed the cycles in which its own clock must run.
 module async_fifo #(
   parameter WIDTH      = 32,
   parameter DEPTH_LOG2 = 3
@@ -15,11 +18,14 @@ module async_fifo #(
   input              write_valid,
   output             write_ready,
   input  [WIDTH-1:0] write_data,
+  output             write_clock_needed,
   input              read_clk,
+  input              read_watch_clk,
   input              read_rst_n,
   output             read_valid,
   input              read_ready,
-  output [WIDTH-1:0] read_data
+  output [WIDTH-1:0] read_data,
+  output             read_clock_needed
 );
 
   localparam DEPTH         = 1 << DEPTH_LOG2;
@@ -84,7 +90,7 @@ module async_fifo #(
 
   // crossings into the read domain
   sync_cell u_write_reset_sync (
-    .clk   (read_clk),
+    .clk   (read_watch_clk),
     .rst_n (both_rst_n),
     .d     (1'b1),
     .q     (write_side_running)
@@ -93,7 +99,7 @@ module async_fifo #(
   generate
     for (bit_index = 0; bit_index < POINTER_WIDTH; bit_index = bit_index + 1) begin : g_write_pointer_sync
       sync_cell u_sync (
-        .clk   (read_clk),
+        .clk   (read_watch_clk),
         .rst_n (read_rst_n),
         .d     (write_gray[bit_index]),
         .q     (write_gray_synced[bit_index])
@@ -108,6 +114,11 @@ module async_fifo #(
   wire                     write_full_next   = write_gray_next == (read_gray_synced ^ FULL_FLIP);
 
   assign write_ready = write_space & read_side_running;
+
+  // The write side's clock must run while its read pointer copy can move or the read side is in
+  // reset. The read side's must run while the write side is in reset, to clear its pointer.
+  assign write_clock_needed = write_ahead | ~read_side_running;
+  assign read_clock_needed  = ~write_side_running;
 
   // Write-side gate in front of the pointer and the entry gates. It opens in every cycle in which
   // a pointer can move, so the root tree sees one gate per side instead of one per entry.
@@ -208,7 +219,7 @@ module async_fifo #(
   end
 
   // data flag
-  always @(posedge read_clk or negedge read_rst_n) begin
+  always @(posedge read_watch_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_present <= 1'b0;
     end else begin

@@ -1,7 +1,11 @@
 // Everything inside the pad ring. It wires the units together, owns the eleven memories and the
 // unit-level clock gates. Each gate's enable is a register set one cycle ahead from the unit's busy
 // output and from every request entering the unit, so a unit wakes on a held handshake. A pulse into
-// a gated unit is caught on the free clock inside that unit, since the gate opens a cycle late.
+// a gated unit is caught on core_gated_clk inside that unit, since the gate opens a cycle late.
+// core_gated_clk is the core clock behind the root gate in clock_reset. Its wake holds every unit
+// wake and unit enable, so the root gate passes every edge of a unit clock and the edge after it, and
+// every clock request of the blocks outside the units. Only the synchronizers that watch for new
+// work, the gate enable registers and the spi_miso and irq pad registers run on core_clk itself.
 module bridge_core #(
   parameter TAG_ENTRIES = 32
 ) (
@@ -49,6 +53,9 @@ module bridge_core #(
   assign scan_out = 4'b0000;
 
   // clocks and resets
+  wire core_gated_clk;
+  wire core_watch_clk;
+  wire core_wake;
   wire usb_domain_clk;
   wire pcie_clk;
   wire core_rst_n;
@@ -64,11 +71,15 @@ module bridge_core #(
   wire core_soft_reset;
 
   clock_reset u_clock_reset (
-    .core_clk        (core_clk),
+    .core_clk_in     (core_clk),
     .usb_clk_in      (usb_clk),
     .pcie_clk_in     (pcie_rx_clk),
     .rst_n           (rst_n),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .core_wake       (core_wake),
+    .core_clk        (core_gated_clk),
+    .core_watch_clk  (core_watch_clk),
     .usb_soft_reset  (usb_soft_reset),
     .pcie_soft_reset (pcie_soft_reset),
     .core_soft_reset (core_soft_reset),
@@ -92,6 +103,8 @@ module bridge_core #(
   wire usb_resetting = ~usb_core_rst_n;
 
   // configuration
+  wire        spi_clock_needed;
+  wire        config_clock_needed;
   wire        queues_ready;
   wire [63:16] window_base;
   wire [63:12] ssd_bar;
@@ -132,8 +145,10 @@ module bridge_core #(
   wire [31:0] register_read_data;
 
   spi_slave u_spi_slave (
-    .core_clk            (core_clk),
+    .core_clk            (core_gated_clk),
+    .core_watch_clk      (core_watch_clk),
     .core_rst_n          (core_rst_n),
+    .clock_needed        (spi_clock_needed),
     .spi_sclk            (spi_sclk),
     .spi_cs_n            (spi_cs_n),
     .spi_mosi            (spi_mosi),
@@ -147,8 +162,10 @@ module bridge_core #(
   );
 
   config_regs u_config_regs (
-    .core_clk              (core_clk),
+    .core_clk              (core_gated_clk),
+    .core_watch_clk        (core_watch_clk),
     .core_rst_n            (core_rst_n),
+    .clock_needed          (config_clock_needed),
     .register_write        (register_write),
     .register_read         (register_read),
     .register_address      (register_address),
@@ -192,6 +209,7 @@ module bridge_core #(
   );
 
   // USB side
+  wire        usb_clock_needed;
   wire        command_valid;
   wire        command_ready;
   wire [31:0] command_word;
@@ -223,8 +241,10 @@ module bridge_core #(
   usb_fifo_port u_usb_fifo_port (
     .usb_clk            (usb_domain_clk),
     .usb_rst_n          (usb_rst_n),
-    .core_clk           (core_clk),
+    .core_clk           (core_gated_clk),
+    .core_watch_clk     (core_watch_clk),
     .usb_core_rst_n     (usb_core_rst_n),
+    .core_clock_needed  (usb_clock_needed),
     .test_mode          (test_mode),
     .usb_data_in        (usb_data_in),
     .usb_data_out       (usb_data_out),
@@ -394,7 +414,7 @@ module bridge_core #(
                 | mailbox_done | window_error | page_error | unexpected_completion;
   wire xbar_wake = xbar_busy | u_request | r_request | w_request;
 
-  always @(posedge core_clk or negedge datapath_rst_n) begin
+  always @(posedge core_watch_clk or negedge datapath_rst_n) begin
     if (!datapath_rst_n) begin
       uas_enable <= 1'b1;
       engine_enable <= 1'b1;
@@ -408,34 +428,40 @@ module bridge_core #(
     end
   end
 
+  // Root wake. Every reset and every request of a block outside the units is in it as well.
+  assign core_wake = uas_wake | engine_wake | tlp_wake | xbar_wake
+                   | uas_enable | engine_enable | tlp_enable | xbar_enable
+                   | spi_clock_needed | config_clock_needed | usb_clock_needed | tlp_clock_needed
+                   | soft_reset_busy | ~core_rst_n | ~datapath_rst_n | ~usb_core_rst_n | ~pcie_core_rst_n;
+
   wire uas_clk;
   wire engine_clk;
   wire tlp_clk;
   wire xbar_clk;
 
   clock_gate u_uas_gate (
-    .clk         (core_clk),
+    .clk         (core_gated_clk),
     .enable      (uas_enable),
     .test_enable (scan_en),
     .gated_clk   (uas_clk)
   );
 
   clock_gate u_engine_gate (
-    .clk         (core_clk),
+    .clk         (core_gated_clk),
     .enable      (engine_enable),
     .test_enable (scan_en),
     .gated_clk   (engine_clk)
   );
 
   clock_gate u_tlp_gate (
-    .clk         (core_clk),
+    .clk         (core_gated_clk),
     .enable      (tlp_enable),
     .test_enable (scan_en),
     .gated_clk   (tlp_clk)
   );
 
   clock_gate u_xbar_gate (
-    .clk         (core_clk),
+    .clk         (core_gated_clk),
     .enable      (xbar_enable),
     .test_enable (scan_en),
     .gated_clk   (xbar_clk)
@@ -653,6 +679,7 @@ module bridge_core #(
   );
 
   // TLP unit and queue memories
+  wire        tlp_clock_needed;
   wire        sq_chip_enable;
   wire        sq_write_enable;
   wire [7:0]  sq_address;
@@ -683,7 +710,9 @@ module bridge_core #(
     .pcie_tx_valid         (pcie_tx_valid),
     .pcie_tx_last          (pcie_tx_last),
     .pcie_rx_credit        (pcie_rx_credit),
-    .core_clk              (core_clk),
+    .core_clk              (core_gated_clk),
+    .core_watch_clk        (core_watch_clk),
+    .core_clock_needed     (tlp_clock_needed),
     .clk                   (tlp_clk),
     .clock_enable          (tlp_enable),
     .busy                  (tlp_busy),

@@ -4,17 +4,23 @@
 // Each soft-reset pulse is stretched to 32 core_clk cycles (267 ns, over 13 usb_clk cycles), well
 // above the two cycles of the far clock that async_fifo needs when only one side of it is reset.
 // rst_n clears both sides of every crossing at once, so it needs no length in clock cycles here.
+// The core clock passes a root gate, opened from a register one cycle after core_wake is seen. Only
+// the core reset synchronizers and core_watch_clk stay ahead of it, and in test mode it stays open.
 module clock_reset #(
   parameter STRETCH_LOG2 = 5
 ) (
-  input  core_clk,
+  input  core_clk_in,
   input  usb_clk_in,
   input  pcie_clk_in,
   input  rst_n,
   input  test_mode,
+  input  scan_en,
+  input  core_wake,
   input  usb_soft_reset,
   input  pcie_soft_reset,
   input  core_soft_reset,
+  output core_clk,
+  output core_watch_clk,
   output usb_clk,
   output pcie_clk,
   output core_rst_n,
@@ -31,7 +37,28 @@ module clock_reset #(
   localparam PCIE = 1;
   localparam CORE = 2;
 
-  // test clock muxes
+  assign core_watch_clk = core_clk_in;
+
+  // root gate, open during the configuration reset
+  reg root_enable;
+
+  always @(posedge core_clk_in or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      root_enable <= 1'b1;
+    end else begin
+      root_enable <= core_wake;
+    end
+  end
+
+  clock_gate u_root_gate (
+    .clk         (core_clk_in),
+    .enable      (root_enable),
+    .test_enable (scan_en | test_mode),
+    .gated_clk   (core_clk)
+  );
+
+  // The test clock muxes take the gated clock, so that their trunk is still at idle. The root
+  // gate is open in test mode.
   clock_mux u_usb_clock_mux (
     .clk0    (usb_clk_in),
     .clk1    (core_clk),
@@ -48,7 +75,7 @@ module clock_reset #(
 
   // configuration reset
   reset_sync u_core_reset_sync (
-    .clk       (core_clk),
+    .clk       (core_clk_in),
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .rst_n_out (core_rst_n)
@@ -108,21 +135,21 @@ module clock_reset #(
 
   // core domain
   reset_sync u_datapath_reset_sync (
-    .clk       (core_clk),
+    .clk       (core_clk_in),
     .rst_n     (datapath_source_n),
     .test_mode (test_mode),
     .rst_n_out (datapath_rst_n)
   );
 
   reset_sync u_usb_core_reset_sync (
-    .clk       (core_clk),
+    .clk       (core_clk_in),
     .rst_n     (usb_core_source_n),
     .test_mode (test_mode),
     .rst_n_out (usb_core_rst_n)
   );
 
   reset_sync u_pcie_core_reset_sync (
-    .clk       (core_clk),
+    .clk       (core_clk_in),
     .rst_n     (pcie_core_source_n),
     .test_mode (test_mode),
     .rst_n_out (pcie_core_rst_n)

@@ -3,7 +3,9 @@
 // cleared only by the chip reset, and the soft resets leave as one-cycle pulses.
 module config_regs (
   input          core_clk,
+  input          core_watch_clk,
   input          core_rst_n,
+  output         clock_needed,
 
   // register port
   input          register_write,
@@ -146,13 +148,15 @@ module config_regs (
   // open. The registers loaded only by a register write sit behind a second gate that opens in the
   // cycle of the write. Both are open during reset as well, like the unit gates, so that the
   // simulator applies the reset values. Their test enables are tied off and the scan swap moves
-  // them to scan_en. irq_q stays on the free clock, because its output budget leaves no room for a
+  // them to scan_en. irq_q stays on core_watch_clk, because its output budget leaves no room for a
   // gated branch.
   wire config_active = register_write | register_read | mailbox_busy_q | memory_busy
                      | unexpected_completion | page_error | window_error | status_latency_valid
                      | usb_soft_reset_q | pcie_soft_reset_q | core_soft_reset_q;
   wire config_clk;
   wire write_clk;
+
+  assign clock_needed = config_active;
 
   clock_gate u_config_gate (
     .clk         (core_clk),
@@ -219,7 +223,7 @@ module config_regs (
     end
   end
 
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge core_watch_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       irq_q <= 1'b0;
     end else begin

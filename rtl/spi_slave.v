@@ -1,10 +1,14 @@
 // SPI mode 0 slave, oversampled in core_clk. Frames are a command byte (02h write, 03h read),
 // a register address and 32 data bits, most significant bit first. The pins pass through
 // synchronizers, and edges of spi_sclk are found by comparing successive samples, so spi_sclk
-// must stay below about a sixth of core_clk.
+// must stay below about a sixth of core_clk. The synchronizers and the pad registers run on
+// core_watch_clk, and the rest on core_clk, which is stopped outside frames: a frame starts on the
+// first core_clk edge after the fall of spi_cs_n is seen, one cycle later than on a free clock.
 module spi_slave (
   input         core_clk,
+  input         core_watch_clk,
   input         core_rst_n,
+  output        clock_needed,
 
   // pins
   input         spi_sclk,
@@ -30,21 +34,21 @@ module spi_slave (
   wire mosi_synced;
 
   sync_cell u_sclk_sync (
-    .clk   (core_clk),
+    .clk   (core_watch_clk),
     .rst_n (core_rst_n),
     .d     (spi_sclk),
     .q     (sclk_synced)
   );
 
   sync_cell u_cs_n_sync (
-    .clk   (core_clk),
+    .clk   (core_watch_clk),
     .rst_n (core_rst_n),
     .d     (spi_cs_n),
     .q     (cs_n_synced)
   );
 
   sync_cell u_mosi_sync (
-    .clk   (core_clk),
+    .clk   (core_watch_clk),
     .rst_n (core_rst_n),
     .d     (spi_mosi),
     .q     (mosi_synced)
@@ -80,19 +84,30 @@ module spi_slave (
   assign bit_taken     = frame_active_q & ~cs_n_synced & sclk_rise & (bit_count_q != 6'd48);
   assign shift_in_next = {shift_in_q[30:0], mosi_synced};
 
+  // While core_clk is stopped, cs_n_previous_q keeps the last level seen, so a fall of spi_cs_n
+  // holds frame_start and clock_needed until the next edge.
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       sclk_previous_q <= 1'b0;
       cs_n_previous_q <= 1'b0;
-      miso_enable_q   <= 1'b0;
-      miso_q          <= 1'b0;
     end else begin
       sclk_previous_q <= sclk_synced;
       cs_n_previous_q <= cs_n_synced;
-      miso_enable_q   <= ~cs_n_synced & (cs_n_previous_q | miso_enable_q);
-      miso_q          <= shift_out_q[31];
     end
   end
+
+  always @(posedge core_watch_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      miso_enable_q <= 1'b0;
+      miso_q        <= 1'b0;
+    end else begin
+      miso_enable_q <= ~cs_n_synced & (cs_n_previous_q | miso_enable_q);
+      miso_q        <= shift_out_q[31];
+    end
+  end
+
+  assign clock_needed = (cs_n_previous_q ^ cs_n_synced) | frame_active_q | register_read_q
+                      | register_write_q;
 
   // The frame registers sit behind a gate that is open from the start of a frame to its end, while
   // a request pulse is high, and during reset. Its test enable is tied off and the scan swap moves

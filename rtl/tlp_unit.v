@@ -1,7 +1,8 @@
 // PCIe transaction unit: the pcie_clk half receives and sends TLP bytes and handles credits, and the
 // core half executes inbound TLPs against the host memory window and builds outbound TLPs. The two
-// halves meet in two async FIFOs whose core sides run on the free core clock, so that an inbound TLP
-// can raise busy while the unit clock is stopped.
+// halves meet in two async FIFOs whose core sides run on core_clk, the root-gated core clock, and
+// not on the unit clock, so that an inbound TLP can raise busy while the unit clock is stopped. The
+// inbound FIFO watches for words on core_watch_clk, which runs while core_clk is stopped.
 module tlp_unit (
   input pcie_clk,
   input credit_rst_n,
@@ -16,6 +17,8 @@ module tlp_unit (
   output pcie_tx_last,
   output pcie_rx_credit,
   input core_clk,
+  input core_watch_clk,
+  output core_clock_needed,
   input clk,
   input clock_enable,
   output busy,
@@ -142,17 +145,22 @@ module tlp_unit (
   wire inbound_valid;
   wire inbound_ready;
   wire [32:0] inbound_data;
+  wire inbound_clock_needed;
+  wire outbound_clock_needed;
   async_fifo #(.WIDTH(33), .DEPTH_LOG2(3)) u_inbound_fifo (
     .write_clk(pcie_clk),
     .write_rst_n(pcie_rst_n),
     .write_valid(store_valid),
     .write_ready(store_ready),
     .write_data(store_data),
+    .write_clock_needed(),
     .read_clk(core_clk),
+    .read_watch_clk(core_watch_clk),
     .read_rst_n(pcie_core_rst_n),
     .read_valid(inbound_valid),
     .read_ready(inbound_ready),
-    .read_data(inbound_data)
+    .read_data(inbound_data),
+    .read_clock_needed(inbound_clock_needed)
   );
 
   // execution
@@ -176,7 +184,7 @@ module tlp_unit (
   wire [31:0] completion_data;
   wire execute_active;
 
-  // the FIFO runs on the free clock, so it may pop only in cycles with an edge of clk
+  // the FIFO runs on core_clk, so it may pop only in cycles with an edge of clk
   assign inbound_ready = execute_ready & clock_enable;
 
   tlp_execute u_execute (
@@ -282,7 +290,7 @@ module tlp_unit (
     .active(queue_active)
   );
 
-  // The start pulse is caught on the free clock, because the unit clock may be stopped in its cycle.
+  // The start pulse is caught on core_clk, because the unit clock may be stopped in its cycle.
   // The header and data stay in the mailbox registers until the request is done.
   wire mailbox_taken;
   reg mailbox_request;
@@ -346,11 +354,14 @@ module tlp_unit (
     .write_valid(outbound_valid & clock_enable),
     .write_ready(outbound_ready),
     .write_data({outbound_last, outbound_data}),
+    .write_clock_needed(outbound_clock_needed),
     .read_clk(pcie_clk),
+    .read_watch_clk(pcie_clk),
     .read_rst_n(pcie_rst_n),
     .read_valid(transmit_valid),
     .read_ready(transmit_ready),
-    .read_data(transmit_data)
+    .read_data(transmit_data),
+    .read_clock_needed()
   );
 
   tlp_transmit u_transmit (
@@ -365,6 +376,8 @@ module tlp_unit (
     .fifo_ready(transmit_ready),
     .fifo_data(transmit_data)
   );
+
+  assign core_clock_needed = inbound_clock_needed | outbound_clock_needed;
 
   assign busy = inbound_valid | mailbox_request | execute_active | queue_active | outbound_active;
 

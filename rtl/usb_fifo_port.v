@@ -9,8 +9,10 @@ module usb_fifo_port (
   input         usb_clk,
   input         usb_rst_n,
   input         core_clk,
+  input         core_watch_clk,
   input         usb_core_rst_n,
   input         test_mode,
+  output        core_clock_needed,
 
   // pads
   input  [31:0] usb_data_in,
@@ -124,6 +126,19 @@ module usb_fifo_port (
   wire [10:0] allowance_head;
   wire        allowance_head_pop;
 
+  // core-side clock requests of the crossings
+  wire command_clock_needed;
+  wire data_out_clock_needed;
+  wire allowance_clock_needed;
+  wire order_clock_needed;
+  wire ready_clock_needed;
+  wire status_clock_needed;
+  wire data_in_clock_needed;
+
+  assign core_clock_needed = command_clock_needed | data_out_clock_needed | allowance_clock_needed
+                           | order_clock_needed | ready_clock_needed | status_clock_needed
+                           | data_in_clock_needed;
+
   async_fifo #(
     .WIDTH      (32),
     .DEPTH_LOG2 (4)
@@ -133,11 +148,14 @@ module usb_fifo_port (
     .write_valid (command_landing_valid),
     .write_ready (command_landing_ready),
     .write_data  (command_landing_word),
+    .write_clock_needed (),
     .read_clk    (core_clk),
+    .read_watch_clk (core_watch_clk),
     .read_rst_n  (usb_core_rst_n),
     .read_valid  (command_valid),
     .read_ready  (command_ready),
-    .read_data   (command_word)
+    .read_data   (command_word),
+    .read_clock_needed (command_clock_needed)
   );
 
   // The top bit marks the end of an aborted command's words.
@@ -150,11 +168,14 @@ module usb_fifo_port (
     .write_valid (data_out_landing_valid),
     .write_ready (data_out_landing_ready),
     .write_data  (data_out_landing_word),
+    .write_clock_needed (),
     .read_clk    (core_clk),
+    .read_watch_clk (core_watch_clk),
     .read_rst_n  (usb_core_rst_n),
     .read_valid  (data_out_valid),
     .read_ready  (data_out_ready),
-    .read_data   ({data_out_marker, data_out_word})
+    .read_data   ({data_out_marker, data_out_word}),
+    .read_clock_needed (data_out_clock_needed)
   );
 
   // data-out allowance, one entry per write page, or a withdrawal of all that is left
@@ -167,11 +188,14 @@ module usb_fifo_port (
     .write_valid (data_out_allow_valid),
     .write_ready (data_out_allow_ready),
     .write_data  ({data_out_allow_withdraw, data_out_allow_words}),
+    .write_clock_needed (allowance_clock_needed),
     .read_clk    (usb_clk),
+    .read_watch_clk (usb_clk),
     .read_rst_n  (usb_rst_n),
     .read_valid  (allowance_head_valid),
     .read_ready  (allowance_head_pop),
-    .read_data   (allowance_head)
+    .read_data   (allowance_head),
+    .read_clock_needed ()
   );
 
   // order queue: one entry per core cycle with an event, bits ready, start, end, status
@@ -184,11 +208,14 @@ module usb_fifo_port (
     .write_valid (ready_event | status_event | start_event | end_event),
     .write_ready (order_write_ready),
     .write_data  ({status_event, end_event, start_event, ready_event}),
+    .write_clock_needed (order_clock_needed),
     .read_clk    (usb_clk),
+    .read_watch_clk (usb_clk),
     .read_rst_n  (usb_rst_n),
     .read_valid  (order_head_valid),
     .read_ready  (order_head_pop),
-    .read_data   (order_head_mask)
+    .read_data   (order_head_mask),
+    .read_clock_needed ()
   );
 
   async_fifo #(
@@ -200,11 +227,14 @@ module usb_fifo_port (
     .write_valid (ready_iu_valid & order_write_ready),
     .write_ready (ready_queue_write_ready),
     .write_data  ({ready_iu_write, ready_iu_tag}),
+    .write_clock_needed (ready_clock_needed),
     .read_clk    (usb_clk),
+    .read_watch_clk (usb_clk),
     .read_rst_n  (usb_rst_n),
     .read_valid  (ready_head_valid),
     .read_ready  (ready_head_pop),
-    .read_data   (ready_head)
+    .read_data   (ready_head),
+    .read_clock_needed ()
   );
 
   async_fifo #(
@@ -216,11 +246,14 @@ module usb_fifo_port (
     .write_valid (status_iu_valid & order_write_ready),
     .write_ready (status_queue_write_ready),
     .write_data  ({status_iu_kind, status_iu_tag, status_code, status_iu_sense}),
+    .write_clock_needed (status_clock_needed),
     .read_clk    (usb_clk),
+    .read_watch_clk (usb_clk),
     .read_rst_n  (usb_rst_n),
     .read_valid  (status_head_valid),
     .read_ready  (status_head_pop),
-    .read_data   (status_head)
+    .read_data   (status_head),
+    .read_clock_needed ()
   );
 
   async_fifo #(
@@ -232,11 +265,14 @@ module usb_fifo_port (
     .write_valid (data_in_valid & (order_write_ready | ~token_needed)),
     .write_ready (data_in_queue_write_ready),
     .write_data  ({data_in_empty, data_in_last, data_in_word}),
+    .write_clock_needed (data_in_clock_needed),
     .read_clk    (usb_clk),
+    .read_watch_clk (usb_clk),
     .read_rst_n  (usb_rst_n),
     .read_valid  (data_in_head_valid),
     .read_ready  (data_in_head_pop),
-    .read_data   (data_in_head)
+    .read_data   (data_in_head),
+    .read_clock_needed ()
   );
 
   // ---------------------------------------------------------------------------------------------
