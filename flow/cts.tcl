@@ -33,9 +33,16 @@ proc is_buffer {inst} {
 proc is_flop {inst} {
   expr {[[$inst getMaster] findMTerm SCE] ne "NULL" && ![string match sg13g2_slgcp* [[$inst getMaster] getName]]}
 }
+proc find_inst {name} {
+  global block
+  foreach inst [$block getInsts] {
+    if {[plain_name $inst] eq $name} { return $inst }
+  }
+  error "no instance $name"
+}
 
 # Unit clock gates beside the point where the core clock enters the core, so that each
-# unit's tree starts at the root and not below a branch of the free-running tree.
+# unit's tree starts at the root gate and not below a branch of another tree.
 set core [$block getCoreArea]
 set clock_pin [[$block findInst u_pad_core_clk] findITerm p2c]
 set root_x [expr {([[$clock_pin getBBox] xMin] + [[$clock_pin getBBox] xMax]) / 2}]
@@ -48,17 +55,15 @@ foreach inst [$block getInsts] {
   puts "clock tree: unit gate [plain_name $inst] moved beside the core clock entry"
 }
 
+# The root gate of the core clock stands beside the clock entry, fixed there once legal, so
+# that the wire into it is short and the long wires of the tree are behind it.
+set root_gate [find_inst u_core/u_clock_reset/u_root_gate/u_cell]
+$root_gate setLocation $root_x [expr {[$core yMax] - 12000}]
+
 # Port registers: every register that drives an output pad or captures an input pad,
 # through buffers only. They stand beside their pads and get a branch of their own from
 # the clock's source (R9 for the USB bus; the SPI and interrupt outputs have the same
 # budget problem against the core clock).
-proc find_inst {name} {
-  global block
-  foreach inst [$block getInsts] {
-    if {[plain_name $inst] eq $name} { return $inst }
-  }
-  error "no instance $name"
-}
 proc flops_behind {net} {
   set driver [driver_of $net]
   if {$driver eq ""} { return {} }
@@ -161,9 +166,26 @@ foreach mux [list $usb_mux $pcie_mux] {
   [$mux findITerm A1] disconnect
   $mux setDoNotTouch 1
 }
+
+# The registers that watch for work while the root gate is closed stay on the clock pad's net.
+# They stay off the builder's first run, which would balance them against the gated tree with
+# buffers that run at idle, and get a tree of their own once the other trees are built.
+# Lockup latches of the scan chains on that net go with them.
+set watch_pins {}
+foreach iterm [$core_root getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set inst [$iterm getInst]
+  if {$inst eq $root_gate} continue
+  if {![is_flop $inst] && ![string match sg13g2_dll* [[$inst getMaster] getName]]} {
+    error "[plain_name $inst] on the core clock pad's net is neither the root gate, a register nor a lockup latch"
+  }
+  lappend watch_pins $iterm
+  $iterm disconnect
+}
+puts "clock tree: [llength $watch_pins] registers and latches ahead of the root gate"
 detailed_placement
-foreach mux [list $usb_mux $pcie_mux] {
-  $mux setPlacementStatus FIRM
+foreach inst [list $usb_mux $pcie_mux $root_gate] {
+  $inst setPlacementStatus FIRM
 }
 
 # The memories' clock pins stay off the tree builder, which would give them a tree of their
@@ -177,12 +199,65 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
-# Trees of buffers only, with the kit's fanout limit of 8 at every level. CTS_ARGS carries the
-# tree builder's own bound on skew.
+# Trees of buffers only, with the kit's fanout limit of 8 at every level. The builder balances
+# the branches behind the gates more closely when it is given the specification's skew limit;
+# CTS_ARGS replaces that bound.
 estimate_parasitics -placement
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set tree_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+set tree_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : "-max_skew 0.5"}]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 -sink_clustering_size 8 {*}$tree_options
+
+# Buffers that the builder puts on the wire from a clock pad to a single pin only add latency to
+# every tree behind that pin: they go, and the pin takes the pad's net.
+proc remove_pad_buffers {input} {
+  set net [$input getNet]
+  set chain {}
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} break
+    if {[llength [$net getITerms]] != 2} break
+    lappend chain [$driver getInst]
+    set net [net_of [$driver getInst] A]
+  }
+  if {[llength $chain] == 0} { return 0 }
+  set inst [$input getInst]
+  set touch [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $input disconnect
+  $input connect $net
+  $inst setDoNotTouch $touch
+  foreach buffer $chain {
+    set output [net_of $buffer X]
+    odb::dbInst_destroy $buffer
+    if {[llength [$output getITerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
+  }
+  return [llength $chain]
+}
+
+# The root gate is the one load that the builder left on the clock pad's net, and the pad
+# drives it directly. The gate in turn drives only the first buffer of the gated tree, which
+# the builder put beside it, and whose net also feeds the test clock. The enable register of
+# the root gate, with any inverter or buffer behind it, moves beside the gate.
+set root_buffers [remove_pad_buffers [$root_gate findITerm CLK]]
+lassign [$root_gate getLocation] gate_x gate_y
+set net [net_of $root_gate GATE]
+while {1} {
+  set driver [driver_of $net]
+  if {$driver eq ""} break
+  set inst [$driver getInst]
+  $inst setLocation [expr {$gate_x - 8000}] $gate_y
+  if {[is_flop $inst] || ![is_buffer $inst]} break
+  set net [net_of $inst A]
+}
+puts "clock tree: root gate at [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y] um, $root_buffers buffers taken off its input, enable register [plain_name $inst] beside it"
+set gated_loads [lmap iterm [[net_of $root_gate GCLK] getITerms] { expr {[$iterm isOutputSignal] ? [continue] : [$iterm getInst]} }]
+if {[llength $gated_loads] != 1 || ![is_buffer [lindex $gated_loads 0]]} {
+  error "the root gate drives [llength $gated_loads] pins, not one tree buffer"
+}
+set root_buffer [lindex $gated_loads 0]
+set tree_root [net_of $root_buffer X]
 
 # Branch of buffers with at most eight loads each, built from the registers up: loads are
 # taken in order along the core edge, eight to a buffer at their middle, until one buffer
@@ -237,6 +312,20 @@ proc build_branch {name root_net registers source} {
   }
 }
 set usb_levels [build_branch usb_port_clock $usb_root $usb_registers [$usb_mux findITerm X]]
+# The pins ahead of the root gate get a tree of their own from the builder, behind a buffer
+# beside the clock entry. Its delay to the gated tree's arrival is added later, at its root.
+set watch_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] core_watch_clock_root]
+$watch_buffer setLocation [expr {$gate_x - 16000}] $gate_y
+$watch_buffer setPlacementStatus PLACED
+set watch_net [odb::dbNet_create $block core_watch_clock]
+$watch_net setSigType CLOCK
+[$watch_buffer findITerm A] connect $core_root
+[$watch_buffer findITerm X] connect $watch_net
+foreach iterm $watch_pins {
+  $iterm connect $watch_net
+}
+clock_tree_synthesis -clk_nets core_watch_clock -buf_list {sg13g2_buf_2 sg13g2_buf_4} -root_buf sg13g2_buf_4 -sink_clustering_size 8 {*}$tree_options
+
 # The SPI and interrupt registers hang on the core clock pad's own net: their outputs have
 # the least room, and a buffer of any size cost them 0.1 ns or more.
 foreach inst $core_registers {
@@ -248,45 +337,24 @@ puts "clock tree: USB port branch of $usb_levels levels, [llength $core_register
 # buffers only add latency to the port registers' branch, so they go.
 set pad_buffers 0
 foreach mux [list $usb_mux $pcie_mux] {
-  set mux_input [$mux findITerm A0]
-  set net [$mux_input getNet]
-  set chain {}
-  while {1} {
-    set driver [driver_of $net]
-    if {$driver eq "" || ![is_buffer [$driver getInst]]} break
-    lappend chain [$driver getInst]
-    set net [net_of [$driver getInst] A]
-  }
-  if {[llength $chain] == 0} continue
-  $mux setDoNotTouch 0
-  $mux_input disconnect
-  $mux_input connect $net
-  $mux setDoNotTouch 1
-  foreach buffer $chain {
-    set output [net_of $buffer X]
-    odb::dbInst_destroy $buffer
-    if {[llength [$output getITerms]] == 0} {
-      odb::dbNet_destroy $output
-    }
-    incr pad_buffers
-  }
+  incr pad_buffers [remove_pad_buffers [$mux findITerm A0]]
 }
 puts "clock tree: $pad_buffers buffers taken off the wires from the clock pads to the muxes"
 
-# Test inputs of the clock muxes back on the core clock, each through a buffer at the
-# root and one beside its mux, since shift mode runs every tree from the core clock pad.
+# Test inputs of the clock muxes back on the core clock behind the root gate, each through a
+# buffer beside the gated tree's first buffer and one beside its mux, since shift mode runs every tree from
+# the core clock pad. The root gate is open in test mode.
 set count 0
 foreach mux [list $usb_mux $pcie_mux] {
   set near [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] test_clock_buffer_root_$count]
   set far [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] test_clock_buffer_mux_$count]
-  lassign [pin_center [$block findITerm u_pad_core_clk/p2c]] x y
-  $near setLocation $x [expr {min($y, [$core yMax] - 8000)}]
+  $near setLocation {*}[$root_buffer getLocation]
   $far setLocation {*}[$mux getLocation]
   $near setPlacementStatus PLACED
   $far setPlacementStatus PLACED
   set trunk [odb::dbNet_create $block test_clock_trunk_$count]
   set feed [odb::dbNet_create $block test_clock_feed_$count]
-  [$near findITerm A] connect $core_root
+  [$near findITerm A] connect $tree_root
   [$near findITerm X] connect $trunk
   [$far findITerm A] connect $trunk
   [$far findITerm X] connect $feed
@@ -320,6 +388,7 @@ foreach pin [all_registers -clock_pins] {
   dict lappend register_arrivals [get_name [lindex [get_property $pin clocks] 0]] [get_property $pin arrival_max_rise]
 }
 set count 0
+set memory_buffers {}
 foreach memory $memory_clocks {
   lassign $memory inst root
   lassign [pin_center [$inst findITerm A_CLK]] pin_x pin_y
@@ -365,6 +434,7 @@ foreach memory $memory_clocks {
   [$buffer findITerm A] connect [lindex $best 0]
   [$buffer findITerm X] connect $net
   [$inst findITerm A_CLK] connect $net
+  lappend memory_buffers [list $inst $buffer]
   incr count
   puts [format "clock tree: %s on %s through a buffer, driver at %.3f ns against %.3f, %.0f um away" [plain_name $inst] \
     [[lindex $best 0] getName] [lindex $best 1] $target [ord::dbu_to_microns [lindex $best 2]]]
@@ -373,6 +443,80 @@ detailed_placement
 check_placement
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# Delay cells ahead of a branch, so that its pins land on a given mean arrival: cells go in
+# one at a time in front of the branch's first buffer, the longest first, each kept only while
+# it brings the mean of the pins closer without passing the target by more than 50 ps.
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$total / [llength $pins]}
+}
+proc timing_pin {iterm} {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+proc delay_branch {name buffer pins target} {
+  global block db
+  set gap [expr {$target - [mean_arrival $pins]}]
+  set cells {}
+  foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1} {
+    while {1} {
+      set input [$buffer findITerm A]
+      set feed [$input getNet]
+      set delay [odb::dbInst_create $block [$db findMaster $cell] ${name}_delay_[llength $cells]]
+      $delay setLocation {*}[$buffer getLocation]
+      $delay setPlacementStatus PLACED
+      set net [odb::dbNet_create $block ${name}_delayed_[llength $cells]]
+      $net setSigType CLOCK
+      [$delay findITerm A] connect $feed
+      [$delay findITerm X] connect $net
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      set next [expr {$target - [mean_arrival $pins]}]
+      if {abs($next) < abs($gap) && $next > -0.05} {
+        set gap $next
+        lappend cells $cell
+        continue
+      }
+      $input disconnect
+      $input connect $feed
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $net
+      break
+    }
+  }
+  puts [format "clock tree: %s behind %d delay cells, %.3f ns from its target" $name [llength $cells] $gap]
+}
+set core_timing_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[lsearch -exact [lmap clock [get_property $pin clocks] { get_name $clock }] core_clk] >= 0} {
+    lappend core_timing_pins $pin
+  }
+}
+estimate_parasitics -placement
+set core_mean [mean_arrival $core_timing_pins]
+puts [format "clock tree: mean arrival of the %d core_clk registers %.3f ns" [llength $core_timing_pins] $core_mean]
+
+# The branch ahead of the root gate runs at idle, so its tree has small buffers and its delay
+# is a few delay cells beside the clock entry. It aims 0.15 ns after the mean, because placement
+# estimates of its long, lightly driven wires differ by up to 0.35 ns between the flow and the
+# clock-tree check, and the later aim keeps it inside the gated tree's spread by both. Each
+# memory that its buffer clocks early gets delay cells too.
+set watch_offset 0.15
+delay_branch core_watch_clock $watch_buffer [lmap iterm $watch_pins { timing_pin $iterm }] [expr {$core_mean + $watch_offset}]
+foreach memory $memory_buffers {
+  lassign $memory inst buffer
+  set pin [timing_pin [$inst findITerm A_CLK]]
+  if {[get_property $pin arrival_max_rise] < $core_mean - $memory_offset - 0.05} {
+    delay_branch [$buffer getName] $buffer [list $pin] [expr {$core_mean - $memory_offset}]
+  }
+}
+detailed_placement
+check_placement
 global_connect
 
 # The constraints again, now that the tree is built: ports follow the clock arrivals.
