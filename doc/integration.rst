@@ -12,7 +12,7 @@ Pads
 ----
 
 Edges are listed in the order of the pads: west and east from south to north, south and north from
-west to east. The bond pad centre is in um from the lower-left corner of the die (route-8; the pad ring has not moved since route-5). A bus
+west to east. The bond pad centre is in um from the lower-left corner of the die (route-9; the pad ring has not moved since route-5). A bus
 with a constant pitch is given on one row.
 
 Cells and drive:
@@ -253,6 +253,13 @@ hold uncertainty 50 ps. In test mode a clock mux beside the usb_clk pad and anot
 pcie_rx_clk pad select core_clk for those trees, so the tester drives only core_clk. spi_sclk is not a
 clock: it is sampled in the core domain through a synchronizer, up to 10 MHz.
 
+Inside the chip, core_clk passes a clock gate beside its pad that stops the whole core tree while no
+unit has work. Its enable register, clocked by core_clk ahead of the gate, opens it one cycle after a
+wake is seen: a word arriving in a crossing, a fall of spi_cs_n, a soft reset or a reset. The 57
+registers that watch for those events stay ahead of the gate. In test mode and in shift the gate is
+open. The board sees no difference except the SPI frame timing in the interface specification (the
+first rise of spi_sclk at least 100 ns after the fall of spi_cs_n).
+
 Resets
 ------
 
@@ -308,11 +315,11 @@ the rising edge (the scan shift simulation reads them 5 ns before it). scan_en l
 
 The four chains enter on usb_data[3:0] and leave on usb_data[7:4]. test_mode forces those pad
 directions and turns every other usb_data pad into an input, so shift never drives the board. Each
-chain runs through part of the usb tree, then the pcie tree, the core tree and the rest of the usb
+chain runs through part of the usb tree, then the core tree, the pcie tree and the rest of the usb
 tree, with a lockup latch (sg13g2_dllrq_1) at each change of tree, and ends in the output register of
 its usb_data pad, so no logic follows the last flop.
 
-.. list-table:: Scan chains of route-8 (unchanged since route-7)
+.. list-table:: Scan chains of route-9
    :header-rows: 1
 
    * - Chain
@@ -320,37 +327,37 @@ its usb_data pad, so no logic follows the last flop.
      - scan_out
      - Flops
      - Lockup latches
-     - Flops per segment (usb, pcie, core, usb)
+     - Flops per segment (usb, core, pcie, usb)
    * - 0
      - usb_data[0]
      - usb_data[4]
      - 3,702
      - 3
-     - 212, 722, 2,574, 194
+     - 211, 2,574, 722, 195
    * - 1
      - usb_data[1]
      - usb_data[5]
      - 3,701
      - 3
-     - 202, 721, 2,574, 204
+     - 199, 2,574, 721, 207
    * - 2
      - usb_data[2]
      - usb_data[6]
      - 3,702
      - 3
-     - 205, 722, 2,574, 201
+     - 204, 2,574, 722, 202
    * - 3
      - usb_data[3]
      - usb_data[7]
-     - 3,700
+     - 3,701
      - 3
-     - 202, 721, 2,573, 204
+     - 205, 2,574, 721, 201
 
-The chains hold 14,805 of the 14,837 registers. The 32 output-enable registers of usb_data are kept
+The chains hold 14,806 of the 14,838 registers. The 32 output-enable registers of usb_data are kept
 out of them, because they carry the test-mode forcing of the pad directions. A lockup latch adds no shift cycle, so
 loading the longest chain takes 3,702 core_clk cycles, 185 us at 20 MHz. The chain order is written by the layout flow
 as build/bridge_chip/scan_chains.txt (chain, position, flop or latch, instance). The scan shift
-simulation (make scan-shift) passes on the routed netlist of route-8.
+simulation (make scan-shift) passes on the routed netlist of route-9.
 
 Interface budgets
 -----------------
@@ -441,7 +448,7 @@ themselves.
 Power and IR drop
 -----------------
 
-Power of the bench workloads at the typical corner, in mW, from run power-6 on the layout of route-8.
+Power of the bench workloads at the typical corner, in mW, from run power-7 on the layout of route-9.
 The SRAM figures are estimates from the Liberty model of the macros. Core is standard cells and SRAM
 together. The ratio is the one that the specification limits: idle standard-cell power over full-load
 standard-cell power (at most 15%), and half-load core power over full-load core power (at most 60%).
@@ -460,24 +467,24 @@ the pad ring joins the core ring.
      - Ratio
      - IR drop
    * - idle
-     - 4.265
+     - 2.779
      - 0.004
-     - 17.293
-     - 4.268
-     - 22.6% (missed)
+     - 17.285
+     - 2.782
+     - 14.6%
      - not measured
    * - half load
-     - 9.850
+     - 9.022
      - 0.089
-     - 40.521
-     - 9.939
-     - 52.2%
+     - 40.502
+     - 9.111
+     - 47.5%
      - not measured
    * - full load
-     - 18.904
+     - 19.010
      - 0.153
-     - 75.033
-     - 19.057
+     - 75.018
+     - 19.163
      - 100%
      - VDD 0.21% (2.54 mV), VSS 0.15% (1.75 mV), fed at the four pads of each
    * - scan shift, 20 MHz, 0101 in every chain
@@ -494,7 +501,7 @@ the number of flop and input transitions (Random Access Scan slides, slides 2 an
 delay test with a two-level scan structure, abstract). The SRAMs draw power in shift because chain
 data toggles their enables. The drop scales with current: on route-5 (scan-power-1) the highest shift
 clock that keeps 2% was about 34.7 MHz with 0101 and 56 MHz with 0011, linear estimates whose shift
-timing was not checked. No SRAM is enabled at idle (power-6).
+timing was not checked. No SRAM is enabled at idle (power-7).
 
 Not signed off
 --------------
@@ -516,8 +523,8 @@ fails on idle power.
        fourth, a gate at the core clock's root, reached 14.5% at global route but is not in the
        design, since its clock branches are not yet balanced against the gated tree
    * - capture in test mode
-     - not constrained in the flow or in sign-off; 18 hold misses at the fast corner (worst -0.057 ns)
-       and 20 at the slow corner (worst -0.160 ns) in a probe of route-8 (run capture-1)
+     - not constrained in the flow or in sign-off; 19 hold misses at the fast corner (worst -0.039 ns)
+       and 6 at the slow corner (worst -0.051 ns) in a probe of route-9 (run capture-2)
      - the constraints have a functional and a shift mode only. In capture the usb and pcie trees
        run from core_clk, and the misses are all at the first stage of a USB crossing's pointer
        synchronizer, fed from the other side's tree. A test program must mask those flops in capture

@@ -368,7 +368,9 @@ SPI mode 0 (data sampled on the rising edge of spi_sclk), most significant bit f
 10 MHz. A frame starts at a fall of spi_cs_n seen after spi_cs_n was high, and ends when spi_cs_n rises.
 spi_miso is driven within a frame, from the fall of spi_cs_n that starts it, and released within
 40 ns after spi_cs_n rises, since spi_cs_n is sampled through a synchronizer. If spi_cs_n is low when
-a reset ends, spi_miso stays released until the next frame starts.
+a reset ends, spi_miso stays released until the next frame starts. The first rise of spi_sclk in a
+frame comes at least 100 ns after the fall of spi_cs_n (one period at 10 MHz, as the bench drives it),
+since the core clock behind the root gate starts one cycle after the fall is seen.
 
 .. list-table::
    :header-rows: 1

@@ -332,11 +332,11 @@ constraints or the layout scripts.
        both; Metal1 rails 0.44 um; over the SRAMs, Metal5 straps 4 um wide every 20 um
      - grid settings
    * - cell area placed
-     - 1,607,118 um2 in 82,260 standard cells; macros 1,437,669 um2
-     - route-8
+     - 1,621,598 um2 in 80,847 standard cells; macros 1,437,669 um2
+     - route-9
    * - utilization
-     - cells 41.0% of the free rows (at most 70%), cells and macros 54.4% of the core (at least 50%)
-     - route-8, make utilization
+     - cells 41.4% of the free rows (at most 70%), cells and macros 54.7% of the core (at least 50%)
+     - route-9, make utilization
 
 The interface budgets are those of the section Clocking, and the integration notes list them by
 port. Their margins, as designed:
@@ -363,7 +363,7 @@ port. Their margins, as designed:
      - 6.4 to 6.7 ns clock to output at the slow corner (512x64)
      - 1.4 to 1.7 ns of the 8.08 ns after setup uncertainty, for the capture flop and skew
 
-.. list-table:: Clock trees of route-8, slow corner, extracted (make clock-tree, run tree-4)
+.. list-table:: Clock trees of route-9, slow corner, extracted (make clock-tree, run tree-5)
    :header-rows: 1
 
    * - Domain
@@ -375,33 +375,36 @@ port. Their margins, as designed:
      - Tree skew (ns)
      - Margin to 0.5 ns
    * - core_clk
-     - 10,310
-     - 3,418
-     - 1,323
-     - 16
-     - 0.206 / 2.595 / 2.821
-     - 0.438
-     - 0.062
+     - 10,311
+     - 2,770
+     - 1,324
+     - 18
+     - 0.168 / 3.153 / 3.387
+     - 0.435
+     - 0.065
    * - usb_clk
      - 1,660
-     - 341
+     - 394
      - 51
-     - 10
-     - 1.014 / 1.921 / 2.067
-     - 0.280
-     - 0.220
+     - 12
+     - 1.025 / 2.006 / 2.200
+     - 0.253
+     - 0.247
    * - pcie_clk
      - 2,890
-     - 532
+     - 556
      - 91
-     - 13
-     - 1.966 / 2.169 / 2.216
-     - 0.250
-     - 0.250
+     - 12
+     - 1.938 / 2.067 / 2.131
+     - 0.193
+     - 0.307
 
 The tree skew leaves aside the port registers on their own branches, which are clocked early on
-purpose (the 0.206 ns of core_clk is the SPI and interrupt output registers on the clock pad's net).
-The clock network draws 17.6 mW at the typical corner (route-8, make clock-tree).
+purpose (the 0.168 ns of core_clk is the SPI and interrupt output registers on the clock pad's net).
+The core tree starts at the root gate beside the clock pad; the 57 registers that watch for work
+while it is closed have a tree of their own behind four delay cells, sized in the layout flow so that
+they land on the gated tree's mean arrival. The clock network draws 17.8 mW at the typical corner
+at full activity (route-9, make clock-tree).
 
 .. list-table:: Worst slack of route-8 in sign-off (run signoff-6), ns
    :header-rows: 1
@@ -445,8 +448,8 @@ shift at 20 MHz with 0101 in every chain it was 1.18% on VDD (scan-power-2, rout
 Where the size goes
 -------------------
 
-The chip came out at 62,234 synthesized cells with 14,837 registers, and 82,260 placed standard
-cells in route-8, against about 32,000 placed cells in the plan. The tables below show where they
+The chip came out at 62,325 synthesized cells with 14,838 registers, and 80,847 placed standard
+cells in route-9, against about 32,000 placed cells in the plan. The tables below show where they
 go. Synthesis flattens the hierarchy, so only registers and clock gates keep the path of their unit
 in their names. A register is counted with the storage item whose name pattern it matches (the
 patterns are listed below). A logic cell is counted with the item that has the largest share of its
@@ -459,69 +462,70 @@ to scan flops. The unit tag_table sits inside uas_unit in the netlist and is sho
 The TLP unit holds 41% of the synthesized standard-cell area. Three register stores make up almost
 half of that area for the whole chip: the USB crossings (2,590 registers, 17.3%), the TLP receive ring of 72 words of 32 bits
 (2,362 registers with its framing and credits, 16.2%) and the outbound crossing of 64 words of 33 bits
-(2,174 registers, 14.5%). The layout adds 26,508 cells to the 55,752 synthesized standard cells that
-it keeps, most of them repair buffers (17,626), clock tree buffers (4,290) and hold buffers (2,654).
+(2,174 registers, 14.5%). The layout adds 25,230 cells to the 55,617 synthesized standard cells that
+it keeps, most of them repair buffers (16,859), clock tree buffers and delay cells (3,719) and hold
+buffers (2,465).
 
 .. cell_breakdown begin
 
 The tables up to the end of this section are written by scripts/cell_breakdown.py (make
 cell-breakdown) from the synthesized netlist (synth.v) and the routed DEF (final.def) of run
-route-8.
+route-9.
 
-.. table:: Synthesized cells by unit, run route-8
+.. table:: Synthesized cells by unit, run route-9
 
    =============== ========= =========== ====== ====== ========= ============ =================
-   unit            registers clock gates logic  cells  area um2  of std cells placed in route-8
+   unit            registers clock gates logic  cells  area um2  of std cells placed in route-9
    =============== ========= =========== ====== ====== ========= ============ =================
-   usb_fifo_port   3,056     131         9,913  13,100 240,722   20.3%        11,887
-   uas_unit        1,180     125         5,354  6,659  108,468   9.2%         5,879
-   tag_table       411       67          1,095  1,573  33,962    2.9%         1,571
-   cmd_builder     1,903     393         4,658  6,954  149,875   12.7%        6,458
-   correlator      74        17          387    478    8,118     0.7%         449
-   tlp_unit        5,926     252         21,428 27,606 486,357   41.1%        24,069
-   xbar            1,228     254         981    2,463  77,551    6.6%         2,236
-   config_regs     930       202         1,425  2,557  66,002    5.6%         2,526
-   spi_slave       93        19          442    554    8,865     0.7%         405
-   clock_reset     32        1           135    168    2,867     0.2%         155
-   bridge_core top 4         4           14     22     423       0.0%         17
+   usb_fifo_port   3,056     131         9,910  13,097 241,185   20.4%        11,829
+   uas_unit        1,180     125         5,509  6,814  109,927   9.3%         5,990
+   tag_table       411       67          1,093  1,571  33,980    2.9%         1,561
+   cmd_builder     1,903     393         4,705  7,001  150,225   12.7%        6,479
+   correlator      74        17          393    484    8,212     0.7%         447
+   tlp_unit        5,926     252         21,437 27,615 486,061   41.0%        24,036
+   xbar            1,228     254         960    2,442  77,640    6.6%         2,215
+   config_regs     930       202         1,314  2,446  64,819    5.5%         2,384
+   spi_slave       93        19          453    565    9,059     0.8%         408
+   clock_reset     33        2           133    168    2,927     0.2%         151
+   bridge_core top 4         4           14     22     428       0.0%         17
    SRAM macros                                  11     1,437,669              11
    pad ring                                     89     1,281,600              89
-   total           14,837    1,465       45,832 62,234 3,902,480              55,752
+   total           14,838    1,466       45,921 62,325 3,903,733              55,617
    =============== ========= =========== ====== ====== ========= ============ =================
 
-.. table:: Registers and the logic attributed to them by storage item, run route-8
+.. table:: Registers and the logic attributed to them by storage item, run route-9
 
    ===================================== ============= ========= =============== ========= ============
    storage item                          unit          registers logic and gates area um2  of std cells
    ===================================== ============= ========= =============== ========= ============
-   USB I/O registers                     usb_fifo_port 103       26              5,204     0.4%
-   USB crossings                         usb_fifo_port 2,590     8,547           204,873   17.3%
-   USB landing buffers                   usb_fifo_port 274       1,063           22,611    1.9%
-   USB bus and IU control                usb_fifo_port 89        408             8,034     0.7%
-   IU parsing and status fields          uas_unit      400       1,854           36,137    3.1%
-   status queue                          uas_unit      140       778             14,379    1.2%
-   data mover                            uas_unit      640       2,847           57,952    4.9%
-   tag table                             tag_table     411       1,162           33,962    2.9%
-   command engine, waiting commands      cmd_builder   570       616             36,762    3.1%
-   command engine, sub-commands          cmd_builder   664       1,145           46,917    4.0%
-   command engine, pages                 cmd_builder   304       1,282           27,824    2.4%
-   command engine, builder control       cmd_builder   365       2,008           38,373    3.2%
-   command engine, correlator            correlator    74        404             8,118     0.7%
-   TLP receive ring, framing and credits tlp_unit      2,362     8,667           192,047   16.2%
-   inbound crossing                      tlp_unit      302       985             23,687    2.0%
-   TLP execution and queue memory reads  tlp_unit      727       3,711           70,582    6.0%
-   outbound TLP builder                  tlp_unit      154       388             11,501    1.0%
-   outbound crossing                     tlp_unit      2,174     7,173           171,483   14.5%
-   TLP transmitter                       tlp_unit      202       742             16,702    1.4%
+   USB I/O registers                     usb_fifo_port 103       27              5,213     0.4%
+   USB crossings                         usb_fifo_port 2,590     8,530           205,129   17.3%
+   USB landing buffers                   usb_fifo_port 274       1,067           22,649    1.9%
+   USB bus and IU control                usb_fifo_port 89        417             8,194     0.7%
+   IU parsing and status fields          uas_unit      400       1,843           36,034    3.0%
+   status queue                          uas_unit      140       801             14,539    1.2%
+   data mover                            uas_unit      640       2,990           59,354    5.0%
+   tag table                             tag_table     411       1,160           33,980    2.9%
+   command engine, waiting commands      cmd_builder   570       738             37,669    3.2%
+   command engine, sub-commands          cmd_builder   664       1,181           47,216    4.0%
+   command engine, pages                 cmd_builder   304       1,238           27,372    2.3%
+   command engine, builder control       cmd_builder   365       1,941           37,968    3.2%
+   command engine, correlator            correlator    74        410             8,212     0.7%
+   TLP receive ring, framing and credits tlp_unit      2,362     8,666           192,080   16.2%
+   inbound crossing                      tlp_unit      302       988             23,763    2.0%
+   TLP execution and queue memory reads  tlp_unit      727       3,699           70,208    5.9%
+   outbound TLP builder                  tlp_unit      154       398             11,547    1.0%
+   outbound crossing                     tlp_unit      2,174     7,172           171,325   14.5%
+   TLP transmitter                       tlp_unit      202       751             16,778    1.4%
    crossbar bank write registers         xbar          664       163             37,148    3.1%
-   crossbar read data registers          xbar          512       786             35,290    3.0%
-   crossbar arbitration                  xbar          52        286             5,113     0.4%
-   configuration registers               config_regs   930       1,627           66,002    5.6%
-   SPI slave                             spi_slave     93        461             8,865     0.7%
-   clock and reset                       clock_reset   32        136             2,867     0.2%
-   other                                               9         32              778       0.1%
+   crossbar read data registers          xbar          512       780             35,363    3.0%
+   crossbar arbitration                  xbar          52        271             5,129     0.4%
+   configuration registers               config_regs   930       1,516           64,819    5.5%
+   SPI slave                             spi_slave     93        472             9,059     0.8%
+   clock and reset                       clock_reset   33        135             2,927     0.2%
+   other                                               9         33              789       0.1%
    no register in reach                                0         0               0         0.0%
-   total                                               14,837    47,297          1,183,210
+   total                                               14,838    47,387          1,184,464
    ===================================== ============= ========= =============== ========= ============
 
 Registers under other: u_core/engine_enable (1), u_core/tlp_enable (1),
@@ -561,33 +565,33 @@ u_core/u_tlp_unit/u_pcie_up_sync/stage2_q (1), u_core/uas_enable (1), u_core/xba
    clock and reset                       ``^u_clock_reset/``
    ===================================== =================================================================================================
 
-.. table:: Placed cells by kind, run route-8
+.. table:: Placed cells by kind, run route-9
 
    ========================================== ======= =========
    kind                                       cells   area um2
    ========================================== ======= =========
-   registers (scan flops) from synthesis      14,837  942,971
-   clock gates from synthesis                 1,465   45,188
-   logic cells from synthesis                 39,350  356,662
+   registers (scan flops) from synthesis      14,838  943,069
+   clock gates from synthesis                 1,466   45,218
+   logic cells from synthesis                 39,213  355,007
    scan lockup latches and their ties         24      435
-   clock tree buffers                         4,290   84,506
-   hold buffers                               2,654   34,243
-   repair buffers (slew, load, fanout, setup) 17,626  127,893
-   logic rebuilt by timing repair             318     2,910
+   clock tree buffers and delay cells         3,719   107,576
+   hold buffers                               2,465   32,362
+   repair buffers (slew, load, fanout, setup) 16,859  120,309
+   logic rebuilt by timing repair             567     5,313
    tie cells at the SRAM pins                 1,696   12,309
-   standard cells placed                      82,260  1,607,118
-   antenna diodes                             17      93
-   decap cells                                181,214 2,210,792
-   fill cells                                 38,469  102,867
+   standard cells placed                      80,847  1,621,598
+   antenna diodes                             9       49
+   decap cells                                179,990 2,191,991
+   fill cells                                 39,972  107,231
    SRAM macros                                11      1,437,669
    I/O pads                                   89      1,281,600
    pad ring corners                           4       129,600
    pad ring fillers                           155     511,200
    bond pads                                  89      436,100
-   components                                 302,308 7,717,039
+   components                                 301,166 7,717,039
    ========================================== ======= =========
 
-6,482 synthesized cells, 6,234 of them buffers and inverters, were removed by the layout and are not
-in route-8.
+6,708 synthesized cells, 6,238 of them buffers and inverters, were removed by the layout and are not
+in route-9.
 
 .. cell_breakdown end

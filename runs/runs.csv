@@ -37,3 +37,8 @@ tree-4,2026-12-24,route-8,make clock-tree,16,,,,,,,,,,,passes: tree skew core_cl
 power-6,2026-12-24,route-8,power at typ_1p20V_25C,16,,,,,,,,,,,idle std cells 22.6% of full load (4.265 of 18.904 mW); half-load core 52.2%
 root-gate-1,2026-12-24,route-8 RTL with a gate at the core clock's root (not kept),power at global route with wires estimated,16,62325,14838,,+0.11 (after repair),0.00,,+0.10,none,not routed,,idle 14.5% against route-7's 23.1% at the same stage; make clock-tree fails (core_clk tree skew 2.45 ns: branches not balanced against the deeper gated tree)
 capture-1,2026-12-24,route-8,scan capture timing probe (scripts/capture_probe.tcl),16,,,,,,,,,,,hold misses 18 (fast; worst -0.057 ns) and 20 (slow; worst -0.160 ns) at the first stage of USB crossing pointer synchronizers; setup +19.5 ns
+capture-2,2026-12-25,route-9,scan capture timing probe (scripts/capture_probe.tcl),16,,,,,,,,,,,hold misses 19 (fast; worst -0.039 ns) and 6 (slow; worst -0.051 ns) at the first stage of USB crossing pointer synchronizers; setup +19.2 ns
+make-signoff-1,2026-12-24,886f227 (fresh clone; layout equal to route-8),make signoff: layout; whole sign-off; own checks (140 min),16,62207,14837,82277,met (slack 36 of 36),0.00,met,met,none,0,1607210,SIGNOFF PASS (30 checks; mutants 26 of 30; record 24 of 24); own power failed on idle 22.6% (listed); scan-power stopped by hand for memory
+route-9,2026-12-25,6846750 (fresh clone),GDS; root gate of the core clock; watch tree behind measured delay cells,16,62325,14838,80847,+0.020 (flow estimate),0.00,+0.24 (usb_clk),+0.06,none,0 (router),1621598,RTL 9717cb3; 2770 core tree buffers
+tree-5,2026-12-25,route-9,make clock-tree,16,,,,,,,,,,,passes: tree skew core_clk 0.435; usb_clk 0.253; pcie_clk 0.193 ns; clock network 17.8 mW typical
+power-7,2026-12-25,route-9,power at typ_1p20V_25C,16,,,,,,,,,,,passes: idle std cells 14.6% of full load (2.779 of 19.010 mW); half-load core 47.5%; no SRAM at idle

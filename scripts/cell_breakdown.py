@@ -82,7 +82,7 @@ PLACED_KINDS = [
     ("pad ring fillers", "cell", r"^sg13g2_Filler\d+$"),
     ("bond pads", "cell", r"^bondpad_"),
     ("scan lockup latches and their ties", "name", r"^scan_lockup_"),
-    ("clock tree buffers", "name", r"^clkbuf_|_clock_buffer_"),
+    ("clock tree buffers and delay cells", "name", r"^clkbuf_|_clock_buffer_|_clock_delay_\d+$|^core_watch_clock_root$"),
     ("hold buffers", "name", r"^hold\d+$"),
     ("repair buffers (slew, load, fanout, setup)", "name",
      r"^(rebuffer|fanout|load_slew|max_cap|port_scan_buffer_)\d+$"),

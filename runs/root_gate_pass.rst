@@ -1,7 +1,8 @@
 Metal1 keep-out, the ninth status slot and the root gate of the core clock
 ==========================================================================
 
-Runs route-8, signoff-6, mutants-1, power-6, tree-4, root-gate-1 and make-signoff-1. Power figures
+Runs route-8, signoff-6, mutants-1, power-6, tree-4, root-gate-1, capture-1, make-signoff-1, route-9,
+tree-5, power-7 and signoff-7. Power figures
 are at the typical corner (typ_1p20V_25C); SRAM power rests on the SRAM Liberty model alone and is an
 estimate.
 
@@ -126,11 +127,11 @@ and hold are met (core_clk +0.11 and +0.10 ns after repair). Attempt 3 had overf
 rebuilt free tree ran double-width wires through the east mouth of the bank channel; behind the root
 gate the pad net drives only the gate and the watch branch.
 
-It is not in the design yet. make clock-tree fails at global route: the gated tree's insertion grew
+That first pass was not kept as it stood. make clock-tree failed at global route: the gated tree's insertion grew
 from 2.6 to 3.9 ns (21 levels against 16), while the hand-built branches that were balanced against
 the old tree stayed where they were: the watch registers at 1.78 to 2.58 ns, the port registers on the
 tree at 2.1 ns, so core_clk's tree skew is 2.45 ns against 0.5 ns, and sign-off's port-register
-arrival bound would fail as well. Balancing those branches against the gated tree is the work left.
+arrival bound would fail as well. route-9 below balances them.
 
 Scan capture on route-8 (capture-1)
 -----------------------------------
@@ -144,3 +145,102 @@ and command queues' read pointers, status, data-in and ready queues' write point
 on the other side's tree, which test mode runs from core_clk. A test program has to mask those flops
 in capture; the flow does not repair hold in a capture scene yet. This is listed in the integration
 notes.
+
+Clean make signoff of route-8 (make-signoff-1)
+----------------------------------------------
+
+make signoff from a fresh clone of commit 886f227, started at 22:46 UTC. The layout came out equal
+to route-8 byte for byte (final DEF and netlist). The sign-off run took 98 minutes and gave SIGNOFF
+PASS: 30 checks pass (mutants 26 of 30, drc with no marker, record 24 of 24 within 2% of signoff-6),
+and frozen, rebuilt, levels and faults have nothing to judge. Of the own checks, scan-shift,
+reset-x-netlist, clock-gating, utilization and clock-tree passed, power failed on idle (22.6%, its
+pending row), and scan-power was stopped to leave memory for signoff-7. Excerpt in
+runs/make-signoff-1.txt.
+
+The root gate in the design (route-9, tree-5, power-7)
+------------------------------------------------------
+
+The cause of the deeper gated tree in root-gate-1 was at its front: the tree builder put a buffer
+between the clock pad and the root gate, whose only load it was; the gate added its own level; a
+buffer added after the tree, between the gate and the builder's first buffer, added a third and moved
+every gated sink but none of the hand-built branches; and the builder stacked delay buffers in some
+branches. Commit 6846750 takes the buffer off the pad's wire, drops the late buffer (the gate drives
+the builder's first buffer, which feeds the test clock too), builds the tree to the specification's
+0.5 ns skew, and gives the 57 watch pins a tree of their own (sg13g2_buf_2 and buf_4 only, since it
+runs at idle) behind a buf_8 beside the clock entry. The layout flow measures arrivals with the
+timer and adds delay cells in front of that branch, and of memories whose clock comes early, until
+each lands on the mean arrival of the core_clk registers: four cells for the watch branch, one each
+for two memory branches. The RTL is commit 9717cb3.
+
+route-9 is the layout of commit 6846750, built in a fresh clone in 13 minutes: 62,325 synthesized
+cells, 14,838 registers, 80,847 placed cells, 1,621,598 um2, utilization 41.4% of free rows and 54.7%
+of the core, no router violation. The flow's own extraction shows setup +0.020 ns and hold +0.06 ns
+on core_clk.
+
+.. list-table:: make clock-tree on route-9 (tree-5), slow corner, extracted
+   :header-rows: 1
+
+   * - Domain
+     - Tree skew ns
+     - Insertion mean ns
+     - Levels
+     - Tree buffers
+   * - core_clk
+     - 0.435 (route-8: 0.438)
+     - 3.153 (2.595)
+     - 18 (16)
+     - 2,770 (3,418)
+   * - usb_clk
+     - 0.253 (0.280)
+     - 2.006 (1.921)
+     - 12 (10)
+     - 394 (341)
+   * - pcie_clk
+     - 0.193 (0.250)
+     - 2.067 (2.169)
+     - 12 (13)
+     - 556 (532)
+
+By class at the slow corner, core_clk sinks lie between 2.952 and 3.387 ns; the watch registers
+(ungated) at 3.305 to 3.348, the port registers on the tree at 3.305 to 3.334 and the memories at
+3.074 to 3.308. Clock-pin slew at the typical corner passes the 0.15 ns limit.
+
+.. list-table:: make power on route-9 (power-7), typical corner, mW
+   :header-rows: 1
+
+   * - Workload
+     - Std cells
+     - SRAM (estimate)
+     - Core
+     - Ratio
+     - Limit
+   * - idle
+     - 2.779 (route-8: 4.265)
+     - 0.004
+     - 2.782
+     - 14.6% (std cells)
+     - 15%
+   * - half load
+     - 9.022 (9.850)
+     - 0.089
+     - 9.111
+     - 47.5% (core)
+     - 60%
+   * - full load
+     - 19.010 (18.904)
+     - 0.153
+     - 19.163
+     -
+     -
+
+By class at idle, the clock tree falls from 2.875 to 1.524 mW and the sequential class from 1.071 to
+0.963 mW; combinational is 0.134 and leakage 0.157 mW. No SRAM is enabled at idle. The idle limit is
+met with 0.4 points to spare, which a later change of the trees can use up.
+
+The own checks on route-9: clock-tree, power, utilization, clock-gating (97.9%, 14,531 of 14,838),
+scan-shift (chains of 3,702, 3,701, 3,702 and 3,701 flops), reset-x-netlist and equivalence-final pass.
+
+The capture probe on route-9 (capture-2), with signoff-7's parasitics, finds 19 hold misses at the fast
+corner (worst -0.039 ns) and 6 at the slow corner (worst -0.051 ns), again all at the first stage of a
+USB crossing's pointer synchronizer (command, data-out, ready, status and allowance queues); setup has
+19.2 ns to spare.
