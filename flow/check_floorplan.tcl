@@ -263,14 +263,89 @@ proc from_scan_enable {net} {
   }
   set scan_nets($start) [expr {$inverted ? "inverted" : "direct"}]
 }
+# A clock gate may take scan_en through logic (the root gate's test enable is scan_en or
+# test_mode), as long as scan_en high forces its scan enable high. The cone is evaluated with
+# scan_en at 1 and every other source unknown, from the cell functions in the Liberty file; a cell
+# without a function there, or a cone deeper than eight gates or 200 cells with buffers and
+# inverters, leaves the value unknown.
+set liberty_text ""
+proc cell_function {master pin} {
+  global liberty_text platform liberty_functions
+  if {[info exists liberty_functions($master/$pin)]} { return $liberty_functions($master/$pin) }
+  if {$liberty_text eq ""} {
+    set channel [open $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+    set liberty_text [read $channel]
+    close $channel
+  }
+  set function ""
+  set start [string first "cell (\"$master\")" $liberty_text]
+  if {$start < 0} { set start [string first "cell ($master)" $liberty_text] }
+  if {$start >= 0} {
+    set end [string first "\n  cell (" $liberty_text [expr {$start + 1}]]
+    if {$end < 0} { set end [string length $liberty_text] }
+    set body [string range $liberty_text $start $end]
+    set at [string first "pin (\"$pin\")" $body]
+    if {$at < 0} { set at [string first "pin ($pin)" $body] }
+    if {$at >= 0 && [regexp {function\s*:\s*"([^"]*)"} [string range $body $at end] -> found]} {
+      set function $found
+    }
+  }
+  return [set liberty_functions($master/$pin) $function]
+}
+proc value_with_scan {net depth {cells 0}} {
+  global scan_source
+  if {$net eq $scan_source} { return 1 }
+  if {$depth > 8 || $cells > 200} { return x }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} { return x }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  set function [cell_function $master [[$driver getMTerm] getName]]
+  if {$function eq ""} { return x }
+  set expression [string map {* " && " + " || " ^ " ^ "} $function]
+  set known {}
+  set unknown {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set name [[$iterm getMTerm] getName]
+    if {![regexp "\\m$name\\M" $function]} continue
+    set input [$iterm getNet]
+    set gate [expr {[regexp {^sg13g2_(buf|inv)_} $master] ? 0 : 1}]
+    set value [expr {$input eq "NULL" ? "x" : [value_with_scan $input [expr {$depth + $gate}] [expr {$cells + 1}]]}]
+    if {$value eq "x"} { lappend unknown $name } else { lappend known $name $value }
+    regsub -all "\\m$name\\M" $expression "\$v($name)" expression
+  }
+  set results {}
+  for {set pattern 0} {$pattern < (1 << [llength $unknown])} {incr pattern} {
+    array unset v
+    array set v $known
+    set bit 0
+    foreach name $unknown {
+      set v($name) [expr {($pattern >> $bit) & 1}]
+      incr bit
+    }
+    if {[catch {expr $expression} result]} { return x }
+    lappend results [expr {$result ? 1 : 0}]
+  }
+  set results [lsort -unique $results]
+  return [expr {[llength $results] == 1 ? $results : "x"}]
+}
+
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^sg13g2_dfr} $master]} {
     fail "flop [$inst getName] is no scan flop ($master)"
   } elseif {[regexp {^sg13g2_sdf|^sg13g2_slgcp} $master]} {
     set net [[$inst findITerm SCE] getNet]
-    if {$net eq "NULL" || [from_scan_enable $net] ne "direct"} {
+    if {$net eq "NULL"} {
       fail "[$inst getName] has its scan enable off scan_en"
+    } elseif {[from_scan_enable $net] ne "direct"} {
+      if {![regexp {^sg13g2_slgcp} $master] || [value_with_scan $net 0] ne "1"} {
+        fail "[$inst getName] has its scan enable off scan_en"
+      }
     }
   }
 }
