@@ -506,10 +506,10 @@ timing was not checked. No SRAM is enabled at idle (power-7).
 Not signed off
 --------------
 
-The chip is not signed off. The current layout, route-8, went through the whole sign-off run
-signoff-6, in which every check passed but the mutant check, which then ran on the older bench; the
-mutant check alone on the current bench passes (mutants-1, 26 of 30). The project's own power check
-fails on idle power.
+The chip is not signed off. The current layout is route-9, with the root gate of the core clock.
+Its whole sign-off run signoff-7 stopped after 25 checks had passed; the rest were run alone on the
+same layout (timing-7, func-7, signoff-7b). The previous layout, route-8, passed a clean make signoff
+(make-signoff-1) but missed the idle power limit.
 
 .. list-table::
    :header-rows: 1
@@ -517,11 +517,14 @@ fails on idle power.
    * - Item
      - State
      - Reason
-   * - idle power
-     - 22.6% of full load against 15% (power-6)
-     - the clock trees that run free from the three clock pads; three attempts are recorded, and a
-       fourth, a gate at the core clock's root, reached 14.5% at global route but is not in the
-       design, since its clock branches are not yet balanced against the gated tree
+   * - mutant check on route-9's RTL
+     - 25 of 30 caught over all modules, 26 needed (signoff-7b)
+     - the new survivor inverts a clock request of the root gate's wake and changes power only; a
+       bench check that the core clock stops at idle is needed
+   * - scan shift power on route-9
+     - not run; 1.18% VDD drop on route-7 (scan-power-2)
+     - the run takes about 25 minutes and was left out for want of memory beside the sign-off runs;
+       the root gate is open in shift, so every tree toggles as before
    * - capture in test mode
      - not constrained in the flow or in sign-off; 19 hold misses at the fast corner (worst -0.039 ns)
        and 6 at the slow corner (worst -0.051 ns) in a probe of route-9 (run capture-2)
@@ -529,6 +532,6 @@ fails on idle power.
        run from core_clk, and the misses are all at the first stage of a USB crossing's pointer
        synchronizer, fed from the other side's tree. A test program must mask those flops in capture
        until the flow repairs hold in a capture scene; setup has 19 ns to spare at 20 MHz
-   * - a clean make signoff from a fresh clone
-     - not run on route-7
-     - it fails on the power check in any case; route-7 itself was built and judged in a fresh clone
+   * - a clean make signoff and a --release run of route-9
+     - not run
+     - the whole run of route-9 was not completed in one piece, and the mutant check fails on it

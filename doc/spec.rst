@@ -406,7 +406,7 @@ while it is closed have a tree of their own behind four delay cells, sized in th
 they land on the gated tree's mean arrival. The clock network draws 17.8 mW at the typical corner
 at full activity (route-9, make clock-tree).
 
-.. list-table:: Worst slack of route-8 in sign-off (run signoff-6), ns
+.. list-table:: Worst slack of route-9 in sign-off (run timing-7), ns
    :header-rows: 1
 
    * - Mode
@@ -415,31 +415,31 @@ at full activity (route-9, make clock-tree).
      - Hold
    * - functional
      - slow_1p08V_125C
-     - +0.142 (bank 0 read data into the crossbar)
-     - +0.188
+     - +0.225 (spi_cs_n into its synchronizer)
+     - +0.139
    * - functional
      - typ_1p20V_25C
-     - +1.675
-     - +0.083
+     - +1.668
+     - +0.090
    * - functional
      - fast_1p32V_m40C
-     - +2.344
-     - +0.022 (crossbar address into bank 0)
+     - +2.478
+     - +0.039 (crossbar byte enable into bank 0)
    * - shift
      - slow_1p08V_125C
-     - +19.479
-     - +0.188
+     - +19.191
+     - +0.139
    * - shift
      - typ_1p20V_25C
-     - +20.928
-     - +0.083
+     - +20.629
+     - +0.090
    * - shift
      - fast_1p32V_m40C
-     - +21.530
-     - +0.022
+     - +21.347
+     - +0.039
 
 The hold figures are on top of the 50 ps hold uncertainty. The spi_miso output meets its setup
-budget by 0.252 ns at the slow corner, and the PCIe outputs hold by 0.266 ns at the fast corner.
+budget by 0.316 ns at the slow corner, and the PCIe outputs hold by 0.324 ns at the fast corner.
 
 The static IR limit is 2% per rail at 1.25 times full-load power, so 1.6% at full-load power. The
 drop at full load is 0.21% on VDD (2.54 mV, signoff-6), which leaves 1.39 percentage points; in scan

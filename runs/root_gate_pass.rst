@@ -244,3 +244,30 @@ The capture probe on route-9 (capture-2), with signoff-7's parasitics, finds 19 
 corner (worst -0.039 ns) and 6 at the slow corner (worst -0.051 ns), again all at the first stage of a
 USB crossing's pointer synchronizer (command, data-out, ready, status and allowance queues); setup has
 19.2 ns to spare.
+
+Sign-off of route-9 (signoff-7, timing-7, func-7, signoff-7b)
+-------------------------------------------------------------
+
+signoff-7, the whole run of route-9 with --record, stopped at 38 minutes when the shell that had
+started it was ended by mistake while another job was being stopped to free memory; it wrote no report
+or record. By then 25 checks had passed: lock, design, size, placement, structure, antenna, bench,
+crossings, parasitics, electrical, slack, corners, equiv, coverage, grid, exceptions, clocks,
+constrained, sdc, rtl, gatesim, macros and power. The checks it had not reached, and those whose
+figures were needed, were run alone on the same layout:
+
+- timing-7 (--only slack,clocks): slack 36 of 36, worst setup +0.225 ns at the slow corner (spi_cs_n
+  into its synchronizer), worst hold +0.039 ns at the fast corner in both modes (crossbar byte enable
+  into bank 0); clocks 16 of 16, clock-pin slew at most 110.9 ps at the typical corner, port skew
+  0.304 ns.
+- func-7 (--only bench,coverage): bench 17 of 17, 90.9 MB/s at full load with all 16 tags busy 99.9%
+  of the window, status latency 4 cycles; coverage lines 98.2%, branches 96.6%.
+- signoff-7b (--only mutants,ir,drc,routing,lvs): see below.
+
+The changed RTL brings a new mutant draw. It catches 25 of 30 over all modules (26 needed); control
+logic passes. Survivors 0 and 10 are those of the earlier draws, 16 and 19 are the earlier 15 and 18,
+and 27 is new: it inverts the TLP unit's inbound clock request in 'inbound_clock_needed |
+outbound_clock_needed', the unit's part of the root gate's wake. The request is high only while the
+PCIe side of the inbound crossing is in reset, so the inverted term keeps the core clock running
+nearly always: the chip works, and only idle power rises. No bench run checks that the core clock
+stops; such a check in the idle run is the test that survivor 27 needs. The mutant check is listed in
+the pending file.
