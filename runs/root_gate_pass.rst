@@ -271,3 +271,8 @@ PCIe side of the inbound crossing is in reset, so the inverted term keeps the co
 nearly always: the chip works, and only idle power rises. No bench run checks that the core clock
 stops; such a check in the idle run is the test that survivor 27 needs. The mutant check is listed in
 the pending file.
+
+signoff-7b (--only mutants,ir,drc,routing,lvs on route-9) started at 01:13 UTC. At landing it had
+judged the mutant check (above) and ir, which passes on both rails; drc, routing and lvs were still
+running, so route-9's DRC and LVS are not judged here. route-9 is routed with the same Metal1 keep-out
+as route-8, and the router reported no violation.

@@ -42,3 +42,7 @@ make-signoff-1,2026-12-24,886f227 (fresh clone; layout equal to route-8),make si
 route-9,2026-12-25,6846750 (fresh clone),GDS; root gate of the core clock; watch tree behind measured delay cells,16,62325,14838,80847,+0.020 (flow estimate),0.00,+0.24 (usb_clk),+0.06,none,0 (router),1621598,RTL 9717cb3; 2770 core tree buffers
 tree-5,2026-12-25,route-9,make clock-tree,16,,,,,,,,,,,passes: tree skew core_clk 0.435; usb_clk 0.253; pcie_clk 0.193 ns; clock network 17.8 mW typical
 power-7,2026-12-25,route-9,power at typ_1p20V_25C,16,,,,,,,,,,,passes: idle std cells 14.6% of full load (2.779 of 19.010 mW); half-load core 47.5%; no SRAM at idle
+signoff-7,2026-12-25,route-9 (fresh clone),whole sign-off with --record; stopped at 38 min (shell ended),16,,,,,,,,,,,25 checks passed before the stop (through power); no report and no record
+timing-7,2026-12-25,route-9,sign-off slack and clocks alone,16,,,,+0.225 (slack 36 of 36),0.00,met,+0.039 (fast),,,,clocks 16 of 16; clock-pin slew 110.9 ps typical
+func-7,2026-12-25,route-9,sign-off bench and coverage alone,16,,,,,,,,,,,bench 17 of 17 (90.9 MB/s; latency 4); lines 98.2%; branches 96.6%
+signoff-7b,2026-12-25,route-9,sign-off mutants; ir; drc; routing; lvs alone; unfinished at landing,16,,,,,,,,,,,mutants 25 of 30 (new survivor 27 in the root gate's wake); ir passes; drc; routing and lvs not ended
