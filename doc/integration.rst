@@ -532,6 +532,7 @@ same layout (timing-7, func-7, signoff-7b). The previous layout, route-8, passed
        run from core_clk, and the misses are all at the first stage of a USB crossing's pointer
        synchronizer, fed from the other side's tree. A test program must mask those flops in capture
        until the flow repairs hold in a capture scene; setup has 19 ns to spare at 20 MHz
-   * - a clean make signoff and a --release run of route-9
-     - not run
-     - the whole run of route-9 was not completed in one piece, and the mutant check fails on it
+   * - LVS of route-9, a clean make signoff and a --release run of route-9
+     - not run to the end
+     - the whole run of route-9 was not completed in one piece (its DRC and IR pass), and the mutant
+       check fails on it

@@ -273,6 +273,6 @@ stops; such a check in the idle run is the test that survivor 27 needs. The muta
 the pending file.
 
 signoff-7b (--only mutants,ir,drc,routing,lvs on route-9) started at 01:13 UTC. At landing it had
-judged the mutant check (above) and ir, which passes on both rails; drc, routing and lvs were still
-running, so route-9's DRC and LVS are not judged here. route-9 is routed with the same Metal1 keep-out
+judged the mutant check (above); ir passes on both rails, drc passes with no marker beyond the bond
+pads' Pad.fR notes, and routing passes. lvs was still running, so route-9's LVS is not judged here. route-9 is routed with the same Metal1 keep-out
 as route-8, and the router reported no violation.

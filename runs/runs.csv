@@ -45,4 +45,4 @@ power-7,2026-12-25,route-9,power at typ_1p20V_25C,16,,,,,,,,,,,passes: idle std 
 signoff-7,2026-12-25,route-9 (fresh clone),whole sign-off with --record; stopped at 38 min (shell ended),16,,,,,,,,,,,25 checks passed before the stop (through power); no report and no record
 timing-7,2026-12-25,route-9,sign-off slack and clocks alone,16,,,,+0.225 (slack 36 of 36),0.00,met,+0.039 (fast),,,,clocks 16 of 16; clock-pin slew 110.9 ps typical
 func-7,2026-12-25,route-9,sign-off bench and coverage alone,16,,,,,,,,,,,bench 17 of 17 (90.9 MB/s; latency 4); lines 98.2%; branches 96.6%
-signoff-7b,2026-12-25,route-9,sign-off mutants; ir; drc; routing; lvs alone; unfinished at landing,16,,,,,,,,,,,mutants 25 of 30 (new survivor 27 in the root gate's wake); ir passes; drc; routing and lvs not ended
+signoff-7b,2026-12-25,route-9,sign-off mutants; ir; drc; routing; lvs alone; unfinished at landing,16,,,,,,,,,,,mutants 25 of 30 (new survivor 27 in the root gate's wake); ir; drc and routing pass; lvs not ended

@@ -18,9 +18,10 @@ The design is not signed off. The current layout is route-9 (commit 6846750, RTL
 a fresh clone, with a gate at the core clock's root that brings idle power under its limit. Its whole
 sign-off run signoff-7 stopped at 38 minutes after 25 checks had passed; the checks it had not reached
 were run on the same layout alone: slack and clocks (timing-7) and bench and coverage (func-7) pass.
-The run of mutants, IR, DRC, routing and LVS on route-9 (signoff-7b) had judged two checks at
-landing: IR passes, and the mutant check's new draw on the changed RTL catches 25 of 30 (listed in
-[signoff/pending](signoff/pending)); DRC, routing and LVS of route-9 are not judged yet. No whole run of route-9
+The run of mutants, IR, DRC, routing and LVS on route-9 (signoff-7b) had judged four checks at
+landing: IR, DRC (no marker beyond the bond pads' Pad.fR notes) and routing pass, and the mutant
+check's new draw on the changed RTL catches 25 of 30 (listed in [signoff/pending](signoff/pending));
+LVS of route-9 is not judged yet. No whole run of route-9
 has written a record yet: runs/signoff.csv holds route-8's (signoff-6). The own checks on route-9
 pass but scan-power, which was not run on it. Every figure below names its run; those of route-9
 come from commit 6846750. Run records are in [runs/](runs/), the latest in runs/root_gate_pass.rst.
@@ -37,7 +38,7 @@ come from commit 6846750. Run records are in [runs/](runs/), the latest in runs/
 | Flops behind clock gates | at least 90% | 97.9% (14,531 of 14,838) | route-9 |
 | Static IR drop | at most 1.6% per rail at full load | route-9: passes on both rails, fed at the four pads of each (the run's figures are written when it ends, which it had not at landing); route-8: VDD 0.21% (2.54 mV), VSS 0.15% (1.75 mV) | signoff-7b, signoff-6 |
 | Static IR drop in scan shift | at most 2% per rail | VDD 1.18% (14.14 mV), VSS 0.84% (10.14 mV) at 20 MHz with 0101 in every chain, 66.3 mW core, 3.5 times full load; not run on route-9 | scan-power-2 (route-7) |
-| DRC and LVS | the kit's decks, no waiver | route-8: both pass, no DRC marker beyond the bond pads' Pad.fR notes, which sign-off does not count; LVS 28 of 28. route-9 (same routing rules, no router violation): the decks in signoff-7b had not ended at landing | signoff-6 |
+| DRC and LVS | the kit's decks, no waiver | route-9: DRC passes, no marker beyond the bond pads' Pad.fR notes, which sign-off does not count; its LVS had not ended at landing. route-8: DRC passes and LVS 28 of 28 | signoff-7b, signoff-6 |
 | Idle standard-cell power | at most 15% of full load | 14.6% (2.779 of 19.010 mW, typical corner) | power-7 |
 | Half-load core power | at most 60% of full load | 47.5% (9.111 of 19.163 mW; SRAM part an estimate) | power-7 |
 | SRAMs enabled at idle | none | none of the eleven | power-7 |
@@ -68,7 +69,7 @@ Open:
   could stop, which changes power only, so no bench run sees it. It needs a bench check that the core
   clock behind the root gate stops in the idle run. The others (0, 10, 16, 19) change no output that
   the specification defines.
-- on route-9: DRC, routing and LVS (not judged yet), a whole sign-off run with --record, a clean
+- on route-9: LVS (not judged yet), a whole sign-off run with --record, a clean
   `make signoff` (about 140 minutes) and scan-power.
 - scan capture is not constrained in the flow or in sign-off. A probe of route-9 (capture-2) meets
   setup and finds 19 hold misses of up to 0.039 ns at the fast corner and 6 of up to 0.051 ns at the
