@@ -1,0 +1,80 @@
+Whole sign-off record of route-9 and the third attempt at the mutant check
+==========================================================================
+
+Runs wake-probe-1, signoff-8 and release-1. signoff-8 and release-1 ran in a fresh clone whose
+layout was built from scratch by make (route-9 again: 80,847 placed cells, as in route-9).
+
+The third attempt at the mutant check (wake-probe-1)
+----------------------------------------------------
+
+signoff-7b left five survivors over all modules (25 of 30 caught, 26 needed): 0, 10, 16, 19 and 27.
+The two earlier attempts were the rounds that caught survivor 29 (errors run, runs/power_pass.rst) and
+survivor 19 of the draw before (statuses_behind_read, runs/root_gate_pass.rst). The third aimed at
+survivor 27, which inverts the TLP unit's inbound clock request in the root gate's wake, so that the
+core clock runs at idle.
+
+Reasoning before the run: the root gate opens one core_clk cycle after its wake is seen, so a request
+that finds the clock stopped should be served one cycle later than one that finds it running. The
+probe (a round of run window) timed 16 reads of an unused window offset from idle against 16 reads
+made while a held SPI frame (spi_cs_n low, no spi_sclk edge) kept the root gate open, at random clock
+phases, and asked for a mean difference of at least half a core_clk period. On a copy of the RTL with
+the mutation applied by hand it was to fail.
+
+Result: the probe failed on the unchanged RTL, in both simulators, with the same figures as on the
+mutant copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Two-state (Verilator)
+     - Four-state simulator
+   * - RTL
+     - -1.85 ns
+     - 0.76 ns
+   * - RTL with survivor 27 applied
+     - -1.85 ns
+     - 0.76 ns
+
+Cause: the reasoning was wrong. The unit gates' enable registers and the root gate's enable register
+all sit on the ungated watch clock and take their wakes on the same edge; at idle every unit gate is
+closed as well, so a request that wakes a unit waits one cycle for the unit's own gate whether the
+root gate was open or not. The root gate adds no latency to any unit. Only the logic behind the root
+gate alone (the SPI frame registers and the configuration registers) starts one cycle later, and no
+output that the specifications define depends on that cycle: an SPI frame's first spi_sclk rise comes
+at least 100 ns after spi_cs_n falls (interface specification, SPI slave). Survivor 27 therefore
+changes power alone, which the mutant check's proof would replace if it finished on a design of this
+size; the check's description says that on a large design it may not. The probe tested a property
+that the design does not have, so it was not committed; the patch and both logs were kept outside the
+repository for this record.
+
+The same reasoning places survivor 10 (the TLP unit's gate enable stuck on): it answers one cycle
+sooner, which only an absolute lower bound on a read's latency would see, and no specification
+states one. Survivors 16 and 19 change no reachable state (runs/power_pass.rst), and survivor 0 makes
+the data mover take data-out words that only arrive against an active page. The mutant check stays
+at 25 of 30 over all modules, listed in the pending file with these three attempts.
+
+The whole run of route-9 with --record (signoff-8)
+--------------------------------------------------
+
+A fresh clone of commit 107f478 built the layout from scratch with make (03:16 to 03:23 UTC: the
+same 80,847 placed cells as route-9), then ran the sign-off steps of make signoff with --record added
+to the whole run. The whole run took 69 minutes (03:23 to 04:32 UTC). Excerpt in runs/signoff-8.txt;
+the 22 figures are in runs/signoff.csv, which held route-8's (signoff-6) before.
+
+- SIGNOFF OPEN: 27 checks pass; open: mutants (listed). lock is N/A in the clone, which has no locked
+  limits beside it; the working copy's lock check compares them.
+- mutants: 25 of 30 over all modules, control logic passes; the survivors are 0, 10, 16, 19 and 27,
+  as in signoff-7b.
+- lvs 28 of 28; drc passes with no marker beyond the 1,182 Pad.fR notes where each bond pad meets its
+  I/O cell, which sign-off does not count; routing and antenna pass. This is the first complete LVS
+  of route-9.
+- slack 36 of 36: worst setup +0.225 ns, worst hold +0.039 ns at the fast corner in both modes
+  (crossbar byte enable into bank 0's A_BM[16]); at the slow corner the worst hold is +0.139 ns.
+- ir: VDD 0.202% (2.43 mV), VSS 0.141% (1.69 mV) against 1.6%; power 77.3 mW with pads in sign-off's
+  own full-load workload at the typical corner.
+- bench 17 of 17, gatesim 24 of 24 (three random starts and all ones, on both netlists), coverage
+  lines 98.2% and branches 96.6%, equiv, rtl, crossings, clocks, electrical and grid pass.
+
+Against route-8's record (signoff-6) the figures moved by less than 2% but for the slacks, which
+rose: setup +0.142 to +0.225 ns, hold +0.022 to +0.039 ns.
