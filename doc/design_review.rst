@@ -191,7 +191,7 @@ These findings came from the results of run signoff-2 rather than from the plan.
        both netlists failed.
      - Cause fixed (R13). make bench runs every bench run in Verilator and in the four-state
        simulator, and the landing checks run the four-state bench.
-     - bench runs in both simulators; gate-level runs pass on both netlists (signoff-3 to signoff-7)
+     - bench runs in both simulators; gate-level runs pass on both netlists (signoff-3 to signoff-8)
    * - F2
      - Two known weaknesses had no failing test: ABORT TASK after a data-out grant, and a usb soft
        reset during a WRITE's data-out phase.
@@ -211,7 +211,7 @@ These findings came from the results of run signoff-2 rather than from the plan.
        70.5% to 52.2% of full load. A gate at the core clock's root, with only the registers that watch
        for new work ahead of it, stops the free core tree at idle: idle 22.6% to 14.6%, half load
        47.5%.
-     - make power (runs power-2, power-6, power-7)
+     - make power (runs power-2, power-6, power-7, power-8)
    * - F5
      - Clock skew twice the specification's figure, cause unknown.
      - The memory clock pins were clocked up to 1 ns early by a tree of their own; they now join
@@ -219,7 +219,7 @@ These findings came from the results of run signoff-2 rather than from the plan.
        levels. Behind the root gate, the watch registers' tree and early memories get delay cells
        sized by measured arrival. core_clk tree skew 0.435 ns, usb_clk 0.253, pcie_clk 0.193 ns
        (slow corner, extracted, route-9).
-     - make clock-tree (runs tree-3, tree-4, tree-5)
+     - make clock-tree (runs tree-3, tree-4, tree-5, tree-6)
    * - F6
      - The README's picture was 1,644 pixels square.
      - A 400-pixel picture in the README, the full one beside it in the images folder.

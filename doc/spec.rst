@@ -363,7 +363,7 @@ port. Their margins, as designed:
      - 6.4 to 6.7 ns clock to output at the slow corner (512x64)
      - 1.4 to 1.7 ns of the 8.08 ns after setup uncertainty, for the capture flop and skew
 
-.. list-table:: Clock trees of route-9, slow corner, extracted (make clock-tree, run tree-5)
+.. list-table:: Clock trees of route-9, slow corner, extracted (make clock-tree, run tree-6; tree-5 gave the same)
    :header-rows: 1
 
    * - Domain
@@ -406,7 +406,7 @@ while it is closed have a tree of their own behind four delay cells, sized in th
 they land on the gated tree's mean arrival. The clock network draws 17.8 mW at the typical corner
 at full activity (route-9, make clock-tree).
 
-.. list-table:: Worst slack of route-9 in sign-off (run timing-7), ns
+.. list-table:: Worst slack of route-9 in sign-off (run signoff-8; timing-7 gave the same), ns
    :header-rows: 1
 
    * - Mode
@@ -442,8 +442,8 @@ The hold figures are on top of the 50 ps hold uncertainty. The spi_miso output m
 budget by 0.316 ns at the slow corner, and the PCIe outputs hold by 0.324 ns at the fast corner.
 
 The static IR limit is 2% per rail at 1.25 times full-load power, so 1.6% at full-load power. The
-drop at full load is 0.21% on VDD (2.54 mV, signoff-6), which leaves 1.39 percentage points; in scan
-shift at 20 MHz with 0101 in every chain it was 1.18% on VDD (scan-power-2, route-7), against 2%.
+drop at full load is 0.202% on VDD (2.43 mV, signoff-8), which leaves 1.40 percentage points; in
+scan shift at 20 MHz with 0101 in every chain it is 1.19% on VDD (scan-power-3, route-9), against 2%.
 
 Where the size goes
 -------------------

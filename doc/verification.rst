@@ -143,3 +143,8 @@ Not covered
 - The round abort_in_page_wait shows the missing withdrawal of data-out space only because the round
   before it leaves space granted on such RTL. Run alone, it still checks that a WRITE takes no more
   than its page, but no longer reaches that fault.
+- No run bounds how soon the chip may answer: the mutant check's survivor 10 (the TLP unit's clock
+  kept on) answers a cycle sooner and survivor 27 (the root gate's wake kept on) changes power alone,
+  and no bench run sees either. A probe that timed reads from idle against reads with the root gate
+  held open found no difference on the RTL itself, since the unit gates take the same wake on the
+  same edge as the root gate (run wake-probe-1, not kept in the bench).

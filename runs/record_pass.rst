@@ -59,7 +59,7 @@ The whole run of route-9 with --record (signoff-8)
 
 A fresh clone of commit 107f478 built the layout from scratch with make (03:16 to 03:23 UTC: the
 same 80,847 placed cells as route-9), then ran the sign-off steps of make signoff with --record added
-to the whole run. The whole run took 69 minutes (03:23 to 04:32 UTC). Excerpt in runs/signoff-8.txt;
+to the whole run. The whole run took 65 minutes (03:23 to 04:28 UTC). Excerpt in runs/signoff-8.txt;
 the 22 figures are in runs/signoff.csv, which held route-8's (signoff-6) before.
 
 - SIGNOFF OPEN: 27 checks pass; open: mutants (listed). lock is N/A in the clone, which has no locked
@@ -78,3 +78,28 @@ the 22 figures are in runs/signoff.csv, which held route-8's (signoff-6) before.
 
 Against route-8's record (signoff-6) the figures moved by less than 2% but for the slacks, which
 rose: setup +0.142 to +0.225 ns, hold +0.022 to +0.039 ns.
+
+The own checks after signoff-8
+------------------------------
+
+The same steps then ran the own checks on the layout, 04:28 to 04:49 UTC (21 minutes); all seven
+passed, and the step list failed only on the whole run's SIGNOFF OPEN:
+
+- scan-shift: four chains of 3,702, 3,701, 3,702 and 3,701 flops with three lockup latches each, 0101
+  and 0011 flushed exactly with eight functional inputs toggling.
+- reset-x-netlist: no unknown on the 44 control outputs and enables after reset.
+- clock-gating: 97.9% (14,531 of 14,838 flops).
+- power (power-8): idle standard cells 14.6% of full load (2.779 of 19.010 mW), half-load core 47.5%
+  (9.111 of 19.163 mW, the SRAM part an estimate from the SRAM Liberty model), no SRAM enabled at
+  idle; the same as power-7.
+- utilization: 41.4% of free rows, 54.7% of the core.
+- clock-tree (tree-6): tree skew core_clk 0.435, usb_clk 0.253, pcie_clk 0.193 ns at the slow corner,
+  extracted; the same as tree-5.
+- scan-power (scan-power-3), the first on route-9: at 20 MHz with 0101 in every chain (every flop
+  toggles each shift cycle) 68.0 mW core at the typical corner, 3.6 times full load, and a static drop
+  of 1.19% on VDD (14.30 mV) and 0.86% on VSS (10.27 mV); with 0011 0.74% and 0.53%. The highest shift
+  clock inside 2% is about 33.6 MHz with 0101 (a linear estimate). route-7 gave 1.18% (scan-power-2).
+
+make views on the same layout (views-2) wrote all 13 views in a minute; the timing models differ by
+corner as they should (spi_miso clock-to-output 2.70, 1.56 and 1.07 ns at the slow, typical and fast
+corners).

@@ -47,5 +47,8 @@ timing-7,2026-12-25,route-9,sign-off slack and clocks alone,16,,,,+0.225 (slack 
 func-7,2026-12-25,route-9,sign-off bench and coverage alone,16,,,,,,,,,,,bench 17 of 17 (90.9 MB/s; latency 4); lines 98.2%; branches 96.6%
 signoff-7b,2026-12-25,route-9,sign-off mutants; ir; drc; routing; lvs alone; unfinished at landing,16,,,,,,,,,,,mutants 25 of 30 (new survivor 27 in the root gate's wake); ir; drc and routing pass; lvs not ended
 wake-probe-1,2026-12-25,107f478 with a bench round not committed,bench run window on the RTL and on a copy with survivor 27 applied,16,,,,,,,,,,,probe failed on the RTL itself: reads from idle -1.85 ns (two-state) and 0.76 ns (four-state) slower than with the root gate held open; same on the mutant copy
-signoff-8,2026-12-25,107f478 (fresh clone; layout rebuilt by make; route-9),whole sign-off with --record (69 min),16,62298,,80847,+0.225 (slack 36 of 36),0.00,met,+0.039 (fast),none,0,1621650,SIGNOFF OPEN: 27 passed; open mutants 25 of 30; DRC no marker beyond Pad.fR; LVS 28 of 28; IR VDD 0.202%; record written
+signoff-8,2026-12-25,107f478 (fresh clone; layout rebuilt by make; route-9),whole sign-off with --record (65 min),16,62298,,80847,+0.225 (slack 36 of 36),0.00,met,+0.039 (fast),none,0,1621650,SIGNOFF OPEN: 27 passed; open mutants 25 of 30; DRC no marker beyond Pad.fR; LVS 28 of 28; IR VDD 0.202%; record written
 views-2,2026-12-25,107f478 (route-9 of signoff-8),make views (1 min),16,,,,,,,,,,,13 views built; spi_miso clock-to-output 2.70/1.56/1.07 ns at slow/typ/fast in the timing models
+power-8,2026-12-25,107f478 (route-9 of signoff-8),make power at typ_1p20V_25C (5 min),16,,,,,,,,,,,passes: idle std cells 14.6% of full load (2.779 of 19.010 mW); half-load core 47.5%; no SRAM at idle; equal to power-7
+tree-6,2026-12-25,107f478 (route-9 of signoff-8),make clock-tree (3 min),16,,,,,,,,,,,passes: tree skew core_clk 0.435; usb_clk 0.253; pcie_clk 0.193 ns at the slow corner; clock network 17.8 mW typical; equal to tree-5
+scan-power-3,2026-12-25,107f478 (route-9 of signoff-8),make scan-power (11 min),16,,,,,,,,,,,passes: 0101 VDD 1.19% (14.30 mV) VSS 0.86%; 0011 VDD 0.74% VSS 0.53%; 68.0 mW core at 20 MHz typical; highest shift clock inside 2% 33.6 MHz

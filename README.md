@@ -14,63 +14,64 @@ SPI, clock and test pins on the north.
 
 ## Status
 
-The design is not signed off. The current layout is route-9 (commit 6846750, RTL 9717cb3), built in
-a fresh clone, with a gate at the core clock's root that brings idle power under its limit. Its whole
-sign-off run signoff-7 stopped at 38 minutes after 25 checks had passed; the checks it had not reached
-were run on the same layout alone: slack and clocks (timing-7) and bench and coverage (func-7) pass.
-The run of mutants, IR, DRC, routing and LVS on route-9 (signoff-7b) had judged four checks at
-landing: IR, DRC (no marker beyond the bond pads' Pad.fR notes) and routing pass, and the mutant
-check's new draw on the changed RTL catches 25 of 30 (listed in [signoff/pending](signoff/pending));
-LVS of route-9 is not judged yet. No whole run of route-9
-has written a record yet: runs/signoff.csv holds route-8's (signoff-6). The own checks on route-9
-pass but scan-power, which was not run on it. Every figure below names its run; those of route-9
-come from commit 6846750. Run records are in [runs/](runs/), the latest in runs/root_gate_pass.rst.
+The design is not signed off: the mutant check catches 25 of the 30 mutants drawn over all modules,
+one short of its bar, after three recorded attempts (listed in [signoff/pending](signoff/pending));
+every other sign-off check and every own check passes. The current layout is route-9 (commit
+6846750, RTL 9717cb3), with a gate at the core clock's root that brings idle power under its limit.
+It was built again from scratch by make in a fresh clone of commit 107f478, with the same 80,847
+placed cells, and that clone ran the steps of `make signoff` with --record added to the whole run:
+the whole run signoff-8 took 65 minutes and gave SIGNOFF OPEN (27 checks pass, mutants open), and the
+own checks after it all passed in 21 minutes (layout to last check 92 minutes). Its record is in
+runs/signoff.csv. Every figure below names its run; those of route-9 come from commit 6846750's
+layout as rebuilt in signoff-8 (commit 107f478). Run records are in [runs/](runs/), the latest in
+runs/record_pass.rst.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock | 120 MHz at slow_1p08V_125C with 5% OCV | met in both modes at every corner (36 of 36): worst setup +0.225 ns (spi_cs_n into its synchronizer, slow), worst hold +0.039 ns (crossbar byte enable into bank 0, fast) | timing-7 |
-| Standard cells | about 32,000 placed | 80,847 placed (62,325 synthesized, 14,838 flops); where they go is in the specification, Where the size goes | route-9 |
+| Core clock | 120 MHz at slow_1p08V_125C with 5% OCV | met in both modes at every corner (36 of 36): worst setup +0.225 ns (spi_cs_n into its synchronizer, slow), worst hold +0.039 ns (crossbar byte enable into bank 0, fast) | signoff-8 |
+| Standard cells | about 32,000 placed | 80,847 placed (62,325 synthesized, 14,838 flops; 62,298 as sign-off counts them); where they go is in the specification, Where the size goes | route-9, signoff-8 |
 | Outline | die at most 9,796,900 um2 | 3,130 um square (9,796,900 um2); cells and macros 54.7% of the core | route-9 |
-| Full-load throughput | at least 90 MB/s | 90.9 MB/s in the sign-off bench check, all 16 tags busy 99.9% of the window | func-7 |
-| Completion to status IU | at most 8 core cycles | 4 cycles, worst of every run | func-7 |
-| Line and branch coverage | at least 90% | lines 98.2%, branches 96.6% | func-7 |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | **missed**: 25 of 30 over all modules on route-9's new draw (route-8's RTL passed with 26 of 30 in mutants-1 and make-signoff-1); control logic passes | signoff-7b |
-| Flops behind clock gates | at least 90% | 97.9% (14,531 of 14,838) | route-9 |
-| Static IR drop | at most 1.6% per rail at full load | route-9: passes on both rails, fed at the four pads of each (the run's figures are written when it ends, which it had not at landing); route-8: VDD 0.21% (2.54 mV), VSS 0.15% (1.75 mV) | signoff-7b, signoff-6 |
-| Static IR drop in scan shift | at most 2% per rail | VDD 1.18% (14.14 mV), VSS 0.84% (10.14 mV) at 20 MHz with 0101 in every chain, 66.3 mW core, 3.5 times full load; not run on route-9 | scan-power-2 (route-7) |
-| DRC and LVS | the kit's decks, no waiver | route-9: DRC passes, no marker beyond the bond pads' Pad.fR notes, which sign-off does not count; its LVS had not ended at landing. route-8: DRC passes and LVS 28 of 28 | signoff-7b, signoff-6 |
-| Idle standard-cell power | at most 15% of full load | 14.6% (2.779 of 19.010 mW, typical corner) | power-7 |
-| Half-load core power | at most 60% of full load | 47.5% (9.111 of 19.163 mW; SRAM part an estimate) | power-7 |
-| SRAMs enabled at idle | none | none of the eleven | power-7 |
-| Clock skew inside a domain | at most 0.5 ns | slow corner, extracted: core_clk 0.435, usb_clk 0.253, pcie_clk 0.193 ns | tree-5 |
+| Full-load throughput | at least 90 MB/s | 90.9 MB/s in the sign-off bench check, all 16 tags busy 99.9% of the window | signoff-8 |
+| Completion to status IU | at most 8 core cycles | 4 cycles, worst of every run | signoff-8 |
+| Line and branch coverage | at least 90% | lines 98.2%, branches 96.6% | signoff-8 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | **missed**: 25 of 30 over all modules (survivors 0, 10, 16, 19, 27; three attempts recorded); control logic 16 of 20 passes. Route-8's RTL passed with 26 of 30 (mutants-1, make-signoff-1) | signoff-8 |
+| Flops behind clock gates | at least 90% | 97.9% (14,531 of 14,838) | signoff-8 (own check) |
+| Static IR drop | at most 1.6% per rail at full load | VDD 0.202% (2.43 mV), VSS 0.141% (1.69 mV), fed at the four pads of each | signoff-8 |
+| Static IR drop in scan shift | at most 2% per rail | VDD 1.19% (14.30 mV), VSS 0.86% (10.27 mV) at 20 MHz with 0101 in every chain, 68.0 mW core, 3.6 times full load; highest shift clock inside 2% about 33.6 MHz | scan-power-3 |
+| DRC and LVS | the kit's decks, no waiver | DRC passes, no marker beyond the 1,182 bond-pad Pad.fR notes, which sign-off does not count; LVS 28 of 28 | signoff-8 |
+| Idle standard-cell power | at most 15% of full load | 14.6% (2.779 of 19.010 mW, typical corner) | power-8 (power-7 the same) |
+| Half-load core power | at most 60% of full load | 47.5% (9.111 of 19.163 mW; SRAM part an estimate) | power-8 |
+| SRAMs enabled at idle | none | none of the eleven | power-8 |
+| Clock skew inside a domain | at most 0.5 ns | slow corner, extracted: core_clk 0.435, usb_clk 0.253, pcie_clk 0.193 ns | tree-6 (tree-5 the same) |
 
 Closed in this pass:
 
-- idle power: a gate at the core clock's root, opened from a register beside it by every unit wake
-  and the crossings', SPI's and configuration's clock requests, stops the whole core tree at idle;
-  only the 57 registers that watch for new work stay ahead of it, on a short tree of their own behind
-  delay cells that the layout flow sizes by measured arrival. Idle standard-cell power fell from 4.265
-  to 2.779 mW, 22.6% to 14.6% of full load (power-6 on route-8 to power-7 on route-9), with the bench
-  unchanged in every run. Three earlier attempts are recorded in runs/power_pass.rst.
-- mutants: the new round statuses_behind_read of run status_hold holds fourteen statuses behind a
-  READ whose data-in space is withheld and checks that each command gets one status with its own tag.
-  It catches survivor 19, which sits in the ninth slot of the UAS status queue (not the twelfth, as
-  read before); the mutant check passed with 26 of 30 on route-8's RTL (mutants-1, make-signoff-1).
-- DRC: the detailed-route stage keeps Metal1 0.5 um clear around each memory, so no router wire
-  comes within the kit's 0.22 um of the memories' wide Metal1 lines (M1.e); no marker since route-8.
-- a clean `make signoff` from a fresh clone of route-8 (commit 886f227, make-signoff-1) gave SIGNOFF
-  PASS in a 98-minute sign-off run, its layout equal to route-8 byte for byte; its own power check
-  failed, as listed then, which route-9 now fixes.
+- record: route-9's whole sign-off run with --record (signoff-8) wrote runs/signoff.csv, which held
+  route-8's; against that record every figure moved by less than 2% but for the two slacks, which
+  rose (setup +0.142 to +0.225 ns, hold +0.022 to +0.039 ns).
+- LVS of route-9: 28 of 28 (signoff-8), the first complete LVS of the root-gate layout; DRC passes
+  with no marker beyond the bond pads' Pad.fR notes.
+- scan shift on route-9 (scan-power-3): VDD 1.19%, VSS 0.86% at 20 MHz with 0101 in every chain,
+  0.74% and 0.53% with 0011, inside 2%.
+- the hand-off views build from route-9 (views-2): GDS, LEF, netlists, and SPEF and Liberty at each
+  corner, each corner's model from its own parasitics (spi_miso clock-to-output 2.70, 1.56 and
+  1.07 ns at the slow, typical and fast corners).
+- earlier in this pass: the root gate of the core clock (idle 22.6% to 14.6% of full load, power-6 to
+  power-7), the round statuses_behind_read (survivor 19 of route-8's draw, mutants-1), and the
+  Metal1 keep-out beside the memories (no DRC marker since route-8); runs/root_gate_pass.rst.
 
 Open:
 
-- mutants on route-9's RTL: 25 of 30 over all modules (signoff-7b). The new survivor 27 inverts the
-  TLP unit's inbound clock request in the root gate's wake term: the core clock then runs when it
-  could stop, which changes power only, so no bench run sees it. It needs a bench check that the core
-  clock behind the root gate stops in the idle run. The others (0, 10, 16, 19) change no output that
-  the specification defines.
-- on route-9: LVS (not judged yet), a whole sign-off run with --record, a clean
-  `make signoff` (about 140 minutes) and scan-power.
+- mutants: 25 of 30 over all modules on route-9's RTL (signoff-8; 26 needed). Three attempts are
+  recorded: the rounds that caught survivor 29 (runs/power_pass.rst) and survivor 19 of route-8's
+  draw (runs/root_gate_pass.rst), and a wake-latency probe for survivor 27 (wake-probe-1,
+  runs/record_pass.rst), which failed on the RTL itself: the unit gates take the same wake on the
+  same edge as the root gate, so the root gate adds no latency, and survivor 27 (the TLP unit's
+  inbound clock request inverted in the root gate's wake) changes power alone. Survivor 10 keeps the
+  TLP unit clocked and answers a cycle sooner, which no specified bound sees; survivors 0, 16 and 19
+  change no output that the specification defines. Best figure: 26 of 30 on route-8's RTL.
+- a clean `make signoff` of the current commit ends in SIGNOFF OPEN for the mutant check, and so
+  fails; signoff-8 ran its steps in a fresh clone.
 - scan capture is not constrained in the flow or in sign-off. A probe of route-9 (capture-2) meets
   setup and finds 19 hold misses of up to 0.039 ns at the fast corner and 6 of up to 0.051 ns at the
   slow corner, all at the first stage of a USB crossing's pointer synchronizer; a test program must
@@ -78,10 +79,12 @@ Open:
   signed off).
 - margins: the idle ratio is 0.4 points under its limit and core_clk's tree skew 65 ps under its.
 
-Release 1.0 is not made: it needs a clean make signoff that passes every check and own script, then
-a --release run, on the root-gate layout once the mutant check passes again. The bench runs take about 80 s in Verilator against the 40 s guideline; make bench
-runs them in both simulators. The reset cases and the runs that cover them are in
-doc/verification.rst.
+## Release 1.0
+
+RELEASE_PLACEHOLDER
+
+The bench runs take 66 s in Verilator (signoff-8) against the 40 s guideline; make bench runs them in
+both simulators. The reset cases and the runs that cover them are in doc/verification.rst.
 
 ## RTL freeze
 
@@ -96,17 +99,18 @@ built on that outline. Later RTL changes need a reason from a report, a review o
 ## Own checks
 
 Beside the sign-off command, short scripts cover what it does not measure. `make signoff` runs them
-after the whole sign-off run; each is seen to fail on a bad input (run records).
+after the whole sign-off run; each is seen to fail on a bad input (run records). The results below
+are those of the steps after signoff-8, on route-9 (04:28 to 04:49 UTC).
 
 | Check | Target | Result on the routed chip | Run |
 |---|---|---|---|
-| `make scan-shift` | 0101 and 0011 flushes through all four chains, inout pads high-impedance, no reset | passes: 3,702/3,701/3,702/3,701 flops, 3 lockup latches each, 8 functional input ports toggling | route-9 |
-| `make reset-x-netlist` | no control output unknown after reset, four-state | passes: no unknown on 44 control outputs and enables | route-9 |
-| `make clock-gating` | at least 90% of flops behind a gate | 97.9% (14,531 of 14,838) | route-9 |
-| `make power` | idle 15%, half load 60%, no SRAM at idle | passes: idle 14.6%; half load 47.5%; no SRAM enabled | power-7 |
-| `make utilization` | cells at most 70% of free rows, cells and macros at least 50% of the core | passes: 41.4% and 54.7% | route-9 |
-| `make clock-tree` | skew at most 0.5 ns inside a domain, fanout 8, clock-pin slew 0.15 ns | passes: tree skew core_clk 0.435, usb_clk 0.253, pcie_clk 0.193 ns at the slow corner; insertion at most 3.39, 2.20 and 2.13 ns | tree-5 |
-| `make scan-power` | static drop at most 2% per rail in scan shift at 20 MHz | passes: VDD 1.18%, VSS 0.84% with 0101 (every flop toggles each cycle), 0.72% and 0.52% with 0011; highest shift clock inside 2% about 34 MHz (linear estimate) | scan-power-2 |
+| `make scan-shift` | 0101 and 0011 flushes through all four chains, inout pads high-impedance, no reset | passes: 3,702/3,701/3,702/3,701 flops, 3 lockup latches each, 8 functional input ports toggling | signoff-8 steps |
+| `make reset-x-netlist` | no control output unknown after reset, four-state | passes: no unknown on 44 control outputs and enables | signoff-8 steps |
+| `make clock-gating` | at least 90% of flops behind a gate | 97.9% (14,531 of 14,838) | signoff-8 steps |
+| `make power` | idle 15%, half load 60%, no SRAM at idle | passes: idle 14.6%; half load 47.5%; no SRAM enabled | power-8 |
+| `make utilization` | cells at most 70% of free rows, cells and macros at least 50% of the core | passes: 41.4% and 54.7% | signoff-8 steps |
+| `make clock-tree` | skew at most 0.5 ns inside a domain, fanout 8, clock-pin slew 0.15 ns | passes: tree skew core_clk 0.435, usb_clk 0.253, pcie_clk 0.193 ns at the slow corner; insertion at most 3.39, 2.20 and 2.13 ns | tree-6 |
+| `make scan-power` | static drop at most 2% per rail in scan shift at 20 MHz | passes: VDD 1.19%, VSS 0.86% with 0101 (every flop toggles each cycle), 0.74% and 0.53% with 0011; highest shift clock inside 2% about 33.6 MHz (linear estimate) | scan-power-3 |
 | `make equivalence-final` | routed netlist equal to the RTL with scan_en and test_mode at 0 | equivalent | route-9 |
 
 The chip is implemented flat, as one level, so no flat timing across a hierarchy is needed.
