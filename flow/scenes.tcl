@@ -17,26 +17,35 @@ foreach library $fast_libraries {
   read_liberty $library
 }
 
-# constraints by mode
+# Constraints by mode. Capture joins the hold repair with shift: test mode runs the usb and pcie
+# trees from core_clk, and the paths between trees into the crossings' synchronizers need
+# delay there once scan enable is low.
+source flow/capture_sdc.tcl
+set capture_sdc $results/capture.sdc
+write_capture_sdc $shift_sdc $capture_sdc
 proc read_modes {} {
-  global func_sdc shift_sdc
+  global func_sdc shift_sdc capture_sdc
   set_mode func
   read_checked_sdc $func_sdc
   set_mode shift
   read_checked_sdc $shift_sdc
+  set_mode capture
+  read_checked_sdc $capture_sdc
   set_mode func
 }
 read_modes
 
 # Setup repair sees the functional scenes alone, since shift runs at 50 ns. The stages add
-# shift for hold repair, which the scan inputs and the links between trees need, and for
-# their figures.
+# shift and capture for hold repair, which the scan inputs and the links between trees need,
+# and for their figures.
 define_scene func_slow -mode func -liberty $slow_libraries
 define_scene func_fast -mode func -liberty $fast_libraries
 proc add_shift_scenes {} {
   global slow_libraries fast_libraries
   define_scene shift_slow -mode shift -liberty $slow_libraries
   define_scene shift_fast -mode shift -liberty $fast_libraries
+  define_scene capture_slow -mode capture -liberty $slow_libraries
+  define_scene capture_fast -mode capture -liberty $fast_libraries
 }
 if {![info exists functional_scenes_only]} {
   add_shift_scenes
@@ -45,7 +54,7 @@ if {![info exists functional_scenes_only]} {
 # Worst and total slack by scene and clock, setup and hold, into PREFIX.scenes
 proc report_scenes {prefix} {
   set report [open $prefix.scenes w]
-  foreach scene {func_slow func_fast shift_slow shift_fast} {
+  foreach scene {func_slow func_fast shift_slow shift_fast capture_slow capture_fast} {
     foreach delay {max min} {
       with_output_to_variable ends {report_checks -scenes $scene -path_delay $delay -group_path_count 100000 -format end}
       set worst {}

@@ -28,25 +28,9 @@ read_liberty views/bondpad_70x70.lib
 read_def $::env(DEF)
 
 # capture constraints from the shift mode's
-set channel [open constraints/bridge_chip_shift.sdc]
-set shift [read $channel]
-close $channel
-set capture {}
-foreach line [split $shift \n] {
-  if {[string match "set_case_analysis 1 \\\[get_ports scan_en\\\]" $line]} {
-    set line "set_case_analysis 0 \[get_ports scan_en\]"
-  } elseif {[string match "set_false_path -hold -from \\\[all_registers\\\]*" $line]} {
-    continue
-  }
-  lappend capture $line
-}
-if {[lsearch -exact $capture "set_case_analysis 0 \[get_ports scan_en\]"] < 0} {
-  error "the shift constraints no longer hold scan_en by case analysis"
-}
+source flow/capture_sdc.tcl
 set file [file join [expr {[info exists ::env(PROBE_DIR)] ? $::env(PROBE_DIR) : "."}] capture_$corner.sdc]
-set channel [open $file w]
-puts $channel [join $capture \n]
-close $channel
+write_capture_sdc constraints/bridge_chip_shift.sdc $file
 set ::clock_tree_built 1
 read_sdc $file
 read_spef $::env(SPEF)
