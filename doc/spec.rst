@@ -332,8 +332,8 @@ constraints or the layout scripts.
        both; Metal1 rails 0.44 um; over the SRAMs, Metal5 straps 4 um wide every 20 um
      - grid settings
    * - cell area placed
-     - 1,621,598 um2 in 80,847 standard cells; macros 1,437,669 um2
-     - route-9
+     - 1,632,882 um2 in 81,522 standard cells; macros 1,437,669 um2
+     - route-10
    * - utilization
      - cells 41.4% of the free rows (at most 70%), cells and macros 54.7% of the core (at least 50%)
      - route-9, make utilization
@@ -448,8 +448,8 @@ scan shift at 20 MHz with 0101 in every chain it is 1.19% on VDD (scan-power-3, 
 Where the size goes
 -------------------
 
-The chip came out at 62,325 synthesized cells with 14,838 registers, and 80,847 placed standard
-cells in route-9, against about 32,000 placed cells in the plan. The tables below show where they
+The chip came out at 62,325 synthesized cells with 14,838 registers, and 81,522 placed standard
+cells in route-10, against about 32,000 placed cells in the plan. The tables below show where they
 go. Synthesis flattens the hierarchy, so only registers and clock gates keep the path of their unit
 in their names. A register is counted with the storage item whose name pattern it matches (the
 patterns are listed below). A logic cell is counted with the item that has the largest share of its
@@ -462,21 +462,21 @@ to scan flops. The unit tag_table sits inside uas_unit in the netlist and is sho
 The TLP unit holds 41% of the synthesized standard-cell area. Three register stores make up almost
 half of that area for the whole chip: the USB crossings (2,590 registers, 17.3%), the TLP receive ring of 72 words of 32 bits
 (2,362 registers with its framing and credits, 16.2%) and the outbound crossing of 64 words of 33 bits
-(2,174 registers, 14.5%). The layout adds 25,230 cells to the 55,617 synthesized standard cells that
-it keeps, most of them repair buffers (16,859), clock tree buffers and delay cells (3,719) and hold
-buffers (2,465).
+(2,174 registers, 14.5%). The layout adds 25,905 cells to the 55,617 synthesized standard cells that
+it keeps, most of them repair buffers (16,806), clock tree buffers and delay cells (3,719) and hold
+buffers (3,193, of which about 730 were added for scan capture in route-10).
 
 .. cell_breakdown begin
 
 The tables up to the end of this section are written by scripts/cell_breakdown.py (make
 cell-breakdown) from the synthesized netlist (synth.v) and the routed DEF (final.def) of run
-route-9.
+route-10.
 
-.. table:: Synthesized cells by unit, run route-9
+.. table:: Synthesized cells by unit, run route-10
 
-   =============== ========= =========== ====== ====== ========= ============ =================
-   unit            registers clock gates logic  cells  area um2  of std cells placed in route-9
-   =============== ========= =========== ====== ====== ========= ============ =================
+   =============== ========= =========== ====== ====== ========= ============ ==================
+   unit            registers clock gates logic  cells  area um2  of std cells placed in route-10
+   =============== ========= =========== ====== ====== ========= ============ ==================
    usb_fifo_port   3,056     131         9,910  13,097 241,185   20.4%        11,829
    uas_unit        1,180     125         5,509  6,814  109,927   9.3%         5,990
    tag_table       411       67          1,093  1,571  33,980    2.9%         1,561
@@ -491,9 +491,9 @@ route-9.
    SRAM macros                                  11     1,437,669              11
    pad ring                                     89     1,281,600              89
    total           14,838    1,466       45,921 62,325 3,903,733              55,617
-   =============== ========= =========== ====== ====== ========= ============ =================
+   =============== ========= =========== ====== ====== ========= ============ ==================
 
-.. table:: Registers and the logic attributed to them by storage item, run route-9
+.. table:: Registers and the logic attributed to them by storage item, run route-10
 
    ===================================== ============= ========= =============== ========= ============
    storage item                          unit          registers logic and gates area um2  of std cells
@@ -565,33 +565,33 @@ u_core/u_tlp_unit/u_pcie_up_sync/stage2_q (1), u_core/uas_enable (1), u_core/xba
    clock and reset                       ``^u_clock_reset/``
    ===================================== =================================================================================================
 
-.. table:: Placed cells by kind, run route-9
+.. table:: Placed cells by kind, run route-10
 
    ========================================== ======= =========
    kind                                       cells   area um2
    ========================================== ======= =========
-   registers (scan flops) from synthesis      14,838  943,069
+   registers (scan flops) from synthesis      14,838  943,080
    clock gates from synthesis                 1,466   45,218
-   logic cells from synthesis                 39,213  355,007
+   logic cells from synthesis                 39,213  355,056
    scan lockup latches and their ties         24      435
    clock tree buffers and delay cells         3,719   107,576
-   hold buffers                               2,465   32,362
-   repair buffers (slew, load, fanout, setup) 16,859  120,309
+   hold buffers                               3,193   42,702
+   repair buffers (slew, load, fanout, setup) 16,806  121,193
    logic rebuilt by timing repair             567     5,313
    tie cells at the SRAM pins                 1,696   12,309
-   standard cells placed                      80,847  1,621,598
+   standard cells placed                      81,522  1,632,882
    antenna diodes                             9       49
-   decap cells                                179,990 2,191,991
-   fill cells                                 39,972  107,231
+   decap cells                                179,090 2,180,326
+   fill cells                                 40,119  107,612
    SRAM macros                                11      1,437,669
    I/O pads                                   89      1,281,600
    pad ring corners                           4       129,600
    pad ring fillers                           155     511,200
    bond pads                                  89      436,100
-   components                                 301,166 7,717,039
+   components                                 301,088 7,717,039
    ========================================== ======= =========
 
 6,708 synthesized cells, 6,238 of them buffers and inverters, were removed by the layout and are not
-in route-9.
+in route-10.
 
 .. cell_breakdown end

@@ -1,7 +1,7 @@
 # Size tables of the specification, from the synthesized netlist and the routed DEF
 
 DOCS_DIR ?= build/docs
-BREAKDOWN_RUN ?= route-9
+BREAKDOWN_RUN ?= route-10
 BREAKDOWN_NETLIST ?= $(RESULTS_DIR)/synth.v
 BREAKDOWN_DEF ?= $(RESULTS_DIR)/final.def
 BREAKDOWN_LEF_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lef

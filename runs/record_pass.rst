@@ -103,3 +103,40 @@ passed, and the step list failed only on the whole run's SIGNOFF OPEN:
 make views on the same layout (views-2) wrote all 13 views in a minute; the timing models differ by
 corner as they should (spi_miso clock-to-output 2.70, 1.56 and 1.07 ns at the slow, typical and fast
 corners).
+
+The release run of route-9 (release-1)
+--------------------------------------
+
+release-1 is signoff run --release on route-9, in a fresh clone of commit 308a341 (the record of
+signoff-8) with signoff-8's layout copied in, 04:34 to 05:35 UTC (61 minutes). Excerpt in
+runs/release-1.txt. SIGNOFF FAIL: 28 checks pass and the mutant check fails, since at a release an
+open item fails; the release bars add no other miss. record passes, 24 of 24 figures within 2% of
+signoff-8's.
+
+Hold repair in scan capture (capture-3, route-10, capture-4)
+------------------------------------------------------------
+
+The constraints time the functional and shift modes, which are the modes that the requirements
+name; capture (test_mode high, scan_en low) was timed only by scripts/capture_probe.tcl, and its hold
+misses were listed for the test program to mask. With the parasitics of views-2 (route-9), the
+probe (capture-3) found 17 hold misses at the fast corner (worst -0.054 ns) and 8 at the slow corner
+(worst -0.082 ns), all at the first stage of a USB crossing's pointer synchronizer, whose source sits
+on the other side's tree, which test mode runs from core_clk.
+
+Fix: commit 9044acf writes capture constraints from the shift mode's (flow/capture_sdc.tcl: scan
+enable held low, the exception on the flops' D inputs left out) and adds capture scenes at the slow
+and fast corners beside the shift scenes of the layout stages. Hold repair from the clock tree on then
+sees those paths; setup repair stays on the functional scenes. The probe writes its constraints with
+the same procedure.
+
+A scratch layout of that flow, from route-9's placement and clock tree onwards (6 minutes), has
+81,522 placed cells (675 more than route-9, 750 more buffers and delay cells), no router
+violation, and the flow's own timing of all six scenes met (worst hold +0.050 ns in capture and shift
+at the fast corner, core_clk setup +0.010 ns at the slow corner by the flow's estimate). The probe on
+its views (capture-4) finds no hold miss: worst +0.050 ns fast and +0.100 ns slow, setup 18.9 ns to
+spare. make clock-tree passes (core_clk 0.448, usb_clk 0.261, pcie_clk 0.204 ns) and make power
+passes (idle 14.6%, 2.783 of 19.089 mW; half load 47.5%).
+
+route-10 is that flow built from scratch by make in a fresh clone of commit b17216a (05:18 to 05:25
+UTC); its final DEF and its views' parasitics are equal byte for byte to the scratch layout's, so the
+figures above are route-10's.

@@ -52,3 +52,7 @@ views-2,2026-12-25,107f478 (route-9 of signoff-8),make views (1 min),16,,,,,,,,,
 power-8,2026-12-25,107f478 (route-9 of signoff-8),make power at typ_1p20V_25C (5 min),16,,,,,,,,,,,passes: idle std cells 14.6% of full load (2.779 of 19.010 mW); half-load core 47.5%; no SRAM at idle; equal to power-7
 tree-6,2026-12-25,107f478 (route-9 of signoff-8),make clock-tree (3 min),16,,,,,,,,,,,passes: tree skew core_clk 0.435; usb_clk 0.253; pcie_clk 0.193 ns at the slow corner; clock network 17.8 mW typical; equal to tree-5
 scan-power-3,2026-12-25,107f478 (route-9 of signoff-8),make scan-power (11 min),16,,,,,,,,,,,passes: 0101 VDD 1.19% (14.30 mV) VSS 0.86%; 0011 VDD 0.74% VSS 0.53%; 68.0 mW core at 20 MHz typical; highest shift clock inside 2% 33.6 MHz
+release-1,2026-12-25,308a341 (fresh clone; layout of signoff-8; route-9),signoff run --release (61 min),16,,,,+0.225 (slack 36 of 36),0.00,met,+0.039 (fast),none,0,,SIGNOFF FAIL: 28 passed; failed mutants 25 of 30 (an open item fails at a release); record 24 of 24 within 2% of signoff-8
+capture-3,2026-12-25,daf7ac2 probe on route-9 (parasitics of views-2),scan capture timing probe (slow and fast),16,,,,,,,,,,,hold misses 17 fast (worst -0.054) and 8 slow (worst -0.082) at the USB crossings' first synchronizer stages; setup 18.9 ns to spare
+route-10,2026-12-25,b17216a (fresh clone),GDS; hold repair in scan capture beside shift,16,62325,14838,81522,+0.010 (flow estimate),0.00,+0.23 (pcie_clk),+0.05,none,0 (router),1632882,750 more buffers and delay cells than route-9; DEF equal to the scratch layout of the same flow
+capture-4,2026-12-25,b17216a probe on route-10 (parasitics of its views),scan capture timing probe (slow and fast),16,,,,,,,,,,,no hold miss: worst +0.050 ns fast and +0.100 ns slow; setup 18.9 ns to spare
