@@ -56,3 +56,4 @@ release-1,2026-12-25,308a341 (fresh clone; layout of signoff-8; route-9),signoff
 capture-3,2026-12-25,daf7ac2 probe on route-9 (parasitics of views-2),scan capture timing probe (slow and fast),16,,,,,,,,,,,hold misses 17 fast (worst -0.054) and 8 slow (worst -0.082) at the USB crossings' first synchronizer stages; setup 18.9 ns to spare
 route-10,2026-12-25,b17216a (fresh clone),GDS; hold repair in scan capture beside shift,16,62325,14838,81522,+0.010 (flow estimate),0.00,+0.23 (pcie_clk),+0.05,none,0 (router),1632882,750 more buffers and delay cells than route-9; DEF equal to the scratch layout of the same flow
 capture-4,2026-12-25,b17216a probe on route-10 (parasitics of its views),scan capture timing probe (slow and fast),16,,,,,,,,,,,no hold miss: worst +0.050 ns fast and +0.100 ns slow; setup 18.9 ns to spare
+signoff-9,2026-12-25,b17216a (fresh clone; layout rebuilt by make; route-10),whole sign-off with --record (56 min),16,62298,,81522,+0.156 (slack 36 of 36),0.00,met,+0.045 (fast),none,0,1632931,SIGNOFF OPEN: 27 passed; open mutants 25 of 30; DRC no marker beyond Pad.fR; LVS 28 of 28; IR VDD 0.202%; record written
