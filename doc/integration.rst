@@ -12,7 +12,7 @@ Pads
 ----
 
 Edges are listed in the order of the pads: west and east from south to north, south and north from
-west to east. The bond pad centre is in um from the lower-left corner of the die (route-9; the pad ring has not moved since route-5). A bus
+west to east. The bond pad centre is in um from the lower-left corner of the die (route-10; the pad ring has not moved since route-5). A bus
 with a constant pitch is given on one row.
 
 Cells and drive:
@@ -312,6 +312,10 @@ the whole of shift. In test mode every domain reset comes straight from rst_n, b
 synchronizers, soft-reset bits and stretchers, so shifting a 1 through a soft-reset register resets
 nothing. The tester changes scan inputs at the falling edge of core_clk and reads scan outputs before
 the rising edge (the scan shift simulation reads them 5 ns before it). scan_en low selects capture.
+Capture is timed in the layout flow, whose hold repair takes the shift constraints with scan_en low
+at the slow and fast corners; on route-10 the capture probe finds no hold miss (worst +0.050 ns at
+the fast corner, run capture-4) and 18.9 ns of setup to spare at 20 MHz. Sign-off times the
+functional and shift modes, the two that the specification names, and not capture.
 
 The four chains enter on usb_data[3:0] and leave on usb_data[7:4]. test_mode forces those pad
 directions and turns every other usb_data pad into an input, so shift never drives the board. Each
@@ -319,7 +323,7 @@ chain runs through part of the usb tree, then the core tree, the pcie tree and t
 tree, with a lockup latch (sg13g2_dllrq_1) at each change of tree, and ends in the output register of
 its usb_data pad, so no logic follows the last flop.
 
-.. list-table:: Scan chains of route-9
+.. list-table:: Scan chains of route-10 (stitched at placement, as in route-9)
    :header-rows: 1
 
    * - Chain
@@ -357,7 +361,7 @@ The chains hold 14,806 of the 14,838 registers. The 32 output-enable registers o
 out of them, because they carry the test-mode forcing of the pad directions. A lockup latch adds no shift cycle, so
 loading the longest chain takes 3,702 core_clk cycles, 185 us at 20 MHz. The chain order is written by the layout flow
 as build/bridge_chip/scan_chains.txt (chain, position, flop or latch, instance). The scan shift
-simulation (make scan-shift) passes on the routed netlist of route-9.
+simulation (make scan-shift) passes on the routed netlist of route-10 (signoff-9 steps).
 
 Interface budgets
 -----------------
@@ -448,13 +452,12 @@ themselves.
 Power and IR drop
 -----------------
 
-Power of the bench workloads at the typical corner, in mW, from run power-8 on the layout of route-9
-(power-7 gave the same figures).
+Power of the bench workloads at the typical corner, in mW, from run power-9 on the layout of route-10.
 The SRAM figures are estimates from the Liberty model of the macros. Core is standard cells and SRAM
 together. The ratio is the one that the specification limits: idle standard-cell power over full-load
 standard-cell power (at most 15%), and half-load core power over full-load core power (at most 60%).
 The IR drop at full load is the static drop of each core rail (limit 1.6%) from sign-off run
-signoff-8; in scan shift it is from make scan-power (limit 2%), with each supply pad as a source where
+signoff-9; in scan shift it is from make scan-power (limit 2%), with each supply pad as a source where
 the pad ring joins the core ring.
 
 .. list-table::
@@ -468,50 +471,50 @@ the pad ring joins the core ring.
      - Ratio
      - IR drop
    * - idle
-     - 2.779
+     - 2.783
      - 0.004
      - 17.285
-     - 2.782
+     - 2.787
      - 14.6%
      - not measured
    * - half load
-     - 9.022
+     - 9.058
      - 0.089
-     - 40.502
-     - 9.111
+     - 40.504
+     - 9.147
      - 47.5%
      - not measured
    * - full load
-     - 19.010
+     - 19.089
      - 0.153
-     - 75.018
-     - 19.163
+     - 75.020
+     - 19.242
      - 100%
-     - VDD 0.202% (2.43 mV), VSS 0.141% (1.69 mV), fed at the four pads of each
+     - VDD 0.202% (2.43 mV), VSS 0.145% (1.75 mV), fed at the four pads of each
    * - scan shift, 20 MHz, 0101 in every chain
-     - 61.23
+     - 61.46
      - 6.80
      - 40.88
-     - 68.02
-     - 3.57 times full-load core power (19.05 mW in the same run)
-     - VDD 1.19% (14.30 mV), VSS 0.86% (10.27 mV), scan-power-3
+     - 68.26
+     - 3.58 times full-load core power (19.05 mW in the same run)
+     - VDD 1.20% (14.36 mV), VSS 0.86% (10.30 mV), scan-power-4
 
 Scan shift with 0101 in every chain toggles each flop in every shift cycle, the worst case; random
 fill toggles half as often. Serial scan switches far more than normal operation, and power follows
 the number of flop and input transitions (Random Access Scan slides, slides 2 and 11; Low-power path
 delay test with a two-level scan structure, abstract). The SRAMs draw power in shift because chain
-data toggles their enables. The drop scales with current: on route-9 (scan-power-3) the highest shift
-clock that keeps 2% is about 33.6 MHz with 0101 (0.998 transitions per flop and shift cycle) and
-54.3 MHz with 0011 (0.499), linear estimates whose shift timing was not checked. No SRAM is enabled
-at idle (power-8).
+data toggles their enables. The drop scales with current: on route-10 (scan-power-4) the highest shift
+clock that keeps 2% is about 33.4 MHz with 0101 (0.998 transitions per flop and shift cycle) and
+54.1 MHz with 0011 (0.499), linear estimates whose shift timing was not checked. No SRAM is enabled
+at idle (power-9).
 
 Not signed off
 --------------
 
-The chip is not signed off. The current layout is route-9, with the root gate of the core clock.
-Its whole sign-off run with --record, signoff-8, gave SIGNOFF OPEN: 27 checks pass (LVS 28 of 28,
-DRC with no marker beyond the bond pads' Pad.fR notes, slack 36 of 36) and the mutant check is open;
-every own check passed after it. The previous layout, route-8, passed a clean make signoff
+The chip is not signed off. The current layout is route-10, with the root gate of the core clock and
+hold repair in scan capture. Its whole sign-off run with --record, signoff-9, gave SIGNOFF OPEN: 27
+checks pass (LVS 28 of 28, DRC with no marker beyond the bond pads' Pad.fR notes, slack 36 of 36) and
+the mutant check is open; every own check passed after it. The previous layout, route-8, passed a clean make signoff
 (make-signoff-1) but missed the idle power limit.
 
 .. list-table::
@@ -520,18 +523,16 @@ every own check passed after it. The previous layout, route-8, passed a clean ma
    * - Item
      - State
      - Reason
-   * - mutant check on route-9's RTL
-     - 25 of 30 caught over all modules, 26 needed (signoff-8); control logic passes
+   * - mutant check on the RTL of route-9 and route-10
+     - 25 of 30 caught over all modules, 26 needed (signoff-8, signoff-9); control logic passes
      - the five survivors change no output that the specifications define: survivor 27 inverts a
        clock request of the root gate's wake and changes power alone, survivor 10 keeps the TLP
        unit clocked and answers a cycle sooner. Three attempts are recorded (runs/record_pass.rst)
    * - capture in test mode
-     - not constrained in the flow or in sign-off; 19 hold misses at the fast corner (worst -0.039 ns)
-       and 6 at the slow corner (worst -0.051 ns) in a probe of route-9 (run capture-2)
-     - the constraints have a functional and a shift mode only. In capture the usb and pcie trees
-       run from core_clk, and the misses are all at the first stage of a USB crossing's pointer
-       synchronizer, fed from the other side's tree. A test program must mask those flops in capture
-       until the flow repairs hold in a capture scene; setup has 19 ns to spare at 20 MHz
+     - timed by the layout flow and by the capture probe, not by sign-off; no hold miss on route-10
+       (capture-4)
+     - sign-off's configuration has the functional and shift modes, as the specification names them;
+       the probe stands in for capture, which route-9 missed by up to 0.082 ns (capture-3)
    * - release 1.0
      - RELEASE_STATE
      - a release needs nothing open, and the mutant check is

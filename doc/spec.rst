@@ -335,8 +335,8 @@ constraints or the layout scripts.
      - 1,632,882 um2 in 81,522 standard cells; macros 1,437,669 um2
      - route-10
    * - utilization
-     - cells 41.4% of the free rows (at most 70%), cells and macros 54.7% of the core (at least 50%)
-     - route-9, make utilization
+     - cells 41.6% of the free rows (at most 70%), cells and macros 54.9% of the core (at least 50%)
+     - route-10, make utilization
 
 The interface budgets are those of the section Clocking, and the integration notes list them by
 port. Their margins, as designed:
@@ -363,7 +363,7 @@ port. Their margins, as designed:
      - 6.4 to 6.7 ns clock to output at the slow corner (512x64)
      - 1.4 to 1.7 ns of the 8.08 ns after setup uncertainty, for the capture flop and skew
 
-.. list-table:: Clock trees of route-9, slow corner, extracted (make clock-tree, run tree-6; tree-5 gave the same)
+.. list-table:: Clock trees of route-10, slow corner, extracted (make clock-tree, run tree-7)
    :header-rows: 1
 
    * - Domain
@@ -379,34 +379,34 @@ port. Their margins, as designed:
      - 2,770
      - 1,324
      - 18
-     - 0.168 / 3.153 / 3.387
-     - 0.435
-     - 0.065
+     - 0.168 / 3.161 / 3.406
+     - 0.448
+     - 0.052
    * - usb_clk
      - 1,660
      - 394
      - 51
      - 12
-     - 1.025 / 2.006 / 2.200
-     - 0.253
-     - 0.247
+     - 1.007 / 1.997 / 2.191
+     - 0.261
+     - 0.239
    * - pcie_clk
      - 2,890
      - 556
      - 91
      - 12
-     - 1.938 / 2.067 / 2.131
-     - 0.193
-     - 0.307
+     - 1.933 / 2.067 / 2.137
+     - 0.204
+     - 0.296
 
 The tree skew leaves aside the port registers on their own branches, which are clocked early on
 purpose (the 0.168 ns of core_clk is the SPI and interrupt output registers on the clock pad's net).
 The core tree starts at the root gate beside the clock pad; the 57 registers that watch for work
 while it is closed have a tree of their own behind four delay cells, sized in the layout flow so that
 they land on the gated tree's mean arrival. The clock network draws 17.8 mW at the typical corner
-at full activity (route-9, make clock-tree).
+at full activity (route-10, make clock-tree).
 
-.. list-table:: Worst slack of route-9 in sign-off (run signoff-8; timing-7 gave the same), ns
+.. list-table:: Worst slack of route-10 in sign-off (run signoff-9), ns
    :header-rows: 1
 
    * - Mode
@@ -415,35 +415,35 @@ at full activity (route-9, make clock-tree).
      - Hold
    * - functional
      - slow_1p08V_125C
-     - +0.225 (spi_cs_n into its synchronizer)
-     - +0.139
+     - +0.156 (spi_cs_n into its synchronizer)
+     - +0.093
    * - functional
      - typ_1p20V_25C
-     - +1.668
-     - +0.090
+     - +1.615
+     - +0.067
    * - functional
      - fast_1p32V_m40C
-     - +2.478
-     - +0.039 (crossbar byte enable into bank 0)
+     - +2.441
+     - +0.045 (configuration register into the SQ memory's A_DIN)
    * - shift
      - slow_1p08V_125C
-     - +19.191
-     - +0.139
+     - +19.215
+     - +0.093
    * - shift
      - typ_1p20V_25C
-     - +20.629
-     - +0.090
+     - +20.779
+     - +0.067
    * - shift
      - fast_1p32V_m40C
-     - +21.347
-     - +0.039
+     - +21.455
+     - +0.045
 
 The hold figures are on top of the 50 ps hold uncertainty. The spi_miso output meets its setup
-budget by 0.316 ns at the slow corner, and the PCIe outputs hold by 0.324 ns at the fast corner.
+budget by 0.308 ns at the slow corner, and the PCIe outputs hold by 0.319 ns at the fast corner.
 
 The static IR limit is 2% per rail at 1.25 times full-load power, so 1.6% at full-load power. The
-drop at full load is 0.202% on VDD (2.43 mV, signoff-8), which leaves 1.40 percentage points; in
-scan shift at 20 MHz with 0101 in every chain it is 1.19% on VDD (scan-power-3, route-9), against 2%.
+drop at full load is 0.202% on VDD (2.43 mV, signoff-9), which leaves 1.40 percentage points; in
+scan shift at 20 MHz with 0101 in every chain it is 1.20% on VDD (scan-power-4, route-10), against 2%.
 
 Where the size goes
 -------------------

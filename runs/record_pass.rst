@@ -100,7 +100,7 @@ passed, and the step list failed only on the whole run's SIGNOFF OPEN:
   of 1.19% on VDD (14.30 mV) and 0.86% on VSS (10.27 mV); with 0011 0.74% and 0.53%. The highest shift
   clock inside 2% is about 33.6 MHz with 0101 (a linear estimate). route-7 gave 1.18% (scan-power-2).
 
-make views on the same layout (views-2) wrote all 13 views in a minute; the timing models differ by
+make views on the same layout (views-2) wrote all 12 view files in a minute; the timing models differ by
 corner as they should (spi_miso clock-to-output 2.70, 1.56 and 1.07 ns at the slow, typical and fast
 corners).
 
@@ -140,3 +140,46 @@ passes (idle 14.6%, 2.783 of 19.089 mW; half load 47.5%).
 route-10 is that flow built from scratch by make in a fresh clone of commit b17216a (05:18 to 05:25
 UTC); its final DEF and its views' parasitics are equal byte for byte to the scratch layout's, so the
 figures above are route-10's.
+
+The whole run of route-10 with --record (signoff-9)
+---------------------------------------------------
+
+The fresh clone of commit b17216a that built route-10 ran the sign-off steps of make signoff with
+--record added to the whole run, 05:34 to 06:30 UTC (56 minutes). Excerpt in runs/signoff-9.txt; its
+22 figures replace signoff-8's in runs/signoff.csv.
+
+- SIGNOFF OPEN: 27 checks pass; open: mutants (listed), 25 of 30 over all modules and 16 of 20 in
+  control logic, the same survivors as signoff-8, since the RTL did not change. lock is N/A in the
+  clone.
+- slack 36 of 36: worst setup +0.156 ns (slow corner, spi_cs_n into its synchronizer; +0.225 ns on
+  route-9), worst hold +0.045 ns (fast corner in both modes, a configuration register into the SQ
+  memory's A_DIN[36]; +0.039 ns on route-9). The worst setup path is the same port path as on
+  route-9; its slack fell by 0.069 ns, which was not traced further. Shift setup has 19.2 ns to
+  spare.
+- lvs 28 of 28; drc with no marker beyond the 1,182 bond-pad Pad.fR notes; routing and antenna pass.
+- ir: VDD 0.202% (2.43 mV), VSS 0.145% (1.75 mV); power 77.4 mW with pads in sign-off's own workload.
+- bench 17 of 17, gatesim 24 of 24, coverage lines 98.2% and branches 96.6%, equiv, rtl, crossings,
+  clocks and electrical pass.
+
+The own checks after signoff-9 (power-9, tree-7, scan-power-4, views-3)
+-----------------------------------------------------------------------
+
+The same steps ran the own checks on route-10, 06:30 to 06:49 UTC (19 minutes); all seven passed,
+and the step list failed only on the whole run's SIGNOFF OPEN. Layout, whole run and own checks took
+82 minutes of work (the whole run waited 9 minutes for release-1 to end).
+
+- scan-shift, reset-x-netlist and clock-gating as on route-9: four chains of 3,702, 3,701, 3,702 and
+  3,701 flops; no unknown on the 44 control outputs; 97.9% of flops behind a gate.
+- power (power-9): idle standard cells 14.6% of full load (2.783 of 19.089 mW), half-load core 47.5%
+  (9.147 of 19.242 mW, the SRAM part an estimate), no SRAM enabled at idle. route-10's standard cells
+  draw 0.079 mW more than route-9's at full load and 0.004 mW more at idle.
+- utilization: 41.6% of free rows, 54.9% of the core.
+- clock-tree (tree-7): core_clk 0.448, usb_clk 0.261, pcie_clk 0.204 ns at the slow corner, extracted;
+  core_clk's margin to 0.5 ns is 52 ps (65 ps on route-9). The trees have route-9's buffer, gate and
+  level counts; the 13 ps of extra core_clk skew were not traced further.
+- scan-power (scan-power-4): 0101 in every chain, 68.3 mW core at 20 MHz and the typical corner, VDD
+  1.20% (14.36 mV), VSS 0.86% (10.30 mV); 0011, 0.74% and 0.53%. Highest shift clock inside 2% about
+  33.4 MHz with 0101 (linear estimate).
+
+make equivalence-final then proved route-10's routed netlist equal to the RTL with scan_en and
+test_mode at 0 (equivalence-final-10), and make views wrote the 12 view files of route-10 (views-3).

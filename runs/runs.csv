@@ -48,7 +48,7 @@ func-7,2026-12-25,route-9,sign-off bench and coverage alone,16,,,,,,,,,,,bench 1
 signoff-7b,2026-12-25,route-9,sign-off mutants; ir; drc; routing; lvs alone; unfinished at landing,16,,,,,,,,,,,mutants 25 of 30 (new survivor 27 in the root gate's wake); ir; drc and routing pass; lvs not ended
 wake-probe-1,2026-12-25,107f478 with a bench round not committed,bench run window on the RTL and on a copy with survivor 27 applied,16,,,,,,,,,,,probe failed on the RTL itself: reads from idle -1.85 ns (two-state) and 0.76 ns (four-state) slower than with the root gate held open; same on the mutant copy
 signoff-8,2026-12-25,107f478 (fresh clone; layout rebuilt by make; route-9),whole sign-off with --record (65 min),16,62298,,80847,+0.225 (slack 36 of 36),0.00,met,+0.039 (fast),none,0,1621650,SIGNOFF OPEN: 27 passed; open mutants 25 of 30; DRC no marker beyond Pad.fR; LVS 28 of 28; IR VDD 0.202%; record written
-views-2,2026-12-25,107f478 (route-9 of signoff-8),make views (1 min),16,,,,,,,,,,,13 views built; spi_miso clock-to-output 2.70/1.56/1.07 ns at slow/typ/fast in the timing models
+views-2,2026-12-25,107f478 (route-9 of signoff-8),make views (1 min),16,,,,,,,,,,,12 view files built; spi_miso clock-to-output 2.70/1.56/1.07 ns at slow/typ/fast in the timing models
 power-8,2026-12-25,107f478 (route-9 of signoff-8),make power at typ_1p20V_25C (5 min),16,,,,,,,,,,,passes: idle std cells 14.6% of full load (2.779 of 19.010 mW); half-load core 47.5%; no SRAM at idle; equal to power-7
 tree-6,2026-12-25,107f478 (route-9 of signoff-8),make clock-tree (3 min),16,,,,,,,,,,,passes: tree skew core_clk 0.435; usb_clk 0.253; pcie_clk 0.193 ns at the slow corner; clock network 17.8 mW typical; equal to tree-5
 scan-power-3,2026-12-25,107f478 (route-9 of signoff-8),make scan-power (11 min),16,,,,,,,,,,,passes: 0101 VDD 1.19% (14.30 mV) VSS 0.86%; 0011 VDD 0.74% VSS 0.53%; 68.0 mW core at 20 MHz typical; highest shift clock inside 2% 33.6 MHz
@@ -57,3 +57,8 @@ capture-3,2026-12-25,daf7ac2 probe on route-9 (parasitics of views-2),scan captu
 route-10,2026-12-25,b17216a (fresh clone),GDS; hold repair in scan capture beside shift,16,62325,14838,81522,+0.010 (flow estimate),0.00,+0.23 (pcie_clk),+0.05,none,0 (router),1632882,750 more buffers and delay cells than route-9; DEF equal to the scratch layout of the same flow
 capture-4,2026-12-25,b17216a probe on route-10 (parasitics of its views),scan capture timing probe (slow and fast),16,,,,,,,,,,,no hold miss: worst +0.050 ns fast and +0.100 ns slow; setup 18.9 ns to spare
 signoff-9,2026-12-25,b17216a (fresh clone; layout rebuilt by make; route-10),whole sign-off with --record (56 min),16,62298,,81522,+0.156 (slack 36 of 36),0.00,met,+0.045 (fast),none,0,1632931,SIGNOFF OPEN: 27 passed; open mutants 25 of 30; DRC no marker beyond Pad.fR; LVS 28 of 28; IR VDD 0.202%; record written
+power-9,2026-12-25,b17216a (route-10 of signoff-9),make power at typ_1p20V_25C (6 min),16,,,,,,,,,,,passes: idle std cells 14.6% of full load (2.783 of 19.089 mW); half-load core 47.5% (9.147 of 19.242 mW); no SRAM at idle
+tree-7,2026-12-25,b17216a (route-10 of signoff-9),make clock-tree (3 min),16,,,,,,,,,,,passes: tree skew core_clk 0.448; usb_clk 0.261; pcie_clk 0.204 ns at the slow corner; clock network 17.8 mW typical
+scan-power-4,2026-12-25,b17216a (route-10 of signoff-9),make scan-power (9 min),16,,,,,,,,,,,passes: 0101 VDD 1.20% (14.36 mV) VSS 0.86%; 0011 VDD 0.74% VSS 0.53%; 68.3 mW core at 20 MHz typical; highest shift clock inside 2% 33.4 MHz
+views-3,2026-12-25,b17216a (route-10),make views (1 min),16,,,,,,,,,,,12 view files built; spi_miso clock-to-output 2.70/1.56/1.07 ns at slow/typ/fast
+equivalence-final-10,2026-12-25,b17216a (route-10),make equivalence-final,16,,,,,,,,,,,routed netlist equivalent to the RTL with scan_en and test_mode at 0

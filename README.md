@@ -7,83 +7,82 @@ SSD behind the PCIe link: its SRAMs are the host memory that the SSD reads and w
 
 [![routed chip](doc/images/routed_small.png)](doc/images/routed.png)
 
-The picture shows the routed chip of run route-9 (full size in doc/images/routed.png): the eight data
+The picture shows the routed chip of run route-10 (full size in doc/images/routed.png): the eight data
 banks in a column in the middle, the SQ and PRP memories back to back in the south-east, the CQ memory
 along the north edge, and the pad ring with USB on the west and south edges, PCIe on the east, and
 SPI, clock and test pins on the north.
 
 ## Status
 
-The design is not signed off: the mutant check catches 25 of the 30 mutants drawn over all modules,
-one short of its bar, after three recorded attempts (listed in [signoff/pending](signoff/pending));
-every other sign-off check and every own check passes. The current layout is route-9 (commit
-6846750, RTL 9717cb3), with a gate at the core clock's root that brings idle power under its limit.
-It was built again from scratch by make in a fresh clone of commit 107f478, with the same 80,847
-placed cells, and that clone ran the steps of `make signoff` with --record added to the whole run:
-the whole run signoff-8 took 65 minutes and gave SIGNOFF OPEN (27 checks pass, mutants open), and the
-own checks after it all passed in 21 minutes (layout to last check 92 minutes). Its record is in
-runs/signoff.csv. Every figure below names its run; those of route-9 come from commit 6846750's
-layout as rebuilt in signoff-8 (commit 107f478). Run records are in [runs/](runs/), the latest in
-runs/record_pass.rst.
+**The chip is not signed off.** The mutant check catches 25 of the 30 mutants drawn over all
+modules, one short of its bar, after three recorded attempts (listed in
+[signoff/pending](signoff/pending)); every other sign-off check and every own check passes. The
+current layout is route-10 (commit b17216a, RTL 9717cb3): route-9's gate at the core clock's root,
+which brings idle power under its limit, and hold repair in scan capture beside shift. A fresh clone
+of commit b17216a built it from scratch by make (7 minutes) and ran the steps of `make signoff` with
+--record added to the whole run: the whole run signoff-9 took 56 minutes and gave SIGNOFF OPEN (27
+checks pass, mutants open), and the own checks after it all passed. Its record is in runs/signoff.csv.
+Every figure below names its run; those of route-10 come from commit b17216a. Run records are in
+[runs/](runs/), the latest in runs/record_pass.rst.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock | 120 MHz at slow_1p08V_125C with 5% OCV | met in both modes at every corner (36 of 36): worst setup +0.225 ns (spi_cs_n into its synchronizer, slow), worst hold +0.039 ns (crossbar byte enable into bank 0, fast) | signoff-8 |
-| Standard cells | about 32,000 placed | 80,847 placed (62,325 synthesized, 14,838 flops; 62,298 as sign-off counts them); where they go is in the specification, Where the size goes | route-9, signoff-8 |
-| Outline | die at most 9,796,900 um2 | 3,130 um square (9,796,900 um2); cells and macros 54.7% of the core | route-9 |
-| Full-load throughput | at least 90 MB/s | 90.9 MB/s in the sign-off bench check, all 16 tags busy 99.9% of the window | signoff-8 |
-| Completion to status IU | at most 8 core cycles | 4 cycles, worst of every run | signoff-8 |
-| Line and branch coverage | at least 90% | lines 98.2%, branches 96.6% | signoff-8 |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | **missed**: 25 of 30 over all modules (survivors 0, 10, 16, 19, 27; three attempts recorded); control logic 16 of 20 passes. Route-8's RTL passed with 26 of 30 (mutants-1, make-signoff-1) | signoff-8 |
-| Flops behind clock gates | at least 90% | 97.9% (14,531 of 14,838) | signoff-8 (own check) |
-| Static IR drop | at most 1.6% per rail at full load | VDD 0.202% (2.43 mV), VSS 0.141% (1.69 mV), fed at the four pads of each | signoff-8 |
-| Static IR drop in scan shift | at most 2% per rail | VDD 1.19% (14.30 mV), VSS 0.86% (10.27 mV) at 20 MHz with 0101 in every chain, 68.0 mW core, 3.6 times full load; highest shift clock inside 2% about 33.6 MHz | scan-power-3 |
-| DRC and LVS | the kit's decks, no waiver | DRC passes, no marker beyond the 1,182 bond-pad Pad.fR notes, which sign-off does not count; LVS 28 of 28 | signoff-8 |
-| Idle standard-cell power | at most 15% of full load | 14.6% (2.779 of 19.010 mW, typical corner) | power-8 (power-7 the same) |
-| Half-load core power | at most 60% of full load | 47.5% (9.111 of 19.163 mW; SRAM part an estimate) | power-8 |
-| SRAMs enabled at idle | none | none of the eleven | power-8 |
-| Clock skew inside a domain | at most 0.5 ns | slow corner, extracted: core_clk 0.435, usb_clk 0.253, pcie_clk 0.193 ns | tree-6 (tree-5 the same) |
+| Core clock | 120 MHz at slow_1p08V_125C with 5% OCV | met in both modes at every corner (36 of 36): worst setup +0.156 ns (spi_cs_n into its synchronizer, slow), worst hold +0.045 ns (configuration register into the SQ memory, fast) | signoff-9 |
+| Standard cells | about 32,000 placed | 81,522 placed (62,325 synthesized, 14,838 flops; 62,298 as sign-off counts them); where they go is in the specification, Where the size goes | route-10 |
+| Outline | die at most 9,796,900 um2 | 3,130 um square (9,796,900 um2); cells and macros 54.9% of the core | route-10 |
+| Full-load throughput | at least 90 MB/s | 90.9 MB/s in the sign-off bench check, all 16 tags busy 99.9% of the window | signoff-9 |
+| Completion to status IU | at most 8 core cycles | 4 cycles, worst of every run | signoff-9 |
+| Line and branch coverage | at least 90% | lines 98.2%, branches 96.6% | signoff-9 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | **missed**: 25 of 30 over all modules (survivors 0, 10, 16, 19, 27; three attempts recorded); control logic 16 of 20 passes. Route-8's RTL passed with 26 of 30 (mutants-1, make-signoff-1) | signoff-9 |
+| Flops behind clock gates | at least 90% | 97.9% (14,531 of 14,838) | signoff-9 (own check) |
+| Static IR drop | at most 1.6% per rail at full load | VDD 0.202% (2.43 mV), VSS 0.145% (1.75 mV), fed at the four pads of each | signoff-9 |
+| Static IR drop in scan shift | at most 2% per rail | VDD 1.20% (14.36 mV), VSS 0.86% (10.30 mV) at 20 MHz with 0101 in every chain, 68.3 mW core, 3.6 times full load; highest shift clock inside 2% about 33.4 MHz | scan-power-4 |
+| DRC and LVS | the kit's decks, no waiver | DRC passes, no marker beyond the 1,182 bond-pad Pad.fR notes, which sign-off does not count; LVS 28 of 28 | signoff-9 |
+| Idle standard-cell power | at most 15% of full load | 14.6% (2.783 of 19.089 mW, typical corner) | power-9 |
+| Half-load core power | at most 60% of full load | 47.5% (9.147 of 19.242 mW; SRAM part an estimate) | power-9 |
+| SRAMs enabled at idle | none | none of the eleven | power-9 |
+| Clock skew inside a domain | at most 0.5 ns | slow corner, extracted: core_clk 0.448, usb_clk 0.261, pcie_clk 0.204 ns | tree-7 |
 
 Closed in this pass:
 
-- record: route-9's whole sign-off run with --record (signoff-8) wrote runs/signoff.csv, which held
-  route-8's; against that record every figure moved by less than 2% but for the two slacks, which
-  rose (setup +0.142 to +0.225 ns, hold +0.022 to +0.039 ns).
-- LVS of route-9: 28 of 28 (signoff-8), the first complete LVS of the root-gate layout; DRC passes
-  with no marker beyond the bond pads' Pad.fR notes.
-- scan shift on route-9 (scan-power-3): VDD 1.19%, VSS 0.86% at 20 MHz with 0101 in every chain,
-  0.74% and 0.53% with 0011, inside 2%.
-- the hand-off views build from route-9 (views-2): GDS, LEF, netlists, and SPEF and Liberty at each
-  corner, each corner's model from its own parasitics (spi_miso clock-to-output 2.70, 1.56 and
-  1.07 ns at the slow, typical and fast corners).
+- scan capture: the layout stages time a capture mode (the shift constraints with scan enable low)
+  in their hold repair. The capture probe's 17 fast and 8 slow hold misses at the USB crossings' first
+  synchronizer stages on route-9 (capture-3) are gone on route-10 (capture-4: worst +0.050 ns fast),
+  for 750 more buffers and delay cells; idle power stays 14.6% and core_clk skew 0.448 ns.
+- record: the whole runs with --record of route-9 (signoff-8) and route-10 (signoff-9) wrote
+  runs/signoff.csv, which had held route-8's.
+- LVS of the root-gate layout: 28 of 28 (signoff-8, signoff-9); DRC passes with no marker beyond the
+  bond pads' Pad.fR notes.
+- scan shift power and drop on the root-gate layout (scan-power-3 on route-9, scan-power-4 on route-10),
+  inside 2%.
+- the hand-off views build from the routed layout (views-2 on route-9, views-3 on route-10), each
+  corner's timing model from its own parasitics (spi_miso clock-to-output 2.70, 1.56 and 1.07 ns at
+  the slow, typical and fast corners on route-9).
 - earlier in this pass: the root gate of the core clock (idle 22.6% to 14.6% of full load, power-6 to
   power-7), the round statuses_behind_read (survivor 19 of route-8's draw, mutants-1), and the
   Metal1 keep-out beside the memories (no DRC marker since route-8); runs/root_gate_pass.rst.
 
 Open:
 
-- mutants: 25 of 30 over all modules on route-9's RTL (signoff-8; 26 needed). Three attempts are
-  recorded: the rounds that caught survivor 29 (runs/power_pass.rst) and survivor 19 of route-8's
-  draw (runs/root_gate_pass.rst), and a wake-latency probe for survivor 27 (wake-probe-1,
+- mutants: 25 of 30 over all modules (signoff-8, signoff-9; 26 needed). Three attempts are recorded:
+  the rounds that caught survivor 29 (runs/power_pass.rst) and survivor 19 of route-8's draw
+  (runs/root_gate_pass.rst), and a wake-latency probe for survivor 27 (wake-probe-1,
   runs/record_pass.rst), which failed on the RTL itself: the unit gates take the same wake on the
   same edge as the root gate, so the root gate adds no latency, and survivor 27 (the TLP unit's
   inbound clock request inverted in the root gate's wake) changes power alone. Survivor 10 keeps the
   TLP unit clocked and answers a cycle sooner, which no specified bound sees; survivors 0, 16 and 19
   change no output that the specification defines. Best figure: 26 of 30 on route-8's RTL.
 - a clean `make signoff` of the current commit ends in SIGNOFF OPEN for the mutant check, and so
-  fails; signoff-8 ran its steps in a fresh clone.
-- scan capture is not constrained in the flow or in sign-off. A probe of route-9 (capture-2) meets
-  setup and finds 19 hold misses of up to 0.039 ns at the fast corner and 6 of up to 0.051 ns at the
-  slow corner, all at the first stage of a USB crossing's pointer synchronizer; a test program must
-  mask those flops in capture until the flow repairs hold in a capture scene (integration notes, Not
-  signed off).
-- margins: the idle ratio is 0.4 points under its limit and core_clk's tree skew 65 ps under its.
+  fails; signoff-9 ran its steps in a fresh clone with --record added.
+- capture is timed by the layout flow and the capture probe, not by sign-off, whose configuration
+  has the two modes that the specification names.
+- margins: the idle ratio is 0.4 points under its limit and core_clk's tree skew 52 ps under its.
 
 ## Release 1.0
 
 RELEASE_PLACEHOLDER
 
-The bench runs take 66 s in Verilator (signoff-8) against the 40 s guideline; make bench runs them in
+The bench runs take about 66 s in Verilator against the 40 s guideline; make bench runs them in
 both simulators. The reset cases and the runs that cover them are in doc/verification.rst.
 
 ## RTL freeze
@@ -100,18 +99,19 @@ built on that outline. Later RTL changes need a reason from a report, a review o
 
 Beside the sign-off command, short scripts cover what it does not measure. `make signoff` runs them
 after the whole sign-off run; each is seen to fail on a bad input (run records). The results below
-are those of the steps after signoff-8, on route-9 (04:28 to 04:49 UTC).
+are those of the steps after signoff-9, on route-10 (19 minutes), and of make equivalence-final
+after them.
 
 | Check | Target | Result on the routed chip | Run |
 |---|---|---|---|
-| `make scan-shift` | 0101 and 0011 flushes through all four chains, inout pads high-impedance, no reset | passes: 3,702/3,701/3,702/3,701 flops, 3 lockup latches each, 8 functional input ports toggling | signoff-8 steps |
-| `make reset-x-netlist` | no control output unknown after reset, four-state | passes: no unknown on 44 control outputs and enables | signoff-8 steps |
-| `make clock-gating` | at least 90% of flops behind a gate | 97.9% (14,531 of 14,838) | signoff-8 steps |
-| `make power` | idle 15%, half load 60%, no SRAM at idle | passes: idle 14.6%; half load 47.5%; no SRAM enabled | power-8 |
-| `make utilization` | cells at most 70% of free rows, cells and macros at least 50% of the core | passes: 41.4% and 54.7% | signoff-8 steps |
-| `make clock-tree` | skew at most 0.5 ns inside a domain, fanout 8, clock-pin slew 0.15 ns | passes: tree skew core_clk 0.435, usb_clk 0.253, pcie_clk 0.193 ns at the slow corner; insertion at most 3.39, 2.20 and 2.13 ns | tree-6 |
-| `make scan-power` | static drop at most 2% per rail in scan shift at 20 MHz | passes: VDD 1.19%, VSS 0.86% with 0101 (every flop toggles each cycle), 0.74% and 0.53% with 0011; highest shift clock inside 2% about 33.6 MHz (linear estimate) | scan-power-3 |
-| `make equivalence-final` | routed netlist equal to the RTL with scan_en and test_mode at 0 | equivalent | route-9 |
+| `make scan-shift` | 0101 and 0011 flushes through all four chains, inout pads high-impedance, no reset | passes: 3,702/3,701/3,702/3,701 flops, 3 lockup latches each, 8 functional input ports toggling | signoff-9 steps |
+| `make reset-x-netlist` | no control output unknown after reset, four-state | passes: no unknown on 44 control outputs and enables | signoff-9 steps |
+| `make clock-gating` | at least 90% of flops behind a gate | 97.9% (14,531 of 14,838) | signoff-9 steps |
+| `make power` | idle 15%, half load 60%, no SRAM at idle | passes: idle 14.6%; half load 47.5%; no SRAM enabled | power-9 |
+| `make utilization` | cells at most 70% of free rows, cells and macros at least 50% of the core | passes: 41.6% and 54.9% | signoff-9 steps |
+| `make clock-tree` | skew at most 0.5 ns inside a domain, fanout 8, clock-pin slew 0.15 ns | passes: tree skew core_clk 0.448, usb_clk 0.261, pcie_clk 0.204 ns at the slow corner; insertion at most 3.41, 2.19 and 2.14 ns | tree-7 |
+| `make scan-power` | static drop at most 2% per rail in scan shift at 20 MHz | passes: VDD 1.20%, VSS 0.86% with 0101 (every flop toggles each cycle), 0.74% and 0.53% with 0011; highest shift clock inside 2% about 33.4 MHz (linear estimate) | scan-power-4 |
+| `make equivalence-final` | routed netlist equal to the RTL with scan_en and test_mode at 0 | equivalent | equivalence-final-10 (route-10) |
 
 The chip is implemented flat, as one level, so no flat timing across a hierarchy is needed.
 
