@@ -534,5 +534,6 @@ the mutant check is open; every own check passed after it. The previous layout, 
      - sign-off's configuration has the functional and shift modes, as the specification names them;
        the probe stands in for capture, which route-9 missed by up to 0.082 ns (capture-3)
    * - release 1.0
-     - RELEASE_STATE
-     - a release needs nothing open, and the mutant check is
+     - made from route-10 and not signed off: the --release run release-2 fails on the mutant check
+       alone (28 checks pass)
+     - a release needs nothing open, and the mutant check is open (25 of 30, 26 needed)

@@ -183,3 +183,12 @@ and the step list failed only on the whole run's SIGNOFF OPEN. Layout, whole run
 
 make equivalence-final then proved route-10's routed netlist equal to the RTL with scan_en and
 test_mode at 0 (equivalence-final-10), and make views wrote the 12 view files of route-10 (views-3).
+
+The release run of route-10 (release-2)
+---------------------------------------
+
+release-2 is signoff run --release on route-10, in a fresh clone of commit 5d9b615 (signoff-9's
+record and the pending row that names it) with signoff-9's layout copied in, 06:32 to 07:26 UTC (54
+minutes). Excerpt in runs/release-2.txt. SIGNOFF FAIL: 28 checks pass, and the mutant check fails as
+an open item must at a release; record passes, 24 of 24 figures within 2% of signoff-9's. As in
+release-1, the release bars add no miss beyond the mutant check.

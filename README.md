@@ -80,7 +80,21 @@ Open:
 
 ## Release 1.0
 
-RELEASE_PLACEHOLDER
+Release 1.0 is made from the best routed database, route-10, and **the chip is not signed off**: the
+release run fails on the one target that stays missed after three recorded attempts.
+
+- Commit of the figures: b17216a (route-10's flow and RTL 9717cb3); record commit 5d9b615
+  (runs/signoff.csv from signoff-9).
+- Runs, each in a fresh clone: route-10, the layout from scratch by make (7 minutes); signoff-9, the
+  steps of `make signoff` with --record added to the whole run (whole run 56 minutes, SIGNOFF OPEN;
+  own checks 19 minutes, all pass); release-2, `signoff run signoff/bridge_chip.toml --release` on
+  that layout (54 minutes, SIGNOFF FAIL: 28 checks pass, record 24 of 24; the mutant check fails).
+- Miss: mutants, 25 of 30 caught over all modules against 26 (best: 26 of 30 on route-8's RTL, in
+  mutants-1 and make-signoff-1). Cause: the five survivors change no output that the specifications
+  define; survivor 27 changes power alone and survivor 10 answers a cycle sooner (runs/record_pass.rst).
+- Not run: a literal `make signoff` of the release commit, which would end in SIGNOFF OPEN for the same
+  check and so fail; signoff-9 ran its steps.
+- Hand-off views: `make views` builds them from the routed database (views-3 on route-10).
 
 The bench runs take about 66 s in Verilator against the 40 s guideline; make bench runs them in
 both simulators. The reset cases and the runs that cover them are in doc/verification.rst.
