@@ -138,7 +138,7 @@ The chip is implemented flat, as one level, so no flat timing across a hierarchy
 | tests/ | test inputs that the project writes: the list of bench runs (tests/cases); no test input is taken from elsewhere, so there is no tests/fixtures |
 | doc/ | specification, interface specification, unit interfaces, integration notes, design review, verification plan, protocol models |
 | model/ | Murphi models of the page protocol and of the lookup and completion pipelines |
-| constraints/ | SDC of the functional and scan shift modes |
+| constraints/ | SDC of the functional and scan shift modes (the layout flow writes capture constraints from the shift mode's, flow/capture_sdc.tcl) |
 | flow/ | layout stages (OpenROAD commands), GDS merge and fill, and the floorplan check |
 | scripts/ | the own checks and the landing step runner |
 | views/ | timing view and model of the kit's bond pad, which the kit ships without |
@@ -156,7 +156,7 @@ The test command, which `.ci/run` calls on every landing, is
     make ci
 
 It runs the sign-off function checks (lock, design, bench, coverage; the mutant check runs in `make
-signoff`, since it takes about 45 minutes), synthesis and the layout
+signoff`, since it takes about 25 minutes), synthesis and the layout
 through detailed placement, the floorplan check, the equivalence check of the placed netlist and the
 early sign-off of the placed layout, the reset check and the clock-gating share, and holds each failure
 against signoff/pending.
