@@ -499,6 +499,101 @@ the pad ring joins the core ring.
      - 3.58 times full-load core power (19.05 mW in the same run)
      - VDD 1.20% (14.36 mV), VSS 0.86% (10.30 mV), scan-power-4
 
+The same run (power-9, route-10, commit b17216a, typical corner, mW) by component and by class.
+Clock tree is the buffers, gates and nets of the trees; the classes are internal and switching power,
+with leakage on rows of its own. SRAM figures are estimates from the Liberty model alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Idle
+     - Half load
+     - Full load
+   * - standard cells, internal
+     - 1.733
+     - 5.485
+     - 12.455
+   * - standard cells, switching
+     - 0.894
+     - 3.417
+     - 6.477
+   * - standard cells, leakage
+     - 0.156
+     - 0.156
+     - 0.157
+   * - of these: clock tree
+     - 1.524
+     - 4.368
+     - 9.858
+   * - of these: sequential (flops, latches)
+     - 0.963
+     - 2.968
+     - 6.770
+   * - of these: combinational
+     - 0.140
+     - 1.566
+     - 2.304
+   * - SRAM macros, internal and switching (estimate)
+     - 0.000
+     - 0.085
+     - 0.149
+   * - SRAM macros, leakage (estimate)
+     - 0.004
+     - 0.004
+     - 0.004
+   * - pads
+     - 17.285
+     - 40.504
+     - 75.020
+
+Standard-cell power by unit at full load (power-9, typical corner, mW), with the clock-tree and repair
+cells counted with the unit that they drive; the largest units and the rest together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Full load
+     - Idle / full
+     - Half / full
+   * - TLP unit (u_tlp_unit)
+     - 7.006
+     - 13%
+     - 43%
+   * - UAS unit (u_uas_unit)
+     - 4.085
+     - 0%
+     - 49%
+   * - USB FIFO port and its crossings (u_usb_fifo_port)
+     - 2.445
+     - 47%
+     - 71%
+   * - crossbar (u_xbar)
+     - 1.923
+     - 0%
+     - 50%
+   * - command builder (u_cmd_builder)
+     - 1.801
+     - 1%
+     - 2%
+   * - clocks and resets (u_clock_reset)
+     - 0.622
+     - 62%
+     - 79%
+   * - SPI slave (u_spi_slave)
+     - 0.189
+     - 59%
+     - 77%
+   * - unit clock gates (u_xbar_gate, u_uas_gate, u_engine_gate, u_tlp_gate)
+     - 0.440
+     - 3%
+     - 46%
+   * - configuration registers, correlator, the memory wrappers' cells, fill
+     - 0.579
+     - 38%
+     - 71%
+
 Scan shift with 0101 in every chain toggles each flop in every shift cycle, the worst case; random
 fill toggles half as often. Serial scan switches far more than normal operation, and power follows
 the number of flop and input transitions (Random Access Scan slides, slides 2 and 11; Low-power path

@@ -78,6 +78,19 @@ Open:
   has the two modes that the specification names.
 - margins: the idle ratio is 0.4 points under its limit and core_clk's tree skew 52 ps under its.
 
+## Power of the three workloads
+
+From the bench's activity on route-10's routed netlist with extracted parasitics (run power-9, commit
+b17216a, typical corner typ_1p20V_25C, mW). SRAM figures rest on the SRAM Liberty model alone and are
+estimates. Breakdown by class and by unit in the integration notes, Power and IR drop.
+
+| Workload | Internal | Switching | Leakage | Std cells | of these clock tree | SRAM | Pads | Core | Ratio (limit) |
+|---|---|---|---|---|---|---|---|---|---|
+| idle | 1.733 | 0.894 | 0.156 | 2.783 | 1.524 | 0.004 | 17.285 | 2.787 | 14.6% of full-load std cells (15%) |
+| half load | 5.485 | 3.417 | 0.156 | 9.058 | 4.368 | 0.089 | 40.504 | 9.147 | 47.5% of full-load core (60%) |
+| full load | 12.455 | 6.477 | 0.157 | 19.089 | 9.858 | 0.153 | 75.020 | 19.242 | - |
+| scan shift, 20 MHz, 0101 | - | - | - | 61.46 | 12.33 | 6.80 | 40.88 | 68.26 | 3.6 times full-load core (scan-power-4) |
+
 ## Release 1.0
 
 Release 1.0 is made from the best routed database, route-10, and **the chip is not signed off**: the
