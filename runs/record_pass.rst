@@ -192,3 +192,13 @@ record and the pending row that names it) with signoff-9's layout copied in, 06:
 minutes). Excerpt in runs/release-2.txt. SIGNOFF FAIL: 28 checks pass, and the mutant check fails as
 an open item must at a release; record passes, 24 of 24 figures within 2% of signoff-9's. As in
 release-1, the release bars add no miss beyond the mutant check.
+
+A clean make signoff of route-10 (make-signoff-2)
+-------------------------------------------------
+
+make signoff in a fresh clone of commit 81b612f, 07:28 to 08:29 UTC (61 minutes: layout 5, whole
+sign-off run 40, own checks 16, with nothing else on the machine). Excerpt in runs/make-signoff-2.txt.
+The layout's DEF is equal byte for byte to signoff-9's. The whole run gave SIGNOFF OPEN: 28 checks
+pass, record among them (24 of 24 figures within 2% of signoff-9's), and the mutant check is open
+(25 of 30). All seven own checks passed (scan-power VDD 1.20%, as in scan-power-4). make signoff
+fails, as it must, on the sign-off step, whose verdict is not SIGNOFF PASS.

@@ -63,3 +63,4 @@ scan-power-4,2026-12-25,b17216a (route-10 of signoff-9),make scan-power (9 min),
 views-3,2026-12-25,b17216a (route-10),make views (1 min),16,,,,,,,,,,,12 view files built; spi_miso clock-to-output 2.70/1.56/1.07 ns at slow/typ/fast
 equivalence-final-10,2026-12-25,b17216a (route-10),make equivalence-final,16,,,,,,,,,,,routed netlist equivalent to the RTL with scan_en and test_mode at 0
 release-2,2026-12-25,5d9b615 (fresh clone; layout of signoff-9; route-10),signoff run --release (54 min),16,,,,+0.156 (slack 36 of 36),0.00,met,+0.045 (fast),none,0,,SIGNOFF FAIL: 28 passed; failed mutants 25 of 30 (an open item fails at a release); record 24 of 24 within 2% of signoff-9
+make-signoff-2,2026-12-25,81b612f (fresh clone; route-10 again; DEF equal to signoff-9's),make signoff (61 min: layout 5; whole run 40; own checks 16),16,62298,14838,81522,+0.156 (slack 36 of 36),0.00,met,+0.045 (fast),none,0,1632931,SIGNOFF OPEN: 28 passed incl. record 24 of 24; open mutants 25 of 30; own checks 7 of 7 pass; make signoff fails on the sign-off step

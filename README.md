@@ -72,8 +72,8 @@ Open:
   inbound clock request inverted in the root gate's wake) changes power alone. Survivor 10 keeps the
   TLP unit clocked and answers a cycle sooner, which no specified bound sees; survivors 0, 16 and 19
   change no output that the specification defines. Best figure: 26 of 30 on route-8's RTL.
-- a clean `make signoff` of the current commit ends in SIGNOFF OPEN for the mutant check, and so
-  fails; signoff-9 ran its steps in a fresh clone with --record added.
+- a clean `make signoff` (make-signoff-2, 61 minutes) ends in SIGNOFF OPEN for the mutant check, and
+  so fails; every own check in it passes.
 - capture is timed by the layout flow and the capture probe, not by sign-off, whose configuration
   has the two modes that the specification names.
 - margins: the idle ratio is 0.4 points under its limit and core_clk's tree skew 52 ps under its.
@@ -105,8 +105,9 @@ release run fails on the one target that stays missed after three recorded attem
 - Miss: mutants, 25 of 30 caught over all modules against 26 (best: 26 of 30 on route-8's RTL, in
   mutants-1 and make-signoff-1). Cause: the five survivors change no output that the specifications
   define; survivor 27 changes power alone and survivor 10 answers a cycle sooner (runs/record_pass.rst).
-- Not run: a literal `make signoff` of the release commit, which would end in SIGNOFF OPEN for the same
-  check and so fail; signoff-9 ran its steps.
+- make-signoff-2, `make signoff` in a fresh clone of commit 81b612f (61 minutes: layout 5, whole run
+  40, own checks 16): the same layout, SIGNOFF OPEN with 28 checks passing (record 24 of 24), all
+  seven own checks pass, and make signoff fails on the sign-off step for the mutant check.
 - Hand-off views: `make views` builds them from the routed database (views-3 on route-10).
 
 The bench runs take about 66 s in Verilator against the 40 s guideline; make bench runs them in
