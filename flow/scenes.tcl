@@ -2,6 +2,7 @@
 # and hold) and at the fast corner (hold). Needs views.tcl and a loaded design.
 
 set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/bridge_chip_shift.sdc"}]
+set capture_sdc [expr {[info exists ::env(CAPTURE_SDC)] ? $::env(CAPTURE_SDC) : "constraints/bridge_chip_capture.sdc"}]
 set fast_corner fast_1p32V_m40C
 set fast_io_corner fast_1p32V_3p6V_m40C
 # The memories' fast view is characterized at -55 C; it is the nearest the kit has.
@@ -20,9 +21,6 @@ foreach library $fast_libraries {
 # Constraints by mode. Capture joins the hold repair with shift: test mode runs the usb and pcie
 # trees from core_clk, and the paths between trees into the crossings' synchronizers need
 # delay there once scan enable is low.
-source flow/capture_sdc.tcl
-set capture_sdc $results/capture.sdc
-write_capture_sdc $shift_sdc $capture_sdc
 proc read_modes {} {
   global func_sdc shift_sdc capture_sdc
   set_mode func

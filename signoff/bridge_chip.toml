@@ -32,6 +32,10 @@ sdc = ["constraints/bridge_chip_func.sdc"]
 name = "shift"
 sdc = ["constraints/bridge_chip_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/bridge_chip_capture.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
