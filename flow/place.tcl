@@ -21,10 +21,8 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 write_db $results/global_place.odb
 write_def $results/global_place.def
 
-# Scan chains are stitched by location on the global placement, once the stitching stage exists.
-if {[file exists flow/scan_stitch.tcl]} {
-  source flow/scan_stitch.tcl
-}
+# scan chains, stitched by location on the global placement
+source flow/scan_stitch.tcl
 
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
