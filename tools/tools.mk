@@ -8,8 +8,9 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 FLOW_THREADS ?= 8
 FUNC_SDC ?= constraints/bridge_chip_func.sdc
 SHIFT_SDC ?= constraints/bridge_chip_shift.sdc
+CAPTURE_SDC ?= constraints/bridge_chip_capture.sdc
 export FLOW_HOME ?= /opt/orfs/flow
-export RESULTS_DIR FUNC_SDC SHIFT_SDC
+export RESULTS_DIR FUNC_SDC SHIFT_SDC CAPTURE_SDC
 
 SYNTH ?= gatesyn
 PNR ?= laypnr -threads $(FLOW_THREADS) -exit
@@ -20,10 +21,10 @@ LAYOUT_VIEWS := flow/views.tcl flow/checks.tcl flow/report.tcl
 SYNTH_INPUTS := tools/synth.tcl $(FUNC_SDC) $(RTL_FILES)
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl $(LAYOUT_VIEWS) $(FUNC_SDC)
 PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_VIEWS) $(FUNC_SDC)
-CTS_INPUTS := flow/cts.tcl flow/scenes.tcl flow/capture_sdc.tcl $(LAYOUT_VIEWS) $(FUNC_SDC) $(SHIFT_SDC)
-GLOBAL_ROUTE_INPUTS := flow/global_route.tcl flow/scenes.tcl flow/capture_sdc.tcl $(LAYOUT_VIEWS) $(FUNC_SDC) $(SHIFT_SDC)
-ROUTE_INPUTS := flow/route.tcl flow/scenes.tcl flow/capture_sdc.tcl $(LAYOUT_VIEWS) $(FUNC_SDC) $(SHIFT_SDC)
-FINISH_INPUTS := flow/finish.tcl flow/scenes.tcl flow/capture_sdc.tcl $(LAYOUT_VIEWS) $(FUNC_SDC) $(SHIFT_SDC)
+CTS_INPUTS := flow/cts.tcl flow/scenes.tcl $(LAYOUT_VIEWS) $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
+GLOBAL_ROUTE_INPUTS := flow/global_route.tcl flow/scenes.tcl $(LAYOUT_VIEWS) $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
+ROUTE_INPUTS := flow/route.tcl flow/scenes.tcl $(LAYOUT_VIEWS) $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
+FINISH_INPUTS := flow/finish.tcl flow/scenes.tcl $(LAYOUT_VIEWS) $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
 GDS_MERGE_INPUTS := flow/gds.py flow/metal_fill.py
 GDS_INPUTS := flow/fill.py
 CHECK_INPUTS := flow/check_floorplan.tcl flow/pads.tcl flow/floorplan.tcl flow/macros.tcl flow/place.tcl flow/views.tcl
