@@ -38,26 +38,21 @@ puts "skew branches $session $skew_domain: [llength $sinks] tree sinks, earliest
 # root's tree), then by the last gate above the sink
 foreach sink $sinks {
   lassign $sink class arrival level pin gates
-  set top [expr {[llength $gates] > 1 ? [lindex $gates 1 0] : "(root tree)"}]
+  set top [expr {[llength $gates] > 1 ? [lindex $gates 1 0] : "(no gate below the root gate)"}]
   set last [expr {[llength $gates] ? [lindex $gates end 0] : "(none)"}]
   dict lappend by_top $top $arrival
-  dict lappend by_last $last [list $arrival $level $class [llength $gates]]
+  dict lappend by_last $last [list $arrival $level $class [llength $gates] $pin]
 }
-puts [format "%-64s %6s %7s %7s %7s" "branch under the root gate" sinks min mean max]
+puts [format "%-64s %6s %7s %7s %7s" "first gate below the root gate" sinks min mean max]
 set rows {}
 dict for {top values} $by_top {
   set total 0.0
   foreach value $values { set total [expr {$total + $value}] }
   lappend rows [list $top [llength $values] [tcl::mathfunc::min {*}$values] [expr {$total / [llength $values]}] [tcl::mathfunc::max {*}$values]]
 }
-set unit_rows [lsort -real -decreasing -index 4 [lmap row $rows { expr {[string match *_gate/u_cell [lindex $row 0]] || [lindex $row 0] eq "(root tree)" ? $row : [continue]} }]]
-foreach row $unit_rows {
+foreach row [lsort -real -decreasing -index 4 $rows] {
   puts [format "%-64s %6d %7.3f %7.3f %7.3f" {*}$row]
 }
-set others [lmap row $rows { expr {[string match *_gate/u_cell [lindex $row 0]] || [lindex $row 0] eq "(root tree)" ? [continue] : $row} }]
-set count 0
-foreach row $others { incr count [lindex $row 1] }
-puts "register gates straight under the root gate: [llength $others] with $count sinks"
 
 # the last gates above the sinks within the window of either end
 foreach {end bound} [list earliest [expr {$earliest + $skew_window}] latest [expr {$latest - $skew_window}]] {
@@ -69,7 +64,8 @@ foreach {end bound} [list earliest [expr {$earliest + $skew_window}] latest [exp
     set levels [lsort -unique [lmap value $inside { lindex $value 1 }]]
     set depths [lsort -unique [lmap value $inside { lindex $value 3 }]]
     set classes [lsort -unique [lmap value $inside { lindex $value 2 }]]
-    lappend rows [list $gate [llength $inside] [llength $values] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $levels $depths $classes]
+    set example [lindex [lsort -real -index 0 [expr {$end eq "earliest" ? "-increasing" : "-decreasing"}] $inside] 0 4]
+    lappend rows [list $gate [llength $inside] [llength $values] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $levels $depths $classes $example]
   }
   set total 0
   foreach row $rows { incr total [lindex $row 1] }
@@ -77,8 +73,8 @@ foreach {end bound} [list earliest [expr {$earliest + $skew_window}] latest [exp
   puts "$end [format %.0f [expr {1e3 * $skew_window}]] ps: $total sinks behind [llength $rows] last gates"
   set order [expr {$end eq "earliest" ? "-increasing" : "-decreasing"}]
   foreach row [lrange [lsort -real $order -index [expr {$end eq "earliest" ? 3 : 4}] $rows] 0 14] {
-    lassign $row gate inside all low high levels depths classes
-    puts [format "  %-72s %4d of %4d sinks %.3f-%.3f ns, levels %s, gates above %s, %s" $gate $inside $all $low $high \
-      [join $levels /] [join $depths /] [join $classes /]]
+    lassign $row gate inside all low high levels depths classes example
+    puts [format "  %-72s %4d of %4d sinks %.3f-%.3f ns, levels %s, gates above %s, %s, such as %s" $gate $inside $all $low $high \
+      [join $levels /] [join $depths /] [join $classes /] $example]
   }
 }

@@ -266,10 +266,12 @@ def main():
             else "logic cells"
         if kind in ("logic", "register data") and net_cause == "high fanout":
             logic_group_nets[(folded, driver_unit)] += 1
+        net_steps = collections.Counter()
         for buffer in buffers:
             match = REPAIR_NAME.match(buffer)
             step = STEP_OF.get((first_stage[buffer], match.group(1)), "unknown step")
             by_step[step] += 1
+            net_steps[step.split(" ")[0]] += 1
             if step.startswith("setup repair"):
                 cause = "setup repair"
             elif step.startswith("scan port"):
@@ -289,7 +291,8 @@ def main():
                 loads_bucket = "1" if len(sinks) == 1 else "2-7" if len(sinks) < 8 else "8-31"
                 span_bucket = "under 200" if span < 200 else "200-399"
                 short_nets[(loads_bucket, span_bucket)] += 1
-        rows.append((len(buffers), name, root, driver_cell, driver_unit, load_units, len(sinks), span, kind, net_cause))
+        rows.append((len(buffers), name, root, driver_cell, driver_unit, load_units, len(sinks), span, kind, net_cause,
+                     net_steps))
 
     print(f"repair buffers of run {arguments.run}: {len(repair)} in the final DEF, {len(holds)} hold buffers beside them")
     print()
@@ -327,10 +330,11 @@ def main():
     print()
     print(f"nets with the most repair buffers (of {len(rows)} nets)")
     rows.sort(key=lambda row: -row[0])
-    for count, name, root, driver_cell, driver_unit, load_units, sinks, span, kind, net_cause in rows[:arguments.nets]:
+    for count, name, root, driver_cell, driver_unit, load_units, sinks, span, kind, net_cause, steps in rows[:arguments.nets]:
         loads = ", ".join(f"{unit} {number}" for unit, number in load_units.most_common(4))
+        added = ", ".join(f"{step} {number}" for step, number in steps.most_common())
         print(f"  {count:5d}  {name}  driver {root[0]}/{root[1]} ({driver_cell}, {driver_unit}), "
-              f"{sinks} loads mostly {kind}, span {span:.0f} um, {net_cause}; loads by unit: {loads}")
+              f"{sinks} loads mostly {kind}, span {span:.0f} um, {net_cause} ({added}); loads by unit: {loads}")
     sizes_of_trees = collections.Counter()
     for row in rows:
         bucket = "1" if row[0] == 1 else "2-4" if row[0] <= 4 else "5-19" if row[0] <= 19 else "20 or more"
