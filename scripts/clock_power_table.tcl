@@ -116,7 +116,8 @@ foreach workload $workloads {
   lassign [dict get $class_power $workload sram] internal switching
   set sram [expr {$internal + $switching}]
   set standard 0.0
-  foreach class {clock sequential combinational} {
+  # decap and fill cells leak, and the power check counts them with the standard cells
+  foreach class {clock sequential combinational fill} {
     lassign [dict get $class_power $workload $class] internal switching leakage
     set standard [expr {$standard + $internal + $switching + $leakage}]
   }
@@ -124,7 +125,7 @@ foreach workload $workloads {
     (difference [format %.6f [expr {1e3 * ($cells - $clock_class)}]] mW); register clock pins [milliwatt $pins] of\
     sequential [milliwatt $sequential] mW; memory clock pins [milliwatt $memory] of SRAM [milliwatt $sram] mW;\
     clock network with its pins [milliwatt [expr {$cells + $pins + $memory}]] mW;\
-    standard cells [milliwatt $standard] mW (leakage apart);\
+    standard cells [milliwatt $standard] mW with leakage;\
     clock cells with the sinks' other pins held [milliwatt [dict get $held $workload]] mW"
 }
 
