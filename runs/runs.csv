@@ -64,3 +64,7 @@ views-3,2026-12-25,b17216a (route-10),make views (1 min),16,,,,,,,,,,,12 view fi
 equivalence-final-10,2026-12-25,b17216a (route-10),make equivalence-final,16,,,,,,,,,,,routed netlist equivalent to the RTL with scan_en and test_mode at 0
 release-2,2026-12-25,5d9b615 (fresh clone; layout of signoff-9; route-10),signoff run --release (54 min),16,,,,+0.156 (slack 36 of 36),0.00,met,+0.045 (fast),none,0,,SIGNOFF FAIL: 28 passed; failed mutants 25 of 30 (an open item fails at a release); record 24 of 24 within 2% of signoff-9
 make-signoff-2,2026-12-25,81b612f (fresh clone; route-10 again; DEF equal to signoff-9's),make signoff (61 min: layout 5; whole run 40; own checks 16),16,62298,14838,81522,+0.156 (slack 36 of 36),0.00,met,+0.045 (fast),none,0,1632931,SIGNOFF OPEN: 28 passed incl. record 24 of 24; open mutants 25 of 30; own checks 7 of 7 pass; make signoff fails on the sign-off step
+breakdown-1,2026-12-25,b17216a (route-10 of a clean build; scripts/repair_buffers.py of this record),repair buffers by stage and net (under 1 min),16,62325,14838,81522,,,,,,,,16806 repair buffers: high fanout 8929 (scan enable tree 2811; seven reset trees 2792); short nets 3055; setup repair 2280; long wires 1879; memory outputs 602; scan ports 61; 12298 kept from global placement's design repair
+clock-power-1,2026-12-25,b17216a (route-10 of a clean build; power-9's activity),clock power by domain and level at typ_1p20V_25C (3 min),16,,,,,,,,,,,clock cells 1.524 idle and 9.858 mW full load (power-9's clock tree exactly); register clock pins 0.919 and 5.754; memory clock pins 0 and 0.047 (estimate); idle 86.6% in the usb and pcie trunks and core_clk's branch ahead of the root gate
+clock-power-2,2026-12-25,b17216a (route-10; sign-off typical extraction of signoff-9),clock power cross-check on the sign-off extraction (3 min),16,,,,,,,,,,,clock cells 1.506 and 9.743 mW; standard cells 2.765 and 18.935 mW; idle 14.6%
+skew-1,2026-12-25,b17216a (route-10; tree-7's session),core_clk branches at the slow corner (1 min),16,,,,,,,,,,,tree skew 0.448 ns from 2.958 (USB status queue entry 1) to 3.406 (crossbar read data behind eight register gates 1300 um from the crossbar's unit gate)
