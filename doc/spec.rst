@@ -18,12 +18,12 @@ Clocking
 
    * - Clock
      - Functional mode
-     - Shift mode
+     - Shift and capture modes
      - Setup uncertainty
    * - core_clk
      - 8.333 ns
      - 50 ns, drives every domain
-     - 0.25 ns (func), 1.5 ns (shift)
+     - 0.25 ns (func), 1.5 ns (shift, capture)
    * - usb_clk
      - 20 ns
      - replaced by core_clk
@@ -34,14 +34,21 @@ Clocking
      - 0.3 ns
    * - pcie_tx_clk (output port)
      - pcie_clk forwarded
-     - none
-     - 0.3 ns
+     - core_clk forwarded
+     - 0.3 ns (func), 1.5 ns (shift, capture)
 
 The setup uncertainty is 3% of each period and the hold uncertainty 50 ps. The three input clocks are
 asynchronous to one another. Every crossing goes through sync_cell (single bits) or async_fifo (Gray
 pointers, words held in registers), and each crossing path is bounded by a maximum delay of 8.0 ns,
 below the shortest destination period. In test mode a clock_mux in front of the usb and pcie trees
 selects core_clk.
+
+Test mode has two timed modes. Shift holds scan_en high, so every flop takes its chain input.
+Capture holds scan_en low, so the functional logic runs from the core clock pad and every crossing
+between the three trees becomes a path inside core_clk. The synchronizers' first stages are timed
+in capture like any other register, and their hold across trees of different insertion delay is
+what the layout's hold repair in capture mode fixes. Both modes give every port 40% of the 50 ns
+period against the pin.
 
 Timing is signed off at slow_1p08V_125C (setup and hold), fast_1p32V_m40C (hold) and typ_1p20V_25C,
 with 5% on-chip variation on cells and nets.

@@ -68,3 +68,7 @@ breakdown-1,2026-12-25,b17216a (route-10 of a clean build; scripts/repair_buffer
 clock-power-1,2026-12-25,b17216a (route-10 of a clean build; power-9's activity),clock power by domain and level at typ_1p20V_25C (3 min),16,,,,,,,,,,,clock cells 1.524 idle and 9.858 mW full load (power-9's clock tree exactly); register clock pins 0.919 and 5.754; memory clock pins 0 and 0.047 (estimate); idle 86.6% in the usb and pcie trunks and core_clk's branch ahead of the root gate
 clock-power-2,2026-12-25,b17216a (route-10; sign-off typical extraction of signoff-9),clock power cross-check on the sign-off extraction (3 min),16,,,,,,,,,,,clock cells 1.506 and 9.743 mW; standard cells 2.765 and 18.935 mW; idle 14.6%
 skew-1,2026-12-25,b17216a (route-10; tree-7's session),core_clk branches at the slow corner (1 min),16,,,,,,,,,,,tree skew 0.448 ns from 2.958 (USB status queue entry 1) to 3.406 (crossbar read data behind eight register gates 1300 um from the crossbar's unit gate)
+timing-capture-1,2026-12-25,04f387d configuration on route-10 (b17216a build),"signoff run --only timing,crossings (6 min)",16,,,,+0.156 (slack 51 of 51),0.00,met,+0.045 (fast),,,,capture mode timed by sign-off for the first time: setup +19.215 ns and hold +0.093 ns (slow); hold +0.045 ns (fast); clocks sdc constrained exceptions crossings pass
+mutants-patience-1,2026-12-25,9a6a55f with patience 90 (not committed),signoff run --only mutants (11 min),16,,,,,,,,,,,same draw and verdicts as signoff-9: 25 of 30 all; control 16 of 20; no survivor's proof decided (each cut at 20 s of CPU as at patience 3); raised setting not kept
+f11-1,2026-12-25,44f2dfd with flow/scan_stitch.tcl removed (not committed),make place from route-10's floorplan (13 s),16,,,,,,,,,,,placement stops with an error naming flow/scan_stitch.tcl and make exits 2; before 44f2dfd the stage was skipped
+route-10b,2026-12-25,04f387d (fresh clone; committed capture SDC),make layout from scratch (9 min; beside other runs),16,62298,14838,81522,,,,,,,,final.def byte-equal to route-10's: the committed capture SDC times exactly as the generated one did
