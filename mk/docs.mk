@@ -14,3 +14,9 @@ cell-breakdown:
 	@mkdir -p $(DOCS_DIR)
 	python3 scripts/cell_breakdown.py --netlist $(BREAKDOWN_NETLIST) --def $(BREAKDOWN_DEF) \
 	  --lef $(BREAKDOWN_LEF) --run $(BREAKDOWN_RUN) --groups $(DOCS_DIR)/register_groups.tsv --update doc/spec.rst
+
+# Repair buffers of the routed layout by cause and by the nets that take the most
+.PHONY: repair-buffers
+repair-buffers:
+	python3 scripts/repair_buffers.py --stage-dir $(RESULTS_DIR) --netlist $(BREAKDOWN_NETLIST) \
+	  --lef $(BREAKDOWN_LEF) --run $(BREAKDOWN_RUN)

@@ -30,3 +30,11 @@ clock-tree: scripts/clock_tree.tcl
 	  $(LAYOUT_CHECK_RUN) scripts/clock_tree.tcl > $(LAYOUT_CHECKS_DIR)/clock_tree.log 2>&1; status=$$?; \
 	sed -n '/^clock-tree /,$$p' $(LAYOUT_CHECKS_DIR)/clock_tree.log; \
 	$(call layout_check_verdict,$(LAYOUT_CHECKS_DIR)/clock_tree.log,CLOCK-TREE)
+
+# Branches that hold a clock tree's earliest and latest sinks, in the clock-tree check's session
+SKEW_CORNER ?= slow
+.PHONY: clock-skew-branches
+clock-skew-branches: scripts/clock_skew_branches.tcl scripts/clock_tree.tcl
+	@mkdir -p $(LAYOUT_CHECKS_DIR)
+	LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_SPEF=$(LAYOUT_SPEF) BUILD_DIR=$(LAYOUT_CHECKS_DIR) CLOCK_MODE=func \
+	  CLOCK_CORNER=$(SKEW_CORNER) $(LAYOUT_CHECK_RUN) scripts/clock_skew_branches.tcl

@@ -53,3 +53,17 @@ power: $(POWER_BINARY)
 	tclsh scripts/power_verdict.tcl $(POWER_DIR) $(POWER_IDLE_MAX_PCT) $(POWER_HALF_MAX_PCT) $(POWER_REGISTER_MIN_PCT) \
 	  | tee $(POWER_DIR)/power.rpt; \
 	grep -q '^POWER PASS' $(POWER_DIR)/power.rpt
+
+# Clock network power by domain and tree level, on the activity that make power leaves
+CLOCK_POWER_DIR ?= build/clock_power
+.PHONY: clock-power
+clock-power:
+	@mkdir -p $(CLOCK_POWER_DIR)
+	@for workload in idle full_load; do \
+	  [ -f $(POWER_DIR)/$$workload.activity ] || { echo "CLOCK-POWER FAIL: no $(POWER_DIR)/$$workload.activity (run make power first)"; exit 1; }; \
+	  POWER_WORKLOAD=$$workload POWER_ACTIVITY=$(POWER_DIR)/$$workload.activity \
+	    POWER_RESULT=$(CLOCK_POWER_DIR)/$$workload.result CLOCK_POWER_RESULT=$(CLOCK_POWER_DIR)/$$workload.clock \
+	    timeout $(POWER_TIMEOUT) openroad -no_init -threads $(POWER_THREADS) -exit scripts/clock_power.tcl \
+	    > $(CLOCK_POWER_DIR)/$$workload.log 2>&1 || { tail -20 $(CLOCK_POWER_DIR)/$$workload.log; exit 1; }; \
+	done
+	tclsh scripts/clock_power_table.tcl $(CLOCK_POWER_DIR) idle full_load
