@@ -266,6 +266,17 @@ WRITE takes only its own words. A failed WRITE, in contrast, keeps its
 data-out phase open and discards the remaining words up to its transfer length. Every
 other task-management function gets TASK MANAGEMENT FUNCTION NOT SUPPORTED (04h).
 
+The tag entry of an aborted command becomes free at a point that depends on the command. A command
+that the bridge answers without the SSD (every command other than a READ or WRITE that passed its
+checks, for example an INQUIRY waiting for its data-in phase or a command whose status is queued) gives
+up its entry before the bridge answers the ABORT TASK, so a command IU that follows the ABORT TASK IU in
+the command FIFO finds the entry free. A READ or WRITE that passed its checks keeps its entry at least
+until every sub-command issued for it has completed at the SSD and its pages have been released. No
+bound is given after that, since a READ's pages are released through the data mover, which another
+data-in phase can hold. A command that meets a full table meanwhile gets TASK SET FULL. A command whose
+sense IU is already being passed to the USB side is not aborted; it ends with that sense IU, and its
+entry is free as for any finished command.
+
 The status queue holds one entry per tag entry and four spares for IUs without an entry (overlapped
 tag, TASK SET FULL, task-management responses, invalid IUs). While a spare is in use the bridge accepts no
 further IU. It may still read IUs from the command FIFO into its receive queue, which holds 20 words,
