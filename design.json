@@ -81,9 +81,7 @@
       "+test=reset_sweep +seed=9",
       "+test=power_on_reset +seed=10",
       "+test=window +seed=11",
-      "+test=data_out_cut +seed=12",
-      "+test=abort_window +seed=13",
-      "+test=abort_full +seed=14"
+      "+test=data_out_cut +seed=12"
     ],
     "timescale": "1ns/1ps"
   },
