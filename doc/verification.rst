@@ -36,12 +36,17 @@ Runs
      - CDBs answered without the SSD, order of the checks, tags, invalid IUs, task functions
    * - errors
      - 6
-     - NVMe error completions in split commands, ABORT TASK at the SSD, in data-in and after write-ready
+     - NVMe error completions in split commands, ABORT TASK at the SSD, in data-in and after
+       write-ready; ABORT TASK of a one-block READ swept across its read-ready window one core cycle
+       per round, while the one word of an INQUIRY before it waits for data-in room (round
+       abort_window_sweep, also run alone as +test=abort_window)
    * - status_hold
      - 7
      - TASK SET FULL, status space withheld, spare status entries, and 13 statuses of commands
        without data held behind a READ whose data-in space is withheld, each sent once for its own
-       tag (round statuses_behind_read)
+       tag (round statuses_behind_read); every tag entry in use behind ABORT TASKs, an aborted READ
+       at the SSD keeping its entry and an aborted INQUIRY freeing its entry for the command IU right
+       behind it (round abort_with_table_full, also run alone as +test=abort_full)
    * - soft_reset
      - 8
      - each soft reset alone in mid-traffic, mailbox request pending at a pcie and a core soft reset
@@ -58,17 +63,6 @@ Runs
      - 12
      - ABORT TASK and usb soft reset after data-out space was granted and partly read; ABORT TASK of
        a WRITE that waits for a page while the SSD holds the other seven (round abort_in_page_wait)
-   * - abort_window
-     - 13
-     - ABORT TASK of a one-block READ swept across its read-ready window, one core cycle per round,
-       while the one word of an INQUIRY before it waits for data-in room; each outcome (no read-ready
-       IU, read-ready IU and a zero-length packet, words cut short) is checked, and the sweep must
-       meet the zero-length case
-   * - abort_full
-     - 14
-     - every tag entry in use: an aborted READ at the SSD keeps its entry (TASK SET FULL behind it),
-       and an aborted INQUIRY that waits for the data mover frees its entry for the command IU right
-       behind the ABORT TASK IU, which waits with it in the receive queue
 
 Resets
 ------
@@ -160,20 +154,21 @@ Not covered
   trace-diff-1). A probe that timed reads from idle against reads with the root gate held open found
   no difference on the RTL itself, since the unit gates take the same wake on the same edge as the
   root gate (run wake-probe-1, not kept in the bench).
-- Survivors 0, 16, 19, 27 and 105 change no chip output in any cycle of any of the 14 runs
-  (trace-diff-1), and no test was written for them. Survivor 27 changes only when the core clock
-  runs, so only power could show it, and no run measures power. Survivor 16 sets a flag at release
-  that the next allocation clears before it is read. Survivor 105 leaves a register unreset that is
-  read only together with a valid flag, which is reset and loaded with it. Survivor 19 sticks a bit
-  that an outbound TLP of at most 36 words never sets. Survivor 0 lets the data mover take a
-  data-out word while it holds a full word pair or has no page. The USB side reads only against
-  granted page space, and no other port uses a WRITE page's bank while it fills, so the pair waits at
-  most one cycle. A count over six runs found no cycle with such a word offered.
-- The read-ready window is swept for ABORT TASK only. A pcie soft reset ends a data-in phase the same
-  way, but its start lies on the 50 ns SPI grid, so it is not stepped across that window.
-- abort_window steps the READ's completion in core cycles against an ABORT TASK IU whose arrival is
-  held at a fixed point of the USB side's channel visits. The completion moves in pcie_rx_clk
-  cycles, so one core-cycle offset in six is missed by the first pass and is reached by the two
-  repeats at a third and two thirds of a pcie_rx_clk period.
-- abort_full checks that an aborted READ keeps its entry while its sub-command is at the SSD, but not
-  when that entry is free after the completion, for which the specification gives no bound.
+- Survivors 0, 16, 19, 27 and 105 change no chip output in any cycle of any bench run, with the new
+  rounds included (trace-diff-1), and no test was written for them. Survivor 27 changes only when
+  the core clock runs, so only power could show it, and no run measures power. Survivor 16 sets a
+  flag at release that the next allocation clears before it is read. Survivor 105 leaves a register
+  unreset that is read only together with a valid flag, which is reset and loaded with it. Survivor
+  19 sticks a bit that an outbound TLP of at most 36 words never sets. Survivor 0 lets the data
+  mover take a data-out word while it holds a full word pair or has no page. The USB side reads only
+  against granted page space, and no other port uses a WRITE page's bank while it fills, so the pair
+  waits at most one cycle. A count over six runs found no cycle with such a word offered.
+- The read-ready window is swept for ABORT TASK only. A pcie soft reset ends a data-in phase the
+  same way, but its start lies on the 50 ns SPI grid, so it is not stepped across that window.
+- The round abort_window_sweep steps the READ's completion in core cycles against an ABORT TASK IU
+  whose arrival is held at a fixed point of the USB side's channel visits. The completion moves in
+  pcie_rx_clk cycles, so one core-cycle offset in six is missed by the first pass and is reached by
+  the two repeats at a third and two thirds of a pcie_rx_clk period.
+- The round abort_with_table_full checks that an aborted READ keeps its entry while its sub-command
+  is at the SSD, but not when that entry is free after the completion, for which the specification
+  gives no bound.
