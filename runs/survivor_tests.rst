@@ -1,11 +1,11 @@
 Tests for the mutant check's survivors
 ======================================
 
-Runs survivor-trial-1 and trace-diff-1, on the RTL of commit 9a6a55f with the bench of this branch.
-The mutant check of make-signoff-2 caught 25 of 30 mutants over all modules (26 needed) and 16 of 20
-in control logic. Each new round was first tried against sign-off's mutated model of that RTL, with
-every mutant selectable by +signoff_mutant, compiled with the bench in Verilator outside the
-repository (survivor-trial-1).
+Runs survivor-trial-1 (bench of commit 4fa7f89), trace-diff-1 (bench of commit e111826) and
+bench-survivors-1 (commit 4fa7f89), all on the RTL of commit 9a6a55f. A clean sign-off run of commit 9a6a55f caught
+25 of 30 mutants over all modules (26 needed) and 16 of 20 in control logic.
+Each new round was tried against sign-off's mutated model of that RTL, in which +signoff_mutant
+selects any mutant, compiled with the bench in Verilator outside the repository (survivor-trial-1).
 
 Survivor 97 (the data-in merge ignores a pending last word) needs an ABORT TASK between a READ's
 read-ready IU and its first data word while the last word of the phase before waits for data-in room.
@@ -65,6 +65,8 @@ cycle.
 
 Expected effect on the mutant check: 16 of 20 to 19 of 20 in control logic, and 25 of 30 over all
 modules unchanged, since none of the all-modules survivors changes a defined output. The mutant check
-itself was not run. Sign-off allows at most 12 bench runs, so the two rounds went into existing runs
+itself was not run. In bench-survivors-1, sign-off's design and bench checks pass (14 of 14 and 17
+of 17), with the runs taking 53 s in all, errors 8.2 s and status_hold 3.3 s (6.4 s and 0.8 s in
+that clean run). Sign-off allows at most 12 bench runs, so the two rounds went into existing runs
 rather than new ones. They lengthen errors from 282,558 to 344,411 core cycles of simulated time and
 status_hold from 38,782 to 86,739.
