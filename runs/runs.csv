@@ -64,6 +64,6 @@ views-3,2026-12-25,b17216a (route-10),make views (1 min),16,,,,,,,,,,,12 view fi
 equivalence-final-10,2026-12-25,b17216a (route-10),make equivalence-final,16,,,,,,,,,,,routed netlist equivalent to the RTL with scan_en and test_mode at 0
 release-2,2026-12-25,5d9b615 (fresh clone; layout of signoff-9; route-10),signoff run --release (54 min),16,,,,+0.156 (slack 36 of 36),0.00,met,+0.045 (fast),none,0,,SIGNOFF FAIL: 28 passed; failed mutants 25 of 30 (an open item fails at a release); record 24 of 24 within 2% of signoff-9
 make-signoff-2,2026-12-25,81b612f (fresh clone; route-10 again; DEF equal to signoff-9's),make signoff (61 min: layout 5; whole run 40; own checks 16),16,62298,14838,81522,+0.156 (slack 36 of 36),0.00,met,+0.045 (fast),none,0,1632931,SIGNOFF OPEN: 28 passed incl. record 24 of 24; open mutants 25 of 30; own checks 7 of 7 pass; make signoff fails on the sign-off step
-survivor-trial-1,2026-12-25,4fa7f89 (RTL 9a6a55f),bench runs errors and status_hold on sign-off's mutated model with mutants 97 90 91 and none,16,,,,,,,,,,,97 fails errors (data-in phase never ends); 90 and 91 fail status_hold (TASK SET FULL behind an ABORT TASK); both runs pass with no mutant
+survivor-trial-1,2026-12-25,4fa7f89 and d7a6dbd (RTL 9a6a55f),bench runs errors and status_hold on sign-off's mutated model with mutants 97 90 91 and none,16,,,,,,,,,,,97 fails errors (data-in phase never ends); 90 and 91 fail status_hold (TASK SET FULL behind an ABORT TASK); both runs pass with no mutant
 trace-diff-1,2026-12-25,e111826 (RTL 9a6a55f) with a port tracer outside the bench,every bench run on the mutated model with no mutant and with mutants 0 10 16 19 27 105,16,,,,,,,,,,,only mutant 10 changes a port (outbound TLPs one pcie_tx_clk cycle sooner with the same bytes); the other five change no output in any cycle
 bench-survivors-1,2026-12-25,4fa7f89,sign-off design and bench alone,16,,,,,,,,,,,design 14 of 14; bench 17 of 17; runs 53 s in all (errors 8.2 s; status_hold 3.3 s)

@@ -1,7 +1,7 @@
 Tests for the mutant check's survivors
 ======================================
 
-Runs survivor-trial-1 (bench of commit 4fa7f89), trace-diff-1 (bench of commit e111826) and
+Runs survivor-trial-1 (bench of commits 4fa7f89 and d7a6dbd), trace-diff-1 (bench of commit e111826) and
 bench-survivors-1 (commit 4fa7f89), all on the RTL of commit 9a6a55f. A clean sign-off run of that
 commit caught 25 of 30 mutants over all modules (26 needed) and 16 of 20 in control logic. Each new
 round was tried against sign-off's mutated model of that RTL, in which +signoff_mutant selects any
