@@ -1,11 +1,11 @@
 Tests for the mutant check's survivors
 ======================================
 
-Runs survivor-trial-1 (bench of commits 4fa7f89 and d7a6dbd), trace-diff-1 (bench of commit e111826) and
-bench-survivors-1 (commit 4fa7f89), all on the RTL of commit 9a6a55f. A clean sign-off run of that
-commit caught 25 of 30 mutants over all modules (26 needed) and 16 of 20 in control logic. Each new
-round was tried against sign-off's mutated model of that RTL, in which +signoff_mutant selects any
-mutant, compiled with the bench in Verilator outside the repository (survivor-trial-1).
+Runs survivor-trial-1 (bench of commits 4fa7f89 and d7a6dbd), trace-diff-1 (bench of commit e111826)
+and bench-survivors-1 (commit 4fa7f89), all on the RTL of commit 9a6a55f. A clean sign-off run of
+that commit caught 25 of 30 mutants over all modules (26 needed) and 16 of 20 in control logic. Each
+new round was tried against sign-off's mutated model of that RTL, in which +signoff_mutant selects
+any mutant, compiled with the bench in Verilator outside the repository (survivor-trial-1).
 
 Survivor 97 (the data-in merge ignores a pending last word) needs an ABORT TASK between a READ's
 read-ready IU and its first data word while the last word of the phase before waits for data-in room.
