@@ -12,12 +12,12 @@ bridge_chip,cell_area_um2,1.63293e+06
 bridge_chip,core_area_um2,5.59742e+06
 bridge_chip,die_area_um2,9.7969e+06
 bridge_chip,excepted_endpoints,16827
-bridge_chip,exceptions,8
+bridge_chip,exceptions,11
 bridge_chip,hold_slack_ns,0.044794
 bridge_chip,max_delays_ns,8
 bridge_chip,period_ns,8.333
 bridge_chip,power_mw,77.3708
 bridge_chip,setup_slack_ns,0.155539
 bridge_chip,synth_cells,62298
-bridge_chip,timed_endpoints,79844
+bridge_chip,timed_endpoints,112309
 bridge_chip,wire_length_um,6.72954e+06
