@@ -28,6 +28,7 @@ help:
 	@echo "make reset-x | reset-x-netlist | clock-gating   own checks of the reset state and the clock-gating share"
 	@echo "make scan-power  power and static drop of the routed chip in scan shift"
 	@echo "make cell-breakdown   registers and cells by unit and storage item, into the specification"
+	@echo "make repair-buffers | clock-power | clock-skew-branches   where the repair buffers, clock power and clock skew go"
 
 # every check of a landing, each held against signoff/pending
 ci:

@@ -225,3 +225,46 @@ These findings came from the results of run signoff-2 rather than from the plan.
      - A 400-pixel picture in the README, the full one beside it in the images folder.
      - README
 
+
+Review of release 1.0
+---------------------
+
+These findings came from reading the repository at release 1.0 (route-10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 32 22
+
+   * - Case
+     - Finding
+     - Action
+     - Covered by
+   * - F7
+     - Scan capture was timed only by the layout's hold repair and an own probe, not by sign-off.
+     - The specification's limits name a capture mode. Its constraints are a committed file that
+       the layout stages and the sign-off configuration both read, and the probe is gone.
+     - timing-capture-1, signoff-10 (slack 51 of 51 in three modes)
+   * - F8
+     - The mutant miss had one attempt on the current draw, and the check's proof decided no
+       survivor.
+     - The check at patience 90 decided no proof either, and the setting was not kept. A
+       comparison of every output in every bench run shows that only survivor 10 changes a port,
+       in a way the specifications leave free. New rounds catch the control-logic survivors 97, 90
+       and 91, and the interface specification says when an aborted entry is free.
+     - mutants-patience-1, trace-diff-1, survivor-trial-1, make-signoff-3
+   * - F9
+     - 16,806 repair buffers and a clock network at 52% of full-load standard-cell power, with
+       their causes unrecorded.
+     - Recorded, with no design change: a third of the buffers are on the scan enable and reset
+       trees, and the clock power is split by domain and tree level at idle and full load.
+     - breakdown-1, clock-power-1, clock-power-2 (runs/size_and_clock_power.rst)
+   * - F10
+     - Thin margins on idle power and core_clk skew, with their drivers unrecorded.
+     - Recorded: three ungated branches (usb and pcie trunks, core_clk ahead of the root gate) make
+       86.6% of idle power, and the crossbar's read data registers, far below its unit gate, set
+       core_clk's latest arrival.
+     - clock-power-1, skew-1
+   * - F11
+     - Placement skipped scan stitching without an error when its stage file was missing.
+     - The stage is sourced unconditionally, so a missing file stops the flow.
+     - f11-1

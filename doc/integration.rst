@@ -312,10 +312,11 @@ the whole of shift. In test mode every domain reset comes straight from rst_n, b
 synchronizers, soft-reset bits and stretchers, so shifting a 1 through a soft-reset register resets
 nothing. The tester changes scan inputs at the falling edge of core_clk and reads scan outputs before
 the rising edge (the scan shift simulation reads them 5 ns before it). scan_en low selects capture.
-Capture is timed in the layout flow, whose hold repair takes the shift constraints with scan_en low
-at the slow and fast corners; on route-10 the capture probe finds no hold miss (worst +0.050 ns at
-the fast corner, run capture-4) and 18.9 ns of setup to spare at 20 MHz. Sign-off times the
-functional and shift modes, the two that the specification names, and not capture.
+Capture has constraints of its own (test_mode and rst_n high, scan_en low, core_clk at 50 ns), which
+the layout's hold repair and sign-off both read. In capture the three trees hang on the core clock
+pad, so the crossings' synchronizers are timed like any other register. On route-10 the worst
+capture paths hold by +0.045 ns at the fast corner and meet setup with 19.7 ns to spare at the slow
+one (signoff-10).
 
 The four chains enter on usb_data[3:0] and leave on usb_data[7:4]. test_mode forces those pad
 directions and turns every other usb_data pad into an input, so shift never drives the board. Each

@@ -413,7 +413,7 @@ while it is closed have a tree of their own behind four delay cells, sized in th
 they land on the gated tree's mean arrival. The clock network draws 17.8 mW at the typical corner
 at full activity (route-10, make clock-tree).
 
-.. list-table:: Worst slack of route-10 in sign-off (run signoff-9), ns
+.. list-table:: Worst slack of route-10 in sign-off (run signoff-10), ns
    :header-rows: 1
 
    * - Mode
@@ -441,6 +441,18 @@ at full activity (route-10, make clock-tree).
      - +20.779
      - +0.067
    * - shift
+     - fast_1p32V_m40C
+     - +21.455
+     - +0.045
+   * - capture
+     - slow_1p08V_125C
+     - +19.215
+     - +0.093
+   * - capture
+     - typ_1p20V_25C
+     - +20.779
+     - +0.067
+   * - capture
      - fast_1p32V_m40C
      - +21.455
      - +0.045

@@ -152,7 +152,7 @@ The chip is implemented flat, as one level, so no flat timing across a hierarchy
 | tests/ | test inputs that the project writes: the list of bench runs (tests/cases); no test input is taken from elsewhere, so there is no tests/fixtures |
 | doc/ | specification, interface specification, unit interfaces, integration notes, design review, verification plan, protocol models |
 | model/ | Murphi models of the page protocol and of the lookup and completion pipelines |
-| constraints/ | SDC of the functional and scan shift modes (the layout flow writes capture constraints from the shift mode's, flow/capture_sdc.tcl) |
+| constraints/ | SDC of the functional, scan shift and scan capture modes, read by the layout stages and by sign-off |
 | flow/ | layout stages (OpenROAD commands), GDS merge and fill, and the floorplan check |
 | scripts/ | the own checks and the landing step runner |
 | views/ | timing view and model of the kit's bond pad, which the kit ships without |
@@ -182,7 +182,10 @@ miss, listed or not. Other targets: `make bench`, `make synth`, `make floorplan`
 `make check_floorplan`, `make picture`, `make cts`, `make global_route`, `make route`, `make finish`,
 `make gds`, `make pictures`, `make bench-sim` (every bench run in the four-state simulator),
 `make scan-power` (scan shift power and static drop), `make cell-breakdown` (registers and cells by
-unit and storage item, into the specification) and `make model` (the protocol models, outside CI).
+unit and storage item, into the specification), `make repair-buffers` (repair buffers by cause and
+net), `make clock-power` (clock network power by domain and tree level, after `make power`), `make
+clock-skew-branches` (the branches at both ends of a clock tree) and `make model` (the protocol
+models, outside CI).
 
     make views
 
@@ -191,5 +194,5 @@ ring and fill, as signed off), `bridge_chip.lef` (outline, pad pins, obstruction
 `bridge_chip_func_CORNER.lib` (timing models of the functional mode at slow_1p08V_125C, typ_1p20V_25C
 and fast_1p32V_m40C, each from its own corner's parasitics), `bridge_chip.v` and `bridge_chip_pg.v`
 (the routed netlist without and with supply pins), `bridge_chip_CORNER.spef` (extraction with
-coupling per corner) and `bridge_chip_func.sdc` and `bridge_chip_shift.sdc` (the constraints of each
-mode as sign-off reads them). tools/README.rst names the tool that writes each.
+coupling per corner) and `bridge_chip_func.sdc`, `bridge_chip_shift.sdc` and `bridge_chip_capture.sdc`
+(the constraints of each mode as sign-off reads them). tools/README.rst names the tool that writes each.
