@@ -71,7 +71,9 @@ skew-1,2026-12-25,b17216a (route-10; tree-7's session),core_clk branches at the 
 timing-capture-1,2026-12-25,04f387d configuration on route-10 (b17216a build),"signoff run --only timing,crossings (6 min)",16,,,,+0.156 (slack 51 of 51),0.00,met,+0.045 (fast),,,,capture mode timed by sign-off for the first time: setup +19.215 ns and hold +0.093 ns (slow); hold +0.045 ns (fast); clocks sdc constrained exceptions crossings pass
 mutants-patience-1,2026-12-25,9a6a55f with patience 90 (not committed),signoff run --only mutants (11 min),16,,,,,,,,,,,same draw and verdicts as signoff-9: 25 of 30 all; control 16 of 20; no survivor's proof decided (each cut at 20 s of CPU as at patience 3); raised setting not kept
 f11-1,2026-12-25,44f2dfd with flow/scan_stitch.tcl removed (not committed),make place from route-10's floorplan (13 s),16,,,,,,,,,,,placement stops with an error naming flow/scan_stitch.tcl and make exits 2; before 44f2dfd the stage was skipped
-route-10b,2026-12-25,04f387d (fresh clone; committed capture SDC),make layout from scratch (9 min; beside other runs),16,62298,14838,81522,,,,,,,,final.def byte-equal to route-10's: the committed capture SDC times exactly as the generated one did
+route-10b,2026-12-25,04f387d (fresh clone; committed capture SDC),make layout from scratch (9 min; beside other runs),16,62325,14838,81522,,,,,,,,final.def byte-equal to route-10's: the committed capture SDC times exactly as the generated one did
 survivor-trial-1,2026-12-25,4fa7f89 and d7a6dbd (RTL 9a6a55f),bench runs errors and status_hold on sign-off's mutated model with mutants 97 90 91 and none,16,,,,,,,,,,,97 fails errors (data-in phase never ends); 90 and 91 fail status_hold (TASK SET FULL behind an ABORT TASK); both runs pass with no mutant
 trace-diff-1,2026-12-25,e111826 (RTL 9a6a55f) with a port tracer outside the bench,every bench run on the mutated model with no mutant and with mutants 0 10 16 19 27 105,16,,,,,,,,,,,only mutant 10 changes a port (outbound TLPs one pcie_tx_clk cycle sooner with the same bytes); the other five change no output in any cycle
 bench-survivors-1,2026-12-25,4fa7f89,sign-off design and bench alone,16,,,,,,,,,,,design 14 of 14; bench 17 of 17; runs 53 s in all (errors 8.2 s; status_hold 3.3 s)
+signoff-10,2026-12-25,04f387d (fresh clone; route-10b; DEF equal to route-10's),steps of make signoff with --record (whole run 64 min; own checks 25 min),16,62298,14838,81522,+0.156 (slack 51 of 51),0.00,met,+0.045 (fast),none,0,1632931,SIGNOFF OPEN: 27 passed; open mutants 25 of 30; first whole run with the capture mode (setup +19.686 and hold +0.045 ns worst); own checks 7 of 7 pass with route-10's figures; runs/signoff.csv rewritten
+views-4,2026-12-25,04f387d (route-10b),make views (1 min),16,,,,,,,,,,,13 view files built; the capture constraints join the functional and shift ones
