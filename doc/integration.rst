@@ -608,10 +608,12 @@ Not signed off
 --------------
 
 The chip is not signed off. The current layout is route-10, with the root gate of the core clock and
-hold repair in scan capture. Its whole sign-off run with --record, signoff-9, gave SIGNOFF OPEN: 27
-checks pass (LVS 28 of 28, DRC with no marker beyond the bond pads' Pad.fR notes, slack 36 of 36) and
-the mutant check is open; every own check passed after it. The previous layout, route-8, passed a clean make signoff
-(make-signoff-1) but missed the idle power limit.
+hold repair in scan capture, rebuilt at release 1.0.1 as route-10b with an equal DEF. Its whole
+sign-off run with --record, signoff-10, gave SIGNOFF OPEN: 27 checks pass (LVS 28 of 28, DRC with no
+marker beyond the bond pads' Pad.fR notes, slack 51 of 51 in the functional, shift and capture modes)
+and the mutant check is open. Every own check passed after it, and the clean make signoff
+make-signoff-3 gave the same. The earlier layout route-8 passed a clean make signoff (make-signoff-1)
+but missed the idle power limit.
 
 .. list-table::
    :header-rows: 1
@@ -620,16 +622,12 @@ the mutant check is open; every own check passed after it. The previous layout, 
      - State
      - Reason
    * - mutant check on the RTL of route-9 and route-10
-     - 25 of 30 caught over all modules, 26 needed (signoff-8, signoff-9); control logic passes
-     - the five survivors change no output that the specifications define: survivor 27 inverts a
-       clock request of the root gate's wake and changes power alone, survivor 10 keeps the TLP
-       unit clocked and answers a cycle sooner. Three attempts are recorded (runs/record_pass.rst)
-   * - capture in test mode
-     - timed by the layout flow and by the capture probe, not by sign-off; no hold miss on route-10
-       (capture-4)
-     - sign-off's configuration has the functional and shift modes, as the specification names them;
-       the probe stands in for capture, which route-9 missed by up to 0.082 ns (capture-3)
-   * - release 1.0
-     - made from route-10 and not signed off: the --release run release-2 fails on the mutant check
-       alone (28 checks pass)
+     - 25 of 30 caught over all modules, 26 needed (signoff-8 to signoff-10, make-signoff-3);
+       control logic passes with 19 of 20
+     - none of the five survivors changes an output that the specifications define in any bench run
+       (trace-diff-1). Survivor 10 sends each outbound TLP one pcie_tx_clk cycle sooner, which the
+       specifications leave free, and survivor 27 changes power alone. Four attempts are recorded
+       (signoff/pending)
+   * - release 1.0.1
+     - made from route-10b and not signed off: RELEASE_STATE_TBD
      - a release needs nothing open, and the mutant check is open (25 of 30, 26 needed)

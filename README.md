@@ -15,68 +15,67 @@ SPI, clock and test pins on the north.
 ## Status
 
 **The chip is not signed off.** The mutant check catches 25 of the 30 mutants drawn over all
-modules, one short of its bar, after three recorded attempts (listed in
+modules, one short of its bar, after four recorded attempts (listed in
 [signoff/pending](signoff/pending)); every other sign-off check and every own check passes. The
-current layout is route-10 (commit b17216a, RTL 9717cb3): route-9's gate at the core clock's root,
-which brings idle power under its limit, and hold repair in scan capture beside shift. A fresh clone
-of commit b17216a built it from scratch by make (7 minutes) and ran the steps of `make signoff` with
---record added to the whole run: the whole run signoff-9 took 56 minutes and gave SIGNOFF OPEN (27
-checks pass, mutants open), and the own checks after it all passed. Its record is in runs/signoff.csv.
-Every figure below names its run; those of route-10 come from commit b17216a. Run records are in
-[runs/](runs/), the latest in runs/record_pass.rst.
+layout is route-10 (RTL 9717cb3), rebuilt from scratch at commit 04f387d as route-10b with a DEF
+equal to route-10's. This pass put scan capture into sign-off as a third mode, gave the mutant
+survivors a fourth attempt, made a missing flow stage stop the layout, and recorded where the repair
+buffers and the clock power go. signoff-10, the whole run with --record on route-10b (64 minutes),
+gave SIGNOFF OPEN (27 checks pass, mutants open), and the own checks after it all passed. Its record
+is in runs/signoff.csv. Every figure below names its run. Run records are in [runs/](runs/), the
+latest in runs/release_pass.rst.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock | 120 MHz at slow_1p08V_125C with 5% OCV | met in both modes at every corner (36 of 36): worst setup +0.156 ns (spi_cs_n into its synchronizer, slow), worst hold +0.045 ns (configuration register into the SQ memory, fast) | signoff-9 |
-| Standard cells | about 32,000 placed | 81,522 placed (62,325 synthesized, 14,838 flops; 62,298 as sign-off counts them); where they go is in the specification, Where the size goes | route-10 |
+| Core clock | 120 MHz at slow_1p08V_125C with 5% OCV | met in all three modes at every corner (51 of 51): worst setup +0.156 ns (spi_cs_n into its synchronizer, slow), worst hold +0.045 ns (configuration register into the SQ memory, fast) | signoff-10 |
+| Scan shift and capture | 20 MHz, 40% of the period at every port | shift and capture: setup +19.686 ns (slow), hold +0.045 ns (fast), outputs +19.215 ns setup and +0.968 ns hold | signoff-10 |
+| Standard cells | about 32,000 placed | 81,522 placed (62,325 synthesized, 14,838 flops; 62,298 as sign-off counts them); where they go is in the specification, Where the size goes, and the repair buffers by cause in runs/size_and_clock_power.rst | route-10, breakdown-1 |
 | Outline | die at most 9,796,900 um2 | 3,130 um square (9,796,900 um2); cells and macros 54.9% of the core | route-10 |
-| Full-load throughput | at least 90 MB/s | 90.9 MB/s in the sign-off bench check, all 16 tags busy 99.9% of the window | signoff-9 |
-| Completion to status IU | at most 8 core cycles | 4 cycles, worst of every run | signoff-9 |
-| Line and branch coverage | at least 90% | lines 98.2%, branches 96.6% | signoff-9 |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | **missed**: 25 of 30 over all modules (survivors 0, 10, 16, 19, 27; three attempts recorded); control logic 16 of 20 passes. Route-8's RTL passed with 26 of 30 (mutants-1, make-signoff-1) | signoff-9 |
-| Flops behind clock gates | at least 90% | 97.9% (14,531 of 14,838) | signoff-9 (own check) |
-| Static IR drop | at most 1.6% per rail at full load | VDD 0.202% (2.43 mV), VSS 0.145% (1.75 mV), fed at the four pads of each | signoff-9 |
-| Static IR drop in scan shift | at most 2% per rail | VDD 1.20% (14.36 mV), VSS 0.86% (10.30 mV) at 20 MHz with 0101 in every chain, 68.3 mW core, 3.6 times full load; highest shift clock inside 2% about 33.4 MHz | scan-power-4 |
-| DRC and LVS | the kit's decks, no waiver | DRC passes, no marker beyond the 1,182 bond-pad Pad.fR notes, which sign-off does not count; LVS 28 of 28 | signoff-9 |
-| Idle standard-cell power | at most 15% of full load | 14.6% (2.783 of 19.089 mW, typical corner) | power-9 |
-| Half-load core power | at most 60% of full load | 47.5% (9.147 of 19.242 mW; SRAM part an estimate) | power-9 |
-| SRAMs enabled at idle | none | none of the eleven | power-9 |
-| Clock skew inside a domain | at most 0.5 ns | slow corner, extracted: core_clk 0.448, usb_clk 0.261, pcie_clk 0.204 ns | tree-7 |
+| Full-load throughput | at least 90 MB/s | 90.9 MB/s in the sign-off bench check, all 16 tags busy 99.9% of the window | signoff-10 |
+| Completion to status IU | at most 8 core cycles | 4 cycles, worst of every run | signoff-10 |
+| Line and branch coverage | at least 90% | lines 98.2%, branches 96.6% | signoff-10 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | **missed**: 25 of 30 over all modules (survivors 0, 10, 16, 19, 27; four attempts recorded); control logic 19 of 20 passes (16 before the new rounds). Route-8's RTL passed with 26 of 30 (mutants-1, make-signoff-1) | make-signoff-3 |
+| Flops behind clock gates | at least 90% | 97.9% (14,531 of 14,838) | signoff-10 (own check) |
+| Static IR drop | at most 1.6% per rail at full load | VDD 0.202% (2.43 mV), VSS 0.145% (1.75 mV), fed at the four pads of each | signoff-10 |
+| Static IR drop in scan shift | at most 2% per rail | VDD 1.20% (14.36 mV), VSS 0.86% (10.30 mV) at 20 MHz with 0101 in every chain, 68.3 mW core, 3.6 times full load; highest shift clock inside 2% about 33.4 MHz | scan-power-4, signoff-10 (own check) |
+| DRC and LVS | the kit's decks, no waiver | DRC passes, no marker beyond the 1,182 bond-pad Pad.fR notes, which sign-off does not count; LVS 28 of 28 | signoff-10 |
+| Idle standard-cell power | at most 15% of full load | 14.6% (2.783 of 19.089 mW, typical corner); 86.6% of it in three ungated clock branches (clock-power-1) | power-9, signoff-10 (own check) |
+| Half-load core power | at most 60% of full load | 47.5% (9.147 of 19.242 mW; SRAM part an estimate) | power-9, signoff-10 (own check) |
+| SRAMs enabled at idle | none | none of the eleven | power-9, signoff-10 (own check) |
+| Clock skew inside a domain | at most 0.5 ns | slow corner, extracted: core_clk 0.448, usb_clk 0.261, pcie_clk 0.204 ns; core_clk's latest end is the crossbar's read data registers (skew-1) | tree-7, signoff-10 (own check) |
 
 Closed in this pass:
 
-- scan capture: the layout stages time a capture mode (the shift constraints with scan enable low)
-  in their hold repair. The capture probe's 17 fast and 8 slow hold misses at the USB crossings' first
-  synchronizer stages on route-9 (capture-3) are gone on route-10 (capture-4: worst +0.050 ns fast),
-  for 750 more buffers and delay cells; idle power stays 14.6% and core_clk skew 0.448 ns.
-- record: the whole runs with --record of route-9 (signoff-8) and route-10 (signoff-9) wrote
-  runs/signoff.csv, which had held route-8's.
-- LVS of the root-gate layout: 28 of 28 (signoff-8, signoff-9); DRC passes with no marker beyond the
-  bond pads' Pad.fR notes.
-- scan shift power and drop on the root-gate layout (scan-power-3 on route-9, scan-power-4 on route-10),
-  inside 2%.
-- the hand-off views build from the routed layout (views-2 on route-9, views-3 on route-10), each
-  corner's timing model from its own parasitics (spi_miso clock-to-output 2.70, 1.56 and 1.07 ns at
-  the slow, typical and fast corners on route-9).
-- earlier in this pass: the root gate of the core clock (idle 22.6% to 14.6% of full load, power-6 to
-  power-7), the round statuses_behind_read (survivor 19 of route-8's draw, mutants-1), and the
-  Metal1 keep-out beside the memories (no DRC marker since route-8); runs/root_gate_pass.rst.
+- scan capture in sign-off: the specification's limits name a capture mode, whose constraints are a
+  committed file (constraints, capture mode) read by the layout's hold repair and by sign-off. It
+  passed at once on route-10 (timing-capture-1) and in the whole run signoff-10: slack 51 of 51 in
+  func, shift and capture. The generator that wrote capture constraints from the shift ones and the
+  capture probe are gone.
+- the mutant survivors, fourth attempt: the check at patience 90 decided no survivor's proof (each
+  proof still cut at 20 s of CPU time), so the setting was not kept (mutants-patience-1). Every
+  chip output in every cycle of every bench run was compared with and without each survivor
+  (trace-diff-1): survivors 0, 16, 19 and 27 change none, and survivor 10 sends each outbound TLP
+  one pcie_tx_clk cycle sooner with the same bytes, which the specifications leave free. New rounds
+  catch the control-logic survivors 97, 90 and 91 (control logic 16 to 19 of 20, make-signoff-3),
+  and the interface specification says when an aborted tag entry is free again
+  (runs/survivor_tests.rst).
+- a missing scan stitching stage now stops placement (f11-1).
+- where the repair buffers and the clock power go, and what sets the idle and skew margins, is
+  recorded with no design change (runs/size_and_clock_power.rst): a third of the 16,806 repair
+  buffers are on the scan enable and reset trees, and three ungated clock branches make 86.6% of
+  idle power.
 
 Open:
 
-- mutants: 25 of 30 over all modules (signoff-8, signoff-9; 26 needed). Three attempts are recorded:
-  the rounds that caught survivor 29 (runs/power_pass.rst) and survivor 19 of route-8's draw
-  (runs/root_gate_pass.rst), and a wake-latency probe for survivor 27 (wake-probe-1,
-  runs/record_pass.rst), which failed on the RTL itself: the unit gates take the same wake on the
-  same edge as the root gate, so the root gate adds no latency, and survivor 27 (the TLP unit's
-  inbound clock request inverted in the root gate's wake) changes power alone. Survivor 10 keeps the
-  TLP unit clocked and answers a cycle sooner, which no specified bound sees; survivors 0, 16 and 19
-  change no output that the specification defines. Best figure: 26 of 30 on route-8's RTL.
-- a clean `make signoff` (make-signoff-2, 61 minutes) ends in SIGNOFF OPEN for the mutant check, and
-  so fails; every own check in it passes.
-- capture is timed by the layout flow and the capture probe, not by sign-off, whose configuration
-  has the two modes that the specification names.
+- mutants: 25 of 30 over all modules (signoff-8 to signoff-10, make-signoff-3; 26 needed). Four
+  attempts are recorded (signoff/pending). None of the five survivors changes an output that the
+  specifications define in any bench run. Best figure: 26 of 30 on route-8's RTL.
+- a clean `make signoff` ends in SIGNOFF OPEN for the mutant check, and so fails; every own check in
+  it passes.
 - margins: the idle ratio is 0.4 points under its limit and core_clk's tree skew 52 ps under its.
+  Their drivers are recorded, and no change was tried.
+- the bench runs take about 53 s in sign-off's bench check against the 40 s guideline, and sign-off
+  allows at most 12 runs, so new rounds sit at the end of existing runs.
 
 ## Power of the three workloads
 
@@ -127,16 +126,16 @@ built on that outline. Later RTL changes need a reason from a report, a review o
 
 Beside the sign-off command, short scripts cover what it does not measure. `make signoff` runs them
 after the whole sign-off run; each is seen to fail on a bad input (run records). The results below
-are those of the steps after signoff-9, on route-10 (19 minutes), and of make equivalence-final
-after them.
+are those of the steps after signoff-10, on route-10b (25 minutes beside other runs), equal to those
+after signoff-9 on route-10, and of make equivalence-final on route-10.
 
 | Check | Target | Result on the routed chip | Run |
 |---|---|---|---|
-| `make scan-shift` | 0101 and 0011 flushes through all four chains, inout pads high-impedance, no reset | passes: 3,702/3,701/3,702/3,701 flops, 3 lockup latches each, 8 functional input ports toggling | signoff-9 steps |
-| `make reset-x-netlist` | no control output unknown after reset, four-state | passes: no unknown on 44 control outputs and enables | signoff-9 steps |
-| `make clock-gating` | at least 90% of flops behind a gate | 97.9% (14,531 of 14,838) | signoff-9 steps |
+| `make scan-shift` | 0101 and 0011 flushes through all four chains, inout pads high-impedance, no reset | passes: 3,702/3,701/3,702/3,701 flops, 3 lockup latches each, 8 functional input ports toggling | signoff-10 steps |
+| `make reset-x-netlist` | no control output unknown after reset, four-state | passes: no unknown on 44 control outputs and enables | signoff-10 steps |
+| `make clock-gating` | at least 90% of flops behind a gate | 97.9% (14,531 of 14,838) | signoff-10 steps |
 | `make power` | idle 15%, half load 60%, no SRAM at idle | passes: idle 14.6%; half load 47.5%; no SRAM enabled | power-9 |
-| `make utilization` | cells at most 70% of free rows, cells and macros at least 50% of the core | passes: 41.6% and 54.9% | signoff-9 steps |
+| `make utilization` | cells at most 70% of free rows, cells and macros at least 50% of the core | passes: 41.6% and 54.9% | signoff-10 steps |
 | `make clock-tree` | skew at most 0.5 ns inside a domain, fanout 8, clock-pin slew 0.15 ns | passes: tree skew core_clk 0.448, usb_clk 0.261, pcie_clk 0.204 ns at the slow corner; insertion at most 3.41, 2.19 and 2.14 ns | tree-7 |
 | `make scan-power` | static drop at most 2% per rail in scan shift at 20 MHz | passes: VDD 1.20%, VSS 0.86% with 0101 (every flop toggles each cycle), 0.74% and 0.53% with 0011; highest shift clock inside 2% about 33.4 MHz (linear estimate) | scan-power-4 |
 | `make equivalence-final` | routed netlist equal to the RTL with scan_en and test_mode at 0 | equivalent | equivalence-final-10 (route-10) |
