@@ -251,7 +251,7 @@ These findings came from reading the repository at release 1.0 (route-10).
        comparison of every output in every bench run shows that only survivor 10 changes a port,
        in a way the specifications leave free. New rounds catch the control-logic survivors 97, 90
        and 91, and the interface specification says when an aborted entry is free.
-     - mutants-patience-1, trace-diff-1, survivor-trial-1, make-signoff-3
+     - mutants-patience-1, trace-diff-1, survivor-trial-1, make-signoff-4
    * - F9
      - 16,806 repair buffers and a clock network at 52% of full-load standard-cell power, with
        their causes unrecorded.

@@ -612,7 +612,7 @@ hold repair in scan capture, rebuilt at release 1.0.1 as route-10b with an equal
 sign-off run with --record, signoff-10, gave SIGNOFF OPEN: 27 checks pass (LVS 28 of 28, DRC with no
 marker beyond the bond pads' Pad.fR notes, slack 51 of 51 in the functional, shift and capture modes)
 and the mutant check is open. Every own check passed after it, and the clean make signoff
-make-signoff-3 gave the same. The earlier layout route-8 passed a clean make signoff (make-signoff-1)
+make-signoff-4 gave the same. The earlier layout route-8 passed a clean make signoff (make-signoff-1)
 but missed the idle power limit.
 
 .. list-table::
@@ -622,7 +622,7 @@ but missed the idle power limit.
      - State
      - Reason
    * - mutant check on the RTL of route-9 and route-10
-     - 25 of 30 caught over all modules, 26 needed (signoff-8 to signoff-10, make-signoff-3);
+     - 25 of 30 caught over all modules, 26 needed (signoff-8 to signoff-10, make-signoff-4);
        control logic passes with 19 of 20
      - none of the five survivors changes an output that the specifications define in any bench run
        (trace-diff-1). Survivor 10 sends each outbound TLP one pcie_tx_clk cycle sooner, which the

@@ -77,3 +77,5 @@ trace-diff-1,2026-12-25,e111826 (RTL 9a6a55f) with a port tracer outside the ben
 bench-survivors-1,2026-12-25,4fa7f89,sign-off design and bench alone,16,,,,,,,,,,,design 14 of 14; bench 17 of 17; runs 53 s in all (errors 8.2 s; status_hold 3.3 s)
 signoff-10,2026-12-25,04f387d (fresh clone; route-10b; DEF equal to route-10's),steps of make signoff with --record (whole run 64 min; own checks 25 min),16,62298,14838,81522,+0.156 (slack 51 of 51),0.00,met,+0.045 (fast),none,0,1632931,SIGNOFF OPEN: 27 passed; open mutants 25 of 30; first whole run with the capture mode (setup +19.686 and hold +0.045 ns worst); own checks 7 of 7 pass with route-10's figures; runs/signoff.csv rewritten
 views-4,2026-12-25,04f387d (route-10b),make views (1 min),16,,,,,,,,,,,13 view files built; the capture constraints join the functional and shift ones
+make-signoff-3,2026-12-25,74269b4 (fresh clone),make signoff (cut off),16,,,,,,,,,,,cut off by a machine shutdown during its drc and lvs checks; its logs were lost with the machine; it decides nothing and make-signoff-4 repeats it
+make-signoff-4,2026-12-25,5b65b1c (fresh clone; empty build folder),make signoff (148 min: layout 11; whole run 94; own checks 43 beside release-3),16,62298,14838,81522,+0.156 (slack 51 of 51),0.00,met,+0.045 (fast),none,0,1632931,SIGNOFF OPEN: 28 passed incl. record 24 of 24; open mutants 25 of 30 (control 19 of 20); the 22 recorded figures equal signoff-10's; own checks 7 of 7 pass; make signoff fails on the sign-off step

@@ -21,9 +21,11 @@ layout is route-10 (RTL 9717cb3), rebuilt from scratch at commit 04f387d as rout
 equal to route-10's. This pass put scan capture into sign-off as a third mode, gave the mutant
 survivors a fourth attempt, made a missing flow stage stop the layout, and recorded where the repair
 buffers and the clock power go. signoff-10, the whole run with --record on route-10b (64 minutes),
-gave SIGNOFF OPEN (27 checks pass, mutants open), and the own checks after it all passed. Its record
-is in runs/signoff.csv. Every figure below names its run. Run records are in [runs/](runs/), the
-latest in runs/release_pass.rst.
+gave SIGNOFF OPEN (27 checks pass, mutants open), and the own checks after it all passed. A clean
+`make signoff` of commit 5b65b1c (make-signoff-4) and the release run release-3 gave the same
+verdicts (section Release 1.0.1). The figures below come from commit 04f387d unless a row names
+another run; the record is in runs/signoff.csv. Run records are in [runs/](runs/), the latest in
+runs/release_pass.rst.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -34,7 +36,7 @@ latest in runs/release_pass.rst.
 | Full-load throughput | at least 90 MB/s | 90.9 MB/s in the sign-off bench check, all 16 tags busy 99.9% of the window | signoff-10 |
 | Completion to status IU | at most 8 core cycles | 4 cycles, worst of every run | signoff-10 |
 | Line and branch coverage | at least 90% | lines 98.2%, branches 96.6% | signoff-10 |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | **missed**: 25 of 30 over all modules (survivors 0, 10, 16, 19, 27; four attempts recorded); control logic 19 of 20 passes (16 before the new rounds). Route-8's RTL passed with 26 of 30 (mutants-1, make-signoff-1) | make-signoff-3 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | **missed**: 25 of 30 over all modules (survivors 0, 10, 16, 19, 27; four attempts recorded); control logic 19 of 20 passes (16 before the new rounds). Route-8's RTL passed with 26 of 30 (mutants-1, make-signoff-1) | make-signoff-4 |
 | Flops behind clock gates | at least 90% | 97.9% (14,531 of 14,838) | signoff-10 (own check) |
 | Static IR drop | at most 1.6% per rail at full load | VDD 0.202% (2.43 mV), VSS 0.145% (1.75 mV), fed at the four pads of each | signoff-10 |
 | Static IR drop in scan shift | at most 2% per rail | VDD 1.20% (14.36 mV), VSS 0.86% (10.30 mV) at 20 MHz with 0101 in every chain, 68.3 mW core, 3.6 times full load; highest shift clock inside 2% about 33.4 MHz | scan-power-4, signoff-10 (own check) |
@@ -56,7 +58,7 @@ Closed in this pass:
   chip output in every cycle of every bench run was compared with and without each survivor
   (trace-diff-1): survivors 0, 16, 19 and 27 change none, and survivor 10 sends each outbound TLP
   one pcie_tx_clk cycle sooner with the same bytes, which the specifications leave free. New rounds
-  catch the control-logic survivors 97, 90 and 91 (control logic 16 to 19 of 20, make-signoff-3),
+  catch the control-logic survivors 97, 90 and 91 (control logic 16 to 19 of 20, make-signoff-4),
   and the interface specification says when an aborted tag entry is free again
   (runs/survivor_tests.rst).
 - a missing scan stitching stage now stops placement (f11-1).
@@ -67,7 +69,7 @@ Closed in this pass:
 
 Open:
 
-- mutants: 25 of 30 over all modules (signoff-8 to signoff-10, make-signoff-3; 26 needed). Four
+- mutants: 25 of 30 over all modules (signoff-8 to signoff-10, make-signoff-4; 26 needed). Four
   attempts are recorded (signoff/pending). None of the five survivors changes an output that the
   specifications define in any bench run. Best figure: 26 of 30 on route-8's RTL.
 - a clean `make signoff` ends in SIGNOFF OPEN for the mutant check, and so fails; every own check in
@@ -90,27 +92,34 @@ estimates. Breakdown by class and by unit in the integration notes, Power and IR
 | full load | 12.455 | 6.477 | 0.157 | 19.089 | 9.858 | 0.153 | 75.020 | 19.242 | - |
 | scan shift, 20 MHz, 0101 | - | - | - | 61.46 | 12.33 | 6.80 | 40.88 | 68.26 | 3.6 times full-load core (scan-power-4) |
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is made from the best routed database, route-10, and **the chip is not signed off**: the
-release run fails on the one target that stays missed after three recorded attempts.
+Release 1.0.1 is made from route-10b, route-10 rebuilt from scratch at commit 04f387d with a DEF
+equal to route-10's, and **the chip is not signed off**: the release run fails on the one target
+that stays missed after four recorded attempts.
 
-- Commit of the figures: b17216a (route-10's flow and RTL 9717cb3); record commit 5d9b615
-  (runs/signoff.csv from signoff-9).
-- Runs, each in a fresh clone: route-10, the layout from scratch by make (7 minutes); signoff-9, the
-  steps of `make signoff` with --record added to the whole run (whole run 56 minutes, SIGNOFF OPEN;
-  own checks 19 minutes, all pass); release-2, `signoff run signoff/bridge_chip.toml --release` on
-  that layout (54 minutes, SIGNOFF FAIL: 28 checks pass, record 24 of 24; the mutant check fails).
+- Commit of the figures: 04f387d (route-10b; RTL 9717cb3); record commit 74269b4 (runs/signoff.csv
+  from signoff-10). make-signoff-4 and release-3 ran at commit 5b65b1c, which adds make
+  targets, bench rounds and documents to 04f387d and leaves the RTL, constraints and layout
+  scripts as they were.
+- signoff-10: the steps of `make signoff` with --record added to the whole run, in a fresh clone of
+  04f387d (whole run 64 minutes, SIGNOFF OPEN, 27 checks pass; own checks 25 minutes, all pass).
+- make-signoff-4: `make signoff` in a fresh clone of 5b65b1c on an empty build folder
+  (148 minutes: layout 11, whole run 94, own checks 43): the 22 recorded figures equal
+  signoff-10's; SIGNOFF OPEN with 28 checks passing (record 24 of 24, slack 51 of 51), mutants 25
+  of 30 over all modules and 19 of 20 in control logic; all seven own checks pass, and make signoff
+  fails on the sign-off step for the mutant check (runs/make-signoff-4.txt).
+- release-3: `signoff run signoff/bridge_chip.toml --release` on make-signoff-4's layout, in a
+  fresh clone of 5b65b1c (REL3_SUMMARY).
 - Miss: mutants, 25 of 30 caught over all modules against 26 (best: 26 of 30 on route-8's RTL, in
-  mutants-1 and make-signoff-1). Cause: the five survivors change no output that the specifications
-  define; survivor 27 changes power alone and survivor 10 answers a cycle sooner (runs/record_pass.rst).
-- make-signoff-2, `make signoff` in a fresh clone of commit 81b612f (61 minutes: layout 5, whole run
-  40, own checks 16): the same layout, SIGNOFF OPEN with 28 checks passing (record 24 of 24), all
-  seven own checks pass, and make signoff fails on the sign-off step for the mutant check.
-- Hand-off views: `make views` builds them from the routed database (views-3 on route-10).
+  mutants-1 and make-signoff-1). Cause: none of the five survivors changes an output that the
+  specifications define in any bench run (trace-diff-1); survivor 27 changes power alone and
+  survivor 10 answers a pcie_tx_clk cycle sooner (runs/survivor_tests.rst).
+- Hand-off views: `make views` builds them from the routed database (views-4 on route-10b).
+- Release 1.0 (release-2, commit 5d9b615, route-10) failed on the same check alone.
 
-The bench runs take about 66 s in Verilator against the 40 s guideline; make bench runs them in
-both simulators. The reset cases and the runs that cover them are in doc/verification.rst.
+The bench runs take about 53 s in sign-off's bench check against the 40 s guideline; make bench runs
+them in both simulators. The reset cases and the runs that cover them are in doc/verification.rst.
 
 ## RTL freeze
 
