@@ -629,5 +629,6 @@ but missed the idle power limit.
        specifications leave free, and survivor 27 changes power alone. Four attempts are recorded
        (signoff/pending)
    * - release 1.0.1
-     - made from route-10b and not signed off: RELEASE_STATE_TBD
+     - made from route-10b and not signed off: the release run release-3 (commit 5b65b1c)
+       gave SIGNOFF FAIL with 28 checks passing and the mutant check failed
      - a release needs nothing open, and the mutant check is open (25 of 30, 26 needed)

@@ -91,7 +91,33 @@ clock-power-1, clock-power-2 and skew-1). No design change came from it in this 
 Release runs
 ------------
 
-RELEASE_RUNS_TBD
+Three runs make the release record, each in a fresh clone.
+
+- signoff-10: route-10 rebuilt from scratch at commit 04f387d (route-10b, final DEF byte-equal to
+  route-10's), then the steps of make signoff with --record added to the whole run (whole run 64
+  minutes, 10:14 to 11:18 UTC 2026-12-25). SIGNOFF OPEN: 27 checks pass and the mutant check is open
+  (25 of 30 over all modules). runs/signoff.csv holds its 22 figures, committed at 74269b4. The own
+  checks after it all passed (25 minutes). Excerpt in runs/signoff-10.txt.
+- make-signoff-4: make signoff in a fresh clone of commit 5b65b1c on an empty build folder, 12:44
+  to 15:12 UTC (148 minutes: layout 11, whole run 94, own checks 43, the last beside release-3).
+  Between 04f387d and 5b65b1c only make targets, bench rounds and documents changed. The layout gave
+  the same 81,522 cells, and each of the 22 recorded figures equals signoff-10's to six digits.
+  SIGNOFF OPEN: 28 checks pass (record 24 of 24, slack 51 of 51, LVS 28 of 28, DRC with no marker
+  beyond the bond pads' Pad.fR notes) and the mutant check is open: 25 of 30 over all modules with
+  survivors 0, 10, 16, 19 and 27, and 19 of 20 in control logic with survivor 105 (16 of 20 in
+  signoff-9, before the new rounds). All seven own checks pass with the figures of route-10, and make
+  signoff exits with an error on the sign-off step. Excerpt in runs/make-signoff-4.txt. An earlier attempt,
+  make-signoff-3 at commit 74269b4, was cut off by a machine shutdown during its drc and lvs checks
+  and left no record.
+- release-3: signoff run --release in a fresh clone of commit 5b65b1c with make-signoff-4's layout
+  as its build folder, 14:41 to 16:27 UTC (106 minutes, beside make-signoff-4's own checks and a
+  landing-check run). SIGNOFF FAIL: 28 checks pass, among them record (24 of 24 within 2% of
+  signoff-10's figures), slack 51 of 51, LVS 28 of 28, DRC and routing; the mutant check fails with
+  25 of 30 over all modules and the same five survivors, and 19 of 20 in control logic. An open item
+  fails at a release. Excerpt in runs/release-3.txt.
+
+The chip is not signed off: a release needs nothing open, and the mutant check is open at 25 of 30
+over all modules (26 needed).
 
 What was not checked
 --------------------

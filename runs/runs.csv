@@ -79,3 +79,5 @@ signoff-10,2026-12-25,04f387d (fresh clone; route-10b; DEF equal to route-10's),
 views-4,2026-12-25,04f387d (route-10b),make views (1 min),16,,,,,,,,,,,13 view files built; the capture constraints join the functional and shift ones
 make-signoff-3,2026-12-25,74269b4 (fresh clone),make signoff (cut off),16,,,,,,,,,,,cut off by a machine shutdown during its drc and lvs checks; its logs were lost with the machine; it decides nothing and make-signoff-4 repeats it
 make-signoff-4,2026-12-25,5b65b1c (fresh clone; empty build folder),make signoff (148 min: layout 11; whole run 94; own checks 43 beside release-3),16,62298,14838,81522,+0.156 (slack 51 of 51),0.00,met,+0.045 (fast),none,0,1632931,SIGNOFF OPEN: 28 passed incl. record 24 of 24; open mutants 25 of 30 (control 19 of 20); the 22 recorded figures equal signoff-10's; own checks 7 of 7 pass; make signoff fails on the sign-off step
+release-3,2026-12-25,5b65b1c (fresh clone; layout of make-signoff-4; route-10b),signoff run --release (106 min beside other runs),16,,,,+0.156 (slack 51 of 51),0.00,met,+0.045 (fast),none,0,,SIGNOFF FAIL: 28 passed; failed mutants 25 of 30 (control 19 of 20; an open item fails at a release); record 24 of 24 within 2% of signoff-10
+landing-checks-5,2026-12-25,9b9b9de (fresh clone; empty HOME),.ci/run (10 min beside release-3),16,,,,,,,,,,,checks: 8 passed; 0 failed

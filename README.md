@@ -22,8 +22,8 @@ equal to route-10's. This pass put scan capture into sign-off as a third mode, g
 survivors a fourth attempt, made a missing flow stage stop the layout, and recorded where the repair
 buffers and the clock power go. signoff-10, the whole run with --record on route-10b (64 minutes),
 gave SIGNOFF OPEN (27 checks pass, mutants open), and the own checks after it all passed. A clean
-`make signoff` of commit 5b65b1c (make-signoff-4) and the release run release-3 gave the same
-verdicts (section Release 1.0.1). The figures below come from commit 04f387d unless a row names
+`make signoff` of commit 5b65b1c (make-signoff-4) gave the same, and the release run release-3
+failed on the mutant check alone (section Release 1.0.1). The figures below come from commit 04f387d unless a row names
 another run; the record is in runs/signoff.csv. Run records are in [runs/](runs/), the latest in
 runs/release_pass.rst.
 
@@ -110,7 +110,10 @@ that stays missed after four recorded attempts.
   of 30 over all modules and 19 of 20 in control logic; all seven own checks pass, and make signoff
   fails on the sign-off step for the mutant check (runs/make-signoff-4.txt).
 - release-3: `signoff run signoff/bridge_chip.toml --release` on make-signoff-4's layout, in a
-  fresh clone of 5b65b1c (REL3_SUMMARY).
+  fresh clone of 5b65b1c (106 minutes, beside other runs): SIGNOFF FAIL with 28 checks passing
+  (record 24 of 24 within 2% of signoff-10's, LVS 28 of 28, DRC and routing clean); the mutant
+  check fails with the same 25 of 30 and the same survivors, as an open item does at a release
+  (runs/release-3.txt).
 - Miss: mutants, 25 of 30 caught over all modules against 26 (best: 26 of 30 on route-8's RTL, in
   mutants-1 and make-signoff-1). Cause: none of the five survivors changes an output that the
   specifications define in any bench run (trace-diff-1); survivor 27 changes power alone and
@@ -136,7 +139,7 @@ built on that outline. Later RTL changes need a reason from a report, a review o
 Beside the sign-off command, short scripts cover what it does not measure. `make signoff` runs them
 after the whole sign-off run; each is seen to fail on a bad input (run records). The results below
 are those of the steps after signoff-10, on route-10b (25 minutes beside other runs), equal to those
-after signoff-9 on route-10, and of make equivalence-final on route-10.
+after signoff-9 on route-10 and in make-signoff-4, and of make equivalence-final on route-10.
 
 | Check | Target | Result on the routed chip | Run |
 |---|---|---|---|
