@@ -78,6 +78,10 @@ Open:
   Their drivers are recorded, and no change was tried.
 - the bench runs take about 53 s in sign-off's bench check against the 40 s guideline, and sign-off
   allows at most 12 runs, so new rounds sit at the end of existing runs.
+- not checked: capture is timed with rst_n held high, so reset release in test mode is timed in no
+  mode; no proof decided whether survivors 0, 16, 19, 27 and 105 can change an output under inputs
+  that the bench does not apply; the read-ready window is swept for ABORT TASK only
+  (runs/release_pass.rst, What was not checked).
 
 ## Power of the three workloads
 
