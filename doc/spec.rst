@@ -96,8 +96,14 @@ core_clk pad.
 Clock trees
 ~~~~~~~~~~~
 
-The trees are built with buffers only, eight loads at most on every net, the unit clock gates beside
-the core clock entry and the port registers on branches of their own. Inside one domain the skew
+The trees are built with buffers only, eight loads at most on every net, and the port registers on
+branches of their own. At idle the root gate and the unit gates are closed, and only the parts of the
+trees that no gate stands above run: the usb and pcie trunks below their test muxes, and core_clk
+ahead of the root gate. These trunks are kept short. The root gate, the usb and pcie register gates
+and the registers that run at idle stand near their clock's entry wherever their function allows,
+and the long wires lie behind gates. The port registers stay beside their pads, so the usb and pcie
+trunks still reach the pad edges. Each unit gate stands near the centre of the registers that it
+clocks, so that no unit's latest registers hang far below it. Inside one domain the skew
 between the sinks of the tree (registers and memories, the port registers aside) is held to 0.5 ns at
 the slow corner, and the clock-pin slew to 0.15 ns at the typical corner (make clock-tree). Larger skew
 costs hold buffers at the memories and the port registers, and it is not needed at these periods.
@@ -119,6 +125,42 @@ in progress finish, and after release drops only a TLP that was partly received 
 
 In test mode every domain reset comes straight from rst_n. Scan shift then never resets a chain,
 whatever the soft-reset bits and stretchers hold.
+
+Which registers are reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register takes its domain's reset when its value can be read before it is first written after
+the reset, or when it decides a handshake at a port. That covers control state, pointers, valid
+flags, counters, configuration registers and the port registers. Storage words carry no reset. They
+are read only where a pointer or a valid flag says that they hold a word written since the last
+reset, and every reset clears those pointers and flags:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Storage without reset
+     - Guarded by
+   * - async_fifo entries (every crossing in usb_fifo_port and tlp_unit)
+     - the Gray pointers and read_present: an entry is read only between the read and write pointers,
+       and both pointers are zero on both sides after either side's reset
+   * - receive ring words in tlp_receive
+     - slot_full and the ring pointers, cleared by credit_rst_n and while pcie_up is low
+   * - other staging words written behind a gate of their own (landing slots, the header words of
+       tlp_transmit)
+     - the slot or gather counts that select them, reset with their domain
+
+After a soft reset in mid-traffic the storage keeps the words from before it, but no pointer or
+flag points at them, so the first word read after the release is one written after it. In four-state
+simulation an unwritten word reads as unknown. The reset checks hold that no control output and no
+enable depends on one. The kit has no flop without a reset pin, so synthesis ties the pin of an
+unreset flop high through a tie cell.
+
+The reset trees are buffer trees that the layout builds from the placed loads (section Power and
+test). A reset release leaves its synchronizer on a clock edge and must reach every reset pin before
+the next edge, less the recovery time and the uncertainty. Each tree is therefore held to half its
+domain's period at the slow corner, 4.0 ns for the core domains, 5.0 ns for the pcie domains and
+10.0 ns for the usb domains, and the other half covers the synchronizer's clock to output, the test
+bypass mux, the recovery time and the clock uncertainty.
 
 Units and data flow
 -------------------
@@ -196,6 +238,21 @@ SRAM timing. The 512x64 banks give read data 6.4 to 6.7 ns after the clock at th
 macro. Address, data and enables have a hold requirement of up to 1.05 ns at the slow corner, which the
 flow meets with hold buffers or by clocking the macros early by a designed offset.
 
+Outbound crossing. The core side writes up to one 33-bit word (four TLP bytes and last) a cycle, and
+the link takes one word every four pcie_clk cycles, 40 ns or 4.8 core cycles. tlp_transmit starts a
+TLP once it holds the header words and a credit, and pcie_tx_valid may drop inside a TLP, so the
+depth carries no framing rule. It decides only whether the core side waits for the link. A TLP of 36
+words (16 header and 128 payload bytes) written into an empty crossing takes 36 core cycles, in which
+the link takes 7 words, so 29 words are held at most and the core side never waits inside one TLP.
+The crossing has 32 words. Once full, it covers 32 x 4.8 = 154 core cycles of the link, far more than
+the core side's worst gap between two words of one TLP, so the link never goes idle while the core
+side has words to send. The 64 words of release 1.0.1 let the core side run one more TLP ahead, which
+helps only while the link controller withholds credits, and then the core side stops in both cases.
+
+Receive ring. The link controller may send one TLP for each credit, and the bridge gives two credits
+at the start, so the ring must hold two whole TLPs of up to 144 bytes: 72 words. A TLP is passed on only
+when complete, so the ring cannot be smaller.
+
 Tag entries. TAG_ENTRIES is 16. The plan allowed 16 to 64 after a trial synthesis, and the first
 synthesis of the whole chip came out well above the planned 32,000 cells, so the smallest value was
 taken. The command engine keeps the LBA and length of at most eight commands that still wait for
@@ -242,6 +299,24 @@ yet seen read (or while the read side is in reset), since the read pointer canno
 Synthesis adds register-level gates for registers with an enable. The goal is at
 least 90% of flops behind a gate, idle standard-cell power at most 15% of the full-load power, and
 half-load core power, SRAMs included, at most 60% of full load.
+
+Storage writes. A storage word that has a clock gate of its own loads on every edge of the gated
+clock, with no write enable behind the gate: the gate's enable is the write condition. A write enable
+behind the gate costs a hold multiplexer on every bit, and the netlist of release 1.0.1 had one on
+8,578 of its 14,838 flops. The receive ring takes one byte a cycle, so each byte lane of each word
+has its own gate, and each bit of rx_data_q drives 72 flops instead of about 290 multiplexer inputs.
+
+Scan enable and reset distribution. scan_en reaches every scan flop and clock gate (about 16,000
+pins), and the seven domain resets reach every reset flop of their domain. The layout builds each as
+a buffer tree after global placement, from the placed loads and not from repair: the loads are
+clustered by location into nets of at most eight, each cluster's buffer stands at its centre, and the
+levels above are built the same way up to the scan_en pad or the reset synchronizer. Repair then
+leaves these nets alone, so the trees never carry a repair buffer. Their bounds are checked by the
+flow. scan_en must reach every pin within 10 ns with a slew of at most 1 ns at the slow corner. In
+shift it is held high, and it changes only between the last shift edge and the capture edge, 50 ns
+apart, of which the input delay takes 20 ns. The reset trees' bounds are in section Resets.
+Functional and capture constraints hold scan_en low by case analysis, so no setup repair may touch
+its tree.
 
 Scan has four chains. In test mode scan_in[3:0] enter on usb_data[3:0] and scan_out[3:0] leave on
 usb_data[7:4], and every other usb_data pad is an input, so shift never drives the board. Lockup
