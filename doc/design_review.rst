@@ -268,3 +268,65 @@ These findings came from reading the repository at release 1.0 (route-10).
      - Placement skipped scan stitching without an error when its stage file was missing.
      - The stage is sourced unconditionally, so a missing file stops the flow.
      - f11-1
+
+Review of release 1.1's storage, reset and test change
+-------------------------------------------------------
+
+Release 1.1 removes resets from storage words, writes storage behind its own gate without an enable,
+builds the scan enable and reset trees in the layout, and moves clock gates. That change was written
+into the specification first and reviewed by one reviewer who had no part in it and read only the
+requirements, the specification with the change and the interface specification. The reviewer worked
+through a soft reset of each kind in mid-traffic, a read of a never-written word, scan shift and
+capture with the new enables, and the outbound stream's worst gap, and reported five faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A core soft reset clears the core half of the inbound crossing while tlp_receive is moving a
+       TLP into it. After the release the rest of that TLP follows, and the executor decodes a
+       payload word as a header, which can write the memory window. The fault is older than the
+       change.
+     - high
+     - tlp_receive drops the rest of a TLP that was being moved when the crossing went down, and
+       returns its credit. The interface specification says what a core soft reset does to inbound
+       TLPs, and that the outbound TLP in progress ends with zero bytes as at a pcie reset.
+     - directed test core_reset_tlp (make directed), not run yet
+   * - S2
+     - The guard table said every reset clears the pointers and flags that guard storage. The ring's
+       pointers clear on pcie_up, and tlp_transmit's gather count must survive a soft reset, since a
+       header gathered before it is sent after it.
+     - medium
+     - The table names the reset or signal that clears each guard, and says that the transmit
+       header words are read across a soft reset by design.
+     - bench runs soft_reset and reset_sweep on the release 1.1 RTL, not run yet
+   * - S3
+     - Halving the outbound crossing to 32 words holds inbound execution about 1 us longer behind
+       each 512-byte read, so the inbound link stops, which changes throughput and credit timing at
+       the pcie ports.
+     - medium
+     - The depth stays at 64 words. The specification derives it from the words that the receive
+       ring and the inbound crossing can take while a read's completions drain.
+     - no change to cover
+   * - S4
+     - A fixed bound of half a period on each reset tree ignores where the synchronizer's clock
+       arrives against its loads. The core domain's three port registers are clocked about 3 ns
+       before the rest, so recovery or removal can fail within the bound.
+     - medium
+     - The bound is the timer's recovery and removal check with propagated clocks in every mode.
+       Hold repair may add delay on a reset net, and the three early port registers take their
+       reset from a branch of their own.
+     - sign-off slack check on the release 1.1 layout, not run yet
+   * - S5
+     - scan_en is not qualified by test_mode, so a board that leaves it high in functional mode
+       stops the chip and opens every clock gate.
+     - medium
+     - No design change. The interface specification says that scan_en is held low whenever
+       test_mode is low, the rule that the functional constraints rest on.
+     - none, a board rule

@@ -63,7 +63,10 @@ No port accepts a transfer while the logic behind it is in reset. During a usb r
 usb_wr_n, usb_oe_n and usb_pktend_n stay high and usb_data is not driven. During a pcie reset
 pcie_tx_valid is low after the outbound TLP in progress has been completed to its header length (its
 remaining payload bytes are sent as zeros, so the link's framing holds), and inbound TLPs are dropped
-with a credit returned for each.
+with a credit returned for each. A core soft reset ends the outbound TLP in progress in the same way.
+Inbound TLPs that the pcie domain has already passed to the core but the core has not executed are
+lost with the core's state. One that is being passed when a core soft reset starts is dropped whole,
+with its credit returned, and those not yet passed are executed after the release.
 
 A WRITE whose data-out phase is open at a usb soft reset (its write-ready IU queued or sent, and its
 words not all read) ends with CHECK CONDITION, ABORTED COMMAND (0Bh/00h/00h) once its issued
@@ -544,7 +547,7 @@ Miscellaneous pins
        usb_data[3:0] are scan inputs, usb_data[7:4] scan outputs, other usb_data pads inputs
    * - scan_en
      - in
-     - scan shift enable, used only in test mode
+     - scan shift enable, used only in test mode, and held low whenever test_mode is low
    * - irq
      - out
      - interrupt request, active high

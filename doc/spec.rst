@@ -144,10 +144,14 @@ reset, and every reset clears those pointers and flags:
      - the Gray pointers and read_present: an entry is read only between the read and write pointers,
        and both pointers are zero on both sides after either side's reset
    * - receive ring words in tlp_receive
-     - slot_full and the ring pointers, cleared by credit_rst_n and while pcie_up is low
-   * - other staging words written behind a gate of their own (landing slots, the header words of
-       tlp_transmit)
-     - the slot or gather counts that select them, reset with their domain
+     - slot_full and the ring pointers, cleared by credit_rst_n and while pcie_up is low (pcie_up is
+       the pcie domain's reset seen in the pcie clock, so a pcie soft reset drops every stored TLP
+       and returns its credit)
+   * - landing slots in usb_fifo_port
+     - the landing counts that select them, reset with their domain
+   * - header words of tlp_transmit
+     - the gather count, on credit_rst_n alone. A soft reset does not clear it, because a header
+       gathered before the reset is sent after it (interface specification, section Resets)
 
 After a soft reset in mid-traffic the storage keeps the words from before it, but no pointer or
 flag points at them, so the first word read after the release is one written after it. In four-state
@@ -155,12 +159,22 @@ simulation an unwritten word reads as unknown. The reset checks hold that no con
 enable depends on one. The kit has no flop without a reset pin, so synthesis ties the pin of an
 unreset flop high through a tie cell.
 
+A core soft reset clears the core half of the inbound crossing while tlp_receive may be moving a TLP
+from the ring into it. The words already moved are lost with the crossing, so tlp_receive drops the
+rest of that TLP and returns its credit, and the next TLP starts whole after the release. TLPs still
+whole in the ring are moved after the release. The outbound direction needs nothing new:
+tlp_transmit sees the crossing go down and finishes the TLP in progress with zero bytes, as for a
+pcie reset.
+
 The reset trees are buffer trees that the layout builds from the placed loads (section Power and
-test). A reset release leaves its synchronizer on a clock edge and must reach every reset pin before
-the next edge, less the recovery time and the uncertainty. Each tree is therefore held to half its
-domain's period at the slow corner, 4.0 ns for the core domains, 5.0 ns for the pcie domains and
-10.0 ns for the usb domains, and the other half covers the synchronizer's clock to output, the test
-bypass mux, the recovery time and the clock uncertainty.
+test). A release leaves its synchronizer on a clock edge and must reach every reset pin before the
+next edge of that pin's clock, less the recovery time and the uncertainty, and must not reach it
+before the removal time after the same edge. Both depend on where the synchronizer's clock arrives
+against its loads' clocks, so the bound is the timer's: recovery at the slow corner and removal at
+the fast corner, with propagated clocks in every mode, met by the tree as built. Hold repair may add
+delay on a reset net for removal. Setup repair may not touch a reset tree. The three port registers
+on the core clock pad's net (spi_miso data and enable, irq) are clocked about 3 ns before the rest
+of the core tree, so they take their reset from a branch of their own.
 
 Units and data flow
 -------------------
@@ -241,13 +255,14 @@ flow meets with hold buffers or by clocking the macros early by a designed offse
 Outbound crossing. The core side writes up to one 33-bit word (four TLP bytes and last) a cycle, and
 the link takes one word every four pcie_clk cycles, 40 ns or 4.8 core cycles. tlp_transmit starts a
 TLP once it holds the header words and a credit, and pcie_tx_valid may drop inside a TLP, so the
-depth carries no framing rule. It decides only whether the core side waits for the link. A TLP of 36
-words (16 header and 128 payload bytes) written into an empty crossing takes 36 core cycles, in which
-the link takes 7 words, so 29 words are held at most and the core side never waits inside one TLP.
-The crossing has 32 words. Once full, it covers 32 x 4.8 = 154 core cycles of the link, far more than
-the core side's worst gap between two words of one TLP, so the link never goes idle while the core
-side has words to send. The 64 words of release 1.0.1 let the core side run one more TLP ahead, which
-helps only while the link controller withholds credits, and then the core side stops in both cases.
+depth carries no framing rule. It decides how long inbound execution waits for the link. Inbound TLPs
+are executed in order, and a memory read is done once its last completion word is in the crossing.
+A 512-byte read gives four completions of 35 words, 140 words. While they drain at 40 ns a word, the
+SSD's next TLPs wait in the receive ring (two TLPs of 36 words) and the inbound crossing (8 words),
+which take 80 words of the link, 3.2 us. For the inbound link never to stop behind such a read, the
+outbound crossing must take the other 140 - 80 = 60 words, so it keeps 64. At 32 words the inbound
+link would stop for about 1 us on every such read, which changes the throughput and the credit
+timing seen at the pcie ports.
 
 Receive ring. The link controller may send one TLP for each credit, and the bridge gives two credits
 at the start, so the ring must hold two whole TLPs of up to 144 bytes: 72 words. A TLP is passed on only
@@ -289,7 +304,7 @@ enabled at idle.
 Power and test
 --------------
 
-Each core unit has a clock gate near the root, enabled one cycle ahead from its busy output and the
+Each core unit has a clock gate directly below the root gate, enabled one cycle ahead from its busy output and the
 requests entering it. A unit's busy output is high only in cycles in which one of its registers would
 load (a queue pop, a grant, a sub-command, a page offer, a phase end, the retirement scan), not for
 the whole life of a command: commands at the SSD and pages that wait for data leave the command
@@ -304,19 +319,21 @@ Storage writes. A storage word that has a clock gate of its own loads on every e
 clock, with no write enable behind the gate: the gate's enable is the write condition. A write enable
 behind the gate costs a hold multiplexer on every bit, and the netlist of release 1.0.1 had one on
 8,578 of its 14,838 flops. The receive ring takes one byte a cycle, so each byte lane of each word
-has its own gate, and each bit of rx_data_q drives 72 flops instead of about 290 multiplexer inputs.
+has its own gate below the ring's gate, which is closed unless a TLP is being stored. Each bit of
+rx_data_q then drives the data pins of 288 flops directly, in place of 288 multiplexers.
 
 Scan enable and reset distribution. scan_en reaches every scan flop and clock gate (about 16,000
 pins), and the seven domain resets reach every reset flop of their domain. The layout builds each as
 a buffer tree after global placement, from the placed loads and not from repair: the loads are
 clustered by location into nets of at most eight, each cluster's buffer stands at its centre, and the
-levels above are built the same way up to the scan_en pad or the reset synchronizer. Repair then
-leaves these nets alone, so the trees never carry a repair buffer. Their bounds are checked by the
-flow. scan_en must reach every pin within 10 ns with a slew of at most 1 ns at the slow corner. In
-shift it is held high, and it changes only between the last shift edge and the capture edge, 50 ns
-apart, of which the input delay takes 20 ns. The reset trees' bounds are in section Resets.
-Functional and capture constraints hold scan_en low by case analysis, so no setup repair may touch
-its tree.
+levels above are built the same way up to the scan_en pad or the reset synchronizer. Design and
+setup repair leave these nets alone, so the trees carry no repair buffer. Their bounds are checked
+by the flow. scan_en must reach every pin within 10 ns with a slew of at most 1 ns at the slow
+corner. In shift it is held high, and it changes only between the last shift edge and the capture
+edge, 50 ns apart, of which the input delay takes 20 ns. The reset trees' bounds are in section
+Resets. scan_en is used only in test mode, and the board holds it low whenever test_mode is low
+(interface specification, section Miscellaneous pins). The functional constraints hold it low by case analysis on
+that rule, so no setup repair may touch its tree.
 
 Scan has four chains. In test mode scan_in[3:0] enter on usb_data[3:0] and scan_out[3:0] leave on
 usb_data[7:4], and every other usb_data pad is an input, so shift never drives the board. Lockup
