@@ -4,11 +4,14 @@
 // link controller when a TLP drains, and for every TLP that is dropped. The framing, the ring pointers
 // and the credit counts are reset by credit_rst_n alone and cleared synchronously while pcie_up is low,
 // so a pcie soft reset returns the credits of the TLPs it drops and never parses a TLP from its middle.
+// A core soft reset empties the core half of the crossing, so a TLP cut while it was being passed on
+// is dropped whole with its credit, and the TLPs behind it are passed on after the release.
 module tlp_receive (
   input pcie_clk,
   input credit_rst_n,
   input pcie_rst_n,
   input pcie_up,
+  input core_up,
   input [7:0] pcie_rx_data,
   input pcie_rx_valid,
   input pcie_rx_last,
@@ -163,10 +166,29 @@ module tlp_receive (
   reg read_slot;
   reg [6:0] read_pointer;
   wire read_last = read_pointer == slot_end[read_slot];
-  assign store_valid = pcie_up & slot_full[read_slot];
+  reg moving;
+  reg discarding;
+  assign store_valid = pcie_up & slot_full[read_slot] & ~discarding;
   assign store_data = {read_last, ring_words[read_pointer*32 +: 32]};
-  assign drain = store_valid & store_ready;
+  assign drain = (store_valid & store_ready) | (pcie_up & discarding & slot_full[read_slot]);
   wire drained_packet = drain & read_last;
+
+  // TLP cut by a core soft reset
+  always @(posedge pcie_clk or negedge credit_rst_n)
+    if (!credit_rst_n) begin
+      moving <= 1'b0;
+      discarding <= 1'b0;
+    end else if (~pcie_up) begin
+      moving <= 1'b0;
+      discarding <= 1'b0;
+    end else begin
+      if (drain)
+        moving <= ~read_last;
+      if (drained_packet)
+        discarding <= 1'b0;
+      else if (moving & ~core_up)
+        discarding <= 1'b1;
+    end
 
   always @(posedge pointer_clk or negedge credit_rst_n)
     if (!credit_rst_n) begin

@@ -133,6 +133,7 @@ module tlp_unit (
     .credit_rst_n(credit_rst_n),
     .pcie_rst_n(pcie_rst_n),
     .pcie_up(pcie_up),
+    .core_up(core_up),
     .pcie_rx_data(pcie_rx_data),
     .pcie_rx_valid(pcie_rx_valid),
     .pcie_rx_last(pcie_rx_last),
