@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include tools/checks.mk
 include mk/bench.mk
+include mk/directed.mk
 -include mk/model.mk
 -include tools/bench_sim.mk
 -include tools/scan.mk
@@ -22,6 +23,7 @@ help:
 	@echo "make ci          checks run on every landing (bench, flow through placement, equivalence, early sign-off)"
 	@echo "make signoff     the layout to GDS, the whole sign-off run, then the own checks on the routed chip"
 	@echo "make bench       every bench run on the RTL"
+	@echo "make directed    the directed testbenches on the RTL"
 	@echo "make synth | floorplan | place | check_floorplan | picture"
 	@echo "make model       the protocol models (outside CI)"
 	@echo "make views       hand-off views of the finished chip (GDS, LEF, Liberty, netlists, SPEF, SDC) in build/bridge_chip/views"
