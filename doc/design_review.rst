@@ -297,7 +297,8 @@ capture with the new enables, and the outbound stream's worst gap, and reported 
      - tlp_receive drops the rest of a TLP that was being moved when the crossing went down, and
        returns its credit. The interface specification says what a core soft reset does to inbound
        TLPs, and that the outbound TLP in progress ends with zero bytes as at a pcie reset.
-     - directed test core_reset_tlp (make directed), not run yet
+     - directed test core_reset_tlp (make directed): fails on release 1.0.1's RTL at 31 of 233
+       starts (directed-1), passes with the fix (directed-2)
    * - S2
      - The guard table said every reset clears the pointers and flags that guard storage. The ring's
        pointers clear on pcie_up, and tlp_transmit's gather count must survive a soft reset, since a

@@ -65,8 +65,9 @@ pcie_tx_valid is low after the outbound TLP in progress has been completed to it
 remaining payload bytes are sent as zeros, so the link's framing holds), and inbound TLPs are dropped
 with a credit returned for each. A core soft reset ends the outbound TLP in progress in the same way.
 Inbound TLPs that the pcie domain has already passed to the core but the core has not executed are
-lost with the core's state. One that is being passed when a core soft reset starts is dropped whole,
-with its credit returned, and those not yet passed are executed after the release.
+lost with the core's state. One that is being passed when a core soft reset starts is cut: what the
+core executed of it before the reset stays, the rest is dropped, and its credit is returned. Those not
+yet passed are executed after the release.
 
 A WRITE whose data-out phase is open at a usb soft reset (its write-ready IU queued or sent, and its
 words not all read) ends with CHECK CONDITION, ABORTED COMMAND (0Bh/00h/00h) once its issued
@@ -350,7 +351,9 @@ The bridge answers memory requests to a 64 KiB window at WINDOW_BASE. Accesses e
 Other offsets inside the window read as zero and drop writes. The SSD may write a page only while an
 issued READ sub-command owns it, and read a page only while an issued WRITE sub-command owns it; other
 page accesses are dropped or completed with Completer Abort, and STATUS.page_error is set. Writes are
-merged by byte enables, so a TLP may start or end in the middle of a 64-bit word. Completions for
+merged by byte enables, so a TLP may start or end in the middle of a 64-bit word. The SQ and PRP
+memories have no byte enables, so there only the 64-bit words that a write covers whole are written,
+and its other words are dropped. Completions for
 memory reads are split at 128-byte address boundaries and returned in request order. Software sets the
 SSD's maximum read request size to 512 bytes or less, because inbound TLPs are executed one at a time
 and a longer read would hold back the SSD's data writes behind its completions. Inbound TLPs are

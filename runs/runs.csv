@@ -81,3 +81,5 @@ make-signoff-3,2026-12-25,74269b4 (fresh clone),make signoff (cut off),16,,,,,,,
 make-signoff-4,2026-12-25,5b65b1c (fresh clone; empty build folder),make signoff (148 min: layout 11; whole run 94; own checks 43 beside release-3),16,62298,14838,81522,+0.156 (slack 51 of 51),0.00,met,+0.045 (fast),none,0,1632931,SIGNOFF OPEN: 28 passed incl. record 24 of 24; open mutants 25 of 30 (control 19 of 20); the 22 recorded figures equal signoff-10's; own checks 7 of 7 pass; make signoff fails on the sign-off step
 release-3,2026-12-25,5b65b1c (fresh clone; layout of make-signoff-4; route-10b),signoff run --release (106 min beside other runs),16,,,,+0.156 (slack 51 of 51),0.00,met,+0.045 (fast),none,0,,SIGNOFF FAIL: 28 passed; failed mutants 25 of 30 (control 19 of 20; an open item fails at a release); record 24 of 24 within 2% of signoff-10
 landing-checks-5,2026-12-25,9b9b9de (fresh clone; empty HOME),.ci/run (10 min beside release-3),16,,,,,,,,,,,checks: 8 passed; 0 failed
+directed-1,2026-12-25,c68bcae RTL with the directed test of 0019618,make directed (2 min),16,,,,,,,,,,,DIRECTED FAIL: 31 of 233 inbound starts (offsets 139 to 169 pcie cycles after the first byte): the rest of a TLP cut by a core soft reset executed as requests (marker written; page_error; window_error); outbound 185 starts pass
+directed-2,2026-12-25,b4cd305 with the directed test,make directed (2 min),16,,,,,,,,,,,DIRECTED PASS: inbound 233 starts (cut TLP dropped at 37); outbound 185 starts (cut to zeros at 135)
