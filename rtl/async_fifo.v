@@ -157,6 +157,9 @@ module async_fifo #(
   // storage registers, one clock gate per entry
   // Synthesis infers no gate here, because the resets behind this enable pass the reset pad and a
   // test bypass mux, so we place one. Its test enable is tied off and the scan swap moves it to scan_en.
+  // The gate opens only in the entry's write cycle, so the word loads on every edge it passes,
+  // with no hold multiplexer. A word is read only after its write has moved the pointer past it,
+  // so it needs no reset.
   genvar entry;
   generate
     for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_entry
@@ -173,12 +176,8 @@ module async_fifo #(
         .gated_clk   (entry_clk)
       );
 
-      always @(posedge entry_clk or negedge write_rst_n) begin
-        if (!write_rst_n) begin
-          word_q <= {WIDTH{1'b0}};
-        end else if (entry_write) begin
-          word_q <= write_data;
-        end
+      always @(posedge entry_clk) begin
+        word_q <= write_data;
       end
 
       assign storage_words[entry*WIDTH +: WIDTH] = word_q;
