@@ -7,7 +7,6 @@
 module tlp_receive (
   input pcie_clk,
   input credit_rst_n,
-  input pcie_rst_n,
   input pcie_up,
   input [7:0] pcie_rx_data,
   input pcie_rx_valid,
@@ -104,8 +103,10 @@ module tlp_receive (
       end
     end
 
-  // ring store, one clock gate per word behind one gate for the ring, test enables tied off as in
-  // async_fifo
+  // Ring store, one clock gate per byte lane of each word behind one gate for the ring, test
+  // enables tied off as in async_fifo. A lane loads on every edge that its gate passes, so it needs
+  // no hold multiplexer, and it is read only after the ring pointers have moved past it, so it needs
+  // no reset. Lane 0 holds the first byte, in bits 31:24.
   wire [72*32-1:0] ring_words;
   wire ring_clk;
 
@@ -117,35 +118,31 @@ module tlp_receive (
   );
 
   genvar word;
+  genvar lane;
   generate
     for (word = 0; word < 72; word = word + 1) begin : g_word
       localparam [6:0] INDEX = word;
 
-      wire       word_write = storing & (write_pointer == INDEX);
-      wire       word_clk;
-      reg [31:0] word_q;
+      wire word_write = storing & (write_pointer == INDEX);
 
-      clock_gate u_word_gate (
-        .clk         (ring_clk),
-        .enable      (word_write),
-        .test_enable (1'b0),
-        .gated_clk   (word_clk)
-      );
+      for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
+        localparam [1:0] LANE = lane;
 
-      always @(posedge word_clk or negedge pcie_rst_n)
-        if (!pcie_rst_n)
-          word_q <= 32'h0000_0000;
-        else if (word_write)
-          // Each byte lane has a constant select, first byte in bits 31:24. The sign-off mutant
-          // check rewrites a select with a variable base to a negative base and mishandles it.
-          case (write_lane)
-            2'd0: word_q[31:24] <= rx_data_q;
-            2'd1: word_q[23:16] <= rx_data_q;
-            2'd2: word_q[15:8] <= rx_data_q;
-            default: word_q[7:0] <= rx_data_q;
-          endcase
+        wire      lane_clk;
+        reg [7:0] byte_q;
 
-      assign ring_words[word*32 +: 32] = word_q;
+        clock_gate u_lane_gate (
+          .clk         (ring_clk),
+          .enable      (word_write & (write_lane == LANE)),
+          .test_enable (1'b0),
+          .gated_clk   (lane_clk)
+        );
+
+        always @(posedge lane_clk)
+          byte_q <= rx_data_q;
+
+        assign ring_words[word*32 + 24 - lane*8 +: 8] = byte_q;
+      end
     end
   endgenerate
 

@@ -131,7 +131,6 @@ module tlp_unit (
   tlp_receive u_receive (
     .pcie_clk(pcie_clk),
     .credit_rst_n(credit_rst_n),
-    .pcie_rst_n(pcie_rst_n),
     .pcie_up(pcie_up),
     .pcie_rx_data(pcie_rx_data),
     .pcie_rx_valid(pcie_rx_valid),
