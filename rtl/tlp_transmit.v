@@ -76,7 +76,7 @@ module tlp_transmit (
 
   // The gathered header waits for a credit. A reset before the start drops it, because the crossing
   // no longer holds the rest of its TLP. Synthesis infers no gate behind this enable, so each
-  // header word has its own.
+  // header word has its own, and the word loads on every edge that the gate passes.
   genvar entry;
   generate
     for (entry = 0; entry < 4; entry = entry + 1) begin : g_header
@@ -96,7 +96,7 @@ module tlp_transmit (
       always @(posedge header_clk or negedge credit_rst_n)
         if (!credit_rst_n)
           header_q <= 32'h0000_0000;
-        else if (header_write)
+        else
           header_q <= fifo_data[31:0];
 
       assign header[entry] = header_q;

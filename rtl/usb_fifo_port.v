@@ -734,7 +734,8 @@ module usb_fifo_port (
 
   // The pending word has a gate of its own, open during reset as well. Synthesis infers none here,
   // because data_in_take depends on a reset synchronizer. Its test enable is tied off and the scan
-  // swap moves it to scan_en.
+  // swap moves it to scan_en. Outside reset the gate opens only for data_in_take, so the registers
+  // load on every edge that it passes.
   wire pending_clk;
 
   clock_gate u_pending_gate (
@@ -749,7 +750,7 @@ module usb_fifo_port (
       pending_word_q  <= 32'd0;
       pending_last_q  <= 1'b0;
       pending_empty_q <= 1'b0;
-    end else if (data_in_take) begin
+    end else begin
       pending_word_q  <= data_in_head[31:0];
       pending_last_q  <= data_in_head[32];
       pending_empty_q <= data_in_head[33];

@@ -24,7 +24,8 @@ module usb_receive_buffer #(
   assign read_data  = slot_words[read_pointer_q*WIDTH +: WIDTH];
   assign count      = count_q;
 
-  // slots, one clock gate each, test enable tied off as in async_fifo
+  // Slots, one clock gate each, test enable tied off as in async_fifo. The gate opens only in the
+  // slot's write cycle, so the slot loads on every edge it passes.
   genvar slot;
   generate
     for (slot = 0; slot < 4; slot = slot + 1) begin : g_slot
@@ -44,7 +45,7 @@ module usb_receive_buffer #(
       always @(posedge slot_clk or negedge rst_n) begin
         if (!rst_n) begin
           word_q <= {WIDTH{1'b0}};
-        end else if (slot_write) begin
+        end else begin
           word_q <= write_data;
         end
       end
