@@ -131,7 +131,8 @@ module async_fifo #(
     .gated_clk   (write_side_clk)
   );
 
-  // write pointer, held at zero while the read side is in reset
+  // Write pointer, held at zero while the read side is in reset. Its gate opens only for a write
+  // or that reset, so the pointer takes its next value on every edge that it passes.
   always @(posedge write_side_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       write_binary <= {POINTER_WIDTH{1'b0}};
@@ -139,7 +140,7 @@ module async_fifo #(
     end else if (!read_side_running) begin
       write_binary <= {POINTER_WIDTH{1'b0}};
       write_gray   <= {POINTER_WIDTH{1'b0}};
-    end else if (write_fire) begin
+    end else begin
       write_binary <= write_binary_next;
       write_gray   <= write_gray_next;
     end
@@ -203,7 +204,7 @@ module async_fifo #(
     .gated_clk   (read_side_clk)
   );
 
-  // read pointer, held at zero while the write side is in reset
+  // read pointer, the same on the read side
   always @(posedge read_side_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_binary <= {POINTER_WIDTH{1'b0}};
@@ -211,7 +212,7 @@ module async_fifo #(
     end else if (!write_side_running) begin
       read_binary <= {POINTER_WIDTH{1'b0}};
       read_gray   <= {POINTER_WIDTH{1'b0}};
-    end else if (read_fire) begin
+    end else begin
       read_binary <= read_binary_next;
       read_gray   <= read_gray_next;
     end
