@@ -76,7 +76,8 @@ module tlp_transmit (
 
   // The gathered header waits for a credit. A reset before the start drops it, because the crossing
   // no longer holds the rest of its TLP. Synthesis infers no gate behind this enable, so each
-  // header word has its own, and the word loads on every edge that the gate passes.
+  // header word has its own, and the word loads on every edge that the gate passes. A word is used
+  // only once gathered has counted it in, so it needs no reset.
   genvar entry;
   generate
     for (entry = 0; entry < 4; entry = entry + 1) begin : g_header
@@ -93,11 +94,8 @@ module tlp_transmit (
         .gated_clk   (header_clk)
       );
 
-      always @(posedge header_clk or negedge credit_rst_n)
-        if (!credit_rst_n)
-          header_q <= 32'h0000_0000;
-        else
-          header_q <= fifo_data[31:0];
+      always @(posedge header_clk)
+        header_q <= fifo_data[31:0];
 
       assign header[entry] = header_q;
     end

@@ -25,7 +25,8 @@ module usb_receive_buffer #(
   assign count      = count_q;
 
   // Slots, one clock gate each, test enable tied off as in async_fifo. The gate opens only in the
-  // slot's write cycle, so the slot loads on every edge it passes.
+  // slot's write cycle, so the slot loads on every edge it passes. A slot is read only while the
+  // count says it holds a word, so it needs no reset.
   genvar slot;
   generate
     for (slot = 0; slot < 4; slot = slot + 1) begin : g_slot
@@ -42,12 +43,8 @@ module usb_receive_buffer #(
         .gated_clk   (slot_clk)
       );
 
-      always @(posedge slot_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          word_q <= {WIDTH{1'b0}};
-        end else begin
-          word_q <= write_data;
-        end
+      always @(posedge slot_clk) begin
+        word_q <= write_data;
       end
 
       assign slot_words[slot*WIDTH +: WIDTH] = word_q;
