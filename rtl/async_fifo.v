@@ -131,7 +131,8 @@ module async_fifo #(
     .gated_clk   (write_side_clk)
   );
 
-  // write pointer, held at zero while the read side is in reset
+  // Write pointer, held at zero while the read side is in reset. Its gate opens only for a write
+  // or that reset, so the pointer takes its next value on every edge that it passes.
   always @(posedge write_side_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       write_binary <= {POINTER_WIDTH{1'b0}};
@@ -139,7 +140,7 @@ module async_fifo #(
     end else if (!read_side_running) begin
       write_binary <= {POINTER_WIDTH{1'b0}};
       write_gray   <= {POINTER_WIDTH{1'b0}};
-    end else if (write_fire) begin
+    end else begin
       write_binary <= write_binary_next;
       write_gray   <= write_gray_next;
     end
@@ -157,6 +158,9 @@ module async_fifo #(
   // storage registers, one clock gate per entry
   // Synthesis infers no gate here, because the resets behind this enable pass the reset pad and a
   // test bypass mux, so we place one. Its test enable is tied off and the scan swap moves it to scan_en.
+  // The gate opens only in the entry's write cycle, so the word loads on every edge it passes,
+  // with no hold multiplexer. A word is read only after its write has moved the pointer past it,
+  // so it needs no reset.
   genvar entry;
   generate
     for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_entry
@@ -173,12 +177,8 @@ module async_fifo #(
         .gated_clk   (entry_clk)
       );
 
-      always @(posedge entry_clk or negedge write_rst_n) begin
-        if (!write_rst_n) begin
-          word_q <= {WIDTH{1'b0}};
-        end else if (entry_write) begin
-          word_q <= write_data;
-        end
+      always @(posedge entry_clk) begin
+        word_q <= write_data;
       end
 
       assign storage_words[entry*WIDTH +: WIDTH] = word_q;
@@ -204,7 +204,7 @@ module async_fifo #(
     .gated_clk   (read_side_clk)
   );
 
-  // read pointer, held at zero while the write side is in reset
+  // read pointer, the same on the read side
   always @(posedge read_side_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_binary <= {POINTER_WIDTH{1'b0}};
@@ -212,7 +212,7 @@ module async_fifo #(
     end else if (!write_side_running) begin
       read_binary <= {POINTER_WIDTH{1'b0}};
       read_gray   <= {POINTER_WIDTH{1'b0}};
-    end else if (read_fire) begin
+    end else begin
       read_binary <= read_binary_next;
       read_gray   <= read_gray_next;
     end
