@@ -3,6 +3,7 @@
 
 source flow/views.tcl
 source flow/checks.tcl
+source flow/distribution_check.tcl
 read_db $results/place.odb
 # The tree is built in functional mode alone, where the test muxes pass the three clocks
 # apart; shift mode joins them for the repairs that follow.
@@ -534,10 +535,18 @@ repair_timing -setup -setup_margin 0.05
 add_shift_scenes
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.1
+
+# Port registers stand beside their pads now, and repair moved registers towards their clock
+# buffers: the scan enable and reset trees reach the loads that left their nets' reach, and
+# their cells are sized again on this stage's wires, for a slew of 0.4 ns at every pin.
+source flow/distribution.tcl
+follow_distribution
+resize_distribution -placement 0.4
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 check_supplies
+check_distribution $results/cts -placement
 
 # figures
 source flow/report.tcl

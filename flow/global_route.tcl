@@ -3,6 +3,7 @@
 
 source flow/views.tcl
 source flow/checks.tcl
+source flow/distribution_check.tcl
 read_db $results/cts.odb
 set ::clock_tree_built 1
 set functional_scenes_only 1
@@ -40,6 +41,8 @@ report_scenes $results/global_route_repaired
 repair_antennas sg13g2_antennanp -ratio_margin 20
 detailed_placement
 check_placement -verbose
+estimate_parasitics -global_routing
+check_distribution $results/global_route -global_routing
 write_db $results/global_route.odb
 write_def $results/global_route.def
 

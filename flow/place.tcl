@@ -24,6 +24,12 @@ write_def $results/global_place.def
 # scan chains, stitched by location on the global placement
 source flow/scan_stitch.tcl
 
+# Scan enable and the domain resets get buffer trees of their own, placed from their loads up,
+# in place of the buffers of the placer's design repair. Repair leaves them alone from here on.
+source flow/distribution_check.tcl
+source flow/distribution.tcl
+build_distribution
+
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -skip_last_gasp
@@ -35,6 +41,7 @@ check_macros
 
 estimate_parasitics -placement
 check_supplies
+check_distribution $results/place -placement
 
 # figures
 source flow/report.tcl

@@ -15,8 +15,10 @@ cell-breakdown:
 	python3 scripts/cell_breakdown.py --netlist $(BREAKDOWN_NETLIST) --def $(BREAKDOWN_DEF) \
 	  --lef $(BREAKDOWN_LEF) --run $(BREAKDOWN_RUN) --groups $(DOCS_DIR)/register_groups.tsv --update doc/spec.rst
 
-# Repair buffers of the routed layout by cause and by the nets that take the most
+# Repair buffers of the layout by cause and by the nets that take the most, the cells of the
+# scan enable and reset trees apart; REPAIR_STAGE=global_route reads a layout that stops there.
+REPAIR_STAGE ?= final
 .PHONY: repair-buffers
 repair-buffers:
 	python3 scripts/repair_buffers.py --stage-dir $(RESULTS_DIR) --netlist $(BREAKDOWN_NETLIST) \
-	  --lef $(BREAKDOWN_LEF) --run $(BREAKDOWN_RUN)
+	  --lef $(BREAKDOWN_LEF) --run $(BREAKDOWN_RUN) --last-stage $(REPAIR_STAGE)

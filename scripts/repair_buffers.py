@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Repair buffers of the routed layout by the stage that added them and by the net they serve."""
+"""Repair buffers of a layout by the stage that added them and by the net they serve, with the
+cells of the designed scan enable and reset trees counted apart."""
 
 import argparse
 import collections
@@ -12,6 +13,9 @@ import cell_breakdown as breakdown  # noqa: E402
 
 REPAIR_NAME = re.compile(r"^(rebuffer|fanout|load_slew|max_cap|port_scan_buffer_)(\d+)$")
 HOLD_NAME = re.compile(r"^hold(\d+)$")
+# Cells of the buffer trees that the placement stage builds for scan_en and the domain resets.
+# They are designed, not added by repair, and none of them is counted as a repair buffer.
+TREE_NAME = re.compile(r"^(scan_enable_tree|reset_tree_[a-z_]+?)(_port)?(_inverted)?_(root|trunk_\d+|\d+(_\d+)+)(_moved_\d+_\d+)?$")
 STAGES = ["global_place", "place", "cts", "global_route", "final"]
 
 # The placement stage's timing-driven global placement keeps the buffers of its own design
@@ -101,6 +105,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--run", required=True)
     parser.add_argument("--nets", type=int, default=10, help="nets listed by buffer count")
+    parser.add_argument("--last-stage", default="final", choices=STAGES,
+                        help="stage whose DEF is read as the layout (default final)")
     arguments = parser.parse_args()
 
     sizes, directions = breakdown.read_lef(arguments.lef)
@@ -122,17 +128,23 @@ def main():
     # stage of each repair and hold buffer: the first stage DEF that holds its name
     first_stage = {}
     stage_counts = collections.OrderedDict()
-    for stage in STAGES:
+    stages = STAGES[:STAGES.index(arguments.last_stage) + 1]
+    for stage in stages:
         components, _ = read_def(os.path.join(arguments.stage_dir, stage + ".def"), False)
         names = [name for name in components if REPAIR_NAME.match(name) or HOLD_NAME.match(name)]
         for name in names:
             first_stage.setdefault(name, stage)
         stage_counts[stage] = collections.Counter(
             REPAIR_NAME.match(name).group(1) if REPAIR_NAME.match(name) else "hold" for name in names)
-    final_components, nets = read_def(os.path.join(arguments.stage_dir, "final.def"), True)
+    final_components, nets = read_def(os.path.join(arguments.stage_dir, arguments.last_stage + ".def"), True)
 
     repair = {name for name in final_components if REPAIR_NAME.match(name)}
     holds = {name for name in final_components if HOLD_NAME.match(name)}
+    tree_cells = collections.Counter()
+    for name in final_components:
+        match = TREE_NAME.match(name)
+        if match:
+            tree_cells[match.group(1)] += 1
 
     # drivers and loads of every net
     driver_of = {}
@@ -294,13 +306,20 @@ def main():
         rows.append((len(buffers), name, root, driver_cell, driver_unit, load_units, len(sinks), span, kind, net_cause,
                      net_steps))
 
-    print(f"repair buffers of run {arguments.run}: {len(repair)} in the final DEF, {len(holds)} hold buffers beside them")
+    print(f"repair buffers of run {arguments.run}: {len(repair)} in {arguments.last_stage}.def, "
+          f"{len(holds)} hold buffers beside them")
+    print()
+    print(f"designed tree cells, not repair buffers: {sum(tree_cells.values())}")
+    for tree, count in sorted(tree_cells.items()):
+        print(f"  {count:6d}  {tree}")
+    tree_fed = sum(1 for root in trees if TREE_NAME.match(root[0]))
+    print(f"repair buffers on nets that a tree cell drives: {tree_fed}")
     print()
     print("names by the stage DEF that first holds them (present in that stage)")
     for stage, counts in stage_counts.items():
         print(f"  {stage:13s} " + " ".join(f"{key} {value}" for key, value in sorted(counts.items())))
     print()
-    print("repair buffers of the final DEF by the step that added them")
+    print(f"repair buffers of {arguments.last_stage}.def by the step that added them")
     for step, count in by_step.most_common():
         print(f"  {count:6d} {100.0 * count / len(repair):5.1f}%  {step}")
     print()
