@@ -248,6 +248,134 @@ usb_data[7:4], and every other usb_data pad is an input, so shift never drives t
 latches (sg13g2_dllrq_1) join chain segments of different trees, and no chain ends on a synchronizer's
 first stage. The clock gates take their test enable from scan_en.
 
+Scan enable and reset trees
+---------------------------
+
+scan_en and the seven domain resets (the outputs of the reset_sync bypass muxes) each drive thousands
+of pins across the die: scan_en the SCE pin of every scan flop and clock gate, 16,304 loads, and the
+resets about 14,500 RESET_B pins between them. The placement stage builds a buffer tree for each of
+them after global placement and scan stitching, in place of the buffers that synthesis and the
+placer's design repair put there. Its cells and nets are named scan_enable_tree_* and
+reset_tree_DOMAIN_*, and they are dont_touch, so the repairs of the later stages leave them alone.
+
+The loads are clustered by location into nets of at most eight, the kit's fanout limit. Each set of
+nodes is split across the longer side of its box, first at any gap wider than 300 um (600 um one
+level up, and so on), so that loads on the two sides of the bank column share no low-level net, and
+otherwise into shares of whole clusters. One buffer stands at the centre of each cluster, level by
+level, until one buffer stands at the centre of all loads, and a root beside the source pin drives
+it. No wire runs more than 400 um from its driver to a load; a longer link gets repeaters, placed
+where its path enters or leaves a macro if it crosses one. Tree cells keep 32 um from the macros,
+which closes the channels between banks to them. Each cell is the smallest buffer whose load at an
+output slew of 0.30 ns at the slow corner covers its pins and its wire (0.18 fF/um, half perimeter
+with 6% for each pin beyond three): sg13g2_buf_1 up to 46 fF, buf_2 91 fF, buf_4 180 fF, buf_8
+364 fF, buf_16 725 fF. Loads that synthesis fed through an inverter hang on a tree of their own with
+an inverting root, and the port registers of a reset tree also get their own tree from the source,
+because they are clocked early. The clock-tree stage puts the port registers beside their pads and
+its repair moves registers towards their clock buffers, so that stage extends the trees to loads
+that left their net's reach (repeaters again) and sizes tree cells one step up wherever a pin's slew
+exceeds 0.4 ns on its own wire estimate. The scripts take any number of loads.
+
+Each tree has bounds on the slew at its loads, on the delay from its source pin to a load at the
+slow corner, and for the resets on the least delay to a reset pin at the fast corner. A slow edge
+may cost a load's check at most the clock uncertainty U, 3% of the period. In the kit's slow
+Liberty the recovery time of RESET_B (sg13g2_sdfrbpq_1) is 0.20 ns at a sharp edge and grows by
+0.40 ns for every ns of slew, and the setup time of SCE is 0.32 ns and grows by 0.34 ns/ns, so the
+slew bound is U / 0.40 (U / 0.34 for scan_en), at most the kit's 2.507 ns less the flow's 10%. A
+reset must then be recovered within the period:
+
+- most delay = (T - U - (0.20 + U) - S) / 1.05 - 0.58 ns, where 0.58 ns is reset_sync's clock to
+  output and the bypass mux (route-10) and S the skew that the reset meets, 0.5 ns (the domain's
+  skew limit) for most loads. Port registers meet the whole spread of their clock's insertion delay
+  (route-10, clock-tree check tree-7): 3.24 ns on core_clk, whose SPI and interrupt output
+  registers hang on the clock pad's net, and 1.18 ns on usb_clk, whose bus registers have a branch
+  of their own.
+- least delay = (0.5 + 0.05) / 0.95 - 0.22 ns at the fast corner, for removal against a capture
+  clock up to the skew limit late, with 0.05 ns hold uncertainty and 0.22 ns of fast launch. The
+  fast Liberty's removal time is negative and is taken as zero.
+- scan_en reaches its pad 40% of the 50 ns shift period after the clock edge and must settle at
+  every SCE before the next edge, also the one that captures: most delay = (50 - 20 - 1.5 - setup)
+  / 1.05 - 0.37 ns, 0.37 ns being the input pad.
+
+.. list-table:: Bounds of the trees and their figures at global route (run dist-5), ns
+   :header-rows: 1
+
+   * - Tree
+     - Clock, period
+     - Loads
+     - Cells
+     - Load slew (bound)
+     - Most delay (bound)
+     - To port registers (bound)
+     - Least delay, fast (bound)
+   * - scan_en
+     - shift, 50
+     - 16,304
+     - 2,463
+     - 0.432 (2.257)
+     - 5.297 (25.737)
+     -
+     -
+   * - core
+     - core_clk, 8.333
+     - 1,046
+     - 181
+     - 0.304 (0.625)
+     - 4.269 (6.213)
+     - 2.240 (3.604)
+     - 0.658 (0.359)
+   * - datapath
+     - core_clk, 8.333
+     - 5,010
+     - 761
+     - 0.330 (0.625)
+     - 3.545 (6.213)
+     -
+     - 0.621 (0.359)
+   * - usb_core
+     - core_clk, 8.333
+     - 1,396
+     - 211
+     - 0.232 (0.625)
+     - 2.888 (6.213)
+     -
+     - 0.684 (0.359)
+   * - pcie_core
+     - core_clk, 8.333
+     - 2,915
+     - 447
+     - 0.281 (0.625)
+     - 3.317 (6.213)
+     -
+     - 0.712 (0.359)
+   * - usb
+     - usb_clk, 20
+     - 1,642
+     - 294
+     - 0.372 (1.500)
+     - 2.460 (16.658)
+     - 3.671 (16.010)
+     - 0.501 (0.359)
+   * - pcie
+     - pcie_clk, 10
+     - 2,616
+     - 382
+     - 0.213 (0.750)
+     - 2.103 (7.706)
+     -
+     - 0.582 (0.359)
+   * - credit
+     - pcie_clk, 10
+     - 264
+     - 60
+     - 0.275 (0.750)
+     - 2.065 (7.706)
+     - 2.372 (7.706)
+     - 0.575 (0.359)
+
+Every stage from placement on checks the trees on its own wire estimate and stops on a missed bound,
+on a net with more than eight loads, or on a buffer of the router's on a tree net. The tree pins
+inside, which no load check reads, are held to the kit's slew limit alone.
+
 Floorplan and power grid
 ------------------------
 

@@ -81,3 +81,8 @@ make-signoff-3,2026-12-25,74269b4 (fresh clone),make signoff (cut off),16,,,,,,,
 make-signoff-4,2026-12-25,5b65b1c (fresh clone; empty build folder),make signoff (148 min: layout 11; whole run 94; own checks 43 beside release-3),16,62298,14838,81522,+0.156 (slack 51 of 51),0.00,met,+0.045 (fast),none,0,1632931,SIGNOFF OPEN: 28 passed incl. record 24 of 24; open mutants 25 of 30 (control 19 of 20); the 22 recorded figures equal signoff-10's; own checks 7 of 7 pass; make signoff fails on the sign-off step
 release-3,2026-12-25,5b65b1c (fresh clone; layout of make-signoff-4; route-10b),signoff run --release (106 min beside other runs),16,,,,+0.156 (slack 51 of 51),0.00,met,+0.045 (fast),none,0,,SIGNOFF FAIL: 28 passed; failed mutants 25 of 30 (control 19 of 20; an open item fails at a release); record 24 of 24 within 2% of signoff-10
 landing-checks-5,2026-12-25,9b9b9de (fresh clone; empty HOME),.ci/run (10 min beside release-3),16,,,,,,,,,,,checks: 8 passed; 0 failed
+trace-1,2026-12-25,c68bcae (route-10's place.odb),clock-tree stage up to setup repair with the trees traced,16,,,,,,,,,,,setup repair's buffer removal rebuilt the constant scan_en tree: 349 buffers out and 239 rebuffer in; no path through it
+trace-2,2026-12-25,c68bcae (route-10's place.odb),the same with -skip_buffer_removal,16,,,,,,,,,,,scan_en tree untouched (0 new and 0 gone)
+dist-2,2026-12-25,working tree after c68bcae,clock tree (stopped by the tree check),16,,,,,,,,,,,reset_tree_core slew at a load 1.029 over 0.625 ns: port registers moved beside their pads
+dist-3,2026-12-25,working tree after c68bcae,clock tree (stopped by the tree check),16,,,,,,,,,,,reset_tree_datapath slew at a load 0.632 over 0.625 ns on the clock-tree stage's estimate
+dist-5,2026-12-25,working tree after c68bcae,global route,16,62325,14838,82027,+0.15,0.00,+0.31 (pcie_clk; usb_clk),-0.22 (func fast; shift -0.22),one gcell edge (GRT-9014),not routed,1641689,scan_en and reset trees: 11760 repair buffers (route-10 16806) and 4799 tree cells; hold missed at one scan hop so detailed routing not run
