@@ -83,3 +83,8 @@ release-3,2026-12-25,5b65b1c (fresh clone; layout of make-signoff-4; route-10b),
 landing-checks-5,2026-12-25,9b9b9de (fresh clone; empty HOME),.ci/run (10 min beside release-3),16,,,,,,,,,,,checks: 8 passed; 0 failed
 directed-1,2026-12-25,c68bcae RTL with the directed test of 0019618,make directed (2 min),16,,,,,,,,,,,DIRECTED FAIL: 31 of 233 inbound starts (offsets 139 to 169 pcie cycles after the first byte): the rest of a TLP cut by a core soft reset executed as requests (marker written; page_error; window_error); outbound 185 starts pass
 directed-2,2026-12-25,b4cd305 with the directed test,make directed (2 min),16,,,,,,,,,,,DIRECTED PASS: inbound 233 starts (cut TLP dropped at 37); outbound 185 starts (cut to zeros at 135)
+trace-1,2026-12-25,c68bcae (route-10's place.odb),clock-tree stage up to setup repair with the trees traced,16,,,,,,,,,,,setup repair's buffer removal rebuilt the constant scan_en tree: 349 buffers out and 239 rebuffer in; no path through it
+trace-2,2026-12-25,c68bcae (route-10's place.odb),the same with -skip_buffer_removal,16,,,,,,,,,,,scan_en tree untouched (0 new and 0 gone)
+dist-2,2026-12-25,working tree after c68bcae,clock tree (stopped by the tree check),16,,,,,,,,,,,reset_tree_core slew at a load 1.029 over 0.625 ns: port registers moved beside their pads
+dist-3,2026-12-25,working tree after c68bcae,clock tree (stopped by the tree check),16,,,,,,,,,,,reset_tree_datapath slew at a load 0.632 over 0.625 ns on the clock-tree stage's estimate
+dist-5,2026-12-25,working tree after c68bcae,global route,16,62325,14838,82027,+0.15,0.00,+0.31 (pcie_clk; usb_clk),-0.22 (func fast; shift -0.22),one gcell edge (GRT-9014),not routed,1641689,scan_en and reset trees: 11760 repair buffers (route-10 16806) and 4799 tree cells; hold missed at one scan hop so detailed routing not run
