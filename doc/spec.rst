@@ -147,8 +147,8 @@ reset, and every reset clears those pointers and flags:
      - slot_full and the ring pointers, cleared by credit_rst_n and while pcie_up is low (pcie_up is
        the pcie domain's reset seen in the pcie clock, so a pcie soft reset drops every stored TLP
        and returns its credit)
-   * - landing slots in usb_fifo_port
-     - the landing counts that select them, reset with their domain
+   * - landing slots of the command and data-out landings (usb_receive_buffer)
+     - count_q and read_pointer_q, reset with their domain
    * - header words of tlp_transmit
      - the gather count, on credit_rst_n alone. A soft reset does not clear it, because a header
        gathered before the reset is sent after it (interface specification, section Resets)
@@ -166,15 +166,16 @@ whole in the ring are moved after the release. The outbound direction needs noth
 tlp_transmit sees the crossing go down and finishes the TLP in progress with zero bytes, as for a
 pcie reset.
 
-The reset trees are buffer trees that the layout builds from the placed loads (section Power and
-test). A release leaves its synchronizer on a clock edge and must reach every reset pin before the
-next edge of that pin's clock, less the recovery time and the uncertainty, and must not reach it
-before the removal time after the same edge. Both depend on where the synchronizer's clock arrives
-against its loads' clocks, so the bound is the timer's: recovery at the slow corner and removal at
-the fast corner, with propagated clocks in every mode, met by the tree as built. Hold repair may add
-delay on a reset net for removal. Setup repair may not touch a reset tree. The three port registers
-on the core clock pad's net (spi_miso data and enable, irq) are clocked about 3 ns before the rest
-of the core tree, so they take their reset from a branch of their own.
+The reset trees are buffer trees that the layout builds from the placed loads (section Scan enable
+and reset trees). A release leaves its synchronizer on a clock edge and must reach every reset pin
+before the next edge of that pin's clock, less the recovery time and the uncertainty, and must not
+reach it before the removal time after the same edge. Both depend on where the synchronizer's clock
+arrives against its loads' clocks. The layout holds each tree to bounds derived from recovery at the
+slow corner and removal at the fast corner, with the skew that each load meets, and sign-off times
+recovery and removal with propagated clocks in every mode. Setup repair may not touch a reset tree.
+The port registers of a domain are clocked early (on core_clk the spi_miso data and enable and irq
+registers hang on the clock pad's net, about 3 ns before the rest), so they take their reset from a
+tree of their own.
 
 Units and data flow
 -------------------
@@ -322,18 +323,11 @@ behind the gate costs a hold multiplexer on every bit, and the netlist of releas
 has its own gate below the ring's gate, which is closed unless a TLP is being stored. Each bit of
 rx_data_q then drives the data pins of 288 flops directly, in place of 288 multiplexers.
 
-Scan enable and reset distribution. scan_en reaches every scan flop and clock gate (about 16,000
-pins), and the seven domain resets reach every reset flop of their domain. The layout builds each as
-a buffer tree after global placement, from the placed loads and not from repair: the loads are
-clustered by location into nets of at most eight, each cluster's buffer stands at its centre, and the
-levels above are built the same way up to the scan_en pad or the reset synchronizer. Design and
-setup repair leave these nets alone, so the trees carry no repair buffer. Their bounds are checked
-by the flow. scan_en must reach every pin within 10 ns with a slew of at most 1 ns at the slow
-corner. In shift it is held high, and it changes only between the last shift edge and the capture
-edge, 50 ns apart, of which the input delay takes 20 ns. The reset trees' bounds are in section
-Resets. scan_en is used only in test mode, and the board holds it low whenever test_mode is low
-(interface specification, section Miscellaneous pins). The functional constraints hold it low by case analysis on
-that rule, so no setup repair may touch its tree.
+Scan enable and the seven domain resets reach thousands of pins each. The layout builds them as
+buffer trees from the placed loads, not by repair (section Scan enable and reset trees). scan_en is
+used only in test mode, and the board holds it low whenever test_mode is low (interface
+specification, section Miscellaneous pins). The functional constraints hold it low by case analysis
+on that rule.
 
 Scan has four chains. In test mode scan_in[3:0] enter on usb_data[3:0] and scan_out[3:0] leave on
 usb_data[7:4], and every other usb_data pad is an input, so shift never drives the board. Lockup
