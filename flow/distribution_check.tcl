@@ -139,6 +139,7 @@ proc check_distribution {prefix estimate} {
   global tree_slew_limit
   set block [ord::get_db_block]
   set fast [expr {![catch {get_scenes func_fast}]}]
+  set propagated [get_property [get_clocks core_clk] is_propagated]
   if {[llength [info commands add_shift_scenes]]} {
     set_mode func
   }
@@ -217,6 +218,7 @@ proc check_distribution {prefix estimate} {
     set most_port 0.0
     set ports 0
     set least 1e9
+    set removal 1e9
     foreach load $loads {
       lassign $load iterm inverted
       set pin [tree_timing_pin $iterm]
@@ -236,12 +238,18 @@ proc check_distribution {prefix estimate} {
           set least [expr {min($least, [get_property $pin arrival_min_$edge] - [get_property $source_timing arrival_min_$from])}]
         }
       }
+      if {$async} {
+        set removal [expr {min($removal, [get_property $pin slack_min])}]
+      }
     }
 
     puts $report [format "%-22s %-9s loads %5d cells %4d levels %2d fanout %d foreign %d slew %.3f (bound %.3f) inside %.3f (bound %.3f) delay %.3f (bound %.3f) port registers %d delay %.3f (bound %.3f) least %s" \
       $name $clock [llength $loads] $cells $depth $fanout [llength $foreign] $slew $slew_bound $inner_slew $tree_slew_limit $most $most_bound \
       $ports $most_port $port_bound [expr {!$fast ? "not timed, no fast corner" : $least > 1e8 ? "no reset pin" : [format "%.3f (bound %.3f)" $least $least_bound]}]]
     puts $report "  slowest edge at $slowest, latest load $latest"
+    if {$removal < 1e8} {
+      puts $report [format "  removal slack %.3f ns over every scene" $removal]
+    }
     if {$slew > $slew_bound} {
       lappend faults [format "%s slew at a load %.3f over %.3f ns" $name $slew $slew_bound]
     }
@@ -254,7 +262,13 @@ proc check_distribution {prefix estimate} {
     if {$most_port > $port_bound} {
       lappend faults [format "%s delay to port registers %.3f over %.3f ns" $name $most_port $port_bound]
     }
-    if {$fast && $least < $least_bound} {
+    # Once the clock tree stands, the timer's removal check replaces the least-delay bound, which
+    # assumes the worst skew that the domain allows.
+    if {$propagated} {
+      if {$removal < 0.0} {
+        lappend faults [format "%s removal slack %.3f ns" $name $removal]
+      }
+    } elseif {$fast && $least < $least_bound} {
       lappend faults [format "%s fast delay %.3f under %.3f ns" $name $least $least_bound]
     }
     if {$fanout > 8} {
