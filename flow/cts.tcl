@@ -537,10 +537,12 @@ estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.1
 
 # Port registers stand beside their pads now, and repair moved registers towards their clock
-# buffers: the scan enable and reset trees reach the loads that left their nets' reach, and
-# their cells are sized again on this stage's wires, for a slew of 0.4 ns at every pin.
+# buffers: the scan enable and reset trees and the tie clusters reach the loads that left their
+# nets' reach, and the tree cells are sized again on this stage's wires, for a slew of 0.4 ns at
+# every pin.
 source flow/distribution.tcl
 follow_distribution
+follow_tie_clusters
 resize_distribution -placement 0.4
 detailed_placement
 check_placement -verbose

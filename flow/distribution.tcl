@@ -1,6 +1,7 @@
-# Buffer trees of scan_en and of the domain resets: build_distribution makes them on the global
-# placement, follow_distribution extends them to loads that later steps moved away. Needs
-# distribution_check.tcl for the test of port registers.
+# Buffer trees of scan_en and of the domain resets, and clusters of tie cells on the constant
+# nets: build_distribution and build_tie_clusters make them on the global placement,
+# follow_distribution and follow_tie_clusters extend them to loads that later steps moved away.
+# Needs distribution_check.tcl for the test of port registers and the reach of a tie.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -26,13 +27,18 @@ set tree_gap 300.0
 # Macros with a margin of 32 um, kept free of tree cells: that takes in the 10 um halo, which
 # has no rows, and closes the 60 um channels between banks, whose wires the estimates and the
 # router lead out through the mouths.
-set tree_macros {}
-set margin [ord::microns_to_dbu 32.0]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  lappend tree_macros [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+proc tree_macro_boxes {margin} {
+  global block
+  set margin [ord::microns_to_dbu $margin]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  return $boxes
 }
+set tree_macros [tree_macro_boxes 32.0]
 
 proc tree_plain_name {inst} {
   string map {\\ ""} [$inst getName]
@@ -53,9 +59,9 @@ proc tree_pin_capacitance {master pin} {
   return $tree_pin_capacitances($key)
 }
 
-proc tree_in_macro {x y} {
-  global tree_macros
-  foreach box $tree_macros {
+proc tree_in_macro {x y {boxes tree_macros}} {
+  upvar #0 $boxes macros
+  foreach box $macros {
     lassign $box x0 y0 x1 y1
     if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
       return 1
@@ -66,11 +72,11 @@ proc tree_in_macro {x y} {
 
 # Nearest point inside the core and off the macros, straight along x or y; the detailed placer
 # takes it from there.
-proc tree_free_point {x y} {
+proc tree_free_point {x y {boxes tree_macros}} {
   global core
   set x [expr {min(max($x, [$core xMin] + 2000), [$core xMax] - 10000)}]
   set y [expr {min(max($y, [$core yMin] + 2000), [$core yMax] - 6000)}]
-  if {![tree_in_macro $x $y]} {
+  if {![tree_in_macro $x $y $boxes]} {
     return [list $x $y]
   }
   set step [ord::microns_to_dbu 10.0]
@@ -78,7 +84,7 @@ proc tree_free_point {x y} {
   foreach {dx dy} {-1 0 1 0 0 -1 0 1} {
     set point_x $x
     set point_y $y
-    while {[tree_in_macro $point_x $point_y]} {
+    while {[tree_in_macro $point_x $point_y $boxes]} {
       incr point_x [expr {$dx * $step}]
       incr point_y [expr {$dy * $step}]
     }
@@ -439,4 +445,131 @@ proc resize_distribution {estimate limit} {
     if {$resized == 0} break
   }
   set_case_analysis 0 [get_ports scan_en]
+}
+
+# Constant nets. Synthesis ties every reset pin of the storage flops and the memories' unused
+# inputs to one tie cell of each kind, which repair would buffer like any other net of
+# thousands of loads. Each net of a tie cell with more than eight loads, behind any buffers,
+# is split instead into clusters of at most eight loads by location, and each cluster gets a
+# tie cell of the same kind at its centre, on a net of its own. A load behind an inverter
+# takes a tie cell of the other kind.
+set tie_outputs {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
+
+# Tie cells keep only the 10 um halo of each macro and a little more: they have no wire beyond
+# their own cluster, so they may stand in the bank channels beside the pins that they tie.
+set tie_macros [tree_macro_boxes 12.0]
+
+# The check allows tie_reach from a tie cell to each of its loads; cells are placed for 80% of
+# it, which leaves the rest for the detailed placer's moves.
+set tie_build_reach [expr {0.8 * $tie_reach}]
+
+# Parts of a cluster whose loads lie within reach of the point where their tie cell goes, each
+# {x y nodes}: a part that reaches farther is halved across the longer side of its box.
+proc tie_split {nodes} {
+  global tie_build_reach
+  set x 0
+  set y 0
+  foreach node $nodes {
+    incr x [lindex $node 0]
+    incr y [lindex $node 1]
+  }
+  lassign [tree_free_point [expr {$x / [llength $nodes]}] [expr {$y / [llength $nodes]}] tie_macros] x y
+  set farthest 0
+  foreach node $nodes {
+    set farthest [expr {max($farthest, abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y))}]
+  }
+  if {[llength $nodes] == 1 || [ord::dbu_to_microns $farthest] <= $tie_build_reach} {
+    return [list [list $x $y $nodes]]
+  }
+  set xs [lmap node $nodes { lindex $node 0 }]
+  set ys [lmap node $nodes { lindex $node 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $nodes]
+  set half [expr {[llength $sorted] / 2}]
+  concat [tie_split [lrange $sorted 0 [expr {$half - 1}]]] [tie_split [lrange $sorted $half end]]
+}
+
+# One tie cell of the given kind at (x, y), driving the nodes
+proc tie_cell {name master x y nodes} {
+  global block db tree_created
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  [$inst getFirstOutput] connect $net
+  foreach node $nodes {
+    [lindex $node 2] connect $net
+  }
+  lappend tree_created $inst $net
+}
+
+proc build_tie_clusters {} {
+  global block tree_created tree_fanout tree_gap tie_outputs
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $tie_outputs [[$inst getMaster] getName]]} {
+      lappend ties $inst
+    }
+  }
+
+  set tree_created {}
+  set counts {hi 0 lo 0}
+  foreach tie $ties {
+    set master [[$tie getMaster] getName]
+    set output [$tie findITerm [dict get $tie_outputs $master]]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    lassign [tree_collect $output] cells sinks
+    if {[llength $sinks] <= $tree_fanout} continue
+    set name [tree_plain_name $tie]
+    tree_dissolve $cells $sinks
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+
+    set groups [dict create]
+    foreach sink $sinks {
+      lassign $sink iterm inverted
+      set level [expr {($master eq "sg13g2_tiehi") != $inverted ? "hi" : "lo"}]
+      dict lappend groups $level [list {*}[tree_pin_point $iterm] $iterm]
+    }
+    set before [expr {[llength $tree_created] / 2}]
+    dict for {level loads} $groups {
+      foreach cluster [tree_clusters $loads $tree_gap] {
+        foreach part [tie_split $cluster] {
+          lassign $part x y nodes
+          tie_cell tie_cluster_${level}_[dict get $counts $level] sg13g2_tie$level $x $y $nodes
+          dict incr counts $level
+        }
+      }
+    }
+    puts [format "tie clusters: %s (%s), %d loads, %d tie cells in place of it and %d buffers and inverters" \
+      $name $master [llength $sinks] [expr {[llength $tree_created] / 2 - $before}] [llength $cells]]
+  }
+  tree_keep {}
+}
+
+# A load that was moved beyond reach of its tie cell is taken off that cell's net and gets a
+# tie cell of its own beside it.
+proc follow_tie_clusters {} {
+  global block tree_created tie_build_reach
+  set tree_created {}
+  foreach inst [$block getInsts] {
+    if {![string match tie_cluster_* [$inst getName]] || ![$inst isDoNotTouch]} continue
+    set output [$inst getFirstOutput]
+    set net [$output getNet]
+    lassign [tree_pin_point $output] x y
+    set index 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [tree_pin_point $iterm] load_x load_y
+      if {[ord::dbu_to_microns [expr {abs($load_x - $x) + abs($load_y - $y)}]] <= $tie_build_reach} continue
+      $net setDoNotTouch 0
+      $iterm disconnect
+      $net setDoNotTouch 1
+      tie_cell [$inst getName]_moved_$index [[$inst getMaster] getName] {*}[tree_free_point $load_x $load_y tie_macros] [list [list $load_x $load_y $iterm]]
+      incr index
+    }
+  }
+  puts "tie clusters: [expr {[llength $tree_created] / 2}] tie cells added for moved loads"
+  tree_keep {}
 }

@@ -32,6 +32,20 @@ set tree_shift_input_delay [expr {0.4 * $tree_shift_period}]
 # clock-tree check tree-7). Other loads meet it within the domain's skew limit.
 set tree_port_spread {core_clk 3.24 usb_clk 1.18 pcie_clk 0.5}
 
+# Tie nets hold at most eight loads, the kit's fanout limit, each at most 100 um from its tie
+# cell, pin to pin along x and y. The tie cells have no timing and a capacitance limit of
+# 0.3 pF, which far longer nets would meet, so the reach is set by coupling instead: nothing
+# times a tie net, and a glitch coupled onto a RESET_B that it holds clears the flop. A cluster
+# of eight storage flops reaches about 40 um, so the bound catches a net that spans a gap or a
+# load that a later step moved away.
+set tie_reach 100.0
+
+proc tie_distance {from to} {
+  set a [$from getBBox]
+  set b [$to getBBox]
+  ord::dbu_to_microns [expr {abs(([$a xMin] + [$a xMax] - [$b xMin] - [$b xMax]) / 2) + abs(([$a yMin] + [$a yMax] - [$b yMin] - [$b yMax]) / 2)}]
+}
+
 # A register whose output reaches a pad, or whose data comes from one, through buffers, inverters
 # and delay cells only
 proc tree_port_register {inst} {
@@ -136,7 +150,7 @@ proc tree_timing_pin {iterm} {
 # on a tree net. scan_en is freed from its case analysis for the check, and its nets, which the
 # estimate skips while they are constant, are estimated again.
 proc check_distribution {prefix estimate} {
-  global tree_slew_limit
+  global tree_slew_limit tie_reach
   set block [ord::get_db_block]
   set fast [expr {![catch {get_scenes func_fast}]}]
   if {[llength [info commands add_shift_scenes]]} {
@@ -264,6 +278,56 @@ proc check_distribution {prefix estimate} {
       lappend faults "$name carries [llength $foreign] cells not its own, such as [lrange $foreign 0 4]"
     }
   }
+
+  # Tie nets, by class: the clusters' own cells and any other tie cell
+  set classes {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni {sg13g2_tiehi sg13g2_tielo}} continue
+    set output [$inst getFirstOutput]
+    if {[$output getNet] eq "NULL"} continue
+    set class [expr {[string match tie_cluster_* [$inst getName]] ? "tie_cluster" : "other_tie"}]_[string range $master 10 end]
+    if {$class ni $classes} {
+      lappend classes $class
+      array set tie [list $class,cells 0 $class,loads 0 $class,fanout 0 $class,farthest 0.0 $class,far_load none $class,beyond {} $class,foreign {}]
+    }
+    set loads 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      incr loads
+      set load [$iterm getInst]
+      set distance [tie_distance $output $iterm]
+      if {$distance > $tie($class,farthest)} {
+        set tie($class,farthest) $distance
+        set tie($class,far_load) [$load getName]
+      }
+      if {$distance > $tie_reach} {
+        lappend tie($class,beyond) [$load getName]
+      }
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$load getMaster] getName]]} {
+        lappend tie($class,foreign) [$load getName]
+      }
+    }
+    incr tie($class,cells)
+    incr tie($class,loads) $loads
+    set tie($class,fanout) [expr {max($tie($class,fanout), $loads)}]
+  }
+  foreach class $classes {
+    puts $report [format "%-22s tie cells %5d loads %5d fanout %d foreign %d farthest load %.1f um (bound %.1f) at %s" \
+      $class $tie($class,cells) $tie($class,loads) $tie($class,fanout) [llength $tie($class,foreign)] \
+      $tie($class,farthest) $tie_reach $tie($class,far_load)]
+    if {$tie($class,fanout) > 8} {
+      lappend faults "$class has a net with $tie($class,fanout) loads"
+    }
+    if {[llength $tie($class,beyond)]} {
+      lappend faults [format "%s has %d loads farther than %.1f um from their tie cell, such as %s" $class \
+        [llength $tie($class,beyond)] $tie_reach [lrange $tie($class,beyond) 0 4]]
+    }
+    if {[llength $tie($class,foreign)]} {
+      lappend faults "$class carries [llength $tie($class,foreign)] buffers, such as [lrange $tie($class,foreign) 0 4]"
+    }
+  }
+
   close $report
   set_case_analysis 0 [get_ports scan_en]
   if {[dict size $roots] == 0} {

@@ -25,10 +25,12 @@ write_def $results/global_place.def
 source flow/scan_stitch.tcl
 
 # Scan enable and the domain resets get buffer trees of their own, placed from their loads up,
-# in place of the buffers of the placer's design repair. Repair leaves them alone from here on.
+# in place of the buffers of the placer's design repair, and the constant nets get a tie cell
+# for every cluster of eight loads. Repair leaves them alone from here on.
 source flow/distribution_check.tcl
 source flow/distribution.tcl
 build_distribution
+build_tie_clusters
 
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
@@ -36,6 +38,11 @@ repair_timing -setup -setup_margin 0.1 -skip_last_gasp
 detailed_placement
 improve_placement
 optimize_mirroring
+
+# Loads that global placement left over a macro are moved far by legalization, some beyond the
+# reach of their tie cell.
+follow_tie_clusters
+detailed_placement
 check_placement -verbose
 check_macros
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Repair buffers of a layout by the stage that added them and by the net they serve, with the
-cells of the designed scan enable and reset trees counted apart."""
+cells of the designed scan enable and reset trees and the tie clusters counted apart."""
 
 import argparse
 import collections
@@ -16,6 +16,9 @@ HOLD_NAME = re.compile(r"^hold(\d+)$")
 # Cells of the buffer trees that the placement stage builds for scan_en and the domain resets.
 # They are designed, not added by repair, and none of them is counted as a repair buffer.
 TREE_NAME = re.compile(r"^(scan_enable_tree|reset_tree_[a-z_]+?)(_port)?(_inverted)?_(root|trunk_\d+|\d+(_\d+)+)(_moved_\d+_\d+)?$")
+# Tie cells of the clusters that the placement stage makes on the constant nets, each for at most
+# eight loads. They take the place of synthesis's tie cells and of the buffers behind them.
+TIE_NAME = re.compile(r"^tie_cluster_(hi|lo)_\d+(_moved_\d+)*$")
 STAGES = ["global_place", "place", "cts", "global_route", "final"]
 
 # The placement stage's timing-driven global placement keeps the buffers of its own design
@@ -141,10 +144,15 @@ def main():
     repair = {name for name in final_components if REPAIR_NAME.match(name)}
     holds = {name for name in final_components if HOLD_NAME.match(name)}
     tree_cells = collections.Counter()
-    for name in final_components:
+    tie_cells = collections.Counter()
+    for name, (cell, _, _) in final_components.items():
         match = TREE_NAME.match(name)
         if match:
             tree_cells[match.group(1)] += 1
+        elif TIE_NAME.match(name):
+            tie_cells["tie clusters, " + cell] += 1
+        elif cell.startswith("sg13g2_tie"):
+            tie_cells["other tie cells, " + cell] += 1
 
     # drivers and loads of every net
     driver_of = {}
@@ -266,7 +274,9 @@ def main():
         driver_cell = final_components.get(root[0], ("port",))[0]
         name = synth_net.get(root, net_at.get(root, "?"))
         net_cause = None
-        if driver_cell.startswith("RM_IHPSG13_"):
+        if driver_cell.startswith("sg13g2_tie"):
+            net_cause = "constant net (tie cell)"
+        elif driver_cell.startswith("RM_IHPSG13_"):
             net_cause = "memory outputs"
         elif len(sinks) >= HIGH_FANOUT:
             net_cause = "high fanout"
@@ -314,6 +324,12 @@ def main():
         print(f"  {count:6d}  {tree}")
     tree_fed = sum(1 for root in trees if TREE_NAME.match(root[0]))
     print(f"repair buffers on nets that a tree cell drives: {tree_fed}")
+    print()
+    print(f"tie cells: {sum(tie_cells.values())}")
+    for kind, count in sorted(tie_cells.items()):
+        print(f"  {count:6d}  {kind}")
+    tie_fed = sum(len(buffers) for root, buffers in trees.items() if TIE_NAME.match(root[0]))
+    print(f"repair buffers on nets that a tie cluster drives: {tie_fed}")
     print()
     print("names by the stage DEF that first holds them (present in that stage)")
     for stage, counts in stage_counts.items():
