@@ -468,6 +468,23 @@ Every stage from placement on checks the trees on its own wire estimate and stop
 on a net with more than eight loads, or on a buffer of the router's on a tree net. The tree pins
 inside, which no load check reads, are held to the kit's slew limit alone.
 
+The constant nets get the same clustering. Synthesis ties the 7,360 reset pins of the storage flops,
+the memories' unused BIST and mask inputs and a few constant register inputs to one sg13g2_tiehi and
+one sg13g2_tielo, and the placer's design repair buffered those nets like any other (1,296 repair
+buffers at global route in run tie-0). Right after the trees, the placement stage takes every net of
+a tie cell with more than eight loads, removes the tie cell and the buffers behind it, clusters the
+loads by location into groups of at most eight and puts a tie cell of the same kind at the centre of
+each group, on a net of its own. A group whose farthest load would lie more than 80 um from that
+point is halved until none does. Tie cells keep only 12 um from the macros, so the memories' pins
+are tied from the channel beside them. Cells and nets are named tie_cluster_hi_* and
+tie_cluster_lo_* and are dont_touch, and a load that legalization or the clock-tree stage moves
+beyond 80 um gets a tie cell of its own. The check of each stage fails on a tie net with more than
+eight loads, on a buffer on a tie net, or on a load more than 100 um from its tie cell. The tie
+cells have no timing and a capacitance limit of 0.3 pF, which far longer nets would meet, so the
+bound is one of coupling: nothing times a tie net, and a glitch coupled onto a RESET_B that it holds
+clears the flop. In run tie-2, 1,214 tie cells drive the 9,127 constant loads, 1,059 of them with
+eight loads, and the farthest load lies 80 um from its tie cell.
+
 Floorplan and power grid
 ------------------------
 

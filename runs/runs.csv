@@ -88,3 +88,6 @@ trace-2,2026-12-25,c68bcae (route-10's place.odb),the same with -skip_buffer_rem
 dist-2,2026-12-25,working tree after c68bcae,clock tree (stopped by the tree check),16,,,,,,,,,,,reset_tree_core slew at a load 1.029 over 0.625 ns: port registers moved beside their pads
 dist-3,2026-12-25,working tree after c68bcae,clock tree (stopped by the tree check),16,,,,,,,,,,,reset_tree_datapath slew at a load 0.632 over 0.625 ns on the clock-tree stage's estimate
 dist-5,2026-12-25,working tree after c68bcae,global route,16,62325,14838,82027,+0.15,0.00,+0.31 (pcie_clk; usb_clk),-0.22 (func fast; shift -0.22),one gcell edge (GRT-9014),not routed,1641689,scan_en and reset trees: 11760 repair buffers (route-10 16806) and 4799 tree cells; hold missed at one scan hop so detailed routing not run
+tie-0,2026-12-25,be83ec9,global route (stopped by the tree check: reset_tree_usb_core least delay 0.327 under 0.359 ns),16,43755,14840,55672,+0.22,0.00,+0.25 (pcie_clk; usb_clk),+0.10 (func fast; shift +0.10),none (352 gcell edges into the 10% reserve),not routed,1517357,before the tie clusters: 10400 repair buffers at global route with 1296 on the constant nets; 1710 tie cells; 64210 cells at global route; figures from the global route stage rerun with the check's error caught
+tie-1,2026-12-25,working tree after be83ec9,detailed placement (stopped by the tie check),16,43755,14840,,,,,,,,,a load 195.1 um from its tie cell: legalization moved a flop that global placement had left over a macro
+tie-2,2026-12-25,working tree after be83ec9,global route (stopped by the tree check: reset_tree_usb_core least delay 0.310 under 0.359 ns),16,43755,14840,53891,+0.29,0.00,+0.29 (usb_clk),+0.10 (func fast; shift +0.10),none (70 gcell edges into the 10% reserve),not routed,1499034,tie clusters: 9083 repair buffers at global route (tie-0 10400) and none on a tie net; 1226 tie cells (tie-0 1710); 61970 cells at global route (tie-0 64210); figures from the global route stage rerun with the check's error caught
