@@ -202,8 +202,13 @@ def bench_text(args, chains, ports, cells, reset_cells):
         bits = [f"{port}[{bit}]" for bit in range(low, low + width)] if width else [port]
         floating += [bit for bit in bits if bit not in scan_pins]
 
-    # reset pins of every chain element, in groups
-    flops = [name for n in range(count) for kind, name in chains[n]["elements"] if kind == "flop"]
+    # Reset pins of every chain element, in groups. Storage flops have no reset, and their pin
+    # hangs on a tie cell, so rst_n cannot reach it; those are counted apart.
+    tie_nets = {pins["L_HI"] for cell, pins in cells.values() if cell.startswith("sg13g2_tiehi") and "L_HI" in pins}
+    flops = [name for n in range(count) for kind, name in chains[n]["elements"]
+             if kind == "flop" and cells[name][1]["RESET_B"] not in tie_nets]
+    tied = [name for n in range(count) for kind, name in chains[n]["elements"]
+            if kind == "flop" and cells[name][1]["RESET_B"] in tie_nets]
     lockups = [name for n in range(count) for kind, name in chains[n]["elements"] if kind == "latch"]
     groups = [flops[i:i + RESET_WATCH_WIDTH] for i in range(0, len(flops), RESET_WATCH_WIDTH)]
     flop_groups = len(groups)
@@ -300,7 +305,7 @@ def bench_text(args, chains, ports, cells, reset_cells):
              f"  initial begin\n    #{1.3 + index:.1f};\n    forever #{period / 2:.1f} {port} = ~{port};\n  end\n"
              for index, (port, period) in enumerate(args.other_clocks))))
     emit("endmodule")
-    return "\n".join(out) + "\n", lengths, latches, flush, floating, watched
+    return "\n".join(out) + "\n", lengths, latches, flush, floating, watched, tied
 
 
 BENCH_BODY = r"""
@@ -556,7 +561,7 @@ def main():
 
         out_dir = Path(args.out_dir)
         out_dir.mkdir(parents=True, exist_ok=True)
-        text, lengths, latches, flush, floating, watched = bench_text(args, chains, ports, cells, reset_cells)
+        text, lengths, latches, flush, floating, watched, tied = bench_text(args, chains, ports, cells, reset_cells)
         (out_dir / "scan_shift_tb.sv").write_text(text)
 
         # sequential cells delayed, so that no clock tree can race their outputs
@@ -571,7 +576,7 @@ def main():
         return 1
 
     print(f"scan-shift bench: {len(chains)} chains, flops {lengths}, lockup latches {latches}, flush {flush} bits "
-          f"of each pattern, {len(floating)} floating inout pads, {len(reset_cells)} reset nets, {len(watched)} reset pins; "
+          f"of each pattern, {len(floating)} floating inout pads, {len(reset_cells)} reset nets, {len(watched)} reset pins, {len(tied)} flops with the reset pin tied off; "
           f"{sequential} sequential cells of {len(kinds)} kinds delayed by {args.flop_delay_ns} ns")
     return 0
 
