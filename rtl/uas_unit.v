@@ -161,7 +161,11 @@ module uas_unit #(
   reg [15:0]           tm_tag;
   reg                  lun_nonzero;
   reg [7:0]            opcode;
-  reg [95:0]           cdb;
+  reg [15:0]           cdb_word4;
+  reg [31:0]           cdb_word5;
+  reg [31:0]           cdb_word6;
+  reg [15:0]           cdb_word7;
+  wire [95:0]          cdb = {cdb_word7, cdb_word6, cdb_word5, cdb_word4};
 
   reg [2:0]            command_class;
   reg [47:0]           command_lba;
@@ -458,21 +462,74 @@ module uas_unit #(
   end
 
   // CDB bytes 0 and 2 to 13
+  // Each IU word of the CDB has a clock gate of its own, open only in the cycle that takes the word,
+  // so its registers load on every edge that the gate passes. They keep their reset, because the
+  // decode also reads them after a task management IU, which writes none of them.
   wire cdb_take = command_take & (state == P_WORDS);
+  wire cdb_word4_clk;
+  wire cdb_word5_clk;
+  wire cdb_word6_clk;
+  wire cdb_word7_clk;
 
-  always @(posedge clk or negedge rst_n) begin
+  clock_gate u_cdb_word4_gate (
+    .clk         (clk),
+    .enable      (cdb_take & (word_index == 3'd4)),
+    .test_enable (1'b0),
+    .gated_clk   (cdb_word4_clk)
+  );
+
+  clock_gate u_cdb_word5_gate (
+    .clk         (clk),
+    .enable      (cdb_take & (word_index == 3'd5)),
+    .test_enable (1'b0),
+    .gated_clk   (cdb_word5_clk)
+  );
+
+  clock_gate u_cdb_word6_gate (
+    .clk         (clk),
+    .enable      (cdb_take & (word_index == 3'd6)),
+    .test_enable (1'b0),
+    .gated_clk   (cdb_word6_clk)
+  );
+
+  clock_gate u_cdb_word7_gate (
+    .clk         (clk),
+    .enable      (cdb_take & (word_index == 3'd7)),
+    .test_enable (1'b0),
+    .gated_clk   (cdb_word7_clk)
+  );
+
+  always @(posedge cdb_word4_clk or negedge rst_n) begin
     if (!rst_n) begin
       opcode <= 8'd0;
-      cdb <= 96'd0;
-    end else if (cdb_take & (word_index == 3'd4)) begin
+      cdb_word4 <= 16'd0;
+    end else begin
       opcode <= command_word[7:0];
-      cdb[15:0] <= command_word[31:16];
-    end else if (cdb_take & (word_index == 3'd5)) begin
-      cdb[47:16] <= command_word;
-    end else if (cdb_take & (word_index == 3'd6)) begin
-      cdb[79:48] <= command_word;
-    end else if (cdb_take & (word_index == 3'd7)) begin
-      cdb[95:80] <= command_word[15:0];
+      cdb_word4 <= command_word[31:16];
+    end
+  end
+
+  always @(posedge cdb_word5_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cdb_word5 <= 32'd0;
+    end else begin
+      cdb_word5 <= command_word;
+    end
+  end
+
+  always @(posedge cdb_word6_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cdb_word6 <= 32'd0;
+    end else begin
+      cdb_word6 <= command_word;
+    end
+  end
+
+  always @(posedge cdb_word7_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cdb_word7 <= 16'd0;
+    end else begin
+      cdb_word7 <= command_word[15:0];
     end
   end
 
