@@ -667,28 +667,61 @@ module uas_data_mover #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       low_valid <= 1'b0;
-      low_word <= 32'd0;
     end else if (close_out) begin
       low_valid <= 1'b0;
     end else if (data_out_take & ~wpage_discard) begin
       low_valid <= ~low_valid;
-      low_word <= data_out_word;
     end
   end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_valid <= 1'b0;
-      pair_data <= 64'd0;
-      pair_address <= 12'd0;
     end else if (close_out) begin
       pair_valid <= 1'b0;
     end else if (data_out_take & ~wpage_discard & low_valid) begin
       pair_valid <= 1'b1;
-      pair_data <= {data_out_word, low_word};
-      pair_address <= {wpage_index, wpage_address};
     end else if (load_write) begin
       pair_valid <= 1'b0;
+    end
+  end
+
+  // The low word and the pair each have a clock gate of their own, open only in their write cycle,
+  // so they load on every edge that the gate passes.
+  wire low_write = ~close_out & data_out_take & ~wpage_discard;
+  wire pair_write = low_write & low_valid;
+  wire low_clk;
+  wire pair_clk;
+
+  clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (low_write),
+    .test_enable (1'b0),
+    .gated_clk   (low_clk)
+  );
+
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (pair_write),
+    .test_enable (1'b0),
+    .gated_clk   (pair_clk)
+  );
+
+  always @(posedge low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_word <= 32'd0;
+    end else begin
+      low_word <= data_out_word;
+    end
+  end
+
+  always @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_data <= 64'd0;
+      pair_address <= 12'd0;
+    end else begin
+      pair_data <= {data_out_word, low_word};
+      pair_address <= {wpage_index, wpage_address};
     end
   end
 
