@@ -162,20 +162,34 @@ module tlp_outbound (
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       done_q <= 1'b0;
-      status_error_q <= 1'b0;
       unexpected_q <= 1'b0;
-      completion_q <= 32'h0000_0000;
-      read_data_q <= 32'h0000_0000;
     end else begin
       if (done_event | done_q)
         done_q <= done_event;
       if (unexpected_event | unexpected_q)
         unexpected_q <= unexpected_event;
-      if (done_event) begin
-        status_error_q <= matched & (completion_status[15:13] != 3'b000);
-        completion_q <= matched ? completion_status : 32'h0000_0000;
-        read_data_q <= matched ? completion_data : 32'h0000_0000;
-      end
+    end
+
+  // The results have a clock gate of their own, open only for done_event, so they load on every
+  // edge that it passes. The configuration registers show them at any time, so they keep their reset.
+  wire result_clk;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (done_event),
+    .test_enable (1'b0),
+    .gated_clk   (result_clk)
+  );
+
+  always @(posedge result_clk or negedge rst_n)
+    if (!rst_n) begin
+      status_error_q <= 1'b0;
+      completion_q <= 32'h0000_0000;
+      read_data_q <= 32'h0000_0000;
+    end else begin
+      status_error_q <= matched & (completion_status[15:13] != 3'b000);
+      completion_q <= matched ? completion_status : 32'h0000_0000;
+      read_data_q <= matched ? completion_data : 32'h0000_0000;
     end
 
   assign mailbox_done = done_q;
