@@ -154,35 +154,60 @@ module tlp_execute (
   wire write_accept = write_valid & (write_page ? w_grant : queue_grant);
 
   always @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+    if (!rst_n)
       low_valid <= 1'b0;
-      low_data <= 32'h0000_0000;
-      low_be <= 4'h0;
-    end else if (write_take) begin
+    else if (write_take)
       low_valid <= ~write_issue;
-      if (~write_issue) begin
-        low_data <= memory_word;
-        low_be <= word_be;
-      end
-    end
 
   always @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+    if (!rst_n)
       write_valid <= 1'b0;
+    else if (write_load)
+      write_valid <= 1'b1;
+    else if (write_accept)
+      write_valid <= 1'b0;
+
+  // The low half and the merged write each have a clock gate of their own, open only in their write
+  // cycle, so they load on every edge that the gate passes.
+  wire low_clk;
+  wire write_word_clk;
+
+  clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (write_take & ~write_issue),
+    .test_enable (1'b0),
+    .gated_clk   (low_clk)
+  );
+
+  clock_gate u_write_word_gate (
+    .clk         (clk),
+    .enable      (write_load),
+    .test_enable (1'b0),
+    .gated_clk   (write_word_clk)
+  );
+
+  always @(posedge low_clk or negedge rst_n)
+    if (!rst_n) begin
+      low_data <= 32'h0000_0000;
+      low_be <= 4'h0;
+    end else begin
+      low_data <= memory_word;
+      low_be <= word_be;
+    end
+
+  always @(posedge write_word_clk or negedge rst_n)
+    if (!rst_n) begin
       write_page <= 1'b0;
       write_target <= TARGET_SUBMISSION;
       write_index <= 12'h000;
       write_data <= 64'h0;
       write_be <= 8'h00;
-    end else if (write_load) begin
-      write_valid <= 1'b1;
+    end else begin
       write_page <= write_map_page;
       write_target <= write_map_completion ? TARGET_COMPLETION : write_map_prp ? TARGET_PRP : TARGET_SUBMISSION;
       write_index <= write_map_index;
       write_data <= merged_data;
       write_be <= merged_be;
-    end else if (write_accept) begin
-      write_valid <= 1'b0;
     end
 
   // read issue
@@ -342,15 +367,26 @@ module tlp_execute (
   wire completion_take = (state == STATE_COMPLETION) & (packet_ended | in_valid);
 
   always @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+    if (!rst_n)
       completion_pulse <= 1'b0;
+    else if (completion_take | completion_pulse)
+      completion_pulse <= completion_take;
+
+  // the captured word behind a clock gate of its own, open only for completion_take
+  wire capture_clk;
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (completion_take),
+    .test_enable (1'b0),
+    .gated_clk   (capture_clk)
+  );
+
+  always @(posedge capture_clk or negedge rst_n)
+    if (!rst_n)
       captured_data <= 32'h0000_0000;
-    end else begin
-      if (completion_take | completion_pulse)
-        completion_pulse <= completion_take;
-      if (completion_take)
-        captured_data <= packet_ended ? 32'h0000_0000 : in_data;
-    end
+    else
+      captured_data <= packet_ended ? 32'h0000_0000 : in_data;
 
   assign completion_valid = completion_pulse;
   assign completion_tag = header2[15:8];
@@ -390,31 +426,9 @@ module tlp_execute (
     if (!rst_n) begin
       state <= STATE_HEADER;
       header_index <= 2'd0;
-      header_format <= 2'b00;
-      header_type <= 5'b00000;
-      header_class <= 3'd0;
-      header_poisoned <= 1'b0;
-      header_attr <= 2'd0;
-      header_length <= 10'd0;
-      header1 <= 32'h0000_0000;
-      header2 <= 32'h0000_0000;
-      header3 <= 30'h0000_0000;
       packet_ended <= 1'b0;
     end else begin
       if (header_take) begin
-        case (header_index)
-          2'd0: begin
-            header_format <= in_data[30:29];
-            header_type <= in_data[28:24];
-            header_class <= in_data[22:20];
-            header_poisoned <= in_data[14];
-            header_attr <= in_data[13:12];
-            header_length <= in_data[9:0];
-          end
-          2'd1: header1 <= in_data;
-          2'd2: header2 <= in_data;
-          default: header3 <= in_data[31:2];
-        endcase
         header_index <= (header_done | in_last) ? 2'd0 : header_index + 2'd1;
         packet_ended <= in_last;
       end else if (write_take & final_word) begin
@@ -463,6 +477,57 @@ module tlp_execute (
           state <= STATE_HEADER;
       endcase
     end
+
+  // Header words. Each has a clock gate of its own, open only in the cycle that takes the word, so
+  // it loads on every edge that the gate passes.
+  wire [3:0] header_clk;
+
+  genvar word;
+  generate
+    for (word = 0; word < 4; word = word + 1) begin : g_header_gate
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (header_take & (header_index == word)),
+        .test_enable (1'b0),
+        .gated_clk   (header_clk[word])
+      );
+    end
+  endgenerate
+
+  always @(posedge header_clk[0] or negedge rst_n)
+    if (!rst_n) begin
+      header_format <= 2'b00;
+      header_type <= 5'b00000;
+      header_class <= 3'd0;
+      header_poisoned <= 1'b0;
+      header_attr <= 2'd0;
+      header_length <= 10'd0;
+    end else begin
+      header_format <= in_data[30:29];
+      header_type <= in_data[28:24];
+      header_class <= in_data[22:20];
+      header_poisoned <= in_data[14];
+      header_attr <= in_data[13:12];
+      header_length <= in_data[9:0];
+    end
+
+  always @(posedge header_clk[1] or negedge rst_n)
+    if (!rst_n)
+      header1 <= 32'h0000_0000;
+    else
+      header1 <= in_data;
+
+  always @(posedge header_clk[2] or negedge rst_n)
+    if (!rst_n)
+      header2 <= 32'h0000_0000;
+    else
+      header2 <= in_data;
+
+  always @(posedge header_clk[3] or negedge rst_n)
+    if (!rst_n)
+      header3 <= 30'h0000_0000;
+    else
+      header3 <= in_data[31:2];
 
   // request fields
   always @(posedge clk or negedge rst_n)
