@@ -116,8 +116,10 @@ foreach workload $workloads {
   lassign [dict get $class_power $workload sram] internal switching
   set sram [expr {$internal + $switching}]
   set standard 0.0
-  # decap and fill cells leak, and the power check counts them with the standard cells
+  # Decap and fill cells leak, and the power check counts them with the standard cells. A
+  # layout before routing has none, and so no fill class.
   foreach class {clock sequential combinational fill} {
+    if {$class eq "fill" && ![dict exists $class_power $workload fill]} continue
     lassign [dict get $class_power $workload $class] internal switching leakage
     set standard [expr {$standard + $internal + $switching + $leakage}]
   }

@@ -239,9 +239,10 @@ proc is_port_register {inst} {
   return 0
 }
 
-# Classes of sink. A unit gate stands at the root of a unit's tree (u_core/u_NAME_gate); every
-# other gate is a register-level one. Lockup latches join the scan chains between trees, and
-# crossing registers are the two stages of each synchronizer.
+# Classes of sink. A unit gate stands at the root of a unit's tree (u_core/u_NAME_gate, and the
+# copies that the layout makes of it); every other gate is a register-level one. Lockup latches
+# join the scan chains between trees, and crossing registers are the two stages of each
+# synchronizer.
 proc sink_class {inst unit words} {
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock]} { return sram }
@@ -254,7 +255,7 @@ proc sink_class {inst unit words} {
   return ungated
 }
 proc is_unit_gate {inst} {
-  regexp {^u_core/u_[a-z]+_gate/u_cell$} [plain_name $inst]
+  regexp {^u_core/u_[a-z]+_gate/u_cell(_part_[0-9]+)?$} [plain_name $inst]
 }
 
 # In shift mode the core clock runs every tree through the test muxes, and each sink keeps

@@ -101,6 +101,8 @@ foreach inst [get_cells *] {
   if {$is_register} {
     incr registers
   }
+  # A copy of a unit clock gate that the layout made switches as the gate itself.
+  regsub {^(u_core/u_[a-z]+_gate/u_cell)_part_[0-9]+$} $key {\1} key
   set pin_iterator [$inst pin_iterator]
   while {[$pin_iterator has_next]} {
     set pin [$pin_iterator next]
