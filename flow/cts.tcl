@@ -41,18 +41,114 @@ proc find_inst {name} {
   error "no instance $name"
 }
 
-# Unit clock gates beside the point where the core clock enters the core, so that each
-# unit's tree starts at the root gate and not below a branch of another tree.
 set core [$block getCoreArea]
 set clock_pin [[$block findInst u_pad_core_clk] findITerm p2c]
 set root_x [expr {([[$clock_pin getBBox] xMin] + [[$clock_pin getBBox] xMax]) / 2}]
-set root_y [expr {[$core yMax] - 20000}]
-set offset -15000
+
+# Unit clock gates stand among the registers that they clock, so that the tree below each
+# is short and the long wires lie on the root gate's tree, where the builder balances them.
+# A unit whose loads spread over more than unit_span um in either direction gets one copy
+# of its gate for each part, cut where the loads fall apart best (two-means along the
+# longer side). Each gate stands on its part's load nearest to the part's mean, fixed, since
+# the tree builder otherwise moves gates to places of its own.
+set unit_span 700.0
+set least_part 16
+proc load_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm
+}
+proc split_loads {loads} {
+  global unit_span least_part
+  set spans {}
+  foreach axis {0 1} {
+    set values [lmap load $loads { lindex $load $axis }]
+    lappend spans [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+  }
+  set axis [expr {[lindex $spans 1] > [lindex $spans 0]}]
+  if {[lindex $spans $axis] <= $unit_span || [llength $loads] < 2 * $least_part} {
+    return [list $loads]
+  }
+  set loads [lsort -integer -index $axis $loads]
+  set count [llength $loads]
+  set total 0.0
+  set squares 0.0
+  set sums {}
+  foreach load $loads {
+    set value [expr {double([lindex $load $axis])}]
+    set total [expr {$total + $value}]
+    set squares [expr {$squares + $value * $value}]
+    lappend sums [list $total $squares]
+  }
+  set best -1
+  for {set index $least_part} {$index <= $count - $least_part} {incr index} {
+    lassign [lindex $sums [expr {$index - 1}]] left left_squares
+    set right [expr {$total - $left}]
+    set right_squares [expr {$squares - $left_squares}]
+    set cost [expr {$left_squares - $left * $left / $index + $right_squares - $right * $right / ($count - $index)}]
+    if {$best < 0 || $cost < $best_cost} {
+      set best $index
+      set best_cost $cost
+    }
+  }
+  concat [split_loads [lrange $loads 0 [expr {$best - 1}]]] [split_loads [lrange $loads $best end]]
+}
+proc part_center {part} {
+  set x 0.0
+  set y 0.0
+  foreach load $part {
+    set x [expr {$x + [lindex $load 0]}]
+    set y [expr {$y + [lindex $load 1]}]
+  }
+  set x [expr {$x / [llength $part]}]
+  set y [expr {$y / [llength $part]}]
+  set best ""
+  foreach load $part {
+    set distance [expr {abs([lindex $load 0] - $x) + abs([lindex $load 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $load
+      set best_distance $distance
+    }
+  }
+  lrange $best 0 1
+}
+set unit_gates {}
 foreach inst [$block getInsts] {
-  if {![regexp {^u_core/u_[a-z]+_gate/u_cell$} [plain_name $inst]]} continue
-  $inst setLocation [expr {$root_x + $offset}] $root_y
-  incr offset 10000
-  puts "clock tree: unit gate [plain_name $inst] moved beside the core clock entry"
+  if {[regexp {^u_core/u_[a-z]+_gate/u_cell$} [plain_name $inst]]} {
+    lappend unit_gates $inst
+  }
+}
+set fixed_gates {}
+set gate_parts {}
+foreach gate $unit_gates {
+  set output [net_of $gate GCLK]
+  set loads [lmap iterm [$output getITerms] { expr {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock] ? [continue] : [load_point $iterm]} }]
+  set parts [split_loads $loads]
+  set copy 0
+  foreach part $parts {
+    if {$copy == 0} {
+      set inst $gate
+    } else {
+      set inst [odb::dbInst_create $block [$gate getMaster] [$gate getName]_part_$copy]
+      foreach pin {CLK GATE SCE} {
+        [$inst findITerm $pin] connect [net_of $gate $pin]
+      }
+      set net [odb::dbNet_create $block [$output getName]_part_$copy]
+      $net setSigType CLOCK
+      [$inst findITerm GCLK] connect $net
+      foreach load $part {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      dict lappend gate_parts [$output getName] $net
+    }
+    lassign [part_center $part] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend fixed_gates $inst
+    puts "clock tree: unit gate [plain_name $inst] with [llength $part] loads at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um"
+    incr copy
+  }
 }
 
 # The root gate of the core clock stands beside the clock entry, fixed there once legal, so
@@ -187,6 +283,20 @@ detailed_placement
 foreach inst [list $usb_mux $pcie_mux $root_gate] {
   $inst setPlacementStatus FIRM
 }
+
+# The register gates on the usb and pcie trunks stay where placement put them, beside the
+# clock entry, and so do the unit gates.
+foreach mux [list $usb_mux $pcie_mux] {
+  foreach iterm [[net_of $mux X] getITerms] {
+    if {[string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+      lappend fixed_gates [$iterm getInst]
+    }
+  }
+}
+foreach inst $fixed_gates {
+  $inst setPlacementStatus FIRM
+}
+puts "clock tree: [llength $fixed_gates] unit and trunk gates fixed"
 
 # The memories' clock pins stay off the tree builder, which would give them a tree of their
 # own and clock the banks up to 1 ns before the registers. Each is hung on its own gated
@@ -370,11 +480,11 @@ set_propagated_clock [all_clocks]
 detailed_placement
 check_placement
 
-# Each memory's clock pin gets a buffer of its own beside the pin, fed from a net of its own
-# gated clock's tree (below the gate, through buffers only) that has room for one more load.
-# Of the nets within 400 um, the one whose driver switches closest to the median register
-# arrival of the domain, less the buffer and a designed offset, is taken; with none in
-# reach, the nearest. An early memory clock eases the hold of its write pins and the setup
+# Each memory's clock pin gets a buffer of its own, fed from a net of its own
+# gated clock's tree (below the gate or a copy of it, through buffers only) that has room for
+# one more load. Nets within 400 um are ranked by how close their driver switches to the
+# median register arrival of the domain, less the buffer and a designed offset, and nets out
+# of reach by distance. An early memory clock eases the hold of its write pins and the setup
 # of its read data, and the offset keeps it inside the tree's skew.
 set memory_offset 0.1
 set memory_buffer_delay 0.15
@@ -387,12 +497,32 @@ foreach pin [all_registers -clock_pins] {
   if {[llength [get_property $pin clocks]] == 0} continue
   dict lappend register_arrivals [get_name [lindex [get_property $pin clocks] 0]] [get_property $pin arrival_max_rise]
 }
+proc hook_memory_buffer {buffer source distance count} {
+  global block db core
+  if {$distance <= 200000} {
+    [$buffer findITerm A] connect $source
+    return ""
+  }
+  set feed [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] memory_feed_buffer_$count]
+  lassign [pin_center [driver_of $source]] x y
+  $feed setLocation [expr {min(max($x, [$core xMin] + 8000), [$core xMax] - 20000)}] [expr {min(max($y, [$core yMin] + 4000), [$core yMax] - 8000)}]
+  $feed setPlacementStatus PLACED
+  set net [odb::dbNet_create $block memory_feed_$count]
+  $net setSigType CLOCK
+  [$feed findITerm A] connect $source
+  [$feed findITerm X] connect $net
+  [$buffer findITerm A] connect $net
+  return $feed
+}
 set count 0
 set memory_buffers {}
 foreach memory $memory_clocks {
   lassign $memory inst root
   lassign [pin_center [$inst findITerm A_CLK]] pin_x pin_y
   set nets [list $root]
+  if {[dict exists $gate_parts [$root getName]]} {
+    lappend nets {*}[dict get $gate_parts [$root getName]]
+  }
   set candidates {}
   while {[llength $nets]} {
     set nets [lassign $nets net]
@@ -414,16 +544,12 @@ foreach memory $memory_clocks {
   set clock [get_name [lindex [get_property [get_pins [[[driver_of $root] getInst] getName]/GCLK] clocks] 0]]
   set arrivals [lsort -real [dict get $register_arrivals $clock]]
   set target [expr {[lindex $arrivals [expr {[llength $arrivals] / 2}]] - $memory_offset - $memory_buffer_delay}]
-  set best ""
+  set ranked {}
   foreach candidate $candidates {
     lassign $candidate net arrival distance
-    set cost [expr {$distance <= 400000 ? abs($arrival - $target) : 1000.0 + $distance}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best $candidate
-      set best_cost $cost
-    }
+    lappend ranked [list {*}$candidate [expr {$distance <= 400000 ? abs($arrival - $target) : 1000.0 + $distance}]]
   }
-  if {$best eq ""} {
+  if {[llength $ranked] == 0} {
     error "no net of [$root getName] has room for [plain_name $inst]"
   }
   set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] memory_clock_buffer_$count]
@@ -431,13 +557,56 @@ foreach memory $memory_clocks {
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block memory_clock_$count]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [lindex $best 0]
   [$buffer findITerm X] connect $net
   [$inst findITerm A_CLK] connect $net
+
+  # The four best by that estimate are tried, and the one that clocks the memory closest to
+  # the median less the offset is kept: a long wire from the net, or a net that another
+  # memory's buffer drives, can make the estimate late by 0.4 ns. What the wire makes the
+  # net's other loads later counts against a net as well. A net over 200 um away feeds a
+  # second buffer beside its driver, which drives the long wire, so that neither the net's
+  # other loads nor the memory's clock pin see a slow edge.
+  set trials [lrange [lsort -real -index 3 $ranked] 0 3]
+  estimate_parasitics -placement
+  set before {}
+  foreach candidate $trials {
+    foreach iterm [[lindex $candidate 0] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        dict set before [$iterm getId] [arrival_at $iterm]
+      }
+    }
+  }
+  set best ""
+  foreach candidate $trials {
+    lassign $candidate source arrival distance
+    set feed [hook_memory_buffer $buffer $source $distance $count]
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise]
+    set later 0.0
+    foreach iterm [$source getITerms] {
+      if {![$iterm isOutputSignal] && [dict exists $before [$iterm getId]]} {
+        set later [expr {max($later, [arrival_at $iterm] - [dict get $before [$iterm getId]])}]
+      }
+    }
+    set miss [expr {abs($arrival - $target - $memory_buffer_delay) + $later}]
+    if {$best eq "" || $miss < $best_miss} {
+      set best $candidate
+      set best_miss $miss
+      set best_arrival $arrival
+    }
+    [$buffer findITerm A] disconnect
+    if {$feed ne ""} {
+      set feed_net [net_of $feed X]
+      odb::dbInst_destroy $feed
+      odb::dbNet_destroy $feed_net
+    }
+  }
+  lassign $best source arrival distance
+  hook_memory_buffer $buffer $source $distance $count
   lappend memory_buffers [list $inst $buffer]
   incr count
-  puts [format "clock tree: %s on %s through a buffer, driver at %.3f ns against %.3f, %.0f um away" [plain_name $inst] \
-    [[lindex $best 0] getName] [lindex $best 1] $target [ord::dbu_to_microns [lindex $best 2]]]
+  puts [format "clock tree: %s on %s through a buffer, driver at %.3f ns, memory at %.3f against %.3f, %.0f um away" [plain_name $inst] \
+    [[lindex $best 0] getName] [lindex $best 1] $best_arrival [expr {$target + $memory_buffer_delay}] [ord::dbu_to_microns [lindex $best 2]]]
 }
 detailed_placement
 check_placement
@@ -464,7 +633,7 @@ proc delay_branch {name buffer pins target} {
   set cells {}
   foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1} {
     while {1} {
-      set input [$buffer findITerm A]
+      set input [$buffer findITerm [expr {[$buffer findITerm A] ne "NULL" ? "A" : "CLK"}]]
       set feed [$input getNet]
       set delay [odb::dbInst_create $block [$db findMaster $cell] ${name}_delay_[llength $cells]]
       $delay setLocation {*}[$buffer getLocation]
@@ -491,6 +660,65 @@ proc delay_branch {name buffer pins target} {
   }
   puts [format "clock tree: %s behind %d delay cells, %.3f ns from its target" $name [llength $cells] $gap]
 }
+# Gates right below the root gate whose registers come early get delay cells in front of
+# them. Each is delayed toward an earliest register skew_target before the latest register
+# of the tree, but never so far that its own latest register passes that one. The builder
+# balances the branches behind gates only to a few tenths of a nanosecond.
+set skew_target 0.2
+proc tree_walk {net} {
+  set gates {}
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+        lappend nets [net_of $inst X]
+      } elseif {[string match sg13g2_slgcp* $master]} {
+        lappend gates $inst
+      } elseif {[is_flop $inst] || [string match sg13g2_dll* $master]} {
+        lappend pins [timing_pin $iterm]
+      }
+    }
+  }
+  list $gates $pins
+}
+proc gate_sinks {gate} {
+  set pins {}
+  set gates [list $gate]
+  while {[llength $gates]} {
+    set gates [lassign $gates gate]
+    lassign [tree_walk [net_of $gate GCLK]] below found
+    lappend gates {*}$below
+    lappend pins {*}$found
+  }
+  return $pins
+}
+estimate_parasitics -placement
+set branches {}
+set latest 0.0
+foreach gate [lindex [tree_walk $tree_root] 0] {
+  set pins [gate_sinks $gate]
+  if {[llength $pins] == 0} continue
+  set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
+  set low [tcl::mathfunc::min {*}$arrivals]
+  set high [tcl::mathfunc::max {*}$arrivals]
+  set latest [expr {max($latest, $high)}]
+  lappend branches [list $gate $pins $low $high]
+}
+set count 0
+foreach branch $branches {
+  lassign $branch gate pins low high
+  set delay [expr {min($latest - $skew_target - $low, $latest - $high - 0.02)}]
+  if {$delay < 0.05} continue
+  puts [format "clock tree: %s from %.3f to %.3f ns against the latest %.3f" [plain_name $gate] $low $high $latest]
+  delay_branch skew_trim_$count $gate $pins [expr {[mean_arrival $pins] + $delay}]
+  incr count
+}
+
 set core_timing_pins {}
 foreach pin [all_registers -clock_pins] {
   if {[lsearch -exact [lmap clock [get_property $pin clocks] { get_name $clock }] core_clk] >= 0} {
@@ -502,11 +730,11 @@ set core_mean [mean_arrival $core_timing_pins]
 puts [format "clock tree: mean arrival of the %d core_clk registers %.3f ns" [llength $core_timing_pins] $core_mean]
 
 # The branch ahead of the root gate runs at idle, so its tree has small buffers and its delay
-# is a few delay cells beside the clock entry. It aims 0.15 ns after the mean, because placement
-# estimates of its long, lightly driven wires differ by up to 0.35 ns between the flow and the
-# clock-tree check, and the later aim keeps it inside the gated tree's spread by both. Each
-# memory that its buffer clocks early gets delay cells too.
-set watch_offset 0.15
+# is a few delay cells beside the clock entry, where its registers stand. It aims 0.15 ns
+# before the mean: the routed layout has a delay cell about as slow as this estimate does,
+# but the long wires of the gated tree faster, and the two then meet. Each memory that its
+# buffer clocks early gets delay cells too.
+set watch_offset -0.15
 delay_branch core_watch_clock $watch_buffer [lmap iterm $watch_pins { timing_pin $iterm }] [expr {$core_mean + $watch_offset}]
 foreach memory $memory_buffers {
   lassign $memory inst buffer

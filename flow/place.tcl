@@ -15,6 +15,54 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # repair behind the clock tree.
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_antennanp sg13g2_fill* sg13g2_decap* sg13g2_dlygate*}
 
+# Registers that run at idle stand in a box at their clock's entry into the core, and so do
+# the register clock gates on the usb and pcie trunks. The clock wire that no gate stops is
+# then short, and the long wires of each domain lie behind a gate. Port registers stay by
+# their pads, and the root gate and test muxes are placed with the clock trees.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set entry_box 150000
+proc is_pad_side {net direction} {
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isPad]} { return 1 }
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+    if {$direction eq "out" && [$iterm isInputSignal] && [is_pad_side [[$inst findITerm [expr {[string match *inv* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet] out]} { return 1 }
+    if {$direction eq "in" && [$iterm isOutputSignal] && [is_pad_side [[$inst findITerm A] getNet] in]} { return 1 }
+  }
+  return 0
+}
+proc is_port_register {inst} {
+  foreach {pin direction} {Q out D in} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [is_pad_side [$iterm getNet] $direction]} { return 1 }
+  }
+  return 0
+}
+foreach {name pad net} [list \
+  usb u_pad_usb_clk [[[$block findInst u_core/u_clock_reset/u_usb_clock_mux/u_cell] findITerm X] getNet] \
+  pcie u_pad_pcie_rx_clk [[[$block findInst u_core/u_clock_reset/u_pcie_clock_mux/u_cell] findITerm X] getNet] \
+  core u_pad_core_clk [[$block findITerm u_pad_core_clk/p2c] getNet]] {
+  set box [[$block findInst $pad] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $entry_box / 2), [$core xMax] - $entry_box / 2)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $entry_box / 2), [$core yMax] - $entry_box / 2)}]
+  set region [odb::dbRegion_create $block ${name}_clock_entry]
+  odb::dbBox_create $region [expr {$x - $entry_box / 2}] [expr {$y - $entry_box / 2}] [expr {$x + $entry_box / 2}] [expr {$y + $entry_box / 2}]
+  set group [odb::dbGroup_create $region ${name}_always_on]
+  set members 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_IOPad* $master] || [string match */u_root_gate/* [$inst getName]]} continue
+    if {![string match sg13g2_slgcp* $master] && [is_port_register $inst]} continue
+    $group addInst $inst
+    incr members
+  }
+  puts "place: $members always-on registers and gates of $name in [ord::dbu_to_microns $entry_box] um beside [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+}
+
 # Ports stay on their pads: each already has a pad cell as its buffer.
 set place_density 0.55
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
