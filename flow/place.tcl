@@ -18,10 +18,13 @@ set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_s
 # Registers that run at idle stand in a box at their clock's entry into the core, and so do
 # the register clock gates on the usb and pcie trunks. The clock wire that no gate stops is
 # then short, and the long wires of each domain lie behind a gate. Port registers stay by
-# their pads, and the root gate and test muxes are placed with the clock trees.
+# their pads, and the root gate and test muxes are placed with the clock trees. The box keeps
+# 20 um from the core edge, where the test mux and the port registers go: filled to the
+# edge, it pushed the usb test mux 140 um from its pad, 0.11 ns on the USB output budget.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set entry_box 150000
+set entry_margin 20000
 proc is_pad_side {net direction} {
   if {$net eq "NULL"} { return 0 }
   foreach iterm [$net getITerms] {
@@ -45,8 +48,9 @@ foreach {name pad net} [list \
   pcie u_pad_pcie_rx_clk [[[$block findInst u_core/u_clock_reset/u_pcie_clock_mux/u_cell] findITerm X] getNet] \
   core u_pad_core_clk [[$block findITerm u_pad_core_clk/p2c] getNet]] {
   set box [[$block findInst $pad] getBBox]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $entry_box / 2), [$core xMax] - $entry_box / 2)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $entry_box / 2), [$core yMax] - $entry_box / 2)}]
+  set reach [expr {$entry_margin + $entry_box / 2}]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $reach), [$core xMax] - $reach)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $reach), [$core yMax] - $reach)}]
   set region [odb::dbRegion_create $block ${name}_clock_entry]
   odb::dbBox_create $region [expr {$x - $entry_box / 2}] [expr {$y - $entry_box / 2}] [expr {$x + $entry_box / 2}] [expr {$y + $entry_box / 2}]
   set group [odb::dbGroup_create $region ${name}_always_on]
