@@ -50,7 +50,9 @@ set root_x [expr {([[$clock_pin getBBox] xMin] + [[$clock_pin getBBox] xMax]) / 
 # A unit whose loads spread over more than unit_span um in either direction gets one copy
 # of its gate for each part, cut where the loads fall apart best (two-means along the
 # longer side). Each gate stands on its part's load nearest to the part's mean, fixed, since
-# the tree builder otherwise moves gates to places of its own.
+# the tree builder otherwise moves gates to places of its own. The equivalence check of the
+# routed netlist ends without a verdict on the copies (over a thousand registers find no
+# partner); a unit_span above the core's side makes none, at about 0.1 ns more core_clk skew.
 set unit_span 700.0
 set least_part 16
 proc load_point {iterm} {
