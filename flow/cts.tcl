@@ -52,9 +52,10 @@ set root_x [expr {([[$clock_pin getBBox] xMin] + [[$clock_pin getBBox] xMax]) / 
 # of its gate for each part, cut where the loads fall apart best (two-means along the
 # longer side). Each gate stands on its part's load nearest to the part's mean, fixed, since
 # the tree builder otherwise moves gates to places of its own. The equivalence check of the
-# routed netlist ends without a verdict on the copies (over a thousand registers find no
-# partner); a unit_span above the core's side makes none, at about 0.1 ns more core_clk skew.
-set unit_span 700.0
+# routed netlist ends without a verdict on copies (over a thousand registers find no
+# partner), so unit_span lies above the core's side and makes none, at about 0.1 ns more
+# core_clk skew than with copies at 700 um.
+set unit_span 2400.0
 set least_part 16
 proc load_point {iterm} {
   set box [[$iterm getInst] getBBox]
