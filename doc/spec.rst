@@ -99,11 +99,13 @@ Clock trees
 The trees are built with buffers only, eight loads at most on every net, and the port registers on
 branches of their own. At idle the root gate and the unit gates are closed, and only the parts of the
 trees that no gate stands above run: the usb and pcie trunks below their test muxes, and core_clk
-ahead of the root gate. These trunks are kept short. The root gate, the usb and pcie register gates
-and the registers that run at idle stand near their clock's entry wherever their function allows,
-and the long wires lie behind gates. The port registers stay beside their pads, so the usb and pcie
-trunks still reach the pad edges. Each unit gate stands near the centre of the registers that it
-clocks, so that no unit's latest registers hang far below it. Inside one domain the skew
+ahead of the root gate. These trunks are kept short. Placement keeps the registers that run at
+idle (FIFO watch registers, synchronizers, framing and credit state, the unit enables) and the usb
+and pcie register gates in a region of 150 um beside each clock's entry, 20 um inside the core
+edge, so that the test muxes stay beside their pads. The port registers stay beside their pads, so
+the usb and pcie trunks still reach the pad edges. Each unit gate is fixed at the middle of the
+registers that it clocks before the tree is built, so that no unit's latest registers hang far
+below it, and the wire from the root gate to the unit gates is gated. Inside one domain the skew
 between the sinks of the tree (registers and memories, the port registers aside) is held to 0.5 ns at
 the slow corner, and the clock-pin slew to 0.15 ns at the typical corner (make clock-tree). Larger skew
 costs hold buffers at the memories and the port registers, and it is not needed at these periods.
