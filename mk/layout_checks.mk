@@ -38,3 +38,15 @@ clock-skew-branches: scripts/clock_skew_branches.tcl scripts/clock_tree.tcl
 	@mkdir -p $(LAYOUT_CHECKS_DIR)
 	LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_SPEF=$(LAYOUT_SPEF) BUILD_DIR=$(LAYOUT_CHECKS_DIR) CLOCK_MODE=func \
 	  CLOCK_CORNER=$(SKEW_CORNER) $(LAYOUT_CHECK_RUN) scripts/clock_skew_branches.tcl
+
+# Area and power targets of release 1.1, from the routed layout, the power check and the
+# clock-tree check; run after make power and make clock-tree.
+RELEASE_TARGETS_DIR ?= build/release_targets
+.PHONY: release-targets
+release-targets: scripts/release_targets.py
+	@mkdir -p $(RELEASE_TARGETS_DIR)
+	@$(MAKE) --no-print-directory repair-buffers BREAKDOWN_RUN=layout > $(RELEASE_TARGETS_DIR)/repair_buffers.txt 2>&1 || \
+	  { tail -5 $(RELEASE_TARGETS_DIR)/repair_buffers.txt; echo "RELEASE-TARGETS FAIL: repair-buffers did not run"; exit 1; }
+	python3 scripts/release_targets.py --figures $(RESULTS_DIR)/final.figures \
+	  --repair-buffers $(RELEASE_TARGETS_DIR)/repair_buffers.txt --power build/power/power.rpt \
+	  --clock-tree $(LAYOUT_CHECKS_DIR)/clock_tree.log
