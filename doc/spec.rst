@@ -379,7 +379,11 @@ reset must then be recovered within the period:
   of their own.
 - least delay = (0.5 + 0.05) / 0.95 - 0.22 ns at the fast corner, for removal against a capture
   clock up to the skew limit late, with 0.05 ns hold uncertainty and 0.22 ns of fast launch. The
-  fast Liberty's removal time is negative and is taken as zero.
+  fast Liberty's removal time is negative and is taken as zero. This bound is reported at
+  placement, where clocks are ideal. Once the clock tree stands, the timer's removal slack on
+  every reset pin, over all scenes, decides instead, because the watch registers and reset
+  synchronizers stand beside the clock entry and some trees are shorter than the bound while
+  their removal slack is 0.6 ns.
 - scan_en reaches its pad 40% of the 50 ns shift period after the clock edge and must settle at
   every SCE before the next edge, also the one that captures: most delay = (50 - 20 - 1.5 - setup)
   / 1.05 - 0.37 ns, 0.37 ns being the input pad.
@@ -460,7 +464,8 @@ reset must then be recovered within the period:
      - 2.372 (7.706)
      - 0.575 (0.359)
 
-Every stage from placement on checks the trees on its own wire estimate and stops on a missed bound,
+Every stage from placement on checks the trees on its own wire estimate and stops on a missed bound
+(or, from the clock tree on, on a negative removal slack),
 on a net with more than eight loads, or on a buffer of the router's on a tree net. The tree pins
 inside, which no load check reads, are held to the kit's slew limit alone.
 
