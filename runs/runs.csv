@@ -91,3 +91,12 @@ dist-5,2026-12-25,working tree after c68bcae,global route,16,62325,14838,82027,+
 tie-0,2026-12-25,be83ec9,global route (stopped by the tree check: reset_tree_usb_core least delay 0.327 under 0.359 ns),16,43755,14840,55672,+0.22,0.00,+0.25 (pcie_clk; usb_clk),+0.10 (func fast; shift +0.10),none (352 gcell edges into the 10% reserve),not routed,1517357,before the tie clusters: 10400 repair buffers at global route with 1296 on the constant nets; 1710 tie cells; 64210 cells at global route; figures from the global route stage rerun with the check's error caught
 tie-1,2026-12-25,working tree after be83ec9,detailed placement (stopped by the tie check),16,43755,14840,,,,,,,,,a load 195.1 um from its tie cell: legalization moved a flop that global placement had left over a macro
 tie-2,2026-12-25,working tree after be83ec9,global route (stopped by the tree check: reset_tree_usb_core least delay 0.310 under 0.359 ns),16,43755,14840,53891,+0.29,0.00,+0.29 (usb_clk),+0.10 (func fast; shift +0.10),none (70 gcell edges into the 10% reserve),not routed,1499034,tie clusters: 9083 repair buffers at global route (tie-0 10400) and none on a tie net; 1226 tie cells (tie-0 1710); 61970 cells at global route (tie-0 64210); figures from the global route stage rerun with the check's error caught
+rtl-1,2026-12-25,wip commits 12591d2 to 6dde56d (storage RTL of release 1.1),synthesis and detailed placement after each change (4 threads),16,43788,14838,56412,,,,,,,,crossing entries without enable and reset 73157 to 62370 placed; ring lanes 57231; landings and header 56224; pointer form 56416 (no gain); landing resets off 56412; hold-mux flops 7647 to 590; bench 24 of 24 and equivalence at each step
+rtl-depth-1,2026-12-25,6dde56d with the outbound crossing at 32 words (not committed),bench runs and seeds 1 to 8 of full_load,16,,,53322,,,,,,,,all 24 bench runs pass at 32 words but full load misses 90 MB/s at seeds 2 4 5 8 (four-state) and 2 (two-state); at 64 words all 16 pass; depth kept at 64 (review row S3)
+gate-1,2026-12-25,wip commits b353b97 to 1f95f14,synthesis and detailed placement after each group (4 threads),16,42600,14840,54518,+0.54,0.00,,,,,,own gates for the CDB words, data-out low word and pair, mailbox results, executor header and write words: 55672 to 54518 placed; hold-mux flops 557 to 128; bench, reset check, directed test and equivalence pass at each step
+clk-f,2026-12-25,wip-clk fcea124 and aac9a91 on release 1.0.1's RTL,make layout and make power (4 threads),16,62325,14838,,+0.010,0.00,+0.18 (usb_clk),+0.04,none,0,,clock entry regions and unit gates with copies: idle 2.255 of 19.561 mW (11.5%); core_clk skew 0.349 ns; equivalence of the routed netlist undecided (1203 registers without partner); copies not kept
+clk-g,2026-12-25,the same with unit_span above the core side,make layout (4 threads),16,62325,14838,,,,,,,,,no gate copies: equivalence passes in 26 s; core_clk skew 0.457 ns
+route-11,2026-12-25,int branch with RTL 6dde56d and b4cd305 and the trees of d791aef,make layout (8 threads),16,43755,14840,64210,+0.010,0.00,+0.19 (pcie_clk; usb_clk),+0.06 (fast),none,0,1517357,first layout of the release 1.1 storage RTL: power rose to 21.685 mW full load and 3.523 mW idle (16.2%); core_clk skew 0.505 ns; 10400 repair buffers with 1284 on the one tie net
+route-12,2026-12-25,int branch with the tie clusters,make layout (3 threads),16,43755,14840,61970,+0.010,0.00,+0.21 (usb_clk),+0.06 (fast),none,0,1499034,tie clusters take the 1284 buffers off the constant net; scan shift passes with 7360 tied flops counted apart
+removal-demo-1,2026-12-25,route-12's global route with 1.0 ns of hold uncertainty on every clock (not committed),the tree check alone,16,,,,,,,,,,,the removal branch of the tree check fails on every reset tree (slack -0.157 to -0.345 ns) and exits 1
+route-13,2026-12-25,dfed69e (int merged into main),make layout (8 threads),16,42600,14840,61797,+0.010,0.00,+0.25 (usb_clk),+0.06 (fast),none,0,1502878,release 1.1 RTL with own gates for the remaining hold muxes; clock entry regions and unit gates at their registers without copies; trees and tie clusters
