@@ -306,7 +306,8 @@ capture with the new enables, and the outbound stream's worst gap, and reported 
      - medium
      - The table names the reset or signal that clears each guard, and says that the transmit
        header words are read across a soft reset by design.
-     - bench runs soft_reset and reset_sweep on the release 1.1 RTL, not run yet
+     - bench runs soft_reset and reset_sweep, which pass on the release 1.1 RTL at every step
+       (rtl-1, gate-1) and on dfed69e
    * - S3
      - Halving the outbound crossing to 32 words holds inbound execution about 1 us longer behind
        each 512-byte read, so the inbound link stops, which changes throughput and credit timing at
