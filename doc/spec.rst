@@ -705,9 +705,9 @@ scan shift at 20 MHz with 0101 in every chain it is 1.20% on VDD (scan-power-4, 
 Where the size goes
 -------------------
 
-The chip came out at 62,325 synthesized cells with 14,838 registers, and 81,522 placed standard
-cells in route-10, against about 32,000 placed cells in the plan. The tables below show where they
-go. Synthesis flattens the hierarchy, so only registers and clock gates keep the path of their unit
+Release 1.1 comes out at 42,600 synthesized cells with 14,840 registers, and 61,797 placed
+standard cells in route-13, against about 32,000 placed cells in the plan and 81,522 in release
+1.0.1 (route-10). The tables below show where they go. Synthesis flattens the hierarchy, so only registers and clock gates keep the path of their unit
 in their names. A register is counted with the storage item whose name pattern it matches (the
 patterns are listed below). A logic cell is counted with the item that has the largest share of its
 inputs, where every input weighs the same and an input from another logic cell passes on that cell's
@@ -716,73 +716,76 @@ behind such a multiplexer leans toward it as well, so the logic columns are appr
 register columns are exact. Areas come from the cells' LEF outlines, with the flops before their swap
 to scan flops. The unit tag_table sits inside uas_unit in the netlist and is shown apart.
 
-The TLP unit holds 41% of the synthesized standard-cell area. Three register stores make up almost
-half of that area for the whole chip: the USB crossings (2,590 registers, 17.3%), the TLP receive ring of 72 words of 32 bits
-(2,362 registers with its framing and credits, 16.2%) and the outbound crossing of 64 words of 33 bits
-(2,174 registers, 14.5%). The layout adds 25,905 cells to the 55,617 synthesized standard cells that
-it keeps, most of them repair buffers (16,806), clock tree buffers and delay cells (3,719) and hold
-buffers (3,193, of which about 730 were added for scan capture in route-10).
+The TLP unit holds 38% of the synthesized standard-cell area. Three register stores make up 43% of
+it for the whole chip: the USB crossings (2,590 registers, 15.5%), the TLP receive ring of 72 words
+of 32 bits (2,364 registers with its framing and credits, 14.7%) and the outbound crossing of 64
+words of 33 bits (2,174 registers, 12.7%). Since storage behind its own gate loads without an
+enable, these stores carry no hold multiplexer, and their logic is mostly the read multiplexer. The
+layout adds 22,576 cells to the 39,221 synthesized standard cells that it keeps: repair buffers
+(9,324), the scan enable and reset trees (3,932), hold buffers (3,882), clock tree buffers and delay
+cells (3,841), tie clusters (1,210, which also tie the SRAMs' unused pins), logic rebuilt by timing
+repair (364) and the scan lockup latches with their ties (23).
 
 .. cell_breakdown begin
 
 The tables up to the end of this section are written by scripts/cell_breakdown.py (make
 cell-breakdown) from the synthesized netlist (synth.v) and the routed DEF (final.def) of run
-route-10.
+route-13.
 
-.. table:: Synthesized cells by unit, run route-10
+.. table:: Synthesized cells by unit, run route-13
 
    =============== ========= =========== ====== ====== ========= ============ ==================
-   unit            registers clock gates logic  cells  area um2  of std cells placed in route-10
+   unit            registers clock gates logic  cells  area um2  of std cells placed in route-13
    =============== ========= =========== ====== ====== ========= ============ ==================
-   usb_fifo_port   3,056     131         9,910  13,097 241,185   20.4%        11,829
-   uas_unit        1,180     125         5,509  6,814  109,927   9.3%         5,990
-   tag_table       411       67          1,093  1,571  33,980    2.9%         1,561
-   cmd_builder     1,903     393         4,705  7,001  150,225   12.7%        6,479
-   correlator      74        17          393    484    8,212     0.7%         447
-   tlp_unit        5,926     252         21,437 27,615 486,061   41.0%        24,036
-   xbar            1,228     254         960    2,442  77,640    6.6%         2,215
-   config_regs     930       202         1,314  2,446  64,819    5.5%         2,384
-   spi_slave       93        19          453    565    9,059     0.8%         408
-   clock_reset     33        2           133    168    2,927     0.2%         151
-   bridge_core top 4         4           14     22     428       0.0%         17
+   usb_fifo_port   3,056     131         3,601  6,788  188,757   18.4%        6,400
+   uas_unit        1,180     131         4,674  5,985  103,424   10.1%        5,387
+   tag_table       411       67          1,048  1,526  33,644    3.3%         1,513
+   cmd_builder     1,903     395         4,580  6,878  149,507   14.6%        6,379
+   correlator      74        17          384    475    8,138     0.8%         445
+   tlp_unit        5,928     476         8,715  15,119 387,946   37.8%        13,756
+   xbar            1,228     254         931    2,413  77,306    7.5%         2,228
+   config_regs     930       202         1,440  2,572  66,158    6.4%         2,544
+   spi_slave       93        19          444    556    8,807     0.9%         401
+   clock_reset     33        2           134    169    2,881     0.3%         150
+   bridge_core top 4         4           11     19     403       0.0%         18
    SRAM macros                                  11     1,437,669              11
    pad ring                                     89     1,281,600              89
-   total           14,838    1,466       45,921 62,325 3,903,733              55,617
+   total           14,840    1,698       25,962 42,600 3,746,242              39,321
    =============== ========= =========== ====== ====== ========= ============ ==================
 
-.. table:: Registers and the logic attributed to them by storage item, run route-10
+.. table:: Registers and the logic attributed to them by storage item, run route-13
 
    ===================================== ============= ========= =============== ========= ============
    storage item                          unit          registers logic and gates area um2  of std cells
    ===================================== ============= ========= =============== ========= ============
-   USB I/O registers                     usb_fifo_port 103       27              5,213     0.4%
-   USB crossings                         usb_fifo_port 2,590     8,530           205,129   17.3%
-   USB landing buffers                   usb_fifo_port 274       1,067           22,649    1.9%
-   USB bus and IU control                usb_fifo_port 89        417             8,194     0.7%
-   IU parsing and status fields          uas_unit      400       1,843           36,034    3.0%
-   status queue                          uas_unit      140       801             14,539    1.2%
-   data mover                            uas_unit      640       2,990           59,354    5.0%
-   tag table                             tag_table     411       1,160           33,980    2.9%
-   command engine, waiting commands      cmd_builder   570       738             37,669    3.2%
-   command engine, sub-commands          cmd_builder   664       1,181           47,216    4.0%
-   command engine, pages                 cmd_builder   304       1,238           27,372    2.3%
-   command engine, builder control       cmd_builder   365       1,941           37,968    3.2%
-   command engine, correlator            correlator    74        410             8,212     0.7%
-   TLP receive ring, framing and credits tlp_unit      2,362     8,666           192,080   16.2%
-   inbound crossing                      tlp_unit      302       988             23,763    2.0%
-   TLP execution and queue memory reads  tlp_unit      727       3,699           70,208    5.9%
-   outbound TLP builder                  tlp_unit      154       398             11,547    1.0%
-   outbound crossing                     tlp_unit      2,174     7,172           171,325   14.5%
-   TLP transmitter                       tlp_unit      202       751             16,778    1.4%
-   crossbar bank write registers         xbar          664       163             37,148    3.1%
-   crossbar read data registers          xbar          512       780             35,363    3.0%
-   crossbar arbitration                  xbar          52        271             5,129     0.4%
-   configuration registers               config_regs   930       1,516           64,819    5.5%
-   SPI slave                             spi_slave     93        472             9,059     0.8%
-   clock and reset                       clock_reset   33        135             2,927     0.2%
-   other                                               9         33              789       0.1%
+   USB I/O registers                     usb_fifo_port 103       10              5,111     0.5%
+   USB crossings                         usb_fifo_port 2,590     3,055           159,426   15.5%
+   USB landing buffers                   usb_fifo_port 274       307             16,487    1.6%
+   USB bus and IU control                usb_fifo_port 89        360             7,733     0.8%
+   IU parsing and status fields          uas_unit      400       1,548           33,967    3.3%
+   status queue                          uas_unit      140       799             14,475    1.4%
+   data mover                            uas_unit      640       2,458           54,982    5.4%
+   tag table                             tag_table     411       1,115           33,644    3.3%
+   command engine, waiting commands      cmd_builder   570       640             37,032    3.6%
+   command engine, sub-commands          cmd_builder   664       1,113           46,567    4.5%
+   command engine, pages                 cmd_builder   304       1,308           28,013    2.7%
+   command engine, builder control       cmd_builder   365       1,914           37,896    3.7%
+   command engine, correlator            correlator    74        401             8,138     0.8%
+   TLP receive ring, framing and credits tlp_unit      2,364     3,071           151,448   14.7%
+   inbound crossing                      tlp_unit      302       335             18,335    1.8%
+   TLP execution and queue memory reads  tlp_unit      727       2,803           62,617    6.1%
+   outbound TLP builder                  tlp_unit      154       297             10,618    1.0%
+   outbound crossing                     tlp_unit      2,174     2,204           130,196   12.7%
+   TLP transmitter                       tlp_unit      202       464             14,363    1.4%
+   crossbar bank write registers         xbar          664       163             37,146    3.6%
+   crossbar read data registers          xbar          512       742             35,121    3.4%
+   crossbar arbitration                  xbar          52        280             5,039     0.5%
+   configuration registers               config_regs   930       1,642           66,158    6.4%
+   SPI slave                             spi_slave     93        463             8,807     0.9%
+   clock and reset                       clock_reset   33        136             2,881     0.3%
+   other                                               9         32              773       0.1%
    no register in reach                                0         0               0         0.0%
-   total                                               14,838    47,387          1,184,464
+   total                                               14,840    27,660          1,026,972
    ===================================== ============= ========= =============== ========= ============
 
 Registers under other: u_core/engine_enable (1), u_core/tlp_enable (1),
@@ -822,33 +825,35 @@ u_core/u_tlp_unit/u_pcie_up_sync/stage2_q (1), u_core/uas_enable (1), u_core/xba
    clock and reset                       ``^u_clock_reset/``
    ===================================== =================================================================================================
 
-.. table:: Placed cells by kind, run route-10
+.. table:: Placed cells by kind, run route-13
 
    ========================================== ======= =========
    kind                                       cells   area um2
    ========================================== ======= =========
-   registers (scan flops) from synthesis      14,838  943,080
-   clock gates from synthesis                 1,466   45,218
-   logic cells from synthesis                 39,213  355,056
-   scan lockup latches and their ties         24      435
-   clock tree buffers and delay cells         3,719   107,576
-   hold buffers                               3,193   42,702
-   repair buffers (slew, load, fanout, setup) 16,806  121,193
-   logic rebuilt by timing repair             567     5,313
-   tie cells at the SRAM pins                 1,696   12,309
-   standard cells placed                      81,522  1,632,882
-   antenna diodes                             9       49
-   decap cells                                179,090 2,180,326
-   fill cells                                 40,119  107,612
+   registers (scan flops) from synthesis      14,840  942,940
+   clock gates from synthesis                 1,698   52,374
+   logic cells from synthesis                 22,683  221,155
+   scan lockup latches and their ties         23      428
+   clock tree buffers and delay cells         3,841   119,545
+   scan enable and reset tree buffers         3,932   36,246
+   tie clusters                               1,210   8,782
+   hold buffers                               3,882   49,880
+   repair buffers (slew, load, fanout, setup) 9,324   68,169
+   logic rebuilt by timing repair             364     3,358
+   tie cells at the SRAM pins                 0       0
+   standard cells placed                      61,797  1,502,878
+   antenna diodes                             15      82
+   decap cells                                189,702 2,334,512
+   fill cells                                 31,094  83,397
    SRAM macros                                11      1,437,669
    I/O pads                                   89      1,281,600
    pad ring corners                           4       129,600
    pad ring fillers                           155     511,200
    bond pads                                  89      436,100
-   components                                 301,088 7,717,039
+   components                                 282,956 7,717,039
    ========================================== ======= =========
 
-6,708 synthesized cells, 6,238 of them buffers and inverters, were removed by the layout and are not
-in route-10.
+3,279 synthesized cells, 2,970 of them buffers and inverters, were removed by the layout and are not
+in route-13.
 
 .. cell_breakdown end
