@@ -1,4 +1,4 @@
-// Core soft reset against inbound and outbound TLPs in passage
+// Core and pcie soft resets against inbound and outbound TLPs in passage or waiting
 `timescale 1ns/1ps
 
 module core_reset_tlp_tb;
@@ -85,6 +85,7 @@ module core_reset_tlp_tb;
   localparam logic [7:0] REG_MEM_CONTROL = 8'h2B;
   localparam logic [7:0] REG_MEM_READ_LOW = 8'h2C;
   localparam logic [7:0] REG_MEM_READ_HIGH = 8'h2D;
+  localparam logic [31:0] CONTROL_PCIE_RESET = 32'h0000_0004;
   localparam logic [31:0] CONTROL_CORE_RESET = 32'h0000_0008;
   localparam logic [31:0] STATUS_ERRORS = 32'h0000_0F00;
 
@@ -102,6 +103,13 @@ module core_reset_tlp_tb;
   localparam logic [15:0] VICTIM_BLOCK = 16'hA400;
   localparam logic [15:0] SOURCE_BLOCK = 16'hA500;
   localparam logic [31:0] MARKER_BACKGROUND = 32'h1122_3344;
+
+  // The pcie reset case reads from an unused offset, which reads as zero, writes its waiting TLPs
+  // into one PRP word and its normal TLP into an admin CQ word.
+  localparam logic [15:0] ZERO_BLOCK = 16'hD000;
+  localparam logic [15:0] WAITING_WORD = 16'hA600;
+  localparam logic [15:0] NORMAL_WORD = 16'hC030;
+  localparam logic [63:0] WAITING_BACKGROUND = 64'h0F1E_2D3C_4B5A_6978;
 
   // Payload DWs that decode as memory-write headers, in link byte order (byte 0 in bits 31:24). Taken
   // as a header, HEADER_SHORT is a two-DW write whose next two DWs give the requester and byte enables
@@ -123,6 +131,8 @@ module core_reset_tlp_tb;
   int inbound_last = 224;
   int outbound_first = -4;
   int outbound_last = 180;
+  int pcie_first = -6;
+  int pcie_last = 32;
   int report_limit = 30;
   real watchdog_ns = 6.0e7;
 
@@ -173,9 +183,11 @@ module core_reset_tlp_tb;
     if (rst_n && pcie_rx_credit === 1'b1)
       rx_credit_pulses++;
 
-  // outbound credits: four at the first inbound credit, then one for each TLP taken
+  // outbound credits: four at the first inbound credit, then one for each TLP taken, held back
+  // while tx_credit_hold is set
   int tx_credit_pending = 0;
   bit tx_credit_started = 0;
+  bit tx_credit_hold = 0;
 
   always @(posedge pcie_rx_clk)
     if (!rst_n) begin
@@ -186,7 +198,7 @@ module core_reset_tlp_tb;
         tx_credit_started = 1;
         tx_credit_pending += 4;
       end
-      if (tx_credit_pending > 0) begin
+      if (tx_credit_pending > 0 && !tx_credit_hold) begin
         tx_credit_pending--;
         pcie_tx_credit <= 1;
       end
@@ -343,16 +355,18 @@ module core_reset_tlp_tb;
     read_register(REG_MEM_READ_HIGH, value[63:32]);
   endtask
 
-  // A core soft reset whose write (last SPI data bit) comes `offset` pcie_rx_clk cycles after the
+  // A soft reset whose write (last SPI data bit) comes `offset` pcie_rx_clk cycles after the
   // edge that samples the TLP's first byte. The TLP is launched from the fall of spi_cs_n, so the
   // offset is exact to a fraction of a cycle; the core clock drifts against both from start to start.
   real reset_write_ns = 0.0;
+  int  held_at_write = 0;
 
-  task automatic reset_during(input logic [7:0] bytes [$], input int offset);
+  task automatic reset_during(input logic [7:0] bytes [$], input int offset,
+                              input logic [31:0] control = CONTROL_CORE_RESET);
     real frame_start;
     real launch;
     fork
-      write_register(REG_CONTROL, CONTROL_CORE_RESET);
+      write_register(REG_CONTROL, control);
       begin
         @(negedge spi_cs_n);
         frame_start = $realtime;
@@ -361,6 +375,11 @@ module core_reset_tlp_tb;
         if (launch > $realtime)
           #(launch - $realtime);
         send_tlp(bytes);
+      end
+      begin
+        @(negedge spi_cs_n);
+        #(LAST_BIT_NS);
+        held_at_write = 2 + tlps_sent - rx_credit_pulses;
       end
     join
   endtask
@@ -617,6 +636,200 @@ module core_reset_tlp_tb;
     check_credits();
   endtask
 
+  // pcie reset with TLPs waiting
+
+  // The first read takes the four outbound credits, and its completions leave. The link controller
+  // then withholds credits, so the second read keeps the executor busy with its completions, and the
+  // writes sent behind it wait, the last ones whole in the bridge once pcie_rx_credit stops. None of
+  // them may be executed after the reset.
+  localparam logic [7:0] FIRST_READ_TAG = 8'h21;
+  localparam logic [7:0] HELD_READ_TAG = 8'h22;
+  localparam int WAITING_LIMIT = 8;
+
+  int waiting_count = 0;
+  int held_read_completions = 0;
+  int whole_count = 0;
+  int first_whole = 0;
+  int last_whole = 0;
+
+  function automatic logic [63:0] waiting_value(int start, int index);
+    return {8'hB0 | index[7:0], start[15:0] + 16'h2000, 8'hA5, 8'hA0 | index[7:0], start[15:0] + 16'h2000, 8'h5A};
+  endfunction
+
+  function automatic logic [63:0] normal_word_value(int start);
+    return {8'h3C, start[15:0] + 16'h6000, 8'hC3, 8'h69, start[15:0] + 16'h6000, 8'h96};
+  endfunction
+
+  // a whole-word write, the DW at the lower address first
+  function automatic void word_write(ref logic [7:0] bytes [$], input logic [15:0] offset, input logic [63:0] value);
+    put_header(bytes, 1, 2, 8'h00, 8'hFF, offset);
+    put_dword(bytes, value[31:0]);
+    put_dword(bytes, value[63:32]);
+  endfunction
+
+  function automatic logic [63:0] memory_word(logic [63:0] link_order);
+    return {memory_dword(link_order[63:32]), memory_dword(link_order[31:0])};
+  endfunction
+
+  // one completion of a 512-byte read of zeros, split at 128-byte boundaries
+  function automatic void check_zero_completion(outbound_t tlp, logic [7:0] tag, int remaining);
+    int byte_count;
+    if (tlp.bytes.size() != 140 || tlp.bytes[0] != 8'h4A || {tlp.bytes[2][1:0], tlp.bytes[3]} != 10'd32) begin
+      miss($sformatf("completion for tag %02h: %0d bytes, header %02h %02h %02h %02h, expected CplD of 32 DWs",
+                     tag, tlp.bytes.size(), tlp.bytes[0], tlp.bytes[1], tlp.bytes[2], tlp.bytes[3]));
+      return;
+    end
+    byte_count = {tlp.bytes[6][3:0], tlp.bytes[7]};
+    if (tlp.bytes[6][7:5] != 0 || byte_count != remaining || {tlp.bytes[8], tlp.bytes[9]} != SSD_ID
+        || tlp.bytes[10] != tag || tlp.bytes[11][6:0] != 0) begin
+      miss($sformatf("completion header DW1 %02h%02h%02h%02h DW2 %02h%02h%02h%02h, expected status 0, byte count %0d, requester %04h, tag %02h",
+                     tlp.bytes[4], tlp.bytes[5], tlp.bytes[6], tlp.bytes[7], tlp.bytes[8], tlp.bytes[9],
+                     tlp.bytes[10], tlp.bytes[11], remaining, SSD_ID, tag));
+      return;
+    end
+    for (int i = 12; i < 140; i++)
+      if (tlp.bytes[i] != 0) begin
+        miss($sformatf("completion for tag %02h: payload byte %0d is %02h, expected zero", tag, i - 12, tlp.bytes[i]));
+        return;
+      end
+  endfunction
+
+  // An offset above pcie_last sends writes until pcie_rx_credit stops, which sets waiting_count, and
+  // writes the reset 2 us later. The other offsets send the last write around the reset write.
+  task automatic pcie_start(input int offset);
+    logic [7:0]  bytes [$];
+    logic [63:0] word;
+    logic [63:0] expected;
+    int          sent;
+    int          remaining;
+    bit          settled;
+    real         start;
+    settled = offset > pcie_last;
+    current_offset = offset;
+    start_failed = 0;
+    start_name = settled ? "pcie start settled" : $sformatf("pcie start %0d", offset);
+    if (outbound_tlps.size() != 0) begin
+      miss("outbound TLP seen before the pcie start");
+      outbound_tlps.delete();
+    end
+    start = $realtime;
+    while (tx_credit_pending != 0 && $realtime - start < 2000.0)
+      @(posedge pcie_rx_clk);
+    tx_credit_hold = 1;
+
+    put_header(bytes, 0, 128, FIRST_READ_TAG, 8'hFF, ZERO_BLOCK);
+    send_tlp(bytes);
+    put_header(bytes, 0, 128, HELD_READ_TAG, 8'hFF, ZERO_BLOCK);
+    send_tlp(bytes);
+
+    // waiting writes
+    sent = 0;
+    if (settled) begin
+      while (sent < WAITING_LIMIT) begin
+        start = $realtime;
+        while (rx_credit_pulses - tlps_sent <= 0 && $realtime - start < 3000.0)
+          @(posedge pcie_rx_clk);
+        if (rx_credit_pulses - tlps_sent <= 0)
+          break;
+        word_write(bytes, WAITING_WORD, waiting_value(offset, sent));
+        send_tlp(bytes);
+        sent++;
+      end
+      waiting_count = sent;
+      if (sent < 3 || sent == WAITING_LIMIT)
+        miss($sformatf("pcie_rx_credit still running after %0d writes behind the held read", sent));
+      #(2000.0);
+      held_at_write = 2 + tlps_sent - rx_credit_pulses;
+      write_register(REG_CONTROL, CONTROL_PCIE_RESET);
+      reset_write_ns = u_spi.last_frame_end_ns - 2 * u_spi.half_period_ns;
+    end
+    else begin
+      while (sent < waiting_count - 1) begin
+        word_write(bytes, WAITING_WORD, waiting_value(offset, sent));
+        send_tlp(bytes);
+        sent++;
+      end
+      #(1000.0);
+      word_write(bytes, WAITING_WORD, waiting_value(offset, sent));
+      reset_during(bytes, offset, CONTROL_PCIE_RESET);
+      sent++;
+      start_name = $sformatf("pcie start %0d (reset written %0.1f ns after the last write's first byte was sampled)",
+                             offset, reset_write_ns - first_sample_ns);
+    end
+    if (settled && held_at_write != 2)
+      miss($sformatf("%0d TLPs without a credit returned at the reset write, expected 2", held_at_write));
+    if (!settled && held_at_write == 2 && offset >= 20) begin
+      if (whole_count == 0)
+        first_whole = offset;
+      last_whole = offset;
+      whole_count++;
+    end
+    #(1000.0);
+    check_status();
+
+    // the first read's four completions, then only the held read's
+    tx_credit_hold = 0;
+    #(3000.0);
+    if (outbound_open)
+      miss("outbound TLP still open 3 us after the credits were given back");
+    // The specification leaves open whether the held read goes on after the release, so its
+    // completions may follow, in order from any point.
+    for (int i = 0; i < outbound_tlps.size(); i++) begin
+      if (i < 4)
+        check_zero_completion(outbound_tlps[i], FIRST_READ_TAG, 512 - 128 * i);
+      else if (outbound_tlps[i].bytes.size() < 12 || outbound_tlps[i].bytes[10] != HELD_READ_TAG) begin
+        miss($sformatf("outbound TLP %0d after the first read's completions is not for the held read (header %02h)",
+                       i, outbound_tlps[i].bytes[0]));
+        break;
+      end
+      else begin
+        if (i == 4)
+          remaining = {outbound_tlps[i].bytes[6][3:0], outbound_tlps[i].bytes[7]};
+        check_zero_completion(outbound_tlps[i], HELD_READ_TAG, remaining);
+        remaining -= 128;
+        held_read_completions++;
+      end
+    end
+    if (outbound_tlps.size() < 4)
+      miss($sformatf("%0d completions for the first read, expected 4", outbound_tlps.size()));
+    outbound_tlps.delete();
+
+    // a normal write after the release
+    expected = normal_word_value(offset);
+    word_write(bytes, NORMAL_WORD, expected);
+    send_tlp(bytes);
+    #(500.0);
+    memory_read(NORMAL_WORD, word);
+    if (word !== memory_word(expected))
+      miss($sformatf("normal write after the release: word reads %h, expected %h", word, memory_word(expected)));
+
+    // none of the waiting writes executed
+    memory_read(WAITING_WORD, word);
+    if (word !== WAITING_BACKGROUND) begin
+      int landed;
+      landed = -1;
+      for (int i = 0; i < sent; i++)
+        if (word === memory_word(waiting_value(offset, i)))
+          landed = i;
+      if (landed >= 0)
+        miss($sformatf("waiting write %0d of %0d (held %0d whole at the reset write) executed after the pcie reset: word reads %h",
+                       landed + 1, sent, held_at_write, word));
+      else
+        miss($sformatf("word of the waiting writes reads %h, neither its background %h nor a waiting write",
+                       word, WAITING_BACKGROUND));
+      memory_write(WAITING_WORD, WAITING_BACKGROUND);
+    end
+    note($sformatf("%s: %0d writes, %0d TLPs held at the reset write, credits %0d", start_name, sent,
+                   held_at_write, rx_credit_pulses));
+
+    check_credits();
+    if (outbound_tlps.size() != 0) begin
+      miss($sformatf("%0d outbound TLPs after the normal write, first header %02h", outbound_tlps.size(),
+                     outbound_tlps[0].bytes[0]));
+      outbound_tlps.delete();
+    end
+  endtask
+
   // offsets as ranges, such as 138 140-156
   function automatic string ranges(int offsets [$]);
     string text;
@@ -645,6 +858,8 @@ module core_reset_tlp_tb;
     if ($value$plusargs("inbound_last=%d", inbound_last)) ;
     if ($value$plusargs("outbound_first=%d", outbound_first)) ;
     if ($value$plusargs("outbound_last=%d", outbound_last)) ;
+    if ($value$plusargs("pcie_first=%d", pcie_first)) ;
+    if ($value$plusargs("pcie_last=%d", pcie_last)) ;
 
     rst_n = 0;
     #(500.0);
@@ -713,6 +928,20 @@ module core_reset_tlp_tb;
     start_failed = 1;
     if (cut_count == 0)
       miss("the outbound sweep never met a completion in progress");
+
+    begin_ns = $realtime;
+    phase = "pcie";
+    memory_write(WAITING_WORD, WAITING_BACKGROUND);
+    pcie_start(pcie_last + 1);
+    for (int offset = pcie_first; offset <= pcie_last; offset++)
+      pcie_start(offset);
+    $display("pcie: one settled start and %0d from %0d to %0d cycles, %0d writes behind the held read, two TLPs whole in the bridge at the reset write at %0d (%0d to %0d), held read completions after the release %0d, %0.2f ms",
+             pcie_last - pcie_first + 1, pcie_first, pcie_last, waiting_count, whole_count, first_whole,
+             last_whole, held_read_completions, ($realtime - begin_ns) / 1.0e6);
+    start_name = "pcie sweep";
+    start_failed = 1;
+    if (whole_count == 0)
+      miss("the pcie sweep never met two TLPs whole in the bridge at the reset write");
 
     if (errors == 0 && error_count == 0)
       $display("DIRECTED PASS");
