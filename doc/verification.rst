@@ -129,6 +129,21 @@ TLP after the reset is one the specification allows, and that nothing is left ov
        ABORTED COMMAND only after that sub-command completes, its unfilled pages never reach the SSD,
        and a WRITE that waited for pages then runs normally
 
+Directed test
+-------------
+
+``make directed`` runs core_reset_tlp, a testbench of its own around the RTL, written from the
+interface specification. It steps a core soft reset across an inbound and an outbound TLP in passage,
+one pcie_rx_clk cycle per start. It also starts a pcie soft reset while memory writes wait in the
+bridge behind a 512-byte memory read whose completions the link controller holds back by withholding
+pcie_tx_credit, so that two of the writes wait whole once pcie_rx_credit stops. None of the waiting
+writes may land, pcie_rx_credit must return exactly one credit for each TLP sent beyond the two
+initial ones, and a write sent after the release must be executed exactly. The reset is written once
+2 us after the credits stop, and at every cycle from 6 before to 32 after the first byte of the last
+write. With the pcie soft reset kept from the pcie domain, so that only the core halves of the pcie
+crossings clear (a mutant that the bench does not catch), every one of these starts fails (run
+directed-4).
+
 Not covered
 -----------
 
