@@ -100,3 +100,5 @@ route-11,2026-12-25,int branch with RTL 6dde56d and b4cd305 and the trees of d79
 route-12,2026-12-25,int branch with the tie clusters,make layout (3 threads),16,43755,14840,61970,+0.010,0.00,+0.21 (usb_clk),+0.06 (fast),none,0,1499034,tie clusters take the 1284 buffers off the constant net; scan shift passes with 7360 tied flops counted apart
 removal-demo-1,2026-12-25,route-12's global route with 1.0 ns of hold uncertainty on every clock (not committed),the tree check alone,16,,,,,,,,,,,the removal branch of the tree check fails on every reset tree (slack -0.157 to -0.345 ns) and exits 1
 route-13,2026-12-25,dfed69e (int merged into main),make layout (8 threads),16,42600,14840,61797,+0.010,0.00,+0.25 (usb_clk),+0.06 (fast),none,0,1502878,release 1.1 RTL with own gates for the remaining hold muxes; clock entry regions and unit gates at their registers without copies; trees and tie clusters
+directed-3,2026-12-25,d1b5d8d (the directed test with the pcie soft reset case),make directed (3 min),16,,,,,,,,,,,DIRECTED PASS: 40 pcie reset starts; the writes that wait whole in the bridge are dropped with their credits; inbound and outbound sweeps pass
+directed-4,2026-12-25,the same test on a copy of the RTL with the pcie domain's reset source tied to rst_n (sign-off survivor 7; not committed),make directed (3 min),16,,,,,,,,,,,DIRECTED FAIL: all 40 pcie starts fail (a waiting write executed after the pcie reset); the directed test catches survivor 7 that the locked bench misses
