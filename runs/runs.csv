@@ -102,3 +102,8 @@ removal-demo-1,2026-12-25,route-12's global route with 1.0 ns of hold uncertaint
 route-13,2026-12-25,dfed69e (int merged into main),make layout (8 threads),16,42600,14840,61797,+0.010,0.00,+0.25 (usb_clk),+0.06 (fast),none,0,1502878,release 1.1 RTL with own gates for the remaining hold muxes; clock entry regions and unit gates at their registers without copies; trees and tie clusters
 directed-3,2026-12-25,d1b5d8d (the directed test with the pcie soft reset case),make directed (3 min),16,,,,,,,,,,,DIRECTED PASS: 40 pcie reset starts; the writes that wait whole in the bridge are dropped with their credits; inbound and outbound sweeps pass
 directed-4,2026-12-25,the same test on a copy of the RTL with the pcie domain's reset source tied to rst_n (sign-off survivor 7; not committed),make directed (3 min),16,,,,,,,,,,,DIRECTED FAIL: all 40 pcie starts fail (a waiting write executed after the pcie reset); the directed test catches survivor 7 that the locked bench misses
+landing-checks-6,2026-12-25,13ffa3f (fresh clone; empty HOME),.ci/run (11 min beside signoff-11),16,,,,,,,,,,,checks: 9 passed; 0 failed (the directed test among them)
+breakdown-13,2026-12-25,dfed69e (route-13),make cell-breakdown and make repair-buffers,16,42600,14840,61797,,,,,,,1502878,9324 repair buffers (2294 high fanout; 2722 short nets; 1901 setup; 1741 long wires; 610 memory outputs; 56 scan ports); 3932 tree cells and 1210 tie clusters with no repair buffer on their nets; 3882 hold buffers
+power-13,2026-12-25,route-13 with the power check of 13ffa3f,make power (20 min beside signoff-11),16,,,,,,,,,,,standard cells idle 2.141; half load 10.854; full load 18.863 mW; idle 11.4%; half-load core 57.5%; no SRAM at idle; the check of dfed69e (tie outputs at default activity) read 2.652 and 18.696 mW (14.2%)
+clock-power-13,2026-12-25,route-13 with power-13's activity,make clock-power (3 min),16,,,,,,,,,,,clock cells 0.945 and 9.067 mW; ungated branches at idle with their pins: core_clk 0.490; usb 0.715; pcie 0.649 mW (route-10: 0.703; 0.890; 0.816)
+tree-13,2026-12-25,route-13,make clock-tree and make clock-skew-branches (8 min),16,,,,,,,,,,,CLOCK-TREE PASS; tree skew at slow: core_clk 0.460 (2.796 outbound crossing entries to 3.256 SPI shift register); usb_clk 0.220; pcie_clk 0.215 ns; clock network 16.28 mW at full activity
