@@ -324,7 +324,8 @@ capture with the new enables, and the outbound stream's worst gap, and reported 
      - The bound is the timer's recovery and removal check with propagated clocks in every mode.
        Hold repair may add delay on a reset net, and the three early port registers take their
        reset from a branch of their own.
-     - sign-off slack check on the release 1.1 layout, not run yet
+     - signoff-11 on route-13: recovery and removal meet in every mode at every corner (its one
+       slack miss is a setup path); the flow's removal check fails on a bad input (removal-demo-1)
    * - S5
      - scan_en is not qualified by test_mode, so a board that leaves it high in functional mode
        stops the chip and opens every clock gate.
