@@ -107,3 +107,4 @@ breakdown-13,2026-12-25,dfed69e (route-13),make cell-breakdown and make repair-b
 power-13,2026-12-25,route-13 with the power check of 13ffa3f,make power (20 min beside signoff-11),16,,,,,,,,,,,standard cells idle 2.141; half load 10.854; full load 18.863 mW; idle 11.4%; half-load core 57.5%; no SRAM at idle; the check of dfed69e (tie outputs at default activity) read 2.652 and 18.696 mW (14.2%)
 clock-power-13,2026-12-25,route-13 with power-13's activity,make clock-power (3 min),16,,,,,,,,,,,clock cells 0.945 and 9.067 mW; ungated branches at idle with their pins: core_clk 0.490; usb 0.715; pcie 0.649 mW (route-10: 0.703; 0.890; 0.816)
 tree-13,2026-12-25,route-13,make clock-tree and make clock-skew-branches (8 min),16,,,,,,,,,,,CLOCK-TREE PASS; tree skew at slow: core_clk 0.460 (2.796 outbound crossing entries to 3.256 SPI shift register); usb_clk 0.220; pcie_clk 0.215 ns; clock network 16.28 mW at full activity
+signoff-11,2026-12-25,dfed69e (fresh clone; route-13's build),whole sign-off run with --record (97 min beside other runs),16,42573,14840,61797,-0.038 (slack 50 of 51),-0.038,+0.21 (usb_clk; flow),+0.029 (fast),none,0,1502960,SIGNOFF FAIL: 26 passed; slack fails on one endpoint (root gate's enable register; -0.038 ns slow); mutants 24 of 30 all (survivor 7 new) and 19 of 20 control; DRC and LVS (28 of 28) and routing pass; IR VDD 0.231% VSS 0.147%; coverage lines 98.3% branches 97.0%; runs/signoff.csv rewritten
