@@ -321,7 +321,10 @@ clock, with no write enable behind the gate: the gate's enable is the write cond
 behind the gate costs a hold multiplexer on every bit, and the netlist of release 1.0.1 had one on
 8,578 of its 14,838 flops. The receive ring takes one byte a cycle, so each byte lane of each word
 has its own gate below the ring's gate, which is closed unless a TLP is being stored. Each bit of
-rx_data_q then drives the data pins of 288 flops directly, in place of 288 multiplexers.
+rx_data_q then drives the data pins of 288 flops directly, in place of 288 multiplexers. The power
+check holds the output of every tie cell constant, because the timer would otherwise give the tie nets
+behind the reset pins of these flops its default input activity (0.676 mW of idle switching that no
+cell draws on route-11, run pwr-0).
 
 Scan enable and the seven domain resets reach thousands of pins each. The layout builds them as
 buffer trees from the placed loads, not by repair (section Scan enable and reset trees). scan_en is

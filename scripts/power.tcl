@@ -139,7 +139,19 @@ foreach net [get_nets *] {
   }
 }
 
+# Tie cells are constants. Left alone, the timer gives their outputs the default input
+# activity, and every buffer and reset pin behind them toggles in the figures.
+set ties 0
+foreach inst [get_cells -quiet -filter "ref_name =~ sg13g2_tie*"] {
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set high [expr {[get_property $pin lib_pin_name] eq "L_HI"}]
+    sta::set_power_pin_activity $pin 0.0 [expr {$high ? 1.0 : 0.0}]
+    incr ties
+  }
+}
+
 puts "activity of $workload: [dict size $activity] RTL bits over $window_ns ns"
+puts "tie outputs held constant: $ties"
 set nets [llength [get_nets *]]
 puts "annotated: [dict size $annotated] pins, registers $registers_annotated of $registers, nets $nets"
 puts "nets driven from annotated pins: [dict size $driven_nets] of $nets"
