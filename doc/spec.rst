@@ -317,14 +317,18 @@ least 90% of flops behind a gate, idle standard-cell power at most 15% of the fu
 half-load core power, SRAMs included, at most 60% of full load.
 
 Storage writes. A storage word that has a clock gate of its own loads on every edge of the gated
-clock, with no write enable behind the gate: the gate's enable is the write condition. A write enable
-behind the gate costs a hold multiplexer on every bit, and the netlist of release 1.0.1 had one on
-8,578 of its 14,838 flops. The receive ring takes one byte a cycle, so each byte lane of each word
-has its own gate below the ring's gate, which is closed unless a TLP is being stored. Each bit of
-rx_data_q then drives the data pins of 288 flops directly, in place of 288 multiplexers. The power
-check holds the output of every tie cell constant, because the timer would otherwise give the tie nets
-behind the reset pins of these flops its default input activity (0.676 mW of idle switching that no
-cell draws on route-11, run pwr-0).
+clock, with no write enable behind the gate: the gate's enable is the write condition. A write
+enable behind the gate costs a hold multiplexer on every bit, and the netlist of release 1.0.1 had
+one on 8,578 of its 14,838 flops. The receive ring takes one byte a cycle, so it gathers the bytes
+of a word in a staging register, whose four byte lanes have gates of their own, and writes the whole
+word through the word's gate in the cycle after its last byte or the TLP's end byte. The ring's
+2,304 data pins then see one change of the staging register per stored word and none while no TLP is
+stored, where every byte used to reach 288 of them (the receive unit takes 1.432 mW at half load and
+1.167 mW at full load in run pwr-1, against 4.018 and 3.036 mW on route-11 in run pwr-0). A TLP of
+one word can be drained in the cycle of its ring write, and the drain then reads the staging
+register. The power check holds the output of every tie cell constant, because the timer would
+otherwise give the tie nets behind the reset pins of the unreset storage flops its default input
+activity (0.676 mW of idle switching that no cell draws on route-11, run pwr-0).
 
 Scan enable and the seven domain resets reach thousands of pins each. The layout builds them as
 buffer trees from the placed loads, not by repair (section Scan enable and reset trees). scan_en is

@@ -1,11 +1,12 @@
 // Inbound TLP receiver in the pcie clock domain.
-// Bytes from the pad registers are written into a ring of 72 words, room for two TLPs of up to 144
-// bytes, and a TLP is passed to the core crossing only once it is complete. A credit goes back to the
-// link controller when a TLP drains, and for every TLP that is dropped. The framing, the ring pointers
-// and the credit counts are reset by credit_rst_n alone and cleared synchronously while pcie_up is low,
-// so a pcie soft reset returns the credits of the TLPs it drops and never parses a TLP from its middle.
-// A core soft reset empties the core half of the crossing, so a TLP cut while it was being passed on
-// is dropped whole with its credit, and the TLPs behind it are passed on after the release.
+// Bytes from the pad registers are gathered into words and written into a ring of 72 words, room for
+// two TLPs of up to 144 bytes, and a TLP is passed to the core crossing only once it is complete. A
+// credit goes back to the link controller when a TLP drains, and for every TLP that is dropped. The
+// framing, the ring pointers and the credit counts are reset by credit_rst_n alone and cleared
+// synchronously while pcie_up is low, so a pcie soft reset returns the credits of the TLPs it drops
+// and never parses a TLP from its middle. A core soft reset empties the core half of the crossing, so
+// a TLP cut while it was being passed on is dropped whole with its credit, and the TLPs behind it are
+// passed on after the release.
 module tlp_receive (
   input pcie_clk,
   input credit_rst_n,
@@ -64,13 +65,14 @@ module tlp_receive (
     end
 
   // Ring pointers, slot ends and slot flags move only while a TLP is stored or drained, or while
-  // pcie_up is low, so they share one gate.
+  // pcie_up is low, so they share one gate with the ring write flag, which drops in the cycle after.
   wire drain;
   wire pointer_clk;
+  reg ring_write;
 
   clock_gate u_pointer_gate (
     .clk         (pcie_clk),
-    .enable      (storing | drain | ~pcie_up),
+    .enable      (storing | drain | ~pcie_up | ring_write),
     .test_enable (1'b0),
     .gated_clk   (pointer_clk)
   );
@@ -106,46 +108,89 @@ module tlp_receive (
       end
     end
 
-  // Ring store, one clock gate per byte lane of each word behind one gate for the ring, test
-  // enables tied off as in async_fifo. A lane loads on every edge that its gate passes, so it needs
-  // no hold multiplexer, and it is read only after the ring pointers have moved past it, so it needs
-  // no reset. Lane 0 holds the first byte, in bits 31:24.
+  // Word staging. The bytes of a word are gathered here, each lane behind its own gate under the
+  // staging gate, and the whole word goes into the ring in the next cycle. The last word of a TLP
+  // goes in after its end byte even when partial, and the lanes beyond the end carry stale bytes
+  // into storage that no pointer covers. Lane 0 holds the first byte, in bits 31:24.
+  wire [31:0] stage_word;
+  wire stage_clk;
+
+  clock_gate u_stage_gate (
+    .clk         (pcie_clk),
+    .enable      (storing),
+    .test_enable (1'b0),
+    .gated_clk   (stage_clk)
+  );
+
+  genvar lane;
+  generate
+    for (lane = 0; lane < 4; lane = lane + 1) begin : g_stage_lane
+      localparam [1:0] LANE = lane;
+
+      wire      lane_clk;
+      reg [7:0] byte_q;
+
+      clock_gate u_lane_gate (
+        .clk         (stage_clk),
+        .enable      (write_lane == LANE),
+        .test_enable (1'b0),
+        .gated_clk   (lane_clk)
+      );
+
+      always @(posedge lane_clk)
+        byte_q <= rx_data_q;
+
+      assign stage_word[31 - lane*8 -: 8] = byte_q;
+    end
+  endgenerate
+
+  // ring write, one cycle after the last byte of each word
+  wire word_done = storing & ((write_lane == 2'd3) | end_byte);
+  reg [6:0] ring_index;
+
+  always @(posedge pointer_clk or negedge credit_rst_n)
+    if (!credit_rst_n) begin
+      ring_write <= 1'b0;
+      ring_index <= 7'd0;
+    end else begin
+      ring_write <= word_done;
+      if (word_done)
+        ring_index <= write_pointer;
+    end
+
+  // Ring store, one clock gate per word behind one gate for the ring, test enables tied off as in
+  // async_fifo. The ring gate opens only for a ring write, so each word loads on every edge that its
+  // gate passes, and its data pins see one change of the staging word per stored word. A word is
+  // read only after the ring pointers have moved past it, so it needs no reset.
   wire [72*32-1:0] ring_words;
   wire ring_clk;
 
   clock_gate u_ring_gate (
     .clk         (pcie_clk),
-    .enable      (storing),
+    .enable      (ring_write),
     .test_enable (1'b0),
     .gated_clk   (ring_clk)
   );
 
   genvar word;
-  genvar lane;
   generate
     for (word = 0; word < 72; word = word + 1) begin : g_word
       localparam [6:0] INDEX = word;
 
-      wire word_write = storing & (write_pointer == INDEX);
+      wire       word_clk;
+      reg [31:0] word_q;
 
-      for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
-        localparam [1:0] LANE = lane;
+      clock_gate u_word_gate (
+        .clk         (ring_clk),
+        .enable      (ring_index == INDEX),
+        .test_enable (1'b0),
+        .gated_clk   (word_clk)
+      );
 
-        wire      lane_clk;
-        reg [7:0] byte_q;
+      always @(posedge word_clk)
+        word_q <= stage_word;
 
-        clock_gate u_lane_gate (
-          .clk         (ring_clk),
-          .enable      (word_write & (write_lane == LANE)),
-          .test_enable (1'b0),
-          .gated_clk   (lane_clk)
-        );
-
-        always @(posedge lane_clk)
-          byte_q <= rx_data_q;
-
-        assign ring_words[word*32 + 24 - lane*8 +: 8] = byte_q;
-      end
+      assign ring_words[word*32 +: 32] = word_q;
     end
   endgenerate
 
@@ -166,7 +211,10 @@ module tlp_receive (
   reg moving;
   reg discarding;
   assign store_valid = pcie_up & slot_full[read_slot] & ~discarding;
-  assign store_data = {read_last, ring_words[read_pointer*32 +: 32]};
+  // A TLP of one word can be read in the cycle in which its word is still in the staging register
+  wire read_staged = ring_write & (read_pointer == ring_index);
+  wire [31:0] read_word = read_staged ? stage_word : ring_words[read_pointer*32 +: 32];
+  assign store_data = {read_last, read_word};
   assign drain = (store_valid & store_ready) | (pcie_up & discarding & slot_full[read_slot]);
   wire drained_packet = drain & read_last;
 
