@@ -328,7 +328,11 @@ stored, where every byte used to reach 288 of them (the receive unit takes 1.432
 one word can be drained in the cycle of its ring write, and the drain then reads the staging
 register. The power check holds the output of every tie cell constant, because the timer would
 otherwise give the tie nets behind the reset pins of the unreset storage flops its default input
-activity (0.676 mW of idle switching that no cell draws on route-11, run pwr-0).
+activity (0.676 mW of idle switching that no cell draws on route-11, run pwr-0). The USB landing
+slots take the pad register through an AND that is open only in their write cycles, so the bus
+pattern that the board drives while nothing is read no longer reaches their 260 data pins (the two
+landings take 0.090, 0.092 and 0.162 mW at idle, half and full load on the placed layout in run
+pwr-2p, against 0.115, 0.184 and 0.291 mW in run pwr-1p).
 
 Scan enable and the seven domain resets reach thousands of pins each. The layout builds them as
 buffer trees from the placed loads, not by repair (section Scan enable and reset trees). scan_en is

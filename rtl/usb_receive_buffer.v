@@ -24,6 +24,10 @@ module usb_receive_buffer #(
   assign read_data  = slot_words[read_pointer_q*WIDTH +: WIDTH];
   assign count      = count_q;
 
+  // The pad register behind write_data changes whenever the bus does, so the slots take it through
+  // an AND that is open only in write cycles, and their data pins stay still otherwise.
+  wire [WIDTH-1:0] slot_data = write_data & {WIDTH{write_valid}};
+
   // Slots, one clock gate each, test enable tied off as in async_fifo. The gate opens only in the
   // slot's write cycle, so the slot loads on every edge it passes. A slot is read only while the
   // count says it holds a word, so it needs no reset.
@@ -44,7 +48,7 @@ module usb_receive_buffer #(
       );
 
       always @(posedge slot_clk) begin
-        word_q <= write_data;
+        word_q <= slot_data;
       end
 
       assign slot_words[slot*WIDTH +: WIDTH] = word_q;
