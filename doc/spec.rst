@@ -332,7 +332,10 @@ activity (0.676 mW of idle switching that no cell draws on route-11, run pwr-0).
 slots take the pad register through an AND that is open only in their write cycles, so the bus
 pattern that the board drives while nothing is read no longer reaches their 260 data pins (the two
 landings take 0.090, 0.092 and 0.162 mW at idle, half and full load on the placed layout in run
-pwr-2p, against 0.115, 0.184 and 0.291 mW in run pwr-1p).
+pwr-2p, against 0.115, 0.184 and 0.291 mW in run pwr-1p). The four header words of tlp_transmit take
+the crossing's head word through an AND that is open only while a header is gathered, since the head
+word changes with every payload word sent (tlp_transmit takes 0.774 mW at full load on the placed
+layout in run pwr-3p, against 0.886 mW in run pwr-2p).
 
 Scan enable and the seven domain resets reach thousands of pins each. The layout builds them as
 buffer trees from the placed loads, not by repair (section Scan enable and reset trees). scan_en is

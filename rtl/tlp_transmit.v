@@ -74,6 +74,10 @@ module tlp_transmit (
   wire [10:0] data_words = (header[0][9:0] == 10'd0) ? 11'd1024 : {1'b0, header[0][9:0]};
   wire [10:0] packet_words = {8'd0, header_words} + (header[0][30] ? data_words : 11'd0);
 
+  // Header write data. The crossing's head word changes with every payload word that goes out, so
+  // the header words take it through an AND that is open only while a header is gathered.
+  wire [31:0] gather_data = fifo_data[31:0] & {32{gather}};
+
   // The gathered header waits for a credit. A reset before the start drops it, because the crossing
   // no longer holds the rest of its TLP. Synthesis infers no gate behind this enable, so each
   // header word has its own, and the word loads on every edge that the gate passes. A word is used
@@ -95,7 +99,7 @@ module tlp_transmit (
       );
 
       always @(posedge header_clk)
-        header_q <= fifo_data[31:0];
+        header_q <= gather_data;
 
       assign header[entry] = header_q;
     end
