@@ -324,18 +324,20 @@ of a word in a staging register, whose four byte lanes have gates of their own, 
 word through the word's gate in the cycle after its last byte or the TLP's end byte. The ring's
 2,304 data pins then see one change of the staging register per stored word and none while no TLP is
 stored, where every byte used to reach 288 of them (the receive unit takes 1.432 mW at half load and
-1.167 mW at full load in run pwr-1, against 4.018 and 3.036 mW on route-11 in run pwr-0). A TLP of
-one word can be drained in the cycle of its ring write, and the drain then reads the staging
-register. The power check holds the output of every tie cell constant, because the timer would
-otherwise give the tie nets behind the reset pins of the unreset storage flops its default input
-activity (0.676 mW of idle switching that no cell draws on route-11, run pwr-0). The USB landing
-slots take the pad register through an AND that is open only in their write cycles, so the bus
-pattern that the board drives while nothing is read no longer reaches their 260 data pins (the two
-landings take 0.090, 0.092 and 0.162 mW at idle, half and full load on the placed layout in run
-pwr-2p, against 0.115, 0.184 and 0.291 mW in run pwr-1p). The four header words of tlp_transmit take
-the crossing's head word through an AND that is open only while a header is gathered, since the head
-word changes with every payload word sent (tlp_transmit takes 0.774 mW at full load on the placed
-layout in run pwr-3p, against 0.886 mW in run pwr-2p).
+1.167 mW at full load in run pwr-1, against 4.018 and 3.036 mW on route-11 in run pwr-0). They are
+fed in four groups of 18 words, each through an AND that is open while the ring index lies in the
+group, so that a change of the staging register reaches 576 of them (0.885 and 0.760 mW in run
+pwr-2). A TLP of one word can be drained in the cycle of its ring write, and the drain then reads
+the staging register. The USB landing slots take the pad register through an AND that is open only
+in their write cycles, so the bus pattern that the board drives while nothing is read no longer
+reaches their 260 data pins (the two landings take 0.074, 0.094 and 0.192 mW at idle, half and full
+load in run pwr-2, against 0.150, 0.236 and 0.367 mW in run pwr-1). The four header words of
+tlp_transmit take the crossing's head word through an AND that is open only while a header is
+gathered, since the head word changes with every payload word sent (the registers of tlp_transmit
+take 0.349 mW at full load in run pwr-2, against 0.444 mW in run pwr-1). The power check holds the
+output of every tie cell constant, because the timer would otherwise give the tie nets behind the
+reset pins of the unreset storage flops its default input activity (0.676 mW of idle switching that
+no cell draws on route-11, run pwr-0).
 
 Scan enable and the seven domain resets reach thousands of pins each. The layout builds them as
 buffer trees from the placed loads, not by repair (section Scan enable and reset trees). scan_en is

@@ -158,10 +158,26 @@ module tlp_receive (
         ring_index <= write_pointer;
     end
 
+  // Ring data in four groups of 18 words. A group takes the staging word through an AND that is
+  // open while ring_index lies in the group, so a staging change reaches the data pins of one group.
+  wire [1:0] ring_group = (ring_index >= 7'd54) ? 2'd3 :
+                          (ring_index >= 7'd36) ? 2'd2 :
+                          (ring_index >= 7'd18) ? 2'd1 : 2'd0;
+  wire [4*32-1:0] group_data;
+
+  genvar group;
+  generate
+    for (group = 0; group < 4; group = group + 1) begin : g_group
+      localparam [1:0] GROUP = group;
+
+      assign group_data[group*32 +: 32] = stage_word & {32{ring_group == GROUP}};
+    end
+  endgenerate
+
   // Ring store, one clock gate per word behind one gate for the ring, test enables tied off as in
   // async_fifo. The ring gate opens only for a ring write, so each word loads on every edge that its
-  // gate passes, and its data pins see one change of the staging word per stored word. A word is
-  // read only after the ring pointers have moved past it, so it needs no reset.
+  // gate passes. A word is read only after the ring pointers have moved past it, so it needs no
+  // reset.
   wire [72*32-1:0] ring_words;
   wire ring_clk;
 
@@ -188,7 +204,7 @@ module tlp_receive (
       );
 
       always @(posedge word_clk)
-        word_q <= stage_word;
+        word_q <= group_data[(word / 18)*32 +: 32];
 
       assign ring_words[word*32 +: 32] = word_q;
     end
