@@ -238,11 +238,81 @@ What each change gained and cost
    * - Unit gate copies
      - core_clk skew 0.349 ns (clk-f), but the routed equivalence check ended without a verdict; reverted (clk-g: 0.457 ns)
 
+After route-13: the receive ring's staging register (route-14)
+---------------------------------------------------------------
+
+The ring's flops took every incoming byte on their data pins, which cost 1.9 mW at full load. The
+ring now gathers each word in a staging register and writes it whole one cycle later, in four groups
+of 18 words behind AND gates, and the landing slots and the transmit header take their write data
+through AND gates that are open only in their write cycles (commits c6772a7, dc2077f, 1e9dfa6 and
+602c115, measured on their own layouts as pwr-1 and pwr-2). route-14 is route-13 with these changes,
+laid out from clean stage runs (commit 7cddbe3, whose design files are those of 56217ae). It has had
+no sign-off run.
+
+.. table:: route-13 against route-14
+
+   ========================================== ========= =========
+   figure                                     route-13  route-14
+   ========================================== ========= =========
+   placed standard cells                      61,797    61,364
+   repair buffers (none on the trees)         9,324     9,081
+   hold buffers                               3,882     3,577
+   idle standard-cell power, mW               2.141     2.254
+   half-load standard-cell power, mW          10.854    7.840
+   full-load standard-cell power, mW          18.863    16.692
+   idle share of full load                    11.4%     13.5%
+   half-load core share of full load          57.5%     47.1%
+   core_clk tree skew, slow corner, ns        0.460     0.506
+   core_clk setup at the flow's end, ns       +0.010    +0.000
+   ========================================== ========= =========
+
+Full-load power now meets its target, and the idle share misses, since full load fell and idle did
+not. core_clk skew moved from 0.460 to 0.506 ns with the same tree scripts, over the specification's
+0.5 ns, so the clock-tree check fails on route-14.
+
+Registers that run at idle
+--------------------------
+
+clk-f listed the sinks of the three ungated branches (on release 1.0.1's RTL) that need not run at
+idle, with the enable that could gate each and the saving at clk-f's idle clock-pin power per sink
+(4.9 uW core, 2.0 uW usb, 4.1 uW pcie). None of them is gated yet:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 40 15
+
+   * - Registers
+     - Enable that could gate them
+     - Saving, mW
+   * - reset and running-flag synchronizers (14 core_clk, 16 usb_clk, 12 pcie_clk)
+     - output still in reset
+     - 0.17
+   * - usb and pcie side write-pointer synchronizers and data flags of the crossings that the core
+       writes (49 usb_clk, 15 pcie_clk)
+     - a synchronized copy of root_enable, held about three cycles
+     - 0.14
+   * - landing buffer pointers and count (14 usb_clk)
+     - write_valid or read_fire
+     - 0.025
+   * - tlp_receive framing and credit state (7 pcie_clk)
+     - a byte, a drain, a credit or pcie_up low
+     - 0.025
+   * - SPI sclk and mosi synchronizers (4)
+     - a frame in progress or a cs_n edge
+     - 0.02
+   * - unit enables and root_enable (5)
+     - core_wake or root_enable, on the tight root-enable path
+     - 0.02
+
+The port registers (by the specification) and the FIFO registers that watch for a new word cannot be
+gated. Together the list is worth about 0.4 mW, which would bring route-14's idle share to about 11%.
+
 What failed or was not checked
 ------------------------------
 
-- Full-load power misses its target by 1.36 mW, and the receive ring's data pins are the largest
-  cause. Skew misses by 60 ps with no single branch at fault.
+- On route-13, full-load power missed its target by 1.36 mW, with the receive ring's data pins the
+  largest cause; route-14 meets it and misses the idle share instead. Skew misses on both, with no
+  single branch at fault.
 - The root-enable path of the root gate missed setup by 38 ps at the slow corner in signoff-11 (see
   above), where the layout's own timer read +0.010 ns.
 - The skew and power figures of the changes made on release 1.0.1's RTL (clk-f, clk-g) are not the

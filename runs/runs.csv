@@ -108,3 +108,7 @@ power-13,2026-12-25,route-13 with the power check of 13ffa3f,make power (20 min 
 clock-power-13,2026-12-25,route-13 with power-13's activity,make clock-power (3 min),16,,,,,,,,,,,clock cells 0.945 and 9.067 mW; ungated branches at idle with their pins: core_clk 0.490; usb 0.715; pcie 0.649 mW (route-10: 0.703; 0.890; 0.816)
 tree-13,2026-12-25,route-13,make clock-tree and make clock-skew-branches (8 min),16,,,,,,,,,,,CLOCK-TREE PASS; tree skew at slow: core_clk 0.460 (2.796 outbound crossing entries to 3.256 SPI shift register); usb_clk 0.220; pcie_clk 0.215 ns; clock network 16.28 mW at full activity
 signoff-11,2026-12-25,dfed69e (fresh clone; route-13's build),whole sign-off run with --record (97 min beside other runs),16,42573,14840,61797,-0.038 (slack 50 of 51),-0.038,+0.21 (usb_clk; flow),+0.029 (fast),none,0,1502960,SIGNOFF FAIL: 26 passed; slack fails on one endpoint (root gate's enable register; -0.038 ns slow); mutants 24 of 30 all (survivor 7 new) and 19 of 20 control; DRC and LVS (28 of 28) and routing pass; IR VDD 0.231% VSS 0.147%; coverage lines 98.3% branches 97.0%; runs/signoff.csv rewritten
+equivalence-final-13,2026-12-25,dfed69e (route-13; signoff-11's clone),make equivalence-final (1 min),16,,,,,,,,,,,EQUIVALENT (exit 0): the routed netlist of route-13 equals the RTL with scan_en and test_mode at 0
+route-14,2026-12-25,7cddbe3 (int with the receive ring's staging register and the data-pin isolation; design of 56217ae),make layout (8 threads),16,42674,14880,61364,+0.000,0.00,+0.20 (usb_clk; flow),+0.02 (flow),none,0,1493694,no sign-off run yet
+power-14,2026-12-25,route-14 with the power check of 13ffa3f,make power (20 min beside signoff-11's steps),16,,,,,,,,,,,standard cells idle 2.254; half load 7.840; full load 16.692 mW; idle 13.5%; half-load core 47.1%; no SRAM at idle; full load meets the 17.5 mW release target and idle misses 12%
+tree-14,2026-12-25,route-14,make clock-tree (5 min),16,,,,,,,,,,,CLOCK-TREE FAIL: core_clk tree skew 0.506 ns at slow over 0.5 (usb_clk 0.221; pcie_clk 0.218); route-13 had 0.460 with the same tree scripts

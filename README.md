@@ -7,94 +7,108 @@ SSD behind the PCIe link: its SRAMs are the host memory that the SSD reads and w
 
 [![routed chip](doc/images/routed_small.png)](doc/images/routed.png)
 
-The picture shows the routed chip of run route-10 (full size in doc/images/routed.png): the eight data
+The picture shows the routed chip of run route-13 (full size in doc/images/routed.png): the eight data
 banks in a column in the middle, the SQ and PRP memories back to back in the south-east, the CQ memory
 along the north edge, and the pad ring with USB on the west and south edges, PCIe on the east, and
 SPI, clock and test pins on the north.
 
 ## Status
 
-**The chip is not signed off.** The mutant check catches 25 of the 30 mutants drawn over all
-modules, one short of its bar, after four recorded attempts (listed in
-[signoff/pending](signoff/pending)); every other sign-off check and every own check passes. The
-layout is route-10 (RTL 9717cb3), rebuilt from scratch at commit 04f387d as route-10b with a DEF
-equal to route-10's. This pass put scan capture into sign-off as a third mode, gave the mutant
-survivors a fourth attempt, made a missing flow stage stop the layout, and recorded where the repair
-buffers and the clock power go. signoff-10, the whole run with --record on route-10b (64 minutes),
-gave SIGNOFF OPEN (27 checks pass, mutants open), and the own checks after it all passed. A clean
-`make signoff` of commit 5b65b1c (make-signoff-4) gave the same, and the release run release-3
-failed on the mutant check alone (section Release 1.0.1). The figures below come from commit 04f387d unless a row names
-another run; the record is in runs/signoff.csv. Run records are in [runs/](runs/), the latest in
-runs/release_pass.rst.
+**The chip is not signed off.** Release 1.0.1 is the last release (commit 5b65b1c, section Release
+1.0.1). Release 1.1, which recovers area and power on the same outline, is in progress: its
+specification change was reviewed (doc/design_review.rst, rows S1 to S5). route-13 (commit dfed69e)
+went through the whole sign-off run with --record, signoff-11, which gives SIGNOFF FAIL: 26 checks
+pass, slack fails by 38 ps on one endpoint, and the mutant check stays open. route-14 (commit
+56217ae, the head's design) adds the receive ring's staging register and the data-pin isolation of
+the landing slots and transmit header to route-13, and was laid out and measured for cells and
+power, but has had no sign-off run yet. The figures below come from route-13 and signoff-11 unless a
+row names another run. Run records are in [runs/](runs/), the recovery in runs/recovery_pass.rst.
+
+Targets of the specification:
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock | 120 MHz at slow_1p08V_125C with 5% OCV | met in all three modes at every corner (51 of 51): worst setup +0.156 ns (spi_cs_n into its synchronizer, slow), worst hold +0.045 ns (configuration register into the SQ memory, fast) | signoff-10 |
-| Scan shift and capture | 20 MHz, 40% of the period at every port | shift and capture: setup +19.686 ns (slow), hold +0.045 ns (fast), outputs +19.215 ns setup and +0.968 ns hold | signoff-10 |
-| Standard cells | about 32,000 placed | 81,522 placed (62,325 synthesized, 14,838 flops; 62,298 as sign-off counts them); where they go is in the specification, Where the size goes, and the repair buffers by cause in runs/size_and_clock_power.rst | route-10, breakdown-1 |
-| Outline | die at most 9,796,900 um2 | 3,130 um square (9,796,900 um2); cells and macros 54.9% of the core | route-10 |
-| Full-load throughput | at least 90 MB/s | 90.9 MB/s in the sign-off bench check, all 16 tags busy 99.9% of the window | signoff-10 |
-| Completion to status IU | at most 8 core cycles | 4 cycles, worst of every run | signoff-10 |
-| Line and branch coverage | at least 90% | lines 98.2%, branches 96.6% | signoff-10 |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | **missed**: 25 of 30 over all modules (survivors 0, 10, 16, 19, 27; four attempts recorded); control logic 19 of 20 passes (16 before the new rounds). Route-8's RTL passed with 26 of 30 (mutants-1, make-signoff-1) | make-signoff-4 |
-| Flops behind clock gates | at least 90% | 97.9% (14,531 of 14,838) | signoff-10 (own check) |
-| Static IR drop | at most 1.6% per rail at full load | VDD 0.202% (2.43 mV), VSS 0.145% (1.75 mV), fed at the four pads of each | signoff-10 |
-| Static IR drop in scan shift | at most 2% per rail | VDD 1.20% (14.36 mV), VSS 0.86% (10.30 mV) at 20 MHz with 0101 in every chain, 68.3 mW core, 3.6 times full load; highest shift clock inside 2% about 33.4 MHz | scan-power-4, signoff-10 (own check) |
-| DRC and LVS | the kit's decks, no waiver | DRC passes, no marker beyond the 1,182 bond-pad Pad.fR notes, which sign-off does not count; LVS 28 of 28 | signoff-10 |
-| Idle standard-cell power | at most 15% of full load | 14.6% (2.783 of 19.089 mW, typical corner); 86.6% of it in three ungated clock branches (clock-power-1) | power-9, signoff-10 (own check) |
-| Half-load core power | at most 60% of full load | 47.5% (9.147 of 19.242 mW; SRAM part an estimate) | power-9, signoff-10 (own check) |
-| SRAMs enabled at idle | none | none of the eleven | power-9, signoff-10 (own check) |
-| Clock skew inside a domain | at most 0.5 ns | slow corner, extracted: core_clk 0.448, usb_clk 0.261, pcie_clk 0.204 ns; core_clk's latest end is the crossbar's read data registers (skew-1) | tree-7, signoff-10 (own check) |
+| Core clock | 120 MHz at slow_1p08V_125C with 5% OCV | **missed** by 38 ps: 50 of 51 slack items pass; func setup -0.038 ns at the slow corner on one endpoint (cmd_builder entry_reset[5] to the root gate's enable register), +1.889 typical, +2.769 fast; worst hold +0.029 ns (crossbar write data into bank 6, fast) | signoff-11 |
+| Scan shift and capture | 20 MHz, 40% of the period at every port | setup +19.253 ns (slow), hold +0.029 ns (fast) in both modes | signoff-11 |
+| Standard cells | about 32,000 placed | 61,797 placed (42,600 synthesized, 14,840 flops); by kind in the specification, Where the size goes. route-14: 61,364 placed (42,674 synthesized, 14,880 flops) | route-13, route-14 |
+| Outline | die at most 9,796,900 um2 | 3,130 um square (9,796,900 um2), as in release 1.0.1 | route-13 |
+| Full-load throughput | at least 90 MB/s | 90.9 MB/s in the sign-off bench check, all 16 tags busy 99.9% of the window | signoff-11 |
+| Completion to status IU | at most 8 core cycles | 4 cycles | signoff-11 |
+| Line and branch coverage | at least 90% | lines 98.3%, branches 97.0% | signoff-11 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | **missed**: 24 of 30 over all modules (survivors 0, 7, 10, 16, 19, 27); control logic passes. Survivor 7 is new: the receive side no longer takes the pcie domain's reset, and the locked bench does not check TLPs that wait whole in the bridge at a pcie soft reset | signoff-11 |
+| Flops behind clock gates | at least 90% | 97.9% (14,531 of 14,840) | signoff-11 (own check) |
+| Static IR drop | at most 1.6% per rail at full load | VDD 0.231% (2.77 mV), VSS 0.147% (1.76 mV), fed at the four pads of each | signoff-11 |
+| Static IR drop in scan shift | at most 2% per rail | VDD 1.16% (13.95 mV), VSS 0.80% (9.64 mV) at 20 MHz with 0101 in every chain, 65.6 mW core, 3.4 times full load; highest shift clock inside 2% about 34.5 MHz | signoff-11 (own check) |
+| DRC and LVS | the kit's decks, no waiver | DRC passes, no marker beyond the 1,182 bond-pad Pad.fR notes, which sign-off does not count; LVS 28 of 28; routing clean | signoff-11 |
+| Idle standard-cell power | at most 15% of full load | 13.5% (2.254 of 16.692 mW, typical corner) on route-14; 11.4% (2.141 of 18.863 mW) on route-13 | power-14, power-13 |
+| Half-load core power | at most 60% of full load | 47.1% (7.929 of 16.845 mW; SRAM part an estimate) on route-14; 57.5% on route-13 | power-14, power-13 |
+| SRAMs enabled at idle | none | none of the eleven | power-14, power-13 |
+| Clock skew inside a domain | at most 0.5 ns | slow corner, extracted: core_clk 0.460, usb_clk 0.220, pcie_clk 0.215 ns on route-13; **missed** on route-14: core_clk 0.506 ns (usb_clk 0.221, pcie_clk 0.218) | tree-13, tree-14 |
+
+Targets of release 1.1 (the job's own; measured by make release-targets and the scripts it reads):
+
+| Figure | Release 1.0.1 (route-10) | Target | route-13 (dfed69e) | route-14 (56217ae) |
+|---|---|---|---|---|
+| Placed standard cells | 81,522 | at most 65,000 | 61,797, met (breakdown-13) | 61,364, met (route-14) |
+| Repair buffers (slew, load, fanout, setup) | 16,806 | at most 10,000, none from setup repair on scan enable or a reset | 9,324, met; none on the scan enable and reset trees, which the layout builds (3,932 cells) (breakdown-13) | 9,081, met; none on the trees (route-14) |
+| Full-load standard-cell power, typical | 19.089 mW | at most 17.5 mW | **missed**: 18.863 mW (power-13) | 16.692 mW, met (power-14) |
+| Idle standard-cell power | 14.6% of full load | at most 12% | 11.4%, met (power-13) | **missed**: 13.5% (2.254 mW) (power-14) |
+| core_clk tree skew, slow corner, extracted | 0.448 ns | at most 0.40 ns | **missed**: 0.460 ns (tree-13, skew-13) | **missed**: 0.506 ns, over the specification's 0.5 ns as well (tree-14) |
+| Flops behind gates, half load, SRAMs at idle, throughput, status latency, IR, scan-shift IR | as in 1.0.1 | still met | met on route-13, see the table above (signoff-11) | half load and SRAMs met (power-14); the rest not run |
 
 Closed in this pass:
 
-- scan capture in sign-off: the specification's limits name a capture mode, whose constraints are a
-  committed file (constraints, capture mode) read by the layout's hold repair and by sign-off. It
-  passed at once on route-10 (timing-capture-1) and in the whole run signoff-10: slack 51 of 51 in
-  func, shift and capture. The generator that wrote capture constraints from the shift ones and the
-  capture probe are gone.
-- the mutant survivors, fourth attempt: the check at patience 90 decided no survivor's proof (each
-  proof still cut at 20 s of CPU time), so the setting was not kept (mutants-patience-1). Every
-  chip output in every cycle of every bench run was compared with and without each survivor
-  (trace-diff-1): survivors 0, 16, 19 and 27 change none, and survivor 10 sends each outbound TLP
-  one pcie_tx_clk cycle sooner with the same bytes, which the specifications leave free. New rounds
-  catch the control-logic survivors 97, 90 and 91 (control logic 16 to 19 of 20, make-signoff-4),
-  and the interface specification says when an aborted tag entry is free again
-  (runs/survivor_tests.rst).
-- a missing scan stitching stage now stops placement (f11-1).
-- where the repair buffers and the clock power go, and what sets the idle and skew margins, is
-  recorded with no design change (runs/size_and_clock_power.rst): a third of the 16,806 repair
-  buffers are on the scan enable and reset trees, and three ungated clock branches make 86.6% of
-  idle power.
+- the storage of every crossing, the receive ring, the landing slots and the transmit header loads
+  on every edge of its own clock gate, without an enable and without a reset, and 14 own gates take
+  the hold multiplexers off the last register groups that had one: 62,325 to 42,600 synthesized and
+  81,522 to 61,797 placed cells (rtl-1, gate-1, route-13).
+- scan enable and the seven domain resets are buffer trees that the layout builds from the placed
+  loads, with bounds that the flow checks, and the constant nets are tie clusters: no repair buffer
+  on them, 16,806 to 9,324 repair buffers. Setup repair had rebuilt the constant scan enable tree by
+  buffer removal (trace-1, trace-2).
+- the registers that run at idle stand in a region beside each clock entry, and each unit gate
+  stands among its registers: idle 14.6% to 11.4% of full load (power-13).
+- the review of the change found five faults (S1 to S5). S1, older than the change, let the rest of a
+  TLP cut by a core soft reset execute as requests: the receive side now drops it, and a directed test
+  (make directed) fails on release 1.0.1's RTL and passes now (directed-1, directed-2).
+- the power check holds tie cell outputs constant; the timer's default activity on them had shown
+  route-11 at 16.2% idle where its cells draw 13.1% (pwr-0).
+- the receive ring gathers each word in a staging register and writes it whole, and the ring, the
+  landing slots and the transmit header take their write data through AND gates that are open only
+  when they are written: full load 18.863 to 16.692 mW, half load 57.5% to 47.1% of full load
+  (power-13, power-14; pwr-1 and pwr-2 on their own layouts).
 
 Open:
 
-- mutants: 25 of 30 over all modules (signoff-8 to signoff-10, make-signoff-4; 26 needed). Four
-  attempts are recorded (signoff/pending). None of the five survivors changes an output that the
-  specifications define in any bench run. Best figure: 26 of 30 on route-8's RTL.
-- a clean `make signoff` ends in SIGNOFF OPEN for the mutant check, and so fails; every own check in
-  it passes.
-- margins: the idle ratio is 0.4 points under its limit and core_clk's tree skew 52 ps under its.
-  Their drivers are recorded, and no change was tried.
-- the bench runs take about 53 s in sign-off's bench check against the 40 s guideline, and sign-off
-  allows at most 12 runs, so new rounds sit at the end of existing runs.
-- not checked: capture is timed with rst_n held high, so reset release in test mode is timed in no
-  mode; no proof decided whether survivors 0, 16, 19, 27 and 105 can change an output under inputs
-  that the bench does not apply; the read-ready window is swept for ABORT TASK only
-  (runs/release_pass.rst, What was not checked).
+- idle power on route-14: 13.5% of full load against 12%. The staging register took full load from
+  18.863 to 16.692 mW, so the same idle power is a larger share. Ungated registers that watch for
+  work at idle (FIFO pointer synchronizers, reset and running-flag synchronizers, landing pointers)
+  could be gated for about 0.4 mW (clk-f's list in runs/recovery_pass.rst); not tried.
+- core_clk skew 0.460 ns on route-13 and 0.506 ns on route-14 against 0.40 ns (and 0.5 ns in the
+  specification, which route-14 misses): unit gate copies reached 0.349 ns, but the routed
+  equivalence check ended without a verdict, so they were reverted (clk-f, clk-g). The tree builder
+  balances branches coarsely and several branches span 0.3 ns inside themselves (skew-13); balancing
+  at every level of the tree is the next attempt.
+- core clock setup: the root gate's enable register misses by 38 ps at the slow corner in
+  signoff-11, where the layout's own timer read +0.010 ns.
+- mutants: 24 of 30 over all modules (26 needed); the bench is locked for this job.
+- route-14 has had no sign-off run: its figures are from the layout flow and the own power check.
+- the release runs of 1.1 (a clean make signoff and signoff run --release) have not been made.
+- not checked: capture is timed with rst_n held high; no proof decided the survivors; the read-ready
+  window is swept for ABORT TASK only (runs/release_pass.rst, What was not checked).
 
 ## Power of the three workloads
 
-From the bench's activity on route-10's routed netlist with extracted parasitics (run power-9, commit
-b17216a, typical corner typ_1p20V_25C, mW). SRAM figures rest on the SRAM Liberty model alone and are
-estimates. Breakdown by class and by unit in the integration notes, Power and IR drop.
+From the bench's activity on route-14's routed netlist with extracted parasitics (run power-14, the
+power check of the head on route-14's layout, typical corner typ_1p20V_25C, mW). SRAM figures rest on
+the SRAM Liberty model alone and are estimates. Route-13's figures (power-13) and release 1.0.1's
+(power-9) are in runs/recovery_pass.rst.
 
 | Workload | Internal | Switching | Leakage | Std cells | of these clock tree | SRAM | Pads | Core | Ratio (limit) |
 |---|---|---|---|---|---|---|---|---|---|
-| idle | 1.733 | 0.894 | 0.156 | 2.783 | 1.524 | 0.004 | 17.285 | 2.787 | 14.6% of full-load std cells (15%) |
-| half load | 5.485 | 3.417 | 0.156 | 9.058 | 4.368 | 0.089 | 40.504 | 9.147 | 47.5% of full-load core (60%) |
-| full load | 12.455 | 6.477 | 0.157 | 19.089 | 9.858 | 0.153 | 75.020 | 19.242 | - |
-| scan shift, 20 MHz, 0101 | - | - | - | 61.46 | 12.33 | 6.80 | 40.88 | 68.26 | 3.6 times full-load core (scan-power-4) |
+| idle | 1.590 | 0.499 | 0.165 | 2.254 | 1.083 | 0.004 | 17.284 | 2.258 | 13.5% of full-load std cells (15%) |
+| half load | 5.265 | 2.409 | 0.166 | 7.840 | 3.713 | 0.089 | 40.503 | 7.929 | 47.1% of full-load core (60%) |
+| full load | 11.205 | 5.321 | 0.166 | 16.692 | 8.901 | 0.153 | 75.016 | 16.845 | - |
 
 ## Release 1.0.1
 
@@ -135,26 +149,32 @@ of run landing-2 (specification, section Floorplan and power grid): core area = 
 macros + 1,459,781 um2 of placed cells) / 0.52 = 5,571,250 um2, 2,360.4 um square, rounded to the
 site and row grid as 2,369.76 x 2,366.28 um; the pad ring's minimum (24 pads on the west and south
 edges) is smaller. The die adds 60 um of core margin, the 180 um pads, the 70 um bond pads and 70 um
-for the seal ring on each side: 3,130 um square, die_area_um2 = 9,796,900. The layout of this pass is
-built on that outline. Later RTL changes need a reason from a report, a review or a failing test.
+for the seal ring on each side: 3,130 um square, die_area_um2 = 9,796,900. Release 1.1 keeps that
+outline. Its RTL changes follow the reviewed specification change (design review, rows S1 to S5) and
+the run records, and each RTL commit names the row or record that calls for it. The freeze of
+release 1.1 moves to the commit that ends those changes, which is not reached yet: route-14's RTL
+(the head's) adds the receive ring's staging register to route-13's, and the idle target may still
+call for gates on the registers that watch for work at idle.
 
 ## Own checks
 
 Beside the sign-off command, short scripts cover what it does not measure. `make signoff` runs them
 after the whole sign-off run; each is seen to fail on a bad input (run records). The results below
-are those of the steps after signoff-10, on route-10b (25 minutes beside other runs), equal to those
-after signoff-9 on route-10 and in make-signoff-4, and of make equivalence-final on route-10.
+are those of the steps after signoff-11, in its clone of dfed69e on route-13 (21:50 to 22:24 UTC,
+beside other runs), unless a row names another run. On route-14 the clock-tree check fails (tree-14).
 
 | Check | Target | Result on the routed chip | Run |
 |---|---|---|---|
-| `make scan-shift` | 0101 and 0011 flushes through all four chains, inout pads high-impedance, no reset | passes: 3,702/3,701/3,702/3,701 flops, 3 lockup latches each, 8 functional input ports toggling | signoff-10 steps |
-| `make reset-x-netlist` | no control output unknown after reset, four-state | passes: no unknown on 44 control outputs and enables | signoff-10 steps |
-| `make clock-gating` | at least 90% of flops behind a gate | 97.9% (14,531 of 14,838) | signoff-10 steps |
-| `make power` | idle 15%, half load 60%, no SRAM at idle | passes: idle 14.6%; half load 47.5%; no SRAM enabled | power-9 |
-| `make utilization` | cells at most 70% of free rows, cells and macros at least 50% of the core | passes: 41.6% and 54.9% | signoff-10 steps |
-| `make clock-tree` | skew at most 0.5 ns inside a domain, fanout 8, clock-pin slew 0.15 ns | passes: tree skew core_clk 0.448, usb_clk 0.261, pcie_clk 0.204 ns at the slow corner; insertion at most 3.41, 2.19 and 2.14 ns | tree-7 |
-| `make scan-power` | static drop at most 2% per rail in scan shift at 20 MHz | passes: VDD 1.20%, VSS 0.86% with 0101 (every flop toggles each cycle), 0.74% and 0.53% with 0011; highest shift clock inside 2% about 33.4 MHz (linear estimate) | scan-power-4 |
-| `make equivalence-final` | routed netlist equal to the RTL with scan_en and test_mode at 0 | equivalent | equivalence-final-10 (route-10) |
+| `make scan-shift` | 0101 and 0011 flushes through all four chains, inout pads high-impedance, no reset | passes: 3,702 flops and 3 lockup latches in each chain, 8 functional input ports toggling; 7,360 storage flops have their reset pin on a tie cluster and are counted apart | signoff-11 steps |
+| `make reset-x-netlist` | no control output unknown after reset, four-state | passes: no unknown on 44 control outputs and enables | signoff-11 steps |
+| `make clock-gating` | at least 90% of flops behind a gate | 97.9% (14,531 of 14,840) | signoff-11 steps |
+| `make power` | idle 15%, half load 60%, no SRAM at idle | passes: idle 11.4%, half load 57.5%, no SRAM enabled. The check of dfed69e, which left tie outputs at the timer's default activity, read 14.2% and 57.2% in the signoff-11 steps | power-13 |
+| `make utilization` | cells at most 70% of free rows, cells and macros at least 50% of the core | passes: 38.3% and 52.5% | signoff-11 steps |
+| `make clock-tree` | skew at most 0.5 ns inside a domain, fanout 8, clock-pin slew 0.15 ns | passes: tree skew core_clk 0.460, usb_clk 0.220, pcie_clk 0.215 ns at the slow corner | signoff-11 steps, tree-13 |
+| `make release-targets` | the release 1.1 targets (section Status) | fails, listed in signoff/pending: full-load power and core_clk skew (and idle, from the power check of dfed69e) | signoff-11 steps |
+| `make scan-power` | static drop at most 2% per rail in scan shift at 20 MHz | passes: VDD 1.16%, VSS 0.80% with 0101 (every flop toggles each cycle), 0.74% and 0.51% with 0011; 58.8 mW of standard cells and 65.6 mW core in shift; highest shift clock inside 2% about 34.5 MHz (linear estimate) | signoff-11 steps |
+| `make directed` | a core soft reset cuts a TLP in passage cleanly; a pcie soft reset drops the TLPs that wait whole | passes: 233 inbound and 185 outbound core reset starts (signoff-11 steps); with the pcie soft reset case, 40 more starts pass (directed-3), and that case fails on a copy with sign-off survivor 7 (directed-4) | signoff-11 steps, directed-3, directed-4 |
+| `make equivalence-final` | routed netlist equal to the RTL with scan_en and test_mode at 0 | equivalent | equivalence-final-13 (route-13, in signoff-11's clone) |
 
 The chip is implemented flat, as one level, so no flat timing across a hierarchy is needed.
 
@@ -187,8 +207,8 @@ The test command, which `.ci/run` calls on every landing, is
 It runs the sign-off function checks (lock, design, bench, coverage; the mutant check runs in `make
 signoff`, since it takes about 25 minutes), synthesis and the layout
 through detailed placement, the floorplan check, the equivalence check of the placed netlist and the
-early sign-off of the placed layout, the reset check and the clock-gating share, and holds each failure
-against signoff/pending.
+early sign-off of the placed layout, the reset check, the clock-gating share and the directed test,
+and holds each failure against signoff/pending.
 
     make signoff
 
@@ -199,8 +219,10 @@ miss, listed or not. Other targets: `make bench`, `make synth`, `make floorplan`
 `make scan-power` (scan shift power and static drop), `make cell-breakdown` (registers and cells by
 unit and storage item, into the specification), `make repair-buffers` (repair buffers by cause and
 net), `make clock-power` (clock network power by domain and tree level, after `make power`), `make
-clock-skew-branches` (the branches at both ends of a clock tree) and `make model` (the protocol
-models, outside CI).
+clock-skew-branches` (the branches at both ends of a clock tree), `make directed` (the directed test
+of soft resets against TLPs in passage, also a landing check), `make release-targets` (the release
+1.1 targets, after `make power` and `make clock-tree`) and `make model` (the protocol models, outside
+CI).
 
     make views
 
