@@ -112,3 +112,4 @@ equivalence-final-13,2026-12-25,dfed69e (route-13; signoff-11's clone),make equi
 route-14,2026-12-25,7cddbe3 (int with the receive ring's staging register and the data-pin isolation; design of 56217ae),make layout (8 threads),16,42674,14880,61364,+0.000,0.00,+0.20 (usb_clk; flow),+0.02 (flow),none,0,1493694,no sign-off run yet
 power-14,2026-12-25,route-14 with the power check of 13ffa3f,make power (20 min beside signoff-11's steps),16,,,,,,,,,,,standard cells idle 2.254; half load 7.840; full load 16.692 mW; idle 13.5%; half-load core 47.1%; no SRAM at idle; full load meets the 17.5 mW release target and idle misses 12%
 tree-14,2026-12-25,route-14,make clock-tree (5 min),16,,,,,,,,,,,CLOCK-TREE FAIL: core_clk tree skew 0.506 ns at slow over 0.5 (usb_clk 0.221; pcie_clk 0.218); route-13 had 0.460 with the same tree scripts
+landing-checks-7,2026-12-25,56217ae (fresh clone; empty HOME),.ci/run (10 min),16,,,,,,,,,,,checks: 9 passed; 0 failed (directed test with the pcie soft reset case)
