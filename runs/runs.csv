@@ -113,3 +113,4 @@ route-14,2026-12-25,7cddbe3 (int with the receive ring's staging register and th
 power-14,2026-12-25,route-14 with the power check of 13ffa3f,make power (20 min beside signoff-11's steps),16,,,,,,,,,,,standard cells idle 2.254; half load 7.840; full load 16.692 mW; idle 13.5%; half-load core 47.1%; no SRAM at idle; full load meets the 17.5 mW release target and idle misses 12%
 tree-14,2026-12-25,route-14,make clock-tree (5 min),16,,,,,,,,,,,CLOCK-TREE FAIL: core_clk tree skew 0.506 ns at slow over 0.5 (usb_clk 0.221; pcie_clk 0.218); route-13 had 0.460 with the same tree scripts
 landing-checks-7,2026-12-25,56217ae (fresh clone; empty HOME),.ci/run (10 min),16,,,,,,,,,,,checks: 9 passed; 0 failed (directed test with the pcie soft reset case)
+landing-checks-8,2026-12-25,64d7c85 (fresh clone; empty HOME),.ci/run (9 min),16,,,,,,,,,,,checks: 9 passed; 0 failed (after the pending rows of release 1.1)
