@@ -9,6 +9,12 @@ read_db $results/place.odb
 # apart; shift mode joins them for the repairs that follow.
 read_checked_sdc $func_sdc
 source $platform/setRC.tcl
+# Estimates that foretell extraction, where the router gives them. On the layer values alone
+# route-13's core tree read 0.31 ns of skew here and 0.46 ns once routed, since its branches
+# came out 0.1 to 0.25 ns faster, each by its own amount.
+if {[info exists ::env(LAYOUT_ESTIMATES)]} {
+  source $::env(LAYOUT_ESTIMATES)
+}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Delay cells are free from here on, for hold repair.
@@ -664,65 +670,6 @@ proc delay_branch {name buffer pins target} {
   }
   puts [format "clock tree: %s behind %d delay cells, %.3f ns from its target" $name [llength $cells] $gap]
 }
-# Gates right below the root gate whose registers come early get delay cells in front of
-# them. Each is delayed toward an earliest register skew_target before the latest register
-# of the tree, but never so far that its own latest register passes that one. The builder
-# balances the branches behind gates only to a few tenths of a nanosecond.
-set skew_target 0.2
-proc tree_walk {net} {
-  set gates {}
-  set pins {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
-        lappend nets [net_of $inst X]
-      } elseif {[string match sg13g2_slgcp* $master]} {
-        lappend gates $inst
-      } elseif {[is_flop $inst] || [string match sg13g2_dll* $master]} {
-        lappend pins [timing_pin $iterm]
-      }
-    }
-  }
-  list $gates $pins
-}
-proc gate_sinks {gate} {
-  set pins {}
-  set gates [list $gate]
-  while {[llength $gates]} {
-    set gates [lassign $gates gate]
-    lassign [tree_walk [net_of $gate GCLK]] below found
-    lappend gates {*}$below
-    lappend pins {*}$found
-  }
-  return $pins
-}
-estimate_parasitics -placement
-set branches {}
-set latest 0.0
-foreach gate [lindex [tree_walk $tree_root] 0] {
-  set pins [gate_sinks $gate]
-  if {[llength $pins] == 0} continue
-  set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
-  set low [tcl::mathfunc::min {*}$arrivals]
-  set high [tcl::mathfunc::max {*}$arrivals]
-  set latest [expr {max($latest, $high)}]
-  lappend branches [list $gate $pins $low $high]
-}
-set count 0
-foreach branch $branches {
-  lassign $branch gate pins low high
-  set delay [expr {min($latest - $skew_target - $low, $latest - $high - 0.02)}]
-  if {$delay < 0.05} continue
-  puts [format "clock tree: %s from %.3f to %.3f ns against the latest %.3f" [plain_name $gate] $low $high $latest]
-  delay_branch skew_trim_$count $gate $pins [expr {[mean_arrival $pins] + $delay}]
-  incr count
-}
-
 set core_timing_pins {}
 foreach pin [all_registers -clock_pins] {
   if {[lsearch -exact [lmap clock [get_property $pin clocks] { get_name $clock }] core_clk] >= 0} {
@@ -747,6 +694,15 @@ foreach memory $memory_buffers {
     delay_branch [$buffer getName] $buffer [list $pin] [expr {$core_mean - $memory_offset}]
   }
 }
+
+# The builder balances the branches behind gates only to a few tenths of a nanosecond, and
+# inside the widest branches sinks lie 0.3 ns apart. Single buffers above the latest sinks
+# go where that brings them earlier, then delay cells go ahead of every early branch, from
+# the gates below the root gate down to the leaf buffers. The global route stage does the
+# same again on its routes.
+source flow/clock_balance.tcl
+set skew_window 0.3
+balance_core_tree $core_root $skew_window skew_balance "estimate_parasitics -placement"
 detailed_placement
 check_placement
 global_connect

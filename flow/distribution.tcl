@@ -556,7 +556,9 @@ proc follow_tie_clusters {} {
   foreach inst [$block getInsts] {
     if {![string match tie_cluster_* [$inst getName]] || ![$inst isDoNotTouch]} continue
     set output [$inst getFirstOutput]
-    set net [$output getNet]
+    set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+    # repair can leave a tie cell of a cluster with no load
+    if {$net eq "NULL"} continue
     lassign [tree_pin_point $output] x y
     set index 0
     foreach iterm [$net getITerms] {

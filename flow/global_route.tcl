@@ -9,6 +9,9 @@ set ::clock_tree_built 1
 set functional_scenes_only 1
 source flow/scenes.tcl
 source $platform/setRC.tcl
+if {[info exists ::env(LAYOUT_ESTIMATES)]} {
+  source $::env(LAYOUT_ESTIMATES)
+}
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_antennanp sg13g2_fill* sg13g2_decap*}
 source flow/report.tcl
 
@@ -22,6 +25,16 @@ set_global_routing_layer_adjustment Metal2-Metal5 0.1
 global_route -congestion_report_file $results/congestion.rpt -congestion_iterations 100
 estimate_parasitics -global_routing
 report_stage $results/global_route
+
+# The core clock tree balanced again on the routes, ahead of the repairs, which then time it
+# as it stays. On route-13 the estimates from the routes gave the routed skew within 5 ps.
+source flow/clock_balance.tcl
+set core_root [[[ord::get_db_block] findITerm u_pad_core_clk/p2c] getNet]
+global_route -start_incremental
+balance_core_tree $core_root 0.3 skew_balance_route "estimate_parasitics -global_routing"
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 
 # Repair on the global routes in functional mode, then the routes of the changed nets again.
 global_route -start_incremental
