@@ -18,11 +18,13 @@ EQUIV ?= eqcheck
 PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -threads $(FLOW_THREADS) -exit
 
 LAYOUT_VIEWS := flow/views.tcl flow/checks.tcl flow/report.tcl
+# laypnr's estimates from the extraction rules, for the clock tree and the repairs after it
+export LAYOUT_ESTIMATES := tools/layout_estimates.tcl
 SYNTH_INPUTS := tools/synth.tcl $(FUNC_SDC) $(RTL_FILES)
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl $(LAYOUT_VIEWS) $(FUNC_SDC)
 PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl flow/distribution.tcl flow/distribution_check.tcl $(LAYOUT_VIEWS) $(FUNC_SDC)
-CTS_INPUTS := flow/cts.tcl flow/scenes.tcl flow/distribution.tcl flow/distribution_check.tcl $(LAYOUT_VIEWS) $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
-GLOBAL_ROUTE_INPUTS := flow/global_route.tcl flow/scenes.tcl flow/distribution_check.tcl $(LAYOUT_VIEWS) $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
+CTS_INPUTS := flow/cts.tcl flow/clock_balance.tcl $(LAYOUT_ESTIMATES) flow/scenes.tcl flow/distribution.tcl flow/distribution_check.tcl $(LAYOUT_VIEWS) $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
+GLOBAL_ROUTE_INPUTS := flow/global_route.tcl flow/clock_balance.tcl $(LAYOUT_ESTIMATES) flow/scenes.tcl flow/distribution_check.tcl $(LAYOUT_VIEWS) $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
 ROUTE_INPUTS := flow/route.tcl flow/scenes.tcl $(LAYOUT_VIEWS) $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
 FINISH_INPUTS := flow/finish.tcl flow/scenes.tcl $(LAYOUT_VIEWS) $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
 GDS_MERGE_INPUTS := flow/gds.py flow/metal_fill.py
