@@ -125,9 +125,10 @@ proc balance_node {inst low_bound high_bound prefix estimate} {
 proc balance_late {net low_bound high_bound estimate} {
   set block [ord::get_db_block]
   set names {}
-  set nets [list $net]
+  set nets [lmap cell [lindex [balance_loads $net] 0] { balance_output $cell }]
   while {[llength $nets]} {
     set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
     foreach inst [lindex [balance_loads $net] 0] {
       set output [balance_output $inst]
       if {$output eq "NULL"} continue
@@ -181,7 +182,8 @@ proc balance_range {net} {
 
 # Both steps on the tree below net: the latest sinks first, toward window after the earliest,
 # then every early branch toward window before the latest, without making any sink later
-# than that one.
+# than that one. The cells on net itself stay as they are, since net is the clock pad's,
+# which also clocks the SPI and interrupt output registers, and any load there costs them.
 proc balance_core_tree {net window prefix estimate} {
   global balance_count
   eval $estimate
@@ -191,8 +193,12 @@ proc balance_core_tree {net window prefix estimate} {
   lassign [balance_range $net] low high
   set balance_count 0
   set added 0
-  foreach cell [lindex [balance_loads $net] 0] {
-    incr added [balance_node $cell [expr {$high - $window}] $high $prefix $estimate]
+  foreach top [lindex [balance_loads $net] 0] {
+    set output [balance_output $top]
+    if {$output eq "NULL"} continue
+    foreach cell [lindex [balance_loads $output] 0] {
+      incr added [balance_node $cell [expr {$high - $window}] $high $prefix $estimate]
+    }
   }
   eval $estimate
   lassign [balance_range $net] low high

@@ -243,24 +243,74 @@ set usb_registers [port_registers $usb_pads $usb_root 1]
 set core_registers [port_registers [list [$block findInst u_pad_spi_miso] [$block findInst u_pad_irq]] $core_root 0]
 puts "clock tree: [llength $usb_registers] USB port registers, [llength $core_registers] core port registers beside their pads"
 
+# The SPI and interrupt outputs have the least room, and their pads' wires come out about
+# 1.6 pF heavier once extracted (the bond pads) than the estimates show, so the repairs see
+# room there that is not. In run skew-route-1 they left an inverter chain from placement and
+# a chain of hold delay on those wires, and made the registers smaller, and both outputs
+# ended 0.08 ns short. Now that the registers stand beside their pads, each pad pin is fed
+# straight from its register, which takes the larger size, and the chain that placement put
+# between them keeps only its other loads, or goes. A buffer between them cost spi_miso
+# 0.05 ns more (skew-route-4).
+set chains_removed 0
+foreach pad {u_pad_spi_miso u_pad_irq} {
+  foreach pin {c2p c2p_en} {
+    set iterm [[$block findInst $pad] findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set chain {}
+    set inverted 0
+    while {1} {
+      set driver [driver_of $net]
+      if {$driver eq "" || ![is_buffer [$driver getInst]]} break
+      lappend chain [$driver getInst]
+      set inverted [expr {$inverted ^ [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]}]
+      set net [net_of [$driver getInst] A]
+    }
+    if {[llength $chain] == 0 || $inverted || $driver eq "" || [$driver getInst] ni $core_registers} continue
+    $iterm disconnect
+    $iterm connect $net
+    foreach cell $chain {
+      set output [net_of $cell [expr {[$cell findITerm X] ne "NULL" ? "X" : "Y"}]]
+      if {[llength [$output getITerms]] > 1} break
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $output
+      incr chains_removed
+    }
+  }
+}
+foreach inst $core_registers {
+  if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+    $inst swapMaster [$db findMaster sg13g2_sdfrbpq_2]
+  }
+}
+puts "clock tree: SPI and interrupt pads fed straight from their registers, $chains_removed chain cells removed"
+
 # A port register's scan output feeds a neighbour that the chain chose before the move: a
-# buffer beside the register takes that load off the pad's wire.
+# buffer beside the register takes that load off the pad's wire. On the SPI and interrupt
+# registers every load but the pad goes behind it, a delay cell for its smaller input (the
+# loads behind it have time to spare, since these registers are clocked about 2.8 ns before
+# the tree), and the register's output is kept from the repairs.
 set scan_buffers 0
 foreach inst [concat $usb_registers $core_registers] {
   set net [net_of $inst Q]
-  set scan_loads [lmap iterm [$net getITerms] { expr {[[$iterm getMTerm] getName] eq "SCD" ? $iterm : [continue]} }]
-  if {[llength $scan_loads] == 0} continue
-  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] port_scan_buffer_$scan_buffers]
-  $buffer setLocation {*}[$inst getLocation]
-  $buffer setPlacementStatus PLACED
-  set scan_net [odb::dbNet_create $block port_scan_$scan_buffers]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $scan_net
-  foreach iterm $scan_loads {
-    $iterm disconnect
-    $iterm connect $scan_net
+  set least_room [expr {$inst in $core_registers}]
+  set scan_loads [lmap iterm [$net getITerms] { expr {[[$iterm getMTerm] getName] eq "SCD" || ($least_room && ![$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isPad]) ? $iterm : [continue]} }]
+  if {[llength $scan_loads]} {
+    set buffer [odb::dbInst_create $block [$db findMaster [expr {$least_room ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_1"}]] port_scan_buffer_$scan_buffers]
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    set scan_net [odb::dbNet_create $block port_scan_$scan_buffers]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $scan_net
+    foreach iterm $scan_loads {
+      $iterm disconnect
+      $iterm connect $scan_net
+    }
+    incr scan_buffers
   }
-  incr scan_buffers
+  if {$least_room} {
+    $net setDoNotTouch 1
+  }
 }
 
 # They stay off the tree builder's trees, and so does the test input of each clock mux,
@@ -714,6 +764,12 @@ source flow/scenes.tcl
 
 estimate_parasitics -placement
 report_clock_skew -setup
+# The SPI and interrupt registers keep their size through the repairs here and on the global
+# routes, which find room on their outputs that extraction takes away. They are free only
+# while distribution moves their reset and scan enable pins.
+foreach inst $core_registers {
+  $inst setDoNotTouch 1
+}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05
 
@@ -728,6 +784,9 @@ repair_timing -hold -hold_margin 0.1
 # nets' reach, and the tree cells are sized again on this stage's wires, for a slew of 0.4 ns at
 # every pin.
 source flow/distribution.tcl
+foreach inst $core_registers {
+  $inst setDoNotTouch 0
+}
 follow_distribution
 follow_tie_clusters
 resize_distribution -placement 0.4
@@ -736,6 +795,9 @@ check_placement -verbose
 estimate_parasitics -placement
 check_supplies
 check_distribution $results/cts -placement
+foreach inst $core_registers {
+  $inst setDoNotTouch 1
+}
 
 # figures
 source flow/report.tcl
