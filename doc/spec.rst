@@ -110,6 +110,21 @@ between the sinks of the tree (registers and memories, the port registers aside)
 the slow corner, and the clock-pin slew to 0.15 ns at the typical corner (make clock-tree). Larger skew
 costs hold buffers at the memories and the port registers, and it is not needed at these periods.
 
+The tree builder balances the branches below the gates only coarsely, and on the kit's layer values
+it misjudges the long wires: route-13's core tree read 0.31 ns of skew after the tree stage and
+0.46 ns once routed, since its branches came out about 0.1 to 0.25 ns faster, each by its own amount
+(run skew-fc-2). The layout stages from the clock tree on therefore estimate the wires from the
+kit's extraction rules, which gave route-13's routed skew within 5 ps from its global routes
+(skew-fc-1), and a balance step follows the builder on the core tree. It first takes out a buffer
+that drives a single tree cell where the sinks below it lie more than 0.3 ns after the earliest
+sink and come earlier without it. Then it puts delay cells ahead of each branch whose earliest sink
+lies more than 0.3 ns before the latest, at every level from the gates below the root gate down to
+the leaf buffers, as long as no sink becomes later than the latest. The step runs on the placement
+estimates once the tree is built and again on the global routes, before the repairs there. In run
+skew-route-6 the core_clk tree skew is 0.296 ns at the slow corner, against 0.460 ns in route-13.
+The SPI and interrupt output registers, which have the least room of all, drive their pads straight
+and keep the larger size through the repairs.
+
 Resets
 ------
 

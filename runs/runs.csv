@@ -100,3 +100,16 @@ route-11,2026-12-25,int branch with RTL 6dde56d and b4cd305 and the trees of d79
 route-12,2026-12-25,int branch with the tie clusters,make layout (3 threads),16,43755,14840,61970,+0.010,0.00,+0.21 (usb_clk),+0.06 (fast),none,0,1499034,tie clusters take the 1284 buffers off the constant net; scan shift passes with 7360 tied flops counted apart
 removal-demo-1,2026-12-25,route-12's global route with 1.0 ns of hold uncertainty on every clock (not committed),the tree check alone,16,,,,,,,,,,,the removal branch of the tree check fails on every reset tree (slack -0.157 to -0.345 ns) and exits 1
 route-13,2026-12-25,dfed69e (int merged into main),make layout (8 threads),16,42600,14840,61797,+0.010,0.00,+0.25 (usb_clk),+0.06 (fast),none,0,1502878,release 1.1 RTL with own gates for the remaining hold muxes; clock entry regions and unit gates at their registers without copies; trees and tie clusters
+skew-fc-1,2026-12-25,route-13 (dfed69e),estimates only,16,,,,,,,,,,,route-13's global route estimated from the extraction rules: core_clk tree skew 0.461 ns (2.798 to 3.260) against 0.460 ns extracted (2.796 to 3.256); the same branches at both ends
+skew-fc-2,2026-12-25,route-13 (dfed69e),estimates only,16,,,,,,,,,,,route-13's clock-tree stage on the layer values: 0.308 ns (3.040 to 3.348); from the extraction rules 0.392 ns (2.807 to 3.199); routed 0.460 ns: the builder balanced on estimates that missed each branch by its own amount
+skew-cts-0,2026-12-25,aaee27c,clock tree (2 threads),16,42600,14840,60210,+0.180,0.00,-0.01 (usb_clk),-0.24 (fast),,,1488882,route-13's clock-tree stage again: the same figures as route-13's
+skew-cts-1,2026-12-25,aaee27c with estimates from the extraction rules in the clock-tree stage (not committed),clock tree (2 threads),16,42600,14840,58516,+0.210,0.00,+0.45 (usb_clk),+0.10 (fast),,,1457083,1694 fewer cells and hold met; core_clk tree skew 0.328 ns on the same estimates against 0.392 ns for skew-cts-0
+skew-cts-2,2026-12-25,aaee27c with the builder's skew bound at 0.3 ns (not committed),clock tree (2 threads; stopped),16,42600,14840,,,,,-0.656,,,,the builder built the same core tree as with 0.5 ns and reported its 888.7 ps of skew as within the bound; hold repair then ended at -0.656 ns and the stage stopped on a tie cluster cell without a net (guard added in 959e33e); the bound does not reach the branches behind gates
+skew-gr-1,2026-12-25,959e33e and 755d94c (working tree),global route (2 threads),16,42600,14840,59449,+0.080,0.00,+0.43 (usb_clk),+0.10 (fast),none,,1464629,balance step at the clock-tree and global-route stages: core_clk tree skew 0.300 ns on the global routes (check on their estimates)
+skew-route-1,2026-12-25,755d94c,make layout (4 threads),16,42600,14840,59449,-0.080,-0.14,+0.22 (usb_clk),+0.09 (fast),none,0,1464629,core_clk tree skew 0.320 ns; 2134 hold buffers; spi_miso -0.082 and irq -0.064 ns: a hold chain and an inverter chain on the pad wires and the registers made smaller
+skew-route-2,2026-12-25,755d94c with every load but the pad behind a buffer (not committed),make layout (4 threads),16,42600,14840,58934,-0.130,-0.13,+0.21 (usb_clk),+0.09 (fast),none,0,1469762,the pads sat behind placement's chains so the pad pins went behind the new buffer too: irq -0.130 ns
+skew-route-3,2026-12-25,the same with the pad pins straight on their registers (not committed),make layout (4 threads),16,42600,14840,59566,-0.070,-0.12,+0.14 (usb_clk),+0.08 (fast),none,0,1466814,the repairs made the registers smaller again: spi_miso -0.066 and irq -0.050 ns
+skew-route-4,2026-12-25,the same with a buf_16 on each pad pin (not committed),make layout (4 threads),16,42600,14840,59688,-0.050,-0.05,+0.22 (usb_clk),+0.09 (fast),none,0,1468904,spi_miso -0.054 ns and irq +0.072 ns; a buffer costs more than it gains on the tristate pad
+skew-route-5,2026-12-25,the same with the pad pins straight on their registers kept at the larger size (not committed),make layout (4 threads),16,42600,14840,59399,-0.0002,0.00,+0.21 (usb_clk),+0.09 (fast),none,0,1466062,core_clk tree skew 0.302 ns; 2308 hold buffers; spi_miso -0.0002 ns
+skew-route-6,2026-12-25,567d61d less two comment changes (skew-route-7 on 567d61d itself gave equal figures and equivalence),make layout (4 threads),16,42600,14840,58924,+0.003,0.00,+0.21 (usb_clk),+0.08 (fast),none,0,1462278,core_clk tree skew 0.296 ns (2.545 to 2.840; route-13 0.460); 2174 hold buffers (route-13 3882); clock network 15.17 mW typical (route-13 16.28); clock-tree passes; equivalence-final EQUIVALENT (exit 0)
+skew-route-7,2026-12-25,567d61d,make layout (4 threads),16,42600,14840,58924,+0.003,0.00,+0.21 (usb_clk),+0.08 (fast),none,0,1462278,the commit itself built again: figures and scenes equal to skew-route-6; core_clk tree skew 0.296 ns; equivalence-final EQUIVALENT (exit 0)
