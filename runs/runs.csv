@@ -127,3 +127,4 @@ skew-route-4,2026-12-25,the same with a buf_16 on each pad pin (not committed),m
 skew-route-5,2026-12-25,the same with the pad pins straight on their registers kept at the larger size (not committed),make layout (4 threads),16,42600,14840,59399,-0.0002,0.00,+0.21 (usb_clk),+0.09 (fast),none,0,1466062,core_clk tree skew 0.302 ns; 2308 hold buffers; spi_miso -0.0002 ns
 skew-route-6,2026-12-25,567d61d less two comment changes (skew-route-7 on 567d61d itself gave equal figures and equivalence),make layout (4 threads),16,42600,14840,58924,+0.003,0.00,+0.21 (usb_clk),+0.08 (fast),none,0,1462278,core_clk tree skew 0.296 ns (2.545 to 2.840; route-13 0.460); 2174 hold buffers (route-13 3882); clock network 15.17 mW typical (route-13 16.28); clock-tree passes; equivalence-final EQUIVALENT (exit 0)
 skew-route-7,2026-12-25,567d61d,make layout (4 threads),16,42600,14840,58924,+0.003,0.00,+0.21 (usb_clk),+0.08 (fast),none,0,1462278,the commit itself built again: figures and scenes equal to skew-route-6; core_clk tree skew 0.296 ns; equivalence-final EQUIVALENT (exit 0)
+landing-checks-9,2026-12-25,3909c3f (fresh clone; empty HOME),.ci/run (8 min),16,,,,,,,,,,,checks: 9 passed; 0 failed (with the tree balance merged)

@@ -87,12 +87,17 @@ Open:
 - core_clk skew 0.460 ns on route-13 and 0.506 ns on route-14 against 0.40 ns (and 0.5 ns in the
   specification, which route-14 misses): unit gate copies reached 0.349 ns, but the routed
   equivalence check ended without a verdict, so they were reverted (clk-f, clk-g). The tree builder
-  balances branches coarsely and several branches span 0.3 ns inside themselves (skew-13); balancing
-  at every level of the tree is the next attempt.
+  balances branches coarsely and several branches span 0.3 ns inside themselves (skew-13). The
+  second attempt is merged at the head: the clock-tree and global-route stages estimate wires from
+  the kit's extraction rules, and a balance step puts delay cells ahead of early branches at every
+  level. On route-13's RTL it gave 0.296 ns with the routed equivalence check passing, 58,924 cells
+  and 2,174 hold buffers, but spi_miso setup only +0.003 ns (skew-route-6, skew-route-7,
+  runs/core_clk_skew.rst). It has not been laid out with the head's RTL.
 - core clock setup: the root gate's enable register misses by 38 ps at the slow corner in
   signoff-11, where the layout's own timer read +0.010 ns.
 - mutants: 24 of 30 over all modules (26 needed); the bench is locked for this job.
 - route-14 has had no sign-off run: its figures are from the layout flow and the own power check.
+  The head's design (route-14's RTL with the tree balance) has not been laid out.
 - the release runs of 1.1 (a clean make signoff and signoff run --release) have not been made.
 - not checked: capture is timed with rst_n held high; no proof decided the survivors; the read-ready
   window is swept for ABORT TASK only (runs/release_pass.rst, What was not checked).
