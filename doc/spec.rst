@@ -103,7 +103,17 @@ ahead of the root gate. These trunks are kept short. Placement keeps the registe
 idle (FIFO watch registers, synchronizers, framing and credit state, the unit enables) and the usb
 and pcie register gates in a region of 150 um beside each clock's entry, 20 um inside the core
 edge, so that the test muxes stay beside their pads. The port registers stay beside their pads, so
-the usb and pcie trunks still reach the pad edges. Each unit gate is fixed at the middle of the
+the usb and pcie trunks still reach the pad edges. The far sides of the crossings that the core writes (the allowance,
+order, ready, status and data-in queues on usb_clk, the outbound crossing on pcie_clk) watch for new
+words on a clock of their own, behind one watch gate in each domain. Their write pointers move only
+on core_clk edges, which pass the root gate only while root_enable is high. Each of the two domains
+keeps a two-stage synchronized copy of root_enable, held high for three cycles after it falls, and
+the watch gate opens while that copy is high, on a pop, while the core side's reset is released, and
+in test mode. A pointer change on the last core edge is taken by the first synchronizer stage at the
+latest one edge late, and the data flag follows one edge after the second stage, so three cycles
+cover it. The core in fact stays awake longer: each crossing's write side asks for the core clock
+while its copy of the read pointer differs from its write pointer, so root_enable falls only once the
+far side has read every word and its read pointer has come back. Each unit gate is fixed at the middle of the
 registers that it clocks before the tree is built, so that no unit's latest registers hang far
 below it, and the wire from the root gate to the unit gates is gated. Inside one domain the skew
 between the sinks of the tree (registers and memories, the port registers aside) is held to 0.5 ns at

@@ -59,6 +59,11 @@ from = ["spi_sclk", "spi_cs_n", "spi_mosi"]
 reason = "SPI pins are asynchronous to core_clk and pass through sync_cell"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_clock_reset.root_enable"]
+reason = "the core clock's root enable reaches the usb and pcie domains only through a two-stage sync_cell in each (run_hold), which opens the watch gates of the crossings that the core writes"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
