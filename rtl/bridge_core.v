@@ -70,6 +70,9 @@ module bridge_core #(
   wire pcie_soft_reset;
   wire core_soft_reset;
 
+  wire usb_core_running;
+  wire pcie_core_running;
+
   clock_reset u_clock_reset (
     .core_clk_in     (core_clk),
     .usb_clk_in      (usb_clk),
@@ -92,7 +95,9 @@ module bridge_core #(
     .pcie_rst_n      (pcie_rst_n),
     .pcie_core_rst_n (pcie_core_rst_n),
     .credit_rst_n    (credit_rst_n),
-    .soft_reset_busy (soft_reset_busy)
+    .soft_reset_busy (soft_reset_busy),
+    .usb_core_running  (usb_core_running),
+    .pcie_core_running (pcie_core_running)
   );
 
   // The engine fails every command while the pcie core reset is held. The reset is released
@@ -246,6 +251,7 @@ module bridge_core #(
     .usb_core_rst_n     (usb_core_rst_n),
     .core_clock_needed  (usb_clock_needed),
     .test_mode          (test_mode),
+    .core_running       (usb_core_running),
     .usb_data_in        (usb_data_in),
     .usb_data_out       (usb_data_out),
     .usb_data_oe        (usb_data_oe),
@@ -704,6 +710,8 @@ module bridge_core #(
     .pcie_rx_data          (pcie_rx_data),
     .pcie_rx_valid         (pcie_rx_valid),
     .pcie_rx_last          (pcie_rx_last),
+    .test_mode             (test_mode),
+    .core_running          (pcie_core_running),
     .pcie_tx_credit        (pcie_tx_credit),
     .pcie_tx_clk           (pcie_tx_clk),
     .pcie_tx_data          (pcie_tx_data),

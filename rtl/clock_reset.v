@@ -30,7 +30,9 @@ module clock_reset #(
   output pcie_rst_n,
   output pcie_core_rst_n,
   output credit_rst_n,
-  output soft_reset_busy
+  output soft_reset_busy,
+  output usb_core_running,
+  output pcie_core_running
 );
 
   localparam USB  = 0;
@@ -176,6 +178,22 @@ module clock_reset #(
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .rst_n_out (credit_rst_n)
+  );
+
+  // Copies of root_enable for the far sides of the crossings that the core writes. Their write
+  // pointers move only on core_clk edges, which pass the root gate only while root_enable is high.
+  run_hold u_usb_run_hold (
+    .clk     (usb_clk),
+    .rst_n   (usb_rst_n),
+    .running (root_enable),
+    .held    (usb_core_running)
+  );
+
+  run_hold u_pcie_run_hold (
+    .clk     (pcie_clk),
+    .rst_n   (pcie_rst_n),
+    .running (root_enable),
+    .held    (pcie_core_running)
   );
 
 endmodule

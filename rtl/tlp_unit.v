@@ -10,6 +10,8 @@ module tlp_unit (
   input [7:0] pcie_rx_data,
   input pcie_rx_valid,
   input pcie_rx_last,
+  input test_mode,
+  input core_running,
   input pcie_tx_credit,
   output pcie_tx_clk,
   output [7:0] pcie_tx_data,
@@ -348,6 +350,19 @@ module tlp_unit (
   wire transmit_valid;
   wire transmit_ready;
   wire [32:0] transmit_data;
+
+  // Watch clock of the outbound crossing's pcie side, open while the core can write, on a pop and
+  // while the core side's reset is released, as in usb_fifo_port
+  wire outbound_watch_needed;
+  wire pcie_watch_clk;
+
+  clock_gate u_watch_gate (
+    .clk(pcie_clk),
+    .enable(core_running | test_mode | (transmit_valid & transmit_ready) | outbound_watch_needed),
+    .test_enable(1'b0),
+    .gated_clk(pcie_watch_clk)
+  );
+
   async_fifo #(.WIDTH(33), .DEPTH_LOG2(6)) u_outbound_fifo (
     .write_clk(core_clk),
     .write_rst_n(pcie_core_rst_n),
@@ -356,12 +371,12 @@ module tlp_unit (
     .write_data({outbound_last, outbound_data}),
     .write_clock_needed(outbound_clock_needed),
     .read_clk(pcie_clk),
-    .read_watch_clk(pcie_clk),
+    .read_watch_clk(pcie_watch_clk),
     .read_rst_n(pcie_rst_n),
     .read_valid(transmit_valid),
     .read_ready(transmit_ready),
     .read_data(transmit_data),
-    .read_clock_needed()
+    .read_clock_needed(outbound_watch_needed)
   );
 
   tlp_transmit u_transmit (

@@ -12,6 +12,7 @@ module usb_fifo_port (
   input         core_watch_clk,
   input         usb_core_rst_n,
   input         test_mode,
+  input         core_running,
   output        core_clock_needed,
 
   // pads
@@ -135,6 +136,26 @@ module usb_fifo_port (
   wire status_clock_needed;
   wire data_in_clock_needed;
 
+  // Watch clock of the crossings that the core writes: their pointer synchronizers and data flags
+  // need edges while the core can write (core_running), on a pop, and while a core-side reset is
+  // released. Test mode keeps it open, since the root gate is open there too.
+  wire allowance_watch_needed;
+  wire order_watch_needed;
+  wire ready_watch_needed;
+  wire status_watch_needed;
+  wire data_in_watch_needed;
+  wire usb_watch_clk;
+
+  clock_gate u_watch_gate (
+    .clk         (usb_clk),
+    .enable      (core_running | test_mode
+                | allowance_head_pop | order_head_pop | ready_head_pop | status_head_pop | data_in_head_pop
+                | allowance_watch_needed | order_watch_needed | ready_watch_needed | status_watch_needed
+                | data_in_watch_needed),
+    .test_enable (1'b0),
+    .gated_clk   (usb_watch_clk)
+  );
+
   assign core_clock_needed = command_clock_needed | data_out_clock_needed | allowance_clock_needed
                            | order_clock_needed | ready_clock_needed | status_clock_needed
                            | data_in_clock_needed;
@@ -190,12 +211,12 @@ module usb_fifo_port (
     .write_data  ({data_out_allow_withdraw, data_out_allow_words}),
     .write_clock_needed (allowance_clock_needed),
     .read_clk    (usb_clk),
-    .read_watch_clk (usb_clk),
+    .read_watch_clk (usb_watch_clk),
     .read_rst_n  (usb_rst_n),
     .read_valid  (allowance_head_valid),
     .read_ready  (allowance_head_pop),
     .read_data   (allowance_head),
-    .read_clock_needed ()
+    .read_clock_needed (allowance_watch_needed)
   );
 
   // order queue: one entry per core cycle with an event, bits ready, start, end, status
@@ -210,12 +231,12 @@ module usb_fifo_port (
     .write_data  ({status_event, end_event, start_event, ready_event}),
     .write_clock_needed (order_clock_needed),
     .read_clk    (usb_clk),
-    .read_watch_clk (usb_clk),
+    .read_watch_clk (usb_watch_clk),
     .read_rst_n  (usb_rst_n),
     .read_valid  (order_head_valid),
     .read_ready  (order_head_pop),
     .read_data   (order_head_mask),
-    .read_clock_needed ()
+    .read_clock_needed (order_watch_needed)
   );
 
   async_fifo #(
@@ -229,12 +250,12 @@ module usb_fifo_port (
     .write_data  ({ready_iu_write, ready_iu_tag}),
     .write_clock_needed (ready_clock_needed),
     .read_clk    (usb_clk),
-    .read_watch_clk (usb_clk),
+    .read_watch_clk (usb_watch_clk),
     .read_rst_n  (usb_rst_n),
     .read_valid  (ready_head_valid),
     .read_ready  (ready_head_pop),
     .read_data   (ready_head),
-    .read_clock_needed ()
+    .read_clock_needed (ready_watch_needed)
   );
 
   async_fifo #(
@@ -248,12 +269,12 @@ module usb_fifo_port (
     .write_data  ({status_iu_kind, status_iu_tag, status_code, status_iu_sense}),
     .write_clock_needed (status_clock_needed),
     .read_clk    (usb_clk),
-    .read_watch_clk (usb_clk),
+    .read_watch_clk (usb_watch_clk),
     .read_rst_n  (usb_rst_n),
     .read_valid  (status_head_valid),
     .read_ready  (status_head_pop),
     .read_data   (status_head),
-    .read_clock_needed ()
+    .read_clock_needed (status_watch_needed)
   );
 
   async_fifo #(
@@ -267,12 +288,12 @@ module usb_fifo_port (
     .write_data  ({data_in_empty, data_in_last, data_in_word}),
     .write_clock_needed (data_in_clock_needed),
     .read_clk    (usb_clk),
-    .read_watch_clk (usb_clk),
+    .read_watch_clk (usb_watch_clk),
     .read_rst_n  (usb_rst_n),
     .read_valid  (data_in_head_valid),
     .read_ready  (data_in_head_pop),
     .read_data   (data_in_head),
-    .read_clock_needed ()
+    .read_clock_needed (data_in_watch_needed)
   );
 
   // ---------------------------------------------------------------------------------------------
