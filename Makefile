@@ -22,6 +22,7 @@ SIGNOFF_CONFIG := signoff/bridge_chip.toml
 help:
 	@echo "make ci          checks run on every landing (bench, flow through placement, equivalence, early sign-off)"
 	@echo "make signoff     the layout to GDS, the whole sign-off run, then the own checks on the routed chip"
+	@echo "                 (SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv)"
 	@echo "make bench       every bench run on the RTL"
 	@echo "make directed    the directed testbenches on the RTL"
 	@echo "make synth | floorplan | place | check_floorplan | picture"
@@ -36,7 +37,10 @@ help:
 ci:
 	scripts/run_steps.sh mk/ci.steps
 
-# the whole sign-off run on the finished layout, then the own checks; every miss fails
+# the whole sign-off run on the finished layout, then the own checks; every miss fails.
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_RECORD ?=
+export SIGNOFF_RECORD
 signoff: layout $(RESULTS_DIR)/final.spef
 	@mkdir -p build/signoff-steps
 	STRICT=1 LOG_DIR=build/signoff-steps scripts/run_steps.sh mk/signoff.steps
