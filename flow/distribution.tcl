@@ -406,6 +406,7 @@ proc follow_distribution {} {
       if {[ord::dbu_to_microns [expr {abs($load_x - $x) + abs($load_y - $y)}]] <= $tree_reach} continue
       $net setDoNotTouch 0
       $iterm disconnect
+      while {[$block findInst [$inst getName]_moved_${index}_0] ne "NULL"} { incr index }
       set node [list $load_x $load_y $iterm [tree_pin_capacitance [[$load getMaster] getName] [[$iterm getMTerm] getName]]]
       set node [tree_repeaters [$inst getName]_moved_$index $x $y [tree_cell [$inst getName]_moved_${index}_0 $load_x $load_y [list $node]]]
       [lindex $node 2] connect $net
@@ -568,6 +569,8 @@ proc follow_tie_clusters {} {
       $net setDoNotTouch 0
       $iterm disconnect
       $net setDoNotTouch 1
+      # an earlier stage may have moved loads of this cluster under the same names
+      while {[$block findInst [$inst getName]_moved_$index] ne "NULL"} { incr index }
       tie_cell [$inst getName]_moved_$index [[$inst getMaster] getName] {*}[tree_free_point $load_x $load_y tie_macros] [list [list $load_x $load_y $iterm]]
       incr index
     }
