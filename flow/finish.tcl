@@ -2,7 +2,7 @@
 
 source flow/views.tcl
 source flow/checks.tcl
-read_db $results/route.odb
+read_db $results/eco.odb
 set ::clock_tree_built 1
 source flow/scenes.tcl
 
