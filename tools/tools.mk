@@ -26,6 +26,7 @@ PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl flow/distribution.tcl flow/d
 CTS_INPUTS := flow/cts.tcl flow/clock_balance.tcl $(LAYOUT_ESTIMATES) flow/scenes.tcl flow/distribution.tcl flow/distribution_check.tcl $(LAYOUT_VIEWS) $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
 GLOBAL_ROUTE_INPUTS := flow/global_route.tcl flow/clock_balance.tcl $(LAYOUT_ESTIMATES) flow/scenes.tcl flow/distribution_check.tcl $(LAYOUT_VIEWS) $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
 ROUTE_INPUTS := flow/route.tcl flow/scenes.tcl $(LAYOUT_VIEWS) $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
+ECO_INPUTS := flow/eco.tcl flow/scenes.tcl $(LAYOUT_VIEWS) $(FUNC_SDC)
 FINISH_INPUTS := flow/finish.tcl flow/scenes.tcl $(LAYOUT_VIEWS) $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
 GDS_MERGE_INPUTS := flow/gds.py flow/metal_fill.py
 GDS_INPUTS := flow/fill.py
@@ -43,6 +44,7 @@ $(call stamp,check,$(CHECK_INPUTS))
 $(call stamp,cts,$(CTS_INPUTS))
 $(call stamp,global_route,$(GLOBAL_ROUTE_INPUTS))
 $(call stamp,route,$(ROUTE_INPUTS))
+$(call stamp,eco,$(ECO_INPUTS))
 $(call stamp,finish,$(FINISH_INPUTS))
 $(call stamp,gds_merge,$(GDS_MERGE_INPUTS))
 $(call stamp,gds,$(GDS_INPUTS))
@@ -105,8 +107,13 @@ $(RESULTS_DIR)/route.odb: $(RESULTS_DIR)/global_route.odb $(RESULTS_DIR)/route.h
 	$(PNR) flow/route.tcl > $(RESULTS_DIR)/route.log 2>&1 || (tail -20 $(RESULTS_DIR)/route.log; false)
 	@grep -cE "violation type" $(RESULTS_DIR)/route_drc.rpt || true
 
+# setup repair on the extracted parasitics of the routed chip
+$(RESULTS_DIR)/eco.odb: $(RESULTS_DIR)/route.odb $(RESULTS_DIR)/eco.hash
+	$(PNR) flow/eco.tcl > $(RESULTS_DIR)/eco.log 2>&1 || (tail -20 $(RESULTS_DIR)/eco.log; false)
+	@grep "^eco:" $(RESULTS_DIR)/eco.log
+
 # final database and DEF, timing on extracted parasitics
-$(RESULTS_DIR)/final.odb: $(RESULTS_DIR)/route.odb $(RESULTS_DIR)/finish.hash
+$(RESULTS_DIR)/final.odb: $(RESULTS_DIR)/eco.odb $(RESULTS_DIR)/finish.hash
 	$(PNR) flow/finish.tcl > $(RESULTS_DIR)/finish.log 2>&1 || (tail -20 $(RESULTS_DIR)/finish.log; false)
 	@cat $(RESULTS_DIR)/final.figures $(RESULTS_DIR)/final.scenes
 
