@@ -15,8 +15,10 @@ source flow/report.tcl
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_antennanp sg13g2_fill* sg13g2_decap* sg13g2_dlygate*}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# The margin covers the gap between this extraction and sign-off's on route-13 (48 ps) with room.
-set eco_margin 0.08
+# The margin covers the gap between this extraction and sign-off's: 48 ps on route-13's root
+# enable path, and 86 ps on route-16's memory read paths, where sign-off read the clock tree about
+# 0.2 ns slower and a buf_1 on 120 fF of wire 30 ps slower (st-16).
+set eco_margin 0.15
 set block [ord::get_db_block]
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
@@ -45,6 +47,40 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_margin -skip_last_gasp
+
+# The repair stops at the worst end, which is an output whose pad takes 4 of its 4.75 ns and which
+# no cell change can move. Register ends under the margin then get their path's cells one size up,
+# one cell at a time, where that gains slack at the end: the gap to sign-off is largest where a
+# small cell drives a long wire.
+proc upsize_on_paths {margin} {
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
+    set end [get_property $path endpoint]
+    if {[get_cells -quiet -of_objects $end] eq ""} continue
+    set end_name [get_full_name $end]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> base size]} continue
+      set before [get_property [lindex [find_timing_paths -path_delay max -to $end] 0] slack]
+      foreach larger {2 4 8} {
+        if {$larger <= $size || [get_lib_cells -quiet */${base}_$larger] eq ""} continue
+        replace_cell $cell ${base}_$larger
+        set after [get_property [lindex [find_timing_paths -path_delay max -to $end] 0] slack]
+        if {$after > $before + 0.002} {
+          incr swapped
+          puts "eco: [get_full_name $cell] $master to ${base}_$larger, $end_name [format %.3f $before] to [format %.3f $after] ns"
+          break
+        }
+        replace_cell $cell $master
+      }
+    }
+  }
+  return $swapped
+}
+puts "eco: [upsize_on_paths $eco_margin] cells one size up on register paths under the margin"
 detailed_placement
 
 # Wires of every net on a new, resized or moved cell go, so that the router joins them again.
