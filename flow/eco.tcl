@@ -81,6 +81,11 @@ proc upsize_on_paths {margin} {
   return $swapped
 }
 puts "eco: [upsize_on_paths $eco_margin] cells one size up on register paths under the margin"
+
+# Sign-off takes the extraction's capacitance times 1.12 at the slow corner, so slew and load
+# are repaired here with 30% and 20% in hand: route-16 had a memory enable pin at 0.52 ns in the
+# flow and 0.671 ns in sign-off, against 0.595 (st-16).
+repair_design -slew_margin 30 -cap_margin 20
 detailed_placement
 
 # Wires of every net on a new, resized or moved cell go, so that the router joins them again.
