@@ -128,3 +128,15 @@ skew-route-5,2026-12-25,the same with the pad pins straight on their registers k
 skew-route-6,2026-12-25,567d61d less two comment changes (skew-route-7 on 567d61d itself gave equal figures and equivalence),make layout (4 threads),16,42600,14840,58924,+0.003,0.00,+0.21 (usb_clk),+0.08 (fast),none,0,1462278,core_clk tree skew 0.296 ns (2.545 to 2.840; route-13 0.460); 2174 hold buffers (route-13 3882); clock network 15.17 mW typical (route-13 16.28); clock-tree passes; equivalence-final EQUIVALENT (exit 0)
 skew-route-7,2026-12-25,567d61d,make layout (4 threads),16,42600,14840,58924,+0.003,0.00,+0.21 (usb_clk),+0.08 (fast),none,0,1462278,the commit itself built again: figures and scenes equal to skew-route-6; core_clk tree skew 0.296 ns; equivalence-final EQUIVALENT (exit 0)
 landing-checks-9,2026-12-25,3909c3f (fresh clone; empty HOME),.ci/run (8 min),16,,,,,,,,,,,checks: 9 passed; 0 failed (with the tree balance merged)
+route-15,2026-12-25,e22913e (the tree balance merged on route-14's RTL),make layout (8 threads; 10 min),16,42674,14880,59179,-0.370,-1.37,+0.16 (usb_clk),+0.07 (fast),none,0,1456731,the final extraction read core_clk setup -0.370 ns on an and-or cell driving 660 um of wire that global route passed at +0.090 ns; core_clk tree skew 0.279 ns (tree-15)
+tree-15,2026-12-25,route-15,make clock-tree (4 min),16,,,,,,,,,,,CLOCK-TREE PASS: core_clk tree skew 0.279 ns at slow (route-14 0.506); usb_clk 0.187; pcie_clk 0.139
+power-15,2026-12-25,route-15,make power (8 min),16,,,,,,,,,,,standard cells idle 2.014; half load 7.157; full load 15.403 mW; idle 13.1%; half-load core 46.6%; free roots at idle: usb 0.324 + 0.395 mW of pins (192 sinks); pcie 0.317 + 0.248 (59); core 0.183 + 0.299 (60) (clk-power-15)
+eco-1,2026-12-25,route-15 with the first ECO stage (80b12dd),make finish (8 threads; 45 s),16,,,59179,+0.000 (spi_miso),0.00,+0.15 (usb_clk),+0.07 (fast),none,0,,8 cells resized on extracted parasitics; every register end +0.10 ns or more; spi_miso 0.000 (its pad takes 4 of 4.75 ns)
+bench-idle-1,2026-12-25,75daa80 (the watch gates),make bench (5 min),16,,,,,,,,,,,24 of 24 runs pass (12 two-state; 12 four-state); make directed and make reset-x pass; equivalence EQUIVALENT
+route-16,2026-12-25,75daa80 with the name fix of 8ed198b,make layout (8 threads; 12 min),16,42414,14888,59318,+0.000 (spi_miso),0.00,+0.23 (usb_clk),+0.10 (fast),none,0,1458720,the watch gates; global route read core_clk -0.340 ns and the final extraction 0.000; the first try stopped at the clock-tree stage on a tie cell name that placement had given
+st-16,2026-12-25,route-16 with the ECO of 8b33590,signoff run --only timing (10 min),16,,,,,,,,,,,slack: func setup -0.036 ns at slow on five bank 0 read data registers where the flow read +0.053 (clock tree 0.2 ns slower and a buf_1 on 120 fF of wire 30 ps slower); electrical: bank 2 read enable slew 0.671 ns against 0.595
+eco-16,2026-12-25,route-16 with the ECO of f73a2fe,make finish (8 threads; 1 min),16,,,59337,+0.000 (spi_miso),0.00,+0.23 (usb_clk),+0.10 (fast),none,0,1458894,eight buf_1 one size up on register paths under the 0.15 ns margin (+0.053 to +0.387 ns at the worst); the repair's own setting for area per period was tried and changed nothing; worst register end +0.22 ns
+st-16c,2026-12-25,route-16 with the ECO of the head (slew and load in hand),signoff run --only timing (8 min),16,,,,,,,,,,,parasitics; electrical; corners and slack pass: func setup +0.097 (slow) +1.953 (typ) +2.529 (fast); hold +0.154 (slow) +0.048 (fast); shift setup +19.277 ns
+power-16,2026-12-25,route-16 (ECO of f73a2fe less the slew repair),make power (9 min),16,,,,,,,,,,,standard cells idle 1.739; half load 7.132; full load 15.753 mW; idle 11.0%; half-load core 45.4%; the watch gates took idle from 2.014 (power-15) to 1.739 mW
+tree-16,2026-12-25,route-16,make clock-tree (4 min),16,,,,,,,,,,,CLOCK-TREE PASS: core_clk tree skew 0.320 ns at slow; usb_clk 0.132; pcie_clk 0.175
+targets-16,2026-12-25,route-16,make release-targets,16,,,,,,,,,,,RELEASE-TARGETS PASS: 59337 placed cells; 8903 repair buffers; none on the trees; full load 15.753 mW; idle 11.0%; core_clk skew 0.320 ns
