@@ -135,6 +135,16 @@ skew-route-6 the core_clk tree skew is 0.296 ns at the slow corner, against 0.46
 The SPI and interrupt output registers, which have the least room of all, drive their pads straight
 and keep the larger size through the repairs.
 
+Setup closes on the extracted routed chip, in an ECO stage between detailed routing and the final
+stage. Sign-off takes the extraction rules' capacitance times 1.12 at the slow corner, so it reads
+long wires and the clock tree slower than the flow's own extraction: by 48 ps on route-13's root
+enable path and by 86 ps on route-16's memory read paths (run st-16). The stage repairs setup to a
+margin of 0.15 ns, then takes each register path still under it and puts its cells one size up, one
+at a time, where that gains slack at the end (the repair itself stops at spi_miso, whose pad takes 4
+of its 4.75 ns), and repairs slew and load with 30% and 20% in hand. Only the nets of the cells that
+changed or moved are routed again. On route-16 it changed 44 cells and 82 nets in about a minute,
+and the sign-off timing groups then passed with func setup +0.097 ns at the slow corner (st-16c).
+
 Resets
 ------
 
