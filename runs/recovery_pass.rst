@@ -270,12 +270,60 @@ Full-load power now meets its target, and the idle share misses, since full load
 not. core_clk skew moved from 0.460 to 0.506 ns with the same tree scripts, over the specification's
 0.5 ns, so the clock-tree check fails on route-14.
 
+After route-14: the tree balance, the watch gates and the ECO stage (route-15, route-16)
+----------------------------------------------------------------------------------------
+
+route-15 lays out commit e22913e, route-14's RTL with the core clock tree balanced at every level
+(runs/core_clk_skew.rst). route-16 adds the watch gates of the crossings that the core writes (commit
+75daa80, from the list below) and the ECO stage on the extracted routed chip. Both are clean stage
+runs at 8 threads.
+
+.. table:: route-14, route-15 and route-16 (flow figures; power at the typical corner)
+
+   ============================================ ============== ============== ==============
+   figure                                       route-14       route-15       route-16
+   ============================================ ============== ============== ==============
+   synthesized cells, flops                     42,674, 14,880 42,674, 14,880 42,414, 14,888
+   placed standard cells                        61,364         59,179         59,337
+   repair buffers                               9,081          not counted    8,903
+   core_clk tree skew, slow, extracted (ns)     0.506          0.279          0.320
+   idle standard-cell power (mW)                2.254          2.014          1.739
+   half-load standard-cell power (mW)           7.840          7.157          7.132
+   full-load standard-cell power (mW)           16.692         15.403         15.753
+   idle share of full load                      13.5%          13.1%          11.0%
+   core_clk setup, final extraction (ns)        +0.000         -0.370         +0.000 (spi_miso)
+   ============================================ ============== ============== ==============
+
+What each change gained and cost:
+
+- The tree balance (route-14 to route-15) took core_clk skew from 0.506 to 0.279 ns (tree-15), 2,185
+  placed cells out (fewer hold buffers) and 1.3 mW off full load, most of it clock power. Idle
+  power fell by 0.24 mW, but its share stayed at 13.1% (power-15). It cost setup on the extracted
+  chip: global route read +0.090 ns and the final extraction -0.370 ns on an and-or cell that drives
+  660 um of wire, which the first ECO stage mended with 8 resized cells (eco-1).
+- The watch gates (route-15 to route-16) took idle power from 2.014 to 1.739 mW, 0.275 mW, and the
+  idle share to 11.0% (power-16). The usb and pcie sides of the six crossings that the core writes
+  had watched for words on every edge; their synchronizers and data flags now stand behind one gate
+  in each domain. Full load rose by 0.35 mW on the new layout; half load fell by 0.03 mW.
+- The ECO stage (route-16) found sign-off 86 ps worse than the flow on five bank 0 read data paths
+  (st-16: -0.036 ns in sign-off at +0.053 ns in the flow), from a clock tree that sign-off reads about
+  0.2 ns slower and a buf_1 on 120 fF of wire. Sign-off takes the extraction rules' capacitance times
+  1.12 at the slow corner. The stage's repair stopped at spi_miso, which no cell change can move,
+  and a setting of the repair's own price of area per period changed nothing, so it was taken out
+  again. Putting the path cells one size up where that gains slack moved eight buf_1 to buf_2, and a
+  slew and load repair with 30% and 20% in hand mended a memory read enable at 0.671 ns against
+  0.595 in sign-off. The sign-off timing groups then passed: func setup +0.097 ns (slow), hold
+  +0.048 ns (fast) (st-16c).
+- One fix of the flow came with route-16: a tie cluster whose loads had moved at placement got the
+  same names for its moves at the clock-tree stage, which stopped the stage (commit 8ed198b).
+
 Registers that run at idle
 --------------------------
 
 clk-f listed the sinks of the three ungated branches (on release 1.0.1's RTL) that need not run at
 idle, with the enable that could gate each and the saving at clk-f's idle clock-pin power per sink
-(4.9 uW core, 2.0 uW usb, 4.1 uW pcie). None of them is gated yet:
+(4.9 uW core, 2.0 uW usb, 4.1 uW pcie). The second row is gated from route-16 on (watch gates,
+0.275 mW in power-16 with the trunk buffers that went with them); the others are not:
 
 .. list-table::
    :header-rows: 1
