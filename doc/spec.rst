@@ -781,62 +781,62 @@ repair (364) and the scan lockup latches with their ties (23).
 
 The tables up to the end of this section are written by scripts/cell_breakdown.py (make
 cell-breakdown) from the synthesized netlist (synth.v) and the routed DEF (final.def) of run
-route-13.
+route-16.
 
-.. table:: Synthesized cells by unit, run route-13
+.. table:: Synthesized cells by unit, run route-16
 
    =============== ========= =========== ====== ====== ========= ============ ==================
-   unit            registers clock gates logic  cells  area um2  of std cells placed in route-13
+   unit            registers clock gates logic  cells  area um2  of std cells placed in route-16
    =============== ========= =========== ====== ====== ========= ============ ==================
-   usb_fifo_port   3,056     131         3,601  6,788  188,757   18.4%        6,400
-   uas_unit        1,180     131         4,674  5,985  103,424   10.1%        5,387
-   tag_table       411       67          1,048  1,526  33,644    3.3%         1,513
-   cmd_builder     1,903     395         4,580  6,878  149,507   14.6%        6,379
-   correlator      74        17          384    475    8,138     0.8%         445
-   tlp_unit        5,928     476         8,715  15,119 387,946   37.8%        13,756
-   xbar            1,228     254         931    2,413  77,306    7.5%         2,228
-   config_regs     930       202         1,440  2,572  66,158    6.4%         2,544
-   spi_slave       93        19          444    556    8,807     0.9%         401
-   clock_reset     33        2           134    169    2,881     0.3%         150
-   bridge_core top 4         4           11     19     403       0.0%         18
+   usb_fifo_port   3,056     132         3,663  6,851  189,610   18.5%        6,489
+   uas_unit        1,180     131         4,618  5,929  103,074   10.1%        5,400
+   tag_table       411       67          1,039  1,517  33,597    3.3%         1,516
+   cmd_builder     1,903     395         4,577  6,875  149,332   14.6%        6,438
+   correlator      74        17          376    467    8,070     0.8%         442
+   tlp_unit        5,968     266         8,690  14,924 383,666   37.5%        13,669
+   xbar            1,228     254         939    2,421  77,504    7.6%         2,258
+   config_regs     930       202         1,428  2,560  66,080    6.5%         2,541
+   spi_slave       93        19          447    559    8,972     0.9%         411
+   clock_reset     41        2           145    188    3,337     0.3%         170
+   bridge_core top 4         4           15     23     425       0.0%         16
    SRAM macros                                  11     1,437,669              11
    pad ring                                     89     1,281,600              89
-   total           14,840    1,698       25,962 42,600 3,746,242              39,321
+   total           14,888    1,489       25,937 42,414 3,742,938              39,450
    =============== ========= =========== ====== ====== ========= ============ ==================
 
-.. table:: Registers and the logic attributed to them by storage item, run route-13
+.. table:: Registers and the logic attributed to them by storage item, run route-16
 
    ===================================== ============= ========= =============== ========= ============
    storage item                          unit          registers logic and gates area um2  of std cells
    ===================================== ============= ========= =============== ========= ============
-   USB I/O registers                     usb_fifo_port 103       10              5,111     0.5%
-   USB crossings                         usb_fifo_port 2,590     3,055           159,426   15.5%
-   USB landing buffers                   usb_fifo_port 274       307             16,487    1.6%
-   USB bus and IU control                usb_fifo_port 89        360             7,733     0.8%
-   IU parsing and status fields          uas_unit      400       1,548           33,967    3.3%
-   status queue                          uas_unit      140       799             14,475    1.4%
-   data mover                            uas_unit      640       2,458           54,982    5.4%
-   tag table                             tag_table     411       1,115           33,644    3.3%
-   command engine, waiting commands      cmd_builder   570       640             37,032    3.6%
-   command engine, sub-commands          cmd_builder   664       1,113           46,567    4.5%
-   command engine, pages                 cmd_builder   304       1,308           28,013    2.7%
-   command engine, builder control       cmd_builder   365       1,914           37,896    3.7%
-   command engine, correlator            correlator    74        401             8,138     0.8%
-   TLP receive ring, framing and credits tlp_unit      2,364     3,071           151,448   14.7%
-   inbound crossing                      tlp_unit      302       335             18,335    1.8%
-   TLP execution and queue memory reads  tlp_unit      727       2,803           62,617    6.1%
-   outbound TLP builder                  tlp_unit      154       297             10,618    1.0%
-   outbound crossing                     tlp_unit      2,174     2,204           130,196   12.7%
-   TLP transmitter                       tlp_unit      202       464             14,363    1.4%
-   crossbar bank write registers         xbar          664       163             37,146    3.6%
-   crossbar read data registers          xbar          512       742             35,121    3.4%
-   crossbar arbitration                  xbar          52        280             5,039     0.5%
-   configuration registers               config_regs   930       1,642           66,158    6.4%
-   SPI slave                             spi_slave     93        463             8,807     0.9%
-   clock and reset                       clock_reset   33        136             2,881     0.3%
-   other                                               9         32              773       0.1%
+   USB I/O registers                     usb_fifo_port 103       74              5,692     0.6%
+   USB crossings                         usb_fifo_port 2,590     3,028           159,448   15.6%
+   USB landing buffers                   usb_fifo_port 274       306             16,460    1.6%
+   USB bus and IU control                usb_fifo_port 89        387             8,011     0.8%
+   IU parsing and status fields          uas_unit      400       1,538           33,953    3.3%
+   status queue                          uas_unit      140       771             14,314    1.4%
+   data mover                            uas_unit      640       2,440           54,808    5.4%
+   tag table                             tag_table     411       1,106           33,597    3.3%
+   command engine, waiting commands      cmd_builder   570       665             37,217    3.6%
+   command engine, sub-commands          cmd_builder   664       1,113           46,583    4.6%
+   command engine, pages                 cmd_builder   304       1,268           27,642    2.7%
+   command engine, builder control       cmd_builder   365       1,926           37,890    3.7%
+   command engine, correlator            correlator    74        393             8,070     0.8%
+   TLP receive ring, framing and credits tlp_unit      2,404     2,811           146,665   14.3%
+   inbound crossing                      tlp_unit      302       339             18,374    1.8%
+   TLP execution and queue memory reads  tlp_unit      727       2,869           63,353    6.2%
+   outbound TLP builder                  tlp_unit      154       289             10,576    1.0%
+   outbound crossing                     tlp_unit      2,174     2,180           130,082   12.7%
+   TLP transmitter                       tlp_unit      202       455             14,274    1.4%
+   crossbar bank write registers         xbar          664       163             37,148    3.6%
+   crossbar read data registers          xbar          512       762             35,294    3.4%
+   crossbar arbitration                  xbar          52        268             5,062     0.5%
+   configuration registers               config_regs   930       1,630           66,080    6.5%
+   SPI slave                             spi_slave     93        466             8,972     0.9%
+   clock and reset                       clock_reset   41        147             3,337     0.3%
+   other                                               9         32              766       0.1%
    no register in reach                                0         0               0         0.0%
-   total                                               14,840    27,660          1,026,972
+   total                                               14,888    27,426          1,023,668
    ===================================== ============= ========= =============== ========= ============
 
 Registers under other: u_core/engine_enable (1), u_core/tlp_enable (1),
@@ -876,35 +876,35 @@ u_core/u_tlp_unit/u_pcie_up_sync/stage2_q (1), u_core/uas_enable (1), u_core/xba
    clock and reset                       ``^u_clock_reset/``
    ===================================== =================================================================================================
 
-.. table:: Placed cells by kind, run route-13
+.. table:: Placed cells by kind, run route-16
 
    ========================================== ======= =========
    kind                                       cells   area um2
    ========================================== ======= =========
-   registers (scan flops) from synthesis      14,840  942,940
-   clock gates from synthesis                 1,698   52,374
-   logic cells from synthesis                 22,683  221,155
-   scan lockup latches and their ties         23      428
-   clock tree buffers and delay cells         3,841   119,545
-   scan enable and reset tree buffers         3,932   36,246
-   tie clusters                               1,210   8,782
-   hold buffers                               3,882   49,880
-   repair buffers (slew, load, fanout, setup) 9,324   68,169
-   logic rebuilt by timing repair             364     3,358
+   registers (scan flops) from synthesis      14,888  945,898
+   clock gates from synthesis                 1,489   45,928
+   logic cells from synthesis                 22,973  224,913
+   scan lockup latches and their ties         24      435
+   clock tree buffers and delay cells         3,630   103,805
+   scan enable and reset tree buffers         3,926   36,154
+   tie clusters                               1,227   8,905
+   hold buffers                               2,137   28,085
+   repair buffers (slew, load, fanout, setup) 8,903   63,633
+   logic rebuilt by timing repair             140     1,138
    tie cells at the SRAM pins                 0       0
-   standard cells placed                      61,797  1,502,878
-   antenna diodes                             15      82
-   decap cells                                189,702 2,334,512
-   fill cells                                 31,094  83,397
+   standard cells placed                      59,337  1,458,894
+   antenna diodes                             5       27
+   decap cells                                193,099 2,382,235
+   fill cells                                 29,762  79,714
    SRAM macros                                11      1,437,669
    I/O pads                                   89      1,281,600
    pad ring corners                           4       129,600
    pad ring fillers                           155     511,200
    bond pads                                  89      436,100
-   components                                 282,956 7,717,039
+   components                                 282,551 7,717,039
    ========================================== ======= =========
 
-3,279 synthesized cells, 2,970 of them buffers and inverters, were removed by the layout and are not
-in route-13.
+2,964 synthesized cells, 2,892 of them buffers and inverters, were removed by the layout and are not
+in route-16.
 
 .. cell_breakdown end
