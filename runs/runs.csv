@@ -140,3 +140,5 @@ st-16c,2026-12-25,route-16 with the ECO of the head (slew and load in hand),sign
 power-16,2026-12-25,route-16 (ECO of f73a2fe less the slew repair),make power (9 min),16,,,,,,,,,,,standard cells idle 1.739; half load 7.132; full load 15.753 mW; idle 11.0%; half-load core 45.4%; the watch gates took idle from 2.014 (power-15) to 1.739 mW
 tree-16,2026-12-25,route-16,make clock-tree (4 min),16,,,,,,,,,,,CLOCK-TREE PASS: core_clk tree skew 0.320 ns at slow; usb_clk 0.132; pcie_clk 0.175
 targets-16,2026-12-25,route-16,make release-targets,16,,,,,,,,,,,RELEASE-TARGETS PASS: 59337 placed cells; 8903 repair buffers; none on the trees; full load 15.753 mW; idle 11.0%; core_clk skew 0.320 ns
+landing-checks-10,2026-12-26,cd34327 (fresh clone; empty HOME),.ci/run (10 min),16,,,,,,,,,,,checks: 9 passed; 0 failed (watch gates; ECO stage); clock-gating 14647 of 14888 flops (98.4%)
+make-signoff-5-layout,2026-12-26,cd34327 (fresh clone; empty build),the layout stages of make signoff SIGNOFF_RECORD=--record (8 threads),16,42414,14888,59337,,,,,,,,final.def equal to route-16's with the ECO of 0151139 byte for byte; so st-16c; power-16; tree-16 and targets-16 hold for the release layout
