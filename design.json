@@ -11,6 +11,7 @@
     "rtl/config_regs.v",
     "rtl/correlator.v",
     "rtl/reset_sync.v",
+    "rtl/run_hold.v",
     "rtl/spi_slave.v",
     "rtl/sram_256x64.v",
     "rtl/sram_512x64.v",
