@@ -142,3 +142,10 @@ tree-16,2026-12-25,route-16,make clock-tree (4 min),16,,,,,,,,,,,CLOCK-TREE PASS
 targets-16,2026-12-25,route-16,make release-targets,16,,,,,,,,,,,RELEASE-TARGETS PASS: 59337 placed cells; 8903 repair buffers; none on the trees; full load 15.753 mW; idle 11.0%; core_clk skew 0.320 ns
 landing-checks-10,2026-12-26,cd34327 (fresh clone; empty HOME),.ci/run (10 min),16,,,,,,,,,,,checks: 9 passed; 0 failed (watch gates; ECO stage); clock-gating 14647 of 14888 flops (98.4%)
 make-signoff-5-layout,2026-12-26,cd34327 (fresh clone; empty build),the layout stages of make signoff SIGNOFF_RECORD=--record (8 threads),16,42414,14888,59337,,,,,,,,final.def equal to route-16's with the ECO of 0151139 byte for byte; so st-16c; power-16; tree-16 and targets-16 hold for the release layout
+equivalence-final-16,2026-12-26,route-16 (ECO of 0151139),make equivalence-final (22 s),16,,,,,,,,,,,EQUIVALENT (exit 0): the routed netlist against the RTL with scan_en and test_mode at 0
+views-16,2026-12-26,route-16,make views (3 min; 2 threads),16,,,,,,,,,,,hand-off views written: GDS; LEF; Liberty and SPEF of the three corners; netlists; SDC of the three modes
+make-signoff-5a,2026-12-26,cd34327 (fresh clone; empty build),make signoff SIGNOFF_RECORD=--record (stopped at 01:25),16,,,,,,,,,,,stopped: the mutant check stopped in 11 s on the module run_hold; which the design description did not list; the layout equalled route-16's; the rest of its sign-off run passed up to DRC
+signoff-12,2026-12-26,b314d6f (route-16 rebuilt by make-signoff-5),signoff run --record inside make signoff (94 min),16,42387,,59337,+0.097,0.00,+0.39 (usb_data outputs),+0.048 (fast),none,0,1458900,SIGNOFF OPEN: 27 checks pass; mutants 23 of 30 (survivors 0 7 10 14 17 20 24); control 18 of 20; lines 98.3%; branches 97.1%; 90.9 MB/s; 4 cycles; IR VDD 0.163% VSS 0.108%; LVS 28 of 28; DRC and routing clean; record written (22 figures)
+directed-5,2026-12-26,b6f4bf4,make directed (watch_gate beside core_reset_tlp),16,,,,,,,,,,,both pass; the usb and pcie copies of root_enable fell 7 times each and were held 3 cycles each time; no watch clock edge at idle
+directed-6,2026-12-26,b6f4bf4 on a copy of the RTL with signoff-12's survivor 14 applied,make directed DIRECTED_TESTS=watch_gate DIRECTED_RTL_DIR=copy,16,,,,,,,,,,,FAIL as wanted: usb and pcie copies held 1 cycle after they fell
+directed-7,2026-12-26,b6f4bf4 on a copy of the RTL with signoff-12's survivor 24 applied,make directed DIRECTED_TESTS=watch_gate DIRECTED_RTL_DIR=copy,16,,,,,,,,,,,FAIL as wanted: the pcie watch clock rose 300 times in 3 us at idle
