@@ -355,6 +355,36 @@ idle, with the enable that could gate each and the saving at clk-f's idle clock-
 The port registers (by the specification) and the FIFO registers that watch for a new word cannot be
 gated. Together the list is worth about 0.4 mW, which would bring route-14's idle share to about 11%.
 
+The release layout and its sign-off run (signoff-12)
+----------------------------------------------------
+
+make-signoff-5 is a clean `make signoff SIGNOFF_RECORD=--record` of commit b314d6f in a fresh clone
+on an empty build folder. Its layout equals route-16's byte for byte, and signoff-12 is its whole
+sign-off run with --record (94 minutes). Worst slack by mode and corner, ns, beside signoff-11:
+
+.. table:: Worst slack in sign-off, ns
+
+   ======= =============== ================= ================= ================ ================
+   mode    corner          setup signoff-11  setup signoff-12  hold signoff-11  hold signoff-12
+   ======= =============== ================= ================= ================ ================
+   func    slow_1p08V_125C -0.038            +0.097            +0.193           +0.154
+   func    typ_1p20V_25C   +1.889            +1.953            +0.099           +0.119
+   func    fast_1p32V_m40C +2.769            +2.529            +0.029           +0.048
+   shift   slow_1p08V_125C +19.253           +19.277           +0.193           +0.154
+   shift   fast_1p32V_m40C +21.960           +21.751           +0.029           +0.048
+   ======= =============== ================= ================= ================ ================
+
+The shift figures are from st-16c on the same layout; signoff-12's slack check passes all 51 items
+in all three modes. signoff-12 gives SIGNOFF OPEN with 27 checks passing: DRC, LVS 28 of 28, routing,
+antenna, IR (VDD 0.163%, VSS 0.108%), coverage (lines 98.3%, branches 97.1%), the bench (90.9 MB/s,
+4 cycles to status) and gate-level runs pass. The mutant check drew anew from the changed RTL and
+caught 23 of 30 over all modules (26 needed), control logic 18 of 20 with one equivalent. The
+survivors are 0, 7 and 10 as before, 14 and 24 in the new watch gates, and 17 and 20, new draws in
+the tag table and the transmit word count (signoff/pending gives each cause). A directed test
+written from the specification's watch-gate rules, watch_gate, passes on the RTL and fails on copies
+with survivor 14 or 24 applied (directed-5 to directed-7); the sign-off bench is locked and does not
+run it.
+
 What failed or was not checked
 ------------------------------
 
@@ -362,7 +392,10 @@ What failed or was not checked
   largest cause; route-14 meets it and misses the idle share instead. Skew misses on both, with no
   single branch at fault.
 - The root-enable path of the root gate missed setup by 38 ps at the slow corner in signoff-11 (see
-  above), where the layout's own timer read +0.010 ns.
+  above), where the layout's own timer read +0.010 ns; the ECO stage mends such gaps from route-16 on.
+- The mutant check misses on the release layout with 23 of 30 (signoff-12). The causes given for
+  survivors 17 and 20 come from a reading of the RTL; no run checked them.
+- The other registers that run at idle (the table above, less the second row) are not gated.
 - The skew and power figures of the changes made on release 1.0.1's RTL (clk-f, clk-g) are not the
   same as on route-13's RTL, whose figures stand in the tables.
 - The power figures rest on the RTL bench's activity and the SRAM Liberty model, as in release 1.0.1.
