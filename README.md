@@ -7,56 +7,58 @@ SSD behind the PCIe link: its SRAMs are the host memory that the SSD reads and w
 
 [![routed chip](doc/images/routed_small.png)](doc/images/routed.png)
 
-The picture shows the routed chip of run route-13 (full size in doc/images/routed.png): the eight data
-banks in a column in the middle, the SQ and PRP memories back to back in the south-east, the CQ memory
-along the north edge, and the pad ring with USB on the west and south edges, PCIe on the east, and
-SPI, clock and test pins on the north.
+The picture shows the routed chip of run route-16, the layout of release 1.1 (full size in
+doc/images/routed.png): the eight data banks in a column in the middle, the SQ and PRP memories back
+to back in the south-east, the CQ memory along the north edge, and the pad ring with USB on the west
+and south edges, PCIe on the east, and SPI, clock and test pins on the north.
 
 ## Status
 
-**The chip is not signed off.** Release 1.0.1 is the last release (commit 5b65b1c, section Release
-1.0.1). Release 1.1, which recovers area and power on the same outline, is in progress: its
-specification change was reviewed (doc/design_review.rst, rows S1 to S5). route-13 (commit dfed69e)
-went through the whole sign-off run with --record, signoff-11, which gives SIGNOFF FAIL: 26 checks
-pass, slack fails by 38 ps on one endpoint, and the mutant check stays open. route-14 (commit
-56217ae, the head's design) adds the receive ring's staging register and the data-pin isolation of
-the landing slots and transmit header to route-13, and was laid out and measured for cells and
-power, but has had no sign-off run yet. The figures below come from route-13 and signoff-11 unless a
-row names another run. Run records are in [runs/](runs/), the recovery in runs/recovery_pass.rst.
+**The chip is not signed off.** Release 1.1 is made from route-16 at commit b314d6f (RTL frozen at
+75daa80) and keeps release 1.0.1's outline, ports and interface behaviour. Every release 1.1 target is
+met on the release layout (second table below), and so is every target of the specification but the
+mutant check, which stays open with the bench locked for this release: 23 of 30 caught against 26.
+The clean `make signoff` of b314d6f on an empty build folder (make-signoff-5) rebuilt route-16 byte
+for byte; its whole sign-off run with --record (signoff-12) gives SIGNOFF OPEN with 27 checks
+passing, and all nine own checks pass on the release layout. The release run (release-4, `signoff run --release` on that layout) was started at 03:21 UTC and had not ended when these figures were written; at that point its mutant check had failed, as an open item does at a release. Release 1.0.1 (commit 5b65b1c) is the release before
+(section Release 1.0.1). Run records are in [runs/](runs/), the recovery in runs/recovery_pass.rst.
 
-Targets of the specification:
+Targets of the specification (release 1.1 layout, route-16; commit of the figures b314d6f):
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock | 120 MHz at slow_1p08V_125C with 5% OCV | **missed** by 38 ps: 50 of 51 slack items pass; func setup -0.038 ns at the slow corner on one endpoint (cmd_builder entry_reset[5] to the root gate's enable register), +1.889 typical, +2.769 fast; worst hold +0.029 ns (crossbar write data into bank 6, fast) | signoff-11 |
-| Scan shift and capture | 20 MHz, 40% of the period at every port | setup +19.253 ns (slow), hold +0.029 ns (fast) in both modes | signoff-11 |
-| Standard cells | about 32,000 placed | 61,797 placed (42,600 synthesized, 14,840 flops); by kind in the specification, Where the size goes. route-14: 61,364 placed (42,674 synthesized, 14,880 flops) | route-13, route-14 |
-| Outline | die at most 9,796,900 um2 | 3,130 um square (9,796,900 um2), as in release 1.0.1 | route-13 |
-| Full-load throughput | at least 90 MB/s | 90.9 MB/s in the sign-off bench check, all 16 tags busy 99.9% of the window | signoff-11 |
-| Completion to status IU | at most 8 core cycles | 4 cycles | signoff-11 |
-| Line and branch coverage | at least 90% | lines 98.3%, branches 97.0% | signoff-11 |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | **missed**: 24 of 30 over all modules (survivors 0, 7, 10, 16, 19, 27); control logic passes. Survivor 7 is new: the receive side no longer takes the pcie domain's reset, and the locked bench does not check TLPs that wait whole in the bridge at a pcie soft reset | signoff-11 |
-| Flops behind clock gates | at least 90% | 97.9% (14,531 of 14,840) | signoff-11 (own check) |
-| Static IR drop | at most 1.6% per rail at full load | VDD 0.231% (2.77 mV), VSS 0.147% (1.76 mV), fed at the four pads of each | signoff-11 |
-| Static IR drop in scan shift | at most 2% per rail | VDD 1.16% (13.95 mV), VSS 0.80% (9.64 mV) at 20 MHz with 0101 in every chain, 65.6 mW core, 3.4 times full load; highest shift clock inside 2% about 34.5 MHz | signoff-11 (own check) |
-| DRC and LVS | the kit's decks, no waiver | DRC passes, no marker beyond the 1,182 bond-pad Pad.fR notes, which sign-off does not count; LVS 28 of 28; routing clean | signoff-11 |
-| Idle standard-cell power | at most 15% of full load | 13.5% (2.254 of 16.692 mW, typical corner) on route-14; 11.4% (2.141 of 18.863 mW) on route-13 | power-14, power-13 |
-| Half-load core power | at most 60% of full load | 47.1% (7.929 of 16.845 mW; SRAM part an estimate) on route-14; 57.5% on route-13 | power-14, power-13 |
-| SRAMs enabled at idle | none | none of the eleven | power-14, power-13 |
-| Clock skew inside a domain | at most 0.5 ns | slow corner, extracted: core_clk 0.460, usb_clk 0.220, pcie_clk 0.215 ns on route-13; **missed** on route-14: core_clk 0.506 ns (usb_clk 0.221, pcie_clk 0.218) | tree-13, tree-14 |
+| Core clock | 120 MHz at slow_1p08V_125C with 5% OCV | func setup +0.097 ns at the slow corner (a crossbar read data register, on a memory read path), +1.953 typical, +2.529 fast; worst hold +0.048 ns (fast) | signoff-12 |
+| Scan shift and capture | 20 MHz, 40% of the period at every port | setup +19.277 ns (slow), hold +0.048 ns (fast) in both modes | signoff-12 |
+| Standard cells | about 32,000 placed | 59,337 placed (42,414 synthesized, 14,888 flops); by kind in the specification, Where the size goes | route-16 |
+| Outline | die at most 9,796,900 um2 | 3,130 um square (9,796,900 um2), as in release 1.0.1 | route-16 |
+| Full-load throughput | at least 90 MB/s | 90.9 MB/s in the sign-off bench check, all 16 tags busy 99.9% of the window | signoff-12 |
+| Completion to status IU | at most 8 core cycles | 4 cycles | signoff-12 |
+| Line and branch coverage | at least 90% | lines 98.3% (2,456 of 2,499), branches 97.1% (1,424 of 1,467) | signoff-12 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | **missed**: 23 of 30 over all modules (survivors 0, 7, 10, 14, 17, 20, 24); control logic 18 of 20 (1 equivalent), passes. Survivors 14 and 24 are the new watch gates, which change no output; the directed tests catch 7, 14 and 24, but the sign-off bench is locked for this release (signoff/pending) | signoff-12 |
+| Flops behind clock gates | at least 90% | 98.4% (14,647 of 14,888) | make-signoff-5 steps (own check) |
+| Static IR drop | at most 1.6% per rail at full load | VDD 0.163% (1.96 mV), VSS 0.108% (1.30 mV), fed at the four pads of each | signoff-12 |
+| Static IR drop in scan shift | at most 2% per rail | VDD 1.12% (13.45 mV), VSS 0.79% (9.46 mV) at 20 MHz with 0101 in every chain, 62.7 mW core; highest shift clock inside 2% about 35.7 MHz | make-signoff-5 steps (own check) |
+| DRC and LVS | the kit's decks, no waiver | DRC passes, no marker beyond the 1,182 bond-pad Pad.fR notes, which sign-off does not count; LVS 28 of 28; routing clean | signoff-12 |
+| Idle standard-cell power | at most 15% of full load | 11.0% (1.739 of 15.753 mW, typical corner) | make-signoff-5 steps (own check) |
+| Half-load core power | at most 60% of full load | 45.4% (7.221 of 15.906 mW; SRAM part an estimate) | make-signoff-5 steps (own check) |
+| SRAMs enabled at idle | none | none of the eleven | make-signoff-5 steps (own check) |
+| Clock skew inside a domain | at most 0.5 ns | slow corner, extracted: core_clk 0.320, usb_clk 0.132, pcie_clk 0.175 ns | make-signoff-5 steps (own check) |
 
 Targets of release 1.1 (the job's own; measured by make release-targets and the scripts it reads):
 
-| Figure | Release 1.0.1 (route-10) | Target | route-13 (dfed69e) | route-14 (56217ae) |
+| Figure | Release 1.0.1 (route-10) | Target | route-13 (dfed69e) | route-16, release 1.1 (b314d6f) |
 |---|---|---|---|---|
-| Placed standard cells | 81,522 | at most 65,000 | 61,797, met (breakdown-13) | 61,364, met (route-14) |
-| Repair buffers (slew, load, fanout, setup) | 16,806 | at most 10,000, none from setup repair on scan enable or a reset | 9,324, met; none on the scan enable and reset trees, which the layout builds (3,932 cells) (breakdown-13) | 9,081, met; none on the trees (route-14) |
-| Full-load standard-cell power, typical | 19.089 mW | at most 17.5 mW | **missed**: 18.863 mW (power-13) | 16.692 mW, met (power-14) |
-| Idle standard-cell power | 14.6% of full load | at most 12% | 11.4%, met (power-13) | **missed**: 13.5% (2.254 mW) (power-14) |
-| core_clk tree skew, slow corner, extracted | 0.448 ns | at most 0.40 ns | **missed**: 0.460 ns (tree-13, skew-13) | **missed**: 0.506 ns, over the specification's 0.5 ns as well (tree-14) |
-| Flops behind gates, half load, SRAMs at idle, throughput, status latency, IR, scan-shift IR | as in 1.0.1 | still met | met on route-13, see the table above (signoff-11) | half load and SRAMs met (power-14); the rest not run |
+| Placed standard cells | 81,522 | at most 65,000 | 61,797 (breakdown-13) | 59,337, met (targets-16) |
+| Repair buffers (slew, load, fanout, setup) | 16,806 | at most 10,000, none from setup repair on scan enable or a reset | 9,324; none on the trees (breakdown-13) | 8,903, met; none on the scan enable and reset trees, which the layout builds (targets-16) |
+| Full-load standard-cell power, typical | 19.089 mW | at most 17.5 mW | 18.863 mW, missed (power-13) | 15.753 mW, met (power-16, make-signoff-5 steps) |
+| Idle standard-cell power | 14.6% of full load | at most 12% | 11.4% (power-13) | 11.0% (1.739 mW), met (power-16, make-signoff-5 steps) |
+| core_clk tree skew, slow corner, extracted | 0.448 ns | at most 0.40 ns | 0.460 ns, missed (tree-13) | 0.320 ns, met (tree-16, make-signoff-5 steps) |
+| Flops behind gates, half load, SRAMs at idle, throughput, status latency, IR, scan-shift IR | as in 1.0.1 | still met | met (signoff-11) | met: gates 98.4%, half load 45.4%, no SRAM at idle, 90.9 MB/s, 4 cycles, IR 0.163% (signoff-12, make-signoff-5 steps); scan-shift IR 1.12% (make-signoff-5 steps) |
 
-Closed in this pass:
+The figures of route-16 are those of the layout that the clean `make signoff` rebuilt: its final DEF
+equals route-16's byte for byte (make-signoff-5).
+
+Closed in release 1.1:
 
 - the storage of every crossing, the receive ring, the landing slots and the transmit header loads
   on every edge of its own clock gate, without an enable and without a reset, and 14 own gates take
@@ -75,45 +77,73 @@ Closed in this pass:
   route-11 at 16.2% idle where its cells draw 13.1% (pwr-0).
 - the receive ring gathers each word in a staging register and writes it whole, and the ring, the
   landing slots and the transmit header take their write data through AND gates that are open only
-  when they are written: full load 18.863 to 16.692 mW, half load 57.5% to 47.1% of full load
-  (power-13, power-14; pwr-1 and pwr-2 on their own layouts).
+  when they are written: full load 18.863 to 16.692 mW (power-13, power-14).
+- the core clock tree is balanced at every level on wires estimated from the kit's extraction rules:
+  core_clk skew 0.506 to 0.279 ns and full load 16.692 to 15.403 mW (route-14 to route-15; tree-15,
+  power-15; runs/core_clk_skew.rst).
+- the usb and pcie sides of the six crossings that the core writes watch for words behind a gate
+  that a synchronized copy of the root gate's enable opens: idle 2.014 to 1.739 mW, 13.1% to 11.0% of
+  full load (power-15, power-16).
+- setup closes in an ECO stage on the extracted routed chip (flow/eco.tcl), with a margin that covers
+  the gap to sign-off's extraction: the sign-off timing groups went from -0.036 ns on five memory
+  read paths and one slew miss (st-16) to passing (st-16c).
 
 Open:
 
-- idle power on route-14: 13.5% of full load against 12%. The staging register took full load from
-  18.863 to 16.692 mW, so the same idle power is a larger share. Ungated registers that watch for
-  work at idle (FIFO pointer synchronizers, reset and running-flag synchronizers, landing pointers)
-  could be gated for about 0.4 mW (clk-f's list in runs/recovery_pass.rst); not tried.
-- core_clk skew 0.460 ns on route-13 and 0.506 ns on route-14 against 0.40 ns (and 0.5 ns in the
-  specification, which route-14 misses): unit gate copies reached 0.349 ns, but the routed
-  equivalence check ended without a verdict, so they were reverted (clk-f, clk-g). The tree builder
-  balances branches coarsely and several branches span 0.3 ns inside themselves (skew-13). The
-  second attempt is merged at the head: the clock-tree and global-route stages estimate wires from
-  the kit's extraction rules, and a balance step puts delay cells ahead of early branches at every
-  level. On route-13's RTL it gave 0.296 ns with the routed equivalence check passing, 58,924 cells
-  and 2,174 hold buffers, but spi_miso setup only +0.003 ns (skew-route-6, skew-route-7,
-  runs/core_clk_skew.rst). It has not been laid out with the head's RTL.
-- core clock setup: the root gate's enable register misses by 38 ps at the slow corner in
-  signoff-11, where the layout's own timer read +0.010 ns.
-- mutants: 24 of 30 over all modules (26 needed); the bench is locked for this job.
-- route-14 has had no sign-off run: its figures are from the layout flow and the own power check.
-  The head's design (route-14's RTL with the tree balance) has not been laid out.
-- the release runs of 1.1 (a clean make signoff and signoff run --release) have not been made.
+- mutants: 23 of 30 over all modules (26 needed; signoff-12); the bench is locked for this release.
+  Survivors 14 and 24 (the new watch gates) and 7 are caught by the directed tests (directed-3,
+  directed-4, directed-6, directed-7), which the sign-off bench does not run; the causes of 17 and
+  20 are from a reading of the RTL only (signoff/pending).
+- the flow's own extraction reads long wires and the clock tree faster than sign-off, which takes the
+  extraction rules' capacitance times 1.12 at the slow corner: the ECO stage holds 0.15 ns in hand
+  for it (st-16, st-16c). spi_miso has +0.000 ns in the flow's extraction, set by its pad (4 of its
+  4.75 ns); sign-off lists it nowhere among its worst core_clk paths, all above +0.19 ns (signoff-12).
+- registers that still run at idle and could be gated (reset and running-flag synchronizers,
+  landing pointers, framing and credit state, SPI synchronizers; about 0.25 mW by clk-f's list in
+  runs/recovery_pass.rst) are not gated; the idle target is met without them.
 - not checked: capture is timed with rst_n held high; no proof decided the survivors; the read-ready
-  window is swept for ABORT TASK only (runs/release_pass.rst, What was not checked).
+  window is swept for ABORT TASK only (runs/release_pass.rst, What was not checked). Release 1.0.1's
+  commit 5b65b1c was not rebuilt this release.
 
 ## Power of the three workloads
 
-From the bench's activity on route-14's routed netlist with extracted parasitics (run power-14, the
-power check of the head on route-14's layout, typical corner typ_1p20V_25C, mW). SRAM figures rest on
-the SRAM Liberty model alone and are estimates. Route-13's figures (power-13) and release 1.0.1's
-(power-9) are in runs/recovery_pass.rst.
+From the bench's activity on route-16's routed netlist with extracted parasitics (the power step of
+make-signoff-5, which gives power-16's figures; typical corner typ_1p20V_25C, mW). SRAM figures rest on the SRAM Liberty model alone and are
+estimates. Earlier layouts' figures are in runs/recovery_pass.rst.
 
-| Workload | Internal | Switching | Leakage | Std cells | of these clock tree | SRAM | Pads | Core | Ratio (limit) |
-|---|---|---|---|---|---|---|---|---|---|
-| idle | 1.590 | 0.499 | 0.165 | 2.254 | 1.083 | 0.004 | 17.284 | 2.258 | 13.5% of full-load std cells (15%) |
-| half load | 5.265 | 2.409 | 0.166 | 7.840 | 3.713 | 0.089 | 40.503 | 7.929 | 47.1% of full-load core (60%) |
-| full load | 11.205 | 5.321 | 0.166 | 16.692 | 8.901 | 0.153 | 75.016 | 16.845 | - |
+| Workload | Internal | Switching | Leakage | Std cells | SRAM | Pads | Core | Ratio (limit) |
+|---|---|---|---|---|---|---|---|---|
+| idle | 1.195 | 0.378 | 0.167 | 1.739 | 0.004 | 17.285 | 1.743 | 11.0% of full-load std cells (15%; release target 12%) |
+| half load | 4.772 | 2.193 | 0.167 | 7.132 | 0.089 | 40.502 | 7.221 | 45.4% of full-load core (60%) |
+| full load | 10.465 | 5.121 | 0.167 | 15.753 | 0.153 | 75.017 | 15.906 | - |
+
+## Release 1.1
+
+Release 1.1 keeps release 1.0.1's outline, ports and interface behaviour and recovers area and power
+(targets in section Status; record in runs/recovery_pass.rst; review rows S1 to S5 in
+doc/design_review.rst).
+
+- Commit of the figures: b314d6f (route-16; RTL 75daa80), record commit e5671a6 (runs/signoff.csv
+  from signoff-12). The commits after b314d6f add the directed test watch_gate, the pending row,
+  records and documents, and change no RTL, constraint or layout script.
+- make-signoff-5: `make signoff SIGNOFF_RECORD=--record` in a fresh clone of b314d6f on an empty
+  build folder, started 01:27 UTC (layout 13 minutes, whole sign-off run 94, own checks 46): the
+  final DEF equals route-16's byte for byte. signoff-12, its sign-off run with --record: SIGNOFF
+  OPEN with 27 checks passing (slack 51 of 51, LVS 28 of 28, DRC and routing clean), the mutant check
+  open with 23 of 30 over all modules and 18 of 20 in control logic (runs/signoff-12.txt). Own
+  checks: all nine pass (scan shift, four-state reset, clock gating 98.4%, power, utilization, clock tree, release targets, scan-shift drop, directed); make-signoff-5 took 153 minutes in all. make signoff fails on the sign-off step for the mutant check.
+- release-4: `signoff run signoff/bridge_chip.toml --release` on make-signoff-5's layout, in a fresh
+  clone of e5671a6, started 03:21 UTC beside make-signoff-5's own checks: not ended when this was written; its mutant check had failed with the same 23 of 30, and every check before it had passed.
+- Miss: mutants, 23 of 30 caught over all modules against 26 (best of this release: 24 of 30 on
+  route-13's RTL, signoff-11). Cause: the RTL change drew anew, and none of the seven survivors
+  changes an output that the locked bench checks: survivors 14 and 24 change only when the watch
+  clocks run, survivor 7 only TLPs that wait whole at a pcie soft reset, survivor 10 sends a TLP one
+  cycle sooner, survivor 0 changes no output in any bench run (trace-diff-1), and 17 and 20 touch a
+  flag and a count bit that, by a reading of the RTL, the bench never brings to an output
+  (signoff/pending).
+- A first clean make signoff, of cd34327, was stopped (make-signoff-5a): its mutant check stopped on
+  the module run_hold, which the design description did not list yet (fixed in b314d6f).
+- Hand-off views: `make views` builds them from the routed database (views-16 on route-16).
 
 ## Release 1.0.1
 
@@ -149,37 +179,36 @@ them in both simulators. The reset cases and the runs that cover them are in doc
 
 ## RTL freeze
 
-The RTL is frozen at commit e0b6d7a. The outline was computed then from the placed standard-cell area
-of run landing-2 (specification, section Floorplan and power grid): core area = (1,437,669 um2 of
-macros + 1,459,781 um2 of placed cells) / 0.52 = 5,571,250 um2, 2,360.4 um square, rounded to the
-site and row grid as 2,369.76 x 2,366.28 um; the pad ring's minimum (24 pads on the west and south
-edges) is smaller. The die adds 60 um of core margin, the 180 um pads, the 70 um bond pads and 70 um
-for the seal ring on each side: 3,130 um square, die_area_um2 = 9,796,900. Release 1.1 keeps that
-outline. Its RTL changes follow the reviewed specification change (design review, rows S1 to S5) and
-the run records, and each RTL commit names the row or record that calls for it. The freeze of
-release 1.1 moves to the commit that ends those changes, which is not reached yet: route-14's RTL
-(the head's) adds the receive ring's staging register to route-13's, and the idle target may still
-call for gates on the registers that watch for work at idle.
+The RTL of release 1.0.1 was frozen at commit e0b6d7a. The outline was computed then from the placed
+standard-cell area of run landing-2 (specification, section Floorplan and power grid): core area =
+(1,437,669 um2 of macros + 1,459,781 um2 of placed cells) / 0.52 = 5,571,250 um2, 2,360.4 um square,
+rounded to the site and row grid as 2,369.76 x 2,366.28 um; the pad ring's minimum (24 pads on the
+west and south edges) is smaller. The die adds 60 um of core margin, the 180 um pads, the 70 um bond
+pads and 70 um for the seal ring on each side: 3,130 um square, die_area_um2 = 9,796,900. Release 1.1
+keeps that outline. Its RTL changes follow the reviewed specification change (design review, rows S1
+to S5) and the run records, and each RTL commit names the row or record that calls for it. The RTL of
+release 1.1 is frozen at commit 75daa80, the watch gates of the crossings that the core writes, which
+ends those changes; the commits after it change no file in rtl/.
 
 ## Own checks
 
 Beside the sign-off command, short scripts cover what it does not measure. `make signoff` runs them
 after the whole sign-off run; each is seen to fail on a bad input (run records). The results below
-are those of the steps after signoff-11, in its clone of dfed69e on route-13 (21:50 to 22:24 UTC,
-beside other runs), unless a row names another run. On route-14 the clock-tree check fails (tree-14).
+are those of the steps of make-signoff-5, in its clone of b314d6f on the release layout route-16
+(03:15 UTC on, beside release-4), unless a row names another run.
 
 | Check | Target | Result on the routed chip | Run |
 |---|---|---|---|
-| `make scan-shift` | 0101 and 0011 flushes through all four chains, inout pads high-impedance, no reset | passes: 3,702 flops and 3 lockup latches in each chain, 8 functional input ports toggling; 7,360 storage flops have their reset pin on a tie cluster and are counted apart | signoff-11 steps |
-| `make reset-x-netlist` | no control output unknown after reset, four-state | passes: no unknown on 44 control outputs and enables | signoff-11 steps |
-| `make clock-gating` | at least 90% of flops behind a gate | 97.9% (14,531 of 14,840) | signoff-11 steps |
-| `make power` | idle 15%, half load 60%, no SRAM at idle | passes: idle 11.4%, half load 57.5%, no SRAM enabled. The check of dfed69e, which left tie outputs at the timer's default activity, read 14.2% and 57.2% in the signoff-11 steps | power-13 |
-| `make utilization` | cells at most 70% of free rows, cells and macros at least 50% of the core | passes: 38.3% and 52.5% | signoff-11 steps |
-| `make clock-tree` | skew at most 0.5 ns inside a domain, fanout 8, clock-pin slew 0.15 ns | passes: tree skew core_clk 0.460, usb_clk 0.220, pcie_clk 0.215 ns at the slow corner | signoff-11 steps, tree-13 |
-| `make release-targets` | the release 1.1 targets (section Status) | fails, listed in signoff/pending: full-load power and core_clk skew (and idle, from the power check of dfed69e) | signoff-11 steps |
-| `make scan-power` | static drop at most 2% per rail in scan shift at 20 MHz | passes: VDD 1.16%, VSS 0.80% with 0101 (every flop toggles each cycle), 0.74% and 0.51% with 0011; 58.8 mW of standard cells and 65.6 mW core in shift; highest shift clock inside 2% about 34.5 MHz (linear estimate) | signoff-11 steps |
-| `make directed` | a core soft reset cuts a TLP in passage cleanly; a pcie soft reset drops the TLPs that wait whole | passes: 233 inbound and 185 outbound core reset starts (signoff-11 steps); with the pcie soft reset case, 40 more starts pass (directed-3), and that case fails on a copy with sign-off survivor 7 (directed-4) | signoff-11 steps, directed-3, directed-4 |
-| `make equivalence-final` | routed netlist equal to the RTL with scan_en and test_mode at 0 | equivalent | equivalence-final-13 (route-13, in signoff-11's clone) |
+| `make scan-shift` | 0101 and 0011 flushes through all four chains, inout pads high-impedance, no reset | passes: 3,714 flops and 3 lockup latches in each chain, 8 functional input ports toggling | make-signoff-5 steps |
+| `make reset-x-netlist` | no control output unknown after reset, four-state | passes: no unknown on 44 control outputs and enables | make-signoff-5 steps |
+| `make clock-gating` | at least 90% of flops behind a gate | 98.4% (14,647 of 14,888) | make-signoff-5 steps |
+| `make power` | idle 15%, half load 60%, no SRAM at idle | passes: idle 11.0%, half load 45.4%, no SRAM enabled | make-signoff-5 steps |
+| `make utilization` | cells at most 70% of free rows, cells and macros at least 50% of the core | passes: 37.2% and 51.7% | make-signoff-5 steps |
+| `make clock-tree` | skew at most 0.5 ns inside a domain, fanout 8, clock-pin slew 0.15 ns | passes: tree skew core_clk 0.320, usb_clk 0.132, pcie_clk 0.175 ns at the slow corner | make-signoff-5 steps |
+| `make release-targets` | the release 1.1 targets (section Status) | passes: 59,337 placed cells, 8,903 repair buffers (none on the trees), full load 15.753 mW, idle 11.0%, core_clk skew 0.320 ns | make-signoff-5 steps |
+| `make scan-power` | static drop at most 2% per rail in scan shift at 20 MHz | passes: VDD 1.12%, VSS 0.79% with 0101 (every flop toggles each cycle), 0.71% and 0.49% with 0011; 55.7 mW of standard cells and 62.7 mW core in shift (typical); highest shift clock inside 2% about 35.7 MHz (linear estimate) | make-signoff-5 steps |
+| `make directed` | a core soft reset cuts a TLP in passage cleanly; a pcie soft reset drops the TLPs that wait whole; the watch clocks stay still at idle and each domain's copy of the root gate's enable is held three cycles | passes: 233 inbound and 185 outbound core reset starts and the pcie soft reset case (core_reset_tlp, make-signoff-5 steps); watch_gate, added after b314d6f, passes (directed-5) and fails on copies with survivors 14 and 24 applied (directed-6, directed-7) | make-signoff-5 steps, directed-5 to directed-7 |
+| `make equivalence-final` | routed netlist equal to the RTL with scan_en and test_mode at 0 | equivalent | equivalence-final-16 (route-16) |
 
 The chip is implemented flat, as one level, so no flat timing across a hierarchy is needed.
 
@@ -212,20 +241,21 @@ The test command, which `.ci/run` calls on every landing, is
 It runs the sign-off function checks (lock, design, bench, coverage; the mutant check runs in `make
 signoff`, since it takes about 25 minutes), synthesis and the layout
 through detailed placement, the floorplan check, the equivalence check of the placed netlist and the
-early sign-off of the placed layout, the reset check, the clock-gating share and the directed test,
+early sign-off of the placed layout, the reset check, the clock-gating share and the directed tests,
 and holds each failure against signoff/pending.
 
     make signoff
 
-builds the whole layout to GDS, runs the whole sign-off and then the own checks above; it fails on any
-miss, listed or not. Other targets: `make bench`, `make synth`, `make floorplan`, `make place`,
+builds the whole layout to GDS (the layout stages end with a setup ECO on the extracted chip), runs
+the whole sign-off and then the own checks above; it fails on any miss, listed or not. `make signoff
+SIGNOFF_RECORD=--record` also writes the run's figures to runs/signoff.csv. Other targets: `make bench`, `make synth`, `make floorplan`, `make place`,
 `make check_floorplan`, `make picture`, `make cts`, `make global_route`, `make route`, `make finish`,
 `make gds`, `make pictures`, `make bench-sim` (every bench run in the four-state simulator),
 `make scan-power` (scan shift power and static drop), `make cell-breakdown` (registers and cells by
 unit and storage item, into the specification), `make repair-buffers` (repair buffers by cause and
 net), `make clock-power` (clock network power by domain and tree level, after `make power`), `make
 clock-skew-branches` (the branches at both ends of a clock tree), `make directed` (the directed test
-of soft resets against TLPs in passage, also a landing check), `make release-targets` (the release
+of soft resets against TLPs in passage and the directed test of the watch gates, also a landing check), `make release-targets` (the release
 1.1 targets, after `make power` and `make clock-tree`) and `make model` (the protocol models, outside
 CI).
 
