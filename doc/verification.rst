@@ -129,8 +129,8 @@ TLP after the reset is one the specification allows, and that nothing is left ov
        ABORTED COMMAND only after that sub-command completes, its unfilled pages never reach the SSD,
        and a WRITE that waited for pages then runs normally
 
-Directed test
--------------
+Directed tests
+--------------
 
 ``make directed`` runs core_reset_tlp, a testbench of its own around the RTL, written from the
 interface specification. It steps a core soft reset across an inbound and an outbound TLP in passage,
@@ -143,6 +143,16 @@ initial ones, and a write sent after the release must be executed exactly. The r
 write. With the pcie soft reset kept from the pcie domain, so that only the core halves of the pcie
 crossings clear (a mutant that the bench does not catch), every one of these starts fails (run
 directed-4).
+
+``make directed`` also runs watch_gate, written from the specification's rules for the watch gates
+of the crossings that the core writes (section Clock trees). After reset and after each of six SPI
+register reads, which wake the core for their frames, it waits 2 us and then expects the root
+gate's enable low and no rising edge on either watch clock for 3 us. At every fall of the usb and
+the pcie copy of root_enable it counts the cycles in which the held copy stays high, and expects
+three. It passes on the RTL (directed-5) and fails on copies with the mutant check's survivors 14
+and 24 of signoff-12 applied (directed-6, directed-7). It probes the root gate's enable, the two
+copies and the watch clocks by name, so it follows the RTL's hierarchy. It does not drive traffic
+through the crossings; that the watch gates pass every word is left to the bench runs.
 
 Not covered
 -----------
