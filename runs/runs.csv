@@ -151,3 +151,4 @@ directed-6,2026-12-26,b6f4bf4 on a copy of the RTL with signoff-12's survivor 14
 directed-7,2026-12-26,b6f4bf4 on a copy of the RTL with signoff-12's survivor 24 applied,make directed DIRECTED_TESTS=watch_gate DIRECTED_RTL_DIR=copy,16,,,,,,,,,,,FAIL as wanted: the pcie watch clock rose 300 times in 3 us at idle
 make-signoff-5,2026-12-26,b314d6f (fresh clone; empty build),make signoff SIGNOFF_RECORD=--record (153 min: layout 13; whole run 94; own checks 46 beside release-4),16,42414,14888,59337,+0.097,0.00,,+0.048 (fast),none,0,1458894,final.def equal to route-16's; signoff-12 SIGNOFF OPEN (27 pass; mutants open); own checks 9 of 9 pass: scan shift 4 x 3714 flops; power idle 11.0% half 45.4%; clock tree core_clk 0.320 ns; release targets 6 of 6; scan-shift drop VDD 1.12% VSS 0.79%; directed 233 inbound and 185 outbound starts; make signoff fails on the sign-off step (mutants)
 landing-checks-11,2026-12-26,24c7650 (fresh clone; empty HOME),.ci/run (13 min; beside release-4),16,,,,,,,,,,,checks: 9 passed; 0 failed (with the watch_gate directed test and the design description fix)
+release-4,2026-12-26,e5671a6 (fresh clone; make-signoff-5's layout),signoff run --release,16,,,,,,,,,,,SIGNOFF FAIL bridge_chip (not signed off): 28 passed; failed: mutants; not applicable: lock; frozen; rebuilt; levels; faults; PASS record 24 of 24 items passed; 0 s

@@ -20,7 +20,7 @@ met on the release layout (second table below), and so is every target of the sp
 mutant check, which stays open with the bench locked for this release: 23 of 30 caught against 26.
 The clean `make signoff` of b314d6f on an empty build folder (make-signoff-5) rebuilt route-16 byte
 for byte; its whole sign-off run with --record (signoff-12) gives SIGNOFF OPEN with 27 checks
-passing, and all nine own checks pass on the release layout. The release run (release-4, `signoff run --release` on that layout) was started at 03:21 UTC and had not ended when these figures were written; at that point its mutant check had failed, as an open item does at a release. Release 1.0.1 (commit 5b65b1c) is the release before
+passing, and all nine own checks pass on the release layout. The release run (release-4, `signoff run --release` on that layout) gives SIGNOFF FAIL with 28 checks passing, record 24 of 24 against signoff-12, and fails on the mutant check alone, as an open item does at a release. Release 1.0.1 (commit 5b65b1c) is the release before
 (section Release 1.0.1). Run records are in [runs/](runs/), the recovery in runs/recovery_pass.rst.
 
 Targets of the specification (release 1.1 layout, route-16; commit of the figures b314d6f):
@@ -133,7 +133,10 @@ doc/design_review.rst).
   open with 23 of 30 over all modules and 18 of 20 in control logic (runs/signoff-12.txt). Own
   checks: all nine pass (scan shift, four-state reset, clock gating 98.4%, power, utilization, clock tree, release targets, scan-shift drop, directed); make-signoff-5 took 153 minutes in all. make signoff fails on the sign-off step for the mutant check.
 - release-4: `signoff run signoff/bridge_chip.toml --release` on make-signoff-5's layout, in a fresh
-  clone of e5671a6, started 03:21 UTC beside make-signoff-5's own checks: not ended when this was written; its mutant check had failed with the same 23 of 30, and every check before it had passed.
+  clone of e5671a6, 03:21 to 04:54 UTC beside make-signoff-5's own checks: SIGNOFF FAIL with 28 checks passing
+  (record 24 of 24 against signoff-12's figures, slack 51 of 51, LVS 28 of 28, DRC and routing clean);
+  the mutant check fails with the same 23 of 30 and the same survivors, as an open item does at a
+  release (runs/release-4.txt).
 - Miss: mutants, 23 of 30 caught over all modules against 26 (best of this release: 24 of 30 on
   route-13's RTL, signoff-11). Cause: the RTL change drew anew, and none of the seven survivors
   changes an output that the locked bench checks: survivors 14 and 24 change only when the watch
