@@ -36,8 +36,8 @@ rst_n resets the whole chip. It is asserted asynchronously and must stay low for
 After rst_n rises each domain leaves reset within four cycles of its own clock.
 
 Three soft resets are started from the CONTROL register. Each runs for 32 core_clk cycles, counted by
-the bridge, and STATUS.soft_reset_busy is high meanwhile. Configuration registers and the SPI slave are
-cleared only by rst_n.
+the bridge, and STATUS.soft_reset_busy is high meanwhile. usb_clk and pcie_rx_clk must run during every
+soft reset. Configuration registers and the SPI slave are cleared only by rst_n.
 
 .. list-table::
    :header-rows: 1
@@ -74,17 +74,22 @@ words not all read) ends with CHECK CONDITION, ABORTED COMMAND (0Bh/00h/00h) onc
 sub-commands have completed. Its pages that are not at the SSD are released, and the bridge reads no
 further data-out word for it, so the host must not send more. What its LBAs hold afterwards is not
 defined. A WRITE whose data-out phase has not opened yet gets its write-ready IU after the reset and
-runs normally.
+runs normally. A failed WRITE that is still discarding its data-out words at a usb soft reset ends with
+WRITE ERROR if its last completion has already arrived, and with ABORTED COMMAND otherwise.
 
 A pcie soft reset and a core soft reset both clear CONTROL.queues_ready. While it is clear, new
 command IUs get CHECK CONDITION with NOT READY, and SSD accesses to the data pages are dropped (writes)
-or completed with Completer Abort (reads). At a pcie soft reset every READ or WRITE that the bridge
-holds ends with CHECK CONDITION, ABORTED COMMAND (0Bh/00h/00h), and its pages are released, unless
-its last completion has already arrived, in which case it finishes normally. A data-in
+or completed with Completer Abort (reads), and STATUS.page_error is set. At a pcie soft reset every READ
+or WRITE that the bridge holds ends with CHECK CONDITION, ABORTED COMMAND (0Bh/00h/00h), and its pages
+are released, unless its last completion has already arrived, in which case it finishes normally. A
+READ or WRITE that passed its checks before queues_ready was cleared, but had not yet started to wait
+for pages when the reset started, runs normally once queues_ready is set again. A data-in
 phase in progress is ended as for ABORT TASK, and a data-out phase in progress goes on with its words
 discarded. After a core soft
 reset commands that were outstanding get no status. Software recreates the I/O queues of the SSD and
-then sets queues_ready again.
+then sets queues_ready again. After a pcie or core soft reset the bridge's SQ tail starts again at
+slot 0. Until software resets the SSD controller, the bridge goes on consuming completion entries of
+its earlier sub-commands and may write CQ head doorbells for them.
 
 USB FIFO bus
 ------------
@@ -163,8 +168,9 @@ its first read strobe. After it raises usb_oe_n, the bridge drives usb_data no e
 following edge.
 
 usb_pktend_n low with usb_wr_n high and usb_addr at 2 commits a zero-length packet to the data-in FIFO.
-The bridge uses it only to end a data-in phase that was cut short by ABORT TASK after its last word had
-already been written.
+A zero-length packet is committed only on a usb_ready high, as for a write strobe. The bridge uses it
+only to end a data-in phase that was cut short by ABORT TASK, an NVMe error or a pcie soft reset after
+its last word had already been written.
 
 Information units
 ~~~~~~~~~~~~~~~~~
@@ -236,31 +242,36 @@ The logical block size is 512 bytes. Only LUN 0 exists.
      - GOOD, or CHECK CONDITION NOT READY (02h/04h/00h) while queues_ready is clear
    * - INQUIRY 12h
      - data-in from INQUIRY0 to INQUIRY8 (36 bytes), cut to the allocation length rounded down to whole
-       words, then GOOD
+       words, then GOOD (GOOD with no data phase for an allocation length below 4)
    * - READ CAPACITY(10) 25h
      - data-in of 2 words: last LBA (FFFFFFFFh if the capacity exceeds 2^32 blocks) and 512, both big
        endian, then GOOD
    * - any other
      - CHECK CONDITION, ILLEGAL REQUEST, INVALID COMMAND OPERATION CODE (05h/20h/00h)
 
-A READ or WRITE whose last block lies beyond CAPACITY gets ILLEGAL REQUEST, LOGICAL BLOCK ADDRESS OUT
-OF RANGE (05h/21h/00h); one with more than 65535 blocks gets ILLEGAL REQUEST, INVALID FIELD IN CDB
-(05h/24h/00h). A transfer length of 0 ends with GOOD and no data phase. A nonzero LUN gets a Response
-IU with INCORRECT LOGICAL UNIT NUMBER (09h). An NVMe error completion on any sub-command ends the
-command with CHECK CONDITION, MEDIUM ERROR, UNRECOVERED READ ERROR (03h/11h/00h) for a READ or WRITE
+A READ or WRITE whose LBA plus transfer length exceeds CAPACITY gets ILLEGAL REQUEST, LOGICAL BLOCK
+ADDRESS OUT OF RANGE (05h/21h/00h); one with more than 65535 blocks gets ILLEGAL REQUEST, INVALID
+FIELD IN CDB (05h/24h/00h). A transfer length of 0 ends with GOOD and no data phase. Each command is
+checked against the CAPACITY in effect when its IU is checked, and READ CAPACITY returns the value in
+effect when its data-in phase starts. DPO, FUA, the group number, the vendor bits of the control byte,
+the IU's priority and its task attribute are ignored. Every command runs as SIMPLE. A nonzero LUN gets
+a Response IU with INCORRECT LOGICAL UNIT NUMBER (09h). An NVMe error completion on any sub-command ends
+the command with CHECK CONDITION, MEDIUM ERROR, UNRECOVERED READ ERROR (03h/11h/00h) for a READ or WRITE
 ERROR (03h/0Ch/00h) for a WRITE, after every issued sub-command has completed.
 
 The checks are made in this order, and the first that fails decides the answer: overlapped tag, LUN,
 TASK SET FULL, NOT READY (for every opcode), opcode, more than 65535 blocks, LBA range, zero length.
 
 A command IU whose tag is already in use gets a Response IU with OVERLAPPED TAG ATTEMPTED (0Ah); the
-command already running is not affected. With every tag entry in use, a command gets status TASK SET
-FULL (28h) with no sense data. The bridge holds at most 16 commands (TAG_ENTRIES).
+command already running is not affected. The tag is checked when the bridge takes the IU up, which can
+be after the command that held the tag has ended. With every tag entry in use, a command gets status
+TASK SET FULL (28h) with no sense data. The bridge holds at most 16 commands (TAG_ENTRIES).
 
 Task management: ABORT TASK (01h) ends the named command and is answered by TASK MANAGEMENT FUNCTION
 COMPLETE (00h) whether or not the command existed. The aborted command gets no sense IU. Its queued
 status is cancelled, and its data-in phase stops after the words already passed to the USB clock domain
-and ends with usb_pktend_n (on the last of those words, or as a zero-length packet). The controller
+and ends with usb_pktend_n (on the last of those words, or as a zero-length packet). A write-ready IU
+already queued for an aborted WRITE still goes out, before the ABORT TASK response. The controller
 must empty its data-out FIFO of the aborted command's words before it forwards the ABORT TASK IU, and
 the bridge then ends that command's data-out phase at once. Words of the aborted command that the
 bridge has already read from the bus are discarded, and data-out space granted for it and not yet read
@@ -284,7 +295,9 @@ entry is free as for any finished command.
 The status queue holds one entry per tag entry and four spares for IUs without an entry (overlapped
 tag, TASK SET FULL, task-management responses, invalid IUs). While a spare is in use the bridge accepts no
 further IU. It may still read IUs from the command FIFO into its receive queue, which holds 20 words,
-and takes them up once the spare is free.
+and takes them up once the spare is free. Status IUs leave in the order in which they were queued, so
+one that waits for its command's data phase holds back every later one, task-management responses
+included.
 
 PCIe streams
 ------------
@@ -313,9 +326,15 @@ rising edge of pcie_tx_clk, which is pcie_rx_clk forwarded through the bridge.
 
 TLP bytes travel in the order of the PCIe link, header byte 0 first, with the header and payload laid
 out as in the PCI Express Base Specification, revision 1.1. Each TLP is at most 16 header bytes and 128
-payload bytes. Credits count whole TLPs. After the pcie domain leaves reset the bridge sends two pulses
-on pcie_rx_credit, and the link controller sends its own initial pulses on pcie_tx_credit only after it
-has seen the first of them. Valid may drop inside a TLP.
+payload bytes. Credits count whole TLPs. Each cycle with pcie_tx_credit high is one credit, so pulses
+may follow back to back. The bridge counts up to 255 credits and ignores pulses beyond that. After the
+pcie domain leaves reset the bridge sends two pulses on pcie_rx_credit, and the link controller sends
+its own initial pulses on pcie_tx_credit only after it has seen the first of them. Valid may drop
+inside a TLP.
+
+The SSD sends only memory requests, messages and completions, since an endpoint originates no I/O,
+configuration or locked request. The bridge drops any other TLP without a completion. Messages and
+zero-length writes are dropped, and a zero-length read gets a one-DW completion with byte count 1.
 
 Host memory window
 ~~~~~~~~~~~~~~~~~~
@@ -354,7 +373,8 @@ page accesses are dropped or completed with Completer Abort, and STATUS.page_err
 merged by byte enables, so a TLP may start or end in the middle of a 64-bit word. The SQ and PRP
 memories have no byte enables, so there only the 64-bit words that a write covers whole are written,
 and its other words are dropped. Completions for
-memory reads are split at 128-byte address boundaries and returned in request order. Software sets the
+memory reads are split at 128-byte address boundaries and returned in request order. The bridge's
+completions carry REQUESTER_ID as completer ID. Software sets the
 SSD's maximum read request size to 512 bytes or less, because inbound TLPs are executed one at a time
 and a longer read would hold back the SSD's data writes behind its completions. Inbound TLPs are
 executed in arrival order, so a completion entry never overtakes the data written before it.
@@ -383,6 +403,7 @@ SPI slave
 
 SPI mode 0 (data sampled on the rising edge of spi_sclk), most significant bit first, spi_sclk up to
 10 MHz. A frame starts at a fall of spi_cs_n seen after spi_cs_n was high, and ends when spi_cs_n rises.
+spi_cs_n stays high for at least 50 ns between frames.
 spi_miso is driven within a frame, from the fall of spi_cs_n that starts it, and released within
 40 ns after spi_cs_n rises, since spi_cs_n is sampled through a synchronizer. If spi_cs_n is low when
 a reset ends, spi_miso stays released until the next frame starts. The first rise of spi_sclk in a
@@ -405,7 +426,8 @@ since the core clock behind the root gate starts one cycle after the fall is see
      - data, bits 31:24 first
      - data on spi_miso, bits 31:24 first
 
-A frame cut short does nothing. A write takes effect after the last data bit. Any other command byte is
+A frame cut short does nothing. A write takes effect after the last data bit. Bits after the 48th of a
+write frame are ignored. Any other command byte is
 ignored until spi_cs_n rises.
 
 Registers
@@ -434,13 +456,15 @@ Registers
      - STATUS
      - RO, W1C for bits 8 and up
      - 0
-     - bit 0 soft_reset_busy, bit 1 commands_outstanding, bit 8 window_error, bit 9 page_error, bit 10
+     - bit 0 soft_reset_busy, bit 1 commands_outstanding (a tag entry is in use, and an aborted READ or
+       WRITE holds its entry as section Commands states), bit 8 window_error, bit 9 page_error, bit 10
        mailbox_done, bit 11 unexpected_completion
    * - 03h
      - IRQ_ENABLE
      - RW
      - 0
-     - irq is high while any STATUS bit 8 and up is set with its enable bit set
+     - bits 11:8 enable STATUS bits 11:8, and irq is high while any STATUS bit 8 and up is set with its
+       enable bit set
    * - 04h, 05h
      - WINDOW_BASE
      - RW
@@ -460,7 +484,7 @@ Registers
      - NSID
      - RW
      - 1
-     - namespace ID of every submission entry
+     - namespace ID of every submission entry written after the register write
    * - 0Bh
      - QUEUE
      - RW
@@ -497,12 +521,13 @@ Registers
      - MBX_COMPLETION
      - RO
      - 0
-     - DW1 of the completion (status and byte count)
+     - DW1 of the completion (status and byte count), in the byte order of MBX_HEADER (link byte 0 in
+       bits 31:24)
    * - 27h
      - MBX_READ_DATA
      - RO
      - 0
-     - first payload DW of the completion
+     - first payload DW of the completion, same byte order
    * - 28h
      - MEM_ADDRESS
      - RW
@@ -524,8 +549,12 @@ Registers
      - 0
      - bits 31:0 and 63:32
 
+Bits that the table does not name read as 0 and ignore writes, except MEM_ADDRESS, whose bits 15:0 read
+back as written. Unmapped addresses read as 0 and ignore writes.
+
 The mailbox sends one TLP built from MBX_HEADER (three or four DWs, as its format field says) and
-MBX_DATA. A non-posted request then waits for the first inbound completion whose tag matches its own.
+MBX_DATA. For a posted request, start reads 0 once the TLP is queued for the link. A non-posted request
+then waits for the first inbound completion whose tag matches its own.
 Inbound completions that no mailbox request waits for are dropped and set unexpected_completion. A
 pcie or core soft reset ends a waiting request with result 2.
 
