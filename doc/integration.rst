@@ -296,12 +296,19 @@ The power-on sequence is:
 3. The bridge then sends two pulses on pcie_rx_credit. The link controller sends its own initial
    pulses on pcie_tx_credit only after it has seen the first of them.
 4. The module's microcontroller configures the bridge over SPI, enumerates the SSD and creates the
-   I/O queues through the mailbox, and then sets CONTROL.queues_ready.
+   I/O queues through the mailbox, and then sets CONTROL.queues_ready. Before that it turns off the
+   SSD's volatile write cache (Set Features, Volatile Write Cache), because the bridge passes on no FUA
+   and answers SYNCHRONIZE CACHE as an unknown opcode, while a host takes GOOD for a WRITE to mean that
+   the data is on the medium.
 
 While a domain is in reset its ports accept no transfer: usb_rd_n, usb_wr_n, usb_oe_n and
 usb_pktend_n stay high and usb_data is not driven, pcie_tx_valid is low once the outbound TLP in
-progress has ended, and STATUS.soft_reset_busy is high during a soft reset. What each soft reset does
-to the commands in flight is stated in the interface specification, section Clocks and resets.
+progress has ended, and STATUS.soft_reset_busy is high during a soft reset. usb_clk and pcie_rx_clk
+must run during every soft reset. What each soft reset does to the commands in flight is stated in the
+interface specification, section Clocks and resets. At a usb or core soft reset the bridge drops its
+half of a partly read command packet, a partly written status IU and the open WRITE's data-out words.
+Software also has the USB controller drop the rest of a command packet that the bridge had started, a
+status IU without its end and the data-out words of the open WRITE.
 
 Test mode and scan
 ------------------

@@ -150,8 +150,13 @@ Resets
 
 rst_n is asserted asynchronously and released through a reset_sync in each domain. The three soft
 resets come from the CONTROL register as one-cycle pulses. clock_reset stretches each to 32 core_clk
-cycles and asserts the affected resets asynchronously, so both halves of every crossing that a soft
-reset touches are cleared together. async_fifo also brings each side's reset state into the other
+cycles and asserts the affected resets asynchronously. A usb or pcie soft reset clears both halves of
+its own crossings together, and a core soft reset both halves of the usb crossings. A core soft reset
+clears only the core halves of the two PCIe crossings (pcie_core_source_n), and their pcie halves
+clear their pointers on pcie_clk edges, so this depends on pcie_rx_clk running. With pcie_rx_clk
+stopped, a core soft reset lets the core side take the inbound crossing's old words again as new. The
+interface specification therefore requires usb_clk and pcie_rx_clk to run during every soft reset
+(section Clocks and resets). async_fifo also brings each side's reset state into the other
 domain, and holds its own handshake idle until both sides are released. A soft reset is therefore at
 least two cycles of the slower clock on each side, with room to spare (32 core cycles are 267 ns, or
 13 usb_clk cycles).
