@@ -31,7 +31,7 @@ Targets of the specification (release 1.1 layout, route-16; commit of the figure
 | Scan shift and capture | 20 MHz, 40% of the period at every port | setup +19.277 ns (slow), hold +0.048 ns (fast) in both modes | signoff-12 |
 | Standard cells | about 32,000 placed | 59,337 placed (42,414 synthesized, 14,888 flops); by kind in the specification, Where the size goes | route-16 |
 | Outline | die at most 9,796,900 um2 | 3,130 um square (9,796,900 um2), as in release 1.0.1 | route-16 |
-| Full-load throughput | at least 90 MB/s | 90.9 MB/s in the sign-off bench check, all 16 tags busy 99.9% of the window | signoff-12 |
+| Full-load throughput | at least 90 MB/s | 90.9 MB/s in the sign-off bench check on mixed READs and WRITEs of 1 to 8 blocks with an SSD latency of 0.3 to 3 us, all 16 tags busy 99.9% of the window | signoff-12 |
 | Completion to status IU | at most 8 core cycles | 4 cycles | signoff-12 |
 | Line and branch coverage | at least 90% | lines 98.3% (2,456 of 2,499), branches 97.1% (1,424 of 1,467) | signoff-12 |
 | Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | **missed**: 23 of 30 over all modules (survivors 0, 7, 10, 14, 17, 20, 24); control logic 18 of 20 (1 equivalent), passes. Survivors 14 and 24 are the new watch gates, which change no output; the directed tests catch 7, 14 and 24, but the sign-off bench is locked for this release (signoff/pending) | signoff-12 |
