@@ -46,8 +46,8 @@ them.
    the SSD. An issued sub-command keeps its page until it completes. The TLP unit drops writes to
    pages that no issued sub-command holds, answers reads of them with a completion error and drops
    a completion whose CID names no issued sub-command.
-#. A pcie soft reset ends every command with a sub-command at the SSD with CHECK CONDITION and
-   frees its pages. Grants go on, but nothing is issued until software re-enables issue, which it
+#. A pcie soft reset ends every READ or WRITE that the bridge holds with CHECK CONDITION, unless
+   its last completion has already arrived, and frees its pages. Grants go on, but nothing is issued until software re-enables issue, which it
    does only once the SSD has no command left and its posted writes have arrived (a status read
    after an NVMe controller reset, since a read completion does not pass posted writes).
 #. A core soft reset loses every accepted command, so software pairs it with a USB-side reset
