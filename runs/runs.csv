@@ -152,3 +152,5 @@ directed-7,2026-12-26,b6f4bf4 on a copy of the RTL with signoff-12's survivor 24
 make-signoff-5,2026-12-26,b314d6f (fresh clone; empty build),make signoff SIGNOFF_RECORD=--record (153 min: layout 13; whole run 94; own checks 46 beside release-4),16,42414,14888,59337,+0.097,0.00,,+0.048 (fast),none,0,1458894,final.def equal to route-16's; signoff-12 SIGNOFF OPEN (27 pass; mutants open); own checks 9 of 9 pass: scan shift 4 x 3714 flops; power idle 11.0% half 45.4%; clock tree core_clk 0.320 ns; release targets 6 of 6; scan-shift drop VDD 1.12% VSS 0.79%; directed 233 inbound and 185 outbound starts; make signoff fails on the sign-off step (mutants)
 landing-checks-11,2026-12-26,24c7650 (fresh clone; empty HOME),.ci/run (13 min; beside release-4),16,,,,,,,,,,,checks: 9 passed; 0 failed (with the watch_gate directed test and the design description fix)
 release-4,2026-12-26,e5671a6 (fresh clone; make-signoff-5's layout),signoff run --release,16,,,,,,,,,,,SIGNOFF FAIL bridge_chip (not signed off): 28 passed; failed: mutants; not applicable: lock; frozen; rebuilt; levels; faults; PASS record 24 of 24 items passed; 0 s
+throughput-8,2026-12-26,35b59c5,bench full_load workload in the two-state build (a copy with a 2 ms window after 0.5 ms of traffic and a 20 ms drain),16,,,,,,,,,,,109.6 MB/s with READs and WRITEs of 1 to 8 blocks; BENCH PASS; the sign-off bench check's 200 us window gives 90.9 MB/s (signoff-12)
+throughput-64,2026-12-26,35b59c5,bench full_load workload as throughput-8 with 64 blocks per command,16,,,,,,,,,,,90.1 MB/s; BENCH PASS; a first try with the unchanged 200 us window and 2 ms drain failed on the drain (16 commands of 32 KiB need about 5 ms at 90 MB/s) and gave no figure
