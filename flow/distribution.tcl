@@ -577,4 +577,23 @@ proc follow_tie_clusters {} {
   }
   puts "tie clusters: [expr {[llength $tree_created] / 2}] tie cells added for moved loads"
   tree_keep {}
+
+  # A tie cell of its own for one load, such as a scan lockup latch's, moves to its load.
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[string match tie_cluster_* [$inst getName]]} continue
+    if {[[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} continue
+    set output [$inst getFirstOutput]
+    set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+    if {$net eq "NULL"} continue
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+    if {[llength $loads] != 1} continue
+    lassign [tree_pin_point $output] x y
+    lassign [tree_pin_point [lindex $loads 0]] load_x load_y
+    if {[ord::dbu_to_microns [expr {abs($load_x - $x) + abs($load_y - $y)}]] <= $tie_build_reach} continue
+    $inst setLocation {*}[tree_free_point $load_x $load_y tie_macros]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  puts "tie cells: $moved single-load tie cells moved to their load"
 }
