@@ -118,6 +118,7 @@ reason = "FIFO words, written in one domain and read in the other only once the 
 [[crossing]]
 scheme = "reset"
 from = ["u_core.u_clock_reset.g_stretch[*].active", "u_core.u_clock_reset.u_pcie_core_reset_sync.u_sync.stage2_q", "u_core.u_clock_reset.u_pcie_reset_sync.u_sync.stage2_q", "u_core.u_clock_reset.u_usb_core_reset_sync.u_sync.stage2_q", "u_core.u_clock_reset.u_usb_reset_sync.u_sync.stage2_q"]
+to = ["u_core.u_clock_reset.u_*_reset_sync.u_sync.stage*_q"]
 modes = ["func"]
 reason = "soft and pad resets of one domain reach the other domains only through reset_sync chains there, asserted at once and released after two stages"
 
