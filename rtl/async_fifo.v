@@ -1,10 +1,9 @@
 // Clock-domain crossing FIFO with Gray-coded pointers and register storage. The read side
-// shows the head word as soon as it is valid (first word fall-through). Each side's reset clears a
-// synchronizer in the other domain at once and is released through it, and a side holds its
-// handshake idle and its pointer at zero until both sides are out of reset, so either reset empties
-// the FIFO. A reset of one side alone must last at least two cycles of the other side's clock, with
-// that clock running, so the other side has cleared its pointer before this side samples it again.
-// A stopped clock counts from the edge that *_clock_needed brings, two cycles after the reset starts.
+// shows the head word as soon as it is valid (first word fall-through). Each side samples the other
+// side's reset through a synchronizer that only its own reset clears, and holds its handshake idle
+// and its pointer at zero until both sides are out of reset, so either reset empties the FIFO. A
+// reset of one side alone must last at least three cycles of the other side's clock, with that
+// side's clocks running, so the other side has cleared its pointer before this side samples it again.
 // The read pointer synchronizers are clocked only while the write side has words not yet seen
 // read. The write pointer synchronizers, the read side's running flag and its data flag run on
 // read_watch_clk, which keeps running when read_clk is stopped, so a new word is seen at once.
@@ -48,9 +47,12 @@ module async_fifo #(
   wire                     write_side_running;
   wire [POINTER_WIDTH-1:0] write_gray_synced;
 
-  // Either reset clears both running flags at once, so neither handshake can complete after a
-  // reset has started. Release takes two edges of each side's own clock.
-  wire both_rst_n = write_rst_n & read_rst_n;
+  // The running flags change only on their own side's clock, so logic that outlives the other
+  // side's reset sees its assertion two edges late, as it sees the release. In those edges the
+  // other pointer may be seen jumping to zero. The space and data flags take that view one edge
+  // after the running flag, which has as many stages and sees the reset no later, and each
+  // handshake takes the running flag too, so the jump never shows as a word or a space. Words
+  // written in those edges are dropped with the rest.
 
   // storage
   wire [DEPTH*WIDTH-1:0] storage_words;
@@ -58,8 +60,8 @@ module async_fifo #(
   // crossings into the write domain
   sync_cell u_read_reset_sync (
     .clk   (write_clk),
-    .rst_n (both_rst_n),
-    .d     (1'b1),
+    .rst_n (write_rst_n),
+    .d     (read_rst_n),
     .q     (read_side_running)
   );
 
@@ -91,8 +93,8 @@ module async_fifo #(
   // crossings into the read domain
   sync_cell u_write_reset_sync (
     .clk   (read_watch_clk),
-    .rst_n (both_rst_n),
-    .d     (1'b1),
+    .rst_n (read_rst_n),
+    .d     (write_rst_n),
     .q     (write_side_running)
   );
 
@@ -115,8 +117,8 @@ module async_fifo #(
 
   assign write_ready = write_space & read_side_running;
 
-  // The write side's clock must run while its read pointer copy can move or the read side is in
-  // reset. The read side's must run while the write side is in reset, to clear its pointer.
+  // The write side's clock must run while its read pointer copy can move or it sees the read side
+  // in reset. The read side's must run while it sees the write side in reset, to clear its pointer.
   assign write_clock_needed = write_ahead | ~read_side_running;
   assign read_clock_needed  = ~write_side_running;
 
