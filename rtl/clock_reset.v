@@ -2,7 +2,7 @@
 // test mode. rst_n and the three soft resets are asserted asynchronously into each domain and
 // released through a reset_sync there; in test mode every reset comes straight from rst_n.
 // Each soft-reset pulse is stretched to 32 core_clk cycles (267 ns, over 13 usb_clk cycles), well
-// above the two cycles of the far clock that async_fifo needs when only one side of it is reset.
+// above the three cycles of the far clock that async_fifo needs when only one side of it is reset.
 // rst_n clears both sides of every crossing at once, so it needs no length in clock cycles here.
 // The core clock passes a root gate, opened from a register one cycle after core_wake is seen. Only
 // the core reset synchronizers and core_watch_clk stay ahead of it, and in test mode it stays open.
@@ -189,9 +189,11 @@ module clock_reset #(
     .held    (usb_core_running)
   );
 
+  // The pcie copy opens the watch gate of a crossing side that outlives pcie soft resets, so it
+  // takes the credit reset.
   run_hold u_pcie_run_hold (
     .clk     (pcie_clk),
-    .rst_n   (pcie_rst_n),
+    .rst_n   (credit_rst_n),
     .running (root_enable),
     .held    (pcie_core_running)
   );

@@ -226,7 +226,7 @@ module tlp_receive (
   wire read_last = read_pointer == slot_end[read_slot];
   reg moving;
   reg discarding;
-  assign store_valid = pcie_up & slot_full[read_slot] & ~discarding;
+  assign store_valid = pcie_up & core_up & slot_full[read_slot] & ~discarding;
   // A TLP of one word can be read in the cycle in which its word is still in the staging register
   wire read_staged = ring_write & (read_pointer == ring_index);
   wire [31:0] read_word = read_staged ? stage_word : ring_words[read_pointer*32 +: 32];

@@ -116,11 +116,12 @@ module tlp_unit (
   );
 
   // A core soft reset empties the outbound crossing as well, so the transmitter sees either reset.
+  // pcie_core_rst_n is sampled, not taken as a reset, because its users here outlive it.
   wire core_up;
   sync_cell u_core_up_sync (
     .clk(pcie_clk),
-    .rst_n(pcie_core_rst_n),
-    .d(1'b1),
+    .rst_n(credit_rst_n),
+    .d(pcie_core_rst_n),
     .q(core_up)
   );
 
@@ -144,6 +145,8 @@ module tlp_unit (
     .store_data(store_data)
   );
 
+  // The pcie sides of both crossings are reset with the credit logic that drives them, and are
+  // emptied through the core side, whose reset follows both soft resets.
   wire inbound_valid;
   wire inbound_ready;
   wire [32:0] inbound_data;
@@ -151,7 +154,7 @@ module tlp_unit (
   wire outbound_clock_needed;
   async_fifo #(.WIDTH(33), .DEPTH_LOG2(3)) u_inbound_fifo (
     .write_clk(pcie_clk),
-    .write_rst_n(pcie_rst_n),
+    .write_rst_n(credit_rst_n),
     .write_valid(store_valid),
     .write_ready(store_ready),
     .write_data(store_data),
@@ -372,7 +375,7 @@ module tlp_unit (
     .write_clock_needed(outbound_clock_needed),
     .read_clk(pcie_clk),
     .read_watch_clk(pcie_watch_clk),
-    .read_rst_n(pcie_rst_n),
+    .read_rst_n(credit_rst_n),
     .read_valid(transmit_valid),
     .read_ready(transmit_ready),
     .read_data(transmit_data),
