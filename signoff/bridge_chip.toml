@@ -114,13 +114,13 @@ scheme = "qualified"
 from = ["u_core.u_tlp_unit.u_inbound_fifo.g_entry[*].word_q", "u_core.u_tlp_unit.u_outbound_fifo.g_entry[*].word_q", "u_core.u_usb_fifo_port.u_allowance_queue.g_entry[*].word_q", "u_core.u_usb_fifo_port.u_command_queue.g_entry[*].word_q", "u_core.u_usb_fifo_port.u_data_in_queue.g_entry[*].word_q", "u_core.u_usb_fifo_port.u_data_out_queue.g_entry[*].word_q", "u_core.u_usb_fifo_port.u_order_queue.g_entry[*].word_q", "u_core.u_usb_fifo_port.u_ready_queue.g_entry[*].word_q", "u_core.u_usb_fifo_port.u_status_queue.g_entry[*].word_q"]
 reason = "FIFO words, written in one domain and read in the other only once the synchronised Gray pointer shows them full, so they are stable when read"
 
-# domain resets released by a synchroniser in each domain and held long by the stretchers
+# soft resets into the other domains, through a reset_sync or a sampling synchroniser there
 [[crossing]]
 scheme = "reset"
-from = ["u_core.u_clock_reset.g_stretch[*].active", "u_core.u_clock_reset.u_pcie_core_reset_sync.u_sync.stage2_q", "u_core.u_clock_reset.u_pcie_reset_sync.u_sync.stage2_q", "u_core.u_clock_reset.u_usb_core_reset_sync.u_sync.stage2_q", "u_core.u_clock_reset.u_usb_reset_sync.u_sync.stage2_q"]
-to = ["u_core.u_clock_reset.u_*_reset_sync.u_sync.stage*_q"]
+from = ["u_core.u_clock_reset.g_stretch[*].active", "u_core.u_clock_reset.u_credit_reset_sync.u_sync.stage2_q", "u_core.u_clock_reset.u_pcie_core_reset_sync.u_sync.stage2_q", "u_core.u_clock_reset.u_usb_core_reset_sync.u_sync.stage2_q", "u_core.u_clock_reset.u_usb_reset_sync.u_sync.stage2_q"]
+to = ["u_core.u_clock_reset.u_*_reset_sync.u_sync.stage*_q", "u_core.u_tlp_unit.u_core_up_sync.stage1_q", "u_core.u_tlp_unit.u_*_fifo.u_*_reset_sync.stage1_q", "u_core.u_usb_fifo_port.u_*_queue.u_*_reset_sync.stage1_q"]
 modes = ["func"]
-reason = "soft and pad resets of one domain reach the other domains only through reset_sync chains there, asserted at once and released after two stages"
+reason = "a soft reset enters another domain only at a two-stage sync_cell there. At the domain's reset_sync it is asserted at once and released after two stages. Logic that outlives it samples it instead, at the data input of tlp_unit's core_up flag or of the running flag of an async_fifo side (which samples the credit reset of the pcie sides in the same way), so that logic sees assertion and release on its own clock."
 
 # port registers on branches of their own, for pin timing
 [[timing.offset]]
