@@ -161,6 +161,7 @@ module uas_unit #(
   reg [15:0]           tm_tag;
   reg                  lun_nonzero;
   reg [7:0]            opcode;
+  reg [4:0]            cdb_byte1;
   reg [15:0]           cdb_word4;
   reg [31:0]           cdb_word5;
   reg [31:0]           cdb_word6;
@@ -173,6 +174,7 @@ module uas_unit #(
   reg [15:0]           command_blocks;
   reg                  command_blocks_big;
   reg [3:0]            command_alloc_words;
+  reg                  command_page_requested;
   reg [48:0]           command_end;
   reg                  out_of_range;
 
@@ -259,6 +261,8 @@ module uas_unit #(
   wire [15:0] blocks_ten = {cdb[47:40], cdb[55:48]};
   wire [31:0] blocks_sixteen = {cdb[71:64], cdb[79:72], cdb[87:80], cdb[95:88]};
   wire [15:0] allocation_length = {cdb[15:8], cdb[23:16]};
+  wire evpd = cdb_byte1[0];
+  wire [7:0] page_code = cdb[7:0];
 
   reg [2:0] class_now;
 
@@ -279,7 +283,10 @@ module uas_unit #(
   wire command_is_data = (command_class == C_READ) | (command_class == C_WRITE);
   wire command_needs_issue = command_is_data & ~command_blocks_big & ~out_of_range
                            & (command_blocks != 16'd0);
-  wire command_own_phase = ((command_class == C_INQUIRY) & (command_alloc_words != 4'd0))
+  wire command_inquiry = (command_class == C_INQUIRY);
+  wire command_field_invalid = (command_is_data & command_blocks_big)
+                             | (command_inquiry & command_page_requested);
+  wire command_own_phase = (command_inquiry & ~command_page_requested & (command_alloc_words != 4'd0))
                          | (command_class == C_READ_CAPACITY);
 
   reg [2:0] command_code;
@@ -289,7 +296,7 @@ module uas_unit #(
       command_code = S_NOT_READY;
     end else if (command_class == C_OTHER) begin
       command_code = S_INVALID_OPCODE;
-    end else if (command_is_data & command_blocks_big) begin
+    end else if (command_field_invalid) begin
       command_code = S_INVALID_FIELD;
     end else if (command_is_data & out_of_range) begin
       command_code = S_LBA_RANGE;
@@ -461,7 +468,7 @@ module uas_unit #(
     end
   end
 
-  // CDB bytes 0 and 2 to 13
+  // CDB bytes 0 to 13
   // Each IU word of the CDB has a clock gate of its own, open only in the cycle that takes the word,
   // so its registers load on every edge that the gate passes. They keep their reset, because the
   // decode also reads them after a task management IU, which writes none of them.
@@ -502,9 +509,11 @@ module uas_unit #(
   always @(posedge cdb_word4_clk or negedge rst_n) begin
     if (!rst_n) begin
       opcode <= 8'd0;
+      cdb_byte1 <= 5'd0;
       cdb_word4 <= 16'd0;
     end else begin
       opcode <= command_word[7:0];
+      cdb_byte1 <= command_word[12:8];
       cdb_word4 <= command_word[31:16];
     end
   end
@@ -542,6 +551,7 @@ module uas_unit #(
       command_blocks <= 16'd0;
       command_blocks_big <= 1'b0;
       command_alloc_words <= 4'd0;
+      command_page_requested <= 1'b0;
     end else if (state == P_DECODE) begin
       command_class <= class_now;
       command_lba <= sixteen ? lba_sixteen : {16'd0, lba_ten};
@@ -549,6 +559,7 @@ module uas_unit #(
       command_blocks <= sixteen ? blocks_sixteen[15:0] : blocks_ten;
       command_blocks_big <= sixteen & (blocks_sixteen[31:16] != 16'd0);
       command_alloc_words <= (allocation_length >= 16'd36) ? 4'd9 : allocation_length[5:2];
+      command_page_requested <= evpd | (page_code != 8'd0);
     end
   end
 
