@@ -79,6 +79,7 @@ module uas_data_mover #(
   output                       own_request_ready,
   input      [ENTRY_BITS-1:0]  own_request_entry,
   input                        own_request_capacity,
+  input                        own_request_sixteen,
   input      [3:0]             own_request_words,
   output reg                   own_finished,
   output reg [ENTRY_BITS-1:0]  own_finished_entry,
@@ -120,10 +121,12 @@ module uas_data_mover #(
   reg                  own_pending;
   reg [ENTRY_BITS-1:0] own_pending_entry;
   reg                  own_pending_capacity;
+  reg                  own_pending_sixteen;
   reg [3:0]            own_pending_words;
   reg                  own_active;
   reg [ENTRY_BITS-1:0] own_entry;
   reg                  own_capacity;
+  reg                  own_sixteen;
   reg [3:0]            own_words;
   reg [3:0]            own_count;
   reg                  own_cancelled;
@@ -253,10 +256,25 @@ module uas_data_mover #(
   wire        head_done = load_buffer & (head_empty | buffer_half);
 
   // own phase words
-  wire [31:0] last_block = (capacity[47:32] != 16'h0000) ? 32'hFFFF_FFFF : capacity[31:0] - 32'd1;
-  wire [31:0] capacity_word = (own_count == 4'd0)
-                            ? {last_block[7:0], last_block[15:8], last_block[23:16], last_block[31:24]}
-                            : 32'h0002_0000;
+  wire [47:0] last_block_long = capacity - 48'd1;
+  wire [31:0] last_block = (capacity[47:32] != 16'h0000) ? 32'hFFFF_FFFF : last_block_long[31:0];
+  wire [31:0] capacity_word_ten = (own_count == 4'd0)
+                                ? {last_block[7:0], last_block[15:8], last_block[23:16], last_block[31:24]}
+                                : 32'h0002_0000;
+  reg [31:0] capacity_word_sixteen;
+
+  always @* begin
+    case (own_count)
+      4'd0: capacity_word_sixteen = {last_block_long[39:32], last_block_long[47:40], 16'h0000};
+      4'd1: capacity_word_sixteen = {last_block_long[7:0], last_block_long[15:8], last_block_long[23:16],
+                                     last_block_long[31:24]};
+      4'd2: capacity_word_sixteen = 32'h0002_0000;
+      default: capacity_word_sixteen = 32'd0;
+    endcase
+  end
+
+  wire [31:0] capacity_word = own_sixteen ? capacity_word_sixteen : capacity_word_ten;
+
   // The count runs past the nine INQUIRY words only after the phase, so the padding is never sent.
   wire [511:0] inquiry_padded = {224'd0, inquiry_data};
   wire [31:0] inquiry_word = inquiry_padded[own_count * 32 +: 32];
@@ -412,11 +430,13 @@ module uas_data_mover #(
       own_pending <= 1'b0;
       own_pending_entry <= {ENTRY_BITS{1'b0}};
       own_pending_capacity <= 1'b0;
+      own_pending_sixteen <= 1'b0;
       own_pending_words <= 4'd0;
     end else if (own_request_valid & own_request_ready) begin
       own_pending <= 1'b1;
       own_pending_entry <= own_request_entry;
       own_pending_capacity <= own_request_capacity;
+      own_pending_sixteen <= own_request_sixteen;
       own_pending_words <= own_request_words;
     end else if (own_start | cancel_own_pending) begin
       own_pending <= 1'b0;
@@ -428,6 +448,7 @@ module uas_data_mover #(
       own_active <= 1'b0;
       own_entry <= {ENTRY_BITS{1'b0}};
       own_capacity <= 1'b0;
+      own_sixteen <= 1'b0;
       own_words <= 4'd0;
       own_count <= 4'd0;
       own_cancelled <= 1'b0;
@@ -435,6 +456,7 @@ module uas_data_mover #(
       own_active <= 1'b1;
       own_entry <= own_pending_entry;
       own_capacity <= own_pending_capacity;
+      own_sixteen <= own_pending_sixteen;
       own_words <= own_pending_words;
       own_count <= 4'd0;
       own_cancelled <= 1'b0;

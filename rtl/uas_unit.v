@@ -135,6 +135,7 @@ module uas_unit #(
   localparam C_READ = 3'd3;
   localparam C_WRITE = 3'd4;
   localparam C_OTHER = 3'd5;
+  localparam C_READ_CAPACITY_SIXTEEN = 3'd6;
 
   // status codes kept in the tag context
   localparam S_GOOD = 3'd0;
@@ -261,7 +262,9 @@ module uas_unit #(
   wire [15:0] blocks_ten = {cdb[47:40], cdb[55:48]};
   wire [31:0] blocks_sixteen = {cdb[71:64], cdb[79:72], cdb[87:80], cdb[95:88]};
   wire [15:0] allocation_length = {cdb[15:8], cdb[23:16]};
+  wire [31:0] allocation_length_sixteen = {cdb[71:64], cdb[79:72], cdb[87:80], cdb[95:88]};
   wire evpd = cdb_byte1[0];
+  wire [4:0] service_action = cdb_byte1;
   wire [7:0] page_code = cdb[7:0];
 
   reg [2:0] class_now;
@@ -271,6 +274,7 @@ module uas_unit #(
       8'h00: class_now = C_TEST_UNIT_READY;
       8'h12: class_now = C_INQUIRY;
       8'h25: class_now = C_READ_CAPACITY;
+      8'h9E: class_now = (service_action == 5'h10) ? C_READ_CAPACITY_SIXTEEN : C_OTHER;
       8'h28: class_now = C_READ;
       8'h88: class_now = C_READ;
       8'h2A: class_now = C_WRITE;
@@ -284,10 +288,13 @@ module uas_unit #(
   wire command_needs_issue = command_is_data & ~command_blocks_big & ~out_of_range
                            & (command_blocks != 16'd0);
   wire command_inquiry = (command_class == C_INQUIRY);
+  wire command_capacity = (command_class == C_READ_CAPACITY);
+  wire command_capacity_sixteen = (command_class == C_READ_CAPACITY_SIXTEEN);
   wire command_field_invalid = (command_is_data & command_blocks_big)
                              | (command_inquiry & command_page_requested);
-  wire command_own_phase = (command_inquiry & ~command_page_requested & (command_alloc_words != 4'd0))
-                         | (command_class == C_READ_CAPACITY);
+  wire command_own_phase = (((command_inquiry & ~command_page_requested) | command_capacity_sixteen)
+                            & (command_alloc_words != 4'd0))
+                         | command_capacity;
 
   reg [2:0] command_code;
 
@@ -558,7 +565,12 @@ module uas_unit #(
       command_lba_high <= sixteen & (lba_sixteen_high != 16'd0);
       command_blocks <= sixteen ? blocks_sixteen[15:0] : blocks_ten;
       command_blocks_big <= sixteen & (blocks_sixteen[31:16] != 16'd0);
-      command_alloc_words <= (allocation_length >= 16'd36) ? 4'd9 : allocation_length[5:2];
+      if (sixteen) begin
+        command_alloc_words <= (allocation_length_sixteen[31:5] != 27'd0) ? 4'd8
+                             : {1'b0, allocation_length_sixteen[4:2]};
+      end else begin
+        command_alloc_words <= (allocation_length >= 16'd36) ? 4'd9 : allocation_length[5:2];
+      end
       command_page_requested <= evpd | (page_code != 8'd0);
     end
   end
@@ -922,8 +934,9 @@ module uas_unit #(
     .own_request_valid    (state == P_OWN),
     .own_request_ready    (own_request_ready),
     .own_request_entry    (target_entry),
-    .own_request_capacity (command_class == C_READ_CAPACITY),
-    .own_request_words    ((command_class == C_READ_CAPACITY) ? 4'd2 : command_alloc_words),
+    .own_request_capacity (command_capacity | command_capacity_sixteen),
+    .own_request_sixteen  (command_capacity_sixteen),
+    .own_request_words    (command_capacity ? 4'd2 : command_alloc_words),
     .own_finished         (own_finished),
     .own_finished_entry   (own_finished_entry),
     .inquiry_data         (inquiry_data),
