@@ -256,24 +256,39 @@ module uas_data_mover #(
   wire        head_done = load_buffer & (head_empty | buffer_half);
 
   // own phase words
-  wire [47:0] last_block_long = capacity - 48'd1;
-  wire [31:0] last_block = (capacity[47:32] != 16'h0000) ? 32'hFFFF_FFFF : last_block_long[31:0];
-  wire [31:0] capacity_word_ten = (own_count == 4'd0)
-                                ? {last_block[7:0], last_block[15:8], last_block[23:16], last_block[31:24]}
-                                : 32'h0002_0000;
-  reg [31:0] capacity_word_sixteen;
+  // CAPACITY - 1 is built in 16-bit pieces, each taking the borrow of the piece below through a
+  // register, so that no borrow chain is longer than 16 bits. The registers settle in the first two
+  // cycles that the unit is clocked after a CAPACITY write, long before a data-in phase can open.
+  reg  [1:0]  capacity_borrow;
+  wire [16:0] last_block_bits_0 = {1'b0, capacity[15:0]} - 17'd1;
+  wire [16:0] last_block_bits_16 = {1'b0, capacity[31:16]} - {16'd0, capacity_borrow[0]};
+  wire [15:0] last_block_high = capacity[47:32] - {15'd0, capacity_borrow[1]};
+  wire [31:0] last_block_low = {last_block_bits_16[15:0], last_block_bits_0[15:0]};
 
-  always @* begin
-    case (own_count)
-      4'd0: capacity_word_sixteen = {last_block_long[39:32], last_block_long[47:40], 16'h0000};
-      4'd1: capacity_word_sixteen = {last_block_long[7:0], last_block_long[15:8], last_block_long[23:16],
-                                     last_block_long[31:24]};
-      4'd2: capacity_word_sixteen = 32'h0002_0000;
-      default: capacity_word_sixteen = 32'd0;
-    endcase
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capacity_borrow <= 2'b00;
+    end else begin
+      capacity_borrow <= {last_block_bits_16[16], last_block_bits_0[16]};
+    end
   end
 
-  wire [31:0] capacity_word = own_sixteen ? capacity_word_sixteen : capacity_word_ten;
+  wire        last_block_clipped = ~own_sixteen & (capacity[47:32] != 16'h0000);
+  wire [31:0] last_block = last_block_low | {32{last_block_clipped}};
+  wire [31:0] last_block_word = {last_block[7:0], last_block[15:8], last_block[23:16], last_block[31:24]};
+  wire [31:0] last_block_high_word = {last_block_high[7:0], last_block_high[15:8], 16'h0000};
+  reg  [31:0] capacity_word;
+
+  always @* begin
+    case ({own_sixteen, own_count})
+      5'h00: capacity_word = last_block_word;
+      5'h01: capacity_word = 32'h0002_0000;
+      5'h10: capacity_word = last_block_high_word;
+      5'h11: capacity_word = last_block_word;
+      5'h12: capacity_word = 32'h0002_0000;
+      default: capacity_word = 32'd0;
+    endcase
+  end
 
   // The count runs past the nine INQUIRY words only after the phase, so the padding is never sent.
   wire [511:0] inquiry_padded = {224'd0, inquiry_data};
