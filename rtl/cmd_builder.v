@@ -1,6 +1,6 @@
-// Command builder: keeps up to WAIT_DEPTH accepted READ and WRITE commands waiting in arrival
-// order and grants the eight pages one at a time to the oldest command that still needs them,
-// four to a sub-command.
+// Command builder: keeps every accepted READ and WRITE command waiting in arrival order, one queue
+// slot per tag entry, and grants the eight pages one at a time to the oldest command that still
+// needs them, four to a sub-command.
 // A sub-command whose pages are ready gets the next SQ slot, its submission entry, its PRP list and
 // an SQ tail doorbell, and its pages then feed the data-in phase or come from the data-out phase.
 // The correlator shares the gated clock: it reads the page table (owner, slot, issued) to find a
@@ -9,8 +9,7 @@
 // after ABORT TASK and pcie resets for the done port.
 
 module cmd_builder #(
-  parameter TAG_ENTRIES = 32,
-  parameter WAIT_DEPTH = 8
+  parameter TAG_ENTRIES = 32
 ) (
   input clk,
   input clock_enable,
@@ -111,13 +110,8 @@ module cmd_builder #(
 );
 
   localparam ENTRY_BITS = $clog2(TAG_ENTRIES);
-  localparam WAIT_BITS = $clog2(WAIT_DEPTH);
   localparam integer LAST_INDEX = TAG_ENTRIES - 1;
   localparam [ENTRY_BITS-1:0] LAST_ENTRY = LAST_INDEX[ENTRY_BITS-1:0];
-  localparam integer LAST_WAIT_INDEX = WAIT_DEPTH - 1;
-  localparam [WAIT_BITS-1:0] LAST_WAIT = LAST_WAIT_INDEX[WAIT_BITS-1:0];
-  localparam integer WAIT_COUNT = WAIT_DEPTH;
-  localparam [WAIT_BITS:0] WAIT_FULL = WAIT_COUNT[WAIT_BITS:0];
 
   // page states
   localparam [2:0] PAGE_FREE = 3'd0;
@@ -141,15 +135,12 @@ module cmd_builder #(
   reg [TAG_ENTRIES-1:0] entry_reset;
   wire [TAG_ENTRIES-1:0] entry_kill = entry_failed | entry_aborted | entry_reset;
 
-  // commands waiting for pages, in arrival order
-  reg [ENTRY_BITS-1:0] wait_entry [0:WAIT_DEPTH-1];
-  reg [WAIT_DEPTH-1:0] wait_write;
-  reg [47:0] wait_lba [0:WAIT_DEPTH-1];
-  reg [15:0] wait_blocks [0:WAIT_DEPTH-1];
-  reg [WAIT_DEPTH-1:0] wait_valid;
-  reg [WAIT_BITS-1:0] wait_head;
-  reg [WAIT_BITS-1:0] wait_tail;
-  reg [WAIT_BITS:0] wait_count;
+  // commands waiting for pages: entry numbers in arrival order, the commands by entry
+  reg [ENTRY_BITS-1:0] wait_entry [0:TAG_ENTRIES-1];
+  reg [TAG_ENTRIES-1:0] wait_valid;
+  reg [TAG_ENTRIES-1:0] wait_write;
+  reg [47:0] wait_lba [0:TAG_ENTRIES-1];
+  reg [15:0] wait_blocks [0:TAG_ENTRIES-1];
 
   // head command, the only one that is granted pages
   reg head_active;
@@ -215,7 +206,7 @@ module cmd_builder #(
   reg [ENTRY_BITS-1:0] scan_entry;
 
   // handshakes
-  assign issue_ready = clock_enable & ~pcie_resetting & (wait_count != WAIT_FULL);
+  assign issue_ready = clock_enable & ~pcie_resetting;
   assign abort_ready = clock_enable;
   assign cut_ready = clock_enable;
   assign read_done_ready = clock_enable;
@@ -292,11 +283,32 @@ module cmd_builder #(
   wire [15:0] grant_rest = head_left - {12'd0, grant_blocks};
 
   // waiting commands
-  // The head takes the oldest record. An aborted record is cleared in place and skipped there.
-  wire wait_pop = ~head_active & (wait_count != {(WAIT_BITS+1){1'b0}});
-  wire [WAIT_DEPTH-1:0] wait_one = {{(WAIT_DEPTH-1){1'b0}}, 1'b1};
-  wire [WAIT_DEPTH-1:0] wait_push = issue_fire ? wait_one << wait_tail : {WAIT_DEPTH{1'b0}};
-  wire head_take = wait_pop & wait_valid[wait_head] & ~entry_kill[wait_entry[wait_head]] & ~pcie_resetting;
+  // The head takes the oldest entry. An aborted entry leaves the queue at once, and the slots above
+  // it shift down, so a slot is free for every tag entry. The pop waits in that cycle, since the
+  // queue moves by one slot at most.
+  wire wait_pop = ~head_active & wait_valid[0] & ~abort_fire;
+  wire head_take = wait_pop & ~entry_kill[wait_entry[0]] & ~pcie_resetting;
+  wire [ENTRY_BITS-1:0] wait_head_entry = wait_entry[0];
+
+  reg [TAG_ENTRIES-1:0] wait_shift;
+  reg [TAG_ENTRIES-1:0] wait_shifted;
+  reg [TAG_ENTRIES-1:0] wait_push;
+  always @* begin
+    wait_shift[0] = wait_pop | (abort_fire & wait_valid[0] & (wait_entry[0] == abort_entry));
+    for (i = 1; i < TAG_ENTRIES; i = i + 1) begin
+      wait_shift[i] = wait_shift[i-1] | (abort_fire & wait_valid[i] & (wait_entry[i] == abort_entry));
+    end
+    for (i = 0; i < TAG_ENTRIES - 1; i = i + 1) begin
+      wait_shifted[i] = wait_shift[i] ? wait_valid[i+1] : wait_valid[i];
+    end
+    wait_shifted[TAG_ENTRIES-1] = ~wait_shift[TAG_ENTRIES-1] & wait_valid[TAG_ENTRIES-1];
+
+    // push into the first free slot after the shift
+    wait_push[0] = issue_fire & ~wait_shifted[0];
+    for (i = 1; i < TAG_ENTRIES; i = i + 1) begin
+      wait_push[i] = issue_fire & ~wait_shifted[i] & wait_shifted[i-1];
+    end
+  end
 
   // sub-commands ready to issue
   reg [7:0] sub_ready;
@@ -486,41 +498,47 @@ module cmd_builder #(
   // waiting commands
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wait_write <= {WAIT_DEPTH{1'b0}};
-      wait_valid <= {WAIT_DEPTH{1'b0}};
-      wait_head <= {WAIT_BITS{1'b0}};
-      wait_tail <= {WAIT_BITS{1'b0}};
-      wait_count <= {(WAIT_BITS+1){1'b0}};
-      for (i = 0; i < WAIT_DEPTH; i = i + 1) begin
+      wait_valid <= {TAG_ENTRIES{1'b0}};
+    end else if (pcie_resetting) begin
+      wait_valid <= {TAG_ENTRIES{1'b0}};
+    end else if (issue_fire | (|wait_shift)) begin
+      wait_valid <= wait_shifted | wait_push;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (i = 0; i < TAG_ENTRIES; i = i + 1) begin
         wait_entry[i] <= {ENTRY_BITS{1'b0}};
+      end
+    end else begin
+      for (i = 0; i < TAG_ENTRIES - 1; i = i + 1) begin
+        if (wait_push[i]) begin
+          wait_entry[i] <= issue_entry;
+        end else if (wait_shift[i]) begin
+          wait_entry[i] <= wait_entry[i+1];
+        end
+      end
+      if (wait_push[TAG_ENTRIES-1]) begin
+        wait_entry[TAG_ENTRIES-1] <= issue_entry;
+      end
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_write <= {TAG_ENTRIES{1'b0}};
+      for (i = 0; i < TAG_ENTRIES; i = i + 1) begin
         wait_lba[i] <= 48'd0;
         wait_blocks[i] <= 16'd0;
       end
-    end else if (pcie_resetting) begin
-      wait_valid <= {WAIT_DEPTH{1'b0}};
-      wait_head <= {WAIT_BITS{1'b0}};
-      wait_tail <= {WAIT_BITS{1'b0}};
-      wait_count <= {(WAIT_BITS+1){1'b0}};
     end else begin
-      for (i = 0; i < WAIT_DEPTH; i = i + 1) begin
-        if (wait_push[i]) begin
-          wait_entry[i] <= issue_entry;
+      for (i = 0; i < TAG_ENTRIES; i = i + 1) begin
+        if (issue_hit[i]) begin
           wait_write[i] <= issue_write;
           wait_lba[i] <= issue_lba;
           wait_blocks[i] <= issue_blocks;
-          wait_valid[i] <= 1'b1;
-        end else if (abort_fire && wait_entry[i] == abort_entry) begin
-          wait_valid[i] <= 1'b0;
         end
-      end
-      if (issue_fire) begin
-        wait_tail <= (wait_tail == LAST_WAIT) ? {WAIT_BITS{1'b0}} : wait_tail + {{(WAIT_BITS-1){1'b0}}, 1'b1};
-      end
-      if (wait_pop) begin
-        wait_head <= (wait_head == LAST_WAIT) ? {WAIT_BITS{1'b0}} : wait_head + {{(WAIT_BITS-1){1'b0}}, 1'b1};
-      end
-      if (issue_fire != wait_pop) begin
-        wait_count <= issue_fire ? wait_count + {{WAIT_BITS{1'b0}}, 1'b1} : wait_count - {{WAIT_BITS{1'b0}}, 1'b1};
       end
     end
   end
@@ -541,10 +559,10 @@ module cmd_builder #(
     end else if (!head_active) begin
       if (head_take) begin
         head_active <= 1'b1;
-        head_entry <= wait_entry[wait_head];
-        head_write <= wait_write[wait_head];
-        head_lba <= wait_lba[wait_head];
-        head_left <= wait_blocks[wait_head];
+        head_entry <= wait_head_entry;
+        head_write <= wait_write[wait_head_entry];
+        head_lba <= wait_lba[wait_head_entry];
+        head_left <= wait_blocks[wait_head_entry];
         head_number <= 4'd0;
         head_first <= 1'b1;
         head_sub_open <= 1'b0;
