@@ -1,7 +1,8 @@
 // Data mover of the UAS unit on crossbar port U.
 // READ pages are read one 64-bit word at a time into a four-word buffer and leave as two bus words,
 // low half first, and WRITE pages are filled from pairs of data-out words. Between the engine's READ
-// phases it also runs the short data-in phases of INQUIRY and READ CAPACITY. An ABORT TASK closes the
+// phases it also runs the short data-in phases of INQUIRY and READ CAPACITY, which wait in arrival
+// order with a queue slot for every tag entry. An ABORT TASK closes the
 // data phases of its entry: buffered words are dropped and an open data-in phase ends with an empty
 // last word when its last word has not been handed over yet. Its data-out space on the USB side is
 // withdrawn, and data-out words are dropped up to the marker that the USB side returns for it. A usb
@@ -117,10 +118,10 @@ module uas_data_mover #(
   reg              rpage_last;
 
   // own phase state
-  reg                  own_pending;
-  reg [ENTRY_BITS-1:0] own_pending_entry;
-  reg                  own_pending_capacity;
-  reg [3:0]            own_pending_words;
+  reg [TAG_ENTRIES-1:0] own_queue_valid;
+  reg [ENTRY_BITS-1:0]  own_queue_entry [0:TAG_ENTRIES-1];
+  reg [TAG_ENTRIES-1:0] own_queue_capacity;
+  reg [3:0]             own_queue_words [0:TAG_ENTRIES-1];
   reg                  own_active;
   reg [ENTRY_BITS-1:0] own_entry;
   reg                  own_capacity;
@@ -180,8 +181,16 @@ module uas_data_mover #(
   reg [15:0] ready_tag_q;
 
   // cancel hits
+  reg [TAG_ENTRIES-1:0] own_queue_match;
+  integer i;
+
+  always @* begin
+    for (i = 0; i < TAG_ENTRIES; i = i + 1) begin
+      own_queue_match[i] = cancel_valid & own_queue_valid[i] & (own_queue_entry[i] == cancel_entry);
+    end
+  end
+
   wire cancel_in = cancel_valid & in_open & (in_owner == cancel_entry);
-  wire cancel_own_pending = cancel_valid & own_pending & (own_pending_entry == cancel_entry);
   wire cancel_own = cancel_valid & own_active & (own_entry == cancel_entry) & ~own_cancelled;
   wire cancel_out = cancel_valid & out_open & (out_owner == cancel_entry);
   wire cut_out = usb_resetting & out_open;
@@ -189,7 +198,7 @@ module uas_data_mover #(
 
   assign cancel_done = cancel_valid
                      & ~(in_open & (in_owner == cancel_entry))
-                     & ~(own_pending & (own_pending_entry == cancel_entry))
+                     & ~(|own_queue_match)
                      & ~(own_active & (own_entry == cancel_entry))
                      & ~(out_open & (out_owner == cancel_entry));
 
@@ -203,9 +212,12 @@ module uas_data_mover #(
   wire final_in_output = out_word_valid & out_word_last & ~out_word_own;
 
   // own phase start
-  wire own_start = own_pending & ~own_active & ~in_open & ~rpage_active & ~zlp_pending;
+  // A phase does not start while a cancel may remove a queued one, so that the queue moves by one
+  // slot at most.
+  wire own_pending = own_queue_valid[0];
+  wire own_start = own_pending & ~own_active & ~in_open & ~rpage_active & ~zlp_pending & ~cancel_valid;
 
-  assign own_request_ready = clock_enable & ~own_pending;
+  assign own_request_ready = clock_enable;
 
   // read page intake
   wire read_drop = entry_aborted_mask[read_page_entry];
@@ -406,23 +418,65 @@ module uas_data_mover #(
     end
   end
 
-  // own phase
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      own_pending <= 1'b0;
-      own_pending_entry <= {ENTRY_BITS{1'b0}};
-      own_pending_capacity <= 1'b0;
-      own_pending_words <= 4'd0;
-    end else if (own_request_valid & own_request_ready) begin
-      own_pending <= 1'b1;
-      own_pending_entry <= own_request_entry;
-      own_pending_capacity <= own_request_capacity;
-      own_pending_words <= own_request_words;
-    end else if (own_start | cancel_own_pending) begin
-      own_pending <= 1'b0;
+  // own phase queue
+  // The head leaves at its start and a cancelled phase at its cancel, and the slots above shift down.
+  wire own_request_take = own_request_valid & own_request_ready;
+  reg [TAG_ENTRIES-1:0] own_queue_shift;
+  reg [TAG_ENTRIES-1:0] own_queue_shifted;
+  reg [TAG_ENTRIES-1:0] own_queue_push;
+
+  always @* begin
+    own_queue_shift[0] = own_start | own_queue_match[0];
+    for (i = 1; i < TAG_ENTRIES; i = i + 1) begin
+      own_queue_shift[i] = own_queue_shift[i-1] | own_queue_match[i];
+    end
+    for (i = 0; i < TAG_ENTRIES - 1; i = i + 1) begin
+      own_queue_shifted[i] = own_queue_shift[i] ? own_queue_valid[i+1] : own_queue_valid[i];
+    end
+    own_queue_shifted[TAG_ENTRIES-1] = ~own_queue_shift[TAG_ENTRIES-1] & own_queue_valid[TAG_ENTRIES-1];
+
+    own_queue_push[0] = own_request_take & ~own_queue_shifted[0];
+    for (i = 1; i < TAG_ENTRIES; i = i + 1) begin
+      own_queue_push[i] = own_request_take & ~own_queue_shifted[i] & own_queue_shifted[i-1];
     end
   end
 
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_queue_valid <= {TAG_ENTRIES{1'b0}};
+    end else if (own_request_take | (|own_queue_shift)) begin
+      own_queue_valid <= own_queue_shifted | own_queue_push;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_queue_capacity <= {TAG_ENTRIES{1'b0}};
+      for (i = 0; i < TAG_ENTRIES; i = i + 1) begin
+        own_queue_entry[i] <= {ENTRY_BITS{1'b0}};
+        own_queue_words[i] <= 4'd0;
+      end
+    end else begin
+      for (i = 0; i < TAG_ENTRIES - 1; i = i + 1) begin
+        if (own_queue_push[i]) begin
+          own_queue_entry[i] <= own_request_entry;
+          own_queue_capacity[i] <= own_request_capacity;
+          own_queue_words[i] <= own_request_words;
+        end else if (own_queue_shift[i]) begin
+          own_queue_entry[i] <= own_queue_entry[i+1];
+          own_queue_capacity[i] <= own_queue_capacity[i+1];
+          own_queue_words[i] <= own_queue_words[i+1];
+        end
+      end
+      if (own_queue_push[TAG_ENTRIES-1]) begin
+        own_queue_entry[TAG_ENTRIES-1] <= own_request_entry;
+        own_queue_capacity[TAG_ENTRIES-1] <= own_request_capacity;
+        own_queue_words[TAG_ENTRIES-1] <= own_request_words;
+      end
+    end
+  end
+
+  // own phase
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       own_active <= 1'b0;
@@ -433,9 +487,9 @@ module uas_data_mover #(
       own_cancelled <= 1'b0;
     end else if (own_start) begin
       own_active <= 1'b1;
-      own_entry <= own_pending_entry;
-      own_capacity <= own_pending_capacity;
-      own_words <= own_pending_words;
+      own_entry <= own_queue_entry[0];
+      own_capacity <= own_queue_capacity[0];
+      own_words <= own_queue_words[0];
       own_count <= 4'd0;
       own_cancelled <= 1'b0;
     end else if (cancel_own) begin
