@@ -1,21 +1,19 @@
 // In-order status queue of the UAS unit, with removal of one entry from any position.
-// Each slot holds a spare flag and a tag-entry index. Removal takes two steps: a match against
+// Each slot holds a tag-entry index. Removal takes two steps: a match against
 // every slot is registered first, and the slots from the match upward shift down one place in the
 // next cycle. The owner holds the head pop during both steps.
 
 module uas_status_queue #(
-  parameter DEPTH = 36,
+  parameter DEPTH = 32,
   parameter ENTRY_BITS = 5
 ) (
   input                   clk,
   input                   rst_n,
 
   input                   push_valid,
-  input                   push_spare,
   input  [ENTRY_BITS-1:0] push_entry,
 
   output                  head_valid,
-  output                  head_spare,
   output [ENTRY_BITS-1:0] head_entry,
   input                   pop,
 
@@ -24,10 +22,8 @@ module uas_status_queue #(
   input                   remove
 );
 
-  localparam WIDTH = ENTRY_BITS + 1;
-
-  reg [DEPTH-1:0] slot_valid;
-  reg [WIDTH-1:0] slot_data [0:DEPTH-1];
+  reg [DEPTH-1:0]      slot_valid;
+  reg [ENTRY_BITS-1:0] slot_data [0:DEPTH-1];
   reg [DEPTH-1:0] match_vector;
 
   // removal match
@@ -37,7 +33,7 @@ module uas_status_queue #(
 
   always @* begin
     for (j = 0; j < DEPTH; j = j + 1) begin
-      match_now[j] = slot_valid[j] & (slot_data[j] == {1'b0, match_entry});
+      match_now[j] = slot_valid[j] & (slot_data[j] == match_entry);
     end
   end
 
@@ -83,19 +79,19 @@ module uas_status_queue #(
   genvar g;
   generate
     for (g = 0; g < DEPTH; g = g + 1) begin : slot
-      wire [WIDTH-1:0] next_up;
+      wire [ENTRY_BITS-1:0] next_up;
 
       if (g == DEPTH - 1) begin : top
-        assign next_up = {WIDTH{1'b0}};
+        assign next_up = {ENTRY_BITS{1'b0}};
       end else begin : inner
         assign next_up = slot_data[g+1];
       end
 
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          slot_data[g] <= {WIDTH{1'b0}};
+          slot_data[g] <= {ENTRY_BITS{1'b0}};
         end else if (push_here[g]) begin
-          slot_data[g] <= {push_spare, push_entry};
+          slot_data[g] <= push_entry;
         end else if (shift[g]) begin
           slot_data[g] <= next_up;
         end
@@ -104,8 +100,7 @@ module uas_status_queue #(
   endgenerate
 
   assign head_valid = slot_valid[0];
-  assign head_spare = slot_data[0][WIDTH-1];
-  assign head_entry = slot_data[0][ENTRY_BITS-1:0];
+  assign head_entry = slot_data[0];
 
   // The queue is sized so that it never fills, and a removal never meets a pop.
   always @(posedge clk) begin

@@ -3,6 +3,7 @@
 // up in the tag table while the CDB is decoded, and the decision (response, status, own data-in
 // phase or issue) is taken a few cycles later, one IU at a time. Status and sense IUs wait in an
 // in-order status queue, and the engine's done is written into it in the cycle after done_valid.
+// An IU answered without a tag entry goes out from the spare record ahead of that queue.
 
 module uas_unit #(
   parameter TAG_ENTRIES = 32,
@@ -109,8 +110,6 @@ module uas_unit #(
   output reg [7:0]        status_latency,
   output reg              status_latency_valid
 );
-
-  localparam QUEUE_DEPTH = TAG_ENTRIES + 4;
 
   // parser states
   localparam P_IDLE = 4'd0;
@@ -227,7 +226,6 @@ module uas_unit #(
 
   // status queue
   wire                  head_valid;
-  wire                  head_spare;
   wire [ENTRY_BITS-1:0] head_entry;
 
   // data mover
@@ -314,11 +312,9 @@ module uas_unit #(
   wire done_retire = done_q_valid & (done_q_kind == 2'd3);
   wire own_dropped = entry_aborted_mask[own_push_entry];
   wire own_push = own_push_pending & ~own_dropped & ~done_push;
-  wire parser_wants_push = (state == P_PUSH_ENTRY) | (state == P_PUSH_SPARE);
-  wire parser_push = parser_wants_push & ~done_push & ~(own_push_pending & ~own_dropped);
+  wire parser_push = (state == P_PUSH_ENTRY) & ~done_push & ~(own_push_pending & ~own_dropped);
 
   wire push_valid = done_push | own_push | parser_push;
-  wire push_spare = parser_push & (state == P_PUSH_SPARE);
   wire [ENTRY_BITS-1:0] push_entry = done_push ? done_q_entry : own_push ? own_push_entry : target_entry;
 
   // head of the status queue
@@ -333,7 +329,13 @@ module uas_unit #(
                                  | (state == P_DECIDE) | (state == P_ABORT_MATCH)
                                  | (state == P_ABORT_REMOVE));
   wire status_take = status_valid & status_iu_ready;
-  wire pop = head_valid & (head_spare | ~head_blocked) & ~pop_hold & (~status_valid | status_iu_ready);
+  wire status_free = ~status_valid | status_iu_ready;
+
+  // The spare goes out ahead of the queue, since its IU belongs to no queued command, while the head
+  // may wait for a data phase that only a later IU ends.
+  wire spare_waiting = spare_busy & ~(status_valid & status_spare);
+  wire spare_load = spare_waiting & status_free;
+  wire pop = head_valid & ~head_blocked & ~pop_hold & status_free & ~spare_waiting;
 
   // releases
   reg [TAG_ENTRIES-1:0] release_mask;
@@ -406,9 +408,7 @@ module uas_unit #(
           end
         end
         P_PUSH_SPARE: begin
-          if (parser_push) begin
-            state <= P_IDLE;
-          end
+          state <= P_IDLE;
         end
         P_ABORT_MATCH: begin
           state <= P_ABORT_REMOVE;
@@ -643,7 +643,7 @@ module uas_unit #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       spare_busy <= 1'b0;
-    end else if (push_spare) begin
+    end else if (state == P_PUSH_SPARE) begin
       spare_busy <= 1'b1;
     end else if (status_take & status_spare) begin
       spare_busy <= 1'b0;
@@ -746,11 +746,11 @@ module uas_unit #(
       status_code <= 8'd0;
       status_sense <= 24'd0;
       status_response <= 8'd0;
-    end else if (pop) begin
+    end else if (spare_load | pop) begin
       status_valid <= 1'b1;
-      status_spare <= head_spare;
+      status_spare <= spare_load;
       status_entry <= head_entry;
-      if (head_spare) begin
+      if (spare_load) begin
         status_kind <= spare_full ? 2'd0 : 2'd2;
         status_tag <= spare_tag;
         status_code <= spare_full ? 8'h28 : 8'h00;
@@ -831,16 +831,14 @@ module uas_unit #(
   );
 
   uas_status_queue #(
-    .DEPTH      (QUEUE_DEPTH),
+    .DEPTH      (TAG_ENTRIES),
     .ENTRY_BITS (ENTRY_BITS)
   ) u_status_queue (
     .clk         (clk),
     .rst_n       (rst_n),
     .push_valid  (push_valid),
-    .push_spare  (push_spare),
     .push_entry  (push_entry),
     .head_valid  (head_valid),
-    .head_spare  (head_spare),
     .head_entry  (head_entry),
     .pop         (pop),
     .match_valid (state == P_ABORT_MATCH),
