@@ -1,7 +1,8 @@
 // Command contexts of the UAS unit and the one-cycle tag lookup.
 // A lookup compares the tag with every live entry, picks the match and reads its context in the
-// request cycle, and the answer is registered, so it is seen in the next cycle. A failed or aborted
-// entry leaves the compare at once but stays allocated until it is released.
+// request cycle, and the answer is registered, so it is seen in the next cycle. An aborted entry
+// leaves the compare at once but stays allocated until it is released. A failed entry stays in the
+// compare until its status is taken, so that an ABORT TASK still finds it.
 
 module tag_table #(
   parameter TAG_ENTRIES = 32,
@@ -31,7 +32,6 @@ module tag_table #(
   input                        code_valid,
   input      [ENTRY_BITS-1:0]  code_entry,
   input      [2:0]             code_value,
-  input                        code_failed,
 
   input                        abort_mark_valid,
   input      [ENTRY_BITS-1:0]  abort_mark_entry,
@@ -161,7 +161,7 @@ module tag_table #(
           if (abort_here) begin
             entry_aborted[g] <= 1'b1;
           end
-          if (abort_here | (code_here & code_failed)) begin
+          if (abort_here) begin
             entry_live[g] <= 1'b0;
           end
           if (ended_here) begin

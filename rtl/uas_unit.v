@@ -813,7 +813,6 @@ module uas_unit #(
     .code_valid          (done_push),
     .code_entry          (done_q_entry),
     .code_value          (done_code),
-    .code_failed         (done_q_kind != 2'd0),
     .abort_mark_valid    (abort_start),
     .abort_mark_entry    (answer_entry),
     .ended_valid         (ended_valid),
