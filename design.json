@@ -82,11 +82,7 @@
       "+test=reset_sweep +seed=9",
       "+test=power_on_reset +seed=10",
       "+test=window +seed=11",
-      "+test=data_out_cut +seed=12",
-      "+test=abort_behind_issue +seed=21",
-      "+test=abort_hung_ssd +seed=22",
-      "+test=abort_behind_own_phase +seed=23",
-      "+test=abort_failed_write +seed=24"
+      "+test=data_out_cut +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -126,3 +126,11 @@ reason = "a soft reset enters another domain only at a two-stage sync_cell there
 [[timing.offset]]
 name = ["u_core/u_usb_fifo_port/io_*", "u_core/u_spi_slave/miso_q*", "u_core/u_spi_slave/miso_enable_q*", "u_core/u_config_regs/irq_q*"]
 reason = "the USB I/O registers hang on a branch from the usb test mux beside the usb_clk pad (design review R9), and the SPI and interrupt output registers on the core_clk pad's own net, so that their outputs meet the budgets against the clock at the pin; they are clocked 0.7 to 2.5 ns before the mean of their trees"
+
+# The bench holds twelve runs at most, so the runs of task management and reset cases beyond the
+# twelve stand in a second list of the same bench (tests/cases/bench_runs.txt, after the first twelve).
+[[extra_bench]]
+top = "bridge_tb"
+files = ["tb/bench_pkg.sv", "tb/bridge_model.sv", "tb/spi_master.sv", "tb/usb_controller_model.sv", "tb/uas_host.sv", "tb/ssd_model.sv", "tb/bridge_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=abort_behind_issue +seed=21", "+test=abort_hung_ssd +seed=22", "+test=abort_behind_own_phase +seed=23", "+test=abort_failed_write +seed=24"]
