@@ -82,7 +82,9 @@
       "+test=reset_sweep +seed=9",
       "+test=power_on_reset +seed=10",
       "+test=window +seed=11",
-      "+test=data_out_cut +seed=12"
+      "+test=data_out_cut +seed=12",
+      "+test=inquiry_pages +seed=14",
+      "+test=read_capacity_16 +seed=15"
     ],
     "timescale": "1ns/1ps"
   },
