@@ -83,6 +83,7 @@
       "+test=power_on_reset +seed=10",
       "+test=window +seed=11",
       "+test=data_out_cut +seed=12",
+      "+test=usb_reset_read +seed=13",
       "+test=inquiry_pages +seed=14",
       "+test=read_capacity_16 +seed=15"
     ],
