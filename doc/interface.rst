@@ -241,12 +241,18 @@ The logical block size is 512 bytes. Only LUN 0 exists.
    * - TEST UNIT READY 00h
      - GOOD, or CHECK CONDITION NOT READY (02h/04h/00h) while queues_ready is clear
    * - INQUIRY 12h
-     - data-in from INQUIRY0 to INQUIRY8 (36 bytes), cut to the allocation length rounded down to whole
-       words, then GOOD (GOOD with no data phase for an allocation length below 4)
+     - with EVPD (CDB byte 1 bit 0) clear and PAGE CODE (CDB byte 2) 00h: data-in from INQUIRY0 to
+       INQUIRY8 (36 bytes), cut to the allocation length rounded down to whole words, then GOOD (GOOD
+       with no data phase for an allocation length below 4). With EVPD set or another page code: CHECK
+       CONDITION, ILLEGAL REQUEST, INVALID FIELD IN CDB (05h/24h/00h) and no data phase
    * - READ CAPACITY(10) 25h
      - data-in of 2 words: last LBA (FFFFFFFFh if the capacity exceeds 2^32 blocks) and 512, both big
        endian, then GOOD
-   * - any other
+   * - READ CAPACITY(16), SERVICE ACTION IN(16) 9Eh with service action 10h (CDB byte 1 bits 4:0)
+     - data-in of 32 bytes: last LBA (CAPACITY - 1, 8 bytes), 512 (4 bytes) and 20 zero bytes, big
+       endian, cut to the allocation length (CDB bytes 10 to 13) rounded down to whole words, then GOOD
+       (GOOD with no data phase for an allocation length below 4)
+   * - any other, also 9Eh with another service action
      - CHECK CONDITION, ILLEGAL REQUEST, INVALID COMMAND OPERATION CODE (05h/20h/00h)
 
 A READ or WRITE whose LBA plus transfer length exceeds CAPACITY gets ILLEGAL REQUEST, LOGICAL BLOCK
@@ -260,11 +266,13 @@ the command with CHECK CONDITION, MEDIUM ERROR, UNRECOVERED READ ERROR (03h/11h/
 ERROR (03h/0Ch/00h) for a WRITE, after every issued sub-command has completed.
 
 The checks are made in this order, and the first that fails decides the answer: overlapped tag, LUN,
-TASK SET FULL, NOT READY (for every opcode), opcode, more than 65535 blocks, LBA range, zero length.
+TASK SET FULL, NOT READY (for every opcode), opcode (with the service action of 9Eh), EVPD and page
+code of INQUIRY, more than 65535 blocks, LBA range, zero length.
 
 A command IU whose tag is already in use gets a Response IU with OVERLAPPED TAG ATTEMPTED (0Ah); the
 command already running is not affected. The tag is checked when the bridge takes the IU up, which can
-be after the command that held the tag has ended. With every tag entry in use, a command gets status
+be after the command that held the tag has ended. A command that failed holds its tag until its sense
+IU has passed to the USB side. With every tag entry in use, a command gets status
 TASK SET FULL (28h) with no sense data. The bridge holds at most 16 commands (TAG_ENTRIES).
 
 Task management: ABORT TASK (01h) ends the named command and is answered by TASK MANAGEMENT FUNCTION
@@ -277,8 +285,9 @@ the bridge then ends that command's data-out phase at once. Words of the aborted
 bridge has already read from the bus are discarded, and data-out space granted for it and not yet read
 is withdrawn, so the bridge reads no further word for it. The next data-out phase starts only after
 the withdrawal has reached the USB clock domain, so its write-ready IU goes out after it and the next
-WRITE takes only its own words. A failed WRITE, in contrast, keeps its
-data-out phase open and discards the remaining words up to its transfer length. Every
+WRITE takes only its own words. A failed WRITE that is not aborted keeps its data-out phase open and
+discards the remaining words up to its transfer length. ABORT TASK naming a failed WRITE that is still
+discarding ends its data-out phase at once in the same way and cancels its status. Every
 other task-management function gets TASK MANAGEMENT FUNCTION NOT SUPPORTED (04h).
 
 The tag entry of an aborted command becomes free at a point that depends on the command. A command
@@ -292,12 +301,16 @@ data-in phase can hold. A command that meets a full table meanwhile gets TASK SE
 sense IU is already being passed to the USB side is not aborted; it ends with that sense IU, and its
 entry is free as for any finished command.
 
-The status queue holds one entry per tag entry and four spares for IUs without an entry (overlapped
-tag, TASK SET FULL, task-management responses, invalid IUs). While a spare is in use the bridge accepts no
-further IU. It may still read IUs from the command FIFO into its receive queue, which holds 20 words,
-and takes them up once the spare is free. Status IUs leave in the order in which they were queued, so
-one that waits for its command's data phase holds back every later one, task-management responses
-included.
+No IU waits for room behind other commands. The command engine keeps a place in its queue of
+commands waiting for pages, and the data mover a place in its queue of INQUIRY and READ CAPACITY data
+phases, for every tag entry. ABORT TASK takes a waiting command out of either queue at once.
+
+The status queue holds one entry per tag entry. An IU without an entry (overlapped tag, TASK SET FULL,
+task-management responses, invalid IUs) is answered from a single spare, which goes to the USB side as
+soon as the status output is free, ahead of queued status IUs. While the spare is in use the bridge
+accepts no further IU. It may still read IUs from the command FIFO into its receive queue, which holds
+20 words, and takes them up once the spare is free. Status IUs with an entry leave in the order in
+which they were queued, so one that waits for its command's data phase holds back every later one.
 
 PCIe streams
 ------------
