@@ -45,7 +45,10 @@ them.
 #. A failed or aborted command leaves the tag compare at once and frees its pages that are not at
    the SSD. An issued sub-command keeps its page until it completes. The TLP unit drops writes to
    pages that no issued sub-command holds, answers reads of them with a completion error and drops
-   a completion whose CID names no issued sub-command.
+   a completion whose CID names no issued sub-command. The RTL now keeps a failed command in the
+   tag compare until its sense IU leaves, so that ABORT TASK can end a failed WRITE's discard
+   (interface specification, Task management). The models leave it at once and were not run again
+   for that change.
 #. A pcie soft reset ends every READ or WRITE that the bridge holds with CHECK CONDITION, unless
    its last completion has already arrived, and frees its pages. Grants go on, but nothing is issued until software re-enables issue, which it
    does only once the SSD has no command left and its posted writes have arrived (a status read
