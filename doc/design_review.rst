@@ -62,8 +62,8 @@ First review
    * - R7
      - The status queue fills when every tag completes while the USB side withholds status space.
      - serious
-     - One compact entry per tag entry plus four spares, entries freed only when their IU leaves, no IU
-       read while a spare is in use.
+     - One compact entry per tag entry and a spare for IUs without an entry, entries freed only when
+       their IU leaves, no IU read while the spare is in use.
      - bench run status_hold
    * - R8
      - A driving cell on the inout usb_data drives the 8 pF load a second time and every USB input

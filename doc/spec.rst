@@ -156,10 +156,13 @@ clears only the core halves of the two PCIe crossings (pcie_core_source_n), and 
 clear their pointers on pcie_clk edges, so this depends on pcie_rx_clk running. With pcie_rx_clk
 stopped, a core soft reset lets the core side take the inbound crossing's old words again as new. The
 interface specification therefore requires usb_clk and pcie_rx_clk to run during every soft reset
-(section Clocks and resets). async_fifo also brings each side's reset state into the other
-domain, and holds its own handshake idle until both sides are released. A soft reset is therefore at
-least two cycles of the slower clock on each side, with room to spare (32 core cycles are 267 ns, or
-13 usb_clk cycles).
+(section Clocks and resets). Each side of an async_fifo samples the other side's reset through a
+two-stage sync_cell into a running flag, which its own reset alone clears, and holds its handshake idle
+until both flags are set. A soft reset therefore never reaches a register of another domain through a
+reset pin, other than at that domain's reset_sync, and logic that outlives it (the PCIe credit and
+framing state, tlp_unit's core_up flag) sees it on its own clock. A reset of one side alone must last
+three cycles of the other side's clock, which the 32 core cycles (267 ns, or 13 usb_clk and 26 pcie_clk
+cycles) cover with room to spare.
 
 The PCIe credit counters and the inbound framing state are cleared only by rst_n. A pcie soft reset
 thus loses no credit. It returns a credit for every inbound TLP that it drops, lets the outbound TLP
@@ -293,9 +296,12 @@ blocks (run throughput-8) and 90.1 MB/s with 64 blocks (run throughput-64).
 Command rate. The builder writes eight SQ words and up to three PRP words per sub-command and then
 requests the doorbell, about 12 cycles of memory writes against the 32 cycles allowed per command.
 
-Status queue. The queue holds one entry per tag entry plus four spares. An entry is freed only when
-its sense IU leaves the queue, and no IU is read while a spare is in use, so the queue can never be full
-when a completion arrives. The correlator's done reaches uas_unit no later than five cycles after the
+Status queue. The queue holds one entry per tag entry. An entry is freed only when its sense IU
+leaves the queue, so the queue can never be full when a completion arrives. IUs without an entry are
+answered from a single spare that goes out ahead of the queue, and no IU is read while it is in use.
+The command engine's queue of commands waiting for pages and the data mover's queue of INQUIRY and
+READ CAPACITY data phases also hold one command per tag entry, so the parser never waits for room
+that only a later IU, such as an ABORT TASK, could free. The correlator's done reaches uas_unit no later than five cycles after the
 CQ write, and uas_unit writes the queue in the next cycle, inside the eight-cycle bound.
 
 SRAM timing. The 512x64 banks give read data 6.4 to 6.7 ns after the clock at the slow corner, against

@@ -152,5 +152,7 @@ done_ready is high in every cycle (the correlator has priority at the status que
 uas_unit writes the status queue in the cycle after done_valid. The correlator raises done_valid no
 later than five cycles after the CQ write, so the status queue entry is written within eight. A READ's
 sense IU then stays in the status queue until its data-in phase has ended, and later entries wait
-behind it. ABORT TASK removes the command's queued status, and an aborted entry is freed when the
-engine retires it.
+behind it. Responses without a tag entry go out from the spare ahead of the queue. ABORT TASK removes
+the command's queued status, and an aborted entry is freed when the engine retires it. The engine's
+queue of commands waiting for pages and the data mover's queue of own data-in phases each hold one
+command per tag entry, and ABORT TASK takes a command out of either at once.
