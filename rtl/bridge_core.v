@@ -104,7 +104,8 @@ module bridge_core #(
   // synchronously to core_clk, so it can be read as a level here.
   wire pcie_resetting = ~pcie_core_rst_n;
 
-  // A usb reset drops the IU that the UAS unit is partway through reading.
+  // A usb reset drops the IU that the UAS unit is partway through reading and cuts the data phases
+  // open at it.
   wire usb_resetting = ~usb_core_rst_n;
 
   // configuration
@@ -242,6 +243,7 @@ module bridge_core #(
   wire [7:0]  status_iu_status;
   wire [23:0] status_iu_sense;
   wire [7:0]  status_iu_response;
+  wire        order_queued;
 
   usb_fifo_port u_usb_fifo_port (
     .usb_clk            (usb_domain_clk),
@@ -287,7 +289,8 @@ module bridge_core #(
     .status_iu_tag      (status_iu_tag),
     .status_iu_status   (status_iu_status),
     .status_iu_sense    (status_iu_sense),
-    .status_iu_response (status_iu_response)
+    .status_iu_response (status_iu_response),
+    .order_queued       (order_queued)
   );
 
   // crossbar ports
@@ -482,6 +485,7 @@ module bridge_core #(
     .clock_enable         (uas_enable),
     .busy                 (uas_busy),
     .usb_resetting        (usb_resetting),
+    .order_queued         (order_queued),
     .command_valid        (command_valid),
     .command_ready        (command_ready),
     .command_word         (command_word),

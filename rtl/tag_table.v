@@ -36,6 +36,10 @@ module tag_table #(
   input                        abort_mark_valid,
   input      [ENTRY_BITS-1:0]  abort_mark_entry,
 
+  input                        cut_valid,
+  input      [ENTRY_BITS-1:0]  cut_entry,
+  input      [2:0]             cut_code,
+
   input                        ended_valid,
   input      [ENTRY_BITS-1:0]  ended_entry,
 
@@ -133,6 +137,7 @@ module tag_table #(
       wire issued_here = issued_valid & (issued_entry == g);
       wire code_here = code_valid & (code_entry == g);
       wire abort_here = abort_mark_valid & (abort_mark_entry == g);
+      wire cut_here = cut_valid & (cut_entry == g);
       wire ended_here = ended_valid & (ended_entry == g);
 
       always @(posedge clk or negedge rst_n) begin
@@ -180,12 +185,15 @@ module tag_table #(
         end
       end
 
+      // A usb reset's cut code stays against the command's later done.
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           entry_code[g] <= 3'd0;
         end else if (allocate_here) begin
           entry_code[g] <= allocate_code;
-        end else if (code_here) begin
+        end else if (cut_here) begin
+          entry_code[g] <= cut_code;
+        end else if (code_here & (entry_code[g] != cut_code)) begin
           entry_code[g] <= code_value;
         end
       end

@@ -5,7 +5,9 @@
 // data phases of its entry: buffered words are dropped and an open data-in phase ends with an empty
 // last word when its last word has not been handed over yet. Its data-out space on the USB side is
 // withdrawn, and data-out words are dropped up to the marker that the USB side returns for it. A usb
-// reset cuts an open data-out phase, and the engine then ends that WRITE with ABORTED COMMAND.
+// reset cuts an open data-out phase, and the engine then ends that WRITE with ABORTED COMMAND. It also
+// cuts a data-in phase whose ready IU has been handed over and whose end has not yet reached the bus:
+// the phase then ends with an empty last word after the reset, and its command with ABORTED COMMAND.
 
 module uas_data_mover #(
   parameter TAG_ENTRIES = 32,
@@ -93,6 +95,12 @@ module uas_data_mover #(
   input                        cut_ready,
   output reg [ENTRY_BITS-1:0]  cut_entry,
 
+  input                        order_queued,
+  output reg                   in_cut_valid,
+  output reg [ENTRY_BITS-1:0]  in_cut_entry,
+  output reg                   in_end_wait,
+  output reg [ENTRY_BITS-1:0]  in_end_owner,
+
   output reg                   in_open,
   output reg [ENTRY_BITS-1:0]  in_owner,
   output reg                   out_open,
@@ -153,6 +161,7 @@ module uas_data_mover #(
   reg        out_word_last;
   reg        out_word_empty;
   reg        out_word_own;
+  reg        out_word_cut;
 
   // data-out state
   reg              out_bus_open;
@@ -174,6 +183,12 @@ module uas_data_mover #(
   reg              drain_active;
   reg              cut_active;
 
+  // data-in end on its way to the bus, and the READ cut by a usb reset
+  reg                  usb_resetting_q;
+  reg                  in_end_status;
+  reg                  read_cut_active;
+  reg [ENTRY_BITS-1:0] read_cut_entry;
+
   // ready IU register
   reg        ready_valid;
   reg        ready_write;
@@ -187,6 +202,15 @@ module uas_data_mover #(
   wire cut_out = usb_resetting & out_open;
   wire close_out = cancel_out | cut_out;
 
+  // data-in cuts, taken in the first cycle of a usb reset. At most one of them holds, since a ready IU
+  // is handed over only after the previous end has reached the bus.
+  wire reset_start = usb_resetting & ~usb_resetting_q;
+  wire in_ready_wait = in_ready_request | (ready_valid & ~ready_write);
+  wire cut_in = reset_start & in_open & (close_state == CLOSE_IDLE) & ~in_ready_wait;
+  wire cut_own = reset_start & own_active & ~own_cancelled & ~in_ready_wait;
+  wire cut_end = reset_start & in_end_wait;
+  wire cut_any = cut_in | cut_own | cut_end;
+
   assign cancel_done = cancel_valid
                      & ~(in_open & (in_owner == cancel_entry))
                      & ~(own_pending & (own_pending_entry == cancel_entry))
@@ -196,10 +220,10 @@ module uas_data_mover #(
   // handshakes
   wire data_in_take = out_word_valid & data_in_ready;
   wire ready_take = ready_valid & ready_iu_ready;
-  wire in_ready_wait = in_ready_request | (ready_valid & ~ready_write);
   wire reads_pending = (|return_valid) | (request_valid & ~request_write);
-  wire phase_end = data_in_take & out_word_last & ~out_word_own;
+  wire phase_end = data_in_take & out_word_last & ~out_word_own & ~out_word_cut;
   wire own_end = data_in_take & out_word_last & out_word_own;
+  wire cut_end_take = data_in_take & out_word_cut;
   wire final_in_output = out_word_valid & out_word_last & ~out_word_own;
 
   // own phase start
@@ -208,7 +232,9 @@ module uas_data_mover #(
   assign own_request_ready = clock_enable & ~own_pending;
 
   // read page intake
-  wire read_drop = entry_aborted_mask[read_page_entry];
+  // A new phase's first page is never dropped for the cut READ, whose entry may be in use again.
+  wire read_cut = read_cut_active & (read_cut_entry == read_page_entry) & ~read_page_first;
+  wire read_drop = entry_aborted_mask[read_page_entry] | read_cut;
 
   assign read_page_ready = clock_enable & ~rpage_active & ~read_done_valid & ~own_active & ~own_start
                          & ~zlp_pending & (close_state == CLOSE_IDLE)
@@ -264,7 +290,7 @@ module uas_data_mover #(
 
   // ready IU selection
   wire in_ready_blocked = (close_state != CLOSE_IDLE) | cancel_in | cancel_own;
-  wire load_in_ready = ~ready_valid & in_ready_request & ~in_ready_blocked;
+  wire load_in_ready = ~ready_valid & in_ready_request & ~in_ready_blocked & ~in_end_wait;
   wire load_out_ready = ~ready_valid & ~load_in_ready & out_ready_request & ~close_out;
 
   assign ready_entry = load_in_ready ? (own_active ? own_entry : in_owner) : out_owner;
@@ -313,7 +339,7 @@ module uas_data_mover #(
       rpage_reads_left <= (read_page_words == 10'd0) ? 10'd512 : {1'b0, read_page_words[9:1]};
       rpage_address <= 9'd0;
       rpage_last <= read_page_last;
-    end else if (cancel_in & (close_state == CLOSE_IDLE)) begin
+    end else if ((cancel_in & (close_state == CLOSE_IDLE)) | cut_in) begin
       rpage_reads_left <= 10'd0;
     end else if (load_read) begin
       rpage_reads_left <= rpage_reads_left - 10'd1;
@@ -364,7 +390,7 @@ module uas_data_mover #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       close_state <= CLOSE_IDLE;
-    end else if (cancel_in & (close_state == CLOSE_IDLE)) begin
+    end else if ((cancel_in & (close_state == CLOSE_IDLE)) | cut_in) begin
       close_state <= CLOSE_FLUSH;
     end else if (flush_over) begin
       close_state <= (in_bus_open & ~in_ready_request) ? CLOSE_END : CLOSE_IDLE;
@@ -376,6 +402,8 @@ module uas_data_mover #(
   // An empty last word follows the data already handed over, once no read is in flight.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      zlp_pending <= 1'b0;
+    end else if (cut_in) begin
       zlp_pending <= 1'b0;
     end else if (read_take & read_ends_empty & in_bus_open) begin
       zlp_pending <= 1'b1;
@@ -441,6 +469,8 @@ module uas_data_mover #(
     end else if (cancel_own) begin
       own_cancelled <= 1'b1;
       own_active <= ~in_ready_request;
+    end else if (cut_own) begin
+      own_count <= own_words;
     end else if (own_end) begin
       own_active <= 1'b0;
     end else if (load_own) begin
@@ -562,18 +592,28 @@ module uas_data_mover #(
       out_word_last <= 1'b0;
       out_word_empty <= 1'b0;
       out_word_own <= 1'b0;
+      out_word_cut <= 1'b0;
+    end else if (cut_any) begin
+      out_word_valid <= 1'b1;
+      out_word <= 32'd0;
+      out_word_last <= 1'b1;
+      out_word_empty <= 1'b1;
+      out_word_own <= cut_own;
+      out_word_cut <= cut_end;
     end else if (load_own) begin
       out_word_valid <= 1'b1;
       out_word <= own_cancelled ? 32'd0 : own_word;
       out_word_last <= own_cancelled | (own_count == own_words - 4'd1);
       out_word_empty <= own_cancelled;
       out_word_own <= 1'b1;
+      out_word_cut <= 1'b0;
     end else if (load_buffer) begin
       out_word_valid <= 1'b1;
       out_word <= (buffer_half | head_empty) ? head_data[63:32] & {32{~head_empty}} : head_data[31:0];
       out_word_last <= head_final & (buffer_half | head_empty);
       out_word_empty <= head_empty;
       out_word_own <= 1'b0;
+      out_word_cut <= 1'b0;
     end else if (data_in_take) begin
       out_word_valid <= 1'b0;
     end
@@ -789,12 +829,67 @@ module uas_data_mover #(
     end
   end
 
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      usb_resetting_q <= 1'b0;
+    end else begin
+      usb_resetting_q <= usb_resetting;
+    end
+  end
+
+  // A data-in end stays unconfirmed until the order queue has emptied, since its entry there leaves
+  // only once the end is on the bus. The next read-ready IU and the command's status wait for it.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_end_wait <= 1'b0;
+      in_end_owner <= {ENTRY_BITS{1'b0}};
+      in_end_status <= 1'b0;
+    end else if (phase_end) begin
+      in_end_wait <= 1'b1;
+      in_end_owner <= in_owner;
+      in_end_status <= ~entry_aborted_mask[in_owner];
+    end else if (own_end) begin
+      in_end_wait <= 1'b1;
+      in_end_owner <= own_entry;
+      in_end_status <= ~own_cancelled;
+    end else if (cut_end_take) begin
+      in_end_wait <= 1'b1;
+    end else if (in_end_wait) begin
+      in_end_wait <= usb_resetting | order_queued | (out_word_valid & out_word_cut);
+      in_end_status <= in_end_status & ~entry_aborted_mask[in_end_owner];
+    end
+  end
+
+  // the cut command's report, for its status
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_cut_valid <= 1'b0;
+      in_cut_entry <= {ENTRY_BITS{1'b0}};
+    end else if (cut_any | in_cut_valid) begin
+      in_cut_valid <= cut_in | cut_own | (cut_end & in_end_status & ~entry_aborted_mask[in_end_owner]);
+      in_cut_entry <= cut_own ? own_entry : cut_end ? in_end_owner : in_owner;
+    end
+  end
+
+  // later pages of the cut READ are released unread
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_cut_active <= 1'b0;
+      read_cut_entry <= {ENTRY_BITS{1'b0}};
+    end else if (cut_in) begin
+      read_cut_active <= 1'b1;
+      read_cut_entry <= in_owner;
+    end else if (read_take & (read_page_first | (read_page_last & (read_page_entry == read_cut_entry)))) begin
+      read_cut_active <= 1'b0;
+    end
+  end
+
   assign busy = rpage_active | read_done_valid | in_open | in_ready_request | zlp_pending
               | (close_state != CLOSE_IDLE) | own_pending | own_active | own_finished
               | request_valid | (|return_valid) | (buffer_count != 3'd0) | out_word_valid
               | ended_valid | ready_valid | out_open | out_ready_request | wpage_active
               | pair_valid | write_done_valid | allowance_pending | withdraw_pending | drain_active
-              | cut_valid;
+              | cut_valid | in_end_wait | in_cut_valid;
 
   // read data must come back exactly three cycles after the grant
   always @(posedge clk) begin

@@ -14,6 +14,7 @@ module uas_unit #(
   output                  busy,
 
   input                   usb_resetting,
+  input                   order_queued,
   input                   command_valid,
   output                  command_ready,
   input  [31:0]           command_word,
@@ -240,6 +241,10 @@ module uas_unit #(
   wire                  own_request_ready;
   wire                  cancel_done;
   wire                  mover_busy;
+  wire                  in_cut_valid;
+  wire [ENTRY_BITS-1:0] in_cut_entry;
+  wire                  in_end_wait;
+  wire [ENTRY_BITS-1:0] in_end_owner;
 
   // IU intake
   wire command_take = command_valid & command_ready;
@@ -324,6 +329,7 @@ module uas_unit #(
   // head of the status queue
   wire head_blocked = head_waits_for_data
                     | (in_open & (in_owner == head_entry))
+                    | (in_end_wait & (in_end_owner == head_entry))
                     | (out_open & (out_owner == head_entry))
                     | (read_page_valid & (read_page_entry == head_entry))
                     | (write_page_valid & (write_page_entry == head_entry));
@@ -816,6 +822,9 @@ module uas_unit #(
     .code_failed         (done_q_kind != 2'd0),
     .abort_mark_valid    (abort_start),
     .abort_mark_entry    (answer_entry),
+    .cut_valid           (in_cut_valid),
+    .cut_entry           (in_cut_entry),
+    .cut_code            (S_ABORTED),
     .ended_valid         (ended_valid),
     .ended_entry         (ended_entry),
     .release_mask        (release_mask),
@@ -923,6 +932,11 @@ module uas_unit #(
     .cut_valid            (cut_valid),
     .cut_ready            (cut_ready),
     .cut_entry            (cut_entry),
+    .order_queued         (order_queued),
+    .in_cut_valid         (in_cut_valid),
+    .in_cut_entry         (in_cut_entry),
+    .in_end_wait          (in_end_wait),
+    .in_end_owner         (in_end_owner),
     .in_open              (in_open),
     .in_owner             (in_owner),
     .out_open             (out_open),

@@ -53,7 +53,8 @@ module usb_fifo_port (
   input  [15:0] status_iu_tag,
   input  [7:0]  status_iu_status,
   input  [23:0] status_iu_sense,
-  input  [7:0]  status_iu_response
+  input  [7:0]  status_iu_response,
+  output        order_queued
 );
 
   localparam [1:0]  COMMAND     = 2'd0;
@@ -155,6 +156,10 @@ module usb_fifo_port (
     .test_enable (1'b0),
     .gated_clk   (usb_watch_clk)
   );
+
+  // The order queue empties only as its steps are done on the bus, so while it holds an entry a
+  // data-in end handed to it may still be lost to a usb reset.
+  assign order_queued = order_clock_needed;
 
   assign core_clock_needed = command_clock_needed | data_out_clock_needed | allowance_clock_needed
                            | order_clock_needed | ready_clock_needed | status_clock_needed
