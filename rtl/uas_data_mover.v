@@ -99,7 +99,6 @@ module uas_data_mover #(
   output reg                   in_cut_valid,
   output reg [ENTRY_BITS-1:0]  in_cut_entry,
   output reg                   in_end_wait,
-  output reg [ENTRY_BITS-1:0]  in_end_owner,
 
   output reg                   in_open,
   output reg [ENTRY_BITS-1:0]  in_owner,
@@ -185,7 +184,12 @@ module uas_data_mover #(
 
   // data-in end on its way to the bus, and the READ cut by a usb reset
   reg                  usb_resetting_q;
+  reg [ENTRY_BITS-1:0] in_end_owner;
   reg                  in_end_status;
+  reg                  in_next_ready;
+  reg [ENTRY_BITS-1:0] in_next_owner;
+  reg                  in_next_status;
+  reg                  in_cut_later;
   reg                  read_cut_active;
   reg [ENTRY_BITS-1:0] read_cut_entry;
 
@@ -202,14 +206,21 @@ module uas_data_mover #(
   wire cut_out = usb_resetting & out_open;
   wire close_out = cancel_out | cut_out;
 
-  // data-in cuts, taken in the first cycle of a usb reset. At most one of them holds, since a ready IU
-  // is handed over only after the previous end has reached the bus.
+  // data-in cuts, taken in the first cycle of a usb reset. One empty last word closes what the bus may
+  // hold open: the phase whose ready IU was handed over, or else the unconfirmed end. Its command and
+  // every command whose end was unconfirmed end with ABORTED COMMAND.
   wire reset_start = usb_resetting & ~usb_resetting_q;
   wire in_ready_wait = in_ready_request | (ready_valid & ~ready_write);
   wire cut_in = reset_start & in_open & (close_state == CLOSE_IDLE) & ~in_ready_wait;
   wire cut_own = reset_start & own_active & ~own_cancelled & ~in_ready_wait;
-  wire cut_end = reset_start & in_end_wait;
-  wire cut_any = cut_in | cut_own | cut_end;
+  wire cut_phase = cut_in | cut_own;
+  wire cut_end = reset_start & in_end_wait & ~cut_phase;
+  wire cut_any = cut_phase | cut_end;
+  wire report_end = reset_start & in_end_wait & in_end_status & ~entry_aborted_mask[in_end_owner];
+  wire report_next = reset_start & in_next_ready & ~cut_phase & in_next_status
+                   & ~entry_aborted_mask[in_next_owner];
+  wire report_phase = cut_phase | report_next;
+  wire [ENTRY_BITS-1:0] phase_entry = cut_own ? own_entry : cut_in ? in_owner : in_next_owner;
 
   assign cancel_done = cancel_valid
                      & ~(in_open & (in_owner == cancel_entry))
@@ -219,7 +230,13 @@ module uas_data_mover #(
 
   // handshakes
   wire data_in_take = out_word_valid & data_in_ready;
-  wire ready_take = ready_valid & ready_iu_ready;
+  // While a data-in end is on its way to the bus, only the next read-ready IU is handed over, so the
+  // order queue empties once that end and the next phase's start have been written. A read-ready IU
+  // waits behind the empty last word of a cut.
+  wire cut_in_output = out_word_valid & out_word_cut;
+  wire ready_offer = ready_valid & (ready_write ? ~in_end_wait : ~cut_in_output);
+  wire ready_take = ready_offer & ready_iu_ready;
+  wire end_confirmed = in_end_wait & ~usb_resetting & ~order_queued & ~cut_in_output;
   wire reads_pending = (|return_valid) | (request_valid & ~request_write);
   wire phase_end = data_in_take & out_word_last & ~out_word_own & ~out_word_cut;
   wire own_end = data_in_take & out_word_last & out_word_own;
@@ -290,7 +307,7 @@ module uas_data_mover #(
 
   // ready IU selection
   wire in_ready_blocked = (close_state != CLOSE_IDLE) | cancel_in | cancel_own;
-  wire load_in_ready = ~ready_valid & in_ready_request & ~in_ready_blocked & ~in_end_wait;
+  wire load_in_ready = ~ready_valid & in_ready_request & ~in_ready_blocked & ~(in_end_wait & in_next_ready);
   wire load_out_ready = ~ready_valid & ~load_in_ready & out_ready_request & ~close_out;
 
   assign ready_entry = load_in_ready ? (own_active ? own_entry : in_owner) : out_owner;
@@ -639,7 +656,7 @@ module uas_data_mover #(
     end
   end
 
-  assign ready_iu_valid = ready_valid;
+  assign ready_iu_valid = ready_offer;
   assign ready_iu_write = ready_write;
   assign ready_iu_tag = ready_tag_q;
 
@@ -838,36 +855,55 @@ module uas_data_mover #(
   end
 
   // A data-in end stays unconfirmed until the order queue has emptied, since its entry there leaves
-  // only once the end is on the bus. The next read-ready IU and the command's status wait for it.
+  // only once the end is on the bus. The next phase's command is tracked apart.
+  wire end_handed = phase_end | own_end;
+  wire end_restart = ~in_end_wait | end_confirmed;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_end_wait <= 1'b0;
       in_end_owner <= {ENTRY_BITS{1'b0}};
       in_end_status <= 1'b0;
-    end else if (phase_end) begin
+    end else if (end_handed & end_restart) begin
       in_end_wait <= 1'b1;
-      in_end_owner <= in_owner;
-      in_end_status <= ~entry_aborted_mask[in_owner];
-    end else if (own_end) begin
-      in_end_wait <= 1'b1;
-      in_end_owner <= own_entry;
-      in_end_status <= ~own_cancelled;
-    end else if (cut_end_take) begin
-      in_end_wait <= 1'b1;
+      in_end_owner <= phase_end ? in_owner : own_entry;
+      in_end_status <= phase_end ? ~entry_aborted_mask[in_owner] : ~own_cancelled;
     end else if (in_end_wait) begin
-      in_end_wait <= usb_resetting | order_queued | (out_word_valid & out_word_cut);
+      in_end_wait <= ~end_confirmed | end_handed | cut_end_take;
       in_end_status <= in_end_status & ~entry_aborted_mask[in_end_owner];
     end
   end
 
-  // the cut command's report, for its status
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_next_ready <= 1'b0;
+      in_next_owner <= {ENTRY_BITS{1'b0}};
+      in_next_status <= 1'b0;
+    end else if (end_confirmed) begin
+      in_next_ready <= 1'b0;
+    end else if (ready_take & ~ready_write & in_end_wait) begin
+      in_next_ready <= 1'b1;
+      in_next_owner <= own_active ? own_entry : in_owner;
+      in_next_status <= 1'b1;
+    end else if (in_next_ready) begin
+      in_next_status <= in_next_status & ~entry_aborted_mask[in_next_owner];
+    end
+  end
+
+  // the cut commands' reports, for their status, one per cycle
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_cut_valid <= 1'b0;
       in_cut_entry <= {ENTRY_BITS{1'b0}};
-    end else if (cut_any | in_cut_valid) begin
-      in_cut_valid <= cut_in | cut_own | (cut_end & in_end_status & ~entry_aborted_mask[in_end_owner]);
-      in_cut_entry <= cut_own ? own_entry : cut_end ? in_end_owner : in_owner;
+      in_cut_later <= 1'b0;
+    end else if (reset_start) begin
+      in_cut_valid <= report_phase | report_end;
+      in_cut_entry <= report_phase ? phase_entry : in_end_owner;
+      in_cut_later <= report_phase & report_end;
+    end else if (in_cut_valid) begin
+      in_cut_valid <= in_cut_later;
+      in_cut_entry <= in_end_owner;
+      in_cut_later <= 1'b0;
     end
   end
 
@@ -889,7 +925,7 @@ module uas_data_mover #(
               | request_valid | (|return_valid) | (buffer_count != 3'd0) | out_word_valid
               | ended_valid | ready_valid | out_open | out_ready_request | wpage_active
               | pair_valid | write_done_valid | allowance_pending | withdraw_pending | drain_active
-              | cut_valid | in_end_wait | in_cut_valid;
+              | cut_valid | in_end_wait;
 
   // read data must come back exactly three cycles after the grant
   always @(posedge clk) begin
