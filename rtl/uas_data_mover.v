@@ -99,6 +99,9 @@ module uas_data_mover #(
   output reg                   in_cut_valid,
   output reg [ENTRY_BITS-1:0]  in_cut_entry,
   output reg                   in_end_wait,
+  output reg [ENTRY_BITS-1:0]  in_end_owner,
+  output reg                   in_next_ready,
+  output reg [ENTRY_BITS-1:0]  in_next_owner,
 
   output reg                   in_open,
   output reg [ENTRY_BITS-1:0]  in_owner,
@@ -184,10 +187,7 @@ module uas_data_mover #(
 
   // data-in end on its way to the bus, and the READ cut by a usb reset
   reg                  usb_resetting_q;
-  reg [ENTRY_BITS-1:0] in_end_owner;
   reg                  in_end_status;
-  reg                  in_next_ready;
-  reg [ENTRY_BITS-1:0] in_next_owner;
   reg                  in_next_status;
   reg                  in_cut_later;
   reg                  read_cut_active;
@@ -231,16 +231,16 @@ module uas_data_mover #(
   // handshakes
   wire data_in_take = out_word_valid & data_in_ready;
   // While a data-in end is on its way to the bus, only the next read-ready IU is handed over, so the
-  // order queue empties once that end and the next phase's start have been written. A read-ready IU
-  // waits behind the empty last word of a cut.
-  wire cut_in_output = out_word_valid & out_word_cut;
-  wire ready_offer = ready_valid & (ready_write ? ~in_end_wait : ~cut_in_output);
+  // order queue empties once that end and the next phase's start have been written. An end counts
+  // as unconfirmed too while an empty last word waits in the output register, and a read-ready IU
+  // waits behind it.
+  wire empty_in_output = out_word_valid & out_word_empty;
+  wire ready_offer = ready_valid & (ready_write ? ~in_end_wait : ~empty_in_output);
   wire ready_take = ready_offer & ready_iu_ready;
-  wire end_confirmed = in_end_wait & ~usb_resetting & ~order_queued & ~cut_in_output;
+  wire end_confirmed = in_end_wait & ~usb_resetting & ~order_queued & ~empty_in_output;
   wire reads_pending = (|return_valid) | (request_valid & ~request_write);
   wire phase_end = data_in_take & out_word_last & ~out_word_own & ~out_word_cut;
   wire own_end = data_in_take & out_word_last & out_word_own;
-  wire cut_end_take = data_in_take & out_word_cut;
   wire final_in_output = out_word_valid & out_word_last & ~out_word_own;
 
   // own phase start
@@ -855,7 +855,8 @@ module uas_data_mover #(
   end
 
   // A data-in end stays unconfirmed until the order queue has emptied, since its entry there leaves
-  // only once the end is on the bus. The next phase's command is tracked apart.
+  // only once the end is on the bus. The status of its command stays queued meanwhile, and so does
+  // that of the next phase's command, which is tracked apart.
   wire end_handed = phase_end | own_end;
   wire end_restart = ~in_end_wait | end_confirmed;
 
@@ -869,7 +870,7 @@ module uas_data_mover #(
       in_end_owner <= phase_end ? in_owner : own_entry;
       in_end_status <= phase_end ? ~entry_aborted_mask[in_owner] : ~own_cancelled;
     end else if (in_end_wait) begin
-      in_end_wait <= ~end_confirmed | end_handed | cut_end_take;
+      in_end_wait <= ~end_confirmed;
       in_end_status <= in_end_status & ~entry_aborted_mask[in_end_owner];
     end
   end

@@ -244,6 +244,9 @@ module uas_unit #(
   wire                  in_cut_valid;
   wire [ENTRY_BITS-1:0] in_cut_entry;
   wire                  in_end_wait;
+  wire [ENTRY_BITS-1:0] in_end_owner;
+  wire                  in_next_ready;
+  wire [ENTRY_BITS-1:0] in_next_owner;
 
   // IU intake
   wire command_take = command_valid & command_ready;
@@ -328,6 +331,8 @@ module uas_unit #(
   // head of the status queue
   wire head_blocked = head_waits_for_data
                     | (in_open & (in_owner == head_entry))
+                    | (in_end_wait & (in_end_owner == head_entry))
+                    | (in_next_ready & (in_next_owner == head_entry))
                     | (out_open & (out_owner == head_entry))
                     | (read_page_valid & (read_page_entry == head_entry))
                     | (write_page_valid & (write_page_entry == head_entry));
@@ -336,12 +341,10 @@ module uas_unit #(
   wire pop_hold = ~iu_command & ((state == P_DECODE) | (state == P_SUM) | (state == P_CHECK)
                                  | (state == P_DECIDE) | (state == P_ABORT_MATCH)
                                  | (state == P_ABORT_REMOVE));
-  // While a data-in end is on its way to the bus, statuses stay queued, where a usb reset can still
-  // turn them into ABORTED COMMAND, and none is handed over.
+  // No status is handed over while a data-in end is on its way to the bus.
   wire status_offer = status_valid & ~in_end_wait;
   wire status_take = status_offer & status_iu_ready;
-  wire pop = head_valid & (head_spare | ~head_blocked) & ~pop_hold & ~in_end_wait
-           & (~status_valid | status_iu_ready);
+  wire pop = head_valid & (head_spare | ~head_blocked) & ~pop_hold & (~status_valid | status_take);
 
   // releases
   reg [TAG_ENTRIES-1:0] release_mask;
@@ -938,6 +941,9 @@ module uas_unit #(
     .in_cut_valid         (in_cut_valid),
     .in_cut_entry         (in_cut_entry),
     .in_end_wait          (in_end_wait),
+    .in_end_owner         (in_end_owner),
+    .in_next_ready        (in_next_ready),
+    .in_next_owner        (in_next_owner),
     .in_open              (in_open),
     .in_owner             (in_owner),
     .out_open             (out_open),
