@@ -6,7 +6,9 @@
 // data phases of its entry: buffered words are dropped and an open data-in phase ends with an empty
 // last word when its last word has not been handed over yet. Its data-out space on the USB side is
 // withdrawn, and data-out words are dropped up to the marker that the USB side returns for it. A usb
-// reset cuts an open data-out phase, and the engine then ends that WRITE with ABORTED COMMAND.
+// reset cuts an open data-out phase, and the engine then ends that WRITE with ABORTED COMMAND. It also
+// cuts a data-in phase whose ready IU has been handed over and whose end has not yet reached the bus:
+// the phase then ends with an empty last word after the reset, and its command with ABORTED COMMAND.
 
 module uas_data_mover #(
   parameter TAG_ENTRIES = 32,
@@ -95,6 +97,14 @@ module uas_data_mover #(
   input                        cut_ready,
   output reg [ENTRY_BITS-1:0]  cut_entry,
 
+  input                        order_queued,
+  output reg                   in_cut_valid,
+  output reg [ENTRY_BITS-1:0]  in_cut_entry,
+  output reg                   in_end_wait,
+  output reg [ENTRY_BITS-1:0]  in_end_owner,
+  output reg                   in_next_ready,
+  output reg [ENTRY_BITS-1:0]  in_next_owner,
+
   output reg                   in_open,
   output reg [ENTRY_BITS-1:0]  in_owner,
   output reg                   out_open,
@@ -157,6 +167,7 @@ module uas_data_mover #(
   reg        out_word_last;
   reg        out_word_empty;
   reg        out_word_own;
+  reg        out_word_cut;
 
   // data-out state
   reg              out_bus_open;
@@ -177,6 +188,14 @@ module uas_data_mover #(
   reg              withdraw_pending;
   reg              drain_active;
   reg              cut_active;
+
+  // data-in end on its way to the bus, and the READ cut by a usb reset
+  reg                  usb_resetting_q;
+  reg                  in_end_status;
+  reg                  in_next_status;
+  reg                  in_cut_later;
+  reg                  read_cut_active;
+  reg [ENTRY_BITS-1:0] read_cut_entry;
 
   // ready IU register
   reg        ready_valid;
@@ -199,6 +218,22 @@ module uas_data_mover #(
   wire cut_out = usb_resetting & out_open;
   wire close_out = cancel_out | cut_out;
 
+  // data-in cuts, taken in the first cycle of a usb reset. One empty last word closes what the bus may
+  // hold open: the phase whose ready IU was handed over, or else the unconfirmed end. Its command and
+  // every command whose end was unconfirmed end with ABORTED COMMAND.
+  wire reset_start = usb_resetting & ~usb_resetting_q;
+  wire in_ready_wait = in_ready_request | (ready_valid & ~ready_write);
+  wire cut_in = reset_start & in_open & (close_state == CLOSE_IDLE) & ~in_ready_wait;
+  wire cut_own = reset_start & own_active & ~own_cancelled & ~in_ready_wait;
+  wire cut_phase = cut_in | cut_own;
+  wire cut_end = reset_start & in_end_wait & ~cut_phase;
+  wire cut_any = cut_phase | cut_end;
+  wire report_end = reset_start & in_end_wait & in_end_status & ~entry_aborted_mask[in_end_owner];
+  wire report_next = reset_start & in_next_ready & ~cut_phase & in_next_status
+                   & ~entry_aborted_mask[in_next_owner];
+  wire report_phase = cut_phase | report_next;
+  wire [ENTRY_BITS-1:0] phase_entry = cut_own ? own_entry : cut_in ? in_owner : in_next_owner;
+
   assign cancel_done = cancel_valid
                      & ~(in_open & (in_owner == cancel_entry))
                      & ~(|own_queue_match)
@@ -207,10 +242,16 @@ module uas_data_mover #(
 
   // handshakes
   wire data_in_take = out_word_valid & data_in_ready;
-  wire ready_take = ready_valid & ready_iu_ready;
-  wire in_ready_wait = in_ready_request | (ready_valid & ~ready_write);
+  // While a data-in end is on its way to the bus, only the next read-ready IU is handed over, so the
+  // order queue empties once that end and the next phase's start have been written. An end counts
+  // as unconfirmed too while an empty last word waits in the output register, and a read-ready IU
+  // waits behind it.
+  wire empty_in_output = out_word_valid & out_word_empty;
+  wire ready_offer = ready_valid & (ready_write ? ~in_end_wait : ~empty_in_output);
+  wire ready_take = ready_offer & ready_iu_ready;
+  wire end_confirmed = in_end_wait & ~usb_resetting & ~order_queued & ~empty_in_output;
   wire reads_pending = (|return_valid) | (request_valid & ~request_write);
-  wire phase_end = data_in_take & out_word_last & ~out_word_own;
+  wire phase_end = data_in_take & out_word_last & ~out_word_own & ~out_word_cut;
   wire own_end = data_in_take & out_word_last & out_word_own;
   wire final_in_output = out_word_valid & out_word_last & ~out_word_own;
 
@@ -223,7 +264,9 @@ module uas_data_mover #(
   assign own_request_ready = clock_enable;
 
   // read page intake
-  wire read_drop = entry_aborted_mask[read_page_entry];
+  // A new phase's first page is never dropped for the cut READ, whose entry may be in use again.
+  wire read_cut = read_cut_active & (read_cut_entry == read_page_entry) & ~read_page_first;
+  wire read_drop = entry_aborted_mask[read_page_entry] | read_cut;
 
   assign read_page_ready = clock_enable & ~rpage_active & ~read_done_valid & ~own_active & ~own_start
                          & ~zlp_pending & (close_state == CLOSE_IDLE)
@@ -309,7 +352,7 @@ module uas_data_mover #(
 
   // ready IU selection
   wire in_ready_blocked = (close_state != CLOSE_IDLE) | cancel_in | cancel_own;
-  wire load_in_ready = ~ready_valid & in_ready_request & ~in_ready_blocked;
+  wire load_in_ready = ~ready_valid & in_ready_request & ~in_ready_blocked & ~(in_end_wait & in_next_ready);
   wire load_out_ready = ~ready_valid & ~load_in_ready & out_ready_request & ~close_out;
 
   assign ready_entry = load_in_ready ? (own_active ? own_entry : in_owner) : out_owner;
@@ -358,7 +401,7 @@ module uas_data_mover #(
       rpage_reads_left <= (read_page_words == 10'd0) ? 10'd512 : {1'b0, read_page_words[9:1]};
       rpage_address <= 9'd0;
       rpage_last <= read_page_last;
-    end else if (cancel_in & (close_state == CLOSE_IDLE)) begin
+    end else if ((cancel_in & (close_state == CLOSE_IDLE)) | cut_in) begin
       rpage_reads_left <= 10'd0;
     end else if (load_read) begin
       rpage_reads_left <= rpage_reads_left - 10'd1;
@@ -409,7 +452,7 @@ module uas_data_mover #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       close_state <= CLOSE_IDLE;
-    end else if (cancel_in & (close_state == CLOSE_IDLE)) begin
+    end else if ((cancel_in & (close_state == CLOSE_IDLE)) | cut_in) begin
       close_state <= CLOSE_FLUSH;
     end else if (flush_over) begin
       close_state <= (in_bus_open & ~in_ready_request) ? CLOSE_END : CLOSE_IDLE;
@@ -421,6 +464,8 @@ module uas_data_mover #(
   // An empty last word follows the data already handed over, once no read is in flight.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      zlp_pending <= 1'b0;
+    end else if (cut_in) begin
       zlp_pending <= 1'b0;
     end else if (read_take & read_ends_empty & in_bus_open) begin
       zlp_pending <= 1'b1;
@@ -534,6 +579,8 @@ module uas_data_mover #(
     end else if (cancel_own) begin
       own_cancelled <= 1'b1;
       own_active <= ~in_ready_request;
+    end else if (cut_own) begin
+      own_count <= own_words;
     end else if (own_end) begin
       own_active <= 1'b0;
     end else if (load_own) begin
@@ -655,18 +702,28 @@ module uas_data_mover #(
       out_word_last <= 1'b0;
       out_word_empty <= 1'b0;
       out_word_own <= 1'b0;
+      out_word_cut <= 1'b0;
+    end else if (cut_any) begin
+      out_word_valid <= 1'b1;
+      out_word <= 32'd0;
+      out_word_last <= 1'b1;
+      out_word_empty <= 1'b1;
+      out_word_own <= cut_own;
+      out_word_cut <= cut_end;
     end else if (load_own) begin
       out_word_valid <= 1'b1;
       out_word <= own_cancelled ? 32'd0 : own_word;
       out_word_last <= own_cancelled | (own_count == own_words - 4'd1);
       out_word_empty <= own_cancelled;
       out_word_own <= 1'b1;
+      out_word_cut <= 1'b0;
     end else if (load_buffer) begin
       out_word_valid <= 1'b1;
       out_word <= (buffer_half | head_empty) ? head_data[63:32] & {32{~head_empty}} : head_data[31:0];
       out_word_last <= head_final & (buffer_half | head_empty);
       out_word_empty <= head_empty;
       out_word_own <= 1'b0;
+      out_word_cut <= 1'b0;
     end else if (data_in_take) begin
       out_word_valid <= 1'b0;
     end
@@ -692,7 +749,7 @@ module uas_data_mover #(
     end
   end
 
-  assign ready_iu_valid = ready_valid;
+  assign ready_iu_valid = ready_offer;
   assign ready_iu_write = ready_write;
   assign ready_iu_tag = ready_tag_q;
 
@@ -882,12 +939,87 @@ module uas_data_mover #(
     end
   end
 
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      usb_resetting_q <= 1'b0;
+    end else begin
+      usb_resetting_q <= usb_resetting;
+    end
+  end
+
+  // A data-in end stays unconfirmed until the order queue has emptied, since its entry there leaves
+  // only once the end is on the bus. The status of its command stays queued meanwhile, and so does
+  // that of the next phase's command, which is tracked apart.
+  wire end_handed = phase_end | own_end;
+  wire end_restart = ~in_end_wait | end_confirmed;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_end_wait <= 1'b0;
+      in_end_owner <= {ENTRY_BITS{1'b0}};
+      in_end_status <= 1'b0;
+    end else if (end_handed & end_restart) begin
+      in_end_wait <= 1'b1;
+      in_end_owner <= phase_end ? in_owner : own_entry;
+      in_end_status <= phase_end ? ~entry_aborted_mask[in_owner] : ~own_cancelled;
+    end else if (in_end_wait) begin
+      in_end_wait <= ~end_confirmed;
+      in_end_status <= in_end_status & ~entry_aborted_mask[in_end_owner];
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_next_ready <= 1'b0;
+      in_next_owner <= {ENTRY_BITS{1'b0}};
+      in_next_status <= 1'b0;
+    end else if (end_confirmed) begin
+      in_next_ready <= 1'b0;
+    end else if (ready_take & ~ready_write & in_end_wait) begin
+      in_next_ready <= 1'b1;
+      in_next_owner <= own_active ? own_entry : in_owner;
+      in_next_status <= 1'b1;
+    end else if (in_next_ready) begin
+      in_next_status <= in_next_status & ~entry_aborted_mask[in_next_owner];
+    end
+  end
+
+  // the cut commands' reports, for their status, one per cycle
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_cut_valid <= 1'b0;
+      in_cut_entry <= {ENTRY_BITS{1'b0}};
+      in_cut_later <= 1'b0;
+    end else if (reset_start) begin
+      in_cut_valid <= report_phase | report_end;
+      in_cut_entry <= report_phase ? phase_entry : in_end_owner;
+      in_cut_later <= report_phase & report_end;
+    end else if (in_cut_valid) begin
+      in_cut_valid <= in_cut_later;
+      in_cut_entry <= in_end_owner;
+      in_cut_later <= 1'b0;
+    end
+  end
+
+  // later pages of the cut READ are released unread
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_cut_active <= 1'b0;
+      read_cut_entry <= {ENTRY_BITS{1'b0}};
+    end else if (cut_in) begin
+      read_cut_active <= 1'b1;
+      read_cut_entry <= in_owner;
+    end else if (read_take & (read_page_first | (read_page_last & (read_page_entry == read_cut_entry)))) begin
+      read_cut_active <= 1'b0;
+    end
+  end
+
   assign busy = rpage_active | read_done_valid | in_open | in_ready_request | zlp_pending
               | (close_state != CLOSE_IDLE) | own_pending | own_active | own_finished
               | request_valid | (|return_valid) | (buffer_count != 3'd0) | out_word_valid
               | ended_valid | ready_valid | out_open | out_ready_request | wpage_active
               | pair_valid | write_done_valid | allowance_pending | withdraw_pending | drain_active
-              | cut_valid;
+              | cut_valid | in_end_wait;
 
   // read data must come back exactly three cycles after the grant
   always @(posedge clk) begin

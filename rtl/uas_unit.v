@@ -15,6 +15,7 @@ module uas_unit #(
   output                  busy,
 
   input                   usb_resetting,
+  input                   order_queued,
   input                   command_valid,
   output                  command_ready,
   input  [31:0]           command_word,
@@ -241,6 +242,12 @@ module uas_unit #(
   wire                  own_request_ready;
   wire                  cancel_done;
   wire                  mover_busy;
+  wire                  in_cut_valid;
+  wire [ENTRY_BITS-1:0] in_cut_entry;
+  wire                  in_end_wait;
+  wire [ENTRY_BITS-1:0] in_end_owner;
+  wire                  in_next_ready;
+  wire [ENTRY_BITS-1:0] in_next_owner;
 
   // IU intake
   wire command_take = command_valid & command_ready;
@@ -334,6 +341,8 @@ module uas_unit #(
   // head of the status queue
   wire head_blocked = head_waits_for_data
                     | (in_open & (in_owner == head_entry))
+                    | (in_end_wait & (in_end_owner == head_entry))
+                    | (in_next_ready & (in_next_owner == head_entry))
                     | (out_open & (out_owner == head_entry))
                     | (read_page_valid & (read_page_entry == head_entry))
                     | (write_page_valid & (write_page_entry == head_entry));
@@ -342,8 +351,10 @@ module uas_unit #(
   wire pop_hold = ~iu_command & ((state == P_DECODE) | (state == P_SUM) | (state == P_CHECK)
                                  | (state == P_DECIDE) | (state == P_ABORT_MATCH)
                                  | (state == P_ABORT_REMOVE));
-  wire status_take = status_valid & status_iu_ready;
-  wire status_free = ~status_valid | status_iu_ready;
+  // No status is handed over while a data-in end is on its way to the bus.
+  wire status_offer = status_valid & ~in_end_wait;
+  wire status_take = status_offer & status_iu_ready;
+  wire status_free = ~status_valid | status_take;
 
   // The spare goes out ahead of the queue, since its IU belongs to no queued command, while the head
   // may wait for a data phase that only a later IU ends.
@@ -791,7 +802,7 @@ module uas_unit #(
     end
   end
 
-  assign status_iu_valid = status_valid;
+  assign status_iu_valid = status_offer;
   assign status_iu_kind = status_kind;
   assign status_iu_tag = status_tag;
   assign status_iu_status = status_code;
@@ -838,6 +849,9 @@ module uas_unit #(
     .code_value          (done_code),
     .abort_mark_valid    (abort_start),
     .abort_mark_entry    (answer_entry),
+    .cut_valid           (in_cut_valid),
+    .cut_entry           (in_cut_entry),
+    .cut_code            (S_ABORTED),
     .ended_valid         (ended_valid),
     .ended_entry         (ended_entry),
     .release_mask        (release_mask),
@@ -944,6 +958,13 @@ module uas_unit #(
     .cut_valid            (cut_valid),
     .cut_ready            (cut_ready),
     .cut_entry            (cut_entry),
+    .order_queued         (order_queued),
+    .in_cut_valid         (in_cut_valid),
+    .in_cut_entry         (in_cut_entry),
+    .in_end_wait          (in_end_wait),
+    .in_end_owner         (in_end_owner),
+    .in_next_ready        (in_next_ready),
+    .in_next_owner        (in_next_owner),
     .in_open              (in_open),
     .in_owner             (in_owner),
     .out_open             (out_open),
