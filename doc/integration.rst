@@ -308,7 +308,10 @@ must run during every soft reset. What each soft reset does to the commands in f
 interface specification, section Clocks and resets. At a usb or core soft reset the bridge drops its
 half of a partly read command packet, a partly written status IU and the open WRITE's data-out words.
 Software also has the USB controller drop the rest of a command packet that the bridge had started, a
-status IU without its end and the data-out words of the open WRITE.
+status IU without its end and the data-out words of the open WRITE. After a usb soft reset the
+bridge ends each data-in phase that the reset cut with a zero-length packet, which can follow a phase
+that was already closed or have no read-ready IU before it: the controller's firmware discards a
+zero-length packet on the data-in FIFO while no data-in phase is open.
 
 Test mode and scan
 ------------------

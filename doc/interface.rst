@@ -77,6 +77,22 @@ defined. A WRITE whose data-out phase has not opened yet gets its write-ready IU
 runs normally. A failed WRITE that is still discarding its data-out words at a usb soft reset ends with
 WRITE ERROR if its last completion has already arrived, and with ABORTED COMMAND otherwise.
 
+A READ, INQUIRY or READ CAPACITY whose data-in phase is open at a usb soft reset ends with CHECK
+CONDITION, ABORTED COMMAND (0Bh/00h/00h) once its issued sub-commands have completed. Its phase is open
+from the time its read-ready IU is passed to the usb clock domain until its last word, with
+usb_pktend_n, has been written to the bus. After the reset the bridge sends no further data word of
+the command, ends its data-in phase with a zero-length packet and then sends its sense IU. The
+remaining pages of a READ are released unread as the SSD completes them. A command whose read-ready IU
+had not been passed to the usb clock domain gets it after the reset and runs normally. While the end
+of one data-in phase is still on its way to the bus, the bridge passes on the read-ready IU of the next
+data-in phase but no other ready, sense or response IU, so a reset then ends both commands with
+ABORTED COMMAND and sends one zero-length packet. The bridge learns that an end has reached the bus two
+to three core_clk cycles after it has, so a reset in that window also ends a complete command with
+ABORTED COMMAND, and its zero-length packet then follows a phase that was already closed. A reset can
+also drop a read-ready IU that was passed to the usb clock domain but not yet written, and the
+zero-length packet then has no read-ready IU before it. Software has the controller discard a
+zero-length packet that follows no open phase (integration notes, Resets).
+
 A pcie soft reset and a core soft reset both clear CONTROL.queues_ready. While it is clear, new
 command IUs get CHECK CONDITION with NOT READY, and SSD accesses to the data pages are dropped (writes)
 or completed with Completer Abort (reads), and STATUS.page_error is set. At a pcie soft reset every READ
@@ -169,8 +185,9 @@ following edge.
 
 usb_pktend_n low with usb_wr_n high and usb_addr at 2 commits a zero-length packet to the data-in FIFO.
 A zero-length packet is committed only on a usb_ready high, as for a write strobe. The bridge uses it
-only to end a data-in phase that was cut short by ABORT TASK, an NVMe error or a pcie soft reset after
-its last word had already been written.
+to end a data-in phase that was cut short by ABORT TASK, an NVMe error or a pcie soft reset after its
+last word had already been written, and to end a data-in phase that a usb soft reset cut (section
+Clocks and resets).
 
 Information units
 ~~~~~~~~~~~~~~~~~
