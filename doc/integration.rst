@@ -311,7 +311,9 @@ Software also has the USB controller drop the rest of a command packet that the 
 status IU without its end and the data-out words of the open WRITE. After a usb soft reset the
 bridge ends each data-in phase that the reset cut with a zero-length packet, which can follow a phase
 that was already closed or have no read-ready IU before it: the controller's firmware discards a
-zero-length packet on the data-in FIFO while no data-in phase is open.
+zero-length packet on the data-in FIFO while no data-in phase is open. The controller keeps taking
+data-in words up to the end of each phase, those of an aborted command included, since the bridge
+passes on no response or sense IU while a data-in end is on its way to the bus.
 
 Test mode and scan
 ------------------

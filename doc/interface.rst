@@ -67,7 +67,8 @@ with a credit returned for each. A core soft reset ends the outbound TLP in prog
 Inbound TLPs that the pcie domain has already passed to the core but the core has not executed are
 lost with the core's state. One that is being passed when a core soft reset starts is cut: what the
 core executed of it before the reset stays, the rest is dropped, and its credit is returned. Those not
-yet passed are executed after the release.
+yet passed are executed after the release. The pcie domain sees a core soft reset two to three
+pcie_rx_clk cycles after it starts, so a TLP whose passing starts in those cycles is cut as well.
 
 A WRITE whose data-out phase is open at a usb soft reset (its write-ready IU queued or sent, and its
 words not all read) ends with CHECK CONDITION, ABORTED COMMAND (0Bh/00h/00h) once its issued
@@ -91,7 +92,11 @@ to three core_clk cycles after it has, so a reset in that window also ends a com
 ABORTED COMMAND, and its zero-length packet then follows a phase that was already closed. A reset can
 also drop a read-ready IU that was passed to the usb clock domain but not yet written, and the
 zero-length packet then has no read-ready IU before it. Software has the controller discard a
-zero-length packet that follows no open phase (integration notes, Resets).
+zero-length packet that follows no open phase (integration notes, Resets). A read-ready IU is written
+to the bus only after the end of the data-in phase before it (its last word with usb_pktend_n, or its
+zero-length packet), the zero-length packets of a usb soft reset included. A data-in phase of an
+aborted command whose end has not reached the bus at a usb soft reset ends with a zero-length packet
+and no sense IU.
 
 A pcie soft reset and a core soft reset both clear CONTROL.queues_ready. While it is clear, new
 command IUs get CHECK CONDITION with NOT READY, and SSD accesses to the data pages are dropped (writes)

@@ -327,8 +327,9 @@ when complete, so the ring cannot be smaller.
 
 Tag entries. TAG_ENTRIES is 16. The plan allowed 16 to 64 after a trial synthesis, and the first
 synthesis of the whole chip came out well above the planned 32,000 cells, so the smallest value was
-taken. The command engine keeps the LBA and length of at most eight commands that still wait for
-pages, and at most eight sub-commands can hold pages, so 16 entries are all busy under a full load. The
+taken. The command engine keeps the LBA and length of every command that still waits for pages, one
+place for each tag entry, so that a command never waits for a place, and at most eight sub-commands
+can hold pages, so 16 entries are all busy under a full load. The
 counts of each synthesis are kept with the runs.
 
 Memories
