@@ -333,3 +333,114 @@ capture with the new enables, and the outbound stream's worst gap, and reported 
      - No design change. The interface specification says that scan_en is held low whenever
        test_mode is low, the rule that the functional constraints rest on.
      - none, a board rule
+
+Faults found in release 1.1 and the review of their mend
+---------------------------------------------------------
+
+Six faults were found in release 1.1's RTL after its layout (rows B1 to B6). Each mend came with a
+bench run that fails on release 1.1's RTL and passes after it (section Bench runs of the
+verification plan). The mended specification was then reviewed by one reviewer who had no part in
+the mend and read only the requirements, the specification and the interface specification, and
+worked through ABORT TASK, usb soft resets and tag reuse around the new queues (rows C1 to C8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - ABORT TASK waits behind an IU that waits for the engine's queue of commands waiting for pages
+       (eight places) or for the data mover's one pending INQUIRY or READ CAPACITY phase. The pages
+       are held by a WRITE whose data the host will not send or by READs at a silent SSD, so the
+       bridge hangs. A response from the spare queued behind such a status stopped all intake too.
+     - high
+     - Both queues hold one command per tag entry, ABORT TASK takes a command out of either at once,
+       and the spare goes out ahead of the status queue.
+     - bench runs abort_behind_issue, abort_hung_ssd and abort_behind_own_phase
+   * - B2
+     - ABORT TASK naming a failed WRITE that discards its data-out words finds no entry, and its
+       response waits behind the WRITE ERROR status, which waits for words that will not come.
+     - high
+     - A failed command holds its tag until its sense IU leaves. ABORT TASK ends the failed WRITE's
+       data-out phase and cancels its status.
+     - bench run abort_failed_write
+   * - B3
+     - A usb soft reset during a READ's data-in phase drops the words in the crossing, and the READ
+       sends the rest and ends GOOD. A queued read-ready IU or a data-in end can be dropped as well.
+     - high
+     - The data-in phase is cut as a data-out phase is: no further word, a zero-length packet after
+       the reset, ABORTED COMMAND. A data-in end counts as on its way until the usb side has written
+       it.
+     - bench run usb_reset_read
+   * - B4
+     - Soft resets were asserted through reset pins into pcie-domain logic that outlives them, so the
+       credit count, the receive ring's pointers or an outbound TLP's length could be left wrong.
+     - high
+     - Each async_fifo side samples the other side's reset into a running flag, and core_up samples
+       the core reset. Only reset_sync chains take a soft reset on a reset pin.
+     - crossings check with the reset entry limited to those chains: fails on release 1.1's RTL,
+       passes after the mend
+   * - B5
+     - INQUIRY with EVPD or a page code returned the standard data.
+     - medium
+     - INVALID FIELD IN CDB.
+     - bench run inquiry_pages
+   * - B6
+     - READ CAPACITY(16) was refused, so no host could size a disk above 2^32 blocks.
+     - medium
+     - READ CAPACITY(16) added.
+     - bench run read_capacity_16
+   * - C1
+     - A zero-length packet owed for a reset could reach the bus after the next read-ready IU and end
+       the wrong phase, and one packet for two cut phases leaves one open.
+     - high
+     - The interface specification states that a read-ready IU is written only after the previous
+       data-in end, zero-length packets included. usb_fifo_port writes ready IUs, data and ends in
+       the order that the core hands them over.
+     - bus monitor of bench run usb_reset_read
+   * - C2
+     - An aborted INQUIRY's words and end in the data-in crossing are dropped by a usb soft reset
+       after its tag was reused.
+     - high
+     - The interface specification states that such a phase ends with a zero-length packet and no
+       sense IU. The data mover keeps the end on its way with its own aborted flag, apart from the
+       tag entry (from a reading of the RTL).
+     - not covered by a bench run
+   * - C3
+     - The spare could overtake a write-ready IU already queued for the aborted WRITE.
+     - medium
+     - No change in this mend. The interface specification's rule (the write-ready IU goes out
+       before the response) stands, but whether the spare can overtake it was not checked.
+     - listed, not covered
+   * - C4
+     - The specification still said that the engine keeps at most eight waiting commands.
+     - medium
+     - Text corrected. The cell counts come from the new layout.
+     - no test needed
+   * - C5
+     - A usb soft reset asserted in mid-cycle can shorten a strobe on the bus.
+     - medium
+     - No change in this mend. The usb port registers take the usb soft reset through reset_sync,
+       asserted at once, as before.
+     - listed, not covered
+   * - C6
+     - The pcie domain sees a core soft reset two to three cycles late, so a TLP that starts to pass
+       then is cut.
+     - medium
+     - The interface specification states it.
+     - directed test core_reset_tlp
+   * - C7
+     - A response waits while a data-in end is on its way, so a controller that stops taking an
+       aborted command's data-in words stops all intake.
+     - medium
+     - The integration notes require the controller to take data-in words up to each phase's end.
+     - no test, a controller rule
+   * - C8
+     - The eight-cycle status bound is measured to the status queue, not to the USB transmit FIFO.
+     - medium
+     - No change, as decided in row R3.
+     - row R3

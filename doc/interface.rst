@@ -87,9 +87,11 @@ remaining pages of a READ are released unread as the SSD completes them. A comma
 had not been passed to the usb clock domain gets it after the reset and runs normally. While the end
 of one data-in phase is still on its way to the bus, the bridge passes on the read-ready IU of the next
 data-in phase but no other ready, sense or response IU, so a reset then ends both commands with
-ABORTED COMMAND and sends one zero-length packet. The bridge learns that an end has reached the bus two
-to three core_clk cycles after it has, so a reset in that window also ends a complete command with
-ABORTED COMMAND, and its zero-length packet then follows a phase that was already closed. A reset can
+ABORTED COMMAND and sends one zero-length packet. The bridge counts an end as on its way until the usb
+side has written every IU and end that was handed over with it or after it, which takes a few core_clk
+cycles on an idle bus and longer while the controller's FIFOs are full. A reset in that time ends a
+command whose data-in phase has already ended on the bus with ABORTED COMMAND as well, and its
+zero-length packet then follows a phase that was already closed. A reset can
 also drop a read-ready IU that was passed to the usb clock domain but not yet written, and the
 zero-length packet then has no read-ready IU before it. Software has the controller discard a
 zero-length packet that follows no open phase (integration notes, Resets). A read-ready IU is written

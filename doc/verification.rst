@@ -5,7 +5,9 @@ The testbench (bridge_tb) is written from the interface specification. A USB con
 UAS host drive the FIFO bus and check every IU and data word against a reference model, an SSD model
 behind a link controller model answers on the PCIe streams and checks every TLP and NVMe entry, and an
 SPI master reaches the registers. Each run is selected by +test=NAME. The list of runs, with their
-seeds, is the data file tests/cases/bench_runs.txt, which make reads. ``make bench`` runs every run in
+seeds, is the data file tests/cases/bench_runs.txt, which make reads. The sign-off bench takes twelve
+runs at most, so the first twelve form its bench list and the rest its extra bench, which counts for
+coverage and mutants. ``make bench`` runs every run in
 the two-state build (Verilator) and then in the four-state simulator, and fails if either misses. A
 run passes when its last line is BENCH PASS.
 
@@ -63,6 +65,36 @@ Runs
      - 12
      - ABORT TASK and usb soft reset after data-out space was granted and partly read; ABORT TASK of
        a WRITE that waits for a page while the SSD holds the other seven (round abort_in_page_wait)
+   * - abort_behind_issue
+     - 21
+     - a 64-block WRITE stopped after 6000 of its words, and then after none, with 13 commands behind
+       it and then ABORT TASK: the response within 50 us, no sense IU for the WRITE, the rest GOOD
+   * - abort_hung_ssd
+     - 22
+     - twelve READs at an SSD that completes nothing, ABORT TASK of the first answered within 50 us,
+       the aborted READ keeping its entry (TASK SET FULL), the rest GOOD once the SSD completes
+   * - abort_behind_own_phase
+     - 23
+     - INQUIRY and READ CAPACITY(10), then two INQUIRYs, behind a READ whose second NVMe read the SSD
+       holds, then ABORT TASK of the READ: the response within 50 us, the READ's phase ended with
+       usb_pktend_n, the commands behind it GOOD
+   * - abort_failed_write
+     - 24
+     - ABORT TASK of a WRITE that discards its words after an NVMe error, then TEST UNIT READY and a
+       WRITE; a failed WRITE that is not aborted still takes every word and ends with WRITE ERROR
+   * - usb_reset_read
+     - 13
+     - usb soft reset in a 64-block READ's data-in phase, with a read-ready IU waiting, in INQUIRY
+       and READ CAPACITY phases, among one-block READs, and swept across a completion; a bus monitor
+       checks that no data word goes out without its read-ready IU and that each phase ends with
+       usb_pktend_n before the next read-ready IU
+   * - inquiry_pages
+     - 14
+     - INQUIRY with EVPD or a page code, then plain INQUIRY
+   * - read_capacity_16
+     - 15
+     - READ CAPACITY(10) and (16) at three capacities and six allocation lengths, another service
+       action of 9Eh
 
 Resets
 ------
