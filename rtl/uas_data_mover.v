@@ -190,6 +190,7 @@ module uas_data_mover #(
   reg              cut_active;
 
   // data-in end on its way to the bus, and the READ cut by a usb reset
+  reg                  usb_resetting_d;
   reg                  usb_resetting_q;
   reg                  in_end_status;
   reg                  in_next_status;
@@ -221,7 +222,7 @@ module uas_data_mover #(
   // data-in cuts, taken in the first cycle of a usb reset. One empty last word closes what the bus may
   // hold open: the phase whose ready IU was handed over, or else the unconfirmed end. Its command and
   // every command whose end was unconfirmed end with ABORTED COMMAND.
-  wire reset_start = usb_resetting & ~usb_resetting_q;
+  wire reset_start = usb_resetting_d & ~usb_resetting_q;
   wire in_ready_wait = in_ready_request | (ready_valid & ~ready_write);
   wire cut_in = reset_start & in_open & (close_state == CLOSE_IDLE) & ~in_ready_wait;
   wire cut_own = reset_start & own_active & ~own_cancelled & ~in_ready_wait;
@@ -939,11 +940,16 @@ module uas_data_mover #(
     end
   end
 
+  // The reset's start is found between two registers of this clock, one cycle late, since
+  // usb_resetting comes from a reset net and can change at the edge that samples it. The crossing's
+  // core half is in reset by then and takes no data-in word.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      usb_resetting_d <= 1'b0;
       usb_resetting_q <= 1'b0;
     end else begin
-      usb_resetting_q <= usb_resetting;
+      usb_resetting_d <= usb_resetting;
+      usb_resetting_q <= usb_resetting_d;
     end
   end
 
