@@ -22,6 +22,13 @@ set eco_margin 0.15
 set block [ord::get_db_block]
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+
+# Sign-off read route-17's long data paths 7% slower than this extraction, cell for cell, where
+# weak cells drive long wires (0.48 ns over a path of 6.8 ns into a clock gate's enable, st-17),
+# while the clock paths agreed. Late data paths are therefore timed here with that much more
+# derate on top of the constraints' 5%; the clock paths and hold keep the constraints' derate.
+set_timing_derate -late -data -cell_delay [expr {1.05 * 1.07}]
+set_timing_derate -late -data -net_delay [expr {1.05 * 1.07}]
 report_stage $results/eco_before
 with_output_to_variable worst_line {report_worst_slack -max -digits 3}
 if {![regexp {worst slack (?:max )?(-?[0-9.]+)} $worst_line -> worst]} {
@@ -67,7 +74,8 @@ proc upsize_on_paths {margin} {
       set before [get_property [lindex [find_timing_paths -path_delay max -to $end] 0] slack]
       foreach larger {2 4 8} {
         if {$larger <= $size || [get_lib_cells -quiet */${base}_$larger] eq ""} continue
-        replace_cell $cell ${base}_$larger
+        # the clock trees and the designed distributions are dont_touch and refuse the change
+        if {[catch {replace_cell $cell ${base}_$larger}]} break
         set after [get_property [lindex [find_timing_paths -path_delay max -to $end] 0] slack]
         if {$after > $before + 0.002} {
           incr swapped
@@ -86,6 +94,22 @@ puts "eco: [upsize_on_paths $eco_margin] cells one size up on register paths und
 # are repaired here with 30% and 20% in hand: route-16 had a memory enable pin at 0.52 ns in the
 # flow and 0.671 ns in sign-off, against 0.595 (st-16).
 repair_design -slew_margin 30 -cap_margin 20
+
+# Memory inputs still above 0.45 ns of slew get a buffer beside the pin. The repair leaves a
+# weak gate with a slow input on a short wire: the SQ memory's A_ADDR[7] read 0.572 ns here and
+# 0.631 ns in sign-off, against 0.595 (st-17, st-18). The address and data inputs have several
+# ns to spare, so the buffer's delay costs nothing.
+set memory_buffers 0
+foreach cell [get_cells -filter "ref_name=~RM_IHPSG13_*"] {
+  foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+    if {[string match *CLK* [get_property $pin lib_pin_name]]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= 0.45} continue
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -buffer_name memory_input_buffer
+    incr memory_buffers
+  }
+}
+puts "eco: $memory_buffers memory inputs buffered"
 detailed_placement
 
 # Wires of every net on a new, resized or moved cell go, so that the router joins them again.
