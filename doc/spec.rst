@@ -137,13 +137,19 @@ and keep the larger size through the repairs.
 
 Setup closes on the extracted routed chip, in an ECO stage between detailed routing and the final
 stage. Sign-off takes the extraction rules' capacitance times 1.12 at the slow corner, so it reads
-long wires and the clock tree slower than the flow's own extraction: by 48 ps on route-13's root
-enable path and by 86 ps on route-16's memory read paths (run st-16). The stage repairs setup to a
-margin of 0.15 ns, then takes each register path still under it and puts its cells one size up, one
-at a time, where that gains slack at the end (the repair itself stops at spi_miso, whose pad takes 4
-of its 4.75 ns), and repairs slew and load with 30% and 20% in hand. Only the nets of the cells that
-changed or moved are routed again. On route-16 it changed 44 cells and 82 nets in about a minute,
-and the sign-off timing groups then passed with func setup +0.097 ns at the slow corner (st-16c).
+long wires and the clock tree slower than the flow's own extraction: by 86 ps on route-16's memory
+read paths (run st-16), and by 0.48 ns on route-17's path of 6.8 ns from a waiting-queue entry of the
+command engine into a clock gate's enable, where weak cells drive long wires (run st-17). Late data
+paths are therefore timed in the stage with 7% more derate than the constraints' 5%, while the clock
+paths, which agreed, and hold keep the constraints' derate. The stage repairs setup to a margin of
+0.15 ns on that timing, then takes each register path still under it and puts its cells one size up,
+one at a time, where that gains slack at the end (the repair itself stops at spi_miso, whose pad takes
+4 of its 4.75 ns). It repairs slew and load with 30% and 20% in hand, and puts a buffer at each memory
+input whose slew is still above 0.45 ns, since a weak gate with a slow input read 0.572 ns in the flow
+and 0.631 ns in sign-off at the SQ memory's address, against 0.595 (run st-18). Only the nets of the
+cells that changed or moved are routed again. On route-17c it put 323 cells one size up and buffered
+two memory inputs, 384 cells and 884 nets in all, and the sign-off timing and electrical groups then
+passed with func setup +0.141 ns at the slow corner (st-19).
 
 Resets
 ------
@@ -801,62 +807,62 @@ repair (364) and the scan lockup latches with their ties (23).
 
 The tables up to the end of this section are written by scripts/cell_breakdown.py (make
 cell-breakdown) from the synthesized netlist (synth.v) and the routed DEF (final.def) of run
-route-16.
+route-18.
 
-.. table:: Synthesized cells by unit, run route-16
+.. table:: Synthesized cells by unit, run route-18
 
    =============== ========= =========== ====== ====== ========= ============ ==================
-   unit            registers clock gates logic  cells  area um2  of std cells placed in route-16
+   unit            registers clock gates logic  cells  area um2  of std cells placed in route-18
    =============== ========= =========== ====== ====== ========= ============ ==================
-   usb_fifo_port   3,056     132         3,663  6,851  189,610   18.5%        6,489
-   uas_unit        1,180     131         4,618  5,929  103,074   10.1%        5,400
-   tag_table       411       67          1,039  1,517  33,597    3.3%         1,516
-   cmd_builder     1,903     395         4,577  6,875  149,332   14.6%        6,438
-   correlator      74        17          376    467    8,070     0.8%         442
-   tlp_unit        5,968     266         8,690  14,924 383,666   37.5%        13,669
-   xbar            1,228     254         939    2,421  77,504    7.6%         2,258
-   config_regs     930       202         1,428  2,560  66,080    6.5%         2,541
-   spi_slave       93        19          447    559    8,972     0.9%         411
-   clock_reset     41        2           145    188    3,337     0.3%         170
-   bridge_core top 4         4           15     23     425       0.0%         16
+   usb_fifo_port   3,056     132         3,647  6,835  189,559   17.6%        6,493
+   uas_unit        1,337     230         4,912  6,479  116,523   10.8%        5,854
+   tag_table       411       67          1,135  1,613  34,234    3.2%         1,613
+   cmd_builder     2,453     510         5,188  8,151  185,818   17.3%        7,635
+   correlator      74        17          378    469    8,083     0.8%         438
+   tlp_unit        5,968     268         8,685  14,921 383,374   35.7%        13,629
+   xbar            1,228     254         944    2,426  77,787    7.2%         2,216
+   config_regs     930       202         1,482  2,614  66,536    6.2%         2,577
+   spi_slave       93        19          458    570    8,999     0.8%         417
+   clock_reset     41        2           133    176    3,259     0.3%         158
+   bridge_core top 4         4           11     19     396       0.0%         16
    SRAM macros                                  11     1,437,669              11
    pad ring                                     89     1,281,600              89
-   total           14,888    1,489       25,937 42,414 3,742,938              39,450
+   total           15,595    1,705       26,973 44,373 3,793,837              41,146
    =============== ========= =========== ====== ====== ========= ============ ==================
 
-.. table:: Registers and the logic attributed to them by storage item, run route-16
+.. table:: Registers and the logic attributed to them by storage item, run route-18
 
    ===================================== ============= ========= =============== ========= ============
    storage item                          unit          registers logic and gates area um2  of std cells
    ===================================== ============= ========= =============== ========= ============
-   USB I/O registers                     usb_fifo_port 103       74              5,692     0.6%
-   USB crossings                         usb_fifo_port 2,590     3,028           159,448   15.6%
-   USB landing buffers                   usb_fifo_port 274       306             16,460    1.6%
-   USB bus and IU control                usb_fifo_port 89        387             8,011     0.8%
-   IU parsing and status fields          uas_unit      400       1,538           33,953    3.3%
-   status queue                          uas_unit      140       771             14,314    1.4%
-   data mover                            uas_unit      640       2,440           54,808    5.4%
-   tag table                             tag_table     411       1,106           33,597    3.3%
-   command engine, waiting commands      cmd_builder   570       665             37,217    3.6%
-   command engine, sub-commands          cmd_builder   664       1,113           46,583    4.6%
-   command engine, pages                 cmd_builder   304       1,268           27,642    2.7%
-   command engine, builder control       cmd_builder   365       1,926           37,890    3.7%
-   command engine, correlator            correlator    74        393             8,070     0.8%
-   TLP receive ring, framing and credits tlp_unit      2,404     2,811           146,665   14.3%
-   inbound crossing                      tlp_unit      302       339             18,374    1.8%
-   TLP execution and queue memory reads  tlp_unit      727       2,869           63,353    6.2%
-   outbound TLP builder                  tlp_unit      154       289             10,576    1.0%
-   outbound crossing                     tlp_unit      2,174     2,180           130,082   12.7%
-   TLP transmitter                       tlp_unit      202       455             14,274    1.4%
-   crossbar bank write registers         xbar          664       163             37,148    3.6%
-   crossbar read data registers          xbar          512       762             35,294    3.4%
-   crossbar arbitration                  xbar          52        268             5,062     0.5%
-   configuration registers               config_regs   930       1,630           66,080    6.5%
-   SPI slave                             spi_slave     93        466             8,972     0.9%
-   clock and reset                       clock_reset   41        147             3,337     0.3%
-   other                                               9         32              766       0.1%
+   USB I/O registers                     usb_fifo_port 103       74              5,704     0.5%
+   USB crossings                         usb_fifo_port 2,590     2,999           159,317   14.8%
+   USB landing buffers                   usb_fifo_port 274       309             16,484    1.5%
+   USB bus and IU control                usb_fifo_port 89        397             8,054     0.7%
+   IU parsing and status fields          uas_unit      406       1,488           34,325    3.2%
+   status queue                          uas_unit      96        476             9,823     0.9%
+   data mover                            uas_unit      835       3,178           72,375    6.7%
+   tag table                             tag_table     411       1,202           34,234    3.2%
+   command engine, waiting commands      cmd_builder   1,120     1,458           74,136    6.9%
+   command engine, sub-commands          cmd_builder   664       1,120           46,632    4.3%
+   command engine, pages                 cmd_builder   304       1,196           26,978    2.5%
+   command engine, builder control       cmd_builder   365       1,924           38,072    3.5%
+   command engine, correlator            correlator    74        395             8,083     0.8%
+   TLP receive ring, framing and credits tlp_unit      2,404     2,818           146,660   13.6%
+   inbound crossing                      tlp_unit      302       345             18,449    1.7%
+   TLP execution and queue memory reads  tlp_unit      727       2,820           62,686    5.8%
+   outbound TLP builder                  tlp_unit      154       309             10,770    1.0%
+   outbound crossing                     tlp_unit      2,174     2,184           130,120   12.1%
+   TLP transmitter                       tlp_unit      202       464             14,352    1.3%
+   crossbar bank write registers         xbar          664       163             37,148    3.5%
+   crossbar read data registers          xbar          512       751             35,522    3.3%
+   crossbar arbitration                  xbar          52        284             5,117     0.5%
+   configuration registers               config_regs   930       1,684           66,536    6.2%
+   SPI slave                             spi_slave     93        477             8,999     0.8%
+   clock and reset                       clock_reset   41        135             3,259     0.3%
+   other                                               9         28              733       0.1%
    no register in reach                                0         0               0         0.0%
-   total                                               14,888    27,426          1,023,668
+   total                                               15,595    28,678          1,074,568
    ===================================== ============= ========= =============== ========= ============
 
 Registers under other: u_core/engine_enable (1), u_core/tlp_enable (1),
@@ -896,35 +902,35 @@ u_core/u_tlp_unit/u_pcie_up_sync/stage2_q (1), u_core/uas_enable (1), u_core/xba
    clock and reset                       ``^u_clock_reset/``
    ===================================== =================================================================================================
 
-.. table:: Placed cells by kind, run route-16
+.. table:: Placed cells by kind, run route-18
 
    ========================================== ======= =========
    kind                                       cells   area um2
    ========================================== ======= =========
-   registers (scan flops) from synthesis      14,888  945,898
-   clock gates from synthesis                 1,489   45,928
-   logic cells from synthesis                 22,973  224,913
+   registers (scan flops) from synthesis      15,595  990,891
+   clock gates from synthesis                 1,705   52,590
+   logic cells from synthesis                 23,746  231,496
    scan lockup latches and their ties         24      435
-   clock tree buffers and delay cells         3,630   103,805
-   scan enable and reset tree buffers         3,926   36,154
-   tie clusters                               1,227   8,905
-   hold buffers                               2,137   28,085
-   repair buffers (slew, load, fanout, setup) 8,903   63,633
-   logic rebuilt by timing repair             140     1,138
+   clock tree buffers and delay cells         3,873   113,674
+   scan enable and reset tree buffers         4,255   39,019
+   tie clusters                               1,220   8,854
+   hold buffers                               2,488   31,968
+   repair buffers (slew, load, fanout, setup) 8,752   60,975
+   logic rebuilt by timing repair             229     2,246
    tie cells at the SRAM pins                 0       0
-   standard cells placed                      59,337  1,458,894
-   antenna diodes                             5       27
-   decap cells                                193,099 2,382,235
-   fill cells                                 29,762  79,714
+   standard cells placed                      61,887  1,532,148
+   antenna diodes                             7       38
+   decap cells                                187,294 2,305,202
+   fill cells                                 31,164  83,481
    SRAM macros                                11      1,437,669
    I/O pads                                   89      1,281,600
    pad ring corners                           4       129,600
    pad ring fillers                           155     511,200
    bond pads                                  89      436,100
-   components                                 282,551 7,717,039
+   components                                 280,700 7,717,039
    ========================================== ======= =========
 
-2,964 synthesized cells, 2,892 of them buffers and inverters, were removed by the layout and are not
-in route-16.
+3,227 synthesized cells, 3,021 of them buffers and inverters, were removed by the layout and are not
+in route-18.
 
 .. cell_breakdown end

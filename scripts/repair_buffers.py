@@ -11,7 +11,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import cell_breakdown as breakdown  # noqa: E402
 
-REPAIR_NAME = re.compile(r"^(rebuffer|fanout|load_slew|max_cap|port_scan_buffer_)(\d+)$")
+REPAIR_NAME = re.compile(r"^(rebuffer|fanout|load_slew|max_cap|port_scan_buffer_|memory_input_buffer)(\d+)$")
 HOLD_NAME = re.compile(r"^hold(\d+)$")
 # Cells of the buffer trees that the placement stage builds for scan_en and the domain resets.
 # They are designed, not added by repair, and none of them is counted as a repair buffer.
@@ -39,6 +39,8 @@ STEP_OF = {
     ("global_route", "load_slew"): "design repair after global route",
     ("global_route", "max_cap"): "design repair after global route",
     ("global_route", "rebuffer"): "setup repair after global route",
+    ("final", "rebuffer"): "setup repair of the ECO stage",
+    ("final", "memory_input_buffer"): "memory input buffers of the ECO stage",
 }
 
 HIGH_FANOUT = 32
