@@ -154,3 +154,11 @@ landing-checks-11,2026-12-26,24c7650 (fresh clone; empty HOME),.ci/run (13 min; 
 release-4,2026-12-26,e5671a6 (fresh clone; make-signoff-5's layout),signoff run --release,16,,,,,,,,,,,SIGNOFF FAIL bridge_chip (not signed off): 28 passed; failed: mutants; not applicable: lock; frozen; rebuilt; levels; faults; PASS record 24 of 24 items passed; 0 s
 throughput-8,2026-12-26,35b59c5,bench full_load workload in the two-state build (a copy with a 2 ms window after 0.5 ms of traffic and a 20 ms drain),16,,,,,,,,,,,109.6 MB/s with READs and WRITEs of 1 to 8 blocks; BENCH PASS; the sign-off bench check's 200 us window gives 90.9 MB/s (signoff-12)
 throughput-64,2026-12-26,35b59c5,bench full_load workload as throughput-8 with 64 blocks per command,16,,,,,,,,,,,90.1 MB/s; BENCH PASS; a first try with the unchanged 200 us window and 2 ms drain failed on the drain (16 commands of 32 KiB need about 5 ms at 90 MB/s) and gave no figure
+bench-old-1,2026-12-26,bench of 73d28d6 around the RTL of 35b59c5 (release 1.1),make bench-two-state (19 runs),16,,,,,,,,,,,12 earlier runs pass; all 7 new runs fail (ABORT TASK not answered within 50 us in four; data-in word after a usb soft reset cut its phase; INQUIRY page data; READ CAPACITY(16) refused)
+crossings-2,2026-12-26,35b59c5 with the reset entry limited to the reset_sync chains,signoff --only crossings on a placed DEF,16,,,,,,,,,,,FAIL: 38 crossings without an entry (soft resets through reset pins into pcie flags and u_core_up_sync); crossings-1 with the old entry passed
+crossings-4,2026-12-26,cc87a1e (mended RTL; final reset entry),signoff --only crossings on a placed DEF,16,,,,,,,,,,,PASS 11 of 11; crossings-5 (the final entry on 35b59c5's netlist) fails with 21 unlisted
+bench-fix-2,2026-12-26,merge of the six mends before cf3477c,make bench-two-state and bench-sim (19 runs),16,,,,,,,,,,,two-state usb_reset_read failed (the reset's start missed in zero-delay simulation); four-state reset_sweep failed (ABORTED COMMAND for an INQUIRY ended 545 ns before the reset)
+bench-fix-1,2026-12-26,cf3477c,make bench-two-state; make bench-sim; make directed,16,,,,,,,,,,,19 of 19 runs pass in both builds; core_reset_tlp and watch_gate pass
+landing-checks-12,2026-12-26,cf3477c (fresh clone; empty HOME),.ci/run (11 min at 4 flow threads),16,,,,,,,,,,,passed
+route-17,2026-12-26,cf3477c,final (8 threads),16,44346,15595,62053,-0.010 (spi_miso),-0.01,+0.180 (usb_clk),+0.090,0,0,1532961,internal paths +0.344 in the flow; st-17 (sign-off slack and electrical): setup -0.144 ns on a waiting-queue entry into a clock gate enable and 2 memory address pins over their slew limit
+route-17c,2026-12-26,db46692,final (8 threads),16,44346,15595,61887,-0.010 (spi_miso),-0.01,+0.290 (usb_clk),+0.090,0,0,,ECO with 7% more late data derate and memory input buffers (323 cells up; 2 buffers); st-18 on route-17b +0.162 ns with the slew miss; st-19: slack 51 of 51 (+0.141 setup; +0.045 hold) and electrical 28 of 28; xs-19: design; size; structure; crossings pass
