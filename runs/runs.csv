@@ -162,3 +162,7 @@ bench-fix-1,2026-12-26,cf3477c,make bench-two-state; make bench-sim; make direct
 landing-checks-12,2026-12-26,cf3477c (fresh clone; empty HOME),.ci/run (11 min at 4 flow threads),16,,,,,,,,,,,passed
 route-17,2026-12-26,cf3477c,final (8 threads),16,44346,15595,62053,-0.010 (spi_miso),-0.01,+0.180 (usb_clk),+0.090,0,0,1532961,internal paths +0.344 in the flow; st-17 (sign-off slack and electrical): setup -0.144 ns on a waiting-queue entry into a clock gate enable and 2 memory address pins over their slew limit
 route-17c,2026-12-26,db46692,final (8 threads),16,44346,15595,61887,-0.010 (spi_miso),-0.01,+0.290 (usb_clk),+0.090,0,0,,ECO with 7% more late data derate and memory input buffers (323 cells up; 2 buffers); st-18 on route-17b +0.162 ns with the slew miss; st-19: slack 51 of 51 (+0.141 setup; +0.045 hold) and electrical 28 of 28; xs-19: design; size; structure; crossings pass
+own-18,2026-12-26,73d28d6 (route-17c's build; final DEF equal to make-signoff-6's),the own-check steps of make signoff without the sign-off run,16,,,,,,,,,,,8 of 9 pass: scan shift (4 chains of 3891/3891/3891/3890 flops); reset-x; clock gating 98.5% (15354 of 15595); power (idle 12.9%; half load 47.2%; no SRAM at idle); utilization 39.1%/53.1%; clock tree (core_clk skew 0.359 ns); scan-power (VDD 1.17%; VSS 0.84%); directed; release-targets FAIL on idle 12.9% against 12%
+power-16b,2026-12-26,b314d6f rebuilt (4 threads),make layout then make power,16,,,,,,,,,,,idle 1.739; half 7.132; full 15.753 mW: equal to power-16; for comparison with route-18
+clock-power-18,2026-12-26,73d28d6 (route-17c's build),make clock-power,16,,,,,,,,,,,idle clock cells 0.901 mW; pcie clock mux free root 0.378 mW (31 cells; 47 sinks); usb free root 0.270; core_clk pad root 0.216
+clock-power-16b,2026-12-26,b314d6f rebuilt,make clock-power,16,,,,,,,,,,,idle clock cells 0.774 mW; pcie clock mux free root 0.282 mW (29 cells; 46 sinks); usb free root 0.255; core_clk pad root 0.201
