@@ -7,119 +7,120 @@ SSD behind the PCIe link: its SRAMs are the host memory that the SSD reads and w
 
 [![routed chip](doc/images/routed_small.png)](doc/images/routed.png)
 
-The picture shows the routed chip of run route-16, the layout of release 1.1 (full size in
+The picture shows the routed chip of run route-18, the layout of the mended RTL (full size in
 doc/images/routed.png): the eight data banks in a column in the middle, the SQ and PRP memories back
 to back in the south-east, the CQ memory along the north edge, and the pad ring with USB on the west
 and south edges, PCIe on the east, and SPI, clock and test pins on the north.
 
 ## Status
 
-**The chip is not signed off.** Release 1.1 is made from route-16 at commit b314d6f (RTL frozen at
-75daa80) and keeps release 1.0.1's outline, ports and interface behaviour. Every release 1.1 target is
-met on the release layout (second table below), and so is every target of the specification but the
-mutant check, which stays open with the bench locked for this release: 23 of 30 caught against 26.
-The clean `make signoff` of b314d6f on an empty build folder (make-signoff-5) rebuilt route-16 byte
-for byte; its whole sign-off run with --record (signoff-12) gives SIGNOFF OPEN with 27 checks
-passing, and all nine own checks pass on the release layout. The release run (release-4, `signoff run --release` on that layout) gives SIGNOFF FAIL with 28 checks passing, record 24 of 24 against signoff-12, and fails on the mutant check alone, as an open item does at a release. Release 1.0.1 (commit 5b65b1c) is the release before
-(section Release 1.0.1). Run records are in [runs/](runs/), the recovery in runs/recovery_pass.rst.
+**The chip is not signed off.** Six faults found in release 1.1's RTL are mended (commit cf3477c):
+ABORT TASK that was never taken up behind a command waiting for pages or for the data mover, ABORT
+TASK of a failed WRITE that hung the bridge, READ data lost at a usb soft reset, soft resets asserted
+through reset pins into pcie-domain logic that outlives them, INQUIRY page codes, and READ
+CAPACITY(16) (design review rows B1 to B6; runs/fault_mends.rst). The new layout is route-18, built
+by the clean `make signoff` of commit db46692 on an empty build folder (make-signoff-6); its final
+DEF equals route-17c's byte for byte. Its sign-off run with --record (signoff-13) gives SIGNOFF OPEN
+with every check passing but the mutant check, which stays open at 22 of 30 against 26. The own
+checks pass but the release 1.1 idle target (12.9% against 12%), which is listed as well
+(signoff/pending). Release 1.1 (route-16, commit b314d6f) is the release before (section Release
+1.1). Run records are in [runs/](runs/).
 
-Targets of the specification (release 1.1 layout, route-16; commit of the figures b314d6f):
+Targets of the specification (route-18; commit of the figures db46692):
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock | 120 MHz at slow_1p08V_125C with 5% OCV | func setup +0.097 ns at the slow corner (a crossbar read data register, on a memory read path), +1.953 typical, +2.529 fast; worst hold +0.048 ns (fast) | signoff-12 |
-| Scan shift and capture | 20 MHz, 40% of the period at every port | setup +19.277 ns (slow), hold +0.048 ns (fast) in both modes | signoff-12 |
-| Standard cells | about 32,000 placed | 59,337 placed (42,414 synthesized, 14,888 flops); by kind in the specification, Where the size goes | route-16 |
-| Outline | die at most 9,796,900 um2 | 3,130 um square (9,796,900 um2), as in release 1.0.1 | route-16 |
-| Full-load throughput | at least 90 MB/s | 90.9 MB/s in the sign-off bench check on mixed READs and WRITEs of 1 to 8 blocks with an SSD latency of 0.3 to 3 us, all 16 tags busy 99.9% of the window | signoff-12 |
-| Completion to status IU | at most 8 core cycles | 4 cycles | signoff-12 |
-| Line and branch coverage | at least 90% | lines 98.3% (2,456 of 2,499), branches 97.1% (1,424 of 1,467) | signoff-12 |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | **missed**: 23 of 30 over all modules (survivors 0, 7, 10, 14, 17, 20, 24); control logic 18 of 20 (1 equivalent), passes. Survivors 14 and 24 are the new watch gates, which change no output; the directed tests catch 7, 14 and 24, but the sign-off bench is locked for this release (signoff/pending) | signoff-12 |
-| Flops behind clock gates | at least 90% | 98.4% (14,647 of 14,888) | make-signoff-5 steps (own check) |
-| Static IR drop | at most 1.6% per rail at full load | VDD 0.163% (1.96 mV), VSS 0.108% (1.30 mV), fed at the four pads of each | signoff-12 |
-| Static IR drop in scan shift | at most 2% per rail | VDD 1.12% (13.45 mV), VSS 0.79% (9.46 mV) at 20 MHz with 0101 in every chain, 62.7 mW core; highest shift clock inside 2% about 35.7 MHz | make-signoff-5 steps (own check) |
-| DRC and LVS | the kit's decks, no waiver | DRC passes, no marker beyond the 1,182 bond-pad Pad.fR notes, which sign-off does not count; LVS 28 of 28; routing clean | signoff-12 |
-| Idle standard-cell power | at most 15% of full load | 11.0% (1.739 of 15.753 mW, typical corner) | make-signoff-5 steps (own check) |
-| Half-load core power | at most 60% of full load | 45.4% (7.221 of 15.906 mW; SRAM part an estimate) | make-signoff-5 steps (own check) |
-| SRAMs enabled at idle | none | none of the eleven | make-signoff-5 steps (own check) |
-| Clock skew inside a domain | at most 0.5 ns | slow corner, extracted: core_clk 0.320, usb_clk 0.132, pcie_clk 0.175 ns | make-signoff-5 steps (own check) |
+| Core clock | 120 MHz at slow_1p08V_125C with 5% OCV | func setup +0.141 ns at the slow corner; worst hold +0.045 ns (fast); 51 of 51 slack items in the three modes | signoff-13 |
+| Scan shift and capture | 20 MHz, 40% of the period at every port | met in both modes (slack 51 of 51) | signoff-13 |
+| Standard cells | about 32,000 placed | 61,887 placed (44,373 synthesized, 15,595 flops); by kind in the specification, Where the size goes | route-18 |
+| Outline | die at most 9,796,900 um2 | 3,130 um square (9,796,900 um2), as in release 1.0.1 | route-18 |
+| Full-load throughput | at least 90 MB/s | 90.9 MB/s in the sign-off bench check on mixed READs and WRITEs of 1 to 8 blocks with an SSD latency of 0.3 to 3 us, all 16 tags busy 99.9% of the window | signoff-13 |
+| Completion to status IU | at most 8 core cycles | 4 cycles | signoff-13 |
+| Line and branch coverage | at least 90% | lines 98.0% (2,575 of 2,627), branches 97.0% (1,471 of 1,516) with the extra bench; 97.7% and 96.4% by the twelve runs of the sign-off bench alone | signoff-13 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | **missed**: 22 of 30 over all modules (survivors 0, 7, 10, 15, 17, 20, 24, 27); control logic 17 of 20, passes. Survivors 15 and 24 are the watch gates, which change no output; causes in signoff/pending | signoff-13 |
+| Flops behind clock gates | at least 90% | 98.5% (15,354 of 15,595) | own-18 |
+| Static IR drop | at most 1.6% per rail at full load | VDD 0.155% (1.86 mV), VSS 0.120% (1.44 mV), fed at the four pads of each | signoff-13 |
+| Static IR drop in scan shift | at most 2% per rail | VDD 1.17%, VSS 0.84% at 20 MHz with 0101 in every chain; highest shift clock inside 2% about 34.2 MHz | own-18 |
+| DRC and LVS | the kit's decks, no waiver | DRC passes, no marker beyond the 1,182 bond-pad Pad.fR notes, which sign-off does not count; LVS 28 of 28 (280,700 instances, 62,721 nets); routing clean | signoff-13 |
+| Idle standard-cell power | at most 15% of full load | 12.9% (1.882 of 14.569 mW, typical corner) | own-18 |
+| Half-load core power | at most 60% of full load | 47.2% (6.943 of 14.710 mW; SRAM part an estimate) | own-18 |
+| SRAMs enabled at idle | none | none of the eleven | own-18 |
+| Clock skew inside a domain | at most 0.5 ns | slow corner, extracted: core_clk 0.359, usb_clk 0.182, pcie_clk 0.255 ns | own-18 |
 
 Targets of release 1.1 (the job's own; measured by make release-targets and the scripts it reads):
 
-| Figure | Release 1.0.1 (route-10) | Target | route-13 (dfed69e) | route-16, release 1.1 (b314d6f) |
+| Figure | Release 1.0.1 (route-10) | Target | route-16, release 1.1 (b314d6f) | route-18 (db46692) |
 |---|---|---|---|---|
-| Placed standard cells | 81,522 | at most 65,000 | 61,797 (breakdown-13) | 59,337, met (targets-16) |
-| Repair buffers (slew, load, fanout, setup) | 16,806 | at most 10,000, none from setup repair on scan enable or a reset | 9,324; none on the trees (breakdown-13) | 8,903, met; none on the scan enable and reset trees, which the layout builds (targets-16) |
-| Full-load standard-cell power, typical | 19.089 mW | at most 17.5 mW | 18.863 mW, missed (power-13) | 15.753 mW, met (power-16, make-signoff-5 steps) |
-| Idle standard-cell power | 14.6% of full load | at most 12% | 11.4% (power-13) | 11.0% (1.739 mW), met (power-16, make-signoff-5 steps) |
-| core_clk tree skew, slow corner, extracted | 0.448 ns | at most 0.40 ns | 0.460 ns, missed (tree-13) | 0.320 ns, met (tree-16, make-signoff-5 steps) |
-| Flops behind gates, half load, SRAMs at idle, throughput, status latency, IR, scan-shift IR | as in 1.0.1 | still met | met (signoff-11) | met: gates 98.4%, half load 45.4%, no SRAM at idle, 90.9 MB/s, 4 cycles, IR 0.163% (signoff-12, make-signoff-5 steps); scan-shift IR 1.12% (make-signoff-5 steps) |
+| Placed standard cells | 81,522 | at most 65,000 | 59,337 | 61,887, met |
+| Repair buffers (slew, load, fanout, setup) | 16,806 | at most 10,000, none from setup repair on scan enable or a reset | 8,903; none on the trees | 8,752 with the two memory input buffers of the ECO stage (the script of db46692, which make-signoff-6 runs, leaves those two out), none on the trees, met |
+| Full-load standard-cell power, typical | 19.089 mW | at most 17.5 mW | 15.753 mW | 14.569 mW, met |
+| Idle standard-cell power | 14.6% of full load | at most 12% | 11.0% (1.739 mW) | **missed**: 12.9% (1.882 mW); the free-running pcie_clk tree draws 0.096 mW more, and full load 1.184 mW less (signoff/pending) |
+| core_clk tree skew, slow corner, extracted | 0.448 ns | at most 0.40 ns | 0.320 ns | 0.359 ns, met |
 
-The figures of route-16 are those of the layout that the clean `make signoff` rebuilt: its final DEF
-equals route-16's byte for byte (make-signoff-5).
+The figures of route-18 come from the own checks run on route-17c's build (own-18), whose final DEF
+make-signoff-6 rebuilt byte for byte, and from signoff-13.
 
-Closed in release 1.1:
+Closed by the mends (commit cf3477c; specifications and design review rows B1 to B6 and C1 to C8):
 
-- the storage of every crossing, the receive ring, the landing slots and the transmit header loads
-  on every edge of its own clock gate, without an enable and without a reset, and 14 own gates take
-  the hold multiplexers off the last register groups that had one: 62,325 to 42,600 synthesized and
-  81,522 to 61,797 placed cells (rtl-1, gate-1, route-13).
-- scan enable and the seven domain resets are buffer trees that the layout builds from the placed
-  loads, with bounds that the flow checks, and the constant nets are tie clusters: no repair buffer
-  on them, 16,806 to 9,324 repair buffers. Setup repair had rebuilt the constant scan enable tree by
-  buffer removal (trace-1, trace-2).
-- the registers that run at idle stand in a region beside each clock entry, and each unit gate
-  stands among its registers: idle 14.6% to 11.4% of full load (power-13).
-- the review of the change found five faults (S1 to S5). S1, older than the change, let the rest of a
-  TLP cut by a core soft reset execute as requests: the receive side now drops it, and a directed test
-  (make directed) fails on release 1.0.1's RTL and passes now (directed-1, directed-2).
-- the power check holds tie cell outputs constant; the timer's default activity on them had shown
-  route-11 at 16.2% idle where its cells draw 13.1% (pwr-0).
-- the receive ring gathers each word in a staging register and writes it whole, and the ring, the
-  landing slots and the transmit header take their write data through AND gates that are open only
-  when they are written: full load 18.863 to 16.692 mW (power-13, power-14).
-- the core clock tree is balanced at every level on wires estimated from the kit's extraction rules:
-  core_clk skew 0.506 to 0.279 ns and full load 16.692 to 15.403 mW (route-14 to route-15; tree-15,
-  power-15; runs/core_clk_skew.rst).
-- the usb and pcie sides of the six crossings that the core writes watch for words behind a gate
-  that a synchronized copy of the root gate's enable opens: idle 2.014 to 1.739 mW, 13.1% to 11.0% of
-  full load (power-15, power-16).
-- setup closes in an ECO stage on the extracted routed chip (flow/eco.tcl), with a margin that covers
-  the gap to sign-off's extraction: the sign-off timing groups went from -0.036 ns on five memory
-  read paths and one slew miss (st-16) to passing (st-16c).
+- the command engine's queue of commands waiting for pages and the data mover's queue of INQUIRY and
+  READ CAPACITY phases hold one command per tag entry, ABORT TASK takes a command out of either at
+  once, and IUs without a tag entry go out from the spare ahead of the status queue, so no IU waits
+  behind something that only a later IU frees (bench runs abort_behind_issue, abort_hung_ssd,
+  abort_behind_own_phase).
+- a failed command holds its tag until its sense IU leaves, and ABORT TASK ends a failed WRITE's
+  discard at once (abort_failed_write).
+- a data-in phase open at a usb soft reset sends no further word, ends with a zero-length packet and
+  then ABORTED COMMAND, as an open data-out phase does (usb_reset_read, with a bus monitor).
+- each async_fifo side samples the other side's reset, and soft resets reach logic that outlives
+  them only through synchronizers (the sign-off crossing check with the reset entry limited to what
+  its reason states fails on release 1.1's netlist and passes now).
+- INQUIRY with EVPD or a page code ends with INVALID FIELD IN CDB (inquiry_pages), and READ
+  CAPACITY(16) returns the 48-bit last LBA (read_capacity_16).
+- each new bench run fails on release 1.1's RTL and passes on the mended RTL, in both simulators
+  (bench-old-1, bench-fix-1). The sign-off bench takes twelve runs, so the seven new ones stand in
+  its extra bench, which counts for coverage and mutants.
+- the ECO stage times late data paths with 7% more derate and buffers memory inputs whose slew is
+  above 0.45 ns: sign-off went from setup -0.144 ns and two slew misses (st-17) to passing (st-19).
+- the documents: the gaps and two false statements of the interface specification, the
+  specification and the integration notes, and the workload behind the 90 MB/s figure with runs at
+  1 to 8 blocks (109.6 MB/s, throughput-8) and at 64 blocks (90.1 MB/s, throughput-64) over 2 ms.
 
 Open:
 
-- mutants: 23 of 30 over all modules (26 needed; signoff-12); the bench is locked for this release.
-  Survivors 14 and 24 (the new watch gates) and 7 are caught by the directed tests (directed-3,
-  directed-4, directed-6, directed-7), which the sign-off bench does not run; the causes of 17 and
-  20 are from a reading of the RTL only (signoff/pending).
-- the flow's own extraction reads long wires and the clock tree faster than sign-off, which takes the
-  extraction rules' capacitance times 1.12 at the slow corner: the ECO stage holds 0.15 ns in hand
-  for it (st-16, st-16c). spi_miso has +0.000 ns in the flow's extraction, set by its pad (4 of its
-  4.75 ns); sign-off lists it nowhere among its worst core_clk paths, all above +0.19 ns (signoff-12).
+- mutants: 22 of 30 over all modules (26 needed; signoff-13); the causes of the eight survivors are
+  in signoff/pending. The directed tests that caught the earlier draw's watch-gate survivors probe
+  the clock_reset signals, so they cannot join the sign-off bench; core_reset_tlp could, and was not
+  added.
+- the release 1.1 idle target: 12.9% against 12% (signoff/pending).
+- from the review of the mends, not covered by a run: an aborted command's data-in phase cut by a usb
+  soft reset after its tag was reused (C2), whether the spare can overtake a write-ready IU queued
+  for the aborted WRITE (C3), and a usb soft reset that shortens a strobe on the bus (C5). The
+  bridge counts a data-in end as on its way until the usb side has written everything handed over
+  after it, so a usb soft reset can end a complete data-in phase with ABORTED COMMAND (interface
+  specification, Clocks and resets).
+- the flow's own extraction reads long wires slower than sign-off; the ECO stage holds 7% of derate
+  and 0.15 ns in hand for it. spi_miso has -0.006 ns in the flow's extraction, set by its pad;
+  sign-off passes it.
 - registers that still run at idle and could be gated (reset and running-flag synchronizers,
-  landing pointers, framing and credit state, SPI synchronizers; about 0.25 mW by clk-f's list in
-  runs/recovery_pass.rst) are not gated; the idle target is met without them.
-- not checked: capture is timed with rst_n held high; no proof decided the survivors; the read-ready
-  window is swept for ABORT TASK only (runs/release_pass.rst, What was not checked). Release 1.0.1's
-  commit 5b65b1c was not rebuilt this release.
+  landing pointers, framing and credit state, SPI synchronizers) are not gated.
+- not checked: capture is timed with rst_n held high; no proof decided the survivors; release 1.1's
+  release run was not repeated for this layout, and no release was made from it.
 
 ## Power of the three workloads
 
-From the bench's activity on route-16's routed netlist with extracted parasitics (the power step of
-make-signoff-5, which gives power-16's figures; typical corner typ_1p20V_25C, mW). SRAM figures rest on the SRAM Liberty model alone and are
-estimates. Earlier layouts' figures are in runs/recovery_pass.rst.
+From the bench's activity on route-18's routed netlist with extracted parasitics (own-18; typical
+corner typ_1p20V_25C, mW). SRAM figures rest on the SRAM Liberty model alone and are estimates.
+Release 1.1's figures are in the section Release 1.1 and in runs/recovery_pass.rst.
 
 | Workload | Internal | Switching | Leakage | Std cells | SRAM | Pads | Core | Ratio (limit) |
 |---|---|---|---|---|---|---|---|---|
-| idle | 1.195 | 0.378 | 0.167 | 1.739 | 0.004 | 17.285 | 1.743 | 11.0% of full-load std cells (15%; release target 12%) |
-| half load | 4.772 | 2.193 | 0.167 | 7.132 | 0.089 | 40.502 | 7.221 | 45.4% of full-load core (60%) |
-| full load | 10.465 | 5.121 | 0.167 | 15.753 | 0.153 | 75.017 | 15.906 | - |
+| idle | 1.293 | 0.425 | 0.163 | 1.882 | 0.004 | 17.290 | 1.885 | 12.9% of full-load std cells (15%; release 1.1 target 12%) |
+| half load | 4.446 | 2.245 | 0.163 | 6.854 | 0.089 | 40.500 | 6.943 | 47.2% of full-load core (60%) |
+| full load | 9.499 | 4.906 | 0.163 | 14.569 | 0.141 | 72.282 | 14.710 | - |
 
 ## Release 1.1
 
-Release 1.1 keeps release 1.0.1's outline, ports and interface behaviour and recovers area and power
+Release 1.1 (route-16; full load 15.753 mW, idle 1.739 mW or 11.0%, half load 45.4%) keeps release 1.0.1's outline, ports and interface behaviour and recovers area and power
 (targets in section Status; record in runs/recovery_pass.rst; review rows S1 to S5 in
 doc/design_review.rst).
 
@@ -177,8 +178,9 @@ that stays missed after four recorded attempts.
 - Hand-off views: `make views` builds them from the routed database (views-4 on route-10b).
 - Release 1.0 (release-2, commit 5d9b615, route-10) failed on the same check alone.
 
-The bench runs take about 53 s in sign-off's bench check against the 40 s guideline; make bench runs
-them in both simulators. The reset cases and the runs that cover them are in doc/verification.rst.
+The twelve runs of the sign-off bench and the seven of its extra bench take about 2 minutes
+together in the two-state build, against the 40 s guideline; make bench runs all 19 in both
+simulators. The reset cases and the runs that cover them are in doc/verification.rst.
 
 ## RTL freeze
 
@@ -191,27 +193,28 @@ pads and 70 um for the seal ring on each side: 3,130 um square, die_area_um2 = 9
 keeps that outline. Its RTL changes follow the reviewed specification change (design review, rows S1
 to S5) and the run records, and each RTL commit names the row or record that calls for it. The RTL of
 release 1.1 is frozen at commit 75daa80, the watch gates of the crossings that the core writes, which
-ends those changes; the commits after it change no file in rtl/.
+ends those changes. The mends of six faults found after release 1.1 change rtl/ again, in the
+commits merged up to cf3477c, the RTL of route-18, each after the specification's rule that it follows
+(design review rows B1 to B6); the outline and the ports stay as they were.
 
 ## Own checks
 
 Beside the sign-off command, short scripts cover what it does not measure. `make signoff` runs them
 after the whole sign-off run; each is seen to fail on a bad input (run records). The results below
-are those of the steps of make-signoff-5, in its clone of b314d6f on the release layout route-16
-(03:15 UTC on, beside release-4), unless a row names another run.
+are those of own-18, the same steps run on route-17c's build at commit 73d28d6, whose final DEF the
+clean make signoff (make-signoff-6) rebuilt byte for byte, unless a row names another run.
 
 | Check | Target | Result on the routed chip | Run |
 |---|---|---|---|
-| `make scan-shift` | 0101 and 0011 flushes through all four chains, inout pads high-impedance, no reset | passes: 3,714 flops and 3 lockup latches in each chain, 8 functional input ports toggling | make-signoff-5 steps |
-| `make reset-x-netlist` | no control output unknown after reset, four-state | passes: no unknown on 44 control outputs and enables | make-signoff-5 steps |
-| `make clock-gating` | at least 90% of flops behind a gate | 98.4% (14,647 of 14,888) | make-signoff-5 steps |
-| `make power` | idle 15%, half load 60%, no SRAM at idle | passes: idle 11.0%, half load 45.4%, no SRAM enabled | make-signoff-5 steps |
-| `make utilization` | cells at most 70% of free rows, cells and macros at least 50% of the core | passes: 37.2% and 51.7% | make-signoff-5 steps |
-| `make clock-tree` | skew at most 0.5 ns inside a domain, fanout 8, clock-pin slew 0.15 ns | passes: tree skew core_clk 0.320, usb_clk 0.132, pcie_clk 0.175 ns at the slow corner | make-signoff-5 steps |
-| `make release-targets` | the release 1.1 targets (section Status) | passes: 59,337 placed cells, 8,903 repair buffers (none on the trees), full load 15.753 mW, idle 11.0%, core_clk skew 0.320 ns | make-signoff-5 steps |
-| `make scan-power` | static drop at most 2% per rail in scan shift at 20 MHz | passes: VDD 1.12%, VSS 0.79% with 0101 (every flop toggles each cycle), 0.71% and 0.49% with 0011; 55.7 mW of standard cells and 62.7 mW core in shift (typical); highest shift clock inside 2% about 35.7 MHz (linear estimate) | make-signoff-5 steps |
-| `make directed` | a core soft reset cuts a TLP in passage cleanly; a pcie soft reset drops the TLPs that wait whole; the watch clocks stay still at idle and each domain's copy of the root gate's enable is held three cycles | passes: 233 inbound and 185 outbound core reset starts and the pcie soft reset case (core_reset_tlp, make-signoff-5 steps); watch_gate, added after b314d6f, passes (directed-5) and fails on copies with survivors 14 and 24 applied (directed-6, directed-7) | make-signoff-5 steps, directed-5 to directed-7 |
-| `make equivalence-final` | routed netlist equal to the RTL with scan_en and test_mode at 0 | equivalent | equivalence-final-16 (route-16) |
+| `make scan-shift` | 0101 and 0011 flushes through all four chains, inout pads high-impedance, no reset | passes: 3,891, 3,891, 3,891 and 3,890 flops and 3 lockup latches in each chain, 8 functional input ports toggling | own-18 |
+| `make reset-x-netlist` | no control output unknown after reset, four-state | passes: no unknown on 44 control outputs and enables | own-18 |
+| `make clock-gating` | at least 90% of flops behind a gate | 98.5% (15,354 of 15,595) | own-18 |
+| `make power` | idle 15%, half load 60%, no SRAM at idle | passes: idle 12.9%, half load 47.2%, no SRAM enabled | own-18 |
+| `make utilization` | cells at most 70% of free rows, cells and macros at least 50% of the core | passes: 39.1% and 53.1% | own-18 |
+| `make clock-tree` | skew at most 0.5 ns inside a domain, fanout 8, clock-pin slew 0.15 ns | passes: tree skew core_clk 0.359, usb_clk 0.182, pcie_clk 0.255 ns at the slow corner | own-18 |
+| `make release-targets` | the release 1.1 targets (section Status) | **fails** on idle 12.9% against 12% (listed); 61,887 placed cells, 8,752 repair buffers (none on the trees), full load 14.569 mW, core_clk skew 0.359 ns are met | own-18 |
+| `make scan-power` | static drop at most 2% per rail in scan shift at 20 MHz | passes: VDD 1.17%, VSS 0.84% with 0101 (every flop toggles each cycle), 0.75% and 0.53% with 0011; highest shift clock inside 2% about 34.2 MHz (linear estimate) | own-18 |
+| `make directed` | a core soft reset cuts a TLP in passage cleanly; a pcie soft reset drops the TLPs that wait whole; the watch clocks stay still at idle and each domain's copy of the root gate's enable is held three cycles | passes (core_reset_tlp and watch_gate) | own-18, bench-fix-1 |
 
 The chip is implemented flat, as one level, so no flat timing across a hierarchy is needed.
 
