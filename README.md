@@ -98,8 +98,8 @@ Open:
   bridge counts a data-in end as on its way until the usb side has written everything handed over
   after it, so a usb soft reset can end a complete data-in phase with ABORTED COMMAND (interface
   specification, Clocks and resets).
-- the flow's own extraction reads long wires slower than sign-off; the ECO stage holds 7% of derate
-  and 0.15 ns in hand for it. spi_miso has -0.006 ns in the flow's extraction, set by its pad;
+- sign-off reads long data paths slower than the flow's own extraction; the ECO stage holds 7% of
+  derate and 0.15 ns in hand for it. spi_miso has -0.006 ns in the flow's extraction, set by its pad;
   sign-off passes it.
 - registers that still run at idle and could be gated (reset and running-flag synchronizers,
   landing pointers, framing and credit state, SPI synchronizers) are not gated.
