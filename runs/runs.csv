@@ -166,6 +166,6 @@ own-18,2026-12-26,73d28d6 (route-17c's build; final DEF equal to make-signoff-6'
 power-16b,2026-12-26,b314d6f rebuilt (4 threads),make layout then make power,16,,,,,,,,,,,idle 1.739; half 7.132; full 15.753 mW: equal to power-16; for comparison with route-18
 clock-power-18,2026-12-26,73d28d6 (route-17c's build),make clock-power,16,,,,,,,,,,,idle clock cells 0.901 mW; pcie clock mux free root 0.378 mW (31 cells; 47 sinks); usb free root 0.270; core_clk pad root 0.216
 clock-power-16b,2026-12-26,b314d6f rebuilt,make clock-power,16,,,,,,,,,,,idle clock cells 0.774 mW; pcie clock mux free root 0.282 mW (29 cells; 46 sinks); usb free root 0.255; core_clk pad root 0.201
-make-signoff-6,2026-12-26,db46692 (fresh clone; empty build),make signoff SIGNOFF_RECORD=--record (layout 8 min; whole run 62 min; own checks from 22:15),16,44346,15595,61887,+0.141,0.00,,+0.045,0,0,1532190,final DEF equal to route-17c's byte for byte (the layout is called route-18); its own-check steps were still running at the landing (the same steps on the same DEF: own-18)
+make-signoff-6,2026-12-26,db46692 (fresh clone; empty build),make signoff SIGNOFF_RECORD=--record (layout 8 min; whole run 62 min; own checks 34 min),16,44346,15595,61887,+0.141,0.00,,+0.045,0,0,1532190,final DEF equal to route-17c's byte for byte (the layout is called route-18); 104 min in all; own checks 8 of 9 as in own-18 (release-targets fails on idle 12.9%); make signoff fails on the sign-off step (mutants) and on release-targets
 signoff-13,2026-12-26,db46692 (make-signoff-6's clone and layout),signoff run --record (62 min),16,44346,15595,61887,+0.141,0.00,,+0.045,0,0,1532190,SIGNOFF OPEN: 27 passed; open: mutants (22 of 30 over all modules; control 17 of 20); slack 51 of 51; LVS 28 of 28; DRC and routing clean; IR VDD 0.155% VSS 0.120%; coverage 98.0%/97.0%; 90.9 MB/s; 4 cycles; record written to runs/signoff.csv
 landing-checks-13,2026-12-26,8f647e5 (fresh clone; empty HOME),.ci/run (11.5 min at 4 flow threads; beside make-signoff-6's own checks),16,,,,,,,,,,,checks: 9 passed; 0 failed (19 bench runs in the four-state simulator; the sign-off function checks with the extra bench)

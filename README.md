@@ -57,8 +57,10 @@ Targets of release 1.1 (the job's own; measured by make release-targets and the 
 | Idle standard-cell power | 14.6% of full load | at most 12% | 11.0% (1.739 mW) | **missed**: 12.9% (1.882 mW); the free-running pcie_clk tree draws 0.096 mW more, and full load 1.184 mW less (signoff/pending) |
 | core_clk tree skew, slow corner, extracted | 0.448 ns | at most 0.40 ns | 0.320 ns | 0.359 ns, met |
 
-The figures of route-18 come from the own checks run on route-17c's build (own-18), whose final DEF
-make-signoff-6 rebuilt byte for byte, and from signoff-13.
+The figures of route-18 come from signoff-13 and from the own checks run on route-17c's build
+(own-18), whose final DEF make-signoff-6 rebuilt byte for byte. make-signoff-6's own steps, which
+ended after own-18, gave the same results (runs/make-signoff-6.txt): make signoff took 104 minutes
+(layout 8, sign-off run 62, own checks 34) and fails on the mutant check and on the release targets.
 
 Closed by the mends (commit cf3477c; specifications and design review rows B1 to B6 and C1 to C8):
 
