@@ -42,15 +42,15 @@ them.
    next write-ready waits for the discard.
 #. A status IU leaves the queue only after its command's data phase has closed. An abort response
    leaves only when no data phase is being closed.
-#. A failed or aborted command leaves the tag compare at once and frees its pages that are not at
+#. An aborted command leaves the tag compare at once, a failed command when its sense IU leaves
+   (the models still take a failed command out at once). Both free their pages that are not at
    the SSD. An issued sub-command keeps its page until it completes. The TLP unit drops writes to
    pages that no issued sub-command holds, answers reads of them with a completion error and drops
-   a completion whose CID names no issued sub-command. The RTL now keeps a failed command in the
-   tag compare until its sense IU leaves, so that ABORT TASK can end a failed WRITE's discard
-   (interface specification, Task management). The models leave it at once and were not run again
-   for that change.
+   a completion whose CID names no issued sub-command.
 #. A pcie soft reset ends every READ or WRITE that the bridge holds with CHECK CONDITION, unless
-   its last completion has already arrived, and frees its pages. Grants go on, but nothing is issued until software re-enables issue, which it
+   its last completion has already arrived, or it had passed its checks but not yet started to
+   wait for pages, in which case it runs once queues_ready is set again. It frees the pages of the
+   commands that it ends. Grants go on, but nothing is issued until software re-enables issue, which it
    does only once the SSD has no command left and its posted writes have arrived (a status read
    after an NVMe controller reset, since a read completion does not pass posted writes).
 #. A core soft reset loses every accepted command, so software pairs it with a USB-side reset

@@ -295,9 +295,8 @@ The 90 MB/s full-load target is checked by bench run full_load over 200 us after
 Its workload is READs and WRITEs in equal shares, each of 1 to 8 blocks, with all 16 tags busy and the
 SSD model moving each sub-command's data 0.3 to 3 us after it has fetched the submission entry. Longer
 mixed transfers move less, because the oldest waiting command takes every free page until all its
-blocks have one, so the data phases of large READs and WRITEs run one after another. Over 2 ms after
-0.5 ms of traffic in the two-state build at commit 35b59c5, this workload moved 109.6 MB/s with 1 to 8
-blocks (run throughput-8) and 90.1 MB/s with 64 blocks (run throughput-64).
+blocks have one, so the data phases of large READs and WRITEs run one after another. The run records
+hold this workload's figures over longer windows (runs throughput-8 and throughput-64).
 
 Command rate. The builder writes eight SQ words and up to three PRP words per sub-command and then
 requests the doorbell, about 12 cycles of memory writes against the 32 cycles allowed per command.
