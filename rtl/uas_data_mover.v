@@ -221,11 +221,12 @@ module uas_data_mover #(
 
   // data-in cuts, taken in the first cycle of a usb reset. One empty last word closes what the bus may
   // hold open: the phase whose ready IU was handed over, or else the unconfirmed end. Its command and
-  // every command whose end was unconfirmed end with ABORTED COMMAND.
+  // every command whose end was unconfirmed end with ABORTED COMMAND. A phase that an abort is closing
+  // is cut as well, since the output register may still hold one of its data words.
   wire reset_start = usb_resetting_d & ~usb_resetting_q;
   wire in_ready_wait = in_ready_request | (ready_valid & ~ready_write);
-  wire cut_in = reset_start & in_open & (close_state == CLOSE_IDLE) & ~in_ready_wait;
-  wire cut_own = reset_start & own_active & ~own_cancelled & ~in_ready_wait;
+  wire cut_in = reset_start & in_open & ~in_ready_wait;
+  wire cut_own = reset_start & own_active & ~in_ready_wait;
   wire cut_phase = cut_in | cut_own;
   wire cut_end = reset_start & in_end_wait & ~cut_phase;
   wire cut_any = cut_phase | cut_end;
