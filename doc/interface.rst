@@ -97,8 +97,9 @@ zero-length packet then has no read-ready IU before it. Software has the control
 zero-length packet that follows no open phase (integration notes, Resets). A read-ready IU is written
 to the bus only after the end of the data-in phase before it (its last word with usb_pktend_n, or its
 zero-length packet), the zero-length packets of a usb soft reset included. A data-in phase of an
-aborted command whose end has not reached the bus at a usb soft reset ends with a zero-length packet
-and no sense IU.
+aborted command whose end has not reached the bus at a usb soft reset gets no further data word
+after the reset, whether its close had started or not, and ends with a zero-length packet and no
+sense IU.
 
 A pcie soft reset and a core soft reset both clear CONTROL.queues_ready. While it is clear, new
 command IUs get CHECK CONDITION with NOT READY, and SSD accesses to the data pages are dropped (writes)
