@@ -337,9 +337,9 @@ capture with the new enables, and the outbound stream's worst gap, and reported 
 Faults found in release 1.1 and the review of their mend
 ---------------------------------------------------------
 
-Six faults were found in release 1.1's RTL after its layout (rows B1 to B6). Each mend came with a
-bench run that fails on release 1.1's RTL and passes after it (section Bench runs of the
-verification plan). The mended specification was then reviewed by one reviewer who had no part in
+Six faults were found in release 1.1's RTL after its layout (rows B1 to B6), and a seventh in
+route-18's RTL after its layout (row B7). Each mend came with a bench run that fails on the RTL
+before it and passes after it (section Bench runs of the verification plan). The mended specification was then reviewed by one reviewer who had no part in
 the mend and read only the requirements, the specification and the interface specification, and
 worked through ABORT TASK, usb soft resets and tag reuse around the new queues (rows C1 to C8).
 
@@ -394,6 +394,14 @@ worked through ABORT TASK, usb soft resets and tag reuse around the new queues (
      - medium
      - READ CAPACITY(16) added.
      - bench run read_capacity_16
+   * - B7
+     - A usb soft reset that met the close of an aborted READ's data-in phase let the data word held
+       in the data mover's output register reach the bus after the reset, with usb_pktend_n.
+     - high
+     - A usb soft reset cuts every data-in phase whose read-ready IU was handed over and whose end
+       has not reached the bus, whether a close had started or not, an aborted INQUIRY or READ
+       CAPACITY phase included.
+     - bench run abort_usb_reset
    * - C1
      - A zero-length packet owed for a reset could reach the bus after the next read-ready IU and end
        the wrong phase, and one packet for two cut phases leaves one open.

@@ -95,6 +95,12 @@ Runs
      - 15
      - READ CAPACITY(10) and (16) at three capacities and six allocation lengths, another service
        action of 9Eh
+   * - abort_usb_reset
+     - 16
+     - ABORT TASK of a 16-block READ whose host drains data-in at about 5% of the bus rate, then of an
+       INQUIRY without data-in room, each followed by a usb soft reset in steps of 150 ns across the
+       close: no data word after the reset, a zero-length packet, no sense IU for the aborted
+       command, TASK MANAGEMENT FUNCTION COMPLETE, and a READ after it with GOOD
 
 Resets
 ------
@@ -191,6 +197,13 @@ Not covered
 
 - The core soft reset is swept over 8 of the 16 usb_clk cycles of the command pattern, and the
   combined soft resets are started once each, at one phase.
+- In abort_usb_reset only the READ part can show a data word after the reset: an INQUIRY's nine
+  words fit in the usb side's data-in queue, so none waits in the data mover at the reset, and the
+  cut of an aborted INQUIRY or READ CAPACITY phase whose word waits there is not reached by any run.
+  The READ part drains slowly only over the last 100 words before the abort and drains at full rate
+  again 900 ns after the bridge reads the ABORT TASK IU, so that the close ends inside the sweep. A
+  round in which the IU is read less than 150 ns before the reset, or in which the phase had ended
+  before the reset, accepts a lost response, and the sense IU of the first kind is not checked.
 - No reset is swept across the data-out crossing cycle by cycle. Data-out words meet a usb soft reset
   in the soft_reset run at a random point and in data_out_cut at one point.
 - The rst_n sweep runs with the configuration at its reset values, so no command reaches the SSD and

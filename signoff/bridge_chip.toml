@@ -128,10 +128,11 @@ name = ["u_core/u_usb_fifo_port/io_*", "u_core/u_spi_slave/miso_q*", "u_core/u_s
 reason = "the USB I/O registers hang on a branch from the usb test mux beside the usb_clk pad (design review R9), and the SPI and interrupt output registers on the core_clk pad's own net, so that their outputs meet the budgets against the clock at the pin; they are clocked 0.7 to 2.5 ns before the mean of their trees"
 
 # The bench holds twelve runs at most, so the runs beyond the twelve (task management, a usb soft
-# reset in a data-in phase, INQUIRY pages and READ CAPACITY(16)) stand in a second list of the
+# reset in a data-in phase, INQUIRY pages, READ CAPACITY(16) and a usb soft reset across the close of
+# an aborted data-in phase) stand in a second list of the
 # same bench, in the order of tests/cases/bench_runs.txt after its first twelve.
 [[extra_bench]]
 top = "bridge_tb"
 files = ["tb/bench_pkg.sv", "tb/bridge_model.sv", "tb/spi_master.sv", "tb/usb_controller_model.sv", "tb/uas_host.sv", "tb/ssd_model.sv", "tb/bridge_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=abort_behind_issue +seed=21", "+test=abort_hung_ssd +seed=22", "+test=abort_behind_own_phase +seed=23", "+test=abort_failed_write +seed=24", "+test=usb_reset_read +seed=13", "+test=inquiry_pages +seed=14", "+test=read_capacity_16 +seed=15"]
+plusargs = ["+test=abort_behind_issue +seed=21", "+test=abort_hung_ssd +seed=22", "+test=abort_behind_own_phase +seed=23", "+test=abort_failed_write +seed=24", "+test=usb_reset_read +seed=13", "+test=inquiry_pages +seed=14", "+test=read_capacity_16 +seed=15", "+test=abort_usb_reset +seed=16"]
