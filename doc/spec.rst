@@ -806,62 +806,62 @@ repair (364) and the scan lockup latches with their ties (23).
 
 The tables up to the end of this section are written by scripts/cell_breakdown.py (make
 cell-breakdown) from the synthesized netlist (synth.v) and the routed DEF (final.def) of run
-route-18.
+route-19.
 
-.. table:: Synthesized cells by unit, run route-18
+.. table:: Synthesized cells by unit, run route-19
 
    =============== ========= =========== ====== ====== ========= ============ ==================
-   unit            registers clock gates logic  cells  area um2  of std cells placed in route-18
+   unit            registers clock gates logic  cells  area um2  of std cells placed in route-19
    =============== ========= =========== ====== ====== ========= ============ ==================
-   usb_fifo_port   3,056     132         3,647  6,835  189,559   17.6%        6,493
-   uas_unit        1,337     230         4,912  6,479  116,523   10.8%        5,854
-   tag_table       411       67          1,135  1,613  34,234    3.2%         1,613
-   cmd_builder     2,453     510         5,188  8,151  185,818   17.3%        7,635
-   correlator      74        17          378    469    8,083     0.8%         438
-   tlp_unit        5,968     268         8,685  14,921 383,374   35.7%        13,629
-   xbar            1,228     254         944    2,426  77,787    7.2%         2,216
-   config_regs     930       202         1,482  2,614  66,536    6.2%         2,577
-   spi_slave       93        19          458    570    8,999     0.8%         417
-   clock_reset     41        2           133    176    3,259     0.3%         158
-   bridge_core top 4         4           11     19     396       0.0%         16
+   usb_fifo_port   3,056     132         3,668  6,856  189,634   17.7%        6,488
+   uas_unit        1,337     230         4,872  6,439  115,973   10.8%        5,887
+   tag_table       411       67          1,130  1,608  34,220    3.2%         1,604
+   cmd_builder     2,453     510         5,223  8,186  186,172   17.3%        7,671
+   correlator      74        17          378    469    8,078     0.8%         443
+   tlp_unit        5,968     268         8,628  14,864 382,951   35.7%        13,611
+   xbar            1,228     254         950    2,432  77,970    7.3%         2,239
+   config_regs     930       202         1,446  2,578  66,093    6.2%         2,561
+   spi_slave       93        19          452    564    8,950     0.8%         410
+   clock_reset     41        2           130    173    3,233     0.3%         157
+   bridge_core top 4         4           14     22     425       0.0%         18
    SRAM macros                                  11     1,437,669              11
    pad ring                                     89     1,281,600              89
-   total           15,595    1,705       26,973 44,373 3,793,837              41,146
+   total           15,595    1,705       26,891 44,291 3,792,968              41,189
    =============== ========= =========== ====== ====== ========= ============ ==================
 
-.. table:: Registers and the logic attributed to them by storage item, run route-18
+.. table:: Registers and the logic attributed to them by storage item, run route-19
 
    ===================================== ============= ========= =============== ========= ============
    storage item                          unit          registers logic and gates area um2  of std cells
    ===================================== ============= ========= =============== ========= ============
-   USB I/O registers                     usb_fifo_port 103       74              5,704     0.5%
-   USB crossings                         usb_fifo_port 2,590     2,999           159,317   14.8%
-   USB landing buffers                   usb_fifo_port 274       309             16,484    1.5%
-   USB bus and IU control                usb_fifo_port 89        397             8,054     0.7%
-   IU parsing and status fields          uas_unit      406       1,488           34,325    3.2%
-   status queue                          uas_unit      96        476             9,823     0.9%
-   data mover                            uas_unit      835       3,178           72,375    6.7%
-   tag table                             tag_table     411       1,202           34,234    3.2%
-   command engine, waiting commands      cmd_builder   1,120     1,458           74,136    6.9%
-   command engine, sub-commands          cmd_builder   664       1,120           46,632    4.3%
-   command engine, pages                 cmd_builder   304       1,196           26,978    2.5%
-   command engine, builder control       cmd_builder   365       1,924           38,072    3.5%
-   command engine, correlator            correlator    74        395             8,083     0.8%
-   TLP receive ring, framing and credits tlp_unit      2,404     2,818           146,660   13.6%
-   inbound crossing                      tlp_unit      302       345             18,449    1.7%
-   TLP execution and queue memory reads  tlp_unit      727       2,820           62,686    5.8%
-   outbound TLP builder                  tlp_unit      154       309             10,770    1.0%
-   outbound crossing                     tlp_unit      2,174     2,184           130,120   12.1%
-   TLP transmitter                       tlp_unit      202       464             14,352    1.3%
+   USB I/O registers                     usb_fifo_port 103       73              5,683     0.5%
+   USB crossings                         usb_fifo_port 2,590     3,015           159,308   14.8%
+   USB landing buffers                   usb_fifo_port 274       310             16,487    1.5%
+   USB bus and IU control                usb_fifo_port 89        402             8,156     0.8%
+   IU parsing and status fields          uas_unit      406       1,444           33,855    3.2%
+   status queue                          uas_unit      96        488             9,776     0.9%
+   data mover                            uas_unit      835       3,170           72,342    6.7%
+   tag table                             tag_table     411       1,197           34,220    3.2%
+   command engine, waiting commands      cmd_builder   1,120     1,466           74,251    6.9%
+   command engine, sub-commands          cmd_builder   664       1,117           46,621    4.3%
+   command engine, pages                 cmd_builder   304       1,243           27,577    2.6%
+   command engine, builder control       cmd_builder   365       1,907           37,723    3.5%
+   command engine, correlator            correlator    74        395             8,078     0.8%
+   TLP receive ring, framing and credits tlp_unit      2,404     2,807           146,651   13.7%
+   inbound crossing                      tlp_unit      302       339             18,389    1.7%
+   TLP execution and queue memory reads  tlp_unit      727       2,790           62,453    5.8%
+   outbound TLP builder                  tlp_unit      154       303             10,672    1.0%
+   outbound crossing                     tlp_unit      2,174     2,169           130,022   12.1%
+   TLP transmitter                       tlp_unit      202       474             14,408    1.3%
    crossbar bank write registers         xbar          664       163             37,148    3.5%
-   crossbar read data registers          xbar          512       751             35,522    3.3%
-   crossbar arbitration                  xbar          52        284             5,117     0.5%
-   configuration registers               config_regs   930       1,684           66,536    6.2%
-   SPI slave                             spi_slave     93        477             8,999     0.8%
-   clock and reset                       clock_reset   41        135             3,259     0.3%
-   other                                               9         28              733       0.1%
+   crossbar read data registers          xbar          512       757             35,569    3.3%
+   crossbar arbitration                  xbar          52        284             5,253     0.5%
+   configuration registers               config_regs   930       1,648           66,093    6.2%
+   SPI slave                             spi_slave     93        471             8,950     0.8%
+   clock and reset                       clock_reset   41        132             3,233     0.3%
+   other                                               9         32              780       0.1%
    no register in reach                                0         0               0         0.0%
-   total                                               15,595    28,678          1,074,568
+   total                                               15,595    28,596          1,073,698
    ===================================== ============= ========= =============== ========= ============
 
 Registers under other: u_core/engine_enable (1), u_core/tlp_enable (1),
@@ -901,35 +901,35 @@ u_core/u_tlp_unit/u_pcie_up_sync/stage2_q (1), u_core/uas_enable (1), u_core/xba
    clock and reset                       ``^u_clock_reset/``
    ===================================== =================================================================================================
 
-.. table:: Placed cells by kind, run route-18
+.. table:: Placed cells by kind, run route-19
 
    ========================================== ======= =========
    kind                                       cells   area um2
    ========================================== ======= =========
-   registers (scan flops) from synthesis      15,595  990,891
+   registers (scan flops) from synthesis      15,595  990,744
    clock gates from synthesis                 1,705   52,590
-   logic cells from synthesis                 23,746  231,496
-   scan lockup latches and their ties         24      435
-   clock tree buffers and delay cells         3,873   113,674
-   scan enable and reset tree buffers         4,255   39,019
-   tie clusters                               1,220   8,854
-   hold buffers                               2,488   31,968
-   repair buffers (slew, load, fanout, setup) 8,752   60,975
-   logic rebuilt by timing repair             229     2,246
+   logic cells from synthesis                 23,789  231,626
+   scan lockup latches and their ties         23      428
+   clock tree buffers and delay cells         3,862   113,830
+   scan enable and reset tree buffers         4,316   39,989
+   tie clusters                               1,222   8,869
+   hold buffers                               2,174   28,889
+   repair buffers (slew, load, fanout, setup) 8,579   60,374
+   logic rebuilt by timing repair             121     1,225
    tie cells at the SRAM pins                 0       0
-   standard cells placed                      61,887  1,532,148
-   antenna diodes                             7       38
-   decap cells                                187,294 2,305,202
-   fill cells                                 31,164  83,481
+   standard cells placed                      61,386  1,528,565
+   antenna diodes                             3       16
+   decap cells                                187,603 2,310,499
+   fill cells                                 30,589  81,790
    SRAM macros                                11      1,437,669
    I/O pads                                   89      1,281,600
    pad ring corners                           4       129,600
    pad ring fillers                           155     511,200
    bond pads                                  89      436,100
-   components                                 280,700 7,717,039
+   components                                 279,929 7,717,039
    ========================================== ======= =========
 
-3,227 synthesized cells, 3,021 of them buffers and inverters, were removed by the layout and are not
-in route-18.
+3,102 synthesized cells, 2,968 of them buffers and inverters, were removed by the layout and are not
+in route-19.
 
 .. cell_breakdown end
