@@ -169,3 +169,12 @@ clock-power-16b,2026-12-26,b314d6f rebuilt,make clock-power,16,,,,,,,,,,,idle cl
 make-signoff-6,2026-12-26,db46692 (fresh clone; empty build),make signoff SIGNOFF_RECORD=--record (layout 8 min; whole run 62 min; own checks 34 min),16,44346,15595,61887,+0.141,0.00,,+0.045,0,0,1532190,final DEF equal to route-17c's byte for byte (the layout is called route-18); 104 min in all; own checks 8 of 9 as in own-18 (release-targets fails on idle 12.9%); make signoff fails on the sign-off step (mutants) and on release-targets
 signoff-13,2026-12-26,db46692 (make-signoff-6's clone and layout),signoff run --record (62 min),16,44346,15595,61887,+0.141,0.00,,+0.045,0,0,1532190,SIGNOFF OPEN: 27 passed; open: mutants (22 of 30 over all modules; control 17 of 20); slack 51 of 51; LVS 28 of 28; DRC and routing clean; IR VDD 0.155% VSS 0.120%; coverage 98.0%/97.0%; 90.9 MB/s; 4 cycles; record written to runs/signoff.csv
 landing-checks-13,2026-12-26,8f647e5 (fresh clone; empty HOME),.ci/run (11.5 min at 4 flow threads; beside make-signoff-6's own checks),16,,,,,,,,,,,checks: 9 passed; 0 failed (19 bench runs in the four-state simulator; the sign-off function checks with the extra bench)
+bench-old-2,2026-12-27,88a23ee's bench around the RTL of 21357ef,bench run abort_usb_reset in the two-state build and in the four-state simulator,16,,,,,,,,,,,FAIL in both: a data word of the aborted READ after the usb soft reset in 3 READ rounds (two-state; resets 336/811/937 ns after the ABORT TASK IU was read) and 4 (four-state); the INQUIRY part passes; usb_reset_read and abort_behind_own_phase pass
+bench-fix-4,2026-12-27,88a23ee's bench around the data mover of 05a9fb8,bench run abort_usb_reset in both builds,16,,,,,,,,,,,pass in both (10.2 s two-state; 2.4 s four-state); READ part 6 rounds met the phase open and 3 had its end on the bus before the reset; INQUIRY part 3 and 2
+bench-fix-5,2026-12-27,05a9fb8,make bench-two-state (the 19 runs before abort_usb_reset),16,,,,,,,,,,,19 of 19 pass
+route-19,2026-12-27,39896b2 (RTL 05a9fb8),make layout to GDS (8 threads; about 8 min),16,44291,15595,61386,0.000 (flow),0.00,+0.280 (usb_clk),+0.070,0,0,1528565,ECO stage: flow setup -0.330 (core_clk) and -0.180 (usb_clk) to 0.000 and +0.280 with 152 cells one size up; no memory input buffered; 8579 repair buffers
+signoff-14,2026-12-27,54d4d50 (route-19's build; extra bench without abort_usb_reset),signoff run without --record (88 min beside own-19 and landing-checks-14),16,44264,15595,61386,+0.007,0.00,,+0.010,0,0,1528600,SIGNOFF FAIL: 28 passed; record failed against route-18's figures (wire length 6.594e6 against 6.455e6 um; excepted endpoints 17479 against 17491); mutants open 22 of 30 (control 17 of 20) with signoff-13's survivors; setup +0.007 on u_core/u_xbar/clockgate$_20/GATE; hold +0.010 into u_bank5 A_DIN[36] (fast)
+own-19,2026-12-27,39896b2 (route-19's build),the own-check steps of make signoff without the sign-off run,16,,,,,,,,,,,9 of 9 pass: idle 11.9% (1.753 of 14.673 mW); half load 46.2%; clock gating 98.5%; core_clk tree skew 0.265 ns; scan-shift VDD 1.18%; release targets all met (61386 cells; 8579 repair buffers); the pending row of the release targets was then removed
+landing-checks-14,2026-12-27,22feb23 (fresh clone; empty HOME),.ci/run (13.6 min at 4 flow threads; beside make-signoff-7),16,,,,,,,,,,,checks: 9 passed; 0 failed (20 bench runs in the four-state simulator; the sign-off function checks with the extra bench)
+make-signoff-7,2026-12-27,22feb23 (fresh clone; empty build),make signoff SIGNOFF_RECORD=--record (layout 9 min; whole run 87 min beside landing-checks-14; own checks 36 min),16,44264,15595,61386,+0.007,0.00,,+0.010,0,0,1528600,final DEF equal to route-19's byte for byte; 132 min in all; own checks 9 of 9 as in own-19; make signoff fails on the sign-off step alone (SIGNOFF OPEN)
+signoff-15,2026-12-27,22feb23 (make-signoff-7's clone and layout),signoff run --record (87 min),16,44264,15595,61386,+0.007,0.00,,+0.010,0,0,1528600,SIGNOFF OPEN: 27 passed; open: mutants (22 of 30 over all modules; control 17 of 20; survivors as in signoff-13); slack 51 of 51; LVS 28 of 28; DRC and routing clean; IR VDD 0.150% VSS 0.110%; coverage 98.0%/97.0%; 90.9 MB/s; 4 cycles; record written to runs/signoff.csv

@@ -7,118 +7,120 @@ SSD behind the PCIe link: its SRAMs are the host memory that the SSD reads and w
 
 [![routed chip](doc/images/routed_small.png)](doc/images/routed.png)
 
-The picture shows the routed chip of run route-18, the layout of the mended RTL (full size in
-doc/images/routed.png): the eight data banks in a column in the middle, the SQ and PRP memories back
-to back in the south-east, the CQ memory along the north edge, and the pad ring with USB on the west
-and south edges, PCIe on the east, and SPI, clock and test pins on the north.
+The picture shows the routed chip of run route-19, the layout of the RTL with the mended usb soft
+reset cut (full size in doc/images/routed.png): the eight data banks in a column in the middle, the
+SQ and PRP memories back to back in the south-east, the CQ memory along the north edge, and the pad
+ring with USB on the west and south edges, PCIe on the east, and SPI, clock and test pins on the
+north.
 
 ## Status
 
-**The chip is not signed off.** Six faults found in release 1.1's RTL are mended (commit cf3477c):
-ABORT TASK that was never taken up behind a command waiting for pages or for the data mover, ABORT
-TASK of a failed WRITE that hung the bridge, READ data lost at a usb soft reset, soft resets asserted
-through reset pins into pcie-domain logic that outlives them, INQUIRY page codes, and READ
-CAPACITY(16) (design review rows B1 to B6; runs/fault_mends.rst). The new layout is route-18, built
-by the clean `make signoff` of commit db46692 on an empty build folder (make-signoff-6); its final
-DEF equals route-17c's byte for byte. Its sign-off run with --record (signoff-13) gives SIGNOFF OPEN
-with every check passing but the mutant check, which stays open at 22 of 30 against 26. The own
-checks pass but the release 1.1 idle target (12.9% against 12%), which is listed as well
-(signoff/pending). Release 1.1 (route-16, commit b314d6f) is the release before (section Release
-1.1). Run records are in [runs/](runs/).
+**The chip is not signed off.** The RTL of route-18 let a data word of an aborted READ reach the bus
+after a usb soft reset that met the close of its data-in phase. The data mover now cuts every
+data-in phase whose read-ready IU was handed over at a usb soft reset, closing or not (commit
+05a9fb8; design review row B7; runs/abort_reset_mend.rst), and bench run abort_usb_reset fails
+before the mend and passes after it. The new layout is route-19, built by the clean `make signoff`
+of commit 22feb23 on an empty build folder (make-signoff-7); its final DEF equals that of route-19's
+first build byte for byte. Its sign-off run with --record (signoff-15) gives SIGNOFF OPEN with every
+check passing but the mutant check, which stays open at 22 of 30 against 26 (signoff/pending).
+All nine own checks pass, the release 1.1 targets included. Release 1.1 (route-16, commit b314d6f)
+is the release before (section Release 1.1). Run records are in [runs/](runs/).
 
-Targets of the specification (route-18; commit of the figures db46692):
+Targets of the specification (route-19; commit of the figures 22feb23):
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock | 120 MHz at slow_1p08V_125C with 5% OCV | func setup +0.141 ns at the slow corner; worst hold +0.045 ns (fast); 51 of 51 slack items in the three modes | signoff-13 |
-| Scan shift and capture | 20 MHz, 40% of the period at every port | met in both modes (slack 51 of 51) | signoff-13 |
-| Standard cells | about 32,000 placed | 61,887 placed (44,373 synthesized, 15,595 flops); by kind in the specification, Where the size goes | route-18 |
-| Outline | die at most 9,796,900 um2 | 3,130 um square (9,796,900 um2), as in release 1.0.1 | route-18 |
-| Full-load throughput | at least 90 MB/s | 90.9 MB/s in the sign-off bench check on mixed READs and WRITEs of 1 to 8 blocks with an SSD latency of 0.3 to 3 us, all 16 tags busy 99.9% of the window | signoff-13 |
-| Completion to status IU | at most 8 core cycles | 4 cycles | signoff-13 |
-| Line and branch coverage | at least 90% | lines 98.0% (2,575 of 2,627), branches 97.0% (1,471 of 1,516) with the extra bench; 97.7% and 96.4% by the twelve runs of the sign-off bench alone | signoff-13 |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | **missed**: 22 of 30 over all modules (survivors 0, 7, 10, 15, 17, 20, 24, 27); control logic 17 of 20, passes. Survivors 15 and 24 are the watch gates, which change no output; causes in signoff/pending | signoff-13 |
-| Flops behind clock gates | at least 90% | 98.5% (15,354 of 15,595) | own-18 |
-| Static IR drop | at most 1.6% per rail at full load | VDD 0.155% (1.86 mV), VSS 0.120% (1.44 mV), fed at the four pads of each | signoff-13 |
-| Static IR drop in scan shift | at most 2% per rail | VDD 1.17%, VSS 0.84% at 20 MHz with 0101 in every chain; highest shift clock inside 2% about 34.2 MHz | own-18 |
-| DRC and LVS | the kit's decks, no waiver | DRC passes, no marker beyond the 1,182 bond-pad Pad.fR notes, which sign-off does not count; LVS 28 of 28 (280,700 instances, 62,721 nets); routing clean | signoff-13 |
-| Idle standard-cell power | at most 15% of full load | 12.9% (1.882 of 14.569 mW, typical corner) | own-18 |
-| Half-load core power | at most 60% of full load | 47.2% (6.943 of 14.710 mW; SRAM part an estimate) | own-18 |
-| SRAMs enabled at idle | none | none of the eleven | own-18 |
-| Clock skew inside a domain | at most 0.5 ns | slow corner, extracted: core_clk 0.359, usb_clk 0.182, pcie_clk 0.255 ns | own-18 |
+| Core clock | 120 MHz at slow_1p08V_125C with 5% OCV | func setup +0.007 ns at the slow corner (a crossbar clock gate's enable); worst hold +0.010 ns (fast, a crossbar write-data register into an SRAM data input); 51 of 51 slack items in the three modes | signoff-15 |
+| Scan shift and capture | 20 MHz, 40% of the period at every port | met in both modes (slack 51 of 51) | signoff-15 |
+| Standard cells | about 32,000 placed | 61,386 placed (44,291 synthesized, 15,595 flops); by kind in the specification, Where the size goes | route-19 |
+| Outline | die at most 9,796,900 um2 | 3,130 um square (9,796,900 um2), as in release 1.0.1 | route-19 |
+| Full-load throughput | at least 90 MB/s | 90.9 MB/s in the sign-off bench check on mixed READs and WRITEs of 1 to 8 blocks with an SSD latency of 0.3 to 3 us, all 16 tags busy 99.9% of the window | signoff-15 |
+| Completion to status IU | at most 8 core cycles | 4 cycles | signoff-15 |
+| Line and branch coverage | at least 90% | lines 98.0% (2,575 of 2,627), branches 97.0% (1,471 of 1,516) with the extra bench; 97.7% and 96.4% by the twelve runs of the sign-off bench alone | signoff-15 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | **missed**: 22 of 30 over all modules (survivors 0, 7, 10, 15, 17, 20, 24 and 27); control logic 17 of 20, passes. Causes in signoff/pending | signoff-15 |
+| Flops behind clock gates | at least 90% | 98.5% (15,354 of 15,595) | make-signoff-7 |
+| Static IR drop | at most 1.6% per rail at full load | VDD 0.150% (1.80 mV), VSS 0.110% (1.32 mV), fed at the four pads of each | signoff-15 |
+| Static IR drop in scan shift | at most 2% per rail | VDD 1.18%, VSS 0.85% at 20 MHz with 0101 in every chain; highest shift clock inside 2% about 34.0 MHz | make-signoff-7 |
+| DRC and LVS | the kit's decks, no waiver | DRC passes, no marker beyond the 1,182 bond-pad Pad.fR notes, which sign-off does not count; LVS 28 of 28 (279,929 instances, 62,220 nets); routing clean | signoff-15 |
+| Idle standard-cell power | at most 15% of full load | 11.9% (1.753 of 14.673 mW, typical corner) | make-signoff-7 |
+| Half-load core power | at most 60% of full load | 46.2% (6.838 of 14.815 mW; SRAM part an estimate) | make-signoff-7 |
+| SRAMs enabled at idle | none | none of the eleven | make-signoff-7 |
+| Clock skew inside a domain | at most 0.5 ns | slow corner, extracted: core_clk 0.265, usb_clk 0.184, pcie_clk 0.145 ns | make-signoff-7 |
 
 Targets of release 1.1 (the job's own; measured by make release-targets and the scripts it reads):
 
-| Figure | Release 1.0.1 (route-10) | Target | route-16, release 1.1 (b314d6f) | route-18 (db46692) |
+| Figure | Release 1.0.1 (route-10) | Target | route-16, release 1.1 (b314d6f) | route-19 (22feb23) |
 |---|---|---|---|---|
-| Placed standard cells | 81,522 | at most 65,000 | 59,337 | 61,887, met |
-| Repair buffers (slew, load, fanout, setup) | 16,806 | at most 10,000, none from setup repair on scan enable or a reset | 8,903; none on the trees | 8,752 with the two memory input buffers of the ECO stage (the script of db46692, which make-signoff-6 runs, leaves those two out), none on the trees, met |
-| Full-load standard-cell power, typical | 19.089 mW | at most 17.5 mW | 15.753 mW | 14.569 mW, met |
-| Idle standard-cell power | 14.6% of full load | at most 12% | 11.0% (1.739 mW) | **missed**: 12.9% (1.882 mW); the free-running pcie_clk tree draws 0.096 mW more, and full load 1.184 mW less (signoff/pending) |
-| core_clk tree skew, slow corner, extracted | 0.448 ns | at most 0.40 ns | 0.320 ns | 0.359 ns, met |
+| Placed standard cells | 81,522 | at most 65,000 | 59,337 | 61,386, met |
+| Repair buffers (slew, load, fanout, setup) | 16,806 | at most 10,000, none from setup repair on scan enable or a reset | 8,903; none on the trees | 8,579, none on the trees, met |
+| Full-load standard-cell power, typical | 19.089 mW | at most 17.5 mW | 15.753 mW | 14.673 mW, met |
+| Idle standard-cell power | 14.6% of full load | at most 12% | 11.0% (1.739 mW) | 11.9% (1.753 mW), met |
+| core_clk tree skew, slow corner, extracted | 0.448 ns | at most 0.40 ns | 0.320 ns | 0.265 ns, met |
 
-The figures of route-18 come from signoff-13 and from the own checks run on route-17c's build
-(own-18), whose final DEF make-signoff-6 rebuilt byte for byte. make-signoff-6's own steps, which
-ended after own-18, gave the same results (runs/make-signoff-6.txt): make signoff took 104 minutes
-(layout 8, sign-off run 62, own checks 34) and fails on the mutant check and on the release targets.
+The figures of route-19 come from make-signoff-7 (runs/make-signoff-7.txt): its sign-off run
+signoff-15 and its own steps, which took 132 minutes in all (layout 9, sign-off run 87 beside other runs, own checks 36). make signoff fails on the mutant check
+alone. The commits after 22feb23 add the run records, the record of the figures and this README, and
+change no RTL, constraint, test or layout script.
 
-Closed by the mends (commit cf3477c; specifications and design review rows B1 to B6 and C1 to C8):
+Closed by the mend of the usb soft reset cut (commits 05a9fb8, 88a23ee, 54d4d50):
 
-- the command engine's queue of commands waiting for pages and the data mover's queue of INQUIRY and
-  READ CAPACITY phases hold one command per tag entry, ABORT TASK takes a command out of either at
-  once, and IUs without a tag entry go out from the spare ahead of the status queue, so no IU waits
-  behind something that only a later IU frees (bench runs abort_behind_issue, abort_hung_ssd,
-  abort_behind_own_phase).
-- a failed command holds its tag until its sense IU leaves, and ABORT TASK ends a failed WRITE's
-  discard at once (abort_failed_write).
-- a data-in phase open at a usb soft reset sends no further word, ends with a zero-length packet and
-  then ABORTED COMMAND, as an open data-out phase does (usb_reset_read, with a bus monitor).
-- each async_fifo side samples the other side's reset, and soft resets reach logic that outlives
-  them only through synchronizers (the sign-off crossing check with the reset entry limited to what
-  its reason states fails on release 1.1's netlist and passes now).
-- INQUIRY with EVPD or a page code ends with INVALID FIELD IN CDB (inquiry_pages), and READ
-  CAPACITY(16) returns the 48-bit last LBA (read_capacity_16).
-- each new bench run fails on release 1.1's RTL and passes on the mended RTL, in both simulators
-  (bench-old-1, bench-fix-1). The sign-off bench takes twelve runs, so the seven new ones stand in
-  its extra bench, which counts for coverage and mutants.
-- the ECO stage times late data paths with 7% more derate and buffers memory inputs whose slew is
-  above 0.45 ns: sign-off went from setup -0.144 ns and two slew misses (st-17) to passing (st-19).
-- the documents: the gaps and two false statements of the interface specification, the
-  specification and the integration notes, and the workload behind the 90 MB/s figure with runs at
-  1 to 8 blocks (109.6 MB/s, throughput-8) and at 64 blocks (90.1 MB/s, throughput-64) over 2 ms.
+- a usb soft reset that meets a data-in phase whose read-ready IU was handed over and whose end has
+  not reached the bus cuts it, whether ABORT TASK, an NVMe error or a pcie soft reset had started
+  its close or not, and an aborted INQUIRY or READ CAPACITY phase as well. No data word of the
+  command follows the reset, a zero-length packet ends the phase, and an aborted command gets no
+  sense IU (interface specification, Clocks and resets).
+- bench run abort_usb_reset, written from the interface specification, steps the reset in 150 ns
+  across the close of an aborted READ's data-in phase and of an aborted INQUIRY's. It fails on
+  route-18's RTL in three READ rounds in the two-state build and four in the four-state simulator
+  (bench-old-2), and passes on the mended RTL in both (bench-fix-4). It stands in the sign-off
+  configuration's extra bench, after the seven runs of the earlier mends.
+- the protocol model's rules 4 and 5 agree with the interface specification, and the
+  specification's throughput section leaves the figures of an earlier commit to the run records.
+- the release 1.1 idle target is met on route-19 (11.9% against 12%), so its pending row is gone.
+  What moved it was not traced: route-18 had 12.9% with the same RTL apart from the data mover's
+  cut.
+
+Closed before, by the mends of six faults of release 1.1 (commit cf3477c; design review rows B1 to
+B6 and C1 to C8; runs/fault_mends.rst): ABORT TASK behind a command waiting for pages or for the data
+mover, ABORT TASK of a failed WRITE, READ data lost at a usb soft reset, soft resets into
+pcie-domain logic that outlives them, INQUIRY page codes, and READ CAPACITY(16).
 
 Open:
 
-- mutants: 22 of 30 over all modules (26 needed; signoff-13); the causes of the eight survivors are
-  in signoff/pending. The directed tests that caught the earlier draw's watch-gate survivors probe
+- mutants: 22 of 30 over all modules (26 needed; signoff-15); the causes of the survivors are in
+  signoff/pending. The directed tests that caught the earlier draw's watch-gate survivors probe
   the clock_reset signals, so they cannot join the sign-off bench; core_reset_tlp could, and was not
   added.
-- the release 1.1 idle target: 12.9% against 12% (signoff/pending).
-- from the review of the mends, not covered by a run: an aborted command's data-in phase cut by a usb
-  soft reset after its tag was reused (C2), whether the spare can overtake a write-ready IU queued
-  for the aborted WRITE (C3), and a usb soft reset that shortens a strobe on the bus (C5). The
-  bridge counts a data-in end as on its way until the usb side has written everything handed over
-  after it, so a usb soft reset can end a complete data-in phase with ABORTED COMMAND (interface
-  specification, Clocks and resets).
-- sign-off reads long data paths slower than the flow's own extraction; the ECO stage holds 7% of
-  derate and 0.15 ns in hand for it. spi_miso has -0.006 ns in the flow's extraction, set by its pad;
-  sign-off passes it.
+- the thin timing margins of route-19: setup +0.007 ns on a crossbar clock gate's enable, which the
+  flow's own extraction puts above the ECO stage's 0.15 ns margin, so the stage left it (the gap on
+  that path was not traced); hold +0.010 ns into an SRAM data input at the fast corner.
+- the cut of an aborted INQUIRY or READ CAPACITY phase whose word waits in the data mover at a usb
+  soft reset is reached by no run: the nine INQUIRY words fit in the usb side's data-in queue. The
+  READ rounds of abort_usb_reset drain slowly only over the last 100 words and at full rate again
+  900 ns after the abort, and a round whose ABORT TASK IU was read less than 150 ns before the reset
+  accepts a lost response (verification plan, Not covered).
+- from the review of the earlier mends, not covered by a run: an aborted command's data-in phase cut
+  by a usb soft reset after its tag was reused (C2), whether the spare can overtake a write-ready IU
+  queued for the aborted WRITE (C3), and a usb soft reset that shortens a strobe on the bus (C5).
+  The bridge counts a data-in end as on its way until the usb side has written everything handed
+  over after it, so a usb soft reset can end a complete data-in phase with ABORTED COMMAND
+  (interface specification, Clocks and resets).
 - registers that still run at idle and could be gated (reset and running-flag synchronizers,
   landing pointers, framing and credit state, SPI synchronizers) are not gated.
-- not checked: capture is timed with rst_n held high; no proof decided the survivors; release 1.1's
-  release run was not repeated for this layout, and no release was made from it.
+- not checked: capture is timed with rst_n held high; no proof decided the survivors; no release run
+  was made for route-18 or route-19, and no release was made from them.
 
 ## Power of the three workloads
 
-From the bench's activity on route-18's routed netlist with extracted parasitics (own-18; typical
-corner typ_1p20V_25C, mW). SRAM figures rest on the SRAM Liberty model alone and are estimates.
-Release 1.1's figures are in the section Release 1.1 and in runs/recovery_pass.rst.
+From the bench's activity on route-19's routed netlist with extracted parasitics (make-signoff-7;
+typical corner typ_1p20V_25C, mW). SRAM figures rest on the SRAM Liberty model alone and are
+estimates. Release 1.1's figures are in the section Release 1.1 and in runs/recovery_pass.rst.
 
 | Workload | Internal | Switching | Leakage | Std cells | SRAM | Pads | Core | Ratio (limit) |
 |---|---|---|---|---|---|---|---|---|
-| idle | 1.293 | 0.425 | 0.163 | 1.882 | 0.004 | 17.290 | 1.885 | 12.9% of full-load std cells (15%; release 1.1 target 12%) |
-| half load | 4.446 | 2.245 | 0.163 | 6.854 | 0.089 | 40.500 | 6.943 | 47.2% of full-load core (60%) |
-| full load | 9.499 | 4.906 | 0.163 | 14.569 | 0.141 | 72.282 | 14.710 | - |
+| idle | 1.198 | 0.391 | 0.163 | 1.753 | 0.004 | 17.288 | 1.756 | 11.9% of full-load std cells (15%; release 1.1 target 12%) |
+| half load | 4.379 | 2.207 | 0.164 | 6.749 | 0.089 | 40.496 | 6.838 | 46.2% of full-load core (60%) |
+| full load | 9.441 | 5.069 | 0.164 | 14.673 | 0.141 | 72.277 | 14.815 | - |
 
 ## Release 1.1
 
@@ -180,8 +182,8 @@ that stays missed after four recorded attempts.
 - Hand-off views: `make views` builds them from the routed database (views-4 on route-10b).
 - Release 1.0 (release-2, commit 5d9b615, route-10) failed on the same check alone.
 
-The twelve runs of the sign-off bench and the seven of its extra bench take about 2 minutes
-together in the two-state build, against the 40 s guideline; make bench runs all 19 in both
+The twelve runs of the sign-off bench and the eight of its extra bench take about 2 minutes
+together in the two-state build, against the 40 s guideline; make bench runs all 20 in both
 simulators. The reset cases and the runs that cover them are in doc/verification.rst.
 
 ## RTL freeze
@@ -197,26 +199,27 @@ to S5) and the run records, and each RTL commit names the row or record that cal
 release 1.1 is frozen at commit 75daa80, the watch gates of the crossings that the core writes, which
 ends those changes. The mends of six faults found after release 1.1 change rtl/ again, in the
 commits merged up to cf3477c, the RTL of route-18, each after the specification's rule that it follows
-(design review rows B1 to B6); the outline and the ports stay as they were.
+(design review rows B1 to B6); the outline and the ports stay as they were. The mend of the usb soft
+reset cut changes the data mover alone, at commit 05a9fb8, the RTL of route-19 (row B7).
 
 ## Own checks
 
 Beside the sign-off command, short scripts cover what it does not measure. `make signoff` runs them
 after the whole sign-off run; each is seen to fail on a bad input (run records). The results below
-are those of own-18, the same steps run on route-17c's build at commit 73d28d6, whose final DEF the
-clean make signoff (make-signoff-6) rebuilt byte for byte, unless a row names another run.
+are those of make-signoff-7's own steps on route-19 (own-19, the same steps on route-19's first
+build, gave the same results).
 
 | Check | Target | Result on the routed chip | Run |
 |---|---|---|---|
-| `make scan-shift` | 0101 and 0011 flushes through all four chains, inout pads high-impedance, no reset | passes: 3,891, 3,891, 3,891 and 3,890 flops and 3 lockup latches in each chain, 8 functional input ports toggling | own-18 |
-| `make reset-x-netlist` | no control output unknown after reset, four-state | passes: no unknown on 44 control outputs and enables | own-18 |
-| `make clock-gating` | at least 90% of flops behind a gate | 98.5% (15,354 of 15,595) | own-18 |
-| `make power` | idle 15%, half load 60%, no SRAM at idle | passes: idle 12.9%, half load 47.2%, no SRAM enabled | own-18 |
-| `make utilization` | cells at most 70% of free rows, cells and macros at least 50% of the core | passes: 39.1% and 53.1% | own-18 |
-| `make clock-tree` | skew at most 0.5 ns inside a domain, fanout 8, clock-pin slew 0.15 ns | passes: tree skew core_clk 0.359, usb_clk 0.182, pcie_clk 0.255 ns at the slow corner | own-18 |
-| `make release-targets` | the release 1.1 targets (section Status) | **fails** on idle 12.9% against 12% (listed); 61,887 placed cells, 8,752 repair buffers (none on the trees), full load 14.569 mW, core_clk skew 0.359 ns are met | own-18 |
-| `make scan-power` | static drop at most 2% per rail in scan shift at 20 MHz | passes: VDD 1.17%, VSS 0.84% with 0101 (every flop toggles each cycle), 0.75% and 0.53% with 0011; highest shift clock inside 2% about 34.2 MHz (linear estimate) | own-18 |
-| `make directed` | a core soft reset cuts a TLP in passage cleanly; a pcie soft reset drops the TLPs that wait whole; the watch clocks stay still at idle and each domain's copy of the root gate's enable is held three cycles | passes (core_reset_tlp and watch_gate) | own-18, bench-fix-1 |
+| `make scan-shift` | 0101 and 0011 flushes through all four chains, inout pads high-impedance, no reset | passes: 3,891, 3,891, 3,891 and 3,890 flops and 3 lockup latches in each chain, 8 functional input ports toggling | make-signoff-7 |
+| `make reset-x-netlist` | no control output unknown after reset, four-state | passes: no unknown on 44 control outputs and enables | make-signoff-7 |
+| `make clock-gating` | at least 90% of flops behind a gate | 98.5% (15,354 of 15,595) | make-signoff-7 |
+| `make power` | idle 15%, half load 60%, no SRAM at idle | passes: idle 11.9%, half load 46.2%, no SRAM enabled | make-signoff-7 |
+| `make utilization` | cells at most 70% of free rows, cells and macros at least 50% of the core | passes: 39.0% and 53.0% | make-signoff-7 |
+| `make clock-tree` | skew at most 0.5 ns inside a domain, fanout 8, clock-pin slew 0.15 ns | passes: tree skew core_clk 0.265, usb_clk 0.184, pcie_clk 0.145 ns at the slow corner | make-signoff-7 |
+| `make release-targets` | the release 1.1 targets (section Status) | passes: 61,386 placed cells, 8,579 repair buffers (none on the trees), full load 14.673 mW, idle 11.9%, core_clk skew 0.265 ns | make-signoff-7 |
+| `make scan-power` | static drop at most 2% per rail in scan shift at 20 MHz | passes: VDD 1.18%, VSS 0.85% with 0101 (every flop toggles each cycle), 0.76% and 0.55% with 0011; highest shift clock inside 2% about 34.0 MHz (linear estimate) | make-signoff-7 |
+| `make directed` | a core soft reset cuts a TLP in passage cleanly; a pcie soft reset drops the TLPs that wait whole; the watch clocks stay still at idle and each domain's copy of the root gate's enable is held three cycles | passes (core_reset_tlp and watch_gate) | make-signoff-7 |
 
 The chip is implemented flat, as one level, so no flat timing across a hierarchy is needed.
 
