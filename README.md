@@ -60,7 +60,8 @@ Targets of release 1.1 (the job's own; measured by make release-targets and the 
 The figures of route-19 come from make-signoff-7 (runs/make-signoff-7.txt): its sign-off run
 signoff-15 and its own steps, which took 132 minutes in all (layout 9, sign-off run 87 beside other runs, own checks 36). make signoff fails on the mutant check
 alone. The commits after 22feb23 add the run records, the record of the figures and this README, and
-change no RTL, constraint, test or layout script.
+change no RTL, constraint, test or layout script. The layout is built anew by the flow, whose ECO
+stage is a scripted part of it, so no ECO patch or metal change of an earlier layout is kept.
 
 Closed by the mend of the usb soft reset cut (commits 05a9fb8, 88a23ee, 54d4d50):
 
