@@ -178,3 +178,4 @@ own-19,2026-12-27,39896b2 (route-19's build),the own-check steps of make signoff
 landing-checks-14,2026-12-27,22feb23 (fresh clone; empty HOME),.ci/run (13.6 min at 4 flow threads; beside make-signoff-7),16,,,,,,,,,,,checks: 9 passed; 0 failed (20 bench runs in the four-state simulator; the sign-off function checks with the extra bench)
 make-signoff-7,2026-12-27,22feb23 (fresh clone; empty build),make signoff SIGNOFF_RECORD=--record (layout 9 min; whole run 87 min beside landing-checks-14; own checks 36 min),16,44264,15595,61386,+0.007,0.00,,+0.010,0,0,1528600,final DEF equal to route-19's byte for byte; 132 min in all; own checks 9 of 9 as in own-19; make signoff fails on the sign-off step alone (SIGNOFF OPEN)
 signoff-15,2026-12-27,22feb23 (make-signoff-7's clone and layout),signoff run --record (87 min),16,44264,15595,61386,+0.007,0.00,,+0.010,0,0,1528600,SIGNOFF OPEN: 27 passed; open: mutants (22 of 30 over all modules; control 17 of 20; survivors as in signoff-13); slack 51 of 51; LVS 28 of 28; DRC and routing clean; IR VDD 0.150% VSS 0.110%; coverage 98.0%/97.0%; 90.9 MB/s; 4 cycles; record written to runs/signoff.csv
+landing-checks-15,2026-12-27,af569fb (fresh clone; empty HOME),.ci/run (12.6 min at 4 flow threads),16,,,,,,,,,,,checks: 9 passed; 0 failed (20 bench runs in the four-state simulator; the sign-off function checks with the extra bench)
