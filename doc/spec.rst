@@ -649,8 +649,10 @@ constraints or the layout scripts.
        only
      - floorplan settings
    * - power grid
-     - core ring on TopMetal1 and TopMetal2, 12 um wide, 5 um apart; straps 6 um wide every 90 um on
-       both; Metal1 rails 0.44 um; over the SRAMs, Metal5 straps 4 um wide every 20 um
+     - core ring on TopMetal1 and TopMetal2, 12 um wide, 5 um apart; straps every 90 um, 6 um wide
+       on TopMetal1 and 5 um on TopMetal2, so that no TopMetal2 strap is wider than the 5 um above
+       which the kit's rule TM2.bR asks 5 um of space over a run of more than 50 um; Metal1 rails
+       0.44 um; over the SRAMs, Metal5 straps 4 um wide every 20 um
      - grid settings
    * - cell area placed
      - 1,632,882 um2 in 81,522 standard cells; macros 1,437,669 um2
