@@ -1,4 +1,5 @@
-# Utilization and clock trees of the routed layout, in OpenROAD on one thread
+# Utilization and clock trees of the routed layout, in OpenROAD on one thread; wide-line
+# spacing of its GDS in KLayout
 
 LAYOUT_CHECKS_DIR ?= build/layout_checks
 LAYOUT_CHECKS_TIMEOUT ?= 1200
@@ -50,3 +51,15 @@ release-targets: scripts/release_targets.py
 	python3 scripts/release_targets.py --figures $(RESULTS_DIR)/final.figures \
 	  --repair-buffers $(RELEASE_TARGETS_DIR)/repair_buffers.txt --power build/power/power.rpt \
 	  --clock-tree $(LAYOUT_CHECKS_DIR)/clock_tree.log
+
+# Wide-line spacing of TopMetal2 (the kit's rule TM2.bR) in the chip's final GDS, and the
+# check's own cases with known answers. The Python that runs them needs KLayout's module.
+PYTHON_EXE ?= python3
+WIDE_LINE_GDS ?= $(RESULTS_DIR)/final.gds
+.PHONY: wide-line-spacing wide-line-spacing-selftest
+wide-line-spacing: scripts/wide_line_spacing.py
+	@mkdir -p $(LAYOUT_CHECKS_DIR)
+	@$(PYTHON_EXE) scripts/wide_line_spacing.py --gds $(WIDE_LINE_GDS) --report $(LAYOUT_CHECKS_DIR)/wide_line_spacing.rpt
+
+wide-line-spacing-selftest: scripts/wide_line_spacing.py
+	@$(PYTHON_EXE) scripts/wide_line_spacing.py --selftest
