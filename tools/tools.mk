@@ -16,6 +16,9 @@ SYNTH ?= gatesyn
 PNR ?= laypnr -threads $(FLOW_THREADS) -exit
 EQUIV ?= eqcheck
 PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -threads $(FLOW_THREADS) -exit
+# OpenROAD extracts the routed chip for the ECO stage: laypnr's extraction read wire resistance
+# about half of sign-off's (tools/README.rst)
+EXTRACT ?= openroad -no_init -threads $(FLOW_THREADS) -exit
 
 LAYOUT_VIEWS := flow/views.tcl flow/checks.tcl flow/report.tcl
 # laypnr's estimates from the extraction rules, for the clock tree and the repairs after it
@@ -26,6 +29,7 @@ PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl flow/distribution.tcl flow/d
 CTS_INPUTS := flow/cts.tcl flow/clock_balance.tcl $(LAYOUT_ESTIMATES) flow/scenes.tcl flow/distribution.tcl flow/distribution_check.tcl $(LAYOUT_VIEWS) $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
 GLOBAL_ROUTE_INPUTS := flow/global_route.tcl flow/clock_balance.tcl $(LAYOUT_ESTIMATES) flow/scenes.tcl flow/distribution_check.tcl $(LAYOUT_VIEWS) $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
 ROUTE_INPUTS := flow/route.tcl flow/scenes.tcl $(LAYOUT_VIEWS) $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
+EXTRACT_INPUTS := flow/extract.tcl flow/views.tcl
 ECO_INPUTS := flow/eco.tcl flow/scenes.tcl $(LAYOUT_VIEWS) $(FUNC_SDC)
 FINISH_INPUTS := flow/finish.tcl flow/scenes.tcl $(LAYOUT_VIEWS) $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
 GDS_MERGE_INPUTS := flow/gds.py flow/metal_fill.py
@@ -44,6 +48,7 @@ $(call stamp,check,$(CHECK_INPUTS))
 $(call stamp,cts,$(CTS_INPUTS))
 $(call stamp,global_route,$(GLOBAL_ROUTE_INPUTS))
 $(call stamp,route,$(ROUTE_INPUTS))
+$(call stamp,extract,$(EXTRACT_INPUTS))
 $(call stamp,eco,$(ECO_INPUTS))
 $(call stamp,finish,$(FINISH_INPUTS))
 $(call stamp,gds_merge,$(GDS_MERGE_INPUTS))
@@ -107,8 +112,13 @@ $(RESULTS_DIR)/route.odb: $(RESULTS_DIR)/global_route.odb $(RESULTS_DIR)/route.h
 	$(PNR) flow/route.tcl > $(RESULTS_DIR)/route.log 2>&1 || (tail -20 $(RESULTS_DIR)/route.log; false)
 	@grep -cE "violation type" $(RESULTS_DIR)/route_drc.rpt || true
 
+# parasitics of the routed chip, late and early views, for the ECO stage
+$(RESULTS_DIR)/route_late.spef: $(RESULTS_DIR)/route.odb $(RESULTS_DIR)/extract.hash
+	$(EXTRACT) flow/extract.tcl > $(RESULTS_DIR)/extract.log 2>&1 || (tail -20 $(RESULTS_DIR)/extract.log; false)
+	@grep "^extract:" $(RESULTS_DIR)/extract.log
+
 # setup repair on the extracted parasitics of the routed chip
-$(RESULTS_DIR)/eco.odb: $(RESULTS_DIR)/route.odb $(RESULTS_DIR)/eco.hash
+$(RESULTS_DIR)/eco.odb: $(RESULTS_DIR)/route.odb $(RESULTS_DIR)/route_late.spef $(RESULTS_DIR)/eco.hash
 	$(PNR) flow/eco.tcl > $(RESULTS_DIR)/eco.log 2>&1 || (tail -20 $(RESULTS_DIR)/eco.log; false)
 	@grep "^eco:" $(RESULTS_DIR)/eco.log
 
