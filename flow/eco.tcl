@@ -1,8 +1,8 @@
-# Setup repair on the routed chip's extracted parasitics, as an ECO. Global route repairs on its
-# own estimates, which read some long nets tens of picoseconds short of the extraction: route-13
-# passed by 0.010 ns in the flow and missed by 0.038 ns in sign-off on one endpoint. Endpoints
-# under the margin here are repaired, and only the nets of the cells that changed or moved are
-# routed again.
+# Setup repair on the routed chip, as an ECO. It is timed on the parasitics that flow/extract.tcl
+# extracts from the routed DEF with the kit's extraction rules and sign-off's capacitance spread,
+# since the router's own extraction reads wire resistance about half as high (sign-off's is a
+# median 2.01 times it over 3,519 nets compared, run ext-1). Endpoints under the margin are
+# repaired, and only the nets of the cells that changed or moved are routed again.
 
 source flow/views.tcl
 source flow/checks.tcl
@@ -15,20 +15,15 @@ source flow/report.tcl
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_antennanp sg13g2_fill* sg13g2_decap* sg13g2_dlygate*}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# The margin covers the gap between this extraction and sign-off's: 48 ps on route-13's root
-# enable path, and 86 ps on route-16's memory read paths, where sign-off read the clock tree about
-# 0.2 ns slower and a buf_1 on 120 fF of wire 30 ps slower (st-16).
+# The margin covers what the repair's own estimates of the nets that it changes leave out.
 set eco_margin 0.15
 set block [ord::get_db_block]
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-
-# Sign-off read route-17's long data paths 7% slower than this extraction, cell for cell, where
-# weak cells drive long wires (0.48 ns over a path of 6.8 ns into a clock gate's enable, st-17),
-# while the clock paths agreed. Late data paths are therefore timed here with that much more
-# derate on top of the constraints' 5%; the clock paths and hold keep the constraints' derate.
-set_timing_derate -late -data -cell_delay [expr {1.05 * 1.07}]
-set_timing_derate -late -data -net_delay [expr {1.05 * 1.07}]
+foreach view {late early} {
+  if {![file exists $results/route_$view.spef]} { error "eco: missing $results/route_$view.spef" }
+}
+read_spef -max $results/route_late.spef
+read_spef -min $results/route_early.spef
 report_stage $results/eco_before
 with_output_to_variable worst_line {report_worst_slack -max -digits 3}
 if {![regexp {worst slack (?:max )?(-?[0-9.]+)} $worst_line -> worst]} {
@@ -149,6 +144,8 @@ detailed_route -output_drc $results/eco_drc.rpt -bottom_routing_layer Metal1 -to
 check_antennas -report_file $results/eco_antenna.rpt
 check_supplies
 
+# The routed result is reported on the router's own extraction, which reads long wires faster than
+# sign-off (see the head of this file).
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_stage $results/eco_after
 report_checks -path_delay max -group_path_count 20 -format end > $results/eco_after.ends
