@@ -808,30 +808,30 @@ repair (364) and the scan lockup latches with their ties (23).
 
 The tables up to the end of this section are written by scripts/cell_breakdown.py (make
 cell-breakdown) from the synthesized netlist (synth.v) and the routed DEF (final.def) of run
-route-19.
+route-20.
 
-.. table:: Synthesized cells by unit, run route-19
+.. table:: Synthesized cells by unit, run route-20
 
    =============== ========= =========== ====== ====== ========= ============ ==================
-   unit            registers clock gates logic  cells  area um2  of std cells placed in route-19
+   unit            registers clock gates logic  cells  area um2  of std cells placed in route-20
    =============== ========= =========== ====== ====== ========= ============ ==================
-   usb_fifo_port   3,056     132         3,668  6,856  189,634   17.7%        6,488
-   uas_unit        1,337     230         4,872  6,439  115,973   10.8%        5,887
+   usb_fifo_port   3,056     132         3,668  6,856  189,634   17.7%        6,486
+   uas_unit        1,337     230         4,872  6,439  115,973   10.8%        5,885
    tag_table       411       67          1,130  1,608  34,220    3.2%         1,604
-   cmd_builder     2,453     510         5,223  8,186  186,172   17.3%        7,671
+   cmd_builder     2,453     510         5,223  8,186  186,172   17.3%        7,667
    correlator      74        17          378    469    8,078     0.8%         443
-   tlp_unit        5,968     268         8,628  14,864 382,951   35.7%        13,611
-   xbar            1,228     254         950    2,432  77,970    7.3%         2,239
-   config_regs     930       202         1,446  2,578  66,093    6.2%         2,561
+   tlp_unit        5,968     268         8,628  14,864 382,951   35.7%        13,614
+   xbar            1,228     254         950    2,432  77,970    7.3%         2,231
+   config_regs     930       202         1,446  2,578  66,093    6.2%         2,559
    spi_slave       93        19          452    564    8,950     0.8%         410
    clock_reset     41        2           130    173    3,233     0.3%         157
    bridge_core top 4         4           14     22     425       0.0%         18
    SRAM macros                                  11     1,437,669              11
    pad ring                                     89     1,281,600              89
-   total           15,595    1,705       26,891 44,291 3,792,968              41,189
+   total           15,595    1,705       26,891 44,291 3,792,968              41,174
    =============== ========= =========== ====== ====== ========= ============ ==================
 
-.. table:: Registers and the logic attributed to them by storage item, run route-19
+.. table:: Registers and the logic attributed to them by storage item, run route-20
 
    ===================================== ============= ========= =============== ========= ============
    storage item                          unit          registers logic and gates area um2  of std cells
@@ -903,35 +903,35 @@ u_core/u_tlp_unit/u_pcie_up_sync/stage2_q (1), u_core/uas_enable (1), u_core/xba
    clock and reset                       ``^u_clock_reset/``
    ===================================== =================================================================================================
 
-.. table:: Placed cells by kind, run route-19
+.. table:: Placed cells by kind, run route-20
 
    ========================================== ======= =========
    kind                                       cells   area um2
    ========================================== ======= =========
-   registers (scan flops) from synthesis      15,595  990,744
+   registers (scan flops) from synthesis      15,595  990,786
    clock gates from synthesis                 1,705   52,590
-   logic cells from synthesis                 23,789  231,626
+   logic cells from synthesis                 23,774  231,708
    scan lockup latches and their ties         23      428
-   clock tree buffers and delay cells         3,862   113,830
-   scan enable and reset tree buffers         4,316   39,989
+   clock tree buffers and delay cells         3,869   113,857
+   scan enable and reset tree buffers         4,317   39,997
    tie clusters                               1,222   8,869
-   hold buffers                               2,174   28,889
-   repair buffers (slew, load, fanout, setup) 8,579   60,374
-   logic rebuilt by timing repair             121     1,225
+   hold buffers                               2,233   30,001
+   repair buffers (slew, load, fanout, setup) 8,563   60,964
+   logic rebuilt by timing repair             133     1,355
    tie cells at the SRAM pins                 0       0
-   standard cells placed                      61,386  1,528,565
-   antenna diodes                             3       16
-   decap cells                                187,603 2,310,499
-   fill cells                                 30,589  81,790
+   standard cells placed                      61,434  1,530,555
+   antenna diodes                             4       22
+   decap cells                                187,466 2,308,677
+   fill cells                                 30,513  81,615
    SRAM macros                                11      1,437,669
    I/O pads                                   89      1,281,600
    pad ring corners                           4       129,600
    pad ring fillers                           155     511,200
    bond pads                                  89      436,100
-   components                                 279,929 7,717,039
+   components                                 279,765 7,717,039
    ========================================== ======= =========
 
-3,102 synthesized cells, 2,968 of them buffers and inverters, were removed by the layout and are not
-in route-19.
+3,117 synthesized cells, 2,970 of them buffers and inverters, were removed by the layout and are not
+in route-20.
 
 .. cell_breakdown end
