@@ -7,94 +7,102 @@ SSD behind the PCIe link: its SRAMs are the host memory that the SSD reads and w
 
 [![routed chip](doc/images/routed_small.png)](doc/images/routed.png)
 
-The picture shows the routed chip of run route-19, the layout of the RTL with the mended usb soft
-reset cut (full size in doc/images/routed.png): the eight data banks in a column in the middle, the
+The picture shows the routed chip of run route-20, with TopMetal2 straps of 5.0 um (full size in
+doc/images/routed.png): the eight data banks in a column in the middle, the
 SQ and PRP memories back to back in the south-east, the CQ memory along the north edge, and the pad
 ring with USB on the west and south edges, PCIe on the east, and SPI, clock and test pins on the
 north.
 
 ## Status
 
-**The chip is not signed off.** The RTL of route-18 let a data word of an aborted READ reach the bus
-after a usb soft reset that met the close of its data-in phase. The data mover now cuts every
-data-in phase whose read-ready IU was handed over at a usb soft reset, closing or not (commit
-05a9fb8; design review row B7; runs/abort_reset_mend.rst), and bench run abort_usb_reset fails
-before the mend and passes after it. The new layout is route-19, built by the clean `make signoff`
-of commit 22feb23 on an empty build folder (make-signoff-7); its final DEF equals that of route-19's
-first build byte for byte. Its sign-off run with --record (signoff-15) gives SIGNOFF OPEN with every
-check passing but the mutant check, which stays open at 22 of 30 against 26 (signoff/pending).
-All nine own checks pass, the release 1.1 targets included. Release 1.1 (route-16, commit b314d6f)
-is the release before (section Release 1.1). Run records are in [runs/](runs/).
+**The chip is not signed off.** route-20 is the layout of route-19's RTL with TopMetal2 straps
+of 5.0 um, so that no power strap is wider than the 5.0 um above which the kit's rule TM2.bR asks
+5.0 um of space over a run of more than 50 um (commit fbca8aa). Route-19 broke that rule once, in
+the channel between banks 6 and 7, where sign-off's DRC did not show it; the own check `make
+wide-line-spacing`, added to `make signoff`, fails on route-19's GDS with that space and passes on
+route-20's (runs/top_metal_spacing.rst). The ECO stage now times the routed chip on an extraction
+that equals sign-off's (flow/extract.tcl, run ext-1). route-20 is built by the clean `make signoff`
+of commit de9a1f7 on an empty build folder (make-signoff-8), whose final DEF equals that of
+route-20's first build byte for byte. Its sign-off run with --record (signoff-16) gives SIGNOFF
+OPEN with every check passing but the mutant check, which stays open at 22 of 30 against 26. Of
+the ten own checks nine pass; the release 1.1 idle target is missed by 0.1 point (12.1% against
+12%). Both misses stand in signoff/pending. Release 1.1 (route-16, commit b314d6f) is the release
+before (section Release 1.1). Run records are in [runs/](runs/).
 
-Targets of the specification (route-19; commit of the figures 22feb23):
+Targets of the specification (route-20; commit of the figures de9a1f7):
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock | 120 MHz at slow_1p08V_125C with 5% OCV | func setup +0.007 ns at the slow corner (a crossbar clock gate's enable); worst hold +0.010 ns (fast, a crossbar write-data register into an SRAM data input); 51 of 51 slack items in the three modes | signoff-15 |
-| Scan shift and capture | 20 MHz, 40% of the period at every port | met in both modes (slack 51 of 51) | signoff-15 |
-| Standard cells | about 32,000 placed | 61,386 placed (44,291 synthesized, 15,595 flops); by kind in the specification, Where the size goes | route-19 |
-| Outline | die at most 9,796,900 um2 | 3,130 um square (9,796,900 um2), as in release 1.0.1 | route-19 |
-| Full-load throughput | at least 90 MB/s | 90.9 MB/s in the sign-off bench check on mixed READs and WRITEs of 1 to 8 blocks with an SSD latency of 0.3 to 3 us, all 16 tags busy 99.9% of the window | signoff-15 |
-| Completion to status IU | at most 8 core cycles | 4 cycles | signoff-15 |
-| Line and branch coverage | at least 90% | lines 98.0% (2,575 of 2,627), branches 97.0% (1,471 of 1,516) with the extra bench; 97.7% and 96.4% by the twelve runs of the sign-off bench alone | signoff-15 |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | **missed**: 22 of 30 over all modules (survivors 0, 7, 10, 15, 17, 20, 24 and 27); control logic 17 of 20, passes. Causes in signoff/pending | signoff-15 |
-| Flops behind clock gates | at least 90% | 98.5% (15,354 of 15,595) | make-signoff-7 |
-| Static IR drop | at most 1.6% per rail at full load | VDD 0.150% (1.80 mV), VSS 0.110% (1.32 mV), fed at the four pads of each | signoff-15 |
-| Static IR drop in scan shift | at most 2% per rail | VDD 1.18%, VSS 0.85% at 20 MHz with 0101 in every chain; highest shift clock inside 2% about 34.0 MHz | make-signoff-7 |
-| DRC and LVS | the kit's decks, no waiver | DRC passes, no marker beyond the 1,182 bond-pad Pad.fR notes, which sign-off does not count; LVS 28 of 28 (279,929 instances, 62,220 nets); routing clean | signoff-15 |
-| Idle standard-cell power | at most 15% of full load | 11.9% (1.753 of 14.673 mW, typical corner) | make-signoff-7 |
-| Half-load core power | at most 60% of full load | 46.2% (6.838 of 14.815 mW; SRAM part an estimate) | make-signoff-7 |
-| SRAMs enabled at idle | none | none of the eleven | make-signoff-7 |
-| Clock skew inside a domain | at most 0.5 ns | slow corner, extracted: core_clk 0.265, usb_clk 0.184, pcie_clk 0.145 ns | make-signoff-7 |
+| Core clock | 120 MHz at slow_1p08V_125C with 5% OCV | func setup +0.270 ns at the slow corner (usb_data[8]; +0.319 ns on a register, a data mover clock gate's enable); worst hold +0.029 ns (fast, a crossbar write-data register into an SRAM data input); 51 of 51 slack items in the three modes | signoff-16 |
+| Scan shift and capture | 20 MHz, 40% of the period at every port | met in both modes (slack 51 of 51) | signoff-16 |
+| Standard cells | about 32,000 placed | 61,434 placed (44,291 synthesized, 15,595 flops); by kind in the specification, Where the size goes | route-20 |
+| Outline | die at most 9,796,900 um2 | 3,130 um square (9,796,900 um2), as in release 1.0.1 | route-20 |
+| Full-load throughput | at least 90 MB/s | 90.9 MB/s in the sign-off bench check on mixed READs and WRITEs of 1 to 8 blocks with an SSD latency of 0.3 to 3 us, all 16 tags busy 99.9% of the window | signoff-16 |
+| Completion to status IU | at most 8 core cycles | 4 cycles | signoff-16 |
+| Line and branch coverage | at least 90% | lines 98.0% (2,575 of 2,627), branches 97.0% (1,471 of 1,516) with the extra bench; 97.7% and 96.4% by the twelve runs of the sign-off bench alone | signoff-16 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | **missed**: 22 of 30 over all modules (survivors 0, 7, 10, 15, 17, 20, 24 and 27); control logic 17 of 20, passes. Causes in signoff/pending | signoff-16 |
+| Flops behind clock gates | at least 90% | 98.5% (15,354 of 15,595) | make-signoff-8 |
+| Static IR drop | at most 1.6% per rail at full load | VDD 0.142% (1.70 mV), VSS 0.120% (1.44 mV), fed at the four pads of each | signoff-16 |
+| Static IR drop in scan shift | at most 2% per rail | VDD 1.14%, VSS 0.89% at 20 MHz with 0101 in every chain; highest shift clock inside 2% about 35.3 MHz | make-signoff-8 |
+| DRC and LVS | the kit's decks, no waiver | DRC passes, no marker beyond the 1,182 bond-pad Pad.fR notes, which sign-off does not count; TopMetal2 wide-line spacing (TM2.bR), which sign-off's DRC does not report, passes by the own check; LVS 28 of 28 (279,765 instances, 62,268 nets); routing clean | signoff-16, make-signoff-8 |
+| Idle standard-cell power | at most 15% of full load | 12.1% (1.768 of 14.635 mW, typical corner) | make-signoff-8 |
+| Half-load core power | at most 60% of full load | 46.2% (6.830 of 14.776 mW; SRAM part an estimate) | make-signoff-8 |
+| SRAMs enabled at idle | none | none of the eleven | make-signoff-8 |
+| Clock skew inside a domain | at most 0.5 ns | slow corner, extracted: core_clk 0.290, usb_clk 0.153, pcie_clk 0.160 ns | make-signoff-8 |
 
 Targets of release 1.1 (the job's own; measured by make release-targets and the scripts it reads):
 
-| Figure | Release 1.0.1 (route-10) | Target | route-16, release 1.1 (b314d6f) | route-19 (22feb23) |
+| Figure | Release 1.0.1 (route-10) | Target | route-16, release 1.1 (b314d6f) | route-20 (de9a1f7) |
 |---|---|---|---|---|
-| Placed standard cells | 81,522 | at most 65,000 | 59,337 | 61,386, met |
-| Repair buffers (slew, load, fanout, setup) | 16,806 | at most 10,000, none from setup repair on scan enable or a reset | 8,903; none on the trees | 8,579, none on the trees, met |
-| Full-load standard-cell power, typical | 19.089 mW | at most 17.5 mW | 15.753 mW | 14.673 mW, met |
-| Idle standard-cell power | 14.6% of full load | at most 12% | 11.0% (1.739 mW) | 11.9% (1.753 mW), met |
-| core_clk tree skew, slow corner, extracted | 0.448 ns | at most 0.40 ns | 0.320 ns | 0.265 ns, met |
+| Placed standard cells | 81,522 | at most 65,000 | 59,337 | 61,434, met |
+| Repair buffers (slew, load, fanout, setup) | 16,806 | at most 10,000, none from setup repair on scan enable or a reset | 8,903; none on the trees | 8,563, none on the trees, met |
+| Full-load standard-cell power, typical | 19.089 mW | at most 17.5 mW | 15.753 mW | 14.635 mW, met |
+| Idle standard-cell power | 14.6% of full load | at most 12% | 11.0% (1.739 mW) | **12.1% (1.768 mW), missed** |
+| core_clk tree skew, slow corner, extracted | 0.448 ns | at most 0.40 ns | 0.320 ns | 0.290 ns, met |
 
-The figures of route-19 come from make-signoff-7 (runs/make-signoff-7.txt): its sign-off run
-signoff-15 and its own steps, which took 132 minutes in all (layout 9, sign-off run 87 beside other runs, own checks 36). make signoff fails on the mutant check
-alone. The commits after 22feb23 add the run records, the record of the figures and this README, and
-change no RTL, constraint, test or layout script. The layout is built anew by the flow, whose ECO
-stage is a scripted part of it, so no ECO patch or metal change of an earlier layout is kept.
+The figures of route-20 come from make-signoff-8 (runs/make-signoff-8.txt): its sign-off run
+signoff-16 and its own steps, which took 100 minutes in all (layout 10, sign-off run 63,
+own checks 28). make signoff fails on the sign-off step (the mutant check) and on the release
+targets. The commits after de9a1f7 add the run records, the record of the figures, the pending row
+of the release targets, the pictures, the specification's size tables and this README, and change
+no RTL, constraint, test or layout script. The layout is built anew by the flow, whose ECO stage is
+a scripted part of it, so no ECO patch or metal change of an earlier layout is kept.
 
-Closed by the mend of the usb soft reset cut (commits 05a9fb8, 88a23ee, 54d4d50):
+Closed by route-20 (commits fbca8aa, d00f714, 4521e1d, 55741ed, de9a1f7):
 
-- a usb soft reset that meets a data-in phase whose read-ready IU was handed over and whose end has
-  not reached the bus cuts it, whether ABORT TASK, an NVMe error or a pcie soft reset had started
-  its close or not, and an aborted INQUIRY or READ CAPACITY phase as well. No data word of the
-  command follows the reset, a zero-length packet ends the phase, and an aborted command gets no
-  sense IU (interface specification, Clocks and resets).
-- bench run abort_usb_reset, written from the interface specification, steps the reset in 150 ns
-  across the close of an aborted READ's data-in phase and of an aborted INQUIRY's. It fails on
-  route-18's RTL in three READ rounds in the two-state build and four in the four-state simulator
-  (bench-old-2), and passes on the mended RTL in both (bench-fix-4). It stands in the sign-off
-  configuration's extra bench, after the seven runs of the earlier mends.
-- the protocol model's rules 4 and 5 agree with the interface specification, and the
-  specification's throughput section leaves the figures of an earlier commit to the run records.
-- the release 1.1 idle target is met on route-19 (11.9% against 12%), so its pending row is gone.
-  What moved it was not traced: route-18 had 12.9% with the same RTL apart from the data mover's
-  cut.
+- bridge_chip:drc:rule/TM2.bR: every TopMetal2 strap of the grid is 5.0 um wide, so the wide
+  TopMetal2 lines are the 12.0 um ring lines, 5.0 um apart, and the pad feeds. `make
+  wide-line-spacing` reads the final GDS and finds no space under 5.0 um beside a TopMetal2 line
+  wider than 5.0 um over more than 50 um (make-signoff-8). It fails on route-19's GDS with the
+  space of 4.78 um at (1355.16, 2251.39) (wide-line-1), which the kit's TopMetal2 table with its
+  recommended rules passed (tm2-deck-1); `make ci` runs its seven cases with known answers.
+- the ECO stage's parasitics: OpenROAD extracts the routed DEF with the kit's rules and a
+  capacitance unit of 1.12 late and 0.88 early, which matched sign-off's parasitics net for net
+  (ext-1); the router's own extraction, which the stage used before, reads wire resistance at a
+  median of a fifth of sign-off's over all nets and half over those above 200 ohms. On that
+  extraction the stage saw and repaired the one path that the new clock trees had left 0.0106 ns
+  short in sign-off (route-20a, st-20a); sign-off's setup slack is now +0.270 ns.
 
-Closed before, by the mends of six faults of release 1.1 (commit cf3477c; design review rows B1 to
-B6 and C1 to C8; runs/fault_mends.rst): ABORT TASK behind a command waiting for pages or for the data
-mover, ABORT TASK of a failed WRITE, READ data lost at a usb soft reset, soft resets into
-pcie-domain logic that outlives them, INQUIRY page codes, and READ CAPACITY(16).
+Closed before: the usb soft reset cut of an aborted data-in phase (commit 05a9fb8; design review
+row B7; runs/abort_reset_mend.rst), and the mends of six faults of release 1.1 (commit cf3477c;
+design review rows B1 to B6 and C1 to C8; runs/fault_mends.rst): ABORT TASK behind a command
+waiting for pages or for the data mover, ABORT TASK of a failed WRITE, READ data lost at a usb soft
+reset, soft resets into pcie-domain logic that outlives them, INQUIRY page codes, and READ
+CAPACITY(16).
 
 Open:
 
-- mutants: 22 of 30 over all modules (26 needed; signoff-15); the causes of the survivors are in
+- mutants: 22 of 30 over all modules (26 needed; signoff-16); the causes of the survivors are in
   signoff/pending. The directed tests that caught the earlier draw's watch-gate survivors probe
   the clock_reset signals, so they cannot join the sign-off bench; core_reset_tlp could, and was not
   added.
-- the thin timing margins of route-19: setup +0.007 ns on a crossbar clock gate's enable, which the
-  flow's own extraction puts above the ECO stage's 0.15 ns margin, so the stage left it (the gap on
-  that path was not traced); hold +0.010 ns into an SRAM data input at the fast corner.
+- the release 1.1 idle target: 12.1% against 12% on route-20 (11.9% on route-19 with the same RTL
+  and placement); the 0.015 mW more at idle lie in the clock trees, which were built anew with the
+  narrower straps (signoff/pending). No change aimed at idle power was made.
+- the router's extraction still gives the flow's own figures (final.figures, eco_after), the SPEF
+  that the own clock-tree and power checks read (final.spef), and the hand-off SPEF and timing
+  views (tools/README.rst); they read long wires faster than sign-off.
+- hold at the fast corner is +0.029 ns, into an SRAM data input.
 - the cut of an aborted INQUIRY or READ CAPACITY phase whose word waits in the data mover at a usb
   soft reset is reached by no run: the nine INQUIRY words fit in the usb side's data-in queue. The
   READ rounds of abort_usb_reset drain slowly only over the last 100 words and at full rate again
@@ -108,20 +116,23 @@ Open:
   (interface specification, Clocks and resets).
 - registers that still run at idle and could be gated (reset and running-flag synchronizers,
   landing pointers, framing and credit state, SPI synchronizers) are not gated.
-- not checked: capture is timed with rst_n held high; no proof decided the survivors; no release run
-  was made for route-18 or route-19, and no release was made from them.
+- not checked: capture is timed with rst_n held high; no proof decided the survivors; the other
+  kit rules that sign-off's DRC might not report were not searched for; no release run was made
+  for route-18, route-19 or route-20, and no release was made from them.
 
 ## Power of the three workloads
 
-From the bench's activity on route-19's routed netlist with extracted parasitics (make-signoff-7;
+From the bench's activity on route-20's routed netlist with extracted parasitics (make-signoff-8;
 typical corner typ_1p20V_25C, mW). SRAM figures rest on the SRAM Liberty model alone and are
-estimates. Release 1.1's figures are in the section Release 1.1 and in runs/recovery_pass.rst.
+estimates. The parasitics are the router's own extraction (final.spef), which reads long wires
+with less resistance than sign-off's. Release 1.1's figures are in the section Release 1.1 and in
+runs/recovery_pass.rst.
 
 | Workload | Internal | Switching | Leakage | Std cells | SRAM | Pads | Core | Ratio (limit) |
 |---|---|---|---|---|---|---|---|---|
-| idle | 1.198 | 0.391 | 0.163 | 1.753 | 0.004 | 17.288 | 1.756 | 11.9% of full-load std cells (15%; release 1.1 target 12%) |
-| half load | 4.379 | 2.207 | 0.164 | 6.749 | 0.089 | 40.496 | 6.838 | 46.2% of full-load core (60%) |
-| full load | 9.441 | 5.069 | 0.164 | 14.673 | 0.141 | 72.277 | 14.815 | - |
+| idle | 1.201 | 0.404 | 0.163 | 1.768 | 0.004 | 17.289 | 1.772 | 12.1% of full-load std cells (15%; release 1.1 target 12%, missed) |
+| half load | 4.374 | 2.204 | 0.164 | 6.741 | 0.089 | 40.505 | 6.830 | 46.2% of full-load core (60%) |
+| full load | 9.412 | 5.059 | 0.164 | 14.635 | 0.141 | 72.292 | 14.776 | - |
 
 ## Release 1.1
 
@@ -207,20 +218,21 @@ reset cut changes the data mover alone, at commit 05a9fb8, the RTL of route-19 (
 
 Beside the sign-off command, short scripts cover what it does not measure. `make signoff` runs them
 after the whole sign-off run; each is seen to fail on a bad input (run records). The results below
-are those of make-signoff-7's own steps on route-19 (own-19, the same steps on route-19's first
+are those of make-signoff-8's own steps on route-20 (own-20, the same steps on route-20's first
 build, gave the same results).
 
 | Check | Target | Result on the routed chip | Run |
 |---|---|---|---|
-| `make scan-shift` | 0101 and 0011 flushes through all four chains, inout pads high-impedance, no reset | passes: 3,891, 3,891, 3,891 and 3,890 flops and 3 lockup latches in each chain, 8 functional input ports toggling | make-signoff-7 |
-| `make reset-x-netlist` | no control output unknown after reset, four-state | passes: no unknown on 44 control outputs and enables | make-signoff-7 |
-| `make clock-gating` | at least 90% of flops behind a gate | 98.5% (15,354 of 15,595) | make-signoff-7 |
-| `make power` | idle 15%, half load 60%, no SRAM at idle | passes: idle 11.9%, half load 46.2%, no SRAM enabled | make-signoff-7 |
-| `make utilization` | cells at most 70% of free rows, cells and macros at least 50% of the core | passes: 39.0% and 53.0% | make-signoff-7 |
-| `make clock-tree` | skew at most 0.5 ns inside a domain, fanout 8, clock-pin slew 0.15 ns | passes: tree skew core_clk 0.265, usb_clk 0.184, pcie_clk 0.145 ns at the slow corner | make-signoff-7 |
-| `make release-targets` | the release 1.1 targets (section Status) | passes: 61,386 placed cells, 8,579 repair buffers (none on the trees), full load 14.673 mW, idle 11.9%, core_clk skew 0.265 ns | make-signoff-7 |
-| `make scan-power` | static drop at most 2% per rail in scan shift at 20 MHz | passes: VDD 1.18%, VSS 0.85% with 0101 (every flop toggles each cycle), 0.76% and 0.55% with 0011; highest shift clock inside 2% about 34.0 MHz (linear estimate) | make-signoff-7 |
-| `make directed` | a core soft reset cuts a TLP in passage cleanly; a pcie soft reset drops the TLPs that wait whole; the watch clocks stay still at idle and each domain's copy of the root gate's enable is held three cycles | passes (core_reset_tlp and watch_gate) | make-signoff-7 |
+| `make scan-shift` | 0101 and 0011 flushes through all four chains, inout pads high-impedance, no reset | passes: 3,891, 3,891, 3,891 and 3,890 flops and 3 lockup latches in each chain, 8 functional input ports toggling | make-signoff-8 |
+| `make reset-x-netlist` | no control output unknown after reset, four-state | passes: no unknown on 44 control outputs and enables | make-signoff-8 |
+| `make clock-gating` | at least 90% of flops behind a gate | 98.5% (15,354 of 15,595) | make-signoff-8 |
+| `make power` | idle 15%, half load 60%, no SRAM at idle | passes: idle 12.1%, half load 46.2%, no SRAM enabled | make-signoff-8 |
+| `make utilization` | cells at most 70% of free rows, cells and macros at least 50% of the core | passes: 39.0% and 53.0% | make-signoff-8 |
+| `make clock-tree` | skew at most 0.5 ns inside a domain, fanout 8, clock-pin slew 0.15 ns | passes: tree skew core_clk 0.290, usb_clk 0.153, pcie_clk 0.160 ns at the slow corner | make-signoff-8 |
+| `make release-targets` | the release 1.1 targets (section Status) | **fails** on idle power, 12.1% against 12% (listed in signoff/pending); met: 61,434 placed cells, 8,563 repair buffers (none on the trees), full load 14.635 mW, core_clk skew 0.290 ns | make-signoff-8 |
+| `make scan-power` | static drop at most 2% per rail in scan shift at 20 MHz | passes: VDD 1.14%, VSS 0.89% with 0101 (every flop toggles each cycle), 0.73% and 0.57% with 0011; highest shift clock inside 2% about 35.3 MHz (linear estimate) | make-signoff-8 |
+| `make directed` | a core soft reset cuts a TLP in passage cleanly; a pcie soft reset drops the TLPs that wait whole; the watch clocks stay still at idle and each domain's copy of the root gate's enable is held three cycles | passes (core_reset_tlp and watch_gate) | make-signoff-8 |
+| `make wide-line-spacing` | the kit's rule TM2.bR in the final GDS: 5.0 um of space beside a TopMetal2 line wider than 5.0 um over a run of more than 50 um, which sign-off's DRC does not report | passes: no such space (on route-19's GDS it fails with one space of 4.78 um, wide-line-1); `make wide-line-spacing-selftest`, a landing check, runs seven small layouts with known answers | make-signoff-8 |
 
 The chip is implemented flat, as one level, so no flat timing across a hierarchy is needed.
 
@@ -253,12 +265,12 @@ The test command, which `.ci/run` calls on every landing, is
 It runs the sign-off function checks (lock, design, bench, coverage; the mutant check runs in `make
 signoff`, since it takes about 25 minutes), synthesis and the layout
 through detailed placement, the floorplan check, the equivalence check of the placed netlist and the
-early sign-off of the placed layout, the reset check, the clock-gating share and the directed tests,
-and holds each failure against signoff/pending.
+early sign-off of the placed layout, the reset check, the clock-gating share, the directed tests
+and the wide-line spacing check's own cases, and holds each failure against signoff/pending.
 
     make signoff
 
-builds the whole layout to GDS (the layout stages end with a setup ECO on the extracted chip), runs
+builds the whole layout to GDS (the layout stages end with a setup ECO on the chip's extraction with the kit's rules), runs
 the whole sign-off and then the own checks above; it fails on any miss, listed or not. `make signoff
 SIGNOFF_RECORD=--record` also writes the run's figures to runs/signoff.csv. Other targets: `make bench`, `make synth`, `make floorplan`, `make place`,
 `make check_floorplan`, `make picture`, `make cts`, `make global_route`, `make route`, `make finish`,
